@@ -170,8 +170,8 @@ response (``s_axi_bvalid`` and ``s_axi_bready``, or ``s_axi_rvalid`` and
 the write is taken first and the read follows after the write's response.
 
 An access to a global register completes within 4 ``axi_clk`` cycles after
-it is taken. An
-access to a slice window completes after the slice has answered it. The
+it is taken. An access to a slice window completes after the slice has
+answered it. The
 slice answers a write once the write is ordered ahead of every later
 operation of its session or bearer, so a descriptor that you present after
 the write response is always shaped with the new value.
@@ -254,8 +254,10 @@ Global registers
      - [31:0] ticks issued (0)
 
 Unlisted bits read 0. The counters wrap at 2^32. A new period written to
-TICK_PERIOD applies from the next tick interval. The interval that is
-running when you write it ends at either the old or the new period. When a slice reports a rate-zero hold in
+TICK_PERIOD applies from the next tick. The interval that is running when
+you write it ends at the old period. When you set tick_enable to 0 no tick
+is issued, and when you set it to 1 again the next tick comes one full period
+later. When a slice reports a rate-zero hold in
 the same cycle as your write to RATE_ZERO_CLEAR, the bit stays set.
 
 Slice registers
@@ -352,7 +354,7 @@ slice window access during the slice's init    Accepted, and answered once the i
 any AXI access during the reset stretch        Not accepted. The ready outputs are low.
 rate-zero report and RATE_ZERO_CLEAR in one    The STATUS bit stays set.
 cycle
-TICK_PERIOD write while ticking                The running interval ends at the old or the new period.
+TICK_PERIOD write while ticking                The running interval ends at the old period.
 descriptor for a slice without a free input    It waits at the head and stops ingress for every context.
 place
 ============================================== =========================================================
@@ -364,11 +366,14 @@ Reset
 resets the ``clk`` logic and the ``axi_clk`` logic together. There is no
 reset of one clock domain alone.
 
-The top stretches any assertion of ``rst_n``, even one of a single cycle. Its
-internal reset stays asserted until 16 ``clk`` cycles after the last cycle in
-which ``rst_n`` was sampled low. The stretch covers at least 8 edges of
-``axi_clk`` and the two-stage reset pipe to the slices, so every slice is in
-reset before the top leaves it. While the internal reset is asserted:
+The top stretches any assertion of ``rst_n``, even one of a single cycle.
+The stretched reset stays asserted while ``rst_n`` is sampled low and for 16
+``clk`` cycles after it is sampled high. It then passes two register stages,
+whose last stage resets the top's logic and all eight slices in the same
+cycle. The AXI slave leaves reset 1 or 2 ``clk`` cycles later. The stretch
+holds the AXI slave in reset for at least 8 ``axi_clk`` edges, and the top
+and the slices enter and leave reset together, so no credit from before a
+reset is counted after it. While the reset is asserted:
 
 * ``in_ready``, ``out_valid``, ``s_axi_awready``, ``s_axi_wready``,
   ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low,
@@ -381,8 +386,8 @@ reset before the top leaves it. While the internal reset is asserted:
 After reset each slice runs its init, which clears the session and bearer
 memories and links the free list. The init takes at most 300 ``clk`` cycles.
 A slice returns its first credits to the top only when its init ends, and
-``in_ready`` stays low until the slices' first credits have arrived. STATUS[n] is
-set when slice n ends its init.
+``in_ready`` stays low until every slice has returned its first credit.
+STATUS[n] is set when slice n ends its init.
 
 Your first accesses after reset complete as follows, counted from the first
 cycle in which ``rst_n`` is sampled high:
@@ -390,12 +395,12 @@ cycle in which ``rst_n`` is sampled high:
 =============================== ===============================================
 Access in the first cycle       Completes
 =============================== ===============================================
-descriptor at ``in_*``          after the stretch and the init of its slice,
-                                within 330 ``clk`` cycles
-read or write of a global       after the stretch, within 12 ``axi_clk`` cycles
+descriptor at ``in_*``          accepted after the stretch and the init of
+                                every slice, within 330 ``clk`` cycles
+read or write of a global       after the stretch, within 16 ``axi_clk`` cycles
 register
 read or write of a slice window accepted after the stretch, answered after
-                                the init of that slice, within 330 ``clk``
+                                the init of that slice, within 340 ``clk``
                                 cycles
 =============================== ===============================================
 
@@ -451,12 +456,13 @@ by one for each cycle in which ``out_credit`` is high. The slice raises
 ``out_valid`` for one cycle per descriptor, with ``out_data`` valid in that
 cycle, and only while it holds a credit.
 
-The top sends its first egress credits to a slice after that slice's first
-``in_credit`` pulse, because the slice leaves reset later than the top
-through the reset pipe and would lose credits sent earlier. It sends one
-credit per place of its egress buffer for that slice, one per cycle, and one
-more each time a place is freed. The buffer depth is given in the top-level
-micro-architecture, section Egress.
+The top pulses ``out_credit`` once per entry of its egress buffer for that
+slice, one pulse per cycle, starting in the first cycle after reset. It
+pulses once more each time an entry is freed. The buffer has 4 entries
+(top-level micro-architecture, section Egress), so the slice never holds
+more than 4 credits. The top and the slices leave reset in the same cycle, and
+the slice must count a pulse in every cycle after its ``rst_n`` is sampled
+high, also during its init.
 
 Configuration requests
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -494,7 +500,8 @@ stitched after placement.
 In scan shift you drive both clock ports with the 100 MHz shift clock and
 hold ``scan_en`` at 1. The top has 16 chains from ``scan_in[k]`` to
 ``scan_out[k]``. Each slice has 4 chains from ``scan_in[j]`` to
-``scan_out[j]``. Top chain k passes two chains of slice k/2 (rounded down)
-and a share of the top's own registers. Every register of both levels is on
+``scan_out[j]``. Top chain 2n passes chains 0 and 1 of slice n, and top
+chain 2n + 1 passes its chains 2 and 3. Each top chain also passes a share of
+the top's own registers. Every register of both levels is on
 a chain, including those behind clock gates, whose gates are held open by
 ``scan_en``.
