@@ -1,0 +1,500 @@
+Liger-AMBR specification
+========================
+
+Liger-AMBR is the downlink session AMBR shaper of a mobile user-plane gateway
+chip. A gateway carries four of these blocks, one per 400G downlink pipeline.
+The block holds the downlink packets of a session that has exceeded its
+aggregate maximum bit rate, instead of dropping them, and releases them as
+the session's tokens refill. It has 1,024 shaping contexts, which the session
+table assigns only while a session is being shaped.
+
+The block is built in ASAP7 for a 900 MHz core clock, as one top level
+``ambr_top`` and eight identical hardened slices ``ambr_slice``. The top
+hashes each descriptor to a slice, merges the slices' released descriptors
+round-robin onto one egress, hosts a 32-bit AXI4-Lite slave at half the core
+rate and carries a 576-bit packet-buffer write bus through two register
+stages. Each slice shapes 128 sessions of up to four bearers each.
+
+The ports, the register map and the internal protocols between the top and
+the slices are given in the interface specification. The micro-architecture
+of the two levels is given in the top-level micro-architecture and the slice
+micro-architecture. The floorplan is derived in the floorplan document.
+
+Sizes
+-----
+
+=========================== ======================= ======================================
+Quantity                    Value                   Source or derivation
+=========================== ======================= ======================================
+contexts                    1,024                   requirements
+slices                      8                       requirements
+sessions per slice          128                     1,024 / 8
+bearers per session         4                       requirements
+descriptor entries          512 per slice           four 128-row register files
+descriptor rate             1 per cycle             900 M per second at 900 MHz
+slice rate                  1 enqueue and 1         requirements
+                            dequeue per 4 cycles
+slice capacity, aggregate   2 per cycle             8 slices at 1 per 4 cycles each
+=========================== ======================= ======================================
+
+A 400 Gb/s pipeline carries at most 595 M packets per second, with 64-byte
+frames and 20 bytes of preamble and gap. One descriptor per cycle at 900 MHz
+leaves a margin of 51% over that rate. The slices together can take twice
+the aggregate rate, so an uneven spread of contexts over the slices can load
+one slice up to twice its even share before it limits the block.
+
+Descriptor and hash
+-------------------
+
+A descriptor is ``{context[9:0], bearer[1:0], handle[19:0], length[13:0]}``,
+46 bits, with the length in bytes (0 to 16,383). The handle is carried
+unchanged and never read.
+
+The top sends a descriptor to slice ``context[2:0] ^ context[5:3] ^
+context[8:6]``, and the slice uses ``context[9:3]`` as its local session.
+The map is a bijection, because for a fixed ``context[9:3]`` the XOR with
+``context[5:3] ^ context[8:6]`` is a permutation of ``context[2:0]``. Each
+slice therefore owns exactly 128 contexts. Contexts that differ only in
+their low three bits go to eight different slices, which spreads a session
+table that assigns contexts in order.
+
+Data flow
+---------
+
+At the top, a descriptor passes the ingress skid, the hash and the
+distribution register, which drives one 46-bit bus along the spine with one
+valid bit per slice. The top sends a descriptor only while it holds a credit
+for the slice's input FIFO.
+
+In the slice, the descriptor leaves the input FIFO and starts a bucket
+operation on its session. The session word is read from the session SRAM,
+the refill is computed in the stage ahead of the loop, and the one-cycle
+loop caps the level, applies the charge and takes the pass decision. A
+descriptor that passes goes to the slice's egress FIFO. A descriptor that is
+queued is written into the descriptor store and linked to the tail of its
+bearer queue, and its session joins the timing wheel if it is in neither the
+wheel nor service.
+
+When a session falls due, the deficit round-robin scheduler takes it into its
+working set, dequeues packets from its backlogged bearers and charges each to
+the bucket. The dequeued descriptors go to the slice's egress FIFO. The slice
+sends descriptors to the top only while it holds an egress credit.
+
+At the top, each column merges its two slices round-robin into a register in
+the spine. The east strip merges the four columns so that every backlogged
+slice gets one slot per round, and an output skid drives ``out_*``.
+
+The top-level micro-architecture and the slice micro-architecture give the
+stages and their cycles.
+
+Bucket arithmetic
+-----------------
+
+Each session has one 64-bit word in the session SRAM.
+
+======= ================= ======= ================================= ======================
+Bits    Field             Width   Unit and range                    Set by
+======= ================= ======= ================================= ======================
+20:0    level             21      bytes, -1,048,576 to 1,048,575    bucket operations
+40:21   burst             20      bytes, 0 to 1,048,575             SESSION_CONFIG
+52:41   rate              12      bytes per tick, 0 to 4,095        SESSION_CONFIG
+60:53   last update tick  8       ticks, modulo 256                 bucket operations
+62:61   current bearer    2       bearer                            scheduler
+63      visit open        1                                         scheduler
+======= ================= ======= ================================= ======================
+
+After init every field is 0.
+
+Time is counted in ticks. The top issues one tick every TICK_PERIOD core
+cycles (16 to 65,535, reset value 900), and every slice counts ticks in an
+8-bit counter ``now``. You choose TICK_PERIOD to trade the range of rates
+against their resolution:
+
+============ ========= ================ =================== ================
+TICK_PERIOD  Tick      Rate resolution  Highest rate        Refresh interval
+============ ========= ================ =================== ================
+16           17.8 ns   450 Mb/s         1.84 Tb/s           2.28 us
+90           100 ns    80 Mb/s          328 Gb/s            12.8 us
+900          1.00 us   8 Mb/s           32.8 Gb/s           128 us
+9,000        10.0 us   0.8 Mb/s         3.28 Gb/s           1.28 ms
+============ ========= ================ =================== ================
+
+One bucket operation on a session at tick ``now`` does the following:
+
+#. ``elapsed = (now - last) mod 256``.
+#. ``refill = elapsed * rate``. Its largest value is 255 x 4,095 =
+   1,044,225 bytes, which fits in 20 bits.
+#. ``capped = min(level + refill, burst)``. The sum needs 22 bits signed,
+   because its largest value is 1,048,575 + 1,044,225 = 2,092,800. A level
+   above a newly lowered burst is capped in the same way.
+#. A descriptor passes when ``capped >= 0`` and its bearer queue, counting
+   enqueues in flight, is empty. A passing descriptor writes
+   ``level = capped - charge`` and ``last = now``.
+#. A descriptor that does not pass is queued. Its operation does not write
+   the session word, which saves a port cycle of the session SRAM.
+
+The charge is the descriptor's length. After the late change it is the
+length plus the overhead selected by the bearer (section The late change).
+
+A passing descriptor can take the level below 0 by at most one charge. This
+debt is at most 16,383 bytes, or 16,638 bytes after the late change, and it
+is repaid by the refill before the session passes again. The 21-bit level
+holds the full burst range and this debt.
+
+A scheduler dequeue is also a bucket operation. It charges the packet in the
+same way and writes the level and ``last``. A refresh operation (section
+Timing wheel) writes ``capped`` and ``last`` and charges nothing.
+
+With rate 0 the refill is 0. A session that needs tokens and has rate 0 is
+inserted at the wheel's horizon, and its rate-zero hold is shown in
+SESSION_STATE and in the sticky STATUS bit of its slice. It stays held until
+you write a rate.
+
+Every operation of a session is ordered. Each stage from the SRAM read to the
+completed write-back forwards the whole session word, matched on session, so
+the next operation of the same session in the next cycle sees the result.
+Configuration reads and writes of a session go through the same pipeline.
+A write of rate and burst keeps the level and ``last`` and applies from the
+next operation. While the scheduler holds a session, its held copy is the
+only current one, and passing, refresh and configuration operations read and
+update that copy.
+
+AMBR conformance
+----------------
+
+For any run of bucket operations of one session, from one at tick t1 to one
+at tick t2, with rate R and burst B, the bytes charged are at most
+B + R (t2 - t1) + 16,383. The first operation's capped level is at most B,
+the refill between t1 and t2 adds at most R (t2 - t1), every charge is taken
+at a level of at least 0, and the last charge leaves the level no lower than
+-16,383.
+
+The reference model checks this bound at ``out_data``, where the charge
+itself cannot be seen. For every session, and for any two of its descriptors
+released at ticks t1 <= t2, the bytes of that session released from the
+first through the second must be at most
+
+   B + R (t2 - t1 + 1) + L
+
+where L is the length of the second descriptor, and R and B are the highest
+rate and burst written to the session since reset. The tick of a release is
+the tick count when the descriptor leaves ``out_data``. The added tick covers
+a descriptor that was charged in the tick before it left.
+
+The model also checks the scheduler's shares. Each dequeued packet counts
+as its length divided by its bearer's effective quantum. Between two bearers
+a and b of a session that are both backlogged, the count of a may exceed the
+count of b by at most 2 + La / Qa + 16,383 / Qb, where Qa and Qb are the
+effective quanta and La is the longest packet served on a.
+
+Timing wheel
+------------
+
+The wheel has WHEEL_SLOTS slots, each a 128-bit session bitmap in registers,
+and one due bitmap. On each tick the slot of ``now mod WHEEL_SLOTS`` is ORed
+into the due bitmap and cleared. WHEEL_SLOTS can be 32 to 128. Its value is
+set from trial synthesis (slice micro-architecture, section Timing wheel),
+because the slots are the largest group of registers in the slice.
+
+A session whose level is negative after an operation is inserted at slot
+``now + min(WHEEL_SLOTS - 1, ceil(need / rate))``, where ``need`` is the
+bytes that bring the level back to 0. A pipelined divider outside the loop
+gives the saturating quotient. The horizon is therefore WHEEL_SLOTS - 1
+ticks. A session that has not refilled when it is released is inserted again.
+The slot count changes how often a long wait is re-inserted, not the
+throughput, because a release costs one bucket operation at most once per
+horizon.
+
+A refresh walker runs one refresh operation per tick, on session
+``tick count mod 128``, so every session is refreshed every 128 ticks. The
+elapsed time is exact only while ``now - last`` stays below 256 = 2^N, with
+N = 8 the width of ``last``. A refresh every 2^(N-1) ticks leaves 128 ticks
+of margin for a refresh that waits for the port, for a session held by the
+scheduler and for long egress back-pressure. Because 128 is a power of two,
+the walker takes its session from the low 7 bits of the tick count, without
+a counter of its own. The smallest TICK_PERIOD of 16 cycles limits the
+walker to one session port cycle in 16.
+
+Deficit round-robin
+-------------------
+
+Each bearer has one 64-bit word in one of the two bearer SRAMs.
+
+======= ================== ======= =====================================
+Bits    Field              Width   Unit
+======= ================== ======= =====================================
+8:0     head entry         9       descriptor entry
+17:9    tail entry         9       descriptor entry
+27:18   count              10      descriptors, 0 to 512
+44:28   deficit            17      bytes
+60:45   quantum            16      bytes, 0 to 65,535, set by BEARER_CONFIG
+62:61   overhead select    2       reserved for the late change
+63      spare              1
+======= ================== ======= =====================================
+
+The scheduler takes due sessions by rotating priority into a working set of
+at least three sessions, so one session waits for its charge while another
+is served. It visits the backlogged bearers of a session in ascending order
+modulo 4, starting from the current bearer in the session word.
+
+At the start of a visit it adds the effective quantum to the bearer's
+deficit. The effective quantum is ``max(quantum, 16,638)``, the largest
+length plus the largest overhead. While the deficit covers the head packet's
+charge and the level is not negative, it dequeues the head packet, subtracts
+the charge from the deficit and charges the bucket. Every visit to a
+backlogged bearer therefore dequeues at least one packet, whatever quantum
+you set, including 0. When a bearer's queue empties, its deficit is cleared.
+
+When the level turns negative, the session goes back into the wheel. Its
+current bearer and the visit-open bit are kept in the session word, so the
+next service resumes the open visit without a new quantum. A session with
+no backlog leaves shaping.
+
+The deficit stays below 65,535 + 16,638 = 82,173 bytes, because a quantum is
+added only when the deficit is below the head packet's charge. The 17-bit
+field holds it.
+
+Init
+----
+
+After reset each slice clears its session SRAM (128 words) and its two bearer
+SRAMs (256 words each), and links its 512 descriptor entries into the free
+list. The four descriptor banks are linked in parallel, 128 rows each, and
+the two bearer SRAMs are cleared in parallel. The bearer SRAMs set the
+length at 256 cycles, and the init ends within 300 cycles of the slice's
+reset. The slice then returns its 8 ingress credits and answers the
+configuration request that it has held.
+
+Back-pressure and head-of-line blocking
+---------------------------------------
+
+The block back-pressures with credits, never with a ready wire across the
+die. A descriptor that must be queued starts only when a free descriptor
+entry is reserved for it. When the slice's store is full, the descriptor
+waits in the input FIFO, the slice returns no credits, and the top's head
+descriptor for that slice waits, which stops ``in_ready`` for every context.
+A held session therefore stalls the whole ingress once its slice's 512
+entries are used. This includes a session held by a rate of 0 and traffic to
+a context that you have not configured. ``out_ready`` held low fills the
+egress buffers and the slices' egress FIFOs and stops the scheduler and
+ingress in the same way.
+
+Throughput and latency
+----------------------
+
+==================================================== ============ ==========
+Figure                                               Target       Where measured
+==================================================== ============ ==========
+descriptors accepted per 1,000 cycles, top           at least     top bench, workload run
+                                                     1,000
+descriptors released per 1,000 cycles, top           at least     top bench, workload run
+                                                     1,000
+enqueues per 1,000 cycles, one slice, one bearer     at least 250 slice bench, workload run
+dequeues per 1,000 cycles, one slice, one bearer     at least 250 slice bench, workload run
+ingress to ``out_valid``, tokens, empty queue        at most 10   top bench, latency run
+==================================================== ============ ==========
+
+The latency budget is 2 cycles at the top's ingress, 5 in the slice and 2 at
+the top's egress, 9 in all. The top-level micro-architecture, section
+Descriptor pipeline, and the slice micro-architecture give the cycle tables,
+including the scheduler's table of one dequeue every 4 cycles.
+
+Clocks, modes and reset
+-----------------------
+
+========= ======== ========== ==================================================
+Clock     Port     Period     Use
+========= ======== ========== ==================================================
+core      clk      1.111 ns   every register but the AXI slave
+AXI       axi_clk  2.222 ns   AXI4-Lite slave, divided outside, every rising edge
+                              on a rising edge of ``clk``
+scan      both     10 ns      scan shift, 100 MHz
+========= ======== ========== ==================================================
+
+The two functional clocks are timed together, with no clock group or false
+path between them, and their trees are balanced to each other. Setup and
+hold uncertainty are 33 ps and 8 ps on every clock. Setup is signed off at
+SS 0.63 V 100 C and hold at SS and FF, with 5% derates on cells and nets
+and 10% on the SRAMs, which have a typical view only.
+
+There are two modes. In ``func``, ``scan_en`` is held at 0. In ``shift``,
+both clock ports carry the 100 MHz scan clock and ``scan_en`` is timed as
+data. Every register is a scan register. Each slice has 4 chains, and the
+top has 16, each of which passes two slice chains and a share of the top's
+registers.
+
+Clock gating uses one wrapper ``ambr_clock_gate`` around the ASAP7
+integrated clock gate, with its test enable on ``scan_en``. The wheel slots,
+the scheduler's working set, the statistics counters and the AXI registers
+are gated. The packet-buffer stages are never gated.
+
+``rst_n`` is the only reset. The top stretches it to at least 16 cycles and
+resets its own logic and the slices in the same cycle. The interface
+specification, section Reset, gives what a reset does at the ports.
+
+Memories
+--------
+
+============================ ==================== ===== ========= ====================================
+Use                          Macro                Count Ports     Word
+============================ ==================== ===== ========= ====================================
+session state                fakeram7_128x64      1     1RW       session word
+bearer queue state           fakeram_256x64       2     1RW       bearer word, bank
+                                                                  ``session[0] ^ bearer[0]``
+descriptors and free list    fakeregfile_128x64   4     1R1W,     ``{next[8:0], descriptor[45:0]}``,
+                                                        bit mask  bank ``entry[8:7]``
+============================ ==================== ===== ========= ====================================
+
+Each slice has 7 macros, 56 in all. Every read returns its word in the cycle
+after the address. A read of a register-file row in the cycle in which that
+row is written returns the old word. The bearer bank is chosen by
+``session[0] ^ bearer[0]`` so that traffic on one bearer of many sessions
+spreads over both banks.
+
+Each single-port SRAM gives at most 4 accesses in 4 cycles. A 4-bit backlog
+map per session in registers tells whether a bearer queue is empty and which
+bearers the scheduler visits, without an SRAM read. A queued enqueue reads the
+session word and does not write it. The scheduler holds a session's word from
+release to reinsertion, with one read and one write per service. The slice
+micro-architecture, section Memory ports, gives the accesses of every
+operation and shows each port within 4 in 4 cycles at one enqueue and one
+dequeue every 4 cycles, with all traffic on one bearer.
+
+Port budgets
+------------
+
+Every slice port is driven by a register or drives one, with at most one gate
+between. The cycle of 1.111 ns is split between the levels at every slice
+port:
+
+=========== ====== ========= =============================================
+Level       Share  Budget    Covers
+=========== ====== ========= =============================================
+top         65%    722 ps    spine and M7 wiring, repeaters, the top's
+                             register and the top's uncertainty
+slice       35%    389 ps    clock-to-output or setup, one gate and the
+                             route between the pin and its register
+=========== ====== ========= =============================================
+
+Both budgets count from the mean clock arrival at each level's registers, so
+insertion delay cancels for port registers near the mean. The top's tree
+therefore delivers each slice's clock pin early by that slice's insertion
+delay, and keeps the top's port registers within 5% of the period of the
+mean. The top takes the larger share because its wires span the die, while a
+slice's port register sits beside its pin. The budgets at the block's own
+ports are given in the integration notes.
+
+IR drop
+-------
+
+The static drop is limited to 3% of the supply on each rail, and the drops
+of the two levels add. The limit is split as follows:
+
+=========== ======= ============ =============================================
+Level       Share   At 0.7 V     Path
+=========== ======= ============ =============================================
+slice       0.5%    3.5 mV       M6 supply pins down to the M1 rails
+top         2.5%    17.5 mV      bumps through M9 and M8, M7 down to the
+                                 slices' M6 pins and the top's own rails
+=========== ======= ============ =============================================
+
+The top takes the larger share because its mesh carries the current of all
+eight slices from the bumps, while a slice is fed over its whole area through
+the M7 joints on its M6 straps, so its current flows only a short way. The
+analysis assumes 4 mW per SRAM, as an estimate. Each level's sign-off run
+measures its own drop.
+
+Floorplan
+---------
+
+================================ ============================================
+Item                             Plan
+================================ ============================================
+die                              about 430 x 290 um, long side east-west
+slices                           two rows of four, about 100 x 136 um each,
+                                 54% starting utilization
+north row                        ``u_slice0`` to ``u_slice3``, R0
+south row                        ``u_slice4`` to ``u_slice7``, MX, so their
+                                 pins face the spine
+spine                            12 um tall between the rows, with the
+                                 distribution bus, egress merge and
+                                 packet-buffer stages
+channels between columns         at most 12 um
+west strip                       about 12 um, ingress, AXI, reset and scan
+east strip                       about 8 um, egress merge and skid
+pin edges                        ingress, AXI, clocks, reset and scan west,
+                                 egress east, ``pb_in`` north, ``pb_out`` south
+routing                          slices M1 to M6, top M1 to M7 in its own
+                                 regions and M7 alone over the slices,
+                                 M8 and M9 supplies only
+================================ ============================================
+
+Bit i of the packet-buffer bus runs on M7 from its north pin over a north-row
+slice to the spine, through both stages, and on M7 over a south-row slice to
+its south pin, at one x. The floorplan document derives the outline, the
+macro places and the pin order.
+
+Threshold voltage
+-----------------
+
+LVT cells are used first. SLVT cells are used only on paths that need them,
+and they make up at most 25% of the cells at each level.
+
+The late change
+---------------
+
+After closure, the bucket and the deficit will both charge ``length +
+overhead[select]``, with four overheads set by software and a 2-bit select
+per bearer. The frozen design reserves the following:
+
+* the select in bits 62:61 of the bearer word, written and read back as
+  BEARER_CONFIG[17:16],
+* the four overhead words OVERHEAD[0] to OVERHEAD[3] in each slice window,
+* the bearer word of every ingress operation, read in the same cycle as the
+  session word and carried to the stage ahead of the loop, so the select is
+  there for a passing packet,
+* slack in the stage ahead of the loop, where the adder goes beside the
+  refill multiplier,
+* a low-density region around that stage and the scheduler's charge logic,
+* an effective quantum and a level range that already cover the largest
+  overhead of 255 bytes.
+
+The change keeps the slice outline, pins and SRAM placement, and moves or
+resizes at most 5% of the slice's standard cells. It is made as an ECO
+(integration notes, section Late change).
+
+Targets
+-------
+
+================================== ============================== ===============================
+Target                             Value                          Where measured
+================================== ============================== ===============================
+core clock                         900 MHz, SS 0.63 V 100 C       sign-off timing, each level,
+                                                                  and flat timing across both
+hold                               SS and FF                      sign-off timing, flat timing
+AXI4-Lite clock                    450 MHz, synchronous           sign-off timing, top
+scan shift                         100 MHz                        sign-off timing, shift mode
+uncertainty                        33 ps setup, 8 ps hold         sign-off SDC check
+ingress, egress ports              500 ps, 450 ps                 sign-off timing, top
+packet-buffer ports                610 ps each end                sign-off timing, top
+AXI4-Lite ports                    1,000 ps                       sign-off timing, top
+slice ports                        389 ps of 1.111 ns             sign-off timing, slice
+top side of slice ports            722 ps of 1.111 ns             flat timing across both levels
+outline                            about 1.5:1, long side         floorplan check in CI
+                                   east-west, 54% starting
+                                   utilization per slice
+channels                           at most 12 um                  floorplan check in CI
+SLVT share                         at most 25% of cells           Vt script, each level
+IR drop                            slice 0.5%, top 2.5%, 3% in    sign-off IR, each level
+                                   all
+throughput, top                    1 descriptor per cycle         top bench, workload run
+throughput, slice                  1 enqueue and 1 dequeue        slice bench, workload run
+                                   per 4 cycles
+latency                            at most 10 cycles              top bench, latency run
+full scan                          4 chains per slice, 16 at      scan shift simulation
+                                   the top
+reset                              no unknown control output      four-state simulation
+                                   after reset
+ECO                                at most 5% of slice cells      ECO sign-off, frozen table
+                                   moved or resized
+================================== ============================== ===============================
