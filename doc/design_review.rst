@@ -1,0 +1,220 @@
+Design review
+=============
+
+The plan of Liger-AMBR was reviewed before design work by reviewers who had
+no part in it and had only the requirements and the plan. They worked
+concrete cases through it and reported each fault with a case that fails.
+The plan was then fixed, and a second review of the fixed plan found six
+more cases. This table keeps every finding, the fix in the design, and the
+bench run or flow run that covers it.
+
+Severity is high when the fault loses or corrupts descriptors, stops the
+block, breaks the AMBR bound or misses a target, and medium when the block
+keeps running with a wrong share or a late change that cannot be made in
+place. A status of "planned" means that the run is written down but has not
+passed yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 29 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - Two operations of one session, two cycles apart, both read the level
+       from the SRAM before the first has written it back. The first charge
+       is lost, or the refill is counted twice. A rate write is overwritten
+       by a write-back in flight.
+     - high
+     - Every stage from the read to the completed write-back forwards the
+       session word, matched on session, and a forwarded operation takes its
+       refill from the forwarded tick. Configuration goes through the same
+       pipeline. The forwarding select is inside the one-cycle loop.
+     - slice bench, run test=dr1 (sequences A-A, A-B-A and A-B-C-A across a
+       tick, with a rate write between them)
+     - planned
+   * - DR-2
+     - One enqueue and one dequeue every 4 cycles, each reading and writing
+       the session word, use all 4 port cycles of the session SRAM. With all
+       traffic on bearer 0, one bearer bank needs 5 to 6 accesses in 4
+       cycles.
+     - high
+     - Backlog map in registers, no session write for a queued enqueue, the
+       scheduler holds the session word through a service, bearer words read
+       and written only when needed, bearer bank chosen by
+       ``session[0] ^ bearer[0]``. The slice micro-architecture carries the
+       access table.
+     - slice bench, run test=workload, all traffic on bearer 0, at least 250
+       enqueues and 250 dequeues per 1,000 cycles
+     - planned
+   * - DR-3
+     - A scheduler that serves one session at a time takes 8 to 11 cycles
+       per session when each service dequeues one packet, which misses one
+       dequeue every 4 cycles.
+     - high
+     - Pipelined scheduler with a working set of at least three sessions.
+       The slice micro-architecture carries the cycle table.
+     - slice bench, run test=workload with one packet per service
+     - planned
+   * - DR-4
+     - An enqueue and the scheduler both hold a copy of one bearer word. The
+       scheduler's write-back overwrites the enqueue's new tail and count,
+       and the entry leaks from the free list. A quantum or select write in
+       service is lost in the same way.
+     - high
+     - One ordered path per slice for enqueue updates, scheduler loads and
+       write-backs and configuration writes, with session-matched
+       forwarding. See also S-1.
+     - slice bench, run test=dr4 (enqueue in the cycle of release and during
+       service, quantum and select writes under traffic). Every run ends
+       with the conservation check and 512 free entries.
+     - planned
+   * - DR-5
+     - A 4:1 round-robin over columns with slices 0, 4 and 1 backlogged gives
+       shares of 1/4, 1/4 and 1/2.
+     - medium
+     - Each column reports how many of its slices hold data, and the east
+       merge grants a column once per backlogged slice in it.
+     - top bench, run test=fairness with 3 and with 5 slices backlogged,
+       shares equal within one descriptor per round
+     - planned
+   * - DR-6
+     - An AXI write to a slice in the first cycle after reset is cleared by
+       the slice's init or dropped by a slice in reset, and its response
+       never comes.
+     - high
+     - A slice holds a request during init and answers every request once.
+       The top holds each request until the answer. STATUS shows each
+       slice's init.
+     - top bench, run test=dr6 (write and read-back in the first cycle after
+       reset and during init)
+     - planned
+   * - DR-7
+     - A session charged to -16,383 bytes idles exactly 256 ticks. Its
+       elapsed time reads 0, and its next packet is held. Long egress
+       back-pressure does the same.
+     - medium
+     - A refresh walker runs one operation on every session every 128 ticks
+       (specification, section Timing wheel).
+     - slice bench, run test=dr7 (idle for 256 ticks, then one packet, which
+       passes)
+     - planned
+   * - DR-8
+     - Quantum 0 after init never dequeues, so the store fills and
+       head-of-line blocking stops every context. Quantum 64 against
+       16,383-byte packets needs 256 rounds per packet. Rate 0 leaves the
+       wheel slot undefined.
+     - high
+     - Effective quantum of at least 16,638 bytes, so every visit dequeues a
+       packet. Rate 0 holds the session at the horizon and sets a status
+       bit. The specification states that a held session stalls ingress
+       once the store is full.
+     - slice bench, run test=dr8 (unconfigured context, quantum 0 and 64
+       with 16,383-byte packets, rate 0)
+     - planned
+   * - DR-9
+     - 64 wheel slots give about 8,300 scan registers and 32,000 cells per
+       slice, which the first outline held at 69% instead of 54%.
+     - high
+     - WHEEL_SLOTS is set from trial synthesis within 32 to 128 for 24,000
+       cells, and the slice outline and die follow from 54% of the measured
+       area.
+     - trial synthesis per slot count, and the floorplan check of
+       utilization in CI
+     - planned
+   * - DR-10
+     - Read against the clock port, a pass-through bit and a slice output
+       each have too little of the cycle left for clock insertion and wire.
+     - high
+     - Port budgets count from the mean clock arrival at each level's
+       registers. The top's tree delivers each slice's clock pin early by
+       the slice's insertion and keeps its port registers within 5% of the
+       period of the mean.
+     - flat timing across both levels at SS and FF, and the sign-off clocks
+       check at the top
+     - planned
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 29 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S-1
+     - A session in service keeps receiving one descriptor every 4 cycles on
+       one bearer, so an enqueue of that session is always in flight. A
+       scheduler write-back that waits for it hangs the ordered path, and
+       one that lets enqueues pass starves until the store is full.
+     - high
+     - While a session is in the working set, its enqueues update the
+       scheduler's copy of the bearer word. The write-back takes its turn
+       without waiting, and later enqueues forward from it.
+     - slice bench, run test=s1 (one descriptor every 4 cycles to a session
+       in service)
+     - planned
+   * - S-2
+     - The scheduler holds a session's word while a packet on an empty
+       bearer of that session passes and writes the SRAM. The scheduler's
+       write-back then overwrites that charge. A refresh is lost in the same
+       way.
+     - high
+     - While the scheduler holds a session, its held copy is the only
+       current one. Passing, refresh and configuration operations read and
+       update it, and the final write-back stores it.
+     - slice bench, run test=s2 (pass on bearer 1 while bearer 0 is served,
+       level read back)
+     - planned
+   * - S-3
+     - Two bearers of a slow session are backlogged, and each service
+       dequeues one packet before the level turns negative. Every service
+       starts again at bearer 0, so bearer 1 starves.
+     - medium
+     - The session word keeps the current bearer and a visit-open bit, and
+       the next service resumes the open visit without a new quantum.
+     - slice bench, run test=s3, with the model's share check
+     - planned
+   * - S-4
+     - A passing packet never reads its bearer word, so the late change has
+       no overhead select ahead of the loop for it.
+     - medium
+     - Every ingress operation reads its session and bearer words in the
+       same cycle and carries the bearer word to the stage ahead of the
+       loop. The access table counts this read.
+     - slice bench, run test=workload at the sustained rate with the read in
+       place, and the late change's own sign-off
+     - planned
+   * - S-5
+     - A rate or burst write is undone by the next packet of that session,
+       which read the old word and writes back the old rate.
+     - high
+     - The whole session word is forwarded from every stage up to the
+       completed write-back, and refill and cap use the forwarded rate and
+       burst.
+     - slice bench, run test=dr1 (rate write between operations of one
+       session)
+     - planned
+   * - S-6
+     - A one-cycle ``rst_n`` is missed by the ``axi_clk`` registers, so an
+       open read hangs. A slice that leaves reset after the top returns an
+       old credit, and the top counts 9 credits for 8 places.
+     - high
+     - The top stretches every reset to 16 cycles after ``rst_n`` rises and
+       resets its own logic and the slices in the same cycle. Every ready
+       output stays low until the stretch ends.
+     - top bench, run test=reset (one-cycle reset in mid-traffic, then an
+       access in the first cycle after it)
+     - planned
