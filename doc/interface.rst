@@ -171,10 +171,9 @@ the write is taken first and the read follows after the write's response.
 
 An access to a global register completes within 4 ``axi_clk`` cycles after
 it is taken. An access to a slice window completes after the slice has
-answered it. The
-slice answers a write once the write is ordered ahead of every later
-operation of its session or bearer, so a descriptor that you present after
-the write response is always shaped with the new value.
+answered it. The slice answers a write once the write is ordered ahead of
+every later operation of its session or bearer, so a descriptor that you
+present after the write response is always shaped with the new value.
 
 Responses
 ~~~~~~~~~
