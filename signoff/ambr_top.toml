@@ -1,0 +1,51 @@
+# Liger-AMBR top level (ambr_top)
+include = "signoff/ambr_top.limits.toml"
+design = "design.json"
+# Eight hardened slices and 207,000 cells in all: tools get four times their time.
+patience = 4
+
+[files]
+synth = "build/synth/ambr_top/ambr_top.v"
+def = "build/pnr/ambr_top/results/asap7/ambr_top/base/6_final.def"
+gds = "build/pnr/ambr_top/results/asap7/ambr_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ambr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ambr_top.shift.sdc"]
+
+# The hardened slice: views from its own layout, one timing view per corner.
+[[macro]]
+name = "ambr_slice"
+lef = "build/pnr/ambr_slice/views/ambr_slice.lef"
+gds = "build/pnr/ambr_slice/views/ambr_slice.gds"
+lib = { slow = "build/pnr/ambr_slice/views/ambr_slice_slow.lib", typical = "build/pnr/ambr_slice/views/ambr_slice_typical.lib", fast = "build/pnr/ambr_slice/views/ambr_slice_fast.lib" }
+
+# SRAMs inside each slice: the kit's abstracts and typical timing, the project's simulation models.
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
+model = ["model/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["model/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["model/fakeregfile_128x64.sv"]
+
+# Scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds scan_en at 0"
