@@ -46,8 +46,7 @@ package ambr_pkg;
 
   // Session word, bits 63 down to 0; level is two's complement
   typedef struct packed {
-    logic visit_open;
-    logic [BEARER_BITS-1:0] bearer;
+    logic [2:0] reserved;
     logic [TICK_BITS-1:0] last;
     logic [RATE_BITS-1:0] rate;
     logic [BURST_BITS-1:0] burst;
@@ -56,7 +55,7 @@ package ambr_pkg;
 
   // Bearer word, bits 63 down to 0
   typedef struct packed {
-    logic spare;
+    logic visit_open;
     logic [SELECT_BITS-1:0] select;
     logic [QUANTUM_BITS-1:0] quantum;
     logic [DEFICIT_BITS-1:0] deficit;

@@ -1,0 +1,435 @@
+Slice micro-architecture
+========================
+
+The slice ``ambr_slice`` shapes 128 sessions of up to four bearers each.
+It takes descriptors from the top through an input FIFO, runs one bucket
+operation per descriptor on its session, and either releases the descriptor
+at once or links it into its bearer queue. A deficit round-robin scheduler
+takes sessions from a timing wheel as their tokens refill and dequeues their
+packets. Released and dequeued descriptors leave through an egress FIFO under
+the top's credits.
+
+Every session and bearer operation passes through one ordered pipeline of
+four stages beside the SRAMs. The pipeline takes one operation per cycle, and
+each stage forwards what it holds to the operations behind it, so no
+operation ever waits for an older one of the same session or bearer.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``slc_ingress``
+     - Input register, input FIFO of 8 descriptors and the ingress credits.
+   * - ``slc_issue``
+     - Chooses one operation per cycle, drives the SRAM read ports and keeps
+       the operation of each pipeline stage.
+   * - ``slc_bucket``
+     - Session SRAM, the working set's session words, forwarding of the
+       session word, the refill multiplier and the one-cycle loop.
+   * - ``slc_bqm``
+     - Bearer SRAMs, the working set's bearer words, forwarding of the bearer
+       word, queue updates and the backlog map.
+   * - ``slc_dstore``
+     - Four descriptor register files, the free list, links and head reads.
+   * - ``slc_drr``
+     - Working set of 4 sessions, the deficit round-robin and the current
+       bearer of every session.
+   * - ``slc_wheel``
+     - Tick counter, timing wheel, due bitmap, divider and refresh requests.
+   * - ``slc_egress``
+     - Egress FIFO, output register and egress credits.
+   * - ``slc_cfg``
+     - Request register, register decode, statistics counters, init
+       sequencer and answers.
+
+Pipeline
+--------
+
+An operation passes four stages. The table counts cycles from the cycle in
+which ``in_valid`` is high at the slice port, for a descriptor whose session
+has tokens and whose bearer queue is empty, with no other traffic.
+
+===== ========= ===================================================================
+Cycle Stage     What happens
+===== ========= ===================================================================
+0     port      ``in_valid`` and ``in_data`` are high. The input register takes
+                them at the end of the cycle.
+1     issue     The arbiter chooses the operation. The session SRAM and the
+                bearer SRAM of the descriptor's bank are read. A descriptor entry
+                is taken from the free list and the descriptor is written into it.
+2     read      SRAM data arrives and the forwarding select picks the newest copy
+                of both words. ``elapsed = now - last`` and ``refill = elapsed *
+                rate`` are formed, and the charge (the length) is taken.
+3     loop      ``capped = min(level + refill, burst)``, the sign test, the pass
+                decision and ``level = capped - charge``. The bearer word is
+                updated in the same cycle.
+4     write     Session and bearer words are written back, queue links and free
+                list pushes are written, and a passed descriptor enters the
+                output register at the end of the cycle.
+5     output    ``out_valid`` is high.
+===== ========= ===================================================================
+
+The slice part of the latency is therefore 5 cycles: input register, SRAM
+read, refill, loop and output register. With the top's 2 cycles at ingress and
+2 at egress a descriptor leaves ``out_data`` 9 cycles after its acceptance.
+
+Every input port drives a register directly, and every output port is the
+output of a register. The port paths therefore hold no logic.
+
+Operations
+----------
+
+=========== ================================= =============================================
+Operation   Started by                        Effect at the write stage
+=========== ================================= =============================================
+enqueue     a descriptor in the input FIFO    pass: charge the level and release. Queue:
+                                              link the entry at the bearer's tail, set the
+                                              backlog bit and put the session into the
+                                              wheel if it is in neither the wheel nor
+                                              service.
+load        the scheduler, for a due session  level not negative and backlog present: the
+                                              session and its first bearer word enter the
+                                              working set. Otherwise the session goes back
+                                              into the wheel, or leaves shaping.
+dequeue     the scheduler, for a held session charge the head packet, unlink it and release
+                                              it, or end the visit, or end the service.
+switch      the scheduler, at the end of a    write the held bearer word back and hold the
+            visit                             next backlogged bearer's word instead.
+refresh     the walker, once per tick         write ``capped`` and ``last = now``.
+config      a configuration request           read or write a session or bearer word.
+=========== ================================= =============================================
+
+Every operation has a session. Enqueue, load, dequeue, switch and the bearer
+configuration operations also have a bearer. The refresh and the session
+configuration operations have none.
+
+Forwarding
+----------
+
+Each stage from read to write holds the whole session word and, if the
+operation has a bearer, the whole bearer word, as that operation leaves
+them. An operation at the read stage takes its words from the first of these
+sources that matches:
+
+#. the operation one stage ahead, at the loop stage, with the same session
+   (or the same session and bearer for the bearer word),
+#. the operation two stages ahead, at the write stage,
+#. the working set, when it holds the session (or the session and bearer),
+#. the SRAM data.
+
+When source 1 matches, the older operation's result is not ready yet. The
+read stage then takes ``last``, ``rate`` and ``burst`` from it, which gives
+``elapsed`` of 0, or 1 if a tick came between the two operations. The level
+and the bearer word are taken one cycle later, at the loop stage, from the
+older operation's loop result in the write-stage register. This path is the
+one-cycle loop, and its select is inside the loop's budget. The multiplier
+works on forwarded or read values at the read stage, outside the loop.
+
+Because the whole session word is forwarded, a rate or burst written by a
+configuration operation is used by every later operation of the session, and
+no later write-back can restore the old values (design review, case S-5). An
+operation that does not write its word, such as a queued enqueue, still
+forwards the capped level with ``last = now``. This is the same state as the
+word in the SRAM, because the refill from the older ``last`` gives the same
+capped level.
+
+An SRAM read is issued at the issue stage for every operation that may need
+the SRAM copy. An operation never stalls between stages.
+
+Held sessions
+-------------
+
+The working set holds up to 4 sessions in service. For each it holds the
+session word and the bearer word of the bearer in service. The load
+operation fills an entry at its write stage, and the dequeue that ends the
+service writes both words back to the SRAMs at its write stage and frees
+the entry.
+
+While the working set holds a session, its held words are the only current
+copies (design review, case S-2). Every operation of that session reads the
+held words at the read stage and writes them at the write stage, instead of
+the SRAM. A packet that passes on another bearer therefore charges the held
+level, a refresh refills the held level, and a configuration write changes
+the held rate and burst. The final write-back stores all of them.
+
+Whether a session is held is decided at the read stage and again at the write
+stage, from the working set at that time. The load and the final write-back
+change it only at their own write stage, so an operation behind them sees
+either their result through forwarding or the new holder.
+
+Ordered bearer path
+-------------------
+
+Enqueue updates, scheduler loads, dequeues, switches and bearer
+configuration writes all pass through the same pipeline, with the bearer word
+forwarded on session and bearer. There is no second copy of a bearer word
+that can fall behind (design review, DR-4).
+
+An enqueue to a bearer held in the working set links the descriptor and
+updates the held word, not the SRAM (design review, case S-1). The write-back
+of a held bearer word is an operation in order like any other, so it never
+waits for enqueues in flight. An enqueue behind it takes the written word by
+forwarding and then writes the SRAM.
+
+A 4-bit backlog map per session, in registers, is set when an enqueue queues
+on a bearer and cleared when a dequeue empties it. An enqueue passes when the
+level is not negative and its bearer's backlog bit is clear, and no queued
+enqueue of the same bearer is at the write stage. Descriptors of one bearer
+therefore leave in their order of arrival.
+
+Deficit round-robin
+-------------------
+
+The scheduler takes a due session by rotating priority whenever an entry of
+its working set is free, and starts a load. A due session is taken in the
+cycle after it becomes due when an entry is free.
+
+Each session has a current bearer in registers beside the backlog map. The
+load reads the bearer word of the first backlogged bearer at or after the
+current bearer, in the same cycle as the session word. A visit to a bearer is
+open while bit 63 of its bearer word is set.
+
+The current bearer is kept in registers rather than in the session word,
+because the load reads the bearer word in the same cycle as the session word,
+before the session word arrives. Bits 63:61 of the session word are written
+as 0.
+
+For each dequeue the scheduler reads the head entry of the held bearer at the
+issue stage. At the loop stage the dequeue does the following:
+
+#. ``quantum_eff = max(quantum, 16,638)``.
+#. If the visit is not open, the deficit grows by ``quantum_eff`` and the
+   visit opens.
+#. The packet is dequeued when the level is not negative and the deficit
+   covers the charge. The deficit loses the charge, the level is charged,
+   and the head moves to the entry's next.
+#. When the queue empties, the deficit is cleared and the visit ends.
+#. When the deficit does not cover the charge, the visit ends and the deficit
+   is kept.
+
+After a visit ends, the scheduler moves to the next backlogged bearer after
+it, modulo 4, with a switch operation. When that is the same bearer, a new
+visit starts without a switch. A service ends when a dequeue finds the level
+negative, when the level turns negative after a charge, or when the session
+has no backlog left. The session then goes back into the wheel if it has
+backlog.
+
+At the end of a service the current bearer is kept if its visit is open, and
+otherwise moves to the next bearer. The open bit stays in the bearer word, so
+the next service resumes the open visit without a new quantum (design
+review, case S-3).
+
+The scheduler issues a dequeue of an entry in the cycle in which that
+entry's previous operation is at the write stage, with the new head taken
+from that stage. One session alone therefore dequeues one packet every 3
+cycles.
+
+Bearer read of every ingress operation
+--------------------------------------
+
+Every enqueue reads its session word and its bearer word in the issue cycle
+(design review, case S-4). The bearer word reaches the read stage, ahead of
+the loop, with the select in bits 62:61. The late change forms ``length +
+overhead[select]`` there, beside the refill multiplier, and the loop takes
+the sum as its charge. In the frozen design the charge is the length.
+
+Timing wheel
+------------
+
+The wheel holds WHEEL_SLOTS - 1 slot bitmaps of 128 sessions in registers
+and the due bitmap. The default of WHEEL_SLOTS is 64, and 32 to 128 are
+legal. The slots move one place toward the due bitmap on every tick, and the
+nearest slot is ORed into the due bitmap. Slot d therefore falls due d ticks
+after its insertion, as in a wheel that reads the slot of ``now mod
+WHEEL_SLOTS``.
+
+A session that needs ``need`` bytes to reach a level of 0 is inserted at
+``d = min(WHEEL_SLOTS - 1, ceil(need / rate))`` ticks. A pipelined divider of
+4 stages, outside the loop, gives the saturating quotient. A rate of 0 gives
+``d = WHEEL_SLOTS - 1`` and sets the rate-zero bit of SLICE_STATUS. A session
+that must go into the wheel with ``need`` of 0 goes straight into the due
+bitmap.
+
+The refresh walker starts one refresh operation on session ``now mod 128``
+after every tick. It has priority over descriptors and the scheduler, so it
+always starts within a few cycles of its tick.
+
+Descriptor store
+----------------
+
+The store holds 512 entries in four register files, bank ``entry[8:7]`` and
+row ``entry[6:0]``. An entry word is ``{next[8:0], descriptor[45:0], 9 spare
+bits}``. The free list is linked through the next field. Its head and the
+head's next are kept in registers, so an entry can be taken in every cycle.
+A read of the new head's next refills the register.
+
+An enqueue takes the head of the free list at the issue stage and writes its
+descriptor into it. A queued enqueue links the entry to the bearer's tail at
+the write stage with a masked write of the tail's next field. A passing
+enqueue and every dequeue return their entry to the free list at the write
+stage with a masked write of its next field. An enqueue starts only while an
+entry is free, so a descriptor that must be queued always has its entry.
+
+Memory ports
+------------
+
+======================== ====================== ============================ ================
+Operation                Session SRAM           Bearer SRAM                  Descriptor store
+======================== ====================== ============================ ================
+enqueue, passing         read, write            read                         write, write
+enqueue, queued          read                   read, write                  write, write
+enqueue, queued, held    read                   read                         write, write
+load                     read                   read                         none
+dequeue                  none                   none                         read, write
+dequeue ending service   write                  write                        read, write
+switch                   none                   read, write                  none
+refresh                  read, write            none                         none
+configuration            read, and write        read, and write for a        none
+                         for a session write    bearer write
+free-list refill         none                   none                         read
+======================== ====================== ============================ ================
+
+All reads are issued at the issue stage and all writes at the write stage. A
+held session's words are written to the working set, not to the SRAM. An
+operation starts in the first cycle in which each port it needs is free. A
+write at the write stage has priority, and a dequeue's head read has
+priority over the free-list refill.
+
+At one enqueue and one dequeue every 4 cycles, with all traffic on bearer 0
+and every service dequeuing one packet (design review, DR-2 and DR-3), the
+ports are used as follows in each 4 cycles:
+
+================== ======================================== =======
+Port               Accesses                                 In 4
+================== ======================================== =======
+session SRAM       enqueue read, load read, final write     3
+bearer SRAM bank   enqueue read and write, load read, final 4
+                   write, all in one bank when the sessions
+                   have the same ``session[0]``
+descriptor reads   head read, free-list refill              2
+descriptor writes  descriptor, link, free-list push         3
+issue slot         enqueue, load, dequeue                   3
+================== ======================================== =======
+
+When the sessions spread over both bearer banks, each bank sees 2 accesses.
+When one session is held in service and takes all the traffic, an enqueue
+reads the session SRAM and the bearer SRAM once each, and a dequeue uses
+neither.
+
+Configuration requests, refresh operations and switches take the cycles left
+over.
+
+Scheduler cycle table
+---------------------
+
+The table follows the steady state of design review DR-3, where every
+service dequeues one packet and the level then turns negative. Sessions A, B,
+C and D fall due one after another, each takes its own working-set entry, and
+a descriptor arrives every 4 cycles. Each operation is shown at its issue
+cycle and reaches the write stage 3 cycles later.
+
+===== =========== ==============================================================
+Cycle Issue       Working set and write stage
+===== =========== ==============================================================
+0     enqueue     A taken from the due bitmap
+1     load A
+2
+3     dequeue     the session before A
+4     enqueue     B taken. Load A at the write stage, A held.
+5     load B
+6
+7     dequeue A
+8     enqueue     C taken. B held.
+9     load C
+10                dequeue A at the write stage. A's level turns negative, both
+                  words are written back, A goes to the divider and its entry
+                  is free.
+11    dequeue B
+12    enqueue     D taken. C held.
+13    load D
+14                B written back and its entry free
+===== =========== ==============================================================
+
+In this pattern the session SRAM is read in cycles 0 and 1 and written in
+cycle 2 of every 4, and the bearer bank is read in cycles 0 and 1 and written
+in cycles 2 and 3, so no operation waits for a port. A service holds its entry
+for 11 cycles, from the cycle it is taken to its write-back. One service every
+4 cycles keeps 3 entries busy, and the fourth entry absorbs a service that
+needs a switch or waits for a port.
+
+Egress
+------
+
+Passed and dequeued descriptors reach the write stage at most one per cycle.
+A descriptor goes straight to the output register when the egress FIFO is
+empty and the slice holds an egress credit, and otherwise into the egress
+FIFO of 4 entries. The output register sends the FIFO's head, or the new
+descriptor, in every cycle in which the slice holds a credit.
+
+An enqueue or dequeue starts only when the egress FIFO has room for it and
+for every enqueue and dequeue in flight. ``out_credit`` held low therefore
+stops both, and the input FIFO and the working set fill.
+
+Init
+----
+
+The slice leaves reset into its init. For 256 cycles the init sequencer
+writes 0 to every session word and to every bearer word of both banks, and
+writes the next field ``entry + 1`` into every row of the four descriptor
+banks at once. It shifts the wheel's slots empty in the same time. The free
+list then starts at entry 0 with 512 entries. In the cycle after the last
+write the slice raises ``in_credit`` for 8 consecutive cycles. The init ends
+258 cycles after reset, within the 300 that the specification allows.
+
+The egress credit counter counts ``out_credit`` pulses from the first cycle
+after reset, also during the init.
+
+Configuration
+-------------
+
+The slice stores every request in a one-entry register, also during the init,
+and executes it once the init has ended (design review, DR-6). It answers each
+request with exactly one cycle of ``cfg_rsp_valid``. A request is executed as
+follows:
+
+====================== ==============================================================
+Words                  Execution and answer
+====================== ==============================================================
+SESSION_CONFIG,        a configuration operation through the pipeline, answered in the
+SESSION_STATE          cycle after its write stage
+BEARER_CONFIG          a configuration operation through the pipeline, answered in the
+                       cycle after its write stage
+OVERHEAD, SLICE_STATUS registers in ``slc_cfg``, answered 2 cycles after the request
+and the statistics
+other words            answered 2 cycles after the request, read data 0, nothing
+                       written
+====================== ==============================================================
+
+A configuration operation has priority over every other operation but the
+init. A write is answered after its write stage, so any operation that
+starts after the answer uses the new value.
+
+SESSION_STATE returns the level of the newest copy of the session word,
+without the refill since its last operation. SLICE_STATUS adds one bit to the
+interface's map: bit 16 is set when the slice has held a session at the
+horizon because its rate is 0. Writing 1 to bit 16 clears it.
+
+Clock gating
+------------
+
+The clock-gate wrapper sits in front of each wheel slot, each working-set
+entry and the statistics counters. Each gate opens only in the cycles in
+which its registers load. The test enable of every gate is ``scan_en``.
+
+========================= ===================== ========================================
+Group                     Gates                 Open when
+========================= ===================== ========================================
+wheel slots               WHEEL_SLOTS - 1       a tick, an insertion into the slot, init
+working-set session words 4                     the entry's session word is written
+working-set bearer words  4                     the entry's bearer word is written
+statistics counters       1                     any counter counts
+========================= ===================== ========================================
