@@ -292,8 +292,10 @@ In the table, s is a session (0 to 127) and b a bearer (0 to 3).
      - [7:0] encapsulation overhead k in bytes (0), k = 0 to 3.
    * - 0x108
      - SLICE_STATUS
-     - RO
+     - RO, [16] W1C
      - [9:0] free descriptor entries (512).
+       [16] the slice has held a session at the horizon because its rate is
+       0 (0, sticky). Writing 1 to bit 16 clears it.
    * - 0x110
      - STAT_ENQUEUED
      - RO

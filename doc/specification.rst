@@ -99,8 +99,7 @@ Bits    Field             Width   Unit and range                    Set by
 40:21   burst             20      bytes, 0 to 1,048,575             SESSION_CONFIG
 52:41   rate              12      bytes per tick, 0 to 4,095        SESSION_CONFIG
 60:53   last update tick  8       ticks, modulo 256                 bucket operations
-62:61   current bearer    2       bearer                            scheduler
-63      visit open        1                                         scheduler
+63:61   reserved          3       written as 0
 ======= ================= ======= ================================= ======================
 
 After init every field is 0.
@@ -146,9 +145,9 @@ same way and writes the level and ``last``. A refresh operation (section
 Timing wheel) writes ``capped`` and ``last`` and charges nothing.
 
 With rate 0 the refill is 0. A session that needs tokens and has rate 0 is
-inserted at the wheel's horizon, and its rate-zero hold is shown in
-SESSION_STATE and in the sticky STATUS bit of its slice. It stays held until
-you write a rate.
+inserted at the wheel's horizon and sets a sticky rate-zero bit of its slice
+(interface specification, sections Global registers and Slice registers). It
+is released and inserted again at every horizon until you write a rate.
 
 Every operation of a session is ordered. Each stage from the SRAM read to the
 completed write-back forwards the whole session word, matched on session, so
@@ -190,29 +189,30 @@ effective quanta and La is the longest packet served on a.
 Timing wheel
 ------------
 
-The wheel has WHEEL_SLOTS slots, each a 128-bit session bitmap in registers,
-and one due bitmap. On each tick the slot of ``now mod WHEEL_SLOTS`` is ORed
-into the due bitmap and cleared. WHEEL_SLOTS can be 32 to 128. Its value is
-set from trial synthesis (slice micro-architecture, section Timing wheel),
-because the slots are the largest group of registers in the slice.
+The wheel holds the sessions that wait for tokens, as 128-bit session
+bitmaps in registers, one per tick of delay, and a due bitmap. A session
+inserted with a delay of d ticks falls due d ticks later. WHEEL_SLOTS is 64
+by default and can be 32 to 128. Trial synthesis sets it (design review,
+DR-9), because the slots are the largest group of registers in the slice.
 
-A session whose level is negative after an operation is inserted at slot
-``now + min(WHEEL_SLOTS - 1, ceil(need / rate))``, where ``need`` is the
-bytes that bring the level back to 0. A pipelined divider outside the loop
+A session whose level is negative after an operation is inserted with a
+delay of ``min(WHEEL_SLOTS - 1, ceil(need / rate))`` ticks, where ``need``
+is the bytes that bring the level back to 0. A pipelined divider outside the loop
 gives the saturating quotient. The horizon is therefore WHEEL_SLOTS - 1
 ticks. A session that has not refilled when it is released is inserted again.
 The slot count changes how often a long wait is re-inserted, not the
 throughput, because a release costs one bucket operation at most once per
 horizon.
 
-A refresh walker runs one refresh operation per tick, on session
-``tick count mod 128``, so every session is refreshed every 128 ticks. The
+A refresh walker starts one refresh operation after every tick, on session
+``now mod 128``, so every session is refreshed every 128 ticks. The refresh
+has priority over descriptors and the scheduler. The
 elapsed time is exact only while ``now - last`` stays below 256 = 2^N, with
 N = 8 the width of ``last``. A refresh every 2^(N-1) ticks leaves 128 ticks
 of margin for a refresh that waits for the port, for a session held by the
 scheduler and for long egress back-pressure. Because 128 is a power of two,
-the walker takes its session from the low 7 bits of the tick count, without
-a counter of its own. The smallest TICK_PERIOD of 16 cycles limits the
+the walker takes its session from the low 7 bits of ``now``, without a
+counter of its own. The smallest TICK_PERIOD of 16 cycles limits the
 walker to one session port cycle in 16.
 
 Deficit round-robin
@@ -229,26 +229,35 @@ Bits    Field              Width   Unit
 44:28   deficit            17      bytes
 60:45   quantum            16      bytes, 0 to 65,535, set by BEARER_CONFIG
 62:61   overhead select    2       reserved for the late change
-63      spare              1
+63      visit open         1       set while a visit to the bearer is open
 ======= ================== ======= =====================================
 
+Each session also has a 4-bit backlog map and a 2-bit current bearer in
+registers. The backlog map answers whether a bearer queue is empty without
+an SRAM read. The current bearer is kept in registers because the scheduler
+reads the bearer word in the same cycle as the session word, before the
+session word has arrived.
+
 The scheduler takes due sessions by rotating priority into a working set of
-at least three sessions, so one session waits for its charge while another
-is served. It visits the backlogged bearers of a session in ascending order
-modulo 4, starting from the current bearer in the session word.
+4 sessions, so one session waits for its charge while others are served. It
+visits the backlogged bearers of a session in ascending order modulo 4,
+starting from the session's current bearer.
 
 At the start of a visit it adds the effective quantum to the bearer's
-deficit. The effective quantum is ``max(quantum, 16,638)``, the largest
-length plus the largest overhead. While the deficit covers the head packet's
-charge and the level is not negative, it dequeues the head packet, subtracts
-the charge from the deficit and charges the bucket. Every visit to a
-backlogged bearer therefore dequeues at least one packet, whatever quantum
-you set, including 0. When a bearer's queue empties, its deficit is cleared.
+deficit and sets the visit-open bit. The effective quantum is
+``max(quantum, 16,638)``, the largest length plus the largest overhead.
+While the deficit covers the head packet's charge and the level is not
+negative, it dequeues the head packet, subtracts the charge from the deficit
+and charges the bucket. Every visit to a backlogged bearer therefore
+dequeues at least one packet, whatever quantum you set, including 0. When a
+bearer's queue empties, its deficit is cleared and the visit ends. When the
+deficit does not cover the head packet, the visit ends with the deficit
+kept, and the scheduler moves to the next backlogged bearer.
 
-When the level turns negative, the session goes back into the wheel. Its
-current bearer and the visit-open bit are kept in the session word, so the
-next service resumes the open visit without a new quantum. A session with
-no backlog leaves shaping.
+When the level turns negative, the session goes back into the wheel. The
+current bearer stays on a bearer whose visit is open, and the open bit stays
+in its bearer word, so the next service resumes that visit without a new
+quantum. A session with no backlog leaves shaping.
 
 The deficit stays below 65,535 + 16,638 = 82,173 bytes, because a quantum is
 added only when the deficit is below the head packet's charge. The 17-bit
@@ -258,12 +267,12 @@ Init
 ----
 
 After reset each slice clears its session SRAM (128 words) and its two bearer
-SRAMs (256 words each), and links its 512 descriptor entries into the free
-list. The four descriptor banks are linked in parallel, 128 rows each, and
-the two bearer SRAMs are cleared in parallel. The bearer SRAMs set the
-length at 256 cycles, and the init ends within 300 cycles of the slice's
-reset. The slice then returns its 8 ingress credits and answers the
-configuration request that it has held.
+SRAMs (256 words each), links its 512 descriptor entries into the free list
+and empties its wheel. All of these run in parallel, and the bearer SRAMs set
+the length at 256 cycles. The init ends 258 cycles after the slice leaves
+reset, within the 300 cycles that this specification allows. The slice then
+returns its 8 ingress credits and executes the configuration request that it
+has held.
 
 Back-pressure and head-of-line blocking
 ---------------------------------------
@@ -341,13 +350,15 @@ Use                          Macro                Count Ports     Word
 session state                fakeram7_128x64      1     1RW       session word
 bearer queue state           fakeram_256x64       2     1RW       bearer word, bank
                                                                   ``session[0] ^ bearer[0]``
-descriptors and free list    fakeregfile_128x64   4     1R1W,     ``{next[8:0], descriptor[45:0]}``,
-                                                        bit mask  bank ``entry[8:7]``
+descriptors and free list    fakeregfile_128x64   4     1R1W,     next entry, descriptor, 9 spare
+                                                        bit mask  bits, bank ``entry[8:7]``
 ============================ ==================== ===== ========= ====================================
 
 Each slice has 7 macros, 56 in all. Every read returns its word in the cycle
-after the address. A read of a register-file row in the cycle in which that
-row is written returns the old word. The bearer bank is chosen by
+after the address. A single-port SRAM keeps its read output unchanged in a
+write cycle. A read of a register-file row in the cycle in which that row is
+written returns the old word. The models in ``model/`` behave in this way,
+and the design relies on nothing more. The bearer bank is chosen by
 ``session[0] ^ bearer[0]`` so that traffic on one bearer of many sessions
 spreads over both banks.
 
