@@ -37,8 +37,8 @@ First review
        session word, matched on session, and a forwarded operation takes its
        refill from the forwarded tick. Configuration goes through the same
        pipeline. The forwarding select is inside the one-cycle loop.
-     - slice bench, run test=dr1 (sequences A-A, A-B-A and A-B-C-A across a
-       tick, with a rate write between them)
+     - slice bench, run test=bucket (sequences A-A, A-B-A and A-B-C-A across
+       a tick, with a rate write between them)
      - planned
    * - DR-2
      - One enqueue and one dequeue every 4 cycles, each reading and writing
@@ -72,7 +72,7 @@ First review
      - One ordered path per slice for enqueue updates, scheduler loads and
        write-backs and configuration writes, with session-matched
        forwarding. See also S-1.
-     - slice bench, run test=dr4 (enqueue in the cycle of release and during
+     - slice bench, run test=race (enqueue in the cycle of release and during
        service, quantum and select writes under traffic). Every run ends
        with the conservation check and 512 free entries.
      - planned
@@ -93,8 +93,8 @@ First review
      - A slice holds a request during init and answers every request once.
        The top holds each request until the answer. STATUS shows each
        slice's init.
-     - top bench, run test=dr6 (write and read-back in the first cycle after
-       reset and during init)
+     - slice bench, run test=init, and top bench, run test=dr6 (write and
+       read-back in the first cycle after reset and during init)
      - planned
    * - DR-7
      - A session charged to -16,383 bytes idles exactly 256 ticks. Its
@@ -103,8 +103,8 @@ First review
      - medium
      - A refresh walker runs one operation on every session every 128 ticks
        (specification, section Timing wheel).
-     - slice bench, run test=dr7 (idle for 256 ticks, then one packet, which
-       passes)
+     - slice bench, run test=idle (idle for 256 ticks and long egress
+       back-pressure, then one packet, which passes)
      - planned
    * - DR-8
      - Quantum 0 after init never dequeues, so the store fills and
@@ -116,8 +116,8 @@ First review
        packet. Rate 0 holds the session at the horizon and sets a status
        bit. The specification states that a held session stalls ingress
        once the store is full.
-     - slice bench, run test=dr8 (unconfigured context, quantum 0 and 64
-       with 16,383-byte packets, rate 0)
+     - slice bench, run test=limits (unconfigured session, quantum 0 and 64
+       with 16,383-byte packets, rate 0, store full)
      - planned
    * - DR-9
      - 64 wheel slots give about 8,300 scan registers and 32,000 cells per
@@ -163,8 +163,7 @@ Second review
      - While a session is in the working set, its enqueues update the
        scheduler's copy of the bearer word. The write-back takes its turn
        without waiting, and later enqueues forward from it.
-     - slice bench, run test=s1 (one descriptor every 4 cycles to a session
-       in service)
+     - slice bench, run test=race (enqueues to a session in service)
      - planned
    * - S-2
      - The scheduler holds a session's word while a packet on an empty
@@ -175,8 +174,8 @@ Second review
      - While the scheduler holds a session, its held copy is the only
        current one. Passing, refresh and configuration operations read and
        update it, and the final write-back stores it.
-     - slice bench, run test=s2 (pass on bearer 1 while bearer 0 is served,
-       level read back)
+     - slice bench, run test=held (pass on another bearer while the session
+       is served, level read back)
      - planned
    * - S-3
      - Two bearers of a slow session are backlogged, and each service
@@ -185,7 +184,7 @@ Second review
      - medium
      - The session word keeps the current bearer and a visit-open bit, and
        the next service resumes the open visit without a new quantum.
-     - slice bench, run test=s3, with the model's share check
+     - slice bench, run test=drr, with the model's share check
      - planned
    * - S-4
      - A passing packet never reads its bearer word, so the late change has
@@ -194,8 +193,9 @@ Second review
      - Every ingress operation reads its session and bearer words in the
        same cycle and carries the bearer word to the stage ahead of the
        loop. The access table counts this read.
-     - slice bench, run test=workload at the sustained rate with the read in
-       place, and the late change's own sign-off
+     - slice bench, run test=overhead (selects and overhead words kept under
+       passing traffic) and run test=workload at the sustained rate with the
+       read in place
      - planned
    * - S-5
      - A rate or burst write is undone by the next packet of that session,
@@ -204,8 +204,8 @@ Second review
      - The whole session word is forwarded from every stage up to the
        completed write-back, and refill and cap use the forwarded rate and
        burst.
-     - slice bench, run test=dr1 (rate write between operations of one
-       session)
+     - slice bench, run test=bucket (a stream of one session carries a rate
+       write through)
      - planned
    * - S-6
      - A one-cycle ``rst_n`` is missed by the ``axi_clk`` registers, so an
