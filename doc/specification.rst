@@ -195,25 +195,32 @@ inserted with a delay of d ticks falls due d ticks later. WHEEL_SLOTS is 64
 by default and can be 32 to 128. Trial synthesis sets it (design review,
 DR-9), because the slots are the largest group of registers in the slice.
 
-A session whose level is negative after an operation is inserted with a
-delay of ``min(WHEEL_SLOTS - 1, ceil(need / rate))`` ticks, where ``need``
-is the bytes that bring the level back to 0. A pipelined divider outside the loop
+A session that must wait for tokens is inserted with a delay of
+``min(WHEEL_SLOTS - 1, ceil(need / rate))`` ticks, where ``need`` is the
+bytes that bring the level back to 0. A pipelined divider outside the loop
 gives the saturating quotient. The horizon is therefore WHEEL_SLOTS - 1
-ticks. A session that has not refilled when it is released is inserted again.
-The slot count changes how often a long wait is re-inserted, not the
-throughput, because a release costs one bucket operation at most once per
-horizon.
+ticks. A session that has not refilled when it is released is inserted
+again.
+
+The slot count sets how often a long wait costs a release, not the
+descriptor rate. At most 128 sessions are released once per horizon, which
+costs at most 128 / ((WHEEL_SLOTS - 1) x TICK_PERIOD) operations per cycle.
+With 64 slots and the reset period of 900 cycles that is 0.2% of the issue
+cycles. At the sustained rate one issue cycle in 4 is left over (slice
+micro-architecture, section Memory ports), and refresh and configuration
+share it, so you should keep (WHEEL_SLOTS - 1) x TICK_PERIOD at 1,024 cycles
+or more. The releases then take at most one issue cycle in 8.
 
 A refresh walker starts one refresh operation after every tick, on session
 ``now mod 128``, so every session is refreshed every 128 ticks. The refresh
-has priority over descriptors and the scheduler. The
-elapsed time is exact only while ``now - last`` stays below 256 = 2^N, with
-N = 8 the width of ``last``. A refresh every 2^(N-1) ticks leaves 128 ticks
-of margin for a refresh that waits for the port, for a session held by the
-scheduler and for long egress back-pressure. Because 128 is a power of two,
-the walker takes its session from the low 7 bits of ``now``, without a
-counter of its own. The smallest TICK_PERIOD of 16 cycles limits the
-walker to one session port cycle in 16.
+has priority over descriptors and the scheduler. The elapsed time is exact
+only while ``now - last`` stays below 256 = 2^N, with N = 8 the width of
+``last``. A refresh every 2^(N-1) ticks leaves 128 ticks of margin for a
+session that waits in the wheel or is held by the scheduler, and for long
+egress back-pressure. Because 128 is a power of two, the walker takes its
+session from the low 7 bits of ``now``, without a counter of its own. The
+smallest TICK_PERIOD of 16 cycles limits the walker to one issue cycle in
+16.
 
 Deficit round-robin
 -------------------
