@@ -1,0 +1,41 @@
+{
+  "top": "ambr_slice",
+  "files": [
+    "rtl/common/ambr_pkg.sv",
+    "rtl/common/ambr_clock_gate.sv",
+    "rtl/mem/slc_session_ram.sv",
+    "rtl/mem/slc_bearer_ram.sv",
+    "rtl/mem/slc_desc_ram.sv",
+    "rtl/slice/slc_issue.sv",
+    "rtl/slice/ambr_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "ambr_slice_tb",
+    "files": ["tb/ambr_ref_pkg.sv", "tb/ambr_slice_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=bucket",
+      "+test=workload",
+      "+test=race",
+      "+test=init",
+      "+test=idle",
+      "+test=limits",
+      "+test=held",
+      "+test=drr",
+      "+test=overhead",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/ambr_ref_pkg.sv",
+  "macros": ["fakeram7_128x64", "fakeram_256x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/ambr_slice/config.mk", "sdc": ["constraints/ambr_slice.func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
