@@ -9,6 +9,7 @@ BUILD := build
 include tools/tools.mk
 include tb/bench.mk
 include flow/flow.mk
+-include scripts/measure.mk
 
 .PHONY: help
 help:
