@@ -1,0 +1,4 @@
+# Place-and-route tool for the flow
+
+# laypnr runs the OpenROAD flow scripts and hooks in place of openroad
+PNR_OPENROAD_EXE := $(shell command -v laypnr)
