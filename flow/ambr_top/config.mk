@@ -1,0 +1,45 @@
+# Top place and route settings
+
+export PLATFORM = asap7
+export DESIGN_NAME = ambr_top
+export DESIGN_NICKNAME = ambr_top
+
+# Netlist, constraints and generated floorplan, from flow/flow.mk
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(TOP_SDC)
+include $(TOP_FLOORPLAN)/floorplan.mk
+
+# Library: LVT first, and the slice's views
+export ASAP7_USE_VT = LVT
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/ambr_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/ambr_slice_slow.lib
+
+# Corners: setup at SS, hold at SS and FF, each with the slice's view of that corner
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/ambr_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/ambr_slice_fast.lib
+
+# Floorplan
+export MACRO_PLACEMENT_TCL = $(TOP_FLOORPLAN)/macros.tcl
+# The slices stand where macros.tcl puts them, and the tap step cuts the rows around them
+export MACRO_PLACE_HALO = 0 0
+export IO_CONSTRAINTS = $(TOP_FLOORPLAN)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/scan_swap.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/hooks/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/ambr_top/pdn.tcl
+
+# Routing layers: M7 is the top's own above the slices; M8 and M9 carry supplies only
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ambr_top/post_global_place.tcl
+export SCAN_CHAINS = 16
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+export TNS_END_PERCENT = 100

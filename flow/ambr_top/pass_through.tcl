@@ -1,0 +1,106 @@
+# Pass-through cells onto the spine: each bit's path from pb_in[i] to pb_out[i] stacked at the bit's x
+
+# Global placement pulls the output side toward the south pins, over the slices, and the detailed
+# placer then moves those cells up to 137 um. Each path goes into the spine before legalization.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row [expr {round(0.27 * $dbu)}]
+
+# Spine: between the south row's top and the north row's bottom
+set south_top 0
+set north_bottom [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+      set south_top [expr {max($south_top, [$box yMax])}]
+    } else {
+      set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    }
+  }
+}
+set top $south_top
+set bottom $north_bottom
+foreach r [$block getRows] {
+  set y [lindex [$r getOrigin] 1]
+  if {$y >= $south_top && $y < $north_bottom} {
+    set top [expr {max($top, $y)}]
+    set bottom [expr {min($bottom, $y)}]
+  }
+}
+puts "Spine rows from [ord::dbu_to_microns $bottom] to [ord::dbu_to_microns [expr {$top + $row}]] um"
+
+# Next cell on a bit's path: the one load of a net, through its output
+proc pass_next {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return {}
+  }
+  return [[lindex $loads 0] getInst]
+}
+
+# A bit's path from its north pin to its south pin
+proc pass_path {block bit} {
+  set in [$block findBTerm "pb_in\[$bit\]"]
+  set out [$block findBTerm "pb_out\[$bit\]"]
+  set path {}
+  set net [$in getNet]
+  while {$net ne [$out getNet]} {
+    set inst [pass_next $net]
+    if {$inst eq {} || [llength $path] > 64} {
+      error "pass_through: bit $bit leaves a straight path after [llength $path] cells"
+    }
+    lappend path $inst
+    set net {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $path
+}
+
+# Drop the buffers that placement put on the paths: each bit is one straight wire over a slice
+# on each side of the spine, and buffers can only stand in the spine, where they add delay
+set buffers {}
+set bits 0
+while {[$block findBTerm "pb_in\[$bits\]"] ne "NULL"} {
+  foreach inst [pass_path $block $bits] {
+    if {[get_property [get_cells [$inst getName]] is_buffer]} {
+      lappend buffers [$inst getName]
+    }
+  }
+  incr bits
+}
+puts "Pass-through: removing [llength $buffers] buffers from $bits bits"
+if {[llength $buffers] > 0} {
+  remove_buffers {*}$buffers
+}
+
+# Stack the cells from the north edge of the spine to its south edge, in path order;
+# neighbouring bits take turns of three rows, so their flops overlap less
+set moved 0
+for {set bit 0} {$bit < $bits} {incr bit} {
+  set in [$block findBTerm "pb_in\[$bit\]"]
+  set x [expr {([[$in getBBox] xMin] + [[$in getBBox] xMax]) / 2}]
+  set path [pass_path $block $bit]
+  set count [llength $path]
+  set index 0
+  foreach inst $path {
+    set fraction [expr {$count > 1 ? double($index) / ($count - 1) : 0.5}]
+    set y [expr {$top - round($fraction * ($top - $bottom) / $row) * $row}]
+    set y [expr {$y + ($fraction < 0.5 ? -1 : 1) * ($bit % 3) * $row}]
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {$x - $width / 2}] $y
+    $inst setPlacementStatus PLACED
+    incr index
+    incr moved
+  }
+}
+puts "Pass-through: $moved cells of $bits bits stacked at their pins' x in the spine"
