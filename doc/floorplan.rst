@@ -1,0 +1,199 @@
+Liger-AMBR floorplan
+====================
+
+The block is a die of two rows of four slices with a spine between the rows
+and a strip at each end. This document derives the outline, the macro and pin
+places, the power grids and the scan chains, and says how you build and check
+them. The Python generators in ``floorplan/`` write the numbers below into Tcl
+for the flow; the hooks in ``flow/`` apply them.
+
+Die
+---
+
+The requirements fix a rectangle of about 1.5:1, long side east-west, from a
+54% starting utilization in each partition. The architecture (section First
+floorplan) fixes the rest of the plan:
+
+============================ ============ ==========================================
+Item                         Size         Derivation
+============================ ============ ==========================================
+west strip                   12.096 um    12 um, rounded up to the 0.432 um step
+east strip                   about 8 um   what the die's width leaves east of the
+                                          last column
+spine                        11.88 um     44 rows of 0.27 um, the most within 12 um
+column gap                   3.456 um     8 steps of 0.432 um; at most 12 um
+edge margin, north and south 0.54 um      2 rows; no row fits beside a slice there
+slice halo, top level        1.728 um     half the column gap, so the gaps hold no
+                                          rows; 0.54 um to the spine
+============================ ============ ==========================================
+
+The 0.432 um step is the least common multiple of the site width (0.054 um)
+and the M4 and M5 pitch (0.048 um). A slice placed on it keeps its pins on
+the top's M5 tracks.
+
+With a slice core of ``W x H`` holding the measured area ``A`` at 54%, the
+die is ``(12 + 8 + 3 x 3.456 + 4 W) x (2 H + 11.88 + 2 x 0.54)``. Setting the
+width to 1.5 times the height with ``W = A / 0.54 / H`` gives
+
+``2 x 1.5 H^2 + (1.5 x (11.88 + 1.08) - (20 + 10.368)) H - 4 A / 0.54 = 0``
+
+The slice outline is that core with a 1.08 um margin on each side, rounded up
+to 0.432 um in x and 1.08 um (4 rows, which keep the rails' order under MX)
+in y. ``floorplan/slice_floorplan.py`` measures ``A`` from the synthesized
+netlist, with every flop counted at its scan flop's area, since the flow
+swaps them, and the seven SRAMs at their LEF size (2,889 um2). The
+architecture's estimate of 7,300 um2 gives a slice of 101.52 x 139.32 um and
+a die of 436.752 x 291.6 um (1.50:1). Once the RTL is frozen, you pass the outline as
+``SLICE_OUTLINE`` so that the slice no longer follows its netlist.
+
+Slice
+-----
+
+All slice signal pins face the spine. In the slice's own frame that is the
+south edge; the south row is placed MX, so its south edge turns north.
+
+=================== =========================== =========== ===========================
+Macro               Place                       Orientation Why
+=================== =========================== =========== ===========================
+session SRAM        west edge, 6.48 um above    MY          its pins face east, into
+``fakeram7_128x64`` the spine edge                          the bucket loop beside it
+bearer SRAMs        west edge, stacked above    MY          pins east, into the bearer
+``fakeram_256x64``  the session SRAM                        queue logic
+regfiles            2 x 2 at the east edge,     R0          pins west, toward the
+``fakeregfile_*``   3.24 um apart in x                      descriptor store logic
+=================== =========================== =========== ===========================
+
+The generator finds each SRAM by its master and orders the instances by name,
+so the banks land in the same order in every run. Macros stand on the M4
+pitch in y (0.048 um), because their pins are M4 shapes on the left edge,
+0.144 um apart. They are 0.96 um apart in y, so the row cut (1.08 um beside
+a macro, 0.54 um above and below) leaves no sliver row between them. The
+3.24 um channel between the regfile columns keeps rows 1.08 um wide for the
+hold buffers of the east column's pins, whose wires leave it on M5 and cross
+the west column on M6.
+
+The wheel, the scheduler and the configuration logic are left to the placer
+in the middle of the slice, away from the pins. A density limit of 45%
+covers 24 x 29.6 um east of the session SRAM, where the refill multiplier
+and the charge of the bucket sit, so that the late change's adder finds free
+rows there without moving the loop. The limit guides global placement only:
+the detailed placer takes such a blockage as hard, so
+``flow/hooks/drop_density_blockages.tcl`` removes it before legalization.
+
+The 185 slice pins are spread over the middle 68% of the south edge on M5,
+in this order from west to east: ``in_valid``, ``in_data``, ``in_credit``,
+``tick``, ``rst_n``, ``scan_en``, ``scan_in``, the configuration requests,
+``clk``, the configuration answers, ``scan_out``, ``out_credit``,
+``out_valid`` and ``out_data``. Ingress thus lands beside the bucket and
+egress beside the descriptor store.
+
+Top level
+---------
+
+``u_slice0`` to ``u_slice3`` stand in the north row, R0, west to east, and
+``u_slice4`` to ``u_slice7`` in the south row, MX, so that column ``c``
+holds slices ``c`` and ``c + 4``. The top's rows remain in the strips and the
+spine only.
+
+============= ============= ===========================================================
+Edge          Layer         Pins, in order
+============= ============= ===========================================================
+west          M4            AXI write channels, ``clk``, ``axi_clk``, ``rst_n``,
+                            ``in_*``, AXI read channels, ``scan_en``, ``scan_in``,
+                            ``scan_out``, north to south; ingress lands beside the spine
+east          M4            ``out_valid``, ``out_ready``, ``out_data``, centred on the
+                            spine
+north         M7            ``pb_in[575:0]``
+south         M7            ``pb_out[575:0]``, each at its ``pb_in`` bit's x
+============= ============= ===========================================================
+
+Bit ``i`` of the pass-through bus sits on the ``i``-th of 576 M7 tracks
+spread evenly over the four columns, among the tracks that keep 0.2 um clear
+of the top's M7 straps. Its wire runs straight over a north-row slice, whose
+LEF leaves M7 free, to the spine and on over a south-row slice. Global
+placement pulls the output side of each bit toward its south pin, over the
+slice, and the buffers that it adds there can only stand in the spine.
+``flow/ambr_top/pass_through.tcl`` therefore takes the buffers off each bit's
+path after global placement and stacks its cells at the bit's x, from the
+spine's north rows (first stage) to its south rows (second stage).
+
+Power
+-----
+
+The static drop may reach 3% of the supply on each rail, and the drops of
+the two levels add. The plan gives 1% to the slice and 2% to the top.
+
+The slice grid has M1 and M2 rails on every row, M5 straps (0.12 um) and M6
+straps (0.288 um), one VDD and one VSS strap every 4.32 um on each layer. The
+M6 straps are the slice's supply pins. The SRAMs' M4 supply pins join the M5
+straps that cross them.
+
+The top grid repeats the rails and the M5 and M6 straps in the strips and the
+spine. Over the whole die it adds M7 straps of 0.544 um, one VDD and one VSS
+every 10.8 um, which cross the slices' M6 pins, and meshes on M8 and M9 of
+1.6 um straps, one VDD and one VSS every 12.5 um. The M9 straps are the
+block's supply pins. The V6 cuts stand 0.34 x 0.08 um apart and the V8 cuts
+0.114 um apart, as the ASAP7 deck's via spacing needs.
+
+A slice draws about 50 mW: 28 mW for its seven SRAMs at the requirements'
+4 mW each, and about 22 mW for 13,600 um2 of logic at 1.6 W/mm2. At 0.7 V
+that is 71 mA per slice and about 0.6 A for the block, 3.5 W/mm2 over the
+die. Each rail's bump on the 50 um grid then feeds 12 mA. With the M8 and M9
+straps every 12.5 um, four parallel straps share each bump's current within
+its 50 um cell. These figures are estimates. Sign-off's IR check gives the
+drop once the activity of the workload is known.
+
+Scan
+----
+
+Every flop of the netlist becomes the scan flop of its drive strength after
+the floorplan (``flow/hooks/scan_swap.tcl``): ``DFFHQNx<n>`` becomes
+``SDFHx<n>``, its SE pin on ``scan_en``. A flop without a scan twin stops the
+flow. After global placement ``flow/hooks/scan_stitch.tcl`` orders the scan
+flops in columns 10 um wide, up one column and down the next, and cuts the
+order into one group per chain. ASAP7's scan flops have only QN, so each link
+inverts.
+
+================ ======= ===================================================================
+Level            Chains  Order
+================ ======= ===================================================================
+slice            4       ``scan_in[k]``, the flop nearest it, group ``k``, the flop nearest
+                         ``scan_out[k]``, ``scan_out[k]``
+top              16      ``scan_in[k]``, the flop nearest it, half a group, slice ``k / 2``'s
+                         chains ``2 (k mod 2)`` and ``2 (k mod 2) + 1`` as the RTL joins
+                         them, the other half, the flop nearest ``scan_out[k]``
+================ ======= ===================================================================
+
+A top chain takes the group nearest its slice. Its flops on both sides of
+the slice keep every path that crosses the die between two flops, so no
+functional-mode port path runs through a slice.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` reads the placed DEF, the LEFs, the flow's
+settings and the generator's record, and fails on any of these:
+
+================== ============================================================================
+Check              Pass when
+================== ============================================================================
+utilization        slice: 52.5 to 55.5% at the start, at most 70% placed; top: its own cells
+                   at most 70% of the area beside the slices
+keepouts           no standard cell within a macro's halo
+pin_edges          slice: every signal pin on the south edge; top: each port on its edge,
+                   ``pb_in[i]`` and ``pb_out[i]`` on M7 at one x
+macro_orientation  each SRAM's pins face the middle of the slice; north slices R0, south MX
+scan_chains        each chain runs from ``scan_in[k]`` to ``scan_out[k]``, through buffers
+                   and slices, and every scan flop is on one; no plain flop is left
+routing_layers     M2 to M6 in the slice, M2 to M7 at the top; slice supply pins on M6 only
+================== ============================================================================
+
+Building
+--------
+
+You place the slice with ``make place-slice`` and the top with ``make
+place-top``, which first writes the slice's views from its placement. Each
+leaves the database, a DEF, a picture (``build/pnr/<level>/<level>_place.png``)
+and the worst setup paths at SS by unit (``timing_3_place.txt``) in
+``build/pnr/<level>/``, and runs the check. ``make cts-slice`` and ``make
+route-slice`` carry the slice on.
