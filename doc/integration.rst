@@ -118,7 +118,7 @@ you feed from flip-chip bumps on a 50 um grid per rail. M1 to M7 inside the
 block carry no supply pins for you to reach.
 
 The static IR drop inside the block is held within 3% of the supply on each
-rail, 2.5% in the top's mesh and 0.5% inside each slice, measured from the
+rail, 2% in the top's mesh and 1% inside each slice, measured from the
 bumps (specification, section IR drop). The power behind it assumes 4 mW for
 each of the 56 SRAMs, which is an estimate, because the SRAMs have only a
 typical model.

@@ -411,16 +411,21 @@ of the two levels add. The limit is split as follows:
 =========== ======= ============ =============================================
 Level       Share   At 0.7 V     Path
 =========== ======= ============ =============================================
-slice       0.5%    3.5 mV       M6 supply pins down to the M1 rails
-top         2.5%    17.5 mV      bumps through M9 and M8, M7 down to the
-                                 slices' M6 pins and the top's own rails
+slice       1%      7 mV         M6 supply pins through the M5 straps down to
+                                 the M1 and M2 rails
+top         2%      14 mV        bumps through M9 and M8 and the M7 straps
+                                 down to the slices' M6 pins and the top's
+                                 own rails
 =========== ======= ============ =============================================
 
-The top takes the larger share because its mesh carries the current of all
-eight slices from the bumps, while a slice is fed over its whole area through
-the M7 joints on its M6 straps, so its current flows only a short way. The
-analysis assumes 4 mW per SRAM, as an estimate. Each level's sign-off run
-measures its own drop.
+The top carries the current of all eight slices, about 0.6 A, from the bumps,
+but over meshes of wide straps that share each bump's current. A slice is fed
+over its whole area where the M7 straps cross its M6 pins, so its current
+flows only a few micrometres on the straps. The slice keeps a whole 1%,
+because its thin M1 and M2 rails carry each row's current to straps 4.32 um
+apart. The analysis assumes 4 mW per SRAM, as an estimate. Each level's
+sign-off run measures its own drop. The floorplan document, section Power,
+derives the grids and the currents.
 
 Floorplan
 ---------
@@ -428,24 +433,29 @@ Floorplan
 ================================ ============================================
 Item                             Plan
 ================================ ============================================
-die                              about 430 x 290 um, long side east-west
-slices                           two rows of four, about 100 x 136 um each,
+die                              about 437 x 292 um, long side east-west
+slices                           two rows of four, about 102 x 139 um each,
                                  54% starting utilization
 north row                        ``u_slice0`` to ``u_slice3``, R0
 south row                        ``u_slice4`` to ``u_slice7``, MX, so their
                                  pins face the spine
-spine                            12 um tall between the rows, with the
+spine                            11.88 um tall between the rows, with the
                                  distribution bus, egress merge and
                                  packet-buffer stages
-channels between columns         at most 12 um
-west strip                       about 12 um, ingress, AXI, reset and scan
+channels between columns         3.456 um, within the 12 um limit
+west strip                       12.096 um, ingress, AXI, reset and scan
 east strip                       about 8 um, egress merge and skid
 pin edges                        ingress, AXI, clocks, reset and scan west,
-                                 egress east, ``pb_in`` north, ``pb_out`` south
+                                 egress east, ``pb_in`` north, ``pb_out``
+                                 south
 routing                          slices M1 to M6, top M1 to M7 in its own
                                  regions and M7 alone over the slices,
                                  M8 and M9 supplies only
 ================================ ============================================
+
+The sizes follow from the architecture's estimate of 7,300 um2 per slice.
+The slice outline is fixed from the measured area at RTL freeze, and the die
+follows from it.
 
 Bit i of the packet-buffer bus runs on M7 from its north pin over a north-row
 slice to the spine, through both stages, and on M7 over a south-row slice to
@@ -503,8 +513,7 @@ outline                            about 1.5:1, long side         floorplan chec
                                    utilization per slice
 channels                           at most 12 um                  floorplan check in CI
 SLVT share                         at most 25% of cells           Vt script, each level
-IR drop                            slice 0.5%, top 2.5%, 3% in    sign-off IR, each level
-                                   all
+IR drop                            slice 1%, top 2%, 3% in all    sign-off IR, each level
 throughput, top                    1 descriptor per cycle         top bench, workload run
 throughput, slice                  1 enqueue and 1 dequeue        slice bench, workload run
                                    per 4 cycles
