@@ -284,7 +284,7 @@ In the table, s is a session (0 to 127) and b a bearer (0 to 3).
        [23:21] copies of bit 20.
        [24] the session is in the wheel (0).
        [25] the session is in service (0).
-       [26] the session is held at the horizon because its rate is 0 (0).
+       [26] the session waits in the wheel with a rate of 0 (0).
        [31:28] bit 28+b is set while bearer b holds queued descriptors (0).
    * - 0x100 + k
      - OVERHEAD[k]
