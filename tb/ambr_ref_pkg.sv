@@ -1,0 +1,556 @@
+// Liger-AMBR reference model
+
+package ambr_ref_pkg;
+
+  // descriptor fields
+  localparam int DESCRIPTOR_BITS = 46;
+  localparam int LENGTH_MAX = 16383;
+  localparam int OVERHEAD_MAX = 255;
+  localparam int QUANTUM_FLOOR = LENGTH_MAX + OVERHEAD_MAX;
+  localparam int SESSIONS_PER_SLICE = 128;
+  localparam int CONTEXTS = 1024;
+  localparam int BEARERS = 4;
+  localparam int DESCRIPTOR_ENTRIES = 512;
+  localparam int SLICE_FIFO_DEPTH = 8;
+
+  // session word limits
+  localparam longint LEVEL_MIN = -1048576;
+  localparam longint LEVEL_MAX = 1048575;
+  localparam int RATE_MAX = 4095;
+  localparam int BURST_MAX = 1048575;
+
+  // slice register words
+  localparam int WORD_OVERHEAD = 'h100;
+  localparam int WORD_SLICE_STATUS = 'h108;
+  localparam int WORD_STAT_ENQUEUED = 'h110;
+  localparam int WORD_STAT_PASSED = 'h111;
+  localparam int WORD_STAT_QUEUED = 'h112;
+  localparam int WORD_STAT_DEQUEUED = 'h113;
+  localparam int WORD_BEARER_CONFIG = 'h200;
+
+  // session state bits
+  localparam int STATE_IN_WHEEL = 24;
+  localparam int STATE_IN_SERVICE = 25;
+  localparam int STATE_RATE_ZERO = 26;
+  localparam int STATE_BACKLOG = 28;
+
+  // global registers
+  localparam logic [15:0] ADDRESS_CONTROL = 16'h0000;
+  localparam logic [15:0] ADDRESS_TICK_PERIOD = 16'h0004;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h0008;
+  localparam logic [15:0] ADDRESS_RATE_ZERO_CLEAR = 16'h000C;
+  localparam logic [15:0] ADDRESS_ACCEPTED = 16'h0010;
+  localparam logic [15:0] ADDRESS_RELEASED = 16'h0014;
+  localparam logic [15:0] ADDRESS_TICKS = 16'h0018;
+
+  // AXI responses
+  localparam logic [1:0] RESPONSE_OKAY = 2'd0;
+  localparam logic [1:0] RESPONSE_SLVERR = 2'd2;
+
+  typedef enum int {
+    KIND_PASS,
+    KIND_QUEUE,
+    KIND_UNSURE
+  } kind_t;
+
+  typedef struct {
+    logic [45:0] descriptor;
+    int          session;
+    int          bearer;
+    int          length;
+    kind_t       kind;
+    longint      accept_cycle;
+    longint      accept_tick;
+  } entry_t;
+
+  // descriptor packing
+  function automatic logic [45:0] make_descriptor(int context_number, int bearer, int handle, int length);
+    logic [9:0]  context_bits;
+    logic [1:0]  bearer_bits;
+    logic [19:0] handle_bits;
+    logic [13:0] length_bits;
+
+    context_bits = context_number[9:0];
+    bearer_bits = bearer[1:0];
+    handle_bits = handle[19:0];
+    length_bits = length[13:0];
+    return {context_bits, bearer_bits, handle_bits, length_bits};
+  endfunction
+
+  function automatic int descriptor_context(logic [45:0] descriptor);
+    return int'(descriptor[45:36]);
+  endfunction
+
+  function automatic int descriptor_bearer(logic [45:0] descriptor);
+    return int'(descriptor[35:34]);
+  endfunction
+
+  function automatic int descriptor_handle(logic [45:0] descriptor);
+    return int'(descriptor[33:14]);
+  endfunction
+
+  function automatic int descriptor_length(logic [45:0] descriptor);
+    return int'(descriptor[13:0]);
+  endfunction
+
+  // top-level context mapping
+  function automatic int slice_of_context(int context_number);
+    logic [9:0] bits;
+
+    bits = context_number[9:0];
+    return int'(bits[2:0] ^ bits[5:3] ^ bits[8:6]);
+  endfunction
+
+  function automatic int context_of(int slice, int session);
+    logic [6:0] session_bits;
+    logic [2:0] low_bits;
+    logic [2:0] slice_bits;
+
+    session_bits = session[6:0];
+    slice_bits = slice[2:0];
+    low_bits = slice_bits ^ session_bits[2:0] ^ session_bits[5:3];
+    return int'({session_bits, low_bits});
+  endfunction
+
+  function automatic longint sign_extend_level(logic [31:0] state_word);
+    logic signed [20:0] level;
+
+    level = state_word[20:0];
+    return longint'(level);
+  endfunction
+
+  function automatic string kind_name(kind_t kind);
+    case (kind)
+      KIND_PASS: return "pass";
+      KIND_QUEUE: return "queue";
+      default: return "unsure";
+    endcase
+  endfunction
+
+  // Transaction-level model of the shaper. A session is whatever key the
+  // bench passes: the local session in the slice bench, the context at the
+  // top. Passing charges are applied at acceptance, queued ones when their
+  // release is seen, which is exact while the bench keeps ticks away from
+  // descriptors in flight.
+  class ambr_ref;
+    string name;
+    int errors;
+    int error_print_limit;
+    longint accepted_total;
+    longint released_total;
+    longint passed_total;
+    longint queued_total;
+    longint unsure_total;
+    longint dequeued_total;
+    bit check_conformance;
+    int conformance_extra_ticks;
+
+    // session state
+    int rate [CONTEXTS];
+    int burst [CONTEXTS];
+    int rate_bound [CONTEXTS];
+    int burst_bound [CONTEXTS];
+    longint level [CONTEXTS];
+    longint last_tick [CONTEXTS];
+    bit inexact [CONTEXTS];
+    bit uncertain [CONTEXTS];
+    int old_rate [CONTEXTS];
+    int old_burst [CONTEXTS];
+    longint config_tick [CONTEXTS];
+    int queued_count [CONTEXTS*BEARERS];
+    int unsure_count [CONTEXTS];
+    longint queued_bytes [CONTEXTS];
+    int quantum [CONTEXTS*BEARERS];
+
+    // descriptors in flight
+    int pending [CONTEXTS*BEARERS][$];
+    entry_t entries [int];
+
+    // release history for conformance
+    longint history_tick [CONTEXTS][$];
+    longint history_bytes [CONTEXTS][$];
+
+    // deficit round-robin service difference, in quanta
+    real service_difference [CONTEXTS*BEARERS*BEARERS];
+    int longest_length [CONTEXTS*BEARERS];
+
+    function new(string model_name);
+      name = model_name;
+      error_print_limit = 40;
+      check_conformance = 1;
+      conformance_extra_ticks = 1;
+      reset();
+    endfunction
+
+    // reset clears every session, as the design's reset does
+    function void reset();
+      accepted_total = 0;
+      released_total = 0;
+      passed_total = 0;
+      queued_total = 0;
+      unsure_total = 0;
+      dequeued_total = 0;
+      for (int s = 0; s < CONTEXTS; s++) begin
+        rate[s] = 0;
+        burst[s] = 0;
+        rate_bound[s] = 0;
+        burst_bound[s] = 0;
+        level[s] = 0;
+        last_tick[s] = 0;
+        inexact[s] = 0;
+        uncertain[s] = 0;
+        old_rate[s] = 0;
+        old_burst[s] = 0;
+        config_tick[s] = 0;
+        unsure_count[s] = 0;
+        queued_bytes[s] = 0;
+        history_tick[s].delete();
+        history_bytes[s].delete();
+      end
+      for (int i = 0; i < CONTEXTS*BEARERS; i++) begin
+        queued_count[i] = 0;
+        quantum[i] = 0;
+        longest_length[i] = 0;
+        pending[i].delete();
+      end
+      for (int i = 0; i < CONTEXTS*BEARERS*BEARERS; i++)
+        service_difference[i] = 0.0;
+      entries.delete();
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      if (errors <= error_print_limit)
+        $display("ERROR %s: %s", name, message);
+    endfunction
+
+    // configuration keeps level and last update
+    // The refresh walker may have refreshed the session under the old rate
+    // and burst at any tick since its last operation, so the level stays
+    // open until an operation shows every such history giving one value.
+    function void configure(int session, int new_rate, int new_burst, longint tick);
+      if (tick > last_tick[session] && (new_rate != rate[session] || new_burst != burst[session])) begin
+        if (!uncertain[session]) begin
+          uncertain[session] = 1;
+          old_rate[session] = rate[session];
+          old_burst[session] = burst[session];
+          config_tick[session] = tick;
+        end
+        else if (tick != config_tick[session]) begin
+          uncertain[session] = 0;
+          inexact[session] = 1;
+        end
+      end
+      rate[session] = new_rate;
+      burst[session] = new_burst;
+      if (new_rate > rate_bound[session])
+        rate_bound[session] = new_rate;
+      if (new_burst > burst_bound[session])
+        burst_bound[session] = new_burst;
+    endfunction
+
+    function void set_quantum(int session, int bearer, int value);
+      quantum[session*BEARERS + bearer] = value;
+    endfunction
+
+    function int effective_quantum(int session, int bearer);
+      int value;
+
+      value = quantum[session*BEARERS + bearer];
+      return (value > QUANTUM_FLOOR) ? value : QUANTUM_FLOOR;
+    endfunction
+
+    // level after refill to a tick, without changing the state
+    function longint level_at(int session, longint tick);
+      longint refilled;
+
+      refilled = level[session] + longint'(rate[session]) * (tick - last_tick[session]);
+      if (refilled > burst[session])
+        refilled = burst[session];
+      return refilled;
+    endfunction
+
+    // lowest and highest level over the refresh histories still open
+    function void level_range(int session, longint tick, output longint low, output longint high);
+      longint value;
+
+      low = level_at(session, tick);
+      high = low;
+      if (!uncertain[session])
+        return;
+      for (longint t = last_tick[session] + 1; t <= config_tick[session]; t++) begin
+        value = level[session] + longint'(old_rate[session]) * (t - last_tick[session]);
+        if (value > old_burst[session])
+          value = old_burst[session];
+        value += longint'(rate[session]) * (tick - t);
+        if (value > burst[session])
+          value = burst[session];
+        if (value < low)
+          low = value;
+        if (value > high)
+          high = value;
+      end
+    endfunction
+
+    function void bucket_operation(int session, longint tick);
+      longint low;
+      longint high;
+
+      if (tick < last_tick[session])
+        fail($sformatf("session %0d operated at tick %0d before its last update %0d", session, tick, last_tick[session]));
+      level_range(session, tick, low, high);
+      if (uncertain[session] && low != high)
+        inexact[session] = 1;
+      uncertain[session] = 0;
+      level[session] = level_at(session, tick);
+      last_tick[session] = tick;
+    endfunction
+
+    function int backlog_total(int session);
+      int total;
+
+      total = unsure_count[session];
+      for (int b = 0; b < BEARERS; b++)
+        total += queued_count[session*BEARERS + b];
+      return total;
+    endfunction
+
+    // pass decision for a descriptor taken at a tick
+    // Dequeues not yet seen can only lower the level, so a level that stays
+    // at or above 0 after charging every queued descriptor decides a pass.
+    function kind_t predict(int session, int bearer, longint tick);
+      longint low;
+      longint high;
+
+      level_range(session, tick, low, high);
+      if (unsure_count[session] != 0 || inexact[session])
+        return KIND_UNSURE;
+      if (high < 0)
+        return KIND_QUEUE;
+      if (queued_count[session*BEARERS + bearer] == 0 && low - queued_bytes[session] >= 0)
+        return KIND_PASS;
+      return KIND_UNSURE;
+    endfunction
+
+    function kind_t accept(logic [45:0] descriptor, int session, longint tick, longint cycle);
+      entry_t entry;
+      int handle;
+      int index;
+
+      handle = descriptor_handle(descriptor);
+      entry.descriptor = descriptor;
+      entry.session = session;
+      entry.bearer = descriptor_bearer(descriptor);
+      entry.length = descriptor_length(descriptor);
+      entry.accept_cycle = cycle;
+      entry.accept_tick = tick;
+      entry.kind = predict(session, entry.bearer, tick);
+      index = session*BEARERS + entry.bearer;
+
+      if (entries.exists(handle))
+        fail($sformatf("bench reused handle %0d while in flight", handle));
+
+      case (entry.kind)
+        KIND_PASS: begin
+          bucket_operation(session, tick);
+          level[session] -= entry.length;
+          passed_total++;
+        end
+        KIND_QUEUE: begin
+          queued_count[index]++;
+          queued_bytes[session] += entry.length;
+          queued_total++;
+        end
+        default: begin
+          unsure_count[session]++;
+          inexact[session] = 1;
+          unsure_total++;
+        end
+      endcase
+
+      entries[handle] = entry;
+      pending[index].push_back(handle);
+      accepted_total++;
+      return entry.kind;
+    endfunction
+
+    // sliding-window AMBR bound over the release history
+    function void check_window(int session, longint tick, int length);
+      longint bytes;
+      longint allowed;
+      longint window;
+      int count;
+
+      history_tick[session].push_back(tick);
+      history_bytes[session].push_back(length);
+      while (history_tick[session].size() > 600) begin
+        void'(history_tick[session].pop_front());
+        void'(history_bytes[session].pop_front());
+      end
+      if (!check_conformance)
+        return;
+
+      bytes = 0;
+      count = history_tick[session].size();
+      for (int i = count - 1; i >= 0; i--) begin
+        bytes += history_bytes[session][i];
+        window = tick - history_tick[session][i];
+        allowed = longint'(burst_bound[session]) + longint'(rate_bound[session]) * (window + conformance_extra_ticks) + length;
+        if (bytes > allowed) begin
+          fail($sformatf("session %0d released %0d B over ticks %0d..%0d, bound %0d B (burst %0d, rate %0d B/tick)",
+                         session, bytes, history_tick[session][i], tick, allowed, burst_bound[session], rate_bound[session]));
+          return;
+        end
+      end
+    endfunction
+
+    // deficit round-robin share between backlogged bearers of one session
+    function void check_shares(int session, int bearer, int length);
+      int index;
+      int other_index;
+      real limit;
+      real step;
+
+      index = session*BEARERS + bearer;
+      if (length > longest_length[index])
+        longest_length[index] = length;
+      step = real'(length) / real'(effective_quantum(session, bearer));
+      for (int other = 0; other < BEARERS; other++) begin
+        if (other == bearer)
+          continue;
+        other_index = session*BEARERS + other;
+        if (queued_count[other_index] == 0) begin
+          service_difference[index*BEARERS + other] = 0.0;
+          service_difference[other_index*BEARERS + bearer] = 0.0;
+          continue;
+        end
+        service_difference[index*BEARERS + other] += step;
+        service_difference[other_index*BEARERS + bearer] -= step;
+        limit = 2.0 + real'(longest_length[index]) / real'(effective_quantum(session, bearer))
+                    + real'(LENGTH_MAX) / real'(effective_quantum(session, other));
+        if (service_difference[index*BEARERS + other] > limit)
+          fail($sformatf("session %0d bearer %0d served %0.2f quanta more than backlogged bearer %0d (limit %0.2f)",
+                         session, bearer, service_difference[index*BEARERS + other], other, limit));
+      end
+    endfunction
+
+    // a descriptor seen leaving; returns its predicted kind
+    function kind_t record_release(logic [45:0] descriptor, int session, longint tick, longint cycle);
+      int handle;
+      int index;
+      int head;
+      entry_t entry;
+      longint low;
+      longint highest;
+
+      handle = descriptor_handle(descriptor);
+      if (!entries.exists(handle)) begin
+        fail($sformatf("cycle %0d: released descriptor %h (handle %0d) was never accepted or was released before",
+                       cycle, descriptor, handle));
+        return KIND_UNSURE;
+      end
+      entry = entries[handle];
+      if (entry.descriptor !== descriptor)
+        fail($sformatf("cycle %0d: handle %0d released as %h, accepted as %h", cycle, handle, descriptor, entry.descriptor));
+      if (entry.session != session)
+        fail($sformatf("cycle %0d: handle %0d released under session %0d, accepted under %0d", cycle, handle, session, entry.session));
+
+      index = entry.session*BEARERS + entry.bearer;
+      head = pending[index][0];
+      if (head != handle) begin
+        fail($sformatf("cycle %0d: session %0d bearer %0d released handle %0d ahead of handle %0d (order lost)",
+                       cycle, entry.session, entry.bearer, handle, head));
+        foreach (pending[index][i]) begin
+          if (pending[index][i] == handle) begin
+            pending[index].delete(i);
+            break;
+          end
+        end
+      end
+      else begin
+        void'(pending[index].pop_front());
+      end
+      entries.delete(handle);
+      released_total++;
+
+      case (entry.kind)
+        KIND_QUEUE: begin
+          queued_count[index]--;
+          queued_bytes[entry.session] -= entry.length;
+          dequeued_total++;
+          level_range(entry.session, tick, low, highest);
+          if (!inexact[entry.session] && highest < -longint'(rate[entry.session]))
+            fail($sformatf("cycle %0d: session %0d dequeued handle %0d at level %0d (negative)", cycle, entry.session, handle, highest));
+          check_shares(entry.session, entry.bearer, entry.length);
+          bucket_operation(entry.session, tick);
+          level[entry.session] -= entry.length;
+        end
+        KIND_UNSURE: begin
+          unsure_count[entry.session]--;
+          bucket_operation(entry.session, tick);
+          level[entry.session] -= entry.length;
+        end
+        default: begin
+        end
+      endcase
+
+      check_window(entry.session, tick, entry.length);
+      return entry.kind;
+    endfunction
+
+    function int in_flight();
+      return entries.num();
+    endfunction
+
+    function int in_flight_session(int session);
+      int total;
+
+      total = 0;
+      for (int b = 0; b < BEARERS; b++)
+        total += pending[session*BEARERS + b].size();
+      return total;
+    endfunction
+
+    function int queued_on(int session, int bearer);
+      return queued_count[session*BEARERS + bearer];
+    endfunction
+
+    // conservation: every accepted descriptor released exactly once
+    function void check_drained(string where);
+      int shown;
+
+      if (entries.num() == 0) begin
+        $display("%s: conservation holds, %0d accepted, %0d released", where, accepted_total, released_total);
+        return;
+      end
+      fail($sformatf("%s: %0d descriptors accepted and never released", where, entries.num()));
+      shown = 0;
+      foreach (entries[handle]) begin
+        if (shown < 8)
+          $display("  missing handle %0d session %0d bearer %0d length %0d kind %s accepted at cycle %0d tick %0d",
+                   handle, entries[handle].session, entries[handle].bearer, entries[handle].length,
+                   kind_name(entries[handle].kind), entries[handle].accept_cycle, entries[handle].accept_tick);
+        shown++;
+      end
+    endfunction
+
+    // exact level check against a value read back
+    function void check_level(int session, longint tick, longint seen, string where);
+      longint expected;
+
+      if (inexact[session] || uncertain[session]) begin
+        fail($sformatf("%s: session %0d level cannot be predicted (a decision or refresh was left open)", where, session));
+        return;
+      end
+      if (level_at(session, tick) != level[session]) begin
+        fail($sformatf("%s: bench read session %0d at tick %0d, not in the interval of its last operation (%0d)",
+                       where, session, tick, last_tick[session]));
+        return;
+      end
+      expected = level[session];
+      if (seen != expected)
+        fail($sformatf("%s: session %0d level %0d, expected %0d", where, session, seen, expected));
+    endfunction
+  endclass
+
+endpackage

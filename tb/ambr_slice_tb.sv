@@ -1,0 +1,1295 @@
+// Liger-AMBR slice testbench
+
+module ambr_slice_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ambr_ref_pkg::*;
+
+  localparam int EGRESS_DEPTH = 4;
+  localparam int TICK_SPACING_MIN = 16;
+  localparam int INIT_CYCLES_MAX = 300;
+  localparam int QUIET_CYCLES = 40;
+  localparam int CONFIG_TIMEOUT = 4000;
+
+  // design ports
+  logic        clk;
+  logic        rst_n;
+  logic        in_valid;
+  logic [45:0] in_data;
+  logic        in_credit;
+  logic        out_valid;
+  logic [45:0] out_data;
+  logic        out_credit;
+  logic        cfg_req_valid;
+  logic        cfg_req_write;
+  logic [9:0]  cfg_req_addr;
+  logic [31:0] cfg_req_wdata;
+  logic        cfg_rsp_valid;
+  logic [31:0] cfg_rsp_rdata;
+  logic        tick;
+  logic        scan_en;
+  logic [3:0]  scan_in;
+  logic [3:0]  scan_out;
+
+  ambr_slice dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (in_valid),
+    .in_data       (in_data),
+    .in_credit     (in_credit),
+    .out_valid     (out_valid),
+    .out_data      (out_data),
+    .out_credit    (out_credit),
+    .cfg_req_valid (cfg_req_valid),
+    .cfg_req_write (cfg_req_write),
+    .cfg_req_addr  (cfg_req_addr),
+    .cfg_req_wdata (cfg_req_wdata),
+    .cfg_rsp_valid (cfg_rsp_valid),
+    .cfg_rsp_rdata (cfg_rsp_rdata),
+    .tick          (tick),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  ambr_ref model;
+
+  // run control
+  string  test_name;
+  real    period_ns;
+  int     period_ps;
+  real    high_ns;
+  real    low_ns;
+  real    settle_ns;
+  longint cycle;
+  longint watchdog_cycles;
+  int     bench_errors;
+
+  // reset state
+  bit     reset_hold;
+  bit     reset_seen;
+  bit     reset_applied;
+  longint reset_release_cycle;
+  bit     init_done;
+  longint init_done_cycle;
+  int     init_credit_pulses;
+  longint last_init_credit_cycle;
+
+  // ingress
+  logic [45:0] send_queue [$];
+  bit     ingress_enable;
+  int     send_interval;
+  int     in_credits;
+  longint last_send_cycle;
+  longint last_in_credit_cycle;
+  longint sent_total;
+  int     next_handle;
+
+  // egress
+  int     slice_out_credits;
+  longint credit_due [$];
+  bit     egress_stall;
+  int     egress_delay;
+  int     egress_delay_random;
+  longint last_out_valid_cycle;
+  int     released_count [SESSIONS_PER_SLICE];
+  longint last_release_cycle [SESSIONS_PER_SLICE];
+  int     release_bearers [SESSIONS_PER_SLICE][$];
+  longint window_start;
+  longint window_end;
+  longint window_enqueues;
+  longint window_dequeues;
+
+  // configuration
+  bit          cfg_pending;
+  bit          cfg_outstanding;
+  bit          cfg_write_q;
+  logic [9:0]  cfg_addr_q;
+  logic [31:0] cfg_wdata_q;
+  logic [31:0] cfg_rdata_q;
+  longint      cfg_sent_cycle;
+  longint      cfg_answer_cycle;
+  int          cfg_answers;
+  int          quantum_written [SESSIONS_PER_SLICE*BEARERS];
+  int          select_written [SESSIONS_PER_SLICE*BEARERS];
+
+  // time base
+  longint tick_count;
+  int     tick_requests;
+  int     tick_interval;
+  longint last_tick_cycle;
+
+  // clock
+  initial begin
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    high_ns = real'(period_ps / 2) / 1000.0;
+    low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    settle_ns = real'((period_ps - period_ps / 2) / 2) / 1000.0;
+    clk = 0;
+    forever begin
+      #(low_ns);
+      clk = 1;
+      #(high_ns);
+      clk = 0;
+    end
+  end
+
+  // watchdog
+  initial begin
+    watchdog_cycles = 400000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    wait (cycle >= watchdog_cycles);
+    $display("ERROR watchdog: run %s still going at cycle %0d", test_name, cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // a run stops at the first flood of errors to keep the time budget
+  function automatic void bench_fail(string message);
+    bench_errors++;
+    if (bench_errors <= 40)
+      $display("ERROR [%0d] %s", cycle, message);
+    if (bench_errors + model.errors > 100) begin
+      $display("run %s stopped after %0d errors", test_name, bench_errors + model.errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic int session_of(logic [45:0] descriptor);
+    return int'(descriptor[45:39]);
+  endfunction
+
+  // pin driver: inputs change at the falling edge, outputs are read highest the next rising edge
+  always begin
+    @(negedge clk);
+    cycle++;
+    drive_inputs();
+    #(settle_ns);
+    sample_outputs();
+  end
+
+  task automatic drive_inputs();
+    logic [45:0] descriptor;
+    kind_t kind;
+
+    tick = 0;
+    in_valid = 0;
+    out_credit = 0;
+    cfg_req_valid = 0;
+    cfg_req_write = 0;
+    cfg_req_addr = '0;
+    cfg_req_wdata = '0;
+    reset_applied = !rst_n;
+    rst_n = !reset_hold;
+    if (reset_hold) begin
+      in_credits = 0;
+      slice_out_credits = 0;
+      credit_due.delete();
+      init_done = 0;
+      init_credit_pulses = 0;
+      tick_count = 0;
+      last_tick_cycle = cycle;
+      cfg_pending = 0;
+      cfg_outstanding = 0;
+      return;
+    end
+    if (reset_applied) begin
+      reset_release_cycle = cycle;
+      for (int i = 0; i < EGRESS_DEPTH; i++)
+        credit_due.push_back(cycle);
+    end
+
+    // time base
+    if (cycle - last_tick_cycle >= TICK_SPACING_MIN) begin
+      if (tick_requests > 0 || (tick_interval > 0 && cycle - last_tick_cycle >= tick_interval)) begin
+        tick = 1;
+        tick_count++;
+        last_tick_cycle = cycle;
+        if (tick_requests > 0)
+          tick_requests--;
+      end
+    end
+
+    // ingress
+    if (ingress_enable && send_queue.size() > 0 && in_credits > 0 && cycle - last_send_cycle >= send_interval) begin
+      descriptor = send_queue.pop_front();
+      in_valid = 1;
+      in_data = descriptor;
+      in_credits--;
+      last_send_cycle = cycle;
+      sent_total++;
+      if (cycle >= window_start && cycle < window_end)
+        window_enqueues++;
+      kind = model.accept(descriptor, session_of(descriptor), tick_count, cycle);
+    end
+
+    // egress credits
+    if (!egress_stall && credit_due.size() > 0 && credit_due[0] <= cycle) begin
+      void'(credit_due.pop_front());
+      out_credit = 1;
+      slice_out_credits++;
+    end
+
+    // configuration request
+    if (cfg_pending) begin
+      cfg_req_valid = 1;
+      cfg_req_write = cfg_write_q;
+      cfg_req_addr = cfg_addr_q;
+      cfg_req_wdata = cfg_wdata_q;
+      cfg_pending = 0;
+      cfg_outstanding = 1;
+      cfg_sent_cycle = cycle;
+    end
+  endtask
+
+  task automatic sample_outputs();
+    int session;
+    kind_t kind;
+    int delay;
+
+    if (!reset_applied && !reset_seen)
+      return;
+    if (!rst_n || reset_applied) begin
+      reset_seen = 1;
+      if (reset_applied && (in_credit !== 1'b0 || out_valid !== 1'b0 || cfg_rsp_valid !== 1'b0 || cfg_rsp_rdata !== '0))
+        bench_fail($sformatf("outputs active in reset: in_credit %b out_valid %b cfg_rsp_valid %b cfg_rsp_rdata %h",
+                             in_credit, out_valid, cfg_rsp_valid, cfg_rsp_rdata));
+      return;
+    end
+
+    // ingress credits
+    if ($isunknown(in_credit))
+      bench_fail("in_credit unknown");
+    if (in_credit === 1'b1) begin
+      in_credits++;
+      last_in_credit_cycle = cycle;
+      if (!init_done) begin
+        if (init_credit_pulses > 0 && cycle != last_init_credit_cycle + 1)
+          bench_fail($sformatf("init credit %0d came %0d cycles after the one before", init_credit_pulses + 1,
+                               cycle - last_init_credit_cycle));
+        last_init_credit_cycle = cycle;
+        init_credit_pulses++;
+        if (init_credit_pulses == SLICE_FIFO_DEPTH) begin
+          init_done = 1;
+          init_done_cycle = cycle;
+          if (cycle - reset_release_cycle > INIT_CYCLES_MAX + SLICE_FIFO_DEPTH + 4)
+            bench_fail($sformatf("init took %0d cycles", cycle - reset_release_cycle));
+        end
+      end
+      if (in_credits > SLICE_FIFO_DEPTH)
+        bench_fail($sformatf("slice returned %0d credits for an input FIFO of %0d", in_credits, SLICE_FIFO_DEPTH));
+    end
+
+    // egress
+    if ($isunknown(out_valid))
+      bench_fail("out_valid unknown");
+    if (out_valid === 1'b1) begin
+      last_out_valid_cycle = cycle;
+      if (slice_out_credits == 0)
+        bench_fail($sformatf("out_valid without an egress credit, data %h", out_data));
+      else
+        slice_out_credits--;
+      session = session_of(out_data);
+      kind = model.record_release(out_data, session, tick_count, cycle);
+      released_count[session]++;
+      last_release_cycle[session] = cycle;
+      release_bearers[session].push_back(descriptor_bearer(out_data));
+      if (kind != KIND_PASS && cycle >= window_start && cycle < window_end)
+        window_dequeues++;
+      delay = egress_delay;
+      if (egress_delay_random > 0)
+        delay += $urandom_range(egress_delay_random, 0);
+      credit_due.push_back(cycle + delay);
+    end
+
+    // configuration answers
+    if ($isunknown(cfg_rsp_valid))
+      bench_fail("cfg_rsp_valid unknown");
+    if (cfg_rsp_valid === 1'b1) begin
+      if (!cfg_outstanding)
+        bench_fail("configuration answer without a request");
+      cfg_outstanding = 0;
+      cfg_rdata_q = cfg_rsp_rdata;
+      cfg_answer_cycle = cycle;
+      cfg_answers++;
+      if (cfg_write_q && cfg_rsp_rdata !== '0)
+        bench_fail($sformatf("write answer carries data %h", cfg_rsp_rdata));
+    end
+    else if (cfg_rsp_rdata !== '0) begin
+      bench_fail($sformatf("cfg_rsp_rdata %h while cfg_rsp_valid is low", cfg_rsp_rdata));
+    end
+  endtask
+
+  // configuration access
+  task automatic cfg_access(bit write, int word, logic [31:0] data, output logic [31:0] rdata);
+    longint start;
+
+    wait (!cfg_pending && !cfg_outstanding);
+    @(posedge clk);
+    cfg_write_q = write;
+    cfg_addr_q = word[9:0];
+    cfg_wdata_q = data;
+    cfg_pending = 1;
+    start = cycle;
+    @(posedge clk);
+    while (cfg_pending || cfg_outstanding) begin
+      if (cycle - start > CONFIG_TIMEOUT) begin
+        bench_fail($sformatf("configuration access (write %0d) of word %h not answered in %0d cycles",
+                             write, word, CONFIG_TIMEOUT));
+        cfg_pending = 0;
+        cfg_outstanding = 0;
+        break;
+      end
+      @(posedge clk);
+    end
+    rdata = cfg_rdata_q;
+  endtask
+
+  task automatic cfg_write(int word, logic [31:0] data);
+    logic [31:0] unused;
+
+    cfg_access(1, word, data, unused);
+  endtask
+
+  task automatic cfg_read(int word, output logic [31:0] data);
+    cfg_access(0, word, '0, data);
+  endtask
+
+  task automatic cfg_expect(int word, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+
+    cfg_read(word, data);
+    if ((data & mask) !== (expected & mask))
+      bench_fail($sformatf("%s: word %h reads %h, expected %h (mask %h)", what, word, data, expected, mask));
+  endtask
+
+  // session and bearer configuration
+  task automatic configure_session(int session, int rate, int burst);
+    logic [31:0] word;
+
+    word = {burst[19:0], rate[11:0]};
+    model.configure(session, rate, burst, tick_count);
+    cfg_write(2*session, word);
+  endtask
+
+  task automatic configure_bearer(int session, int bearer, int quantum, int select);
+    logic [31:0] word;
+
+    word = {14'd0, select[1:0], quantum[15:0]};
+    quantum_written[session*BEARERS + bearer] = quantum;
+    select_written[session*BEARERS + bearer] = select;
+    model.set_quantum(session, bearer, quantum);
+    cfg_write(WORD_BEARER_CONFIG + 4*session + bearer, word);
+  endtask
+
+  // read back what software wrote, and the queue count when it is settled
+  task automatic check_bearer(int session, int bearer, bit count_settled, string where);
+    logic [31:0] data;
+    int index;
+    int expected_count;
+
+    index = session*BEARERS + bearer;
+    cfg_read(WORD_BEARER_CONFIG + 4*session + bearer, data);
+    if (data[15:0] != quantum_written[index][15:0] || data[17:16] != select_written[index][1:0])
+      bench_fail($sformatf("%s: session %0d bearer %0d quantum %0d select %0d, written %0d and %0d",
+                           where, session, bearer, data[15:0], data[17:16], quantum_written[index], select_written[index]));
+    if (count_settled) begin
+      expected_count = model.pending[index].size();
+      if (int'(data[27:18]) != expected_count)
+        bench_fail($sformatf("%s: session %0d bearer %0d holds %0d descriptors, expected %0d",
+                             where, session, bearer, data[27:18], expected_count));
+    end
+  endtask
+
+  task automatic check_config(int session, string where);
+    logic [31:0] expected;
+
+    expected = {model.burst[session][19:0], model.rate[session][11:0]};
+    cfg_expect(2*session, expected, 32'hFFFF_FFFF, where);
+  endtask
+
+  task automatic read_state(int session, output logic [31:0] data);
+    cfg_read(2*session + 1, data);
+    if (data[23:21] !== {3{data[20]}})
+      bench_fail($sformatf("session %0d state %h: level not sign-extended", session, data));
+  endtask
+
+  task automatic check_level(int session, string where);
+    logic [31:0] data;
+
+    read_state(session, data);
+    model.check_level(session, tick_count, sign_extend_level(data), where);
+  endtask
+
+  // backlog map and counts, with no release in flight
+  task automatic check_settled_session(int session, string where);
+    logic [31:0] data;
+    logic [3:0] expected_map;
+
+    for (int b = 0; b < BEARERS; b++) begin
+      expected_map[b] = model.pending[session*BEARERS + b].size() != 0;
+      check_bearer(session, b, 1, where);
+    end
+    read_state(session, data);
+    if (data[31:28] !== expected_map)
+      bench_fail($sformatf("%s: session %0d backlog map %b, expected %b", where, session, data[31:28], expected_map));
+  endtask
+
+  task automatic check_free(int expected, string where);
+    cfg_expect(WORD_SLICE_STATUS, expected, 32'h0000_03FF, $sformatf("%s free entries", where));
+  endtask
+
+  // descriptors
+  function automatic logic [45:0] descriptor_for(int session, int bearer, int length);
+    int context_number;
+
+    context_number = (session << 3) | ((session * 5 + bearer) & 7);
+    next_handle = (next_handle + 1) & 20'hFFFFF;
+    return make_descriptor(context_number, bearer, next_handle, length);
+  endfunction
+
+  task automatic send(int session, int bearer, int length);
+    send_queue.push_back(descriptor_for(session, bearer, length));
+  endtask
+
+  // waits
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_quiet();
+    longint start;
+
+    start = cycle;
+    forever begin
+      @(posedge clk);
+      if (send_queue.size() == 0 && !cfg_pending && !cfg_outstanding && in_credits == SLICE_FIFO_DEPTH &&
+          cycle - last_send_cycle >= QUIET_CYCLES && cycle - last_in_credit_cycle >= QUIET_CYCLES &&
+          cycle - last_out_valid_cycle >= QUIET_CYCLES)
+        break;
+      if (cycle - start > 20000) begin
+        bench_fail("slice never went quiet");
+        break;
+      end
+    end
+  endtask
+
+  task automatic tick_now();
+    longint seen;
+
+    seen = tick_count;
+    tick_requests++;
+    wait (tick_count != seen);
+  endtask
+
+  task automatic quiet_ticks(int count);
+    repeat (count) begin
+      wait_quiet();
+      @(posedge clk);
+      tick_now();
+    end
+    wait_quiet();
+  endtask
+
+  task automatic fast_ticks(int count);
+    repeat (count) begin
+      @(posedge clk);
+      tick_now();
+    end
+  endtask
+
+  // reset and init
+  task automatic apply_reset(int cycles);
+    @(posedge clk);
+    reset_hold = 1;
+    wait_cycles(cycles);
+    model.reset();
+    for (int s = 0; s < SESSIONS_PER_SLICE; s++) begin
+      released_count[s] = 0;
+      release_bearers[s].delete();
+    end
+    for (int i = 0; i < SESSIONS_PER_SLICE*BEARERS; i++) begin
+      quantum_written[i] = 0;
+      select_written[i] = 0;
+    end
+    send_queue.delete();
+    reset_hold = 0;
+  endtask
+
+  task automatic wait_init();
+    longint start;
+
+    start = cycle;
+    while (!init_done) begin
+      @(posedge clk);
+      if (cycle - start > INIT_CYCLES_MAX + 200) begin
+        bench_fail($sformatf("init not done after %0d cycles (%0d credits seen)", cycle - start, init_credit_pulses));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+    $display("[%0d] init done after %0d cycles", cycle, init_done_cycle - reset_release_cycle);
+  endtask
+
+  // counters against the model
+  task automatic check_counters(string where);
+    logic [31:0] enqueued;
+    logic [31:0] passed;
+    logic [31:0] queued;
+    logic [31:0] dequeued;
+
+    cfg_read(WORD_STAT_ENQUEUED, enqueued);
+    cfg_read(WORD_STAT_PASSED, passed);
+    cfg_read(WORD_STAT_QUEUED, queued);
+    cfg_read(WORD_STAT_DEQUEUED, dequeued);
+    $display("[%0d] %s: counters enqueued %0d passed %0d queued %0d dequeued %0d", cycle, where, enqueued, passed, queued, dequeued);
+    if (longint'(enqueued) != model.accepted_total)
+      bench_fail($sformatf("%s: STAT_ENQUEUED %0d, accepted %0d", where, enqueued, model.accepted_total));
+    if (longint'(passed) + longint'(queued) != longint'(enqueued))
+      bench_fail($sformatf("%s: passed %0d plus queued %0d differ from enqueued %0d", where, passed, queued, enqueued));
+    if (model.unsure_total == 0) begin
+      if (longint'(passed) != model.passed_total || longint'(queued) != model.queued_total)
+        bench_fail($sformatf("%s: passed %0d queued %0d, model %0d and %0d", where, passed, queued,
+                             model.passed_total, model.queued_total));
+    end
+    if (longint'(dequeued) != longint'(queued) - model.in_flight())
+      bench_fail($sformatf("%s: dequeued %0d of %0d queued with %0d in flight", where, dequeued, queued, model.in_flight()));
+  endtask
+
+  // drain every queue, then check conservation and the free list
+  task automatic drain(int max_ticks, string where);
+    int ticks;
+
+    egress_stall = 0;
+    ingress_enable = 1;
+    tick_interval = 0;
+    wait_quiet();
+    ticks = 0;
+    while (model.in_flight() > 0 && ticks < max_ticks) begin
+      fast_ticks(1);
+      wait_cycles(24);
+      ticks++;
+    end
+    wait_quiet();
+    model.check_drained(where);
+  endtask
+
+  task automatic finish_run();
+    drain(600, "end of run");
+    check_free(DESCRIPTOR_ENTRIES, "end of run");
+    check_counters("end of run");
+    bench_errors += model.errors;
+    $display("[%0d] run %s: %0d accepted, %0d released, %0d errors", cycle, test_name,
+             model.accepted_total, model.released_total, bench_errors);
+    if (bench_errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // release one session's queues with ticks, ending in the interval of its last release
+  task automatic drain_session(int session, int max_ticks, string where);
+    longint start;
+
+    start = tick_count;
+    while (model.in_flight_session(session) > 0 && tick_count - start < max_ticks) begin
+      fast_ticks(1);
+      wait_cycles(30);
+    end
+    if (model.in_flight_session(session) > 0)
+      bench_fail($sformatf("%s: session %0d still holds %0d descriptors after %0d ticks", where, session,
+                           model.in_flight_session(session), max_ticks));
+    wait_quiet();
+  endtask
+
+  // DR-1: forwarding of the bucket result
+  task automatic test_bucket();
+    int a;
+    int b;
+    int c;
+    int base;
+
+    $display("[%0d] bucket: forwarding A-A, A-B-A, A-B-C-A", cycle);
+    for (int s = 0; s < 12; s++)
+      configure_session(s, 100, 100000);
+    for (int s = 12; s < 20; s++)
+      configure_session(s, 2000, 8000);
+    configure_session(20, 4095, 1000000);
+    configure_session(21, 50, 400000);
+    for (int s = 100; s < 104; s++)
+      configure_session(s, 4095, 1000000);
+    b = 100;
+    c = 101;
+
+    // prime at -1000 B, then 20 ticks of 100 B
+    for (int s = 0; s < 12; s++)
+      send(s, 0, 1000);
+    wait_quiet();
+    for (int s = 0; s < 12; s++)
+      check_level(s, "primed");
+    quiet_ticks(20);
+
+    // the second operation of each pattern sees the first one's charge and is queued
+    send(0, 0, 1500);
+    send(0, 0, 600);
+    send(1, 0, 1500);
+    send(b, 0, 64);
+    send(1, 0, 600);
+    send(2, 0, 1500);
+    send(b, 0, 64);
+    send(c, 0, 64);
+    send(2, 0, 600);
+    wait_quiet();
+    for (int s = 0; s < 3; s++)
+      check_level(s, "queued second");
+
+    // patterns where every operation passes
+    for (int i = 0; i < 4; i++)
+      send(3, 1, 240);
+    for (int i = 0; i < 4; i++) begin
+      send(4, 2, 240);
+      send(b, 1, 64);
+    end
+    for (int i = 0; i < 4; i++) begin
+      send(5, 3, 240);
+      send(b, 1, 64);
+      send(c, 2, 64);
+    end
+    wait_quiet();
+    for (int s = 3; s < 6; s++)
+      check_level(s, "passing chain");
+
+    // a tick in every position of a pair
+    $display("[%0d] bucket: refill across a tick", cycle);
+    for (int offset = 0; offset < 6; offset++) begin
+      base = 6 + offset;
+      quiet_ticks(1);
+      send(base, 0, 100);
+      send(b, 0, 64);
+      send(base, 0, 100);
+      wait_cycles(offset);
+      tick_now();
+      wait_quiet();
+      check_level(base, $sformatf("tick at offset %0d", offset));
+    end
+
+    // capped refill makes the rate write's place irrelevant to the first operation
+    $display("[%0d] bucket: rate write between operations", cycle);
+    for (int offset = 0; offset < 8; offset++) begin
+      a = 12 + offset;
+      quiet_ticks(1);
+      send(a, 0, 100);
+      wait_quiet();
+      check_level(a, "full bucket");
+      quiet_ticks(5);
+      send(a, 0, 1500);
+      send(b, 0, 64);
+      send(c, 0, 64);
+      send(a, 0, 1500);
+      send(a, 1, 200);
+      wait_cycles(offset);
+      configure_session(a, 3000, 8000);
+      wait_quiet();
+      check_config(a, "rate write in flight");
+      check_level(a, "rate write in flight");
+      quiet_ticks(1);
+      send(a, 0, 100);
+      wait_quiet();
+      check_level(a, "refill at the new rate");
+      check_config(a, "after the next packet");
+    end
+
+    // burst lowered below the level
+    $display("[%0d] bucket: burst lowered", cycle);
+    send(20, 0, 100);
+    wait_quiet();
+    check_level(20, "highest burst write");
+    configure_session(20, 4095, 5000);
+    send(20, 0, 100);
+    send(20, 0, 100);
+    wait_quiet();
+    check_level(20, "capped to the lower burst");
+    check_config(20, "lower burst");
+
+    // case 5: every packet of a stream carries the rate write through
+    $display("[%0d] bucket: configuration write inside a stream", cycle);
+    send(21, 0, 100);
+    wait_quiet();
+    for (int i = 0; i < 7; i++)
+      send(21, i & 3, 100);
+    wait_cycles(3);
+    configure_session(21, 70, 300000);
+    for (int i = 0; i < 7; i++)
+      send(21, i & 3, 100);
+    wait_quiet();
+    check_config(21, "stream");
+    check_level(21, "stream");
+    quiet_ticks(3);
+    send(21, 0, 100);
+    wait_quiet();
+    check_level(21, "stream after three ticks");
+
+    // queued ones drain, each level read after its last release
+    for (int s = 0; s < 3; s++) begin
+      drain_session(s, 100, "bucket drain");
+      check_level(s, "after drain");
+    end
+  endtask
+
+  // DR-2 and DR-3: sustained enqueue and dequeue on bearer 0
+  task automatic test_workload();
+    int session;
+    longint cycles;
+
+    $display("[%0d] workload: 128 sessions, bearer 0, 1500 B, rate 100 B per tick, tick every 32 cycles", cycle);
+    for (int s = 0; s < SESSIONS_PER_SLICE; s++)
+      configure_session(s, 100, 3000);
+    tick_interval = 32;
+    send_interval = 1;
+    session = 0;
+    window_start = cycle + 3000;
+    window_end = window_start + 8000;
+    while (cycle < window_end) begin
+      while (send_queue.size() < 4) begin
+        send(session, 0, 1500);
+        session = (session + 1) % SESSIONS_PER_SLICE;
+      end
+      @(posedge clk);
+      if (cycle == window_start)
+        $display("[%0d] workload: steady window starts, %0d in flight", cycle, model.in_flight());
+    end
+    send_queue.delete();
+    cycles = window_end - window_start;
+    $display("[%0d] workload: window %0d..%0d, %0d enqueues, %0d dequeues", cycle, window_start, window_end,
+             window_enqueues, window_dequeues);
+    $display("FIGURE enq_per_kcycle %0d", window_enqueues * 1000 / cycles);
+    $display("FIGURE deq_per_kcycle %0d", window_dequeues * 1000 / cycles);
+    tick_interval = 0;
+  endtask
+
+  // DR-4 and case 1: enqueues meeting the scheduler, software writes under traffic
+  task automatic test_race();
+    int first_released;
+
+    $display("[%0d] race: enqueues at every offset after each tick", cycle);
+    for (int s = 0; s < 8; s++)
+      configure_session(s, 300 + 200*s, 4000);
+    for (int s = 0; s < 8; s++)
+      send(s, 0, 1500);
+    wait_quiet();
+    for (int t = 0; t < 48; t++) begin
+      @(posedge clk);
+      tick_now();
+      for (int i = 0; i < 8; i++) begin
+        send((t + i) & 7, (i == 5) ? 1 : 0, 700 + 37*i);
+        wait_cycles(2);
+      end
+      if (t % 8 == 3)
+        configure_bearer(t & 7, 0, 20000 + t, t & 3);
+      if (t % 8 == 6)
+        configure_bearer(t & 7, 1, 100 * t, (t + 1) & 3);
+      wait_cycles(20);
+    end
+
+    // rate 0 stops refill, so after one turn of the wheel every session is held
+    $display("[%0d] race: hold with rate 0 and check the counts", cycle);
+    for (int s = 0; s < 8; s++)
+      configure_session(s, 0, 4000);
+    fast_ticks(130);
+    wait_quiet();
+    for (int s = 0; s < 8; s++)
+      check_settled_session(s, "held");
+    check_free(DESCRIPTOR_ENTRIES - model.in_flight(), "held");
+    for (int s = 0; s < 8; s++)
+      configure_session(s, 2000, 4000);
+
+    // case 1: a session in service takes an enqueue every 4 cycles
+    $display("[%0d] race: enqueue every 4 cycles to a session in service", cycle);
+    send(40, 0, 64);
+    for (int i = 0; i < 30; i++)
+      send(40, 0, 500);
+    wait_quiet();
+    configure_session(40, 4095, 1048575);
+    first_released = released_count[40];
+    tick_interval = 16;
+    while (released_count[40] < first_released + 2)
+      @(posedge clk);
+    send_interval = 4;
+    for (int i = 0; i < 250; i++) begin
+      send(40, 0, 500);
+      if (i % 50 == 25) begin
+        wait (send_queue.size() == 0);
+        configure_bearer(40, 0, 1000 + i, i & 3);
+        configure_bearer(40, 1, 3000 + i, (i + 2) & 3);
+      end
+    end
+    wait (send_queue.size() == 0);
+    send_interval = 1;
+    tick_interval = 0;
+    wait_quiet();
+    for (int b = 0; b < 2; b++)
+      check_bearer(40, b, 0, "writes under service");
+  endtask
+
+  // DR-6: requests in the first cycle after reset and during init, reset in mid-traffic
+  task automatic test_init();
+    logic [31:0] data;
+
+    $display("[%0d] init: write in the first cycle after reset", cycle);
+    @(posedge clk);
+    reset_hold = 1;
+    wait_cycles(6);
+    model.reset();
+    cfg_write_q = 1;
+    cfg_addr_q = 10'd14;
+    cfg_wdata_q = {20'd77777, 12'd123};
+    cfg_pending = 1;
+    reset_hold = 0;
+    wait (cfg_outstanding);
+    wait (!cfg_outstanding);
+    model.configure(7, 123, 77777, tick_count);
+    wait_init();
+    check_config(7, "written in the first cycle");
+
+    $display("[%0d] init: write during init", cycle);
+    apply_reset(4);
+    wait_cycles(30);
+    configure_bearer(9, 2, 4321, 2);
+    wait_init();
+    check_bearer(9, 2, 1, "written during init");
+    cfg_write(2*11, {20'd5000, 12'd10});
+    @(posedge clk);
+    cfg_write_q = 0;
+    cfg_addr_q = 10'd22;
+    cfg_pending = 1;
+    wait (cfg_outstanding);
+    wait (!cfg_outstanding);
+    if (cfg_rdata_q !== {20'd5000, 12'd10})
+      bench_fail($sformatf("read after write reads %h", cfg_rdata_q));
+    model.configure(11, 10, 5000, tick_count);
+
+    $display("[%0d] init: reset in mid-traffic", cycle);
+    for (int s = 0; s < 16; s++)
+      configure_session(s, 200, 3000);
+    tick_interval = 20;
+    for (int i = 0; i < 200; i++)
+      send(i & 15, i & 3, 900);
+    wait_cycles(300);
+    @(posedge clk);
+    reset_hold = 1;
+    wait_cycles(3);
+    model.reset();
+    send_queue.delete();
+    for (int s = 0; s < SESSIONS_PER_SLICE; s++)
+      released_count[s] = 0;
+    cfg_write_q = 0;
+    cfg_addr_q = WORD_SLICE_STATUS;
+    cfg_pending = 1;
+    reset_hold = 0;
+    wait (cfg_outstanding);
+    wait (!cfg_outstanding);
+    if (cfg_rdata_q[9:0] !== 10'd512)
+      bench_fail($sformatf("free entries %0d in the first read after reset", cfg_rdata_q[9:0]));
+    wait_init();
+    tick_interval = 0;
+    check_counters("after reset");
+    for (int s = 0; s < 4; s++) begin
+      read_state(s, data);
+      if (data !== 32'd0)
+        bench_fail($sformatf("session %0d state %h after reset", s, data));
+      check_config(s, "after reset");
+    end
+    for (int s = 0; s < 16; s++)
+      configure_session(s, 200, 3000);
+    for (int i = 0; i < 60; i++)
+      send(i & 15, i & 3, 900);
+  endtask
+
+  // DR-7: long idle and long egress back-pressure
+  task automatic test_idle();
+    $display("[%0d] idle: 2^8 ticks without an operation", cycle);
+    configure_session(1, 100, 30000);
+    configure_session(2, 64, 30000);
+    configure_session(3, 70, 1000000);
+    configure_session(4, 40, 1000000);
+    configure_session(5, 40, 1000000);
+    send(1, 0, 16383);
+    send(2, 0, 16383);
+    send(3, 0, 16383);
+    send(4, 0, 16383);
+    wait_quiet();
+    for (int s = 1; s < 5; s++)
+      check_level(s, "charged");
+    fast_ticks(256);
+    wait_quiet();
+    send(1, 0, 1000);
+    send(2, 0, 1000);
+    wait_quiet();
+    check_level(1, "after 256 ticks");
+    check_level(2, "after 256 ticks");
+    fast_ticks(44);
+    wait_quiet();
+    send(3, 0, 1000);
+    wait_quiet();
+    check_level(3, "after 300 ticks");
+    fast_ticks(212);
+    wait_quiet();
+    send(4, 0, 1000);
+    wait_quiet();
+    check_level(4, "after 512 ticks");
+
+    $display("[%0d] idle: queued session under 300 ticks of egress back-pressure", cycle);
+    send(5, 1, 16383);
+    for (int i = 0; i < 24; i++)
+      send(5, 1, 1000);
+    wait_quiet();
+    egress_stall = 1;
+    fast_ticks(300);
+    egress_stall = 0;
+    drain_session(5, 200, "after back-pressure");
+    check_level(5, "after back-pressure");
+  endtask
+
+  // DR-8: unconfigured context_number, quantum 0 and 64 with the longest packets, rate 0
+  task automatic test_limits();
+    logic [31:0] data;
+    longint start;
+
+    $display("[%0d] limits: unconfigured session", cycle);
+    cfg_expect(WORD_SLICE_STATUS, 32'd512, 32'h0001_03FF, "after init");
+    for (int i = 0; i < 3; i++)
+      send(60, 0, 1000);
+    wait_quiet();
+    check_level(60, "unconfigured");
+    read_state(60, data);
+    if (!data[STATE_RATE_ZERO] || !data[STATE_IN_WHEEL] || data[STATE_IN_SERVICE])
+      bench_fail($sformatf("unconfigured session state %h: expected in wheel, rate-zero hold, not in service", data));
+    fast_ticks(200);
+    wait_quiet();
+    if (released_count[60] != 1)
+      bench_fail($sformatf("session held at rate 0 released %0d descriptors, expected 1", released_count[60]));
+    check_level(60, "held 200 ticks");
+    cfg_expect(WORD_SLICE_STATUS, 32'h0001_0000, 32'h0001_0000, "rate-zero bit after a hold");
+    cfg_write(WORD_SLICE_STATUS, 32'h0001_0000);
+    cfg_expect(WORD_SLICE_STATUS, 32'h0000_0000, 32'h0001_0000, "rate-zero bit cleared");
+    fast_ticks(130);
+    wait_quiet();
+    cfg_expect(WORD_SLICE_STATUS, 32'h0001_0000, 32'h0001_0000, "rate-zero bit after the next horizon");
+    configure_session(60, 1000, 5000);
+
+    $display("[%0d] limits: quantum 0 and 64 with 16383 B packets", cycle);
+    configure_bearer(61, 1, 64, 0);
+    configure_bearer(61, 2, 64, 0);
+    send(61, 0, 16383);
+    send(62, 3, 16383);
+    for (int i = 0; i < 6; i++) begin
+      send(61, 1, 16383);
+      send(61, 2, 16383);
+      send(62, 0, 16383);
+      send(62, 3, 16383);
+    end
+    wait_quiet();
+    configure_session(61, 4095, 20000);
+    configure_session(62, 4095, 20000);
+    start = tick_count;
+    while ((model.in_flight_session(61) > 0 || model.in_flight_session(62) > 0) && tick_count - start < 400) begin
+      fast_ticks(1);
+      wait_cycles(30);
+    end
+    if (model.in_flight_session(61) > 0 || model.in_flight_session(62) > 0)
+      bench_fail("small quanta: sessions 61 and 62 not drained in 400 ticks");
+    wait_quiet();
+
+    $display("[%0d] limits: held session fills the store and stalls ingress", cycle);
+    for (int i = 0; i < DESCRIPTOR_ENTRIES + 12; i++)
+      send(70, i & 3, 64);
+    start = cycle;
+    while (cycle - last_in_credit_cycle < 400 && cycle - start < 8000)
+      @(posedge clk);
+    if (send_queue.size() == 0)
+      bench_fail("ingress did not stall with the store full");
+    check_free(0, "store full");
+    $display("[%0d] limits: stalled with %0d waiting, %0d in flight", cycle, send_queue.size(), model.in_flight());
+    configure_session(70, 4095, 1000000);
+  endtask
+
+  // case 2: a packet passing while the scheduler holds its session
+  task automatic held_round(int session, int wait_after_tick, int due_ticks, string where, output longint tick_cycle);
+    send(session, 0, 3000);
+    send(session, 0, 1500);
+    send(session, 0, 1500);
+    wait_quiet();
+    for (int t = 1; t < due_ticks; t++) begin
+      @(posedge clk);
+      tick_now();
+      wait_cycles(30);
+    end
+    @(posedge clk);
+    tick_now();
+    tick_cycle = cycle;
+    if (wait_after_tick >= 0) begin
+      wait_cycles(wait_after_tick);
+      send(session, 1, 1500);
+    end
+    wait_quiet();
+    drain_session(session, 200, where);
+    check_level(session, where);
+  endtask
+
+  task automatic test_held();
+    int session;
+    int due_ticks;
+    longint tick_cycle;
+    int service_offset;
+    int wait_after_tick;
+    bit used [SESSIONS_PER_SLICE];
+
+    for (int s = 0; s < SESSIONS_PER_SLICE; s++) begin
+      configure_session(s, 4000, 3000);
+      used[s] = 0;
+    end
+    quiet_ticks(1);
+
+    $display("[%0d] held: calibrate the service time after a tick", cycle);
+    used[90] = 1;
+    send(90, 0, 3000);
+    send(90, 0, 1500);
+    send(90, 0, 1500);
+    wait_quiet();
+    due_ticks = 0;
+    tick_cycle = cycle;
+    while (released_count[90] < 3 && due_ticks < 200) begin
+      @(posedge clk);
+      tick_now();
+      tick_cycle = cycle;
+      due_ticks++;
+      wait_cycles(30);
+    end
+    service_offset = int'(last_release_cycle[90] - tick_cycle);
+    $display("[%0d] held: due after %0d ticks, released %0d cycles after the tick", cycle, due_ticks, service_offset);
+    wait_quiet();
+    check_level(90, "calibration");
+
+    // sessions whose refresh falls on the due tick alternate with others
+    for (int offset = 0; offset < 24; offset++) begin
+      session = (offset % 2 == 0) ? int'((tick_count + due_ticks) % 128) : int'((tick_count + due_ticks + 1) % 128);
+      while (used[session])
+        session = (session + 37) % 128;
+      used[session] = 1;
+      wait_after_tick = service_offset - 14 + offset;
+      if (wait_after_tick < 0)
+        wait_after_tick = offset;
+      held_round(session, wait_after_tick, due_ticks, $sformatf("pass during service, offset %0d", wait_after_tick), tick_cycle);
+    end
+  endtask
+
+  // case 3: the scheduler resumes at its stored bearer
+  task automatic longest_run(int session, int count, output int longest);
+    int run;
+
+    longest = 0;
+    run = 0;
+    for (int i = 0; i < release_bearers[session].size() && i < count; i++) begin
+      if (i > 0 && release_bearers[session][i] == release_bearers[session][i-1])
+        run++;
+      else
+        run = 1;
+      if (run > longest)
+        longest = run;
+    end
+  endtask
+
+  task automatic test_drr();
+    int longest;
+    longint start;
+
+    $display("[%0d] drr: two backlogged bearers of a slow session", cycle);
+    send(30, 0, 1500);
+    send(31, 2, 1500);
+    for (int i = 0; i < 30; i++) begin
+      send(30, 0, 1500);
+      send(30, 1, 1500);
+      send(31, 2, 1500);
+      send(31, 3, 1500);
+    end
+    wait_quiet();
+    configure_bearer(31, 2, 40000, 1);
+    configure_session(30, 1500, 1500);
+    configure_session(31, 1500, 1500);
+    release_bearers[30].delete();
+    release_bearers[31].delete();
+    start = tick_count;
+    while ((model.in_flight_session(30) > 0 || model.in_flight_session(31) > 0) && tick_count - start < 600) begin
+      fast_ticks(1);
+      wait_cycles(30);
+    end
+    if (model.in_flight_session(30) > 0 || model.in_flight_session(31) > 0)
+      bench_fail("drr: sessions 30 and 31 not drained in 600 ticks");
+    wait_quiet();
+    longest_run(30, 40, longest);
+    $display("[%0d] drr: session 30 longest run of one bearer %0d", cycle, longest);
+    if (longest > 12)
+      bench_fail($sformatf("session 30: %0d releases in a row from one bearer with the other backlogged (at most 12)", longest));
+    longest_run(31, 40, longest);
+    $display("[%0d] drr: session 31 longest run of one bearer %0d", cycle, longest);
+    if (longest > 27)
+      bench_fail($sformatf("session 31: %0d releases in a row from one bearer (quantum 40000 allows 27)", longest));
+    check_level(30, "drr drained");
+    check_level(31, "drr drained");
+  endtask
+
+  // case 4: overhead words and selects survive passing traffic; the frozen design charges length only
+  task automatic test_overhead();
+    $display("[%0d] overhead: registers and selects under passing traffic", cycle);
+    configure_session(50, 4095, 1000000);
+    configure_session(51, 10, 1000000);
+    for (int i = 0; i < 4; i++)
+      cfg_write(WORD_OVERHEAD + i, 32'(10 * (i + 1) + 100));
+    for (int i = 0; i < 4; i++)
+      cfg_expect(WORD_OVERHEAD + i, 32'(10 * (i + 1) + 100), 32'h0000_00FF, "overhead");
+    for (int b = 0; b < BEARERS; b++)
+      configure_bearer(50, b, 1000 * (b + 1), (b + 1) & 3);
+    quiet_ticks(3);
+    for (int i = 0; i < 30; i++) begin
+      send(50, i & 3, 200 + i);
+      if (i == 10)
+        configure_bearer(50, 2, 7777, 3);
+      if (i == 25)
+        configure_bearer(50, 0, 123, 2);
+    end
+    wait_quiet();
+    check_level(50, "charge without overhead");
+    for (int b = 0; b < BEARERS; b++)
+      check_bearer(50, b, 1, "selects after passing traffic");
+
+    send(51, 0, 5000);
+    for (int i = 0; i < 6; i++)
+      send(51, i & 1, 1000);
+    wait_quiet();
+    configure_bearer(51, 0, 500, 3);
+    configure_bearer(51, 1, 600, 1);
+    check_settled_session(51, "queued with selects");
+    configure_session(51, 2000, 1000000);
+    drain_session(51, 100, "queued with selects");
+    check_level(51, "queued charge without overhead");
+    check_bearer(51, 0, 1, "select after dequeue");
+    check_bearer(51, 1, 1, "select after dequeue");
+    for (int i = 0; i < 4; i++)
+      cfg_expect(WORD_OVERHEAD + i, 32'(10 * (i + 1) + 100), 32'h0000_00FF, "overhead after traffic");
+  endtask
+
+  // random traffic with egress back-pressure
+  task automatic test_random();
+    int session;
+    logic [31:0] data;
+
+    $display("[%0d] random: 24 sessions, random lengths and bearers, egress back-pressure", cycle);
+    for (int s = 0; s < 24; s++)
+      configure_session(s, 200 + 150 * (s % 8), 2000 + 1000 * (s % 5));
+    for (int s = 0; s < 4; s++)
+      configure_bearer(s, s & 3, 500 * s, s & 3);
+    model.conformance_extra_ticks = 10;
+    egress_delay_random = 24;
+    tick_interval = 24;
+    send_interval = 3;
+    for (int i = 0; i < 3000; i++) begin
+      session = $urandom_range(23, 0);
+      send(session, $urandom_range(3, 0), $urandom_range(1600, 40));
+      if (i % 400 == 200) begin
+        cfg_read(2 * $urandom_range(23, 0) + 1, data);
+        cfg_read(WORD_SLICE_STATUS, data);
+      end
+      if (i % 500 == 300) begin
+        egress_stall = 1;
+        wait_cycles(200);
+        egress_stall = 0;
+      end
+      if (send_queue.size() > 16)
+        wait (send_queue.size() < 8);
+    end
+    wait (send_queue.size() == 0);
+    send_interval = 1;
+    tick_interval = 0;
+    egress_delay_random = 0;
+  endtask
+
+  // test selection
+  initial begin
+    model = new("slice model");
+    test_name = "bucket";
+    void'($value$plusargs("test=%s", test_name));
+    cycle = 0;
+    bench_errors = 0;
+    reset_hold = 1;
+    reset_seen = 0;
+    reset_applied = 0;
+    rst_n = 0;
+    in_valid = 0;
+    in_data = '0;
+    out_credit = 0;
+    cfg_req_valid = 0;
+    cfg_req_write = 0;
+    cfg_req_addr = '0;
+    cfg_req_wdata = '0;
+    tick = 0;
+    scan_en = 0;
+    scan_in = '0;
+    ingress_enable = 1;
+    send_interval = 1;
+    in_credits = 0;
+    last_send_cycle = 0;
+    last_in_credit_cycle = 0;
+    last_out_valid_cycle = 0;
+    sent_total = 0;
+    next_handle = 0;
+    slice_out_credits = 0;
+    egress_stall = 0;
+    egress_delay = 1;
+    egress_delay_random = 0;
+    window_start = 0;
+    window_end = 0;
+    window_enqueues = 0;
+    window_dequeues = 0;
+    cfg_pending = 0;
+    cfg_outstanding = 0;
+    cfg_answers = 0;
+    cfg_write_q = 0;
+    cfg_addr_q = '0;
+    cfg_wdata_q = '0;
+    cfg_rdata_q = '0;
+    tick_count = 0;
+    tick_requests = 0;
+    tick_interval = 0;
+    last_tick_cycle = 0;
+    init_done = 0;
+    init_credit_pulses = 0;
+    last_init_credit_cycle = 0;
+    reset_release_cycle = 0;
+    for (int s = 0; s < SESSIONS_PER_SLICE; s++)
+      last_release_cycle[s] = 0;
+    $display("run %s, clock period %0d ps", test_name, period_ps);
+
+    apply_reset(10);
+    wait_init();
+    case (test_name)
+      "bucket": test_bucket();
+      "workload": test_workload();
+      "race": test_race();
+      "init": test_init();
+      "idle": test_idle();
+      "limits": test_limits();
+      "held": test_held();
+      "drr": test_drr();
+      "overhead": test_overhead();
+      "random": test_random();
+      default: bench_fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
