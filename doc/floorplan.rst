@@ -60,17 +60,23 @@ session SRAM        west edge, 6.48 um above    MY          its pins face east, 
 bearer SRAMs        west edge, stacked above    MY          pins east, into the bearer
 ``fakeram_256x64``  the session SRAM                        queue logic
 regfiles            2 x 2 at the east edge,     R0          pins west, toward the
-``fakeregfile_*``   3.24 um apart in x                      descriptor store logic
+``fakeregfile_*``   6.48 um apart in x                      descriptor store logic
 =================== =========================== =========== ===========================
 
 The generator finds each SRAM by its master and orders the instances by name,
-so the banks land in the same order in every run. Macros stand on the M4
-pitch in y (0.048 um), because their pins are M4 shapes on the left edge,
-0.144 um apart. They are 0.96 um apart in y, so the row cut (1.08 um beside
-a macro, 0.54 um above and below) leaves no sliver row between them. The
-3.24 um channel between the regfile columns keeps rows 1.08 um wide for the
-hold buffers of the east column's pins, whose wires leave it on M5 and cross
-the west column on M6.
+so the banks land in the same order in every run. An SRAM's pins are M4
+shapes 0.024 um wide on one edge, 0.144 um apart, and its M4 supply stripes
+start 0.024 um behind them. The router reaches every pin cleanly only when an
+M5 track runs along the pin edge, so each macro's pin edge stands on an M5
+track (x = 0.012 + 0.048 k um); off the track, the trial route left 1,546
+spacing and short markers at the regfile pins, and on it none. Macros stand
+on the M4 pitch in y (0.048 um), so the pins lie on M4 tracks. They are
+0.96 um apart in y, so the row cut (1.08 um beside a macro, 0.54 um above
+and below) leaves no sliver row between them. The 6.48 um channel between the
+regfile columns carries only the east column's pin wires, which leave it on
+M5 and cross the west column on M6: its rows and taps are taken out
+(``channels.tcl``), and that column's hold buffers stand west of the west
+column.
 
 The wheel, the scheduler and the configuration logic are left to the placer
 in the middle of the slice, away from the pins. A density limit of 45%

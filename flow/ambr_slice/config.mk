@@ -26,6 +26,7 @@ export IO_CONSTRAINTS = $(SLICE_FLOORPLAN)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/scan_swap.tcl
 export POST_MACRO_PLACE_TCL = $(SLICE_FLOORPLAN)/keepouts.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/hooks/tapcell.tcl
+export POST_TAPCELL_TCL = $(SLICE_FLOORPLAN)/channels.tcl
 export PDN_TCL = $(FLOW_DIR)/ambr_slice/pdn.tcl
 
 # Routing layers: the slice keeps M7 free for the top

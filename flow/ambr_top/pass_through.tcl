@@ -66,13 +66,13 @@ proc pass_path {block bit} {
   return $path
 }
 
-# Drop the buffers that placement put on the paths: each bit is one straight wire over a slice
-# on each side of the spine, and buffers can only stand in the spine, where they add delay
+# Drop the buffers that placement put on the paths, all but the port buffers: each bit is one straight
+# wire over a slice on each side of the spine, and buffers can only stand in the spine, where they add delay
 set buffers {}
 set bits 0
 while {[$block findBTerm "pb_in\[$bits\]"] ne "NULL"} {
   foreach inst [pass_path $block $bits] {
-    if {[get_property [get_cells [$inst getName]] is_buffer]} {
+    if {[get_property [get_cells [$inst getName]] is_buffer] && ![regexp {^(input|output)\d+$} [$inst getName]]} {
       lappend buffers [$inst getName]
     }
   }
