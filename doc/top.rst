@@ -17,7 +17,7 @@ Units
    * - Module
      - Job
    * - ``ambr_reset``
-     - Stretches every reset and pipes it to the top's logic, the slices and the AXI slave.
+     - Stretches every reset, pipes it to the top's logic and the slices, and closes the ports.
    * - ``ambr_skid``
      - Two-entry skid buffer whose ready is a register. Used at ingress and egress.
    * - ``ambr_fifo``
@@ -300,12 +300,16 @@ Any sampled low, even a single cycle, starts the reset stretch, and every furthe
 The stretched reset stays asserted while ``rst_n`` is low and for 16 ``clk`` cycles after it returns high.
 
 The stretched reset then passes two register stages.
-The last stage drives the top's own logic and all eight slices, so they leave reset in the same cycle.
-The AXI slave takes its reset from one ``axi_clk`` register that samples the last stage, so it leaves reset 1 or 2 ``clk`` cycles later.
-The stretch holds the reset for at least 8 ``axi_clk`` edges, so the slave never misses it.
-
-Because the slices and the top's credit counters enter and leave reset together, no credit returned before a reset is counted after it.
+The last stage drives the top's own logic and all eight slices, so they enter and leave reset in the same cycle.
+Because the slices and the top's credit counters are reset together, no credit returned before a reset is counted after it.
 Every descriptor held in the top or the slices when reset is asserted is lost.
+
+The stages delay the reset of the logic by 3 cycles, so the ports are closed by a faster path.
+The registers of ``in_ready`` and ``out_valid`` take ``rst_n`` itself, so both are low from the cycle after the first ``clk`` edge at which ``rst_n`` is low.
+They stay low until the last stage has left reset.
+The AXI slave is held in reset by the same condition on every ``axi_clk`` edge.
+A ``rst_n`` low between two ``axi_clk`` edges is still in the sample register at the next edge, so the slave never misses it.
+The slave leaves reset in the same ``clk`` cycle as the top's logic, or one cycle later when that cycle does not end on an ``axi_clk`` edge.
 
 First cycle after reset
 ~~~~~~~~~~~~~~~~~~~~~~~

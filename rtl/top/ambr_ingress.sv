@@ -1,0 +1,110 @@
+// Descriptor ingress
+
+module ambr_ingress #(
+  parameter int WIDTH = 46,
+  parameter int SLICES = 8,
+  parameter int CREDITS = 8
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    port_enable,
+  input  logic                    in_valid,
+  output logic                    in_ready,
+  input  logic [WIDTH-1:0]        in_data,
+  input  logic [SLICES-1:0]       slice_credit,
+  output logic [SLICES-1:0]       slice_valid,
+  output logic [WIDTH-1:0]        slice_data,
+  output logic [SLICES-1:0]       init_done,
+  output logic                    accept_pulse
+);
+
+  localparam int CREDIT_WIDTH = $clog2(CREDITS + 1);
+
+  logic                                head_valid;
+  logic [WIDTH-1:0]                    head;
+  logic [2:0]                          head_slice;
+  logic                                send;
+  logic [SLICES-1:0]                   send_slice;
+  logic [SLICES-1:0][CREDIT_WIDTH-1:0] credit_q;
+  logic [SLICES-1:0]                   has_credit;
+  logic [SLICES-1:0]                   init_done_q;
+  logic [SLICES-1:0]                   slice_valid_q;
+  logic [WIDTH-1:0]                    slice_data_q;
+  logic                                accept_q;
+
+  // Hold two descriptors
+  // Ingress opens only once every slice has returned its first credit, at the end of its init.
+  ambr_skid #(
+    .WIDTH (WIDTH)
+  ) u_skid (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (port_enable && (&init_done_q)),
+    .in_valid  (in_valid),
+    .in_ready  (in_ready),
+    .in_data   (in_data),
+    .out_valid (head_valid),
+    .out_ready (has_credit[head_slice]),
+    .out_data  (head)
+  );
+
+  // Hash the context to a slice
+  assign head_slice = head[38:36] ^ head[41:39] ^ head[44:42];
+
+  // Send the head when its slice holds a credit
+  always_comb begin
+    for (int n = 0; n < SLICES; n++) begin
+      has_credit[n] = (credit_q[n] != '0);
+    end
+
+    send = head_valid && has_credit[head_slice];
+    send_slice = '0;
+    send_slice[head_slice] = send;
+  end
+
+  // Count the credits of each slice
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q <= '0;
+      init_done_q <= '0;
+    end else begin
+      for (int n = 0; n < SLICES; n++) begin
+        if (slice_credit[n] && !send_slice[n]) begin
+          credit_q[n] <= credit_q[n] + 1'b1;
+        end else if (send_slice[n] && !slice_credit[n]) begin
+          credit_q[n] <= credit_q[n] - 1'b1;
+        end
+      end
+      init_done_q <= init_done_q | slice_credit;
+    end
+  end
+
+  // Register the distribution bus
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_valid_q <= '0;
+      accept_q <= 1'b0;
+    end else begin
+      slice_valid_q <= send_slice;
+      accept_q <= in_valid && in_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      slice_data_q <= head;
+    end
+  end
+
+  assign slice_valid = slice_valid_q;
+  assign slice_data = slice_data_q;
+  assign init_done = init_done_q;
+  assign accept_pulse = accept_q;
+
+  // Check the credit counters
+  for (genvar n = 0; n < SLICES; n++) begin : gen_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(slice_credit[n] && !send_slice[n] && (credit_q[n] == CREDIT_WIDTH'(CREDITS))));
+  end
+
+endmodule
