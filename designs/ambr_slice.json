@@ -6,7 +6,6 @@
     "rtl/mem/slc_session_ram.sv",
     "rtl/mem/slc_bearer_ram.sv",
     "rtl/mem/slc_desc_ram.sv",
-    "rtl/slice/slc_issue.sv",
     "rtl/slice/ambr_slice.sv"
   ],
   "inc": [],

@@ -44,7 +44,7 @@ $(7)/inputs.sha256: FORCE
 	 else mv $(7)/inputs.new $(7)/inputs.sha256; fi
 
 $(7)/$(1).v: $(7)/inputs.sha256
-	set -o pipefail; SYNTH_TOP=$(1) SYNTH_OUT=$(7) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) \
+	@set -o pipefail; SYNTH_TOP=$(1) SYNTH_OUT=$(7) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(4)" SYNTH_LEFS="$(SYNTH_LEFS)" \
 	SYNTH_RC=$(ASAP7)/setRC.tcl SYNTH_BLACKBOX="$(5)" SYNTH_PARAMETERS="$(6)" \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
