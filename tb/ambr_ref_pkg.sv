@@ -143,6 +143,7 @@ package ambr_ref_pkg;
     longint unsure_total;
     longint dequeued_total;
     bit check_conformance;
+    bit check_scheduler;
     int conformance_extra_ticks;
 
     // session state
@@ -178,6 +179,7 @@ package ambr_ref_pkg;
       name = model_name;
       error_print_limit = 40;
       check_conformance = 1;
+      check_scheduler = 1;
       conformance_extra_ticks = 1;
       reset();
     endfunction
@@ -479,9 +481,10 @@ package ambr_ref_pkg;
           queued_bytes[entry.session] -= entry.length;
           dequeued_total++;
           level_range(entry.session, tick, low, highest);
-          if (!inexact[entry.session] && highest < -longint'(rate[entry.session]))
+          if (check_scheduler && !inexact[entry.session] && highest < -longint'(rate[entry.session]))
             fail($sformatf("cycle %0d: session %0d dequeued handle %0d at level %0d (negative)", cycle, entry.session, handle, highest));
-          check_shares(entry.session, entry.bearer, entry.length);
+          if (check_scheduler)
+            check_shares(entry.session, entry.bearer, entry.length);
           bucket_operation(entry.session, tick);
           level[entry.session] -= entry.length;
         end

@@ -65,6 +65,7 @@ module ambr_slice_tb;
   longint cycle;
   longint watchdog_cycles;
   int     bench_errors;
+  bit     run_complete;
 
   // reset state
   bit     reset_hold;
@@ -142,8 +143,8 @@ module ambr_slice_tb;
     watchdog_cycles = 400000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     wait (cycle >= watchdog_cycles);
+    bench_errors++;
     $display("ERROR watchdog: run %s still going at cycle %0d", test_name, cycle);
-    $display("BENCH FAIL");
     $finish;
   end
 
@@ -154,7 +155,6 @@ module ambr_slice_tb;
       $display("ERROR [%0d] %s", cycle, message);
     if (bench_errors + model.errors > 100) begin
       $display("run %s stopped after %0d errors", test_name, bench_errors + model.errors);
-      $display("BENCH FAIL");
       $finish;
     end
   endfunction
@@ -528,7 +528,6 @@ module ambr_slice_tb;
       @(posedge clk);
       if (cycle - start > INIT_CYCLES_MAX + 200) begin
         bench_fail($sformatf("init not done after %0d cycles (%0d credits seen)", cycle - start, init_credit_pulses));
-        $display("BENCH FAIL");
         $finish;
       end
     end
@@ -582,15 +581,19 @@ module ambr_slice_tb;
     drain(600, "end of run");
     check_free(DESCRIPTOR_ENTRIES, "end of run");
     check_counters("end of run");
-    bench_errors += model.errors;
     $display("[%0d] run %s: %0d accepted, %0d released, %0d errors", cycle, test_name,
-             model.accepted_total, model.released_total, bench_errors);
-    if (bench_errors == 0)
+             model.accepted_total, model.released_total, bench_errors + model.errors);
+    run_complete = 1;
+    $finish;
+  endtask
+
+  // verdict, printed last whichever way the run ends
+  final begin
+    if (run_complete && bench_errors == 0 && model.errors == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");
-    $finish;
-  endtask
+  end
 
   // release one session's queues with ticks, ending in the interval of its last release
   task automatic drain_session(int session, int max_ticks, string where);
@@ -1225,6 +1228,7 @@ module ambr_slice_tb;
     void'($value$plusargs("test=%s", test_name));
     cycle = 0;
     bench_errors = 0;
+    run_complete = 0;
     reset_hold = 1;
     reset_seen = 0;
     reset_applied = 0;
