@@ -33,6 +33,7 @@ package ambr_pkg;
 
   // Largest charge, 16,383 B of length plus 255 B of overhead
   localparam int MAX_CHARGE = 16638;
+  localparam int CHARGE_BITS = 15;
 
   // Memory word width
   localparam int WORD_BITS = 64;
@@ -70,5 +71,66 @@ package ambr_pkg;
     descriptor_t descriptor;
     logic [ENTRY_BITS-1:0] spare;
   } entry_word_t;
+
+  // Working set of the scheduler
+  localparam int MEMBERS = 4;
+  localparam int MEMBER_BITS = 2;
+
+  // Operations of the ordered pipeline
+  typedef enum logic [3:0] {
+    OP_NONE,
+    OP_ENQUEUE,
+    OP_LOAD,
+    OP_DEQUEUE,
+    OP_SWITCH,
+    OP_REFRESH,
+    OP_SESSION_WRITE,
+    OP_SESSION_READ,
+    OP_BEARER_WRITE,
+    OP_BEARER_READ
+  } op_kind_t;
+
+  // One operation; entry is the new entry of an enqueue or the head of a dequeue
+  typedef struct packed {
+    logic valid;
+    op_kind_t kind;
+    logic [SESSION_BITS-1:0] session;
+    logic [BEARER_BITS-1:0] bearer;
+    logic [MEMBER_BITS-1:0] member;
+    logic [ENTRY_BITS-1:0] entry;
+    logic state_read;
+  } op_t;
+
+  // Operations that carry a session word
+  function automatic logic has_session(op_kind_t kind);
+    return kind == OP_ENQUEUE || kind == OP_LOAD || kind == OP_DEQUEUE || kind == OP_REFRESH
+        || kind == OP_SESSION_WRITE || kind == OP_SESSION_READ;
+  endfunction
+
+  // Operations that carry a bearer word
+  function automatic logic has_bearer(op_kind_t kind);
+    return kind == OP_ENQUEUE || kind == OP_LOAD || kind == OP_DEQUEUE || kind == OP_SWITCH
+        || kind == OP_BEARER_WRITE || kind == OP_BEARER_READ;
+  endfunction
+
+  // Operations that read the session SRAM at issue
+  function automatic logic reads_session(op_kind_t kind);
+    return has_session(kind) && kind != OP_DEQUEUE;
+  endfunction
+
+  // Operations that read the bearer SRAM at issue
+  function automatic logic reads_bearer(op_kind_t kind);
+    return has_bearer(kind) && kind != OP_DEQUEUE;
+  endfunction
+
+  // Operations that may release a descriptor
+  function automatic logic may_release(op_kind_t kind);
+    return kind == OP_ENQUEUE || kind == OP_DEQUEUE;
+  endfunction
+
+  // Bearer SRAM bank of a session and bearer
+  function automatic logic bearer_bank(logic [SESSION_BITS-1:0] session, logic [BEARER_BITS-1:0] bearer);
+    return session[0] ^ bearer[0];
+  endfunction
 
 endpackage

@@ -1,0 +1,208 @@
+// Timing wheel, divider and refresh walker
+
+module slc_wheel
+  import ambr_pkg::*;
+#(
+  parameter int WHEEL_SLOTS = 64
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic init_active,
+  input  logic tick,
+  output logic [TICK_BITS-1:0] now,
+  output logic refresh_valid,
+  output logic [SESSION_BITS-1:0] refresh_session,
+  input  logic refresh_taken,
+  input  op_t p3_op,
+  input  session_word_t p3_word,
+  input  logic p3_queued,
+  input  logic p3_in_service,
+  input  logic p3_hold,
+  input  logic p3_evict,
+  input  logic [BEARERS-1:0] p3_backlog,
+  output logic p3_in_wheel,
+  output logic [SESSIONS-1:0] due,
+  input  logic take_valid,
+  input  logic [SESSION_BITS-1:0] take_session,
+  output logic rate_zero_seen,
+  input  logic rate_zero_clear
+);
+
+  // Quotient width: the horizon is at most 127 ticks
+  localparam int QUOTIENT_BITS = 7;
+  localparam int REMAINDER_BITS = LEVEL_BITS + 1;
+  localparam int SLOT_BITS = $clog2(WHEEL_SLOTS);
+  localparam int HORIZON = WHEEL_SLOTS - 1;
+
+  // Divider stage contents
+  typedef struct packed {
+    logic valid;
+    logic [SESSION_BITS-1:0] session;
+    logic [REMAINDER_BITS-1:0] remainder;
+    logic [RATE_BITS-1:0] rate;
+    logic [QUOTIENT_BITS-1:0] quotient;
+    logic saturated;
+  } division_t;
+
+  logic tick_q;
+  logic [TICK_BITS-1:0] now_q;
+  logic refresh_pending_q;
+  logic [SESSIONS-1:0] in_wheel_q;
+  logic [SESSIONS-1:0] due_q;
+  logic [SESSIONS-1:0] slot_word [1:HORIZON];
+  logic rate_zero_seen_q;
+  logic request;
+  logic [LEVEL_BITS-1:0] need;
+  division_t stage_q [4];
+  division_t stage_d [4];
+  division_t final_step;
+  logic insert_valid;
+  logic [SLOT_BITS-1:0] insert_slot;
+  logic [SESSIONS-1:0] insert_bits;
+  logic [SESSIONS-1:0] take_bits;
+  logic shift;
+
+  // Time base
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_q <= 1'b0;
+      now_q <= '0;
+      refresh_pending_q <= 1'b0;
+    end else begin
+      tick_q <= tick;
+      if (tick_q) begin
+        now_q <= now_q + TICK_BITS'(1);
+      end
+      if (tick_q && !init_active) begin
+        refresh_pending_q <= 1'b1;
+      end else if (refresh_taken) begin
+        refresh_pending_q <= 1'b0;
+      end
+    end
+  end
+
+  assign now = now_q;
+  assign refresh_valid = refresh_pending_q;
+  assign refresh_session = now_q[SESSION_BITS-1:0];
+
+  // Sessions that go into the wheel at the write stage
+  assign p3_in_wheel = in_wheel_q[p3_op.session];
+  assign request = p3_op.valid
+                && ((p3_op.kind == OP_ENQUEUE && p3_queued && !p3_in_wheel && !p3_in_service)
+                    || (p3_op.kind == OP_LOAD && !p3_hold && p3_backlog != '0)
+                    || (p3_evict && p3_backlog != '0));
+  assign need = p3_word.level[LEVEL_BITS-1] ? LEVEL_BITS'(-p3_word.level) : '0;
+
+  // One restoring step of the divider
+  function automatic division_t divide_step(division_t value, int bit_index);
+    division_t result;
+    logic [REMAINDER_BITS-1:0] divisor;
+    result = value;
+    divisor = REMAINDER_BITS'(value.rate) << bit_index;
+    if (value.remainder >= divisor) begin
+      result.remainder = value.remainder - divisor;
+      result.quotient[bit_index] = 1'b1;
+    end
+    return result;
+  endfunction
+
+  // Divider: ceil(need / rate) as floor((need + rate - 1) / rate)
+  always_comb begin
+    stage_d[0].valid = request;
+    stage_d[0].session = p3_op.session;
+    stage_d[0].rate = p3_word.rate;
+    stage_d[0].remainder = REMAINDER_BITS'(need) + REMAINDER_BITS'(p3_word.rate) - REMAINDER_BITS'(p3_word.rate != '0);
+    stage_d[0].quotient = '0;
+    stage_d[0].saturated = 1'b0;
+    stage_d[1] = stage_q[0];
+    stage_d[1].saturated = stage_q[0].rate == '0
+                        || stage_q[0].remainder >= (REMAINDER_BITS'(stage_q[0].rate) << QUOTIENT_BITS);
+    stage_d[1] = divide_step(divide_step(stage_d[1], 6), 5);
+    stage_d[2] = divide_step(divide_step(stage_q[1], 4), 3);
+    stage_d[3] = divide_step(divide_step(stage_q[2], 2), 1);
+    final_step = divide_step(stage_q[3], 0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        stage_q[i].valid <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        stage_q[i] <= stage_d[i];
+      end
+    end
+  end
+
+  // Slot of the insertion, saturated at the horizon
+  always_comb begin
+    insert_valid = final_step.valid;
+    if (final_step.saturated || final_step.quotient > QUOTIENT_BITS'(HORIZON)) begin
+      insert_slot = SLOT_BITS'(HORIZON);
+    end else begin
+      insert_slot = SLOT_BITS'(final_step.quotient);
+    end
+    insert_bits = '0;
+    insert_bits[final_step.session] = insert_valid;
+    take_bits = '0;
+    take_bits[take_session] = take_valid;
+  end
+
+  // Slots move toward the due bitmap on every tick; init shifts them empty
+  assign shift = tick_q || init_active;
+
+  for (genvar i = 1; i <= HORIZON; i++) begin : g_slot
+    logic gated_clk;
+    logic [SESSIONS-1:0] slot_q;
+    logic [SESSIONS-1:0] own;
+    logic [SESSIONS-1:0] upper;
+
+    assign own = slot_q | ((insert_valid && insert_slot == SLOT_BITS'(i)) ? insert_bits : '0);
+    if (i == HORIZON) begin : g_top
+      assign upper = '0;
+    end else begin : g_inner
+      assign upper = slot_word[i+1] | ((insert_valid && insert_slot == SLOT_BITS'(i + 1)) ? insert_bits : '0);
+    end
+
+    ambr_clock_gate u_gate (
+      .clk(clk),
+      .enable(shift || (insert_valid && insert_slot == SLOT_BITS'(i))),
+      .test_enable(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      slot_q <= shift ? upper : own;
+    end
+
+    assign slot_word[i] = slot_q;
+  end
+
+  // Due bitmap and wheel membership
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      due_q <= '0;
+      in_wheel_q <= '0;
+      rate_zero_seen_q <= 1'b0;
+    end else begin
+      if (!init_active) begin
+        due_q <= (due_q
+                  | (tick_q ? (slot_word[1] | ((insert_valid && insert_slot == SLOT_BITS'(1)) ? insert_bits : '0)) : '0)
+                  | ((insert_valid && insert_slot == '0) ? insert_bits : '0))
+               & ~take_bits;
+      end
+      in_wheel_q <= (in_wheel_q | ((request ? SESSIONS'(1) : SESSIONS'(0)) << p3_op.session)) & ~take_bits;
+      if (final_step.valid && final_step.rate == '0) begin
+        rate_zero_seen_q <= 1'b1;
+      end else if (rate_zero_clear) begin
+        rate_zero_seen_q <= 1'b0;
+      end
+    end
+  end
+
+  assign due = due_q;
+  assign rate_zero_seen = rate_zero_seen_q;
+
+endmodule
