@@ -93,7 +93,7 @@ First review
      - A slice holds a request during init and answers every request once.
        The top holds each request until the answer. STATUS shows each
        slice's init.
-     - slice bench, run test=init, and top bench, run test=dr6 (write and
+     - slice bench, run test=init, and top bench, run test=init (write and
        read-back in the first cycle after reset and during init)
      - planned
    * - DR-7
@@ -117,7 +117,8 @@ First review
        bit. The specification states that a held session stalls ingress
        once the store is full.
      - slice bench, run test=limits (unconfigured session, quantum 0 and 64
-       with 16,383-byte packets, rate 0, store full)
+       with 16,383-byte packets, rate 0, store full), and top bench, run
+       test=hol (ingress stalls behind a full slice)
      - planned
    * - DR-9
      - 64 wheel slots give about 8,300 scan registers and 32,000 cells per
