@@ -21,7 +21,7 @@ Units
    * - ``ambr_skid``
      - Two-entry skid buffer whose ready is a register. Used at ingress and egress.
    * - ``ambr_fifo``
-     - Register FIFO whose head is always its first entry. Used for the egress buffers.
+     - Register FIFO in which a pop from an empty FIFO takes the entry pushed in the same cycle. Used for the egress buffers.
    * - ``ambr_ingress``
      - Ingress skid, slice hash, ingress credit counters and the distribution register.
    * - ``ambr_egress_column``

@@ -116,16 +116,22 @@ module ambr_axi (
   // The toggle and the fields change on one edge and hold until the response, so the core domain sees them together.
   ambr_clock_gate u_request_gate (
     .clk         (axi_clk),
-    .enable      (accept),
+    .enable      (accept || !axi_rst_n),
     .test_enable (scan_en),
     .gated_clk   (request_gated_clk)
   );
 
   always_ff @(posedge request_gated_clk) begin
-    request_write_q <= (state_q == WRITE_ACCEPT);
-    request_address_q <= (state_q == WRITE_ACCEPT) ? s_axi_awaddr[15:2] : s_axi_araddr[15:2];
+    if (!axi_rst_n) begin
+      request_write_q <= 1'b0;
+      request_address_q <= '0;
+      request_full_strobe_q <= 1'b0;
+    end else begin
+      request_write_q <= (state_q == WRITE_ACCEPT);
+      request_address_q <= (state_q == WRITE_ACCEPT) ? s_axi_awaddr[15:2] : s_axi_araddr[15:2];
+      request_full_strobe_q <= (s_axi_wstrb == 4'hF);
+    end
     request_wdata_q <= s_axi_wdata;
-    request_full_strobe_q <= (s_axi_wstrb == 4'hF);
   end
 
   // Store the response

@@ -90,13 +90,13 @@ module ambr_egress #(
     grant = found && skid_ready;
     granted = '0;
     granted[chosen] = grant;
-    grant_data = east_empty[chosen] ? column_data[chosen] : east_head[chosen];
-
-    for (int c = 0; c < COLUMNS; c++) begin
-      east_push[c] = column_valid[c] && !(granted[c] && east_empty[c]);
-      east_pop[c] = granted[c] && !east_empty[c];
-    end
+    grant_data = east_head[chosen];
   end
+
+  // Write every arrival into its east buffer
+  // A descriptor granted in the cycle it arrives at an empty buffer passes to the skid at once.
+  assign east_push = column_valid;
+  assign east_pop = granted;
 
   // Give each column one slot per slice that holds data
   // A column that reported two slices keeps the pointer for a second slot.

@@ -24,7 +24,6 @@ module ambr_egress_column #(
   logic [1:0]                 buffer_push;
   logic [1:0]                 buffer_pop;
   logic [1:0]                 holds;
-  logic [1:0][WIDTH-1:0]      candidate;
   logic                       can_send;
   logic                       pick;
   logic [1:0]                 take;
@@ -58,19 +57,16 @@ module ambr_egress_column #(
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       holds[k] = !buffer_empty[k] || slice_valid[k];
-      candidate[k] = buffer_empty[k] ? slice_data[k] : buffer_head[k];
     end
 
     can_send = (east_q != '0);
     pick = holds[priority_q] ? priority_q : !priority_q;
     take = '0;
     take[pick] = can_send && holds[pick];
-
-    for (int k = 0; k < 2; k++) begin
-      buffer_push[k] = slice_valid[k] && !(take[k] && buffer_empty[k]);
-      buffer_pop[k] = take[k] && !buffer_empty[k];
-    end
   end
+
+  assign buffer_push = slice_valid;
+  assign buffer_pop = take;
 
   // Register the merge
   always_ff @(posedge clk) begin
@@ -89,7 +85,7 @@ module ambr_egress_column #(
 
   always_ff @(posedge clk) begin
     if (take != '0) begin
-      column_data_q <= candidate[pick];
+      column_data_q <= buffer_head[pick];
     end
   end
 

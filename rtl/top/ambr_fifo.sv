@@ -1,4 +1,4 @@
-// Register FIFO with the head in front
+// Register FIFO with bypass
 
 module ambr_fifo #(
   parameter int WIDTH = 46,
@@ -14,11 +14,14 @@ module ambr_fifo #(
 );
 
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+  localparam int POINTER_WIDTH = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam logic [POINTER_WIDTH-1:0] LAST = POINTER_WIDTH'(DEPTH - 1);
 
   logic [DEPTH-1:0][WIDTH-1:0] entry_q;
   logic [COUNT_WIDTH-1:0]      count_q;
   logic [COUNT_WIDTH-1:0]      count_d;
-  logic [COUNT_WIDTH-1:0]      write_index;
+  logic [POINTER_WIDTH-1:0]    write_q;
+  logic [POINTER_WIDTH-1:0]    read_q;
 
   // Count the entries
   always_comb begin
@@ -30,32 +33,37 @@ module ambr_fifo #(
     end
   end
 
+  // Step the pointers
+  // Writes and pointer steps depend on push and pop alone, so a late pop never fans out to the entries.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q <= '0;
+      write_q <= '0;
+      read_q <= '0;
     end else begin
       count_q <= count_d;
-    end
-  end
-
-  // Shift on pop and write behind the last entry
-  assign write_index = pop ? count_q - 1'b1 : count_q;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push && (write_index == COUNT_WIDTH'(i))) begin
-        entry_q[i] <= push_data;
-      end else if (pop && (i < DEPTH - 1)) begin
-        entry_q[i] <= entry_q[(i + 1) % DEPTH];
+      if (push) begin
+        write_q <= (write_q == LAST) ? '0 : write_q + 1'b1;
+      end
+      if (pop) begin
+        read_q <= (read_q == LAST) ? '0 : read_q + 1'b1;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_q[write_q] <= push_data;
+    end
+  end
+
+  // Take the pushed entry when empty
+  // A pop from an empty FIFO takes the entry pushed in the same cycle, which passes without a register.
   assign empty = (count_q == '0);
-  assign head = entry_q[0];
+  assign head = empty ? push_data : entry_q[read_q];
 
   // Check the credit scheme
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && (count_q == '0)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(pop && (count_q == '0) && !push));
   assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && (count_q == COUNT_WIDTH'(DEPTH))));
 
 endmodule
