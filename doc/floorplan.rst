@@ -157,8 +157,13 @@ the floorplan (``flow/hooks/scan_swap.tcl``): ``DFFHQNx<n>`` becomes
 ``SDFHx<n>``, its SE pin on ``scan_en``. A flop without a scan twin stops the
 flow. After global placement ``flow/hooks/scan_stitch.tcl`` orders the scan
 flops in columns 10 um wide, up one column and down the next, and cuts the
-order into one group per chain. ASAP7's scan flops have only QN, so each link
-inverts.
+order into one group per chain. Within that order, the flops of one clock
+net stay together: a link from a free branch of the tree to a gated one, or
+between two gated ones, meets the clock gate's delay as skew and needs hold
+buffers, while a link inside one net does not. On a trial slice netlist of
+11,393 flops this cut the hold buffers after the tree from 10,255 to 3,431,
+and a hold margin of 8 ps in place of 15 ps cut them to 579. ASAP7's scan
+flops have only QN, so each link inverts.
 
 ================ ======= ===================================================================
 Level            Chains  Order

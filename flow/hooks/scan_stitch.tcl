@@ -218,6 +218,32 @@ foreach entry $flops {
 set keyed [lsort -real -index 1 $keyed]
 set keyed [lsort -integer -index 0 $keyed]
 
+# Keep the flops of each clock net together, in that order: a link between two gated branches,
+# or a gated and a free one, meets a clock skew that costs hold buffers, and a link inside one does not
+set position 0
+set domains {}
+foreach entry $keyed {
+  set net [[[lindex $entry 2] findITerm CLK] getNet]
+  set name [expr {$net eq "NULL" ? "" : [$net getName]}]
+  dict lappend domains $name [list $position {*}$entry]
+  incr position
+}
+set ranked {}
+dict for {name members} $domains {
+  set sum 0.0
+  foreach member $members {
+    set sum [expr {$sum + [lindex $member 0]}]
+  }
+  lappend ranked [list [expr {$sum / [llength $members]}] $members]
+}
+set keyed {}
+foreach domain [lsort -real -index 0 $ranked] {
+  foreach member [lindex $domain 1] {
+    lappend keyed [lrange $member 1 end]
+  }
+}
+puts "Scan order: [dict size $domains] clock nets, each kept together"
+
 # Cut the order into one group a chain; a chain that drives slice chains takes the group nearest them
 set count [llength $keyed]
 set groups {}
