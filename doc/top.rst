@@ -251,18 +251,30 @@ A read that follows a write to the same address therefore returns the written va
 Configuration master
 ~~~~~~~~~~~~~~~~~~~~
 
-The configuration master is idle or waiting for a slice.
-When it is idle and sees a new request, it decodes the address.
+The configuration master decodes each new request from the slave.
 
-* A global address is served in the same cycle. A write changes the register, and the response follows.
-* A slice address sends one request to that slice. The master pulses that slice's ``cfg_req_valid`` for one cycle, with ``cfg_req_write``, ``cfg_req_addr`` and ``cfg_req_wdata`` shared by every slice, and waits.
+* A global address other than RATE_ZERO_CLEAR is served in the cycle in which the request is seen. A write changes the register, and the response follows.
+* A slice address sends one request to that slice. The master pulses that slice's ``cfg_req_valid`` for one cycle, with ``cfg_req_write``, ``cfg_req_addr`` and ``cfg_req_wdata`` shared by every slice, and waits for the answer.
 * An address from 0x9000, or a write with strobes other than 0xF, is answered with SLVERR and changes nothing.
 
-The slices' responses are OR-combined in two stages.
-A register in each column takes the OR of the column's two slices, and the master ORs the four column registers when it takes the response.
+The slices' answers are OR-combined in two stages.
+A register in each column takes the OR of the column's two slices, and the master ORs the four column registers when it takes the answer.
 A slice drives ``cfg_rsp_rdata`` to 0 whenever ``cfg_rsp_valid`` is 0, so the OR returns the answering slice's data.
-The master holds each request until the slice answers.
+The master holds each request until the slice answers, and it has one slice request out at a time.
 A slice that is still in its init keeps the request and answers once its init ends.
+
+Rate-zero status
+~~~~~~~~~~~~~~~~
+
+A slice reports a rate-zero hold only in bit 16 of its own SLICE_STATUS register, and it has no port for it.
+The master therefore reads SLICE_STATUS of slices 0 to 7 in turn whenever the slice bus is free, and copies bit 16 of slice n into STATUS[8 + n].
+One read takes about 6 cycles, so STATUS follows a slice's bit within about 50 cycles.
+An AXI access to a slice waits for at most one of these reads.
+Global registers are served while a read is out.
+
+A write to RATE_ZERO_CLEAR writes 1 to bit 16 of SLICE_STATUS in every slice whose bit is set in the written value, one slice after the other.
+STATUS[8 + n] is cleared when slice n answers, and the AXI response follows the last answer.
+A hold that a slice reports in the cycle of its clear keeps its bit set, as the slice defines it, and the next read copies it into STATUS.
 
 Clock crossing
 ~~~~~~~~~~~~~~

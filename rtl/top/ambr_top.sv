@@ -57,7 +57,6 @@ module ambr_top (
   logic [SLICES-1:0][3:0]       slice_scan_in;
   logic [SLICES-1:0][3:0]       slice_scan_out;
   logic [SLICES-1:0]            init_done;
-  logic [SLICES-1:0]            rate_zero;
   logic                         accept_pulse;
   logic                         release_pulse;
   logic [31:0]                  accepted_count;
@@ -211,7 +210,6 @@ module ambr_top (
     .response_rdata      (response_rdata),
     .response_error      (response_error),
     .init_done           (init_done),
-    .rate_zero           (rate_zero),
     .accepted_count      (accepted_count),
     .released_count      (released_count),
     .tick_count          (tick_count),
