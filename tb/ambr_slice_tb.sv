@@ -566,9 +566,8 @@ module ambr_slice_tb;
     egress_stall = 0;
     ingress_enable = 1;
     tick_interval = 0;
-    wait_quiet();
     ticks = 0;
-    while (model.in_flight() > 0 && ticks < max_ticks) begin
+    while ((model.in_flight() > 0 || send_queue.size() > 0) && ticks < max_ticks) begin
       fast_ticks(1);
       wait_cycles(24);
       ticks++;
@@ -677,6 +676,8 @@ module ambr_slice_tb;
       send(base, 0, 100);
       wait_cycles(offset);
       tick_now();
+      quiet_ticks(1);
+      send(base, 1, 10);
       wait_quiet();
       check_level(base, $sformatf("tick at offset %0d", offset));
     end
@@ -738,10 +739,13 @@ module ambr_slice_tb;
     check_level(21, "stream after three ticks");
 
     // queued ones drain, each level read after its last release
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < 3; s++)
       drain_session(s, 100, "bucket drain");
+    for (int s = 0; s < 3; s++)
+      send(s, 2, 10);
+    wait_quiet();
+    for (int s = 0; s < 3; s++)
       check_level(s, "after drain");
-    end
   endtask
 
   // DR-2 and DR-3: sustained enqueue and dequeue on bearer 0
@@ -1012,7 +1016,7 @@ module ambr_slice_tb;
     for (int i = 0; i < DESCRIPTOR_ENTRIES + 12; i++)
       send(70, i & 3, 64);
     start = cycle;
-    while (cycle - last_in_credit_cycle < 400 && cycle - start < 8000)
+    while ((cycle - last_in_credit_cycle < 400 || cycle - start < 600) && cycle - start < 8000)
       @(posedge clk);
     if (send_queue.size() == 0)
       bench_fail("ingress did not stall with the store full");

@@ -920,10 +920,13 @@ module ambr_top_tb;
 
     // a held session fills its slice's input FIFO: a stale credit would overflow it
     $display("[%0d] reset: 530 descriptors to one held session of slice 2", cycle);
+    set_tick_period(16);
     for (int i = 0; i < 530; i++)
       send(context_of(2, 7), 0, 64);
-    wait_sent();
-    wait_cycles(200);
+    ready_low_longest = 0;
+    while (ready_low_longest < 300 && cycle < 100000)
+      @(posedge clk);
+    $display("[%0d] reset: ingress blocked with %0d waiting", cycle, send_queue.size());
     configure_context(context_of(2, 7), 4095, 1048575);
     drain(20000, "held session after the one-cycle reset");
     check_free_all("after one-cycle reset");
@@ -937,6 +940,7 @@ module ambr_top_tb;
     longint released_before;
 
     $display("[%0d] hol: a session of slice 0 held at rate 0 fills the store", cycle);
+    set_tick_period(16);
     configure_open_sessions(1);
     for (int i = 0; i < 540; i++)
       send(context_of(0, 5), i % 4, 64);
@@ -1022,6 +1026,7 @@ module ambr_top_tb;
     response_delay = 0;
 
     $display("[%0d] axi: tick period, tick enable and the tick counter", cycle);
+    wait_cycles(1000);
     axi_read(ADDRESS_TICKS, data, response);
     ticks_before = data;
     wait_cycles(5000);
@@ -1058,6 +1063,7 @@ module ambr_top_tb;
     read_expect(slice_address(5, 2 * 3 + 1), 32'h15FF_FF9C, 32'hFFFF_FFFF, RESPONSE_OKAY, "held session state");
     write_expect(ADDRESS_RATE_ZERO_CLEAR, 32'h0000_0020, 4'hF, RESPONSE_OKAY, "rate-zero clear");
     read_expect(ADDRESS_STATUS, 32'h0000_00FF, 32'h0000_FFFF, RESPONSE_OKAY, "rate-zero bit cleared");
+    set_tick_period(16);
     configure_context(context_of(5, 3), 4095, 1048575);
   endtask
 
