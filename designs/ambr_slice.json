@@ -6,6 +6,15 @@
     "rtl/mem/slc_session_ram.sv",
     "rtl/mem/slc_bearer_ram.sv",
     "rtl/mem/slc_desc_ram.sv",
+    "rtl/slice/slc_ingress.sv",
+    "rtl/slice/slc_issue.sv",
+    "rtl/slice/slc_bucket.sv",
+    "rtl/slice/slc_bqm.sv",
+    "rtl/slice/slc_dstore.sv",
+    "rtl/slice/slc_wheel.sv",
+    "rtl/slice/slc_drr.sv",
+    "rtl/slice/slc_egress.sv",
+    "rtl/slice/slc_cfg.sv",
     "rtl/slice/ambr_slice.sv"
   ],
   "inc": [],
@@ -27,7 +36,8 @@
       "+test=held",
       "+test=drr",
       "+test=overhead",
-      "+test=random"
+      "+test=random",
+      "+test=wheel"
     ]
   },
   "spec": "doc/specification.rst",
