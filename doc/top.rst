@@ -268,7 +268,7 @@ Rate-zero status
 
 A slice reports a rate-zero hold only in bit 16 of its own SLICE_STATUS register, and it has no port for it.
 The master therefore reads SLICE_STATUS of slices 0 to 7 in turn whenever the slice bus is free, and copies bit 16 of slice n into STATUS[8 + n].
-One read takes about 6 cycles, so STATUS follows a slice's bit within about 50 cycles.
+One read takes 5 cycles, so STATUS follows a slice's bit within about 40 cycles.
 An AXI access to a slice waits for at most one of these reads.
 Global registers are served while a read is out.
 

@@ -128,7 +128,7 @@ module ambr_egress_column #(
   assign column_backlog = column_backlog_q;
 
   // Check the east credits
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    !(east_credit && (take == '0) && (east_q == EAST_WIDTH'(EAST_CREDITS))));
 
 endmodule

@@ -63,7 +63,7 @@ module ambr_fifo #(
   assign head = empty ? push_data : entry_q[read_q];
 
   // Check the credit scheme
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && (count_q == '0) && !push));
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && (count_q == COUNT_WIDTH'(DEPTH))));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && (count_q == '0) && !push));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && (count_q == COUNT_WIDTH'(DEPTH))));
 
 endmodule

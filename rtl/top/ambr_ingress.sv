@@ -103,7 +103,7 @@ module ambr_ingress #(
 
   // Check the credit counters
   for (genvar n = 0; n < SLICES; n++) begin : gen_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                      !(slice_credit[n] && !send_slice[n] && (credit_q[n] == CREDIT_WIDTH'(CREDITS))));
   end
 
