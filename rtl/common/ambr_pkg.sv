@@ -10,11 +10,9 @@ package ambr_pkg;
   localparam int ENTRIES = 512;
   localparam int ENTRY_BITS = 9;
   localparam int ENTRY_BANKS = 4;
-  localparam int BANK_ROWS = 128;
   localparam int ROW_BITS = 7;
 
   // Descriptor fields
-  localparam int DESC_BITS = 46;
   localparam int CONTEXT_BITS = 10;
   localparam int HANDLE_BITS = 20;
   localparam int LENGTH_BITS = 14;
@@ -128,9 +126,9 @@ package ambr_pkg;
     return kind == OP_ENQUEUE || kind == OP_DEQUEUE;
   endfunction
 
-  // Bearer SRAM bank of a session and bearer
-  function automatic logic bearer_bank(logic [SESSION_BITS-1:0] session, logic [BEARER_BITS-1:0] bearer);
-    return session[0] ^ bearer[0];
+  // Bearer SRAM bank from bit 0 of the session and of the bearer
+  function automatic logic bearer_bank(logic session_bit, logic bearer_bit);
+    return session_bit ^ bearer_bit;
   endfunction
 
 endpackage

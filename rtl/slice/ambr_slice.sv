@@ -8,7 +8,10 @@ module ambr_slice
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
+  // Scan inputs join the chains when they are stitched after placement
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0] scan_out,
   input  logic in_valid,
   input  logic [45:0] in_data,
@@ -58,7 +61,6 @@ module ambr_slice
   op_t p1_op;
   op_t p2_op;
   op_t p3_op;
-  descriptor_t p1_descriptor;
   descriptor_t p3_descriptor;
   logic [LENGTH_BITS-1:0] p1_length;
   descriptor_t head_descriptor;
@@ -148,13 +150,13 @@ module ambr_slice
     .p1_op(p1_op),
     .p2_op(p2_op),
     .p3_op(p3_op),
-    .p1_descriptor(p1_descriptor),
     .p3_descriptor(p3_descriptor),
     .p1_length(p1_length)
   );
 
   slc_bucket u_bucket (
     .clk(clk),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .init_write(init_session_write),
     .init_address(init_address[SESSION_BITS-1:0]),

@@ -8,11 +8,14 @@ module slc_bqm
   input  logic scan_en,
   input  logic init_write,
   input  logic [7:0] init_address,
+  // Shared records: this unit reads some of their fields
+  /* verilator lint_off UNUSEDSIGNAL */
   input  op_t issue_op,
   input  op_t p1_op,
   input  op_t p2_op,
   input  op_t p3_op,
   input  logic [31:0] cfg_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [MEMBERS-1:0] member_held,
   input  logic [MEMBERS-1:0][SESSION_BITS-1:0] member_session,
   input  logic [MEMBERS-1:0][BEARER_BITS-1:0] member_bearer,
@@ -84,33 +87,82 @@ module slc_bqm
   logic write_bank;
   bearer_word_t write_data;
   logic [MEMBERS-1:0] copy_write;
+  logic [1:0] buffer_hit;
+  bearer_word_t buffer_word [2];
 
   // Write stage: the word of an unheld bearer, a final write-back or a switch
   assign writes_word = (p3_op.kind == OP_ENQUEUE && p3_queued_q) || p3_op.kind == OP_BEARER_WRITE;
   assign word_write = p3_op.valid && ((!p3_bearer_held && writes_word) || p3_evict);
   assign switch_write = p3_op.valid && p3_op.kind == OP_SWITCH;
   assign write_bearer = switch_write ? member_bearer[p3_op.member] : p3_op.bearer;
-  assign write_bank = bearer_bank(p3_op.session, write_bearer);
+  assign write_bank = bearer_bank(p3_op.session[0], write_bearer[0]);
   assign write_data = switch_write ? copy_word[p3_op.member] : p3_word_q;
 
-  // Bearer SRAM banks
+  // Bearer SRAM banks, each with a write buffer as beside the session SRAM
   for (genvar k = 0; k < 2; k++) begin : g_bank
     logic issue_read;
     logic bank_write;
+    logic drain;
+    logic direct_write;
+    logic buffer_valid_q;
+    logic [SESSION_BITS-1:0] buffer_session_q;
+    logic [BEARER_BITS-1:0] buffer_bearer_q;
+    bearer_word_t buffer_word_q;
+    logic ram_enable;
+    logic ram_write;
+    logic [7:0] ram_address;
+    bearer_word_t ram_data;
 
     assign issue_read = issue_op.valid && reads_bearer(issue_op.kind)
-                     && bearer_bank(issue_op.session, issue_op.bearer) == 1'(k);
+                     && bearer_bank(issue_op.session[0], issue_op.bearer[0]) == 1'(k);
     assign bank_write = (word_write || switch_write) && write_bank == 1'(k);
-    assign bearer_busy[k] = bank_write;
+    assign bearer_busy[k] = buffer_valid_q && p3_op.valid && write_bank == 1'(k)
+                         && (p3_op.kind == OP_ENQUEUE || p3_op.kind == OP_BEARER_WRITE
+                             || p3_op.kind == OP_DEQUEUE || p3_op.kind == OP_SWITCH);
+    assign drain = buffer_valid_q && (bank_write || !issue_read);
+    assign direct_write = !buffer_valid_q && bank_write && !issue_read;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        buffer_valid_q <= 1'b0;
+      end else begin
+        buffer_valid_q <= (buffer_valid_q && !drain) || (bank_write && !direct_write);
+      end
+      if (bank_write && !direct_write) begin
+        buffer_session_q <= p3_op.session;
+        buffer_bearer_q <= write_bearer;
+        buffer_word_q <= write_data;
+      end
+    end
+
+    always_comb begin
+      ram_enable = 1'b1;
+      ram_write = 1'b1;
+      ram_address = {issue_op.session, issue_op.bearer[1]};
+      ram_data = write_data;
+      if (init_write) begin
+        ram_address = init_address;
+        ram_data = '0;
+      end else if (drain) begin
+        ram_address = {buffer_session_q, buffer_bearer_q[1]};
+        ram_data = buffer_word_q;
+      end else if (direct_write) begin
+        ram_address = {p3_op.session, write_bearer[1]};
+      end else begin
+        ram_enable = issue_read;
+        ram_write = 1'b0;
+      end
+    end
+
+    assign buffer_hit[k] = buffer_valid_q && buffer_session_q == p1_op.session && buffer_bearer_q == p1_op.bearer;
+    assign buffer_word[k] = buffer_word_q;
 
     slc_bearer_ram u_ram (
       .clk(clk),
-      .enable(init_write || bank_write || issue_read),
-      .write(init_write || bank_write),
-      .address(init_write ? init_address
-                          : (bank_write ? {p3_op.session, write_bearer[1]}
-                                        : {issue_op.session, issue_op.bearer[1]})),
-      .write_data(init_write ? '0 : write_data),
+      .enable(ram_enable),
+      .write(ram_write),
+      .address(ram_address),
+      .write_data(ram_data),
       .read_data(ram_read_data[k])
     );
   end
@@ -133,8 +185,10 @@ module slc_bqm
       base_word = p3_word_q;
     end else if (|held_hit) begin
       base_word = held_word;
+    end else if (buffer_hit[bearer_bank(p1_op.session[0], p1_op.bearer[0])]) begin
+      base_word = buffer_word[bearer_bank(p1_op.session[0], p1_op.bearer[0])];
     end else begin
-      base_word = ram_read_data[bearer_bank(p1_op.session, p1_op.bearer)];
+      base_word = ram_read_data[bearer_bank(p1_op.session[0], p1_op.bearer[0])];
     end
   end
 

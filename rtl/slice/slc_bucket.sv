@@ -4,13 +4,17 @@ module slc_bucket
   import ambr_pkg::*;
 (
   input  logic clk,
+  input  logic rst_n,
   input  logic scan_en,
   input  logic init_write,
   input  logic [SESSION_BITS-1:0] init_address,
+  // Shared records: this unit reads some of their fields
+  /* verilator lint_off UNUSEDSIGNAL */
   input  op_t issue_op,
   input  op_t p1_op,
   input  op_t p2_op,
   input  op_t p3_op,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [TICK_BITS-1:0] now,
   input  logic [LENGTH_BITS-1:0] p1_length,
   input  logic [31:0] cfg_data,
@@ -33,7 +37,10 @@ module slc_bucket
   session_word_t ram_read_data;
   session_word_t copy_word [MEMBERS];
   session_word_t held_word;
+  // Bits 63:61 of a session word are reserved
+  /* verilator lint_off UNUSEDSIGNAL */
   session_word_t base_word;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [MEMBERS-1:0] held_hit;
   logic near;
   logic far;
@@ -53,16 +60,16 @@ module slc_bucket
   logic p2_near_q;
   logic p2_bucket_q;
   logic [CHARGE_BITS-1:0] p2_charge_q;
-  logic signed [LEVEL_BITS+1:0] p2_burst_less_charge_q;
+  logic [LEVEL_BITS-1:0] p2_burst_less_charge_q;
 
   // Loop-stage values
   logic [LEVEL_BITS-1:0] level_pick;
   logic signed [LEVEL_BITS+1:0] level_in;
   logic signed [LEVEL_BITS+1:0] sum;
-  logic signed [LEVEL_BITS+1:0] sum_less_charge;
+  logic [LEVEL_BITS-1:0] sum_less_charge;
   logic over_burst;
-  logic signed [LEVEL_BITS+1:0] capped;
-  logic signed [LEVEL_BITS+1:0] charged;
+  logic [LEVEL_BITS-1:0] capped;
+  logic [LEVEL_BITS-1:0] charged;
   logic charge_enable;
   logic [LEVEL_BITS-1:0] level_out;
 
@@ -74,20 +81,71 @@ module slc_bucket
   logic sram_write;
   logic [MEMBERS-1:0] copy_write;
 
-  // Session SRAM: init, then write-stage writes ahead of issue reads
+  // Session SRAM port and write buffer
+  logic issue_read;
+  logic drain;
+  logic direct_write;
+  logic buffer_valid_q;
+  logic [SESSION_BITS-1:0] buffer_session_q;
+  session_word_t buffer_word_q;
+  logic ram_enable;
+  logic ram_write;
+  logic [SESSION_BITS-1:0] ram_address;
+  session_word_t ram_data;
+
+  // Write-stage writes of unheld sessions and final write-backs
   assign sram_write = p3_op.valid
                    && ((!p3_session_held && ((p3_op.kind == OP_ENQUEUE && p3_charged_q)
                                              || p3_op.kind == OP_REFRESH
                                              || p3_op.kind == OP_SESSION_WRITE))
                        || p3_evict);
-  assign session_busy = sram_write;
+  assign issue_read = issue_op.valid && reads_session(issue_op.kind);
+
+  // A write waits in the buffer while an issue read takes the port.
+  // The buffer is drained first when a second write may arrive, which is the only case that stops a read.
+  assign session_busy = buffer_valid_q && p3_op.valid
+                     && (p3_op.kind == OP_ENQUEUE || p3_op.kind == OP_REFRESH
+                         || p3_op.kind == OP_SESSION_WRITE || p3_op.kind == OP_DEQUEUE);
+  assign drain = buffer_valid_q && (sram_write || !issue_read);
+  assign direct_write = !buffer_valid_q && sram_write && !issue_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_valid_q <= 1'b0;
+    end else begin
+      buffer_valid_q <= (buffer_valid_q && !drain) || (sram_write && !direct_write);
+    end
+    if (sram_write && !direct_write) begin
+      buffer_session_q <= p3_op.session;
+      buffer_word_q <= p3_word_q;
+    end
+  end
+
+  always_comb begin
+    ram_enable = 1'b1;
+    ram_write = 1'b1;
+    ram_address = issue_op.session;
+    ram_data = p3_word_q;
+    if (init_write) begin
+      ram_address = init_address;
+      ram_data = '0;
+    end else if (drain) begin
+      ram_address = buffer_session_q;
+      ram_data = buffer_word_q;
+    end else if (direct_write) begin
+      ram_address = p3_op.session;
+    end else begin
+      ram_enable = issue_read;
+      ram_write = 1'b0;
+    end
+  end
 
   slc_session_ram u_ram (
     .clk(clk),
-    .enable(init_write || sram_write || (issue_op.valid && reads_session(issue_op.kind))),
-    .write(init_write || sram_write),
-    .address(init_write ? init_address : (sram_write ? p3_op.session : issue_op.session)),
-    .write_data(init_write ? '0 : p3_word_q),
+    .enable(ram_enable),
+    .write(ram_write),
+    .address(ram_address),
+    .write_data(ram_data),
     .read_data(ram_read_data)
   );
 
@@ -106,6 +164,8 @@ module slc_bucket
       base_word = p3_word_q;
     end else if (|held_hit) begin
       base_word = held_word;
+    end else if (buffer_valid_q && buffer_session_q == p1_op.session) begin
+      base_word = buffer_word_q;
     end else begin
       base_word = ram_read_data;
     end
@@ -138,11 +198,11 @@ module slc_bucket
     if (p1_op.kind == OP_SESSION_WRITE) begin
       p2_rate_q <= cfg_data[RATE_BITS-1:0];
       p2_burst_q <= cfg_data[31:RATE_BITS];
-      p2_burst_less_charge_q <= $signed({3'b000, cfg_data[31:RATE_BITS]}) - $signed({8'd0, charge});
+      p2_burst_less_charge_q <= {1'b0, cfg_data[31:RATE_BITS]} - LEVEL_BITS'(charge);
     end else begin
       p2_rate_q <= rate_in;
       p2_burst_q <= burst_in;
-      p2_burst_less_charge_q <= $signed({3'b000, burst_in}) - $signed({8'd0, charge});
+      p2_burst_less_charge_q <= {1'b0, burst_in} - LEVEL_BITS'(charge);
     end
   end
 
@@ -155,13 +215,13 @@ module slc_bucket
     end
     level_in = {{2{level_pick[LEVEL_BITS-1]}}, level_pick};
     sum = level_in + $signed({3'b000, p2_refill_q});
-    sum_less_charge = sum - $signed({8'd0, p2_charge_q});
+    sum_less_charge = sum[LEVEL_BITS-1:0] - LEVEL_BITS'(p2_charge_q);
     over_burst = sum > $signed({3'b000, p2_burst_q});
     if (over_burst) begin
-      capped = $signed({3'b000, p2_burst_q});
+      capped = {1'b0, p2_burst_q};
       charged = p2_burst_less_charge_q;
     end else begin
-      capped = sum;
+      capped = sum[LEVEL_BITS-1:0];
       charged = sum_less_charge;
     end
     p2_ok = over_burst || !sum[LEVEL_BITS+1];
@@ -170,9 +230,9 @@ module slc_bucket
     if (!p2_bucket_q) begin
       level_out = level_in[LEVEL_BITS-1:0];
     end else if (charge_enable) begin
-      level_out = charged[LEVEL_BITS-1:0];
+      level_out = charged;
     end else begin
-      level_out = capped[LEVEL_BITS-1:0];
+      level_out = capped;
     end
   end
 

@@ -21,9 +21,12 @@ module slc_cfg
   output op_t cfg_op,
   input  logic cfg_taken,
   output logic [31:0] cfg_data,
+  // Shared records: this unit reads some of their fields
+  /* verilator lint_off UNUSEDSIGNAL */
   input  op_t p3_op,
   input  session_word_t p3_session_word,
   input  bearer_word_t p3_bearer_word,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [BEARERS-1:0] p3_backlog,
   input  logic p3_in_wheel,
   input  logic p3_in_service,

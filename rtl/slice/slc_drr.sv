@@ -16,11 +16,17 @@ module slc_drr
   input  logic session_busy,
   input  logic [1:0] bearer_busy,
   input  logic release_room,
+  // Shared records: this unit reads some of their fields
+  /* verilator lint_off UNUSEDSIGNAL */
   input  op_t p3_op,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic p3_ok,
   input  logic p3_charged,
   input  logic p3_negative,
+  // Shared records: this unit reads some of their fields
+  /* verilator lint_off UNUSEDSIGNAL */
   input  bearer_word_t p3_bearer_word,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic p3_queued,
   input  logic p3_emptied,
   input  logic p3_visit_end,
@@ -53,6 +59,8 @@ module slc_drr
   logic [BEARER_BITS-1:0] pointer_q [SESSIONS];
   logic [SESSION_BITS-1:0] take_pointer_q;
   logic [MEMBER_BITS-1:0] turn_q;
+  logic taken_valid_q;
+  logic [SESSION_BITS-1:0] taken_session_q;
 
   logic [MEMBERS-1:0] p3_mine;
   logic p3_scheduler_op;
@@ -62,8 +70,6 @@ module slc_drr
   logic [MEMBER_BITS-1:0] chosen;
   logic free_found;
   logic [MEMBER_BITS-1:0] free_member;
-  logic load_found;
-  logic [MEMBER_BITS-1:0] load_member;
   logic [BEARER_BITS-1:0] load_bearer;
 
   // First set bit at or after a start position, rotating
@@ -78,7 +84,7 @@ module slc_drr
     return found;
   endfunction
 
-  // Take due sessions by rotating priority
+  // Take a due session by rotating priority while a member is free; it joins the member a cycle later
   always_comb begin
     take_session = '0;
     take_valid = 1'b0;
@@ -96,7 +102,16 @@ module slc_drr
         free_member = MEMBER_BITS'(m);
       end
     end
-    take_valid = take_valid && free_found;
+    take_valid = take_valid && free_found && !taken_valid_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_valid_q <= 1'b0;
+    end else begin
+      taken_valid_q <= take_valid;
+    end
+    taken_session_q <= take_session;
   end
 
   // Working set as the pipeline sees it
@@ -128,6 +143,9 @@ module slc_drr
         p3_in_service = 1'b1;
       end
     end
+    if (taken_valid_q && taken_session_q == p3_op.session) begin
+      p3_in_service = 1'b1;
+    end
   end
 
   assign p3_scheduler_op = p3_op.valid
@@ -140,20 +158,9 @@ module slc_drr
     assign p3_mine[m] = p3_scheduler_op && p3_op.member == MEMBER_BITS'(m);
   end
 
-  // One load at a time looks up its session's backlog
-  always_comb begin
-    load_found = 1'b0;
-    load_member = '0;
-    for (int m = MEMBERS - 1; m >= 0; m--) begin
-      if (state_q[m] == MEMBER_LOADING && !busy_q[m]) begin
-        load_found = 1'b1;
-        load_member = MEMBER_BITS'(m);
-      end
-    end
-  end
-
-  assign lookup_session = session_q[load_member];
-  assign load_bearer = first_bearer(lookup_backlog, pointer_q[session_q[load_member]]);
+  // A taken session's load reads the first backlogged bearer at or after its current one
+  assign lookup_session = taken_session_q;
+  assign load_bearer = first_bearer(lookup_backlog, pointer_q[taken_session_q]);
 
   // Next operation of each member
   always_comb begin
@@ -167,8 +174,9 @@ module slc_drr
       next_bearer = first_bearer(backlog_q[m], bearer_q[m] + BEARER_BITS'(1));
       if (busy_q[m]) begin
         // Continue from the write stage of this member's operation
+        // A dequeue that charged, left the level positive and kept its visit open keeps the session
         if (p3_mine[m] && p3_bearer_word.count != '0
-            && ((p3_op.kind == OP_DEQUEUE && !p3_evict && !p3_visit_end)
+            && ((p3_op.kind == OP_DEQUEUE && p3_charged && !p3_negative && !p3_visit_end)
                 || p3_hold
                 || p3_op.kind == OP_SWITCH)) begin
           candidate[m] = 1'b1;
@@ -177,9 +185,9 @@ module slc_drr
           candidate_op[m].entry = p3_bearer_word.head;
         end
       end else if (state_q[m] == MEMBER_LOADING) begin
-        candidate[m] = load_found && load_member == MEMBER_BITS'(m);
+        candidate[m] = 1'b1;
         candidate_op[m].kind = OP_LOAD;
-        candidate_op[m].bearer = load_bearer;
+        candidate_op[m].bearer = bearer_q[m];
       end else if (state_q[m] == MEMBER_HELD) begin
         if (member_word[m].count != '0 && !visit_ended_q[m]) begin
           candidate[m] = 1'b1;
@@ -208,7 +216,7 @@ module slc_drr
         eligible[m] = 1'b0;
       end
       if (reads_bearer(candidate_op[m].kind)
-          && bearer_busy[bearer_bank(candidate_op[m].session, candidate_op[m].bearer)]) begin
+          && bearer_busy[bearer_bank(candidate_op[m].session[0], candidate_op[m].bearer[0])]) begin
         eligible[m] = 1'b0;
       end
       if (may_release(candidate_op[m].kind) && !release_room) begin
@@ -237,9 +245,12 @@ module slc_drr
       turn_q <= '0;
     end else begin
       if (take_valid) begin
-        state_q[free_member] <= MEMBER_LOADING;
-        session_q[free_member] <= take_session;
         take_pointer_q <= take_session + SESSION_BITS'(1);
+      end
+      if (taken_valid_q) begin
+        state_q[free_member] <= MEMBER_LOADING;
+        session_q[free_member] <= taken_session_q;
+        bearer_q[free_member] <= load_bearer;
       end
       for (int m = 0; m < MEMBERS; m++) begin
         if (state_q[m] != MEMBER_FREE && p3_op.valid && p3_op.session == session_q[m]) begin

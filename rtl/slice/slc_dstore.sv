@@ -7,10 +7,16 @@ module slc_dstore
   input  logic rst_n,
   input  logic init_write,
   input  logic [ROW_BITS-1:0] init_address,
+  // Shared records: this unit reads some of their fields
+  /* verilator lint_off UNUSEDSIGNAL */
   input  op_t issue_op,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  descriptor_t issue_descriptor,
+  // Shared records: this unit reads some of their fields
+  /* verilator lint_off UNUSEDSIGNAL */
   input  op_t p1_op,
   input  op_t p3_op,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic p3_charged,
   input  logic p3_dequeued,
   input  logic p3_linked,

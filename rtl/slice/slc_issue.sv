@@ -30,7 +30,6 @@ module slc_issue
   output op_t p1_op,
   output op_t p2_op,
   output op_t p3_op,
-  output descriptor_t p1_descriptor,
   output descriptor_t p3_descriptor,
   output logic [LENGTH_BITS-1:0] p1_length
 );
@@ -71,16 +70,17 @@ module slc_issue
   assign release_room = ({1'b0, egress_count} + {1'b0, in_flight}) < 4'(EGRESS_DEPTH);
 
   // Check the ports an operation needs at issue
-  function automatic logic can_start(op_t op, logic session_used, logic [1:0] bearer_used, logic room);
+  function automatic logic can_start(op_kind_t kind, logic bank, logic session_used, logic [1:0] bearer_used,
+                                     logic room);
     logic ready;
     ready = 1'b1;
-    if (reads_session(op.kind) && session_used) begin
+    if (reads_session(kind) && session_used) begin
       ready = 1'b0;
     end
-    if (reads_bearer(op.kind) && bearer_used[bearer_bank(op.session, op.bearer)]) begin
+    if (reads_bearer(kind) && bearer_used[bank]) begin
       ready = 1'b0;
     end
-    if (may_release(op.kind) && !room) begin
+    if (may_release(kind) && !room) begin
       ready = 1'b0;
     end
     return ready;
@@ -100,11 +100,18 @@ module slc_issue
     refresh_op.session = refresh_session;
   end
 
-  assign cfg_ready = cfg_valid && can_start(cfg_op, session_busy, bearer_busy, release_room);
-  assign refresh_ready = refresh_valid && can_start(refresh_op, session_busy, bearer_busy, release_room);
-  assign drr_ready = drr_valid && can_start(drr_op, session_busy, bearer_busy, release_room);
+  assign cfg_ready = cfg_valid
+                   && can_start(cfg_op.kind, bearer_bank(cfg_op.session[0], cfg_op.bearer[0]),
+                                session_busy, bearer_busy, release_room);
+  assign refresh_ready = refresh_valid
+                   && can_start(refresh_op.kind, bearer_bank(refresh_op.session[0], refresh_op.bearer[0]),
+                                session_busy, bearer_busy, release_room);
+  assign drr_ready = drr_valid
+                   && can_start(drr_op.kind, bearer_bank(drr_op.session[0], drr_op.bearer[0]),
+                                session_busy, bearer_busy, release_room);
   assign enq_ready = enq_valid && free_valid && !entry_write_busy[free_entry[ENTRY_BITS-1:ROW_BITS]]
-                  && can_start(enq_op, session_busy, bearer_busy, release_room);
+                  && can_start(enq_op.kind, bearer_bank(enq_op.session[0], enq_op.bearer[0]),
+                               session_busy, bearer_busy, release_room);
 
   // Choose one operation; configuration and refresh wait for nothing else
   always_comb begin
@@ -167,7 +174,6 @@ module slc_issue
   assign p1_op = p1_q;
   assign p2_op = p2_q;
   assign p3_op = p3_q;
-  assign p1_descriptor = p1_descriptor_q;
   assign p3_descriptor = p3_descriptor_q;
 
 endmodule

@@ -14,8 +14,11 @@ module slc_wheel
   output logic refresh_valid,
   output logic [SESSION_BITS-1:0] refresh_session,
   input  logic refresh_taken,
+  // Shared records: this unit reads some of their fields
+  /* verilator lint_off UNUSEDSIGNAL */
   input  op_t p3_op,
   input  session_word_t p3_word,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic p3_queued,
   input  logic p3_in_service,
   input  logic p3_hold,
@@ -32,8 +35,9 @@ module slc_wheel
   // Quotient width: the horizon is at most 127 ticks
   localparam int QUOTIENT_BITS = 7;
   localparam int REMAINDER_BITS = LEVEL_BITS + 1;
-  localparam int SLOT_BITS = $clog2(WHEEL_SLOTS);
   localparam int HORIZON = WHEEL_SLOTS - 1;
+  localparam int ROW_COUNT = WHEEL_SLOTS - 1;
+  localparam int INDEX_BITS = $clog2(WHEEL_SLOTS);
 
   // Divider stage contents
   typedef struct packed {
@@ -50,18 +54,26 @@ module slc_wheel
   logic refresh_pending_q;
   logic [SESSIONS-1:0] in_wheel_q;
   logic [SESSIONS-1:0] due_q;
-  logic [SESSIONS-1:0] slot_word [1:HORIZON];
+  logic [SESSIONS-1:0] row_word [ROW_COUNT];
+  logic [INDEX_BITS-1:0] current_q;
+  logic [ROW_COUNT-1:0] next_row_q;
   logic rate_zero_seen_q;
   logic request;
   logic [LEVEL_BITS-1:0] need;
   division_t stage_q [4];
   division_t stage_d [4];
+  // The last step's remainder and rate are not needed
+  /* verilator lint_off UNUSEDSIGNAL */
   division_t final_step;
-  logic insert_valid;
-  logic [SLOT_BITS-1:0] insert_slot;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [INDEX_BITS-1:0] delay;
+  logic [INDEX_BITS:0] row_sum;
+  logic [INDEX_BITS-1:0] insert_row;
+  logic insert_due;
+  logic insert_wheel;
   logic [SESSIONS-1:0] insert_bits;
   logic [SESSIONS-1:0] take_bits;
-  logic shift;
+  logic [SESSIONS-1:0] falling_due;
 
   // Time base
   always_ff @(posedge clk) begin
@@ -136,48 +148,71 @@ module slc_wheel
     end
   end
 
-  // Slot of the insertion, saturated at the horizon
+  // Delay of the insertion, saturated at the horizon
   always_comb begin
-    insert_valid = final_step.valid;
-    if (final_step.saturated || final_step.quotient > QUOTIENT_BITS'(HORIZON)) begin
-      insert_slot = SLOT_BITS'(HORIZON);
+    if (final_step.saturated || final_step.quotient >= QUOTIENT_BITS'(HORIZON)) begin
+      delay = INDEX_BITS'(HORIZON);
     end else begin
-      insert_slot = SLOT_BITS'(final_step.quotient);
+      delay = INDEX_BITS'(final_step.quotient);
     end
+    row_sum = {1'b0, current_q} + {1'b0, delay};
+    if (row_sum >= (INDEX_BITS+1)'(ROW_COUNT)) begin
+      insert_row = INDEX_BITS'(row_sum - (INDEX_BITS+1)'(ROW_COUNT));
+    end else begin
+      insert_row = INDEX_BITS'(row_sum);
+    end
+    insert_due = final_step.valid && (delay == '0 || (tick_q && next_row_q[insert_row]));
+    insert_wheel = final_step.valid && !insert_due;
     insert_bits = '0;
-    insert_bits[final_step.session] = insert_valid;
+    insert_bits[final_step.session] = 1'b1;
     take_bits = '0;
     take_bits[take_session] = take_valid;
   end
 
-  // Slots move toward the due bitmap on every tick; init shifts them empty
-  assign shift = tick_q || init_active;
-
-  for (genvar i = 1; i <= HORIZON; i++) begin : g_slot
-    logic gated_clk;
-    logic [SESSIONS-1:0] slot_q;
-    logic [SESSIONS-1:0] own;
-    logic [SESSIONS-1:0] upper;
-
-    assign own = slot_q | ((insert_valid && insert_slot == SLOT_BITS'(i)) ? insert_bits : '0);
-    if (i == HORIZON) begin : g_top
-      assign upper = '0;
-    end else begin : g_inner
-      assign upper = slot_word[i+1] | ((insert_valid && insert_slot == SLOT_BITS'(i + 1)) ? insert_bits : '0);
+  // Wheel rows: the row after the current one falls due on each tick
+  always_comb begin
+    falling_due = '0;
+    for (int r = 0; r < ROW_COUNT; r++) begin
+      if (next_row_q[r]) begin
+        falling_due = falling_due | row_word[r];
+      end
     end
+  end
+
+  for (genvar r = 0; r < ROW_COUNT; r++) begin : g_row
+    logic gated_clk;
+    logic clear;
+    logic [SESSIONS-1:0] row_q;
+
+    // A row loads only to take an insertion or to be cleared
+    assign clear = init_active || (tick_q && next_row_q[r]);
 
     ambr_clock_gate u_gate (
       .clk(clk),
-      .enable(shift || (insert_valid && insert_slot == SLOT_BITS'(i))),
+      .enable(clear || (insert_wheel && insert_row == INDEX_BITS'(r))),
       .test_enable(scan_en),
       .gated_clk(gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      slot_q <= shift ? upper : own;
+      row_q <= (row_q | insert_bits) & {SESSIONS{!clear}};
     end
 
-    assign slot_word[i] = slot_q;
+    assign row_word[r] = row_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_q <= '0;
+      next_row_q <= ROW_COUNT'(2);
+    end else if (tick_q && !init_active) begin
+      if (current_q == INDEX_BITS'(ROW_COUNT - 1)) begin
+        current_q <= '0;
+      end else begin
+        current_q <= current_q + INDEX_BITS'(1);
+      end
+      next_row_q <= {next_row_q[ROW_COUNT-2:0], next_row_q[ROW_COUNT-1]};
+    end
   end
 
   // Due bitmap and wheel membership
@@ -188,10 +223,7 @@ module slc_wheel
       rate_zero_seen_q <= 1'b0;
     end else begin
       if (!init_active) begin
-        due_q <= (due_q
-                  | (tick_q ? (slot_word[1] | ((insert_valid && insert_slot == SLOT_BITS'(1)) ? insert_bits : '0)) : '0)
-                  | ((insert_valid && insert_slot == '0) ? insert_bits : '0))
-               & ~take_bits;
+        due_q <= (due_q | (tick_q ? falling_due : '0) | (insert_due ? insert_bits : '0)) & ~take_bits;
       end
       in_wheel_q <= (in_wheel_q | ((request ? SESSIONS'(1) : SESSIONS'(0)) << p3_op.session)) & ~take_bits;
       if (final_step.valid && final_step.rate == '0) begin
