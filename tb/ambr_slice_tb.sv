@@ -96,6 +96,7 @@ module ambr_slice_tb;
   longint last_out_valid_cycle;
   int     released_count [SESSIONS_PER_SLICE];
   longint last_release_cycle [SESSIONS_PER_SLICE];
+  longint last_release_tick [SESSIONS_PER_SLICE];
   int     release_bearers [SESSIONS_PER_SLICE][$];
   longint window_start;
   longint window_end;
@@ -297,6 +298,7 @@ module ambr_slice_tb;
       kind = model.record_release(out_data, session, tick_count, cycle);
       released_count[session]++;
       last_release_cycle[session] = cycle;
+      last_release_tick[session] = tick_count;
       release_bearers[session].push_back(descriptor_bearer(out_data));
       if (kind != KIND_PASS && cycle >= window_start && cycle < window_end)
         window_dequeues++;
@@ -1190,6 +1192,56 @@ module ambr_slice_tb;
       cfg_expect(WORD_OVERHEAD + i, 32'(10 * (i + 1) + 100), 32'h0000_00FF, "overhead after traffic");
   endtask
 
+  // the wheel: a session falls due ceil(need / rate) ticks after its insertion
+  task automatic test_wheel();
+    int rate [16];
+    int length [16];
+    int delay [16];
+    int session;
+    logic [31:0] data;
+
+    $display("[%0d] wheel: 16 sessions inserted with delays of 1 to 31 ticks", cycle);
+    for (int k = 0; k < 16; k++) begin
+      rate[k] = 500 + 250 * k;
+      delay[k] = 1 + 2 * k;
+      length[k] = rate[k] * delay[k] - ((k % 3 == 0) ? 0 : rate[k] - 1);
+      if (length[k] > LENGTH_MAX) begin
+        rate[k] = LENGTH_MAX / delay[k];
+        length[k] = rate[k] * delay[k] - ((k % 3 == 0) ? 0 : rate[k] - 1);
+      end
+      configure_session(20 + 3 * k, rate[k], 1000000);
+    end
+    for (int k = 0; k < 16; k++) begin
+      send(20 + 3 * k, k & 3, length[k]);
+      send(20 + 3 * k, k & 3, 100);
+    end
+    wait_quiet();
+    for (int k = 0; k < 16; k++) begin
+      session = 20 + 3 * k;
+      check_level(session, "inserted");
+      read_state(session, data);
+      if (data[STATE_IN_WHEEL] !== 1'b1 || data[STATE_IN_SERVICE] !== 1'b0 || data[STATE_RATE_ZERO] !== 1'b0 ||
+          data[31:28] !== 4'(1 << (k & 3)))
+        bench_fail($sformatf("session %0d state %h after a queued enqueue", session, data));
+    end
+    quiet_ticks(34);
+    for (int k = 0; k < 16; k++) begin
+      session = 20 + 3 * k;
+      if (released_count[session] != 2)
+        bench_fail($sformatf("wheel: session %0d released %0d of 2", session, released_count[session]));
+      else if (last_release_tick[session] != delay[k])
+        bench_fail($sformatf("wheel: session %0d (need %0d B, rate %0d B/tick) released at tick %0d, due at %0d",
+                             session, length[k], rate[k], last_release_tick[session], delay[k]));
+      read_state(session, data);
+      if (data[31:24] !== 8'd0)
+        bench_fail($sformatf("session %0d state %h after its queue emptied", session, data));
+      send(session, 0, 10);
+    end
+    wait_quiet();
+    for (int k = 0; k < 16; k++)
+      check_level(20 + 3 * k, "after release");
+  endtask
+
   // random traffic with egress back-pressure
   task automatic test_random();
     int session;
@@ -1278,8 +1330,10 @@ module ambr_slice_tb;
     init_credit_pulses = 0;
     last_init_credit_cycle = 0;
     reset_release_cycle = 0;
-    for (int s = 0; s < SESSIONS_PER_SLICE; s++)
+    for (int s = 0; s < SESSIONS_PER_SLICE; s++) begin
       last_release_cycle[s] = 0;
+      last_release_tick[s] = 0;
+    end
     $display("run %s, clock period %0d ps", test_name, period_ps);
 
     apply_reset(10);
@@ -1295,6 +1349,7 @@ module ambr_slice_tb;
       "drr": test_drr();
       "overhead": test_overhead();
       "random": test_random();
+      "wheel": test_wheel();
       default: bench_fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
