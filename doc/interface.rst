@@ -169,8 +169,9 @@ response (``s_axi_bvalid`` and ``s_axi_bready``, or ``s_axi_rvalid`` and
 ``s_axi_rready``). When a read and a write are presented in the same cycle,
 the write is taken first and the read follows after the write's response.
 
-An access to a global register completes within 4 ``axi_clk`` cycles after
-it is taken. An access to a slice window completes after the slice has
+An access to a global register other than RATE_ZERO_CLEAR completes within
+4 ``axi_clk`` cycles after it is taken. A write to RATE_ZERO_CLEAR completes
+after every slice named in it has answered (section Global registers). An access to a slice window completes after the slice has
 answered it. The slice answers a write once the write is ordered ahead of
 every later operation of its session or bearer, so a descriptor that you
 present after the write response is always shaped with the new value.
@@ -233,12 +234,12 @@ Global registers
      - STATUS
      - RO
      - [7:0] bit n is set when slice n has finished its init (0).
-       [15:8] bit 8+n is set when slice n has held a session at the horizon
-       because its rate is 0 (0, sticky).
+       [15:8] bit 8+n is a copy of SLICE_STATUS[16] of slice n (0).
    * - 0x00C
      - RATE_ZERO_CLEAR
      - WO
-     - [7:0] writing 1 to bit n clears STATUS[8+n]. Reads 0.
+     - [7:0] writing 1 to bit n clears SLICE_STATUS[16] of slice n and
+       STATUS[8+n]. Reads 0.
    * - 0x010
      - ACCEPTED
      - RO
@@ -256,8 +257,12 @@ Unlisted bits read 0. The counters wrap at 2^32. A new period written to
 TICK_PERIOD applies from the next tick. The interval that is running when
 you write it ends at the old period. When you set tick_enable to 0 no tick
 is issued, and when you set it to 1 again the next tick comes one full period
-later. When a slice reports a rate-zero hold in
-the same cycle as your write to RATE_ZERO_CLEAR, the bit stays set.
+later. The top reads SLICE_STATUS of slices 0 to 7 in turn whenever no AXI access
+to a slice is open, and copies bit 16 of slice n into STATUS[8+n]. STATUS
+therefore follows a slice's rate-zero bit within 40 ``clk`` cycles. An AXI
+access to a slice window waits for at most one of these reads. A write to
+RATE_ZERO_CLEAR clears bit 16 in each slice named in it, one slice after the
+other, and its response follows the last slice's answer.
 
 Slice registers
 ~~~~~~~~~~~~~~~
@@ -353,8 +358,8 @@ counter under traffic                          and its response.
 read after a write of the same register        The read returns the written value.
 slice window access during the slice's init    Accepted, and answered once the init has ended.
 any AXI access during the reset stretch        Not accepted. The ready outputs are low.
-rate-zero report and RATE_ZERO_CLEAR in one    The STATUS bit stays set.
-cycle
+rate-zero report and RATE_ZERO_CLEAR in one    The slice's bit stays set, and the next read of
+cycle                                          SLICE_STATUS copies it into STATUS.
 TICK_PERIOD write while ticking                The running interval ends at the old period.
 descriptor for a slice without a free input    It waits at the head and stops ingress for every context.
 place
@@ -371,7 +376,7 @@ The top stretches any assertion of ``rst_n``, even one of a single cycle.
 The stretched reset stays asserted while ``rst_n`` is sampled low and for 16
 ``clk`` cycles after it is sampled high. It then passes two register stages,
 whose last stage resets the top's logic and all eight slices in the same
-cycle. The AXI slave leaves reset 1 or 2 ``clk`` cycles later. The stretch
+cycle. The AXI slave leaves reset in the same cycle or one ``clk`` cycle later. The stretch
 holds the AXI slave in reset for at least 8 ``axi_clk`` edges, and the top
 and the slices enter and leave reset together, so no credit from before a
 reset is counted after it. While the reset is asserted:
