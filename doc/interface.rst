@@ -259,7 +259,8 @@ you write it ends at the old period. When you set tick_enable to 0 no tick
 is issued, and when you set it to 1 again the next tick comes one full period
 later. The top reads SLICE_STATUS of slices 0 to 7 in turn whenever no AXI access
 to a slice is open, and copies bit 16 of slice n into STATUS[8+n]. STATUS
-therefore follows a slice's rate-zero bit within 40 ``clk`` cycles. An AXI
+therefore follows a slice's rate-zero bit within 40 ``clk`` cycles, plus the
+time of any AXI access to a slice in between. An AXI
 access to a slice window waits for at most one of these reads. A write to
 RATE_ZERO_CLEAR clears bit 16 in each slice named in it, one slice after the
 other, and its response follows the last slice's answer.
