@@ -74,7 +74,8 @@ The ingress skid has two entries, and ``in_ready`` is the output of a register.
 ``in_ready`` is high when the skid will have a free entry in the next cycle and every slice has ended its init.
 A slice has ended its init once it has returned its first ingress credit.
 
-The slice of the descriptor at the head of the skid is ``context[2:0] ^ context[5:3] ^ context[8:6]``.
+The slice of a descriptor is ``context[2:0] ^ context[5:3] ^ context[8:6]``.
+The hash is taken as the descriptor enters the skid and is kept beside it, so the head's slice comes from a register.
 The slice takes the local session from ``context[9:3]`` itself, and the descriptor travels unchanged.
 
 The top keeps one credit counter per slice, with a range of 0 to 8, which is the depth of the slice's input FIFO.

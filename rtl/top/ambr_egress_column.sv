@@ -83,10 +83,10 @@ module ambr_egress_column #(
     end
   end
 
+  // Load the data in every cycle
+  // The data is read only with column_valid, and the missing enable keeps the slice port's path one multiplexer shorter.
   always_ff @(posedge clk) begin
-    if (take != '0) begin
-      column_data_q <= buffer_head[pick];
-    end
+    column_data_q <= buffer_head[pick];
   end
 
   // Count the east credits

@@ -20,60 +20,68 @@ module ambr_ingress #(
 
   localparam int CREDIT_WIDTH = $clog2(CREDITS + 1);
 
+  logic [2:0]                          in_slice;
   logic                                head_valid;
   logic [WIDTH-1:0]                    head;
   logic [2:0]                          head_slice;
   logic                                send;
   logic [SLICES-1:0]                   send_slice;
   logic [SLICES-1:0][CREDIT_WIDTH-1:0] credit_q;
-  logic [SLICES-1:0]                   has_credit;
+  logic [SLICES-1:0][CREDIT_WIDTH-1:0] credit_d;
+  logic [SLICES-1:0]                   has_credit_q;
   logic [SLICES-1:0]                   init_done_q;
   logic [SLICES-1:0]                   slice_valid_q;
   logic [WIDTH-1:0]                    slice_data_q;
   logic                                accept_q;
 
+  // Hash the context to a slice
+  // The hash is taken on the way in and kept beside the descriptor, so the head's slice is a register.
+  assign in_slice = in_data[38:36] ^ in_data[41:39] ^ in_data[44:42];
+
   // Hold two descriptors
   // Ingress opens only once every slice has returned its first credit, at the end of its init.
   ambr_skid #(
-    .WIDTH (WIDTH)
+    .WIDTH (WIDTH + 3)
   ) u_skid (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (port_enable && (&init_done_q)),
     .in_valid  (in_valid),
     .in_ready  (in_ready),
-    .in_data   (in_data),
+    .in_data   ({in_slice, in_data}),
     .out_valid (head_valid),
-    .out_ready (has_credit[head_slice]),
-    .out_data  (head)
+    .out_ready (has_credit_q[head_slice]),
+    .out_data  ({head_slice, head})
   );
-
-  // Hash the context to a slice
-  assign head_slice = head[38:36] ^ head[41:39] ^ head[44:42];
 
   // Send the head when its slice holds a credit
   always_comb begin
-    for (int n = 0; n < SLICES; n++) begin
-      has_credit[n] = (credit_q[n] != '0);
-    end
-
-    send = head_valid && has_credit[head_slice];
+    send = head_valid && has_credit_q[head_slice];
     send_slice = '0;
     send_slice[head_slice] = send;
   end
 
   // Count the credits of each slice
+  always_comb begin
+    for (int n = 0; n < SLICES; n++) begin
+      credit_d[n] = credit_q[n];
+      if (slice_credit[n] && !send_slice[n]) begin
+        credit_d[n] = credit_q[n] + 1'b1;
+      end else if (send_slice[n] && !slice_credit[n]) begin
+        credit_d[n] = credit_q[n] - 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_q <= '0;
+      has_credit_q <= '0;
       init_done_q <= '0;
     end else begin
+      credit_q <= credit_d;
       for (int n = 0; n < SLICES; n++) begin
-        if (slice_credit[n] && !send_slice[n]) begin
-          credit_q[n] <= credit_q[n] + 1'b1;
-        end else if (send_slice[n] && !slice_credit[n]) begin
-          credit_q[n] <= credit_q[n] - 1'b1;
-        end
+        has_credit_q[n] <= (credit_d[n] != '0);
       end
       init_done_q <= init_done_q | slice_credit;
     end

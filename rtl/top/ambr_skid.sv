@@ -51,14 +51,16 @@ module ambr_skid #(
   end
 
   // Move the entries
+  // An entry that the count does not cover is never read, so the entries load without looking at in_valid.
+  // Both possible next heads are prepared from registers and in_data, and out_ready only steers the last multiplexer.
   always_ff @(posedge clk) begin
-    if (pop && (count_q == 2'd2)) begin
-      first_q <= second_q;
-    end else if (push && ((count_q == 2'd0) || pop)) begin
+    if (pop) begin
+      first_q <= (count_q == 2'd2) ? second_q : in_data;
+    end else if (count_q == 2'd0) begin
       first_q <= in_data;
     end
 
-    if (push && !pop && (count_q == 2'd1)) begin
+    if (count_q != 2'd2) begin
       second_q <= in_data;
     end
   end
