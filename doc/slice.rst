@@ -119,6 +119,8 @@ sources that matches:
    (or the same session and bearer for the bearer word),
 #. the operation two stages ahead, at the write stage,
 #. the working set, when it holds the session (or the session and bearer),
+#. the SRAM's write buffer, when it holds a write of the session (or the
+   session and bearer) that has not reached the SRAM,
 #. the SRAM data.
 
 When source 1 matches, the older operation's result is not ready yet. The
@@ -138,7 +140,8 @@ word in the SRAM, because the refill from the older ``last`` gives the same
 capped level.
 
 An SRAM read is issued at the issue stage for every operation that may need
-the SRAM copy. An operation never stalls between stages.
+the SRAM copy, which is every operation but the dequeue. An operation never
+stalls between stages.
 
 Held sessions
 -------------
@@ -184,14 +187,17 @@ therefore leave in their order of arrival.
 Deficit round-robin
 -------------------
 
-The scheduler takes a due session by rotating priority whenever an entry of
-its working set is free, and starts a load. A due session is taken in the
-cycle after it becomes due when an entry is free.
+The scheduler takes a due session from the due bitmap by rotating priority
+whenever an entry of its working set is free, at most every other cycle. The
+session leaves the wheel in that cycle and takes a free entry in the next,
+where it waits for its load. Until the load's write stage the session counts
+as in service, so an enqueue never puts it back into the wheel.
 
-Each session has a current bearer in registers beside the backlog map. The
-load reads the bearer word of the first backlogged bearer at or after the
-current bearer, in the same cycle as the session word. A visit to a bearer is
-open while bit 63 of its bearer word is set.
+Each session has a current bearer in registers beside the backlog map. When
+the session takes its entry, the scheduler picks the first backlogged bearer
+at or after the current one, and the load reads that bearer word in the same
+cycle as the session word. A visit to a bearer is open while bit 63 of its
+bearer word is set.
 
 The current bearer is kept in registers rather than in the session word,
 because the load reads the bearer word in the same cycle as the session word,
@@ -223,10 +229,12 @@ otherwise moves to the next bearer. The open bit stays in the bearer word, so
 the next service resumes the open visit without a new quantum (design
 review, case S-3).
 
-The scheduler issues a dequeue of an entry in the cycle in which that
-entry's previous operation is at the write stage, with the new head taken
-from that stage. One session alone therefore dequeues one packet every 3
-cycles.
+Each entry has at most one operation in the pipeline. When a load that
+holds the session, a switch, or a dequeue that leaves the visit open and the
+level positive is at the write stage, the scheduler can issue the entry's next
+dequeue in that cycle, with the head taken from the write stage. One session
+alone therefore dequeues one packet every 3 cycles. Other decisions, such as
+the next bearer after a visit, wait one more cycle.
 
 Bearer read of every ingress operation
 --------------------------------------
@@ -240,12 +248,14 @@ the sum as its charge. In the frozen design the charge is the length.
 Timing wheel
 ------------
 
-The wheel holds WHEEL_SLOTS - 1 slot bitmaps of 128 sessions in registers
-and the due bitmap. The default of WHEEL_SLOTS is 64, and 32 to 128 are
-legal. The slots move one place toward the due bitmap on every tick, and the
-nearest slot is ORed into the due bitmap. Slot d therefore falls due d ticks
-after its insertion, as in a wheel that reads the slot of ``now mod
-WHEEL_SLOTS``.
+The wheel holds WHEEL_SLOTS - 1 row bitmaps of 128 sessions in registers
+and the due bitmap, WHEEL_SLOTS bitmaps in all. The default of WHEEL_SLOTS is
+64, and 32 to 128 are legal. A pointer names the current row. On every tick
+the pointer moves to the next row modulo WHEEL_SLOTS - 1, which is ORed into
+the due bitmap and cleared. A session inserted with a delay of d ticks goes
+into the row d places after the current one, so it falls due after d ticks,
+as in a wheel that reads the slot of ``now mod WHEEL_SLOTS``. An insertion
+that meets the tick that empties its row goes straight into the due bitmap.
 
 A session that needs ``need`` bytes to reach a level of 0 is inserted at
 ``d = min(WHEEL_SLOTS - 1, ceil(need / rate))`` ticks. A pipelined divider of
@@ -256,7 +266,8 @@ bitmap.
 
 The refresh walker starts one refresh operation on session ``now mod 128``
 after every tick. It has priority over descriptors and the scheduler, so it
-always starts within a few cycles of its tick.
+always starts within a few cycles of its tick. The tick port is registered,
+so ``now`` counts a tick one cycle after ``tick`` is high.
 
 Descriptor store
 ----------------
@@ -293,11 +304,16 @@ configuration            read, and write        read, and write for a        non
 free-list refill         none                   none                         read
 ======================== ====================== ============================ ================
 
-All reads are issued at the issue stage and all writes at the write stage. A
-held session's words are written to the working set, not to the SRAM. An
-operation starts in the first cycle in which each port it needs is free. A
-write at the write stage has priority, and a dequeue's head read has
-priority over the free-list refill.
+All reads are issued at the issue stage and all writes leave the write
+stage. A held session's words are written to the working set, not to the
+SRAM. Each of the three single-port SRAMs has a one-entry write buffer. A
+write that meets a read at the issue stage waits in the buffer, and the
+buffer writes the SRAM in the next cycle without a read. A read is refused
+only when the buffer is full and the operation at the write stage may write
+the same SRAM, so that the buffer can drain. An operation starts in the first
+cycle in which each port it needs is free. In the register files, a write at
+the write stage has priority over an enqueue's descriptor write, and a
+dequeue's head read has priority over the free-list refill.
 
 At one enqueue and one dequeue every 4 cycles, with all traffic on bearer 0
 and every service dequeuing one packet (design review, DR-2 and DR-3), the
@@ -326,40 +342,38 @@ over.
 Scheduler cycle table
 ---------------------
 
-The table follows the steady state of design review DR-3, where every
-service dequeues one packet and the level then turns negative. Sessions A, B,
-C and D fall due one after another, each takes its own working-set entry, and
-a descriptor arrives every 4 cycles. Each operation is shown at its issue
-cycle and reaches the write stage 3 cycles later.
+The table is taken from a simulation of the steady state of design review
+DR-3. Every service dequeues one packet of 1,500 bytes and the level then
+turns negative, 64 sessions fall due one after another, and a descriptor
+arrives every 4 cycles. Sessions are named A to F in the order of their
+loads.
 
-===== =========== ==============================================================
-Cycle Issue       Working set and write stage
-===== =========== ==============================================================
-0     enqueue     A taken from the due bitmap
-1     load A
-2
-3     dequeue     the session before A
-4     enqueue     B taken. Load A at the write stage, A held.
-5     load B
-6
-7     dequeue A
-8     enqueue     C taken. B held.
-9     load C
-10                dequeue A at the write stage. A's level turns negative, both
-                  words are written back, A goes to the divider and its entry
-                  is free.
-11    dequeue B
-12    enqueue     D taken. C held.
-13    load D
-14                B written back and its entry free
-===== =========== ==============================================================
+===== ================== =========================================================
+Cycle Issue              Write stage
+===== ================== =========================================================
+0     enqueue            load A, A held
+1     load B             dequeue of an earlier session, its service ends
+2     dequeue A
+3     refresh            enqueue
+4     enqueue            load B, B held
+5     load C             dequeue A, A written back and into the divider
+6     dequeue B          refresh
+7     (write buffer)     enqueue
+8     enqueue            load C, C held
+9     load D             dequeue B, B written back
+10    dequeue C
+11    load E             enqueue
+12    enqueue            load D, D held
+13    load F             dequeue C, C written back
+14    dequeue D          load E, E held
+15    dequeue E          enqueue
+===== ================== =========================================================
 
-In this pattern the session SRAM is read in cycles 0 and 1 and written in
-cycle 2 of every 4, and the bearer bank is read in cycles 0 and 1 and written
-in cycles 2 and 3, so no operation waits for a port. A service holds its entry
-for 11 cycles, from the cycle it is taken to its write-back. One service every
-4 cycles keeps 3 entries busy, and the fourth entry absorbs a service that
-needs a switch or waits for a port.
+Four dequeues issue in 16 cycles, and the loads keep pace. A service holds
+its entry for about 10 cycles, from the take to the write stage of its
+dequeue, so one service every 4 cycles keeps 2 to 3 of the 4 entries busy.
+In the same simulation the slice sustains 281 dequeues and 250 enqueues per
+1,000 cycles, the enqueue rate being the offered one.
 
 Egress
 ------
@@ -380,10 +394,11 @@ Init
 The slice leaves reset into its init. For 256 cycles the init sequencer
 writes 0 to every session word and to every bearer word of both banks, and
 writes the next field ``entry + 1`` into every row of the four descriptor
-banks at once. It shifts the wheel's slots empty in the same time. The free
-list then starts at entry 0 with 512 entries. In the cycle after the last
-write the slice raises ``in_credit`` for 8 consecutive cycles. The init ends
-258 cycles after reset, within the 300 that the specification allows.
+banks at once. It clears the wheel's rows in the same time. The free list
+then starts at entry 0 with 512 entries. ``in_credit`` is high for the first
+time 257 cycles after the first clock edge at which ``rst_n`` is sampled
+high, and then for 8 consecutive cycles in all, within the 300 cycles that
+the specification allows.
 
 The egress credit counter counts ``out_credit`` pulses from the first cycle
 after reset, also during the init.
@@ -400,9 +415,9 @@ follows:
 Words                  Execution and answer
 ====================== ==============================================================
 SESSION_CONFIG,        a configuration operation through the pipeline, answered in the
-SESSION_STATE          cycle after its write stage
-BEARER_CONFIG          a configuration operation through the pipeline, answered in the
-                       cycle after its write stage
+SESSION_STATE          cycle after its write stage, at the earliest 6 cycles after the
+                       request
+BEARER_CONFIG          a configuration operation through the pipeline, answered as above
 OVERHEAD, SLICE_STATUS registers in ``slc_cfg``, answered 2 cycles after the request
 and the statistics
 other words            answered 2 cycles after the request, read data 0, nothing

@@ -142,13 +142,10 @@ module slc_cfg
             state_q <= REQUEST_PIPELINE;
           end
         end
-        REQUEST_PIPELINE: begin
+        default: begin
           if (answer_pipeline) begin
             state_q <= REQUEST_IDLE;
           end
-        end
-        default: begin
-          state_q <= REQUEST_IDLE;
         end
       endcase
     end
