@@ -66,6 +66,7 @@ module ambr_slice_tb;
   longint watchdog_cycles;
   int     bench_errors;
   bit     run_complete;
+  bit     verbose;
 
   // reset state
   bit     reset_hold;
@@ -207,6 +208,8 @@ module ambr_slice_tb;
     // time base
     if (cycle - last_tick_cycle >= TICK_SPACING_MIN) begin
       if (tick_requests > 0 || (tick_interval > 0 && cycle - last_tick_cycle >= tick_interval)) begin
+        if (verbose)
+          $display("[%0d] tick %0d", cycle, tick_count + 1);
         tick = 1;
         tick_count++;
         last_tick_cycle = cycle;
@@ -296,6 +299,9 @@ module ambr_slice_tb;
         slice_out_credits--;
       session = session_of(out_data);
       kind = model.record_release(out_data, session, tick_count, cycle);
+      if (verbose)
+        $display("[%0d] tick %0d release session %0d bearer %0d length %0d handle %0d (%s)", cycle, tick_count, session,
+                 descriptor_bearer(out_data), descriptor_length(out_data), descriptor_handle(out_data), kind_name(kind));
       released_count[session]++;
       last_release_cycle[session] = cycle;
       last_release_tick[session] = tick_count;
@@ -471,7 +477,7 @@ module ambr_slice_tb;
       @(posedge clk);
       if (send_queue.size() == 0 && !cfg_pending && !cfg_outstanding && in_credits == SLICE_FIFO_DEPTH &&
           cycle - last_send_cycle >= QUIET_CYCLES && cycle - last_in_credit_cycle >= QUIET_CYCLES &&
-          cycle - last_out_valid_cycle >= QUIET_CYCLES)
+          cycle - last_out_valid_cycle >= QUIET_CYCLES && cycle - last_tick_cycle >= QUIET_CYCLES)
         break;
       if (cycle - start > 20000) begin
         bench_fail("slice never went quiet");
@@ -601,10 +607,8 @@ module ambr_slice_tb;
     longint start;
 
     start = tick_count;
-    while (model.in_flight_session(session) > 0 && tick_count - start < max_ticks) begin
-      fast_ticks(1);
-      wait_cycles(30);
-    end
+    while (model.in_flight_session(session) > 0 && tick_count - start < max_ticks)
+      quiet_ticks(1);
     if (model.in_flight_session(session) > 0)
       bench_fail($sformatf("%s: session %0d still holds %0d descriptors after %0d ticks", where, session,
                            model.in_flight_session(session), max_ticks));
@@ -1133,10 +1137,8 @@ module ambr_slice_tb;
     release_bearers[30].delete();
     release_bearers[31].delete();
     start = tick_count;
-    while ((model.in_flight_session(30) > 0 || model.in_flight_session(31) > 0) && tick_count - start < 600) begin
-      fast_ticks(1);
-      wait_cycles(30);
-    end
+    while ((model.in_flight_session(30) > 0 || model.in_flight_session(31) > 0) && tick_count - start < 600)
+      quiet_ticks(1);
     if (model.in_flight_session(30) > 0 || model.in_flight_session(31) > 0)
       bench_fail("drr: sessions 30 and 31 not drained in 600 ticks");
     wait_quiet();
@@ -1282,6 +1284,7 @@ module ambr_slice_tb;
     model = new("slice model");
     test_name = "bucket";
     void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
     cycle = 0;
     bench_errors = 0;
     run_complete = 0;
