@@ -13,20 +13,38 @@ measure_layout = $(firstword $(wildcard $(SIGNOFF_DIR)/$(1)/layout/final.v) $(ca
 SLICE_MACROS := fakeram7_128x64 fakeram_256x64 fakeregfile_128x64
 SLICE_VIEW_LEF := $(PNR_DIR)/ambr_slice/views/ambr_slice.lef
 
+# Sign-off's final netlists and extracted parasitics of each level, by corner
+SLICE_FINAL ?= $(SIGNOFF_DIR)/ambr_slice/layout/final.v
+TOP_FINAL ?= $(SIGNOFF_DIR)/ambr_top/layout/final.v
+slice_spef = $(SIGNOFF_DIR)/ambr_slice/parasitics/$(1).spef
+top_spef = $(SIGNOFF_DIR)/ambr_top/parasitics/$(1).spef
+
+# Liberty of one corner: every Vt flavour, and the SRAMs' typical views
+MEASURE_NLDM := $(PLATFORM_DIR)/lib/NLDM
+cell_libs = $(foreach v,LVT RVT SLVT,\
+	$(foreach t,AO OA SIMPLE,$(MEASURE_NLDM)/asap7sc7p5t_$(t)_$(v)_$(1)_nldm_211120.lib.gz) \
+	$(MEASURE_NLDM)/asap7sc7p5t_INVBUF_$(v)_$(1)_nldm_220122.lib.gz \
+	$(MEASURE_NLDM)/asap7sc7p5t_SEQ_$(v)_$(1)_nldm_220123.lib)
+measure_libs = $(call cell_libs,$(1)) $(foreach m,$(SLICE_MACROS),$(MEASURE_NLDM)/$(m).lib)
+
 # Each measurement writes its log, and fails the target when it fails
 measure_log = set -o pipefail; mkdir -p $(MEASURE_DIR); $(2) 2>&1 | tee $(MEASURE_DIR)/$(1).log
 
-.PHONY: measure measure-utilization measure-channels measure-vt
+.PHONY: measure measure-utilization measure-channels measure-vt measure-ir measure-clock
+.PHONY: measure-flat measure-budget measure-scan measure-scan-slice measure-scan-top
+
+# Run every target of a list, and fail at the end if any failed: $(1) name, $(2) targets
+measure_each = failed=""; \
+	for target in $(2); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "$(1): FAIL:$$failed"; exit 1; fi; \
+	echo "$(1): pass"
 
 measure:
-	@failed=""; \
-	for target in $(MEASURE_TARGETS); do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "measure: FAIL:$$failed"; exit 1; fi; \
-	echo "measure: pass"
+	@$(call measure_each,$@,$(MEASURE_TARGETS))
 
-MEASURE_TARGETS := measure-utilization measure-channels measure-vt
+# Flat timing comes before the budgets, which read its table
+MEASURE_TARGETS := measure-utilization measure-channels measure-vt measure-ir measure-clock \
+	measure-flat measure-budget measure-scan
 
 # Starting utilization of the slice, from the netlist that its layout was made from
 measure-utilization:
@@ -46,3 +64,77 @@ measure-vt:
 		$(foreach m,$(SLICE_MACROS),--macro $(m)))
 	$(call measure_log,ambr_top_vt,python3 scripts/measure_vt.py $(call measure_layout,ambr_top) \
 		--top ambr_top --macro ambr_slice)
+
+# Static drop of each rail, the levels' drops added
+measure-ir:
+	$(call measure_log,ir,python3 scripts/measure_ir.py \
+		--top $(SIGNOFF_DIR)/ambr_top/ir --slice $(SIGNOFF_DIR)/ambr_slice/ir)
+
+# Clock insertion and skew: the slice alone, then both levels flat, at SS and FF
+define clock_targets
+measure-clock-slice-$(1):
+	$$(call measure_log,ambr_slice_clock_$(1),CLOCK_LIBS="$$(call measure_libs,$(1))" CLOCK_LABEL=ambr_slice_$(1) \
+		CLOCK_NETLISTS="$$(SLICE_FINAL)" CLOCK_TOP=ambr_slice CLOCK_SPEF=$$(call slice_spef,$(1)) \
+		CLOCK_SDC=constraints/ambr_slice.func.sdc sta -no_splash -exit scripts/measure_clock.tcl)
+
+measure-clock-top-$(1):
+	$$(call measure_log,ambr_top_clock_$(1),CLOCK_LIBS="$$(call measure_libs,$(1))" CLOCK_LABEL=ambr_top_$(1) \
+		CLOCK_NETLISTS="$$(SLICE_FINAL) $$(TOP_FINAL)" CLOCK_TOP=ambr_top CLOCK_SPEF=$$(call top_spef,$(1)) \
+		CLOCK_BLOCK=ambr_slice CLOCK_BLOCK_SPEF=$$(call slice_spef,$(1)) \
+		CLOCK_SDC=constraints/ambr_top.func.sdc sta -no_splash -exit scripts/measure_clock.tcl)
+endef
+$(foreach corner,SS FF,$(eval $(call clock_targets,$(corner))))
+
+measure-clock:
+	@$(call measure_each,$@,measure-clock-slice-SS measure-clock-slice-FF measure-clock-top-SS measure-clock-top-FF)
+
+# Flat timing across both levels: setup at SS, hold at SS and FF, in both modes
+define flat_target
+measure-flat-$(1)-$(2):
+	$$(call measure_log,flat_$(1)_$(2),FLAT_LIBS="$$(call measure_libs,$(2))" FLAT_LABEL=$(1)_$(2) \
+		FLAT_NETLISTS="$$(SLICE_FINAL) $$(TOP_FINAL)" FLAT_TOP=ambr_top FLAT_SPEF=$$(call top_spef,$(2)) \
+		FLAT_BLOCK=ambr_slice FLAT_BLOCK_SPEF=$$(call slice_spef,$(2)) FLAT_SDC=constraints/ambr_top.$(1).sdc \
+		FLAT_OUT=$$(MEASURE_DIR)/flat sta -no_splash -exit scripts/flat_timing.tcl)
+endef
+$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call flat_target,$(mode),$(corner)))))
+
+measure-flat:
+	@$(call measure_each,$@,measure-flat-func-SS measure-flat-func-FF measure-flat-shift-SS measure-flat-shift-FF)
+
+# Each level's share of the slice port paths, from flat timing at SS
+measure-budget:
+	$(call measure_log,budget,python3 scripts/budget_check.py $(MEASURE_DIR)/flat/func_SS.ports.tsv)
+
+# Scan shift through every chain of each level's final netlist
+SCAN_DIR := $(MEASURE_DIR)/scan
+SCAN_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4
+SCAN_MODELS := model/fakeram7_128x64.sv model/fakeram_256x64.sv model/fakeregfile_128x64.sv
+
+# Cell models from the Liberty functions
+$(SCAN_DIR)/cells.v:
+	mkdir -p $(dir $@)
+	yosys -q -p "$(foreach lib,$(call cell_libs,TT),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+# Build and run one level's bench: $(1) level, $(2) netlists, $(3) shell words that count its scan flops
+define scan_run
+	mkdir -p $(SCAN_DIR)/$(1)
+	python3 tb/scan/cell_stubs.py $(2) --out $(SCAN_DIR)/$(1)/stubs.v
+	@echo "measure_scan: building $(1)'s bench from $(2)"
+	verilator $(SCAN_VERILATOR_FLAGS) --top-module $(1)_scan_tb -Mdir $(SCAN_DIR)/$(1)/obj -o bench \
+		$(SCAN_DIR)/cells.v $(SCAN_DIR)/$(1)/stubs.v $(SCAN_MODELS) tb/scan/scan_chain_check.sv tb/scan/$(1)_scan_tb.sv $(2) \
+		> $(SCAN_DIR)/$(1)/build.log 2>&1 || { tail -20 $(SCAN_DIR)/$(1)/build.log; exit 1; }
+	$(call measure_log,$(1)_scan,$(SCAN_DIR)/$(1)/obj/bench +flops=$$($(3)))
+endef
+
+scan_flops = grep -cE '^\s*SDF[HL]x[0-9]+_ASAP7' $(1)
+
+measure-scan-slice: $(SCAN_DIR)/cells.v
+	$(call scan_run,ambr_slice,$(SLICE_FINAL),$(call scan_flops,$(SLICE_FINAL)))
+
+# The top's chains pass through every slice's chains
+measure-scan-top: $(SCAN_DIR)/cells.v
+	$(call scan_run,ambr_top,$(SLICE_FINAL) $(TOP_FINAL),\
+		expr $$($(call scan_flops,$(TOP_FINAL))) + $$(grep -cE '^\s*ambr_slice\s' $(TOP_FINAL)) \* $$($(call scan_flops,$(SLICE_FINAL))))
+
+measure-scan:
+	@$(call measure_each,$@,measure-scan-slice measure-scan-top)
