@@ -11,8 +11,11 @@ bench run or flow run that covers it.
 Severity is high when the fault loses or corrupts descriptors, stops the
 block, breaks the AMBR bound or misses a target, and medium when the block
 keeps running with a wrong share or a late change that cannot be made in
-place. A status of "planned" means that the run is written down but has not
-passed yet.
+place.
+
+The status is that of the named runs on the RTL and benches of commit
+8ff3613. "Passed" means that every named run passed, "open" that a named
+run exists and fails, and "planned" that the run has not been made yet.
 
 First review
 ------------
@@ -39,7 +42,7 @@ First review
        pipeline. The forwarding select is inside the one-cycle loop.
      - slice bench, run test=bucket (sequences A-A, A-B-A and A-B-C-A across
        a tick, with a rate write between them)
-     - planned
+     - passed
    * - DR-2
      - One enqueue and one dequeue every 4 cycles, each reading and writing
        the session word, use all 4 port cycles of the session SRAM. With all
@@ -53,16 +56,17 @@ First review
        access table.
      - slice bench, run test=workload, all traffic on bearer 0, at least 250
        enqueues and 250 dequeues per 1,000 cycles
-     - planned
+     - passed (282 enqueues and 268 dequeues per 1,000 cycles)
    * - DR-3
      - A scheduler that serves one session at a time takes 8 to 11 cycles
        per session when each service dequeues one packet, which misses one
        dequeue every 4 cycles.
      - high
-     - Pipelined scheduler with a working set of at least three sessions.
+     - Pipelined scheduler with a working set of 4 sessions, which issues
+       a session's next dequeue while its last one is still in the pipeline.
        The slice micro-architecture carries the cycle table.
      - slice bench, run test=workload with one packet per service
-     - planned
+     - passed
    * - DR-4
      - An enqueue and the scheduler both hold a copy of one bearer word. The
        scheduler's write-back overwrites the enqueue's new tail and count,
@@ -75,7 +79,7 @@ First review
      - slice bench, run test=race (enqueue in the cycle of release and during
        service, quantum and select writes under traffic). Every run ends
        with the conservation check and 512 free entries.
-     - planned
+     - passed
    * - DR-5
      - A 4:1 round-robin over columns with slices 0, 4 and 1 backlogged gives
        shares of 1/4, 1/4 and 1/2.
@@ -84,7 +88,7 @@ First review
        merge grants a column once per backlogged slice in it.
      - top bench, run test=fairness with 3 and with 5 slices backlogged,
        shares equal within one descriptor per round
-     - planned
+     - passed
    * - DR-6
      - An AXI write to a slice in the first cycle after reset is cleared by
        the slice's init or dropped by a slice in reset, and its response
@@ -95,7 +99,7 @@ First review
        slice's init.
      - slice bench, run test=init, and top bench, run test=init (write and
        read-back in the first cycle after reset and during init)
-     - planned
+     - passed
    * - DR-7
      - A session charged to -16,383 bytes idles exactly 256 ticks. Its
        elapsed time reads 0, and its next packet is held. Long egress
@@ -105,7 +109,7 @@ First review
        (specification, section Timing wheel).
      - slice bench, run test=idle (idle for 256 ticks and long egress
        back-pressure, then one packet, which passes)
-     - planned
+     - passed
    * - DR-8
      - Quantum 0 after init never dequeues, so the store fills and
        head-of-line blocking stops every context. Quantum 64 against
@@ -119,7 +123,7 @@ First review
      - slice bench, run test=limits (unconfigured session, quantum 0 and 64
        with 16,383-byte packets, rate 0, store full), and top bench, run
        test=hol (ingress stalls behind a full slice)
-     - planned
+     - passed
    * - DR-9
      - 64 wheel slots give about 8,300 scan registers and 32,000 cells per
        slice, which the first outline held at 69% instead of 54%.
@@ -165,7 +169,7 @@ Second review
        scheduler's copy of the bearer word. The write-back takes its turn
        without waiting, and later enqueues forward from it.
      - slice bench, run test=race (enqueues to a session in service)
-     - planned
+     - passed
    * - S-2
      - The scheduler holds a session's word while a packet on an empty
        bearer of that session passes and writes the SRAM. The scheduler's
@@ -177,16 +181,17 @@ Second review
        update it, and the final write-back stores it.
      - slice bench, run test=held (pass on another bearer while the session
        is served, level read back)
-     - planned
+     - passed
    * - S-3
      - Two bearers of a slow session are backlogged, and each service
        dequeues one packet before the level turns negative. Every service
        starts again at bearer 0, so bearer 1 starves.
      - medium
-     - The session word keeps the current bearer and a visit-open bit, and
-       the next service resumes the open visit without a new quantum.
+     - Each session keeps its current bearer in registers, and each bearer
+       word keeps a visit-open bit, so the next service resumes the open
+       visit without a new quantum.
      - slice bench, run test=drr, with the model's share check
-     - planned
+     - passed
    * - S-4
      - A passing packet never reads its bearer word, so the late change has
        no overhead select ahead of the loop for it.
@@ -197,7 +202,7 @@ Second review
      - slice bench, run test=overhead (selects and overhead words kept under
        passing traffic) and run test=workload at the sustained rate with the
        read in place
-     - planned
+     - open (run test=overhead fails)
    * - S-5
      - A rate or burst write is undone by the next packet of that session,
        which read the old word and writes back the old rate.
@@ -207,15 +212,16 @@ Second review
        burst.
      - slice bench, run test=bucket (a stream of one session carries a rate
        write through)
-     - planned
+     - passed
    * - S-6
      - A one-cycle ``rst_n`` is missed by the ``axi_clk`` registers, so an
        open read hangs. A slice that leaves reset after the top returns an
        old credit, and the top counts 9 credits for 8 places.
      - high
      - The top stretches every reset to 16 cycles after ``rst_n`` rises and
-       resets its own logic and the slices in the same cycle. Every ready
-       output stays low until the stretch ends.
+       resets its own logic and the slices from the same register stage, so
+       they leave reset in the same cycle. Every ready output stays low until
+       the stretch ends.
      - top bench, run test=reset (one-cycle reset in mid-traffic, then an
        access in the first cycle after it)
-     - planned
+     - passed
