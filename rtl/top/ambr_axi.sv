@@ -63,7 +63,7 @@ module ambr_axi (
   // A write needs its address and data together, and wins over a read in the same cycle.
   always_comb begin
     state_d = state_q;
-    case (state_q)
+    unique case (state_q)
       IDLE: begin
         if (s_axi_awvalid && s_axi_wvalid) begin
           state_d = WRITE_ACCEPT;
@@ -89,9 +89,6 @@ module ambr_axi (
         if (s_axi_rready) begin
           state_d = IDLE;
         end
-      end
-      default: begin
-        state_d = IDLE;
       end
     endcase
   end
