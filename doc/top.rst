@@ -203,7 +203,7 @@ Buffer depths
 Every depth covers its credit loop, so one column and one slice can each release one descriptor per cycle.
 
 * The east credit loop takes 3 cycles: the column decides, the east strip takes the descriptor, and the credit pulse reaches the column's counter. The east buffer therefore has 3 entries.
-* The egress credit loop takes 4 cycles when the slice sends in the cycle after it gets a credit. The egress buffer therefore has 4 entries.
+* The egress credit loop takes 4 cycles, because the slice registers ``out_credit`` before it counts it. The egress buffer therefore has 4 entries.
 * Ingress credits follow the slice's input FIFO, whose depth of 8 covers the slice's own loop (Liger-AMBR architecture, section Slice).
 
 Configuration
@@ -299,6 +299,17 @@ While CONTROL.tick_enable is 0 no tick is issued, and the count restarts from th
 A tick goes through one register and then one register per slice, so every slice sees it 2 cycles after the count reaches 0.
 The TICKS register counts the ticks issued.
 
+Timing across the spine
+-----------------------
+
+Every signal that crosses the 430 um spine starts and ends at a register.
+The distribution bus, the configuration requests, the ticks and the resets run from a register to the slices with no logic.
+The credits and the configuration answers run into counters and OR gates a few levels deep.
+
+The egress carries the deepest logic on long wires.
+The column merge sits between the slice outputs and the column register, and the east merge between the column register and the output skid.
+The 430 um from column 0 to the east strip can be split between these two cycles by where the column registers are placed.
+
 Packet-buffer write bus
 -----------------------
 
@@ -328,6 +339,7 @@ First cycle after reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 In the first cycle after reset every counter is 0, every buffer is empty and CONTROL and TICK_PERIOD hold their reset values.
+The top's logic and the slices leave reset 19 ``clk`` cycles after the first cycle in which ``rst_n`` is high.
 
 * ``in_ready`` stays low until every slice has returned its first ingress credit, which it does when its init ends.
 * The egress buffers return their first ``out_credit`` pulses in the first cycle after reset.
@@ -336,7 +348,7 @@ In the first cycle after reset every counter is 0, every buffer is empty and CON
 Clock gating and scan
 ---------------------
 
-The AXI slave's request and response registers, the global registers and the three event counters are clock-gated through ``ambr_clock_gate``.
+The request and response registers on both sides of the clock crossing, the slice request registers, the global registers and the three event counters are clock-gated through ``ambr_clock_gate``.
 Each gate is enabled in every reset cycle, so its registers take their reset values.
 Every clock gate's test enable is ``scan_en``.
 
