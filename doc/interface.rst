@@ -137,10 +137,10 @@ unchanged. The block never drops or duplicates a descriptor. Descriptors of
 one bearer of one session leave in the order in which they were accepted.
 There is no order between bearers of a session, or between sessions.
 
-A descriptor leaves ``out_data`` at most 10 cycles after its acceptance when
-its session has tokens, its bearer queue is empty, ``out_ready`` is high and
-no other descriptor competes for the same stages. The count runs from the
-ingress transfer to the first cycle of ``out_valid``.
+The latency from the ingress transfer to the first cycle of ``out_valid``,
+for a descriptor whose session has tokens and whose bearer queue is empty,
+with ``out_ready`` high and no other descriptor competing for the same
+stages, is a target of the specification, section Targets.
 
 Packet-buffer write bus
 -----------------------

@@ -299,22 +299,17 @@ ingress in the same way.
 Throughput and latency
 ----------------------
 
-==================================================== ============ ==========
-Figure                                               Target       Where measured
-==================================================== ============ ==========
-descriptors accepted per 1,000 cycles, top           at least     top bench, workload run
-                                                     1,000
-descriptors released per 1,000 cycles, top           at least     top bench, workload run
-                                                     1,000
-enqueues per 1,000 cycles, one slice, one bearer     at least 250 slice bench, workload run
-dequeues per 1,000 cycles, one slice, one bearer     at least 250 slice bench, workload run
-ingress to ``out_valid``, tokens, empty queue        at most 10   top bench, latency run
-==================================================== ============ ==========
+The block accepts and releases one descriptor per cycle, and each slice
+sustains one enqueue and one dequeue every 4 cycles with all traffic on one
+bearer. The top bench's workload run and the slice bench's workload run
+measure these rates (section Targets).
 
-The latency budget is 2 cycles at the top's ingress, 5 in the slice and 2 at
-the top's egress, 9 in all. The top-level micro-architecture, section
-Descriptor pipeline, and the slice micro-architecture give the cycle tables,
-including the scheduler's table of one dequeue every 4 cycles.
+The latency budget without contention is 2 cycles at the top's ingress, 5 in
+the slice and 2 at the top's egress, 9 in all. The top-level
+micro-architecture, section Descriptor pipeline, and the slice
+micro-architecture, sections Pipeline and Scheduler cycle table, give the
+cycle tables, including one dequeue every 4 cycles when each service
+dequeues one packet.
 
 Clocks, modes and reset
 -----------------------
@@ -495,34 +490,67 @@ resizes at most 5% of the slice's standard cells. It is made as an ECO
 Targets
 -------
 
-================================== ============================== ===============================
-Target                             Value                          Where measured
-================================== ============================== ===============================
-core clock                         900 MHz, SS 0.63 V 100 C       sign-off timing, each level,
-                                                                  and flat timing across both
-hold                               SS and FF                      sign-off timing, flat timing
-AXI4-Lite clock                    450 MHz, synchronous           sign-off timing, top
-scan shift                         100 MHz                        sign-off timing, shift mode
-uncertainty                        33 ps setup, 8 ps hold         sign-off SDC check
-ingress, egress ports              500 ps, 450 ps                 sign-off timing, top
-packet-buffer ports                610 ps each end                sign-off timing, top
-AXI4-Lite ports                    1,000 ps                       sign-off timing, top
-slice ports                        389 ps of 1.111 ns             sign-off timing, slice
-top side of slice ports            722 ps of 1.111 ns             flat timing across both levels
-outline                            about 1.5:1, long side         floorplan check in CI
-                                   east-west, 54% starting
-                                   utilization per slice
-channels                           at most 12 um                  floorplan check in CI
-SLVT share                         at most 25% of cells           Vt script, each level
-IR drop                            slice 1%, top 2%, 3% in all    sign-off IR, each level
-throughput, top                    1 descriptor per cycle         top bench, workload run
-throughput, slice                  1 enqueue and 1 dequeue        slice bench, workload run
-                                   per 4 cycles
-latency                            at most 10 cycles              top bench, latency run
-full scan                          4 chains per slice, 16 at      scan shift simulation
-                                   the top
-reset                              no unknown control output      four-state simulation
-                                   after reset
-ECO                                at most 5% of slice cells      ECO sign-off, frozen table
-                                   moved or resized
-================================== ============================== ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Target
+     - Value
+     - Where measured
+   * - core clock
+     - 900 MHz at SS 0.63 V 100 C, with 5% OCV
+     - sign-off timing at each level, and ``make measure-flat`` across both levels
+   * - hold
+     - met at SS and FF
+     - sign-off timing, and ``make measure-flat``
+   * - AXI4-Lite clock
+     - 450 MHz, divided and synchronous
+     - sign-off timing, top
+   * - scan shift
+     - 100 MHz
+     - sign-off timing, mode ``shift``
+   * - uncertainty
+     - 33 ps setup, 8 ps hold
+     - sign-off SDC check
+   * - block port budgets
+     - integration notes, section Port budgets
+     - sign-off timing, top
+   * - slice port budgets
+     - 722 ps top, 389 ps slice, of 1.111 ns
+     - sign-off timing, slice, and ``make measure-budget`` on flat timing
+   * - clock at port registers
+     - within 5% of the period of the mean arrival
+     - sign-off clocks check, and ``make measure-clock``
+   * - outline
+     - about 1.5:1, long side east-west, 54% starting utilization per slice
+     - ``make check-floorplan`` in CI, ``make measure-utilization``
+   * - channels
+     - at most 12 um
+     - ``make measure-channels``
+   * - SLVT share
+     - at most 25% of the cells at each level
+     - ``make measure-vt``
+   * - IR drop
+     - 3% per rail with both levels added, planned as 1% slice and 2% top
+     - sign-off IR at each level, and ``make measure-ir`` for the sum
+   * - throughput, top
+     - 1 descriptor accepted and 1 released per cycle
+     - top bench, run test=workload
+   * - throughput, slice
+     - 1 enqueue and 1 dequeue per 4 cycles, all traffic on one bearer
+     - slice bench, run test=workload
+   * - latency
+     - at most 10 cycles from the ingress transfer to the first cycle of ``out_valid``, with tokens, an empty bearer queue and no contention
+     - top bench, run test=latency
+   * - AMBR conformance
+     - the bound of section AMBR conformance
+     - reference model in every bench run, top bench run test=shaping
+   * - full scan
+     - every register on a chain, 4 chains per slice and 16 at the top
+     - ``make measure-scan``
+   * - reset
+     - no unknown control output after reset
+     - four-state simulation
+   * - late change
+     - at most 5% of the slice's standard cells moved or resized, same outline, pins and SRAM places
+     - the ECO's sign-off, with its frozen table
