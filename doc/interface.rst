@@ -179,16 +179,28 @@ present after the write response is always shaped with the new value.
 Responses
 ~~~~~~~~~
 
-=============================================== ========= ===================
-Access                                          Response  Effect
-=============================================== ========= ===================
-write, ``s_axi_wstrb`` = 4'hF, address below     OKAY      written, unless the
-0x9000                                                    register is read-only
-write, ``s_axi_wstrb`` other than 4'hF          SLVERR    none
-write, address 0x9000 to 0xFFFF                 SLVERR    none
-read, address below 0x9000                      OKAY      register value
-read, address 0x9000 to 0xFFFF                  SLVERR    ``s_axi_rdata`` = 0
-=============================================== ========= ===================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Access
+     - Response
+     - Effect
+   * - write with ``s_axi_wstrb`` = 4'hF, address below 0x9000
+     - OKAY
+     - written, unless the register is read-only
+   * - write with ``s_axi_wstrb`` other than 4'hF
+     - SLVERR
+     - none
+   * - write to 0x9000 to 0xFFFF
+     - SLVERR
+     - none
+   * - read below 0x9000
+     - OKAY
+     - register value
+   * - read of 0x9000 to 0xFFFF
+     - SLVERR
+     - ``s_axi_rdata`` = 0
 
 Writes to read-only registers and to unused addresses below 0x9000 are
 ignored with OKAY. Reads of write-only registers and of unused addresses
@@ -337,34 +349,38 @@ design charges no overhead, so they have no effect until the late change
 Where requests meet
 -------------------
 
-============================================== =========================================================
-Case                                           Outcome
-============================================== =========================================================
-AXI read and write presented in one cycle      The write is taken first. The read follows after the
-                                               write's response.
-a second AXI request while one is open         It waits until the open one's response handshake.
-SESSION_CONFIG write and a descriptor of the   A descriptor presented after the write response uses the
-same session                                   new rate and burst. For one presented earlier the order
-                                               is free. No write is lost or undone by a later packet.
-SESSION_CONFIG write to a session that waits   The new values apply from the session's next bucket
-in the wheel                                   operation. The session keeps its wheel slot. If it has
-                                               not refilled when released, it is inserted again.
-burst written below the present level          The level is capped to the new burst at the session's
-                                               next bucket operation.
-BEARER_CONFIG write while the bearer has       No write is lost. The new quantum applies from the next
-traffic or is in service                       visit to the bearer that starts after the response. The
-                                               queued count is not changed by the write.
-read of SESSION_STATE, BEARER_CONFIG or a      The value at some cycle between acceptance of the read
-counter under traffic                          and its response.
-read after a write of the same register        The read returns the written value.
-slice window access during the slice's init    Accepted, and answered once the init has ended.
-any AXI access during the reset stretch        Not accepted. The ready outputs are low.
-rate-zero report and RATE_ZERO_CLEAR in one    The slice's bit stays set, and the next read of
-cycle                                          SLICE_STATUS copies it into STATUS.
-TICK_PERIOD write while ticking                The running interval ends at the old period.
-descriptor for a slice without a free input    It waits at the head and stops ingress for every context.
-place
-============================================== =========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - AXI read and write presented in one cycle
+     - The write is taken first. The read follows after the write's response.
+   * - a second AXI request while one is open
+     - It waits until the open one's response handshake.
+   * - SESSION_CONFIG write and a descriptor of the same session
+     - A descriptor presented after the write response uses the new rate and burst. For one presented earlier the order is free. No write is lost or undone by a later packet.
+   * - SESSION_CONFIG write to a session that waits in the wheel
+     - The new values apply from the session's next bucket operation. The session keeps its wheel slot. If it has not refilled when released, it is inserted again.
+   * - burst written below the present level
+     - The level is capped to the new burst at the session's next bucket operation.
+   * - BEARER_CONFIG write while the bearer has traffic or is in service
+     - No write is lost. The new quantum applies from the next visit to the bearer that starts after the response. The queued count is not changed by the write.
+   * - read of SESSION_STATE, BEARER_CONFIG or a counter under traffic
+     - The value at some cycle between the acceptance of the read and its response.
+   * - read after a write of the same register
+     - The read returns the written value.
+   * - slice window access during the slice's init
+     - Accepted, and answered once the init has ended.
+   * - any AXI access during the reset stretch
+     - Not accepted. The ready outputs are low.
+   * - rate-zero report and RATE_ZERO_CLEAR in one cycle
+     - The slice's bit stays set, and the next read of SLICE_STATUS copies it into STATUS.
+   * - TICK_PERIOD write while ticking
+     - The running interval ends at the old period.
+   * - descriptor for a slice without a free input place
+     - It waits at the head and stops ingress for every context.
 
 Reset
 -----
@@ -399,17 +415,18 @@ STATUS[n] is set when slice n ends its init.
 Your first accesses after reset complete as follows, counted from the first
 cycle in which ``rst_n`` is sampled high:
 
-=============================== ===============================================
-Access in the first cycle       Completes
-=============================== ===============================================
-descriptor at ``in_*``          accepted after the stretch and the init of
-                                every slice, within 330 ``clk`` cycles
-read or write of a global       after the stretch, within 16 ``axi_clk`` cycles
-register
-read or write of a slice window accepted after the stretch, answered after
-                                the init of that slice, within 340 ``clk``
-                                cycles
-=============================== ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Access in the first cycle
+     - Completes
+   * - descriptor at ``in_*``
+     - accepted after the stretch and the init of every slice, within 330 ``clk`` cycles
+   * - read or write of a global register
+     - completed after the stretch, within 16 ``axi_clk`` cycles
+   * - read or write of a slice window
+     - accepted after the stretch and answered after the init of that slice, within 340 ``clk`` cycles
 
 Slice ports
 -----------
