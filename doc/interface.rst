@@ -518,8 +518,9 @@ Scan
 
 In functional mode you must hold ``scan_en`` at 0. ``scan_in`` is then
 ignored, and ``scan_out`` carries the last register of each chain, which has
-no functional meaning. In the RTL ``scan_out`` is tied to 0. The chains are
-stitched after placement.
+no functional meaning. In the RTL the top joins each pair of slice chains,
+and each slice ties its ``scan_out`` to 0, so ``scan_out`` reads 0 until the
+chains are stitched after placement.
 
 In scan shift you drive both clock ports with the 100 MHz shift clock and
 hold ``scan_en`` at 1. The top has 16 chains from ``scan_in[k]`` to
