@@ -93,7 +93,8 @@ define flat_target
 measure-flat-$(1)-$(2):
 	$$(call measure_log,flat_$(1)_$(2),FLAT_LIBS="$$(call measure_libs,$(2))" FLAT_LABEL=$(1)_$(2) \
 		FLAT_NETLISTS="$$(SLICE_FINAL) $$(TOP_FINAL)" FLAT_TOP=ambr_top FLAT_SPEF=$$(call top_spef,$(2)) \
-		FLAT_BLOCK=ambr_slice FLAT_BLOCK_SPEF=$$(call slice_spef,$(2)) FLAT_SDC=constraints/ambr_top.$(1).sdc \
+		FLAT_BLOCK=ambr_slice FLAT_BLOCK_CLOCKS=clk FLAT_BLOCK_SPEF=$$(call slice_spef,$(2)) \
+		FLAT_SDC=constraints/ambr_top.$(1).sdc \
 		FLAT_OUT=$$(MEASURE_DIR)/flat sta -no_splash -exit scripts/flat_timing.tcl)
 endef
 $(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call flat_target,$(mode),$(corner)))))
