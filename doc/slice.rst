@@ -78,7 +78,12 @@ read, refill, loop and output register. With the top's 2 cycles at ingress and
 2 at egress a descriptor leaves ``out_data`` 9 cycles after its acceptance.
 
 Every input port drives a register directly, and every output port is the
-output of a register. The port paths therefore hold no logic.
+output of a register. The port paths therefore hold no logic. The slice
+registers ``rst_n`` once, so its logic leaves reset one cycle after ``rst_n``
+is sampled high. Three registers do not wait for that cycle, so that nothing
+that arrives in the first cycle after reset is lost: the request register,
+which leaves reset with ``rst_n`` itself, and the registers of ``out_credit``
+and ``tick``, which have no reset.
 
 Operations
 ----------
@@ -396,7 +401,7 @@ writes 0 to every session word and to every bearer word of both banks, and
 writes the next field ``entry + 1`` into every row of the four descriptor
 banks at once. It clears the wheel's rows in the same time. The free list
 then starts at entry 0 with 512 entries. ``in_credit`` is high for the first
-time 257 cycles after the first clock edge at which ``rst_n`` is sampled
+time 258 cycles after the first clock edge at which ``rst_n`` is sampled
 high, and then for 8 consecutive cycles in all, within the 300 cycles that
 the specification allows.
 

@@ -107,12 +107,20 @@ module ambr_slice
   logic rate_zero_seen;
   logic rate_zero_clear;
 
+  // Reset register
+  logic rst_n_q;
+
   // Scan chains are stitched after placement
   assign scan_out = '0;
 
+  // Register the reset port so that its tree starts from a register
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   slc_ingress u_ingress (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .init_active(init_active),
     .in_valid(in_valid),
     .in_data(in_data),
@@ -124,7 +132,7 @@ module ambr_slice
 
   slc_issue u_issue (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .init_active(init_active),
     .cfg_valid(cfg_valid),
     .cfg_op(cfg_op),
@@ -156,7 +164,7 @@ module ambr_slice
 
   slc_bucket u_bucket (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .scan_en(scan_en),
     .init_write(init_session_write),
     .init_address(init_address[SESSION_BITS-1:0]),
@@ -185,7 +193,7 @@ module ambr_slice
 
   slc_bqm u_bqm (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .scan_en(scan_en),
     .init_write(init_bearer_write),
     .init_address(init_address),
@@ -222,7 +230,7 @@ module ambr_slice
 
   slc_dstore u_dstore (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .init_write(init_entry_write),
     .init_address(init_address[ROW_BITS-1:0]),
     .issue_op(issue_op),
@@ -243,7 +251,7 @@ module ambr_slice
 
   slc_drr u_drr (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .due(due),
     .take_valid(take_valid),
     .take_session(take_session),
@@ -281,7 +289,7 @@ module ambr_slice
     .WHEEL_SLOTS(WHEEL_SLOTS)
   ) u_wheel (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .scan_en(scan_en),
     .init_active(init_active),
     .tick(tick),
@@ -306,7 +314,7 @@ module ambr_slice
 
   slc_egress u_egress (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .release_valid(p3_op.valid && p3_charged && (p3_op.kind == OP_ENQUEUE || p3_op.kind == OP_DEQUEUE)),
     .release_descriptor(p3_descriptor),
     .out_credit(out_credit),
@@ -317,7 +325,8 @@ module ambr_slice
 
   slc_cfg u_cfg (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
+    .request_rst_n(rst_n),
     .scan_en(scan_en),
     .cfg_req_valid(cfg_req_valid),
     .cfg_req_write(cfg_req_write),

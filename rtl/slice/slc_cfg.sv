@@ -5,6 +5,7 @@ module slc_cfg
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic request_rst_n,
   input  logic scan_en,
   input  logic cfg_req_valid,
   input  logic cfg_req_write,
@@ -88,9 +89,10 @@ module slc_cfg
   assign init_entry_write = init_active && !init_count_q[7];
   assign init_address = init_count_q[7:0];
 
-  // Request register, also written during init
+  // Request register, also written during init. It leaves reset with the port, a cycle before the rest
+  // of the slice, so that a request in the first cycle after reset is kept.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!request_rst_n) begin
       request_valid_q <= 1'b0;
     end else if (cfg_req_valid) begin
       request_valid_q <= 1'b1;

@@ -295,6 +295,11 @@ module slc_drr
     end
   end
 
+  // A held session always has backlog, so it always has a next operation
+  for (genvar m = 0; m < MEMBERS; m++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) state_q[m] == MEMBER_HELD |-> backlog_q[m] != '0);
+  end
+
   // Current bearer of every session, kept at the end of each service
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -107,6 +107,9 @@ module slc_dstore
     end
   end
 
+  // Only a free entry is taken
+  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !free_valid));
+
   assign free_valid = count_q != '0 && (next_valid_q || count_q == COUNT_BITS'(1));
   assign free_entry = head_q;
   assign free_count = count_q;
@@ -174,6 +177,9 @@ module slc_dstore
         read_row = head_d[ROW_BITS-1:0];
       end
     end
+
+    // Issue waits while the write stage writes this bank
+    assert property (@(posedge clk) disable iff (!rst_n) !(issue_write && stage_write && !init_write));
 
     slc_desc_ram u_ram (
       .clk(clk),

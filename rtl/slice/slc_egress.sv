@@ -35,14 +35,12 @@ module slc_egress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_credit_q <= 1'b0;
       credits_q <= '0;
       read_pointer_q <= '0;
       write_pointer_q <= '0;
       count_q <= '0;
       out_valid_q <= 1'b0;
     end else begin
-      out_credit_q <= out_credit;
       credits_q <= credits_q + 3'(out_credit_q) - 3'(send);
       if (push) begin
         write_pointer_q <= write_pointer_q + POINTER_BITS'(1);
@@ -53,6 +51,11 @@ module slc_egress
       count_q <= count_q + 3'(push) - 3'(pop);
       out_valid_q <= send;
     end
+  end
+
+  // The credit port's register has no reset, so a pulse in the first cycle after reset counts
+  always_ff @(posedge clk) begin
+    out_credit_q <= out_credit;
   end
 
   // Output register takes the oldest descriptor
@@ -68,5 +71,8 @@ module slc_egress
   assign out_valid = out_valid_q;
   assign out_data = out_data_q;
   assign fifo_count = count_q;
+
+  // Issue leaves room for every release in flight
+  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count_q == 3'(DEPTH)));
 
 endmodule

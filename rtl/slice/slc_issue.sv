@@ -47,27 +47,36 @@ module slc_issue
   logic prefer_enqueue_d;
   op_t enq_op;
   op_t refresh_op;
-  logic [2:0] in_flight;
+  logic [2:0] in_flight_d;
+  logic [2:0] in_flight_q;
   logic cfg_ready;
   logic refresh_ready;
   logic drr_ready;
   logic enq_ready;
 
-  // Count releases in flight
+  // Count releases that will be in flight next cycle, so that the room check starts from registers
   always_comb begin
-    in_flight = 3'd0;
+    in_flight_d = 3'd0;
+    if (issue_op.valid && may_release(issue_op.kind)) begin
+      in_flight_d = in_flight_d + 3'd1;
+    end
     if (p1_q.valid && may_release(p1_q.kind)) begin
-      in_flight = in_flight + 3'd1;
+      in_flight_d = in_flight_d + 3'd1;
     end
     if (p2_q.valid && may_release(p2_q.kind)) begin
-      in_flight = in_flight + 3'd1;
-    end
-    if (p3_q.valid && may_release(p3_q.kind)) begin
-      in_flight = in_flight + 3'd1;
+      in_flight_d = in_flight_d + 3'd1;
     end
   end
 
-  assign release_room = ({1'b0, egress_count} + {1'b0, in_flight}) < 4'(EGRESS_DEPTH);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight_q <= 3'd0;
+    end else begin
+      in_flight_q <= in_flight_d;
+    end
+  end
+
+  assign release_room = ({1'b0, egress_count} + {1'b0, in_flight_q}) < 4'(EGRESS_DEPTH);
 
   // Check the ports an operation needs at issue
   function automatic logic can_start(op_kind_t kind, logic bank, logic session_used, logic [1:0] bearer_used,

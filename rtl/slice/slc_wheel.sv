@@ -77,12 +77,11 @@ module slc_wheel
 
   // Time base
   always_ff @(posedge clk) begin
+    tick_q <= tick;
     if (!rst_n) begin
-      tick_q <= 1'b0;
       now_q <= '0;
       refresh_pending_q <= 1'b0;
     end else begin
-      tick_q <= tick;
       if (tick_q) begin
         now_q <= now_q + TICK_BITS'(1);
       end
