@@ -886,6 +886,15 @@ module ambr_slice_tb;
       bench_fail($sformatf("read after write reads %h", cfg_rdata_q));
     model.configure(11, 10, 5000, tick_count);
 
+    // leave session 100's current bearer at 2 before the next reset
+    configure_session(100, 4095, 1000000);
+    send(100, 1, 16383);
+    for (int i = 0; i < 3; i++)
+      send(100, 1, 64);
+    wait_quiet();
+    while (released_count[100] < 4 && tick_count < 40)
+      quiet_ticks(1);
+
     $display("[%0d] init: reset in mid-traffic", cycle);
     for (int s = 0; s < 16; s++)
       configure_session(s, 200, 3000);
@@ -895,6 +904,7 @@ module ambr_slice_tb;
     wait_cycles(300);
     @(posedge clk);
     reset_hold = 1;
+    tick_interval = 0;
     wait_cycles(3);
     model.reset();
     send_queue.delete();
@@ -909,7 +919,6 @@ module ambr_slice_tb;
     if (cfg_rdata_q[9:0] !== 10'd512)
       bench_fail($sformatf("free entries %0d in the first read after reset", cfg_rdata_q[9:0]));
     wait_init();
-    tick_interval = 0;
     check_counters("after reset");
     for (int s = 0; s < 4; s++) begin
       read_state(s, data);
@@ -917,6 +926,22 @@ module ambr_slice_tb;
         bench_fail($sformatf("session %0d state %h after reset", s, data));
       check_config(s, "after reset");
     end
+
+    // the scheduler starts again from bearer 0
+    configure_session(100, 4095, 1000000);
+    release_bearers[100].delete();
+    send(100, 0, 16383);
+    send(100, 3, 64);
+    send(100, 3, 64);
+    send(100, 1, 64);
+    send(100, 1, 64);
+    wait_quiet();
+    while (released_count[100] < 5 && tick_count < 40)
+      quiet_ticks(1);
+    if (release_bearers[100].size() != 5 || release_bearers[100][1] != 1 || release_bearers[100][3] != 3)
+      bench_fail($sformatf("after reset the scheduler did not start at bearer 0: %0d releases, second from bearer %0d",
+                           release_bearers[100].size(), release_bearers[100].size() > 1 ? release_bearers[100][1] : -1));
+
     for (int s = 0; s < 16; s++)
       configure_session(s, 200, 3000);
     for (int i = 0; i < 60; i++)
@@ -1102,56 +1127,131 @@ module ambr_slice_tb;
   endtask
 
   // case 3: the scheduler resumes at its stored bearer
-  task automatic longest_run(int session, int count, output int longest);
-    int run;
+  // Deficit round-robin as the specification states it, for one session
+  // whose queues are filled before its first service. A service that ends on
+  // a negative level resumes the open visit, so the order does not depend on
+  // how many packets each service takes.
+  int drr_lengths [BEARERS][$];
+  int drr_quanta [BEARERS];
+  int drr_order [$];
 
-    longest = 0;
-    run = 0;
-    for (int i = 0; i < release_bearers[session].size() && i < count; i++) begin
-      if (i > 0 && release_bearers[session][i] == release_bearers[session][i-1])
-        run++;
-      else
-        run = 1;
-      if (run > longest)
-        longest = run;
+  task automatic expected_drr_order(int start);
+    int current;
+    int bearer;
+    int deficit [BEARERS];
+    int quantum;
+    int remaining;
+
+    drr_order.delete();
+    remaining = 0;
+    for (int b = 0; b < BEARERS; b++) begin
+      deficit[b] = 0;
+      remaining += drr_lengths[b].size();
+    end
+    current = start;
+    while (remaining > 0) begin
+      bearer = current;
+      while (drr_lengths[bearer].size() == 0)
+        bearer = (bearer + 1) % BEARERS;
+      quantum = (drr_quanta[bearer] > QUANTUM_FLOOR) ? drr_quanta[bearer] : QUANTUM_FLOOR;
+      deficit[bearer] += quantum;
+      while (drr_lengths[bearer].size() > 0 && drr_lengths[bearer][0] <= deficit[bearer]) begin
+        deficit[bearer] -= drr_lengths[bearer].pop_front();
+        drr_order.push_back(bearer);
+        remaining--;
+      end
+      if (drr_lengths[bearer].size() == 0)
+        deficit[bearer] = 0;
+      current = (bearer + 1) % BEARERS;
     end
   endtask
 
+  task automatic check_drr_order(int session, string where);
+    int shown;
+
+    shown = 0;
+    if (release_bearers[session].size() != drr_order.size())
+      bench_fail($sformatf("%s: session %0d released %0d descriptors, expected %0d", where, session,
+                           release_bearers[session].size(), drr_order.size()));
+    foreach (drr_order[i]) begin
+      if (i < release_bearers[session].size() && release_bearers[session][i] != drr_order[i] && shown < 3) begin
+        bench_fail($sformatf("%s: session %0d release %0d from bearer %0d, expected bearer %0d", where, session, i,
+                             release_bearers[session][i], drr_order[i]));
+        shown++;
+      end
+    end
+  endtask
+
+  task automatic queue_session(int session, int bearer, int length);
+    send(session, bearer, length);
+    drr_lengths[bearer].push_back(length);
+  endtask
+
   task automatic test_drr();
-    int longest;
     longint start;
 
-    $display("[%0d] drr: two backlogged bearers of a slow session", cycle);
+    $display("[%0d] drr: two backlogged bearers of slow sessions, each service one packet", cycle);
     send(30, 0, 1500);
     send(31, 2, 1500);
+    send(32, 0, 200);
     for (int i = 0; i < 30; i++) begin
       send(30, 0, 1500);
       send(30, 1, 1500);
       send(31, 2, 1500);
       send(31, 3, 1500);
     end
+    for (int b = 0; b < BEARERS; b++)
+      for (int i = 0; i < 8; i++)
+        send(32, b, 1000 + 700 * b + 333 * i);
     wait_quiet();
     configure_bearer(31, 2, 40000, 1);
+    configure_bearer(32, 0, 20000, 0);
+    configure_bearer(32, 2, 40000, 2);
+    configure_bearer(32, 3, 17000, 3);
     configure_session(30, 1500, 1500);
     configure_session(31, 1500, 1500);
-    release_bearers[30].delete();
-    release_bearers[31].delete();
+    configure_session(32, 3000, 8000);
+    for (int s = 30; s < 33; s++)
+      release_bearers[s].delete();
     start = tick_count;
-    while ((model.in_flight_session(30) > 0 || model.in_flight_session(31) > 0) && tick_count - start < 600)
+    while (model.in_flight_session(30) + model.in_flight_session(31) + model.in_flight_session(32) > 0 &&
+           tick_count - start < 600)
       quiet_ticks(1);
-    if (model.in_flight_session(30) > 0 || model.in_flight_session(31) > 0)
-      bench_fail("drr: sessions 30 and 31 not drained in 600 ticks");
+    if (model.in_flight_session(30) + model.in_flight_session(31) + model.in_flight_session(32) > 0)
+      bench_fail("drr: sessions 30 to 32 not drained in 600 ticks");
     wait_quiet();
-    longest_run(30, 40, longest);
-    $display("[%0d] drr: session 30 longest run of one bearer %0d", cycle, longest);
-    if (longest > 12)
-      bench_fail($sformatf("session 30: %0d releases in a row from one bearer with the other backlogged (at most 12)", longest));
-    longest_run(31, 40, longest);
-    $display("[%0d] drr: session 31 longest run of one bearer %0d", cycle, longest);
-    if (longest > 27)
-      bench_fail($sformatf("session 31: %0d releases in a row from one bearer (quantum 40000 allows 27)", longest));
-    check_level(30, "drr drained");
-    check_level(31, "drr drained");
+
+    for (int b = 0; b < BEARERS; b++) begin
+      drr_lengths[b].delete();
+      drr_quanta[b] = 0;
+    end
+    for (int i = 0; i < 30; i++) begin
+      drr_lengths[0].push_back(1500);
+      drr_lengths[1].push_back(1500);
+    end
+    expected_drr_order(0);
+    check_drr_order(30, "drr, two bearers");
+
+    drr_quanta[2] = 40000;
+    for (int i = 0; i < 30; i++) begin
+      drr_lengths[2].push_back(1500);
+      drr_lengths[3].push_back(1500);
+    end
+    expected_drr_order(0);
+    check_drr_order(31, "drr, quantum 40000 against the floor");
+
+    drr_quanta = '{20000, 0, 40000, 17000};
+    for (int b = 0; b < BEARERS; b++)
+      for (int i = 0; i < 8; i++)
+        drr_lengths[b].push_back(1000 + 700 * b + 333 * i);
+    expected_drr_order(0);
+    check_drr_order(32, "drr, four bearers");
+    $display("[%0d] drr: release orders of sessions 30, 31 and 32 checked", cycle);
+    for (int s = 30; s < 33; s++)
+      send(s, 1, 10);
+    wait_quiet();
+    for (int s = 30; s < 33; s++)
+      check_level(s, "drr drained");
   endtask
 
   // case 4: overhead words and selects survive passing traffic; the frozen design charges length only
@@ -1213,9 +1313,15 @@ module ambr_slice_tb;
       end
       configure_session(20 + 3 * k, rate[k], 1000000);
     end
+    for (int s = 70; s < 94; s++)
+      configure_session(s, 1000, 1000000);
     for (int k = 0; k < 16; k++) begin
       send(20 + 3 * k, k & 3, length[k]);
       send(20 + 3 * k, k & 3, 100);
+    end
+    for (int s = 70; s < 94; s++) begin
+      send(s, s & 3, 2001 + s);
+      send(s, s & 3, 100);
     end
     wait_quiet();
     for (int k = 0; k < 16; k++) begin
@@ -1227,6 +1333,10 @@ module ambr_slice_tb;
         bench_fail($sformatf("session %0d state %h after a queued enqueue", session, data));
     end
     quiet_ticks(34);
+    for (int s = 70; s < 94; s++)
+      if (released_count[s] != 2 || last_release_tick[s] != 3)
+        bench_fail($sformatf("wheel: session %0d of 24 due at tick 3 released %0d of 2, the last at tick %0d",
+                             s, released_count[s], last_release_tick[s]));
     for (int k = 0; k < 16; k++) begin
       session = 20 + 3 * k;
       if (released_count[session] != 2)
@@ -1242,6 +1352,42 @@ module ambr_slice_tb;
     wait_quiet();
     for (int k = 0; k < 16; k++)
       check_level(20 + 3 * k, "after release");
+  endtask
+
+  // dense traffic on every bearer, with software accesses between the scheduler's operations
+  task automatic test_dense();
+    int session;
+    int bearer;
+    int quantum;
+    int select;
+    logic [31:0] data;
+
+    $display("[%0d] dense: 64 sessions, 4 bearers, tokens below the offered load", cycle);
+    for (int s = 0; s < 64; s++)
+      configure_session(s, 20 + s, 2000);
+    for (int s = 0; s < 64; s++)
+      for (int b = 0; b < BEARERS; b++)
+        configure_bearer(s, b, (s * 4 + b) * 1021 % 65536, (s + b) & 3);
+    tick_interval = 24;
+    for (int i = 0; i < 4000; i++) begin
+      send($urandom_range(63, 0), $urandom_range(3, 0), $urandom_range(700, 60));
+      if (i % 100 == 50) begin
+        session = $urandom_range(63, 0);
+        bearer = $urandom_range(3, 0);
+        quantum = $urandom_range(65535, 0);
+        select = $urandom_range(3, 0);
+        configure_bearer(session, bearer, quantum, select);
+        check_bearer(session, bearer, 0, "dense: read after write");
+        check_config($urandom_range(63, 0), "dense: session configuration");
+      end
+      if (send_queue.size() > 12)
+        wait (send_queue.size() < 6);
+    end
+    wait (send_queue.size() == 0);
+    drain(800, "dense");
+    for (int s = 0; s < 64; s++)
+      for (int b = 0; b < BEARERS; b++)
+        check_bearer(s, b, 1, "dense: after drain");
   endtask
 
   // random traffic with egress back-pressure
@@ -1353,6 +1499,7 @@ module ambr_slice_tb;
       "overhead": test_overhead();
       "random": test_random();
       "wheel": test_wheel();
+      "dense": test_dense();
       default: bench_fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
