@@ -392,11 +392,14 @@ reset of one clock domain alone.
 The top stretches any assertion of ``rst_n``, even one of a single cycle.
 The stretched reset stays asserted while ``rst_n`` is sampled low and for 16
 ``clk`` cycles after it is sampled high. It then passes two register stages,
-whose last stage resets the top's logic and all eight slices in the same
-cycle. The AXI slave leaves reset in the same cycle or one ``clk`` cycle later. The stretch
-holds the AXI slave in reset for at least 8 ``axi_clk`` edges, and the top
-and the slices enter and leave reset together, so no credit from before a
-reset is counted after it. While the reset is asserted:
+whose last stage resets the top's logic and drives the ``rst_n`` of all eight
+slices. The top's logic leaves reset 19 ``clk`` cycles after the first cycle
+in which ``rst_n`` is high. Each slice registers its ``rst_n`` once more, so
+its logic leaves reset one cycle after the top's. The AXI slave leaves reset
+in the same cycle as the top's logic or one ``clk`` cycle later. The stretch
+holds the AXI slave in reset for at least 8 ``axi_clk`` edges, and it covers
+the slices' reset, so no credit from before a reset is counted after it.
+While the reset is asserted:
 
 * ``in_ready``, ``out_valid``, ``s_axi_awready``, ``s_axi_wready``,
   ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low,
@@ -484,9 +487,9 @@ The top pulses ``out_credit`` once per entry of its egress buffer for that
 slice, one pulse per cycle, starting in the first cycle after reset. It
 pulses once more each time an entry is freed. The buffer has 4 entries
 (top-level micro-architecture, section Egress), so the slice never holds
-more than 4 credits. The top and the slices leave reset in the same cycle, and
-the slice must count a pulse in every cycle after its ``rst_n`` is sampled
-high, also during its init.
+more than 4 credits. The slice must count a pulse in every cycle after its
+``rst_n`` is sampled high, also in the cycle before its own logic leaves
+reset and during its init.
 
 Configuration requests
 ~~~~~~~~~~~~~~~~~~~~~~
