@@ -173,8 +173,7 @@ module slc_drr
       candidate_op[m].member = MEMBER_BITS'(m);
       next_bearer = first_bearer(backlog_q[m], bearer_q[m] + BEARER_BITS'(1));
       if (busy_q[m]) begin
-        // Continue from the write stage of this member's operation
-        // A dequeue that charged, left the level positive and kept its visit open keeps the session
+        // Continue from the write stage: after a held load, a switch, or a dequeue that kept its visit open
         if (p3_mine[m] && p3_bearer_word.count != '0
             && ((p3_op.kind == OP_DEQUEUE && p3_charged && !p3_negative && !p3_visit_end)
                 || p3_hold
