@@ -280,8 +280,9 @@ Descriptor store
 The store holds 512 entries in four register files, bank ``entry[8:7]`` and
 row ``entry[6:0]``. An entry word is ``{next[8:0], descriptor[45:0], 9 spare
 bits}``. The free list is linked through the next field. Its head and the
-head's next are kept in registers, so an entry can be taken in every cycle.
-A read of the new head's next refills the register.
+head's next are kept in registers. Taking the head starts a read of the new
+head's next, which refills the register in the next cycle, so an entry can
+be taken every other cycle. Returning an entry needs no read.
 
 An enqueue takes the head of the free list at the issue stage and writes its
 descriptor into it. A queued enqueue links the entry to the bearer's tail at
