@@ -126,17 +126,38 @@ typical model.
 Hand-off views
 --------------
 
-================= ============================================================
-View              Contents
-================= ============================================================
-GDS               the top's layout with the eight slices merged in
-LEF               abstracts of the top and of the slice
-Liberty           timing views of the top and of the slice, at SS, TT and FF
-netlist           the final Verilog netlists of both levels
-SPEF              extracted parasitics of both levels, at each corner
-SDC               the constraints of both levels, by mode (``func``,
-                  ``shift``)
-================= ============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - View
+     - Contents
+     - Where make writes it
+   * - GDS
+     - the top's layout with the eight slices merged in, and the slice's
+     - ``build/pnr/<level>/results/asap7/<level>/base/6_final.gds``
+   * - LEF
+     - the slice's abstract, which the top is placed against
+     - ``build/pnr/ambr_slice/views/ambr_slice.lef``
+   * - Liberty
+     - the slice's timing views at the slow, typical and fast corners
+     - ``build/pnr/ambr_slice/views/ambr_slice_<corner>.lib``
+   * - netlist
+     - the final Verilog netlist of each level
+     - ``build/signoff/<level>/layout/final.v``, written by the sign-off run
+   * - SPEF
+     - extracted parasitics of each level, at each corner
+     - ``build/signoff/<level>/parasitics/<corner>.spef``, written by the
+       sign-off run
+   * - SDC
+     - the constraints of each level, by mode (``func``, ``shift``)
+     - ``constraints/<level>.<mode>.sdc``, kept in the repository
+
+``make abstract-slice`` writes the slice's LEF and Liberty views from its
+layout, and the top's floorplan and placement read them. The sign-off run of
+each level (``signoff run signoff/<level>.toml``) writes that level's final
+netlist and parasitics. ``make measure-flat`` times both levels flat, with
+the parasitics of both.
 
 The SRAM timing in every view rests on a typical-only model, so the timing
 figures of the slice and top Liberty views are estimates.
