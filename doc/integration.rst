@@ -165,8 +165,8 @@ figures of the slice and top Liberty views are estimates.
 The late change
 ---------------
 
-One change will come after closure, and it is made as an ECO. Both the
-bucket and the deficit then charge each packet's length plus one of four
+One change will come after closure, and it will be made as an ECO. Both the
+bucket and the deficit will then charge each packet's length plus one of four
 overheads set by software, chosen per bearer. The change adds an adder ahead
 of the bucket's loop in every slice.
 
@@ -175,13 +175,14 @@ select in each bearer word (BEARER_CONFIG[17:16]) and the four overhead words
 OVERHEAD[0] to OVERHEAD[3] of each slice window. Software can therefore write
 them before the change, and they take effect only after it.
 
-The ECO works on the frozen slice's routed database, with the RTL change as a
-patch in ``eco/`` that make applies to a copy. The frozen RTL and scripts stay
-as they are, so the frozen database can always be rebuilt. The ECO keeps the
-slice outline, pins and SRAM placement and moves or resizes at most 5% of the
-slice's standard cells. It is signed off with the same limits as the frozen
-design and with a check that the frozen parts are unchanged.
+The ECO will be a script on the frozen slice's routed database, with the RTL
+change as a patch in ``eco/`` that make applies to a copy. The frozen RTL and
+scripts stay as they are, so the frozen database can always be rebuilt. The
+ECO must keep the slice outline, pins and SRAM placement and move or resize
+at most 5% of the slice's standard cells. It has its own sign-off
+configuration, with the same limits as the frozen design and a check that the
+frozen parts are unchanged.
 
-For you, the change replaces the slice's GDS, Liberty and netlist and the
-top's merged GDS. The LEF of the slice and the top's pins, outline, budgets
-and register map stay the same.
+For you, the change will replace the slice's GDS, Liberty and netlist and the
+top's merged GDS. The slice's LEF and the top's pins, outline, budgets and
+register map stay the same.
