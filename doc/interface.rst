@@ -1,5 +1,5 @@
-Interface
-=========
+Interface specification
+=======================
 
 The shaper ``ambr_top`` takes 46-bit packet descriptors at its ingress port,
 holds those whose session has run out of tokens, and releases every
@@ -171,10 +171,11 @@ the write is taken first and the read follows after the write's response.
 
 An access to a global register other than RATE_ZERO_CLEAR completes within
 4 ``axi_clk`` cycles after it is taken. A write to RATE_ZERO_CLEAR completes
-after every slice named in it has answered (section Global registers). An access to a slice window completes after the slice has
-answered it. The slice answers a write once the write is ordered ahead of
-every later operation of its session or bearer, so a descriptor that you
-present after the write response is always shaped with the new value.
+after every slice named in it has answered (section Global registers). An
+access to a slice window completes after the slice has answered it. The
+slice answers a write once the write is ordered ahead of every later
+operation of its session or bearer, so a descriptor that you present after
+the write response is always shaped with the new value.
 
 Responses
 ~~~~~~~~~

@@ -485,7 +485,7 @@ per bearer. The frozen design reserves the following:
 
 The change keeps the slice outline, pins and SRAM placement, and moves or
 resizes at most 5% of the slice's standard cells. It is made as an ECO
-(integration notes, section Late change).
+(integration notes, section The late change).
 
 Targets
 -------
