@@ -92,7 +92,7 @@ First review
    * - DR-6
      - An AXI write to a slice in the first cycle after reset is cleared by
        the slice's init or dropped by a slice in reset, and its response
-       never comes.
+       does not come.
      - high
      - A slice holds a request during init and answers every request once.
        The top holds each request until the answer. STATUS shows each
@@ -111,7 +111,7 @@ First review
        back-pressure, then one packet, which passes)
      - passed
    * - DR-8
-     - Quantum 0 after init never dequeues, so the store fills and
+     - Quantum 0 after init dequeues nothing, so the store fills and
        head-of-line blocking stops every context. Quantum 64 against
        16,383-byte packets needs 256 rounds per packet. Rate 0 leaves the
        wheel slot undefined.
@@ -193,7 +193,7 @@ Second review
      - slice bench, run test=drr, with the model's share check
      - passed
    * - S-4
-     - A passing packet never reads its bearer word, so the late change has
+     - A passing packet does not read its bearer word, so the late change has
        no overhead select ahead of the loop for it.
      - medium
      - Every ingress operation reads its session and bearer words in the

@@ -100,7 +100,7 @@ Packet-buffer write bus
 
 The packet buffer's 576-bit write bus (512 data bits and 64 sideband bits)
 crosses the block from north to south on ``clk``. The block carries it
-through exactly two register stages, which it places and owns, so
+through two register stages, which it places and owns, so
 ``pb_out`` is ``pb_in`` delayed by 2 cycles. The stages sit in the spine
 between the two rows of slices. They have no reset and no clock gate.
 

@@ -87,7 +87,7 @@ Bits    Field     Meaning
 ======= ========= =====================================================
 45:36   context   shaping context, 0 to 1,023
 35:34   bearer    bearer of the session, 0 to 3
-33:14   handle    buffer handle, carried and never read
+33:14   handle    buffer handle, carried and not read
 13:0    length    packet length in bytes, 0 to 16,383
 ======= ========= =====================================================
 
@@ -96,7 +96,7 @@ The context selects the slice and the session within it:
 * slice = context[2:0] XOR context[5:3] XOR context[8:6]
 * session = context[9:3]
 
-The map is a bijection, so each slice owns exactly 128 contexts. For
+The map is a bijection, so each slice owns 128 contexts. For
 example, context 0x009 (binary 00 0000 1001) goes to slice 1 XOR 1 = 0 as
 session 1.
 
@@ -133,7 +133,7 @@ descriptor gets one transfer in every round, so with k slices backlogged and
 ``out_ready`` high each gets one transfer in every k.
 
 Every accepted descriptor leaves ``out_data`` exactly once, with all 46 bits
-unchanged. The block never drops or duplicates a descriptor. Descriptors of
+unchanged. Descriptors of
 one bearer of one session leave in the order in which they were accepted.
 There is no order between bearers of a session, or between sessions.
 
@@ -145,8 +145,8 @@ stages, is a target of the specification, section Targets.
 Packet-buffer write bus
 -----------------------
 
-``pb_out`` carries ``pb_in`` delayed by exactly two ``clk`` cycles, bit for
-bit. The two stages are never gated, have no reset and ignore ``rst_n``, so
+``pb_out`` carries ``pb_in`` delayed by two ``clk`` cycles, bit for
+bit. The two stages have no clock gate and no reset and ignore ``rst_n``, so
 the bus keeps running while the block is in reset. Bit i enters on the north
 edge and leaves on the south edge at the same x coordinate.
 
@@ -205,7 +205,7 @@ Responses
 
 Writes to read-only registers and to unused addresses below 0x9000 are
 ignored with OKAY. Reads of write-only registers and of unused addresses
-below 0x9000 return 0 with OKAY. A partial strobe never writes any byte,
+below 0x9000 return 0 with OKAY. A partial strobe writes no byte,
 including on a global register.
 
 Address map
@@ -473,7 +473,7 @@ credit. Each descriptor sent costs one credit.
 
 When its init ends the slice raises ``in_credit`` for 8 consecutive cycles.
 After that it raises ``in_credit`` for one cycle each time a descriptor
-leaves its input FIFO. The top can never hold more than 8 credits for a
+leaves its input FIFO. The top holds at most 8 credits for a
 slice.
 
 Egress credits
@@ -487,8 +487,8 @@ cycle, and only while it holds a credit.
 The top pulses ``out_credit`` once per entry of its egress buffer for that
 slice, one pulse per cycle, starting in the first cycle after reset. It
 pulses once more each time an entry is freed. The buffer has 4 entries
-(top-level micro-architecture, section Egress), so the slice never holds
-more than 4 credits. The slice must count a pulse in every cycle after its
+(top-level micro-architecture, section Egress), so the slice holds at most
+4 credits. The slice must count a pulse in every cycle after its
 ``rst_n`` is sampled high, also in the cycle before its own logic leaves
 reset and during its init.
 

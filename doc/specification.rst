@@ -48,13 +48,13 @@ Descriptor and hash
 
 A descriptor is ``{context[9:0], bearer[1:0], handle[19:0], length[13:0]}``,
 46 bits, with the length in bytes (0 to 16,383). The handle is carried
-unchanged and never read.
+unchanged and is not read.
 
 The top sends a descriptor to slice ``context[2:0] ^ context[5:3] ^
 context[8:6]``, and the slice uses ``context[9:3]`` as its local session.
 The map is a bijection, because for a fixed ``context[9:3]`` the XOR with
 ``context[5:3] ^ context[8:6]`` is a permutation of ``context[2:0]``. Each
-slice therefore owns exactly 128 contexts. Contexts that differ only in
+slice therefore owns 128 contexts. Contexts that differ only in
 their low three bits go to eight different slices, which spreads a session
 table that assigns contexts in order.
 
@@ -285,7 +285,7 @@ has held.
 Back-pressure and head-of-line blocking
 ---------------------------------------
 
-The block back-pressures with credits, never with a ready wire across the
+The block back-pressures with credits, not with a ready wire across the
 die. A descriptor that must be queued starts only when a free descriptor
 entry is reserved for it. When the slice's store is full, the descriptor
 waits in the input FIFO, the slice returns no credits, and the top's head
@@ -338,7 +338,7 @@ registers.
 Clock gating uses one wrapper ``ambr_clock_gate`` around the ASAP7
 integrated clock gate, with its test enable on ``scan_en``. The wheel slots,
 the scheduler's working set, the statistics counters and the AXI registers
-are gated. The packet-buffer stages are never gated.
+are gated. The packet-buffer stages have no clock gate.
 
 ``rst_n`` is the only reset. The top stretches it to at least 16 cycles and
 resets its own logic and the slices in the same cycle. The interface
