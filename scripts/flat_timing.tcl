@@ -130,12 +130,21 @@ if {[catch {
     }
 
     # Unannotated nets
-    # A driver with no load has no net in the SPEF; any other unannotated driver is a missing parasitic.
+    # A driver with no load has no net in the SPEF; any other unannotated or partly annotated
+    # driver is a missing parasitic. Drivers stand one space in, their loads further.
     with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+    set listing [open $out/$label.unannotated.txt w]
+    puts $listing $text
+    close $listing
     set missing {}
+    set partly 0
     foreach line [split $text "\n"] {
-        set name [string trim $line]
-        if {$name eq "" || [string match Found* $name]} continue
+        if {[string match "Found * partially unannotated*" $line]} { set partly 1 }
+        if {![regexp {^ (\S+)$} $line -> name]} continue
+        if {$partly} {
+            lappend missing $name
+            continue
+        }
         set pin [get_pins -quiet $name]
         if {$pin ne ""} {
             set net [get_nets -quiet -of_objects $pin]
@@ -152,10 +161,7 @@ if {[catch {
         }
         if {$leaf_pins > $driver_pins} { lappend missing $name }
     }
-    set listing [open $out/$label.unannotated.txt w]
-    puts $listing [join $missing "\n"]
-    close $listing
-    say "$label: [llength $missing] loaded nets without parasitics, listed in $out/$label.unannotated.txt"
+    say "$label: [llength $missing] loaded nets without parasitics, of the report in $out/$label.unannotated.txt"
 
     # Slack
     say "$label: timing"
@@ -164,12 +170,12 @@ if {[catch {
     set hold [worst_slack -min]
     set hold_tns [total_negative_slack -min]
     set report [open $out/$label.paths.rpt w]
-    puts $report [with_output_to_variable text {
-        report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
-    }]
-    puts $report [with_output_to_variable text {
-        report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
-    }]
+    foreach side {max min} {
+        with_output_to_variable text {
+            report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
+        }
+        puts $report $text
+    }
     close $report
 
     # Slice ports

@@ -7,7 +7,7 @@ import re
 import sys
 
 # 54% starting utilization in each partition (Liger-AMBR requirements, Targets), within the
-# bounds of the floorplan document, section Checks
+# bounds of Liger-AMBR floorplan, section Checks
 START_PCT = (52.5, 55.5)
 
 # physical cells that take no part in utilization; taps count, as in sign-off's figure
