@@ -149,7 +149,7 @@ module ambr_axi (
     end
   end
 
-  // Ignore the byte offset of the word-aligned registers
+  // Ignore the byte offset
   assign byte_offset_unused = ^{s_axi_awaddr[1:0], s_axi_araddr[1:0]};
 
   // Drive the AXI outputs

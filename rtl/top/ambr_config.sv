@@ -43,7 +43,7 @@ module ambr_config #(
   localparam logic [9:0] RELEASED = 10'h005;
   localparam logic [9:0] TICKS = 10'h006;
 
-  // SLICE_STATUS word of a slice window and its rate-zero bit
+  // Slice status word
   localparam logic [9:0] SLICE_STATUS = 10'h108;
   localparam int RATE_ZERO_BIT = 16;
 
@@ -98,7 +98,7 @@ module ambr_config #(
   logic                      response_error_q;
 
   // Decode a new request
-  // Byte address bits [15:12] select the window: 0 global, 1 to 8 a slice, above 8 unmapped.
+  // Byte address bits [15:12] give the window, 0 for the global registers and 1 to 8 for the slices.
   assign new_request = (request_toggle != request_seen_q);
   assign window = request_address[13:10];
   assign word = request_address[9:0];
@@ -158,8 +158,8 @@ module ambr_config #(
   end
 
   // Share the slice bus
-  // An AXI access goes first. A RATE_ZERO_CLEAR writes the rate-zero bit of each slice it names, one slice at a time.
-  // With nothing else to send, the master reads the slices' SLICE_STATUS in turn, because the slices report a rate-zero hold only there.
+  // The slices report a rate-zero hold only in SLICE_STATUS, so the master reads it in turn whenever the bus is free.
+  // An AXI access goes first, and a clear writes one named slice at a time.
   assign issue_access = take_access;
   assign issue_clear = (state_q == IDLE) && (clear_pending_q != '0);
   assign issue_poll = (state_q == IDLE) && (clear_pending_q == '0) && !take_access && !take_clear;
@@ -290,7 +290,6 @@ module ambr_config #(
   end
 
   // Answer the AXI slave
-  // A global or refused access is answered in the cycle after it is taken, a slice access when its slice answers, and a clear when its last slice answers.
   assign respond = immediate
                 || (take_clear && (request_wdata[SLICES-1:0] == '0))
                 || (answered && (state_q == ACCESS))

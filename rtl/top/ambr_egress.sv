@@ -74,7 +74,7 @@ module ambr_egress #(
     );
   end
 
-  // Find the first available column from the pointer
+  // Find the next column
   always_comb begin
     available = ~east_empty | column_valid;
     found = 1'b0;
@@ -93,13 +93,13 @@ module ambr_egress #(
     grant_data = east_head[chosen];
   end
 
-  // Write every arrival into its east buffer
+  // Buffer every arrival
   // A descriptor granted in the cycle it arrives at an empty buffer passes to the skid at once.
   assign east_push = column_valid;
   assign east_pop = granted;
 
-  // Give each column one slot per slice that holds data
-  // A column that reported two slices keeps the pointer for a second slot.
+  // Weight the round-robin
+  // A column that reported two slices with data keeps the pointer for a second slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer_q <= '0;
@@ -119,7 +119,7 @@ module ambr_egress #(
     end
   end
 
-  // Hold two descriptors at the port
+  // Hold two descriptors
   ambr_skid #(
     .WIDTH (WIDTH)
   ) u_skid (

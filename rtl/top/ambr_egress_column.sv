@@ -83,7 +83,7 @@ module ambr_egress_column #(
     end
   end
 
-  // Load the data in every cycle
+  // Load the data
   // The data is read only with column_valid, and the missing enable keeps the slice port's path one multiplexer shorter.
   always_ff @(posedge clk) begin
     column_data_q <= buffer_head[pick];

@@ -13,7 +13,7 @@ module ambr_event_counter #(
   logic             gated_clk;
   logic [WIDTH-1:0] count_q;
 
-  // Clock the counter only on events and in reset
+  // Gate the counter clock
   ambr_clock_gate u_gate (
     .clk         (clk),
     .enable      (event_pulse || !rst_n),

@@ -57,8 +57,7 @@ module ambr_fifo #(
     end
   end
 
-  // Take the pushed entry when empty
-  // A pop from an empty FIFO takes the entry pushed in the same cycle, which passes without a register.
+  // Pass the pushed entry when empty
   assign empty = (count_q == '0);
   assign head = empty ? push_data : entry_q[read_q];
 

@@ -54,7 +54,7 @@ module ambr_ingress #(
     .out_data  ({head_slice, head})
   );
 
-  // Send the head when its slice holds a credit
+  // Send the head
   always_comb begin
     send = head_valid && has_credit_q[head_slice];
     send_slice = '0;

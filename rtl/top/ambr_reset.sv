@@ -27,7 +27,7 @@ module ambr_reset #(
     sample_n_q <= rst_n;
   end
 
-  // Restart the stretch on every sampled low
+  // Restart the stretch
   always_comb begin
     if (!sample_n_q) begin
       stretch_d = STRETCH_LOAD;
@@ -50,7 +50,7 @@ module ambr_reset #(
   end
 
   // Close the ports at once
-  // The pipe reaches the logic three cycles after the port, so the ready and valid registers at the ports and the AXI slave take the port's rst_n directly and open only once the last stage has left reset.
+  // The pipe reaches the logic 3 cycles after the port, so the port registers and the AXI slave take rst_n directly.
   assign port_enable = rst_n && !stretch_active && pipe_n_q && core_n_q;
 
   assign core_rst_n = core_n_q;

@@ -192,7 +192,7 @@ module ambr_top (
     .response_error      (response_error)
   );
 
-  // Hold the global registers and reach the slices
+  // Configure the block
   ambr_config #(
     .SLICES       (SLICES),
     .PERIOD_WIDTH (16),
@@ -242,7 +242,7 @@ module ambr_top (
     end
   end
 
-  // Place the slices
+  // Connect the slices
   // Slices 0 to 3 form the north row and slices 4 to 7 the south row.
   ambr_slice u_slice0 (
     .clk           (clk),
