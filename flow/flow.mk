@@ -16,6 +16,10 @@ PNR_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 SLICE_MACRO_LEFS := $(foreach m,fakeram7_128x64 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(m).lef)
 SLICE_VIEW_LEF := $(PNR_DIR)/ambr_slice/views/ambr_slice.lef
 
+# The platform bars the scan flops from repair, and sets its list after the design's, so the list
+# goes on the command line: every flop is a scan flop here, and repairs must size them
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG*
+
 # One run of the flow for a level: $(1) level, $(2) SDC
 pnr_results = $(PNR_DIR)/$(1)/results/asap7/$(1)/base
 pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -24,6 +28,7 @@ pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_DIR=$(abspath flow) \
 	OPENROAD_EXE=$(PNR_OPENROAD_EXE) \
 	NUM_CORES=$(PNR_THREADS) \
+	DONT_USE_CELLS="$(PNR_DONT_USE)" \
 	PNR_SDC=$(abspath $(2)) \
 	SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) SLICE_SDC=$(abspath $(SLICE_SDC)) \
 	SLICE_FLOORPLAN=$(abspath $(PNR_DIR)/ambr_slice/floorplan) \

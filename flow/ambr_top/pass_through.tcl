@@ -104,3 +104,11 @@ for {set bit 0} {$bit < $bits} {incr bit} {
   }
 }
 puts "Pass-through: $moved cells of $bits bits stacked at their pins' x in the spine"
+
+# Keep repairs off the wires over the slices: a buffer there has no row and ends far away
+set wires {}
+foreach port [get_ports {pb_in[*] pb_out[*]}] {
+  lappend wires [get_nets -of_objects $port]
+}
+set_dont_touch $wires
+puts "Pass-through: [llength $wires] pin wires kept as they are"
