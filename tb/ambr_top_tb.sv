@@ -119,6 +119,7 @@ module ambr_top_tb;
   int          fair_slices [$];
   int          fair_sessions;
   int          in_flight_slice [SLICES];
+  longint      accepted_slice [SLICES];
 
   // egress
   int          ready_mode;
@@ -233,7 +234,7 @@ module ambr_top_tb;
       if (in_flight_slice[fair_slices[i]] < in_flight_slice[best])
         best = fair_slices[i];
     slice = best;
-    session = $urandom_range(fair_sessions - 1, 0);
+    session = open_session($urandom_range(fair_sessions - 1, 0));
     next_handle = (next_handle + 1) & 20'hFFFFF;
     return make_descriptor(context_of(slice, session), 0, next_handle, 64);
   endfunction
@@ -384,6 +385,7 @@ module ambr_top_tb;
       kind = model.accept(presented, descriptor_context(presented), tick_estimate(), cycle);
       slice = slice_of_context(descriptor_context(presented));
       in_flight_slice[slice]++;
+      accepted_slice[slice]++;
       presenting = 0;
       accepted_count++;
       last_accept_cycle = cycle;
@@ -628,6 +630,8 @@ module ambr_top_tb;
       in_flight_slice[i] = 0;
     accepted_count = 0;
     released_count = 0;
+    for (int i = 0; i < SLICES; i++)
+      accepted_slice[i] = 0;
     tick_period = 900;
     tick_origin = 0;
     tick_origin_cycle = cycle + RESET_STRETCH + 3;
@@ -656,10 +660,14 @@ module ambr_top_tb;
     read_expect(ADDRESS_RELEASED, 32'(released_count), 32'hFFFF_FFFF, RESPONSE_OKAY, $sformatf("%s RELEASED", where));
   endtask
 
+  // every slice's store is empty, and each took the descriptors the hash gave it
   task automatic check_free_all(string where);
-    for (int n = 0; n < SLICES; n++)
+    for (int n = 0; n < SLICES; n++) begin
       read_expect(slice_address(n, WORD_SLICE_STATUS), 32'd512, 32'h0000_03FF, RESPONSE_OKAY,
                   $sformatf("%s slice %0d free entries", where, n));
+      read_expect(slice_address(n, WORD_STAT_ENQUEUED), 32'(accepted_slice[n]), 32'hFFFF_FFFF, RESPONSE_OKAY,
+                  $sformatf("%s slice %0d descriptors taken", where, n));
+    end
   endtask
 
   task automatic finish_run();
@@ -680,11 +688,15 @@ module ambr_top_tb;
       $display("BENCH FAIL");
   end
 
-  // sessions with tokens on every slice
+  // sessions with tokens on every slice, spread over all context bits
+  function automatic int open_session(int index);
+    return (index * 37) % SESSIONS_PER_SLICE;
+  endfunction
+
   task automatic configure_open_sessions(int sessions_per_slice);
     for (int n = 0; n < SLICES; n++)
       for (int s = 0; s < sessions_per_slice; s++)
-        configure_context(context_of(n, s), 4095, 1048575);
+        configure_context(context_of(n, open_session(s)), 4095, 1048575);
   endtask
 
   // throughput: one descriptor per cycle in and out
@@ -702,7 +714,7 @@ module ambr_top_tb;
     slice = 0;
     while (cycle < window_end + 10) begin
       while (send_queue.size() < 8) begin
-        session = $urandom_range(7, 0);
+        session = open_session($urandom_range(7, 0));
         send(context_of(slice, session), $urandom_range(3, 0), $urandom_range(1500, 64));
         slice = (slice + 1) % SLICES;
       end
@@ -727,7 +739,7 @@ module ambr_top_tb;
     latency_samples = 0;
     for (int i = 0; i < 32; i++) begin
       released_before = released_count;
-      send(context_of(i % SLICES, (i / SLICES) % 2), i % 4, 64 + 100 * i);
+      send(context_of(i % SLICES, open_session((i / SLICES) % 2)), i % 4, 64 + 100 * i);
       wait (released_count > released_before);
       wait_cycles(20);
     end
@@ -784,6 +796,8 @@ module ambr_top_tb;
     send_queue.delete();
     accepted_count = 0;
     released_count = 0;
+    for (int i = 0; i < SLICES; i++)
+      accepted_slice[i] = 0;
     if (write) begin
       write_address = address;
       write_data = data;
@@ -842,6 +856,8 @@ module ambr_top_tb;
     model.reset();
     accepted_count = 0;
     released_count = 0;
+    for (int i = 0; i < SLICES; i++)
+      accepted_slice[i] = 0;
     send(context_of(3, 9), 0, 100);
     reset_hold = 0;
     wait_ready("descriptor in the first cycle");
@@ -856,7 +872,7 @@ module ambr_top_tb;
   // reset alone in mid-traffic, and a reset of one cycle
   task automatic traffic_burst(int count);
     for (int i = 0; i < count; i++)
-      send(context_of(i % SLICES, i % 2), i % 4, 100 + (i % 7) * 50);
+      send(context_of(i % SLICES, open_session(i % 2)), i % 4, 100 + (i % 7) * 50);
   endtask
 
   task automatic reset_in_traffic(int cycles, string what);
@@ -885,6 +901,8 @@ module ambr_top_tb;
       in_flight_slice[i] = 0;
     accepted_count = 0;
     released_count = 0;
+    for (int i = 0; i < SLICES; i++)
+      accepted_slice[i] = 0;
     tick_period = 900;
     tick_origin = 0;
     tick_origin_cycle = cycle + RESET_STRETCH + 3;
@@ -1075,9 +1093,9 @@ module ambr_top_tb;
     set_tick_period(64);
     model.conformance_extra_ticks = 2;
     for (int i = 0; i < 16; i++)
-      configure_context(context_of(i % SLICES, i / SLICES), 300 + 100 * i, 3000 + 500 * (i % 4));
+      configure_context(context_of(i % SLICES, open_session(i / SLICES)), 300 + 100 * i, 3000 + 500 * (i % 4));
     for (int i = 0; i < 1500; i++) begin
-      context_number = context_of(i % SLICES, (i / SLICES) % 2);
+      context_number = context_of(i % SLICES, open_session((i / SLICES) % 2));
       send(context_number, $urandom_range(3, 0), $urandom_range(1500, 64));
       if (send_queue.size() > 8)
         wait (send_queue.size() < 4);
@@ -1095,7 +1113,7 @@ module ambr_top_tb;
     ready_mode = 2;
     ready_percent = 30;
     for (int i = 0; i < 1200; i++) begin
-      send(context_of($urandom_range(7, 0), $urandom_range(3, 0)), $urandom_range(3, 0), $urandom_range(16383, 0));
+      send(context_of($urandom_range(7, 0), open_session($urandom_range(3, 0))), $urandom_range(3, 0), $urandom_range(16383, 0));
       if (send_queue.size() > 8)
         wait (send_queue.size() < 4);
       if (i == 900)
@@ -1184,6 +1202,7 @@ module ambr_top_tb;
     response_delay = 0;
     for (int n = 0; n < SLICES; n++) begin
       in_flight_slice[n] = 0;
+      accepted_slice[n] = 0;
       released_slice[n] = 0;
       fair_count[n] = 0;
     end
