@@ -63,7 +63,7 @@ proc mean_arrivals {blocks} {
     set arrivals {}
     foreach pin [all_registers -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        # clock gates and SRAMs are no registers of the tree, as in sign-off's mean
+        # skip clock gates and SRAMs, as sign-off's mean does
         set master [get_property $cell ref_name]
         if {[string match ICG* $master] || ![string match *_ASAP7_75t_* $master]} continue
         set early [get_property $pin arrival_min_rise]
@@ -169,14 +169,10 @@ if {[catch {
     set setup_tns [total_negative_slack -max]
     set hold [worst_slack -min]
     set hold_tns [total_negative_slack -min]
-    set report [open $out/$label.paths.rpt w]
-    foreach side {max min} {
-        with_output_to_variable text {
-            report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
-        }
-        puts $report $text
-    }
-    close $report
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew capacitance fanout} \
+        -digits 1 > $out/$label.paths.rpt
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {slew capacitance fanout} \
+        -digits 1 >> $out/$label.paths.rpt
 
     # Slice ports
     # Wires between the two levels count to the top: an input's time is taken at the slice's first

@@ -29,7 +29,7 @@ proc register_arrivals {blocks} {
     set arrivals {}
     foreach pin [all_registers -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        # clock gates and SRAMs are no registers of the tree, as in sign-off's mean
+        # skip clock gates and SRAMs, as sign-off's mean does
         set master [get_property $cell ref_name]
         if {[string match ICG* $master] || ![string match *_ASAP7_75t_* $master]} continue
         set clocks [get_property $pin clocks]
