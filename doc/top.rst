@@ -324,8 +324,10 @@ Any sampled low, even a single cycle, starts the reset stretch, and every furthe
 The stretched reset stays asserted while ``rst_n`` is low and for 16 ``clk`` cycles after it returns high.
 
 The stretched reset then passes two register stages.
-The last stage drives the top's own logic and all eight slices, so they enter and leave reset in the same cycle.
-Because the slices and the top's credit counters are reset together, no credit returned before a reset is counted after it.
+The last stage drives the top's own logic and the ``rst_n`` of all eight slices.
+Each slice registers its ``rst_n`` once more, so its logic enters and leaves reset one cycle after the top's.
+The top's first ``out_credit`` pulse reaches a slice in that cycle, and the slice counts it.
+The top and the slices are in reset together for at least 15 cycles, so no credit returned before a reset is counted after it.
 Every descriptor held in the top or the slices when reset is asserted is lost.
 
 The stages delay the reset of the logic by 3 cycles, so the ports are closed by a faster path.
@@ -342,7 +344,7 @@ In the first cycle after reset every counter is 0, every buffer is empty and CON
 The top's logic and the slices leave reset 19 ``clk`` cycles after the first cycle in which ``rst_n`` is high.
 
 * ``in_ready`` stays low until every slice has returned its first ingress credit, which it does when its init ends.
-* The egress buffers return their first ``out_credit`` pulses in the first cycle after reset.
+* The egress buffers send their first ``out_credit`` pulses in the first cycle after reset, and every slice holds 4 egress credits 5 cycles later.
 * The AXI slave's ready outputs rise in response to a request from the first ``axi_clk`` cycle after its reset ends. A request to a slice that is still in its init is answered once the init ends, and a request to a global register is answered at once.
 
 Clock gating and scan
