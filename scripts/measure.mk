@@ -48,37 +48,37 @@ MEASURE_TARGETS := measure-utilization measure-channels measure-vt measure-ir me
 
 # Starting utilization of the slice, from the netlist that its layout was made from
 measure-utilization:
-	$(call measure_log,ambr_slice_utilization,python3 scripts/measure_utilization.py \
+	@$(call measure_log,ambr_slice_utilization,python3 scripts/measure_utilization.py \
 		--netlist $(call pnr_results,ambr_slice)/1_2_yosys.v --def $(call measure_def,ambr_slice) \
 		$(foreach l,$(PNR_CELL_LEFS) $(SLICE_MACRO_LEFS),--lef $(l)))
 
 # Plain channels between the slices
 measure-channels:
-	$(call measure_log,ambr_top_channels,python3 scripts/measure_channels.py \
+	@$(call measure_log,ambr_top_channels,python3 scripts/measure_channels.py \
 		--def $(call measure_def,ambr_top) \
 		$(foreach l,$(PNR_CELL_LEFS) $(MEASURE_SLICE_LEF),--lef $(l)))
 
 # SLVT share at each level
 measure-vt:
-	$(call measure_log,ambr_slice_vt,python3 scripts/measure_vt.py $(call measure_layout,ambr_slice) \
+	@$(call measure_log,ambr_slice_vt,python3 scripts/measure_vt.py $(call measure_layout,ambr_slice) \
 		$(foreach m,$(MEASURE_SLICE_MACROS),--macro $(m)))
-	$(call measure_log,ambr_top_vt,python3 scripts/measure_vt.py $(call measure_layout,ambr_top) \
+	@$(call measure_log,ambr_top_vt,python3 scripts/measure_vt.py $(call measure_layout,ambr_top) \
 		--top ambr_top --macro ambr_slice)
 
 # Static drop of each rail, the levels' drops added
 measure-ir:
-	$(call measure_log,ir,python3 scripts/measure_ir.py \
+	@$(call measure_log,ir,python3 scripts/measure_ir.py \
 		--top $(MEASURE_SIGNOFF_DIR)/ambr_top/ir --slice $(MEASURE_SIGNOFF_DIR)/ambr_slice/ir)
 
 # Clock insertion and skew: the slice alone, then both levels flat, at SS and FF
 define measure_clock_targets
 measure-clock-slice-$(1):
-	$$(call measure_log,ambr_slice_clock_$(1),CLOCK_LIBS="$$(call measure_libs,$(1))" CLOCK_LABEL=ambr_slice_$(1) \
+	@$$(call measure_log,ambr_slice_clock_$(1),CLOCK_LIBS="$$(call measure_libs,$(1))" CLOCK_LABEL=ambr_slice_$(1) \
 		CLOCK_NETLISTS="$$(MEASURE_SLICE_FINAL)" CLOCK_TOP=ambr_slice CLOCK_SPEF=$$(call measure_slice_spef,$(1)) \
 		CLOCK_SDC=constraints/ambr_slice.func.sdc sta -no_splash -exit scripts/measure_clock.tcl)
 
 measure-clock-top-$(1):
-	$$(call measure_log,ambr_top_clock_$(1),CLOCK_LIBS="$$(call measure_libs,$(1))" CLOCK_LABEL=ambr_top_$(1) \
+	@$$(call measure_log,ambr_top_clock_$(1),CLOCK_LIBS="$$(call measure_libs,$(1))" CLOCK_LABEL=ambr_top_$(1) \
 		CLOCK_NETLISTS="$$(MEASURE_SLICE_FINAL) $$(MEASURE_TOP_FINAL)" CLOCK_TOP=ambr_top CLOCK_SPEF=$$(call measure_top_spef,$(1)) \
 		CLOCK_BLOCK=ambr_slice CLOCK_BLOCK_SPEF=$$(call measure_slice_spef,$(1)) \
 		CLOCK_SDC=constraints/ambr_top.func.sdc sta -no_splash -exit scripts/measure_clock.tcl)
@@ -91,7 +91,7 @@ measure-clock:
 # Flat timing across both levels: setup at SS, hold at SS and FF, in both modes
 define measure_flat_target
 measure-flat-$(1)-$(2):
-	$$(call measure_log,flat_$(1)_$(2),FLAT_LIBS="$$(call measure_libs,$(2))" FLAT_LABEL=$(1)_$(2) \
+	@$$(call measure_log,flat_$(1)_$(2),FLAT_LIBS="$$(call measure_libs,$(2))" FLAT_LABEL=$(1)_$(2) \
 		FLAT_NETLISTS="$$(MEASURE_SLICE_FINAL) $$(MEASURE_TOP_FINAL)" FLAT_TOP=ambr_top FLAT_SPEF=$$(call measure_top_spef,$(2)) \
 		FLAT_BLOCK=ambr_slice FLAT_BLOCK_CLOCKS=clk FLAT_BLOCK_SPEF=$$(call measure_slice_spef,$(2)) \
 		FLAT_SDC=constraints/ambr_top.$(1).sdc \
@@ -104,7 +104,7 @@ measure-flat:
 
 # Each level's share of the slice port paths, from flat timing at SS
 measure-budget:
-	$(call measure_log,budget,python3 scripts/budget_check.py $(MEASURE_DIR)/flat/func_SS.ports.tsv)
+	@$(call measure_log,budget,python3 scripts/budget_check.py $(MEASURE_DIR)/flat/func_SS.ports.tsv)
 
 # Scan shift through every chain of each level's final netlist
 MEASURE_SCAN_DIR := $(MEASURE_DIR)/scan
@@ -118,13 +118,13 @@ $(MEASURE_SCAN_DIR)/cells.v:
 
 # Build and run one level's bench: $(1) level, $(2) netlists, $(3) shell words that count its scan flops
 define measure_scan_run
-	mkdir -p $(MEASURE_SCAN_DIR)/$(1)
-	python3 tb/scan/cell_stubs.py $(2) --out $(MEASURE_SCAN_DIR)/$(1)/stubs.v
+	@mkdir -p $(MEASURE_SCAN_DIR)/$(1)
+	@python3 tb/scan/cell_stubs.py $(2) --out $(MEASURE_SCAN_DIR)/$(1)/stubs.v
 	@echo "measure_scan: building $(1)'s bench from $(2)"
-	verilator $(MEASURE_SCAN_FLAGS) --top-module $(1)_scan_tb -Mdir $(MEASURE_SCAN_DIR)/$(1)/obj -o bench \
+	@verilator $(MEASURE_SCAN_FLAGS) --top-module $(1)_scan_tb -Mdir $(MEASURE_SCAN_DIR)/$(1)/obj -o bench \
 		$(MEASURE_SCAN_DIR)/cells.v $(MEASURE_SCAN_DIR)/$(1)/stubs.v $(MEASURE_SCAN_MODELS) tb/scan/scan_chain_check.sv tb/scan/$(1)_scan_tb.sv $(2) \
 		> $(MEASURE_SCAN_DIR)/$(1)/build.log 2>&1 || { tail -20 $(MEASURE_SCAN_DIR)/$(1)/build.log; exit 1; }
-	$(call measure_log,$(1)_scan,$(MEASURE_SCAN_DIR)/$(1)/obj/bench +flops=$$($(3)))
+	@$(call measure_log,$(1)_scan,$(MEASURE_SCAN_DIR)/$(1)/obj/bench +flops=$$($(3)))
 endef
 
 measure_scan_flops = grep -cE '^\s*SDF[HL]x[0-9]+_ASAP7' $(1)
