@@ -344,7 +344,7 @@ In the first cycle after reset every counter is 0, every buffer is empty and CON
 The top's logic and the slices leave reset 19 ``clk`` cycles after the first cycle in which ``rst_n`` is high.
 
 * ``in_ready`` stays low until every slice has returned its first ingress credit, which it does when its init ends.
-* The egress buffers send their first ``out_credit`` pulses in the first cycle after reset, and every slice holds 4 egress credits 5 cycles later.
+* The egress buffers send their first ``out_credit`` pulses in the first cycle after reset, and every slice holds 4 egress credits 6 cycles later.
 * The AXI slave's ready outputs rise in response to a request from the first ``axi_clk`` cycle after its reset ends. A request to a slice that is still in its init is answered once the init ends, and a request to a global register is answered at once.
 
 Clock gating and scan
