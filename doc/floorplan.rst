@@ -182,6 +182,13 @@ functional-mode port path runs through a slice.
 Checks
 ------
 
+The flow stops after detailed placement (``flow/hooks/place_checks.tcl``) on
+an unconstrained endpoint, on a name in the SDC that matches nothing when the
+flow first reads it, on a macro that is not fixed, leaves the core or
+overlaps another, on a supply pin without a net, and on a supply net whose
+grid is not one connected whole. A trial run with one ``set_input_delay`` on
+a port that does not exist stopped there.
+
 ``scripts/check_floorplan.py`` reads the placed DEF, the LEFs, the flow's
 settings and the generator's record, and fails on any of these:
 

@@ -38,6 +38,7 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/drop_density_blockages.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/place_checks.tcl
 export SCAN_CHAINS = 4
 
 # Clock tree and repair

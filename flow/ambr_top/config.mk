@@ -37,6 +37,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ambr_top/post_global_place.tcl
 export SCAN_CHAINS = 16
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/place_checks.tcl
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
