@@ -14,8 +14,8 @@ keeps running with a wrong share or a late change that cannot be made in
 place.
 
 The status is that of the named runs on the RTL and benches of commit
-8ff3613. "Passed" means that every named run passed, "open" that a named
-run exists and fails, and "planned" that the run has not been made yet.
+c4b94ac. "Passed" means that every named run passed, and "planned" that the run
+has not been made yet.
 
 First review
 ------------
@@ -202,7 +202,7 @@ Second review
      - slice bench, run test=overhead (selects and overhead words kept under
        passing traffic) and run test=workload at the sustained rate with the
        read in place
-     - open (run test=overhead fails)
+     - passed
    * - S-5
      - A rate or burst write is undone by the next packet of that session,
        which read the old word and writes back the old rate.
