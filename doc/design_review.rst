@@ -14,8 +14,8 @@ keeps running with a wrong share or a late change that cannot be made in
 place.
 
 The status is that of the named runs on the RTL and benches of commit
-c4b94ac. "Passed" means that every named run passed, and "planned" that the run
-has not been made yet.
+c4b94ac. "Passed" means that every named run passed, and "planned" that the
+run has not been made yet.
 
 First review
 ------------
