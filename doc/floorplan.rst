@@ -79,12 +79,17 @@ M5 and cross the west column on M6: its rows and taps are taken out
 column.
 
 The wheel, the scheduler and the configuration logic are left to the placer
-in the middle of the slice, away from the pins. A density limit of 45%
-covers 24 x 29.6 um east of the session SRAM, where the refill multiplier
-and the charge of the bucket sit, so that the late change's adder finds free
-rows there without moving the loop. The limit guides global placement only:
-the detailed placer takes such a blockage as hard, so
-``flow/hooks/drop_density_blockages.tcl`` removes it before legalization.
+in the middle of the slice, away from the pins. A density limit of 55%
+covers 36 x 29.6 um east of the session SRAM, where the refill multiplier and
+the charge of the bucket sit. The late change's adder forms ``length +
+overhead[select]`` in the stage ahead of the loop, beside the multiplier, and
+the deficit takes the same sum (slice micro-architecture), so this one region
+serves both charges. On the trial slice netlist of 32 wheel slots, 1,513 of
+the bucket's 1,908 cells and all 20 refill registers stand inside it. A
+narrower region (24 um at 45%) pushed the refill logic out beyond its east
+edge. The limit guides global placement only: the detailed placer takes such
+a blockage as hard, so ``flow/hooks/drop_density_blockages.tcl`` removes it
+before legalization.
 
 The 185 slice pins are spread over the middle 68% of the south edge on M5,
 in this order from west to east: ``in_valid``, ``in_data``, ``in_credit``,

@@ -24,9 +24,9 @@ HALO_Y = 0.54
 PIN_SPAN = (0.16, 0.84)
 
 # the late change's region beside the session SRAM, derived in the floorplan document
-LATE_WIDTH = 24.0
+LATE_WIDTH = 36.0
 LATE_ABOVE = 8.0
-LATE_DENSITY = 45
+LATE_DENSITY = 55
 
 SESSION_RAM = "fakeram7_128x64"
 BEARER_RAM = "fakeram_256x64"
