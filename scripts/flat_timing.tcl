@@ -154,7 +154,8 @@ if {[catch {
             set net [get_nets -quiet $name]
             set driver_pins 0
         }
-        if {$net eq ""} continue
+        # an unconnected pin's net reads NULL
+        if {$net in {"" NULL}} continue
         set leaf_pins 0
         foreach other [get_pins -quiet -of_objects $net] {
             if {![get_property $other is_hierarchical]} { incr leaf_pins }
