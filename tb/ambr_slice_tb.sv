@@ -895,6 +895,12 @@ module ambr_slice_tb;
     while (released_count[100] < 4 && tick_count < 40)
       quiet_ticks(1);
 
+    // session 110 holds queued descriptors on every bearer when the reset comes
+    send(110, 0, 64);
+    for (int b = 0; b < BEARERS; b++)
+      send(110, b, 100);
+    wait_quiet();
+
     $display("[%0d] init: reset in mid-traffic", cycle);
     for (int s = 0; s < 16; s++)
       configure_session(s, 200, 3000);
@@ -920,12 +926,22 @@ module ambr_slice_tb;
       bench_fail($sformatf("free entries %0d in the first read after reset", cfg_rdata_q[9:0]));
     wait_init();
     check_counters("after reset");
+    check_settled_session(110, "queues after reset");
     for (int s = 0; s < 4; s++) begin
       read_state(s, data);
       if (data !== 32'd0)
         bench_fail($sformatf("session %0d state %h after reset", s, data));
       check_config(s, "after reset");
     end
+
+    // a bearer that held descriptors before the reset passes again
+    configure_session(110, 4095, 1000000);
+    quiet_ticks(1);
+    for (int b = 0; b < BEARERS; b++)
+      send(110, b, 100);
+    wait_quiet();
+    if (model.passed_total != BEARERS)
+      bench_fail($sformatf("after reset %0d of 4 descriptors to session 110 passed", model.passed_total));
 
     // the scheduler starts again from bearer 0
     configure_session(100, 4095, 1000000);
@@ -1247,6 +1263,43 @@ module ambr_slice_tb;
     expected_drr_order(0);
     check_drr_order(32, "drr, four bearers");
     $display("[%0d] drr: release orders of sessions 30, 31 and 32 checked", cycle);
+
+    // leave the current bearer at 1 and at 3, then let an odd bearer empty first
+    $display("[%0d] drr: odd bearers empty ahead of backlogged even ones", cycle);
+    configure_session(33, 4095, 4000);
+    configure_session(34, 4095, 4000);
+    quiet_ticks(1);
+    send(33, 3, 16383);
+    send(33, 0, 64);
+    send(34, 1, 16383);
+    send(34, 2, 64);
+    wait_quiet();
+    while (model.in_flight_session(33) + model.in_flight_session(34) > 0 && tick_count < 400)
+      quiet_ticks(1);
+    release_bearers[33].delete();
+    release_bearers[34].delete();
+    send(33, 2, 16383);
+    send(34, 0, 16383);
+    for (int i = 0; i < 3; i++) begin
+      send(33, 0, 64);
+      send(34, 2, 64);
+    end
+    send(33, 1, 64);
+    send(34, 3, 64);
+    wait_quiet();
+    while (model.in_flight_session(33) + model.in_flight_session(34) > 0 && tick_count < 400)
+      quiet_ticks(1);
+    void'(release_bearers[33].pop_front());
+    void'(release_bearers[34].pop_front());
+    drr_quanta = '{0, 0, 0, 0};
+    drr_lengths[0] = '{64, 64, 64};
+    drr_lengths[1] = '{64};
+    expected_drr_order(1);
+    check_drr_order(33, "drr, bearer 1 empties before bearer 0");
+    drr_lengths[2] = '{64, 64, 64};
+    drr_lengths[3] = '{64};
+    expected_drr_order(3);
+    check_drr_order(34, "drr, bearer 3 empties before bearer 2");
     for (int s = 30; s < 33; s++)
       send(s, 1, 10);
     wait_quiet();
@@ -1369,8 +1422,14 @@ module ambr_slice_tb;
       for (int b = 0; b < BEARERS; b++)
         configure_bearer(s, b, (s * 4 + b) * 1021 % 65536, (s + b) & 3);
     tick_interval = 24;
+    // bank = session[0] ^ bearer[0], so each half loads one bank
     for (int i = 0; i < 4000; i++) begin
-      send($urandom_range(63, 0), $urandom_range(3, 0), $urandom_range(700, 60));
+      session = $urandom_range(63, 0);
+      bearer = (session & 1) ^ ((i < 2000) ? 0 : 1) ^ (2 * $urandom_range(1, 0));
+      send(session, bearer, $urandom_range(700, 60));
+      if (i % 25 == 12) begin
+        check_bearer($urandom_range(63, 0), $urandom_range(3, 0), 0, "dense: read under traffic");
+      end
       if (i % 100 == 50) begin
         session = $urandom_range(63, 0);
         bearer = $urandom_range(3, 0);
