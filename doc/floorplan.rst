@@ -215,7 +215,11 @@ Building
 --------
 
 You place the slice with ``make place-slice`` and the top with ``make
-place-top``, which first writes the slice's views from its placement. Each
+place-top``, which first writes the slice's views (``flow/write_views.tcl``)
+from the slice behind its clock tree: placed alone, the slice's clock pin
+would carry the load of every register. Each corner's view is written in a
+session of its own, from the slice's SDC without its ``set_driving_cell``
+lines, which the model would count into every arc. Each
 leaves the database, a DEF, a picture (``build/pnr/<level>/<level>_place.png``)
 and the worst setup paths at SS by unit (``timing_3_place.txt``) in
 ``build/pnr/<level>/``, and runs the check. ``make cts-slice`` and ``make

@@ -106,12 +106,25 @@ cts-slice: place-slice
 route-slice: cts-slice
 	$(call pnr_flow,ambr_slice,$(SLICE_SDC)) do-route
 
-# Slice views for the top, from the placed slice
+# Slice views for the top, from the slice behind its clock tree: placed alone, its clock pin
+# would carry every register's load
+SLICE_VIEW_SOURCE ?= 4_cts
+SLICE_VIEW_DIR := $(dir $(SLICE_VIEW_LEF))
+PNR_FAST_LIBS := $(subst _SS_,_FF_,$(PNR_SLOW_LIBS))
 abstract-slice: $(SLICE_VIEW_LEF)
-$(SLICE_VIEW_LEF): $(call pnr_results,ambr_slice)/3_place.odb
-	$(call pnr_flow,ambr_slice,$(SLICE_SDC)) ABSTRACT_SOURCE=3_place do-generate_abstract
-	mkdir -p $(dir $@)
-	cp $(call pnr_results,ambr_slice)/ambr_slice.lef $(call pnr_results,ambr_slice)/ambr_slice_*.lib $(dir $@)
+$(call pnr_results,ambr_slice)/4_cts.odb: $(call pnr_results,ambr_slice)/3_place.odb
+	$(call pnr_flow,ambr_slice,$(SLICE_SDC)) do-cts
+$(SLICE_VIEW_LEF): $(call pnr_results,ambr_slice)/$(SLICE_VIEW_SOURCE).odb
+	mkdir -p $(SLICE_VIEW_DIR)
+	grep -v '^set_driving_cell' $(call pnr_results,ambr_slice)/$(SLICE_VIEW_SOURCE).sdc > $(SLICE_VIEW_DIR)views.sdc
+	VIEW_ODB=$< VIEW_SDC=$(SLICE_VIEW_DIR)views.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+		VIEW_LIBS="$(PNR_SLOW_LIBS) $(SLICE_MACRO_SLOW_LIBS)" VIEW_NAME=ambr_slice_slow \
+		VIEW_LIB=$(SLICE_VIEW_DIR)ambr_slice_slow.lib VIEW_LEF=$@ \
+		$(PNR_OPENROAD_EXE) -exit -no_init flow/write_views.tcl
+	VIEW_ODB=$< VIEW_SDC=$(SLICE_VIEW_DIR)views.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+		VIEW_LIBS="$(PNR_FAST_LIBS) $(SLICE_MACRO_SLOW_LIBS)" VIEW_NAME=ambr_slice_fast \
+		VIEW_LIB=$(SLICE_VIEW_DIR)ambr_slice_fast.lib \
+		$(PNR_OPENROAD_EXE) -exit -no_init flow/write_views.tcl
 
 # Top
 floorplan-top: $(SLICE_VIEW_LEF)

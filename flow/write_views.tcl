@@ -1,0 +1,20 @@
+# Slice views for the top: VIEW_ODB, VIEW_SDC and one corner's VIEW_LIBS in, VIEW_LIB (library VIEW_NAME) and VIEW_LEF out
+
+# One corner a session: with several corners loaded, the fast view took the slow clock-to-output
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_ODB)
+
+# The SDC comes without set_driving_cell, which the model would count into every arc
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "Writing $::env(VIEW_LIB)"
+write_timing_model -library_name $::env(VIEW_NAME) -cell_name ambr_slice $::env(VIEW_LIB)
+if {[info exists ::env(VIEW_LEF)]} {
+  puts "Writing $::env(VIEW_LEF)"
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
