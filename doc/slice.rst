@@ -254,8 +254,9 @@ Timing wheel
 ------------
 
 The wheel holds WHEEL_SLOTS - 1 row bitmaps of 128 sessions in registers
-and the due bitmap, WHEEL_SLOTS bitmaps in all. The default of WHEEL_SLOTS is
-64, and 32 to 128 are legal. A pointer names the current row. On every tick
+and the due bitmap, WHEEL_SLOTS bitmaps in all. WHEEL_SLOTS is 32, the legal
+value nearest the planned slice size (trial synthesis record), and 32 to 128
+are legal. A pointer names the current row. On every tick
 the pointer moves to the next row modulo WHEEL_SLOTS - 1, which is ORed into
 the due bitmap and cleared. A session inserted with a delay of d ticks goes
 into the row d places after the current one, so it falls due after d ticks,

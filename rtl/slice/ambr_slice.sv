@@ -3,7 +3,7 @@
 module ambr_slice
   import ambr_pkg::*;
 #(
-  parameter int WHEEL_SLOTS = 64
+  parameter int WHEEL_SLOTS = 32
 ) (
   input  logic clk,
   input  logic rst_n,
