@@ -128,12 +128,14 @@ First review
      - 64 wheel slots give about 8,300 scan registers and 32,000 cells per
        slice, which the first outline held at 69% instead of 54%.
      - high
-     - WHEEL_SLOTS is set from trial synthesis within 32 to 128 for 24,000
-       cells, and the slice outline and die follow from 54% of the measured
-       area.
-     - trial synthesis per slot count, and the floorplan check of
-       utilization in CI
-     - planned
+     - WHEEL_SLOTS is set from trial synthesis within 32 to 128, and the
+       slice outline and die follow from 54% of the measured area. No legal
+       slot count reaches 24,000 cells, so the wheel has 32 slots and the
+       slice 32,327 cells, 35% above the plan.
+     - trial synthesis at 32, 48 and 64 slots (run record Trial synthesis
+       and the wheel size), and the floorplan check of utilization in CI
+     - passed for the trial synthesis, planned for the outline at RTL
+       freeze
    * - DR-10
      - Read against the clock port, a pass-through bit and a slice output
        each have too little of the cycle left for clock insertion and wire.

@@ -191,9 +191,12 @@ Timing wheel
 
 The wheel holds the sessions that wait for tokens, as 128-bit session
 bitmaps in registers, one per tick of delay, and a due bitmap. A session
-inserted with a delay of d ticks falls due d ticks later. WHEEL_SLOTS is 64
-by default and can be 32 to 128. Trial synthesis sets it (design review,
-DR-9), because the slots are the largest group of registers in the slice.
+inserted with a delay of d ticks falls due d ticks later. WHEEL_SLOTS can be
+32 to 128, and it is 32. The slots are the largest group of registers in the
+slice, and trial synthesis gave 32,327 cells per slice at 32 slots against
+46,678 at 64 (run record Trial synthesis and the wheel size). No legal slot
+count reaches the planned 24,000 cells, so the smallest was taken and the
+slice outline is sized for it.
 
 A session that must wait for tokens is inserted with a delay of
 ``min(WHEEL_SLOTS - 1, ceil(need / rate))`` ticks, where ``need`` is the
@@ -205,11 +208,12 @@ again.
 The slot count sets how often a long wait costs a release, not the
 descriptor rate. At most 128 sessions are released once per horizon, which
 costs at most 128 / ((WHEEL_SLOTS - 1) x TICK_PERIOD) operations per cycle.
-With 64 slots and the reset period of 900 cycles that is 0.2% of the issue
+With 32 slots and the reset period of 900 cycles that is 0.5% of the issue
 cycles. At the sustained rate one issue cycle in 4 is left over (slice
 micro-architecture, section Memory ports), and refresh and configuration
 share it, so you should keep (WHEEL_SLOTS - 1) x TICK_PERIOD at 1,024 cycles
-or more. The releases then take at most one issue cycle in 8.
+or more. The releases then take at most one issue cycle in 8. With 32 slots
+that means a TICK_PERIOD of at least 34 cycles.
 
 A refresh walker starts one refresh operation after every tick, on session
 ``now mod 128``, so every session is refreshed every 128 ticks. The refresh
