@@ -1150,6 +1150,7 @@ module ambr_slice_tb;
   int drr_lengths [BEARERS][$];
   int drr_quanta [BEARERS];
   int drr_order [$];
+  int busy_order [4][$];
 
   task automatic expected_drr_order(int start);
     int current;
@@ -1416,6 +1417,28 @@ module ambr_slice_tb;
     logic [31:0] data;
 
     $display("[%0d] dense: 64 sessions, 4 bearers, tokens below the offered load", cycle);
+
+    // four sessions whose release order is known are served while the banks are busy
+    for (int k = 0; k < 4; k++) begin
+      send(100 + k, 0, 64);
+      for (int b = 0; b < BEARERS; b++) begin
+        drr_lengths[b].delete();
+        drr_quanta[b] = (k * 4 + b) * 9000 % 50000;
+        configure_bearer(100 + k, b, drr_quanta[b], b);
+        for (int i = 0; i < 6; i++) begin
+          send(100 + k, b, 500 + 900 * b + 1700 * i + 300 * k);
+          drr_lengths[b].push_back(500 + 900 * b + 1700 * i + 300 * k);
+        end
+      end
+      expected_drr_order(0);
+      busy_order[k] = drr_order;
+    end
+    wait_quiet();
+    for (int k = 0; k < 4; k++) begin
+      release_bearers[100 + k].delete();
+      configure_session(100 + k, 3000, 8000);
+    end
+
     for (int s = 0; s < 64; s++)
       configure_session(s, 20 + s, 2000);
     for (int s = 0; s < 64; s++)
@@ -1444,6 +1467,10 @@ module ambr_slice_tb;
     end
     wait (send_queue.size() == 0);
     drain(800, "dense");
+    for (int k = 0; k < 4; k++) begin
+      drr_order = busy_order[k];
+      check_drr_order(100 + k, "dense: release order with busy banks");
+    end
     for (int s = 0; s < 64; s++)
       for (int b = 0; b < BEARERS; b++)
         check_bearer(s, b, 1, "dense: after drain");
