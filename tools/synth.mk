@@ -1,6 +1,7 @@
 # Synthesis of both levels
 
 SYNTH_DIR := $(BUILD)/synth
+# Four threads, the team's share of the machine per synthesis
 SYNTH_THREADS := 4
 
 # SS corner, LVT cells
