@@ -40,8 +40,8 @@ Slots  Cells   Flops   Area (um2)  SRAM area   Wheel cells  Worst slack
 Cells count the seven SRAM instances. Every cell is LVT, so SLVT is 0% of
 cells.
 
-The wheel costs about 3.7 cells per bit of its row bitmaps: the register, an
-inverter for its polarity, and the set and clear logic. The rest of the
+The wheel costs 3.7 to 4.1 cells per bit of its row bitmaps: the register,
+an inverter for its polarity, and the set and clear logic. The rest of the
 slice is about 16,000 cells at any slot count. No legal slot count reaches
 24,000 cells: that would take about 16 slots.
 
@@ -82,8 +82,9 @@ ambr_slice          1          32,327  7,565  7,386.6
 
 Each unit counts the SRAM wrappers and clock gates below it: slc_bqm holds
 the two bearer SRAMs, slc_dstore the four descriptor SRAMs, slc_bucket the
-session SRAM. The slice's own logic outside the units (its reset register)
-makes up the rest.
+session SRAM. The other 4,677 cells stand at the slice's own level: logic
+that synthesis optimized across the borders of units and left to none of
+them.
 
 The top is 13,388 cells, 4,284 flops and 2,055.2 um2 without its slices,
 against 15,000 planned.
