@@ -38,7 +38,9 @@ Slots  Cells   Flops   Area (um2)  SRAM area   Wheel cells  Worst slack
 =====  ======  ======  ==========  ==========  ===========  ===========
 
 Cells count the seven SRAM instances. Every cell is LVT, so SLVT is 0% of
-cells.
+cells. A fourth build at 32 slots, allowed SLVT beside LVT, put 2,148 cells
+(6.9%) in SLVT for 6 ps more slack (+24 ps), well inside the policy of 25%.
+Synthesis stays LVT, and SLVT is left to timing repair in layout.
 
 The wheel costs 3.7 to 4.1 cells per bit of its row bitmaps: the register,
 an inverter for its polarity, and the set and clear logic. The rest of the
