@@ -469,7 +469,10 @@ Threshold voltage
 -----------------
 
 LVT cells are used first. SLVT cells are used only on paths that need them,
-and they make up at most 25% of the cells at each level.
+and they make up at most 25% of the cells at each level. Synthesis maps to
+LVT only, and SLVT is left to timing repair in layout. A synthesis trial of
+the slice with SLVT allowed put 6.9% of the cells in SLVT for 6 ps of slack
+(run record Trial synthesis and the wheel size).
 
 The late change
 ---------------
