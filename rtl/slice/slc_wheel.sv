@@ -69,6 +69,7 @@ module slc_wheel
   logic [INDEX_BITS-1:0] delay;
   logic [INDEX_BITS:0] row_sum;
   logic [INDEX_BITS-1:0] insert_row;
+  logic insert_falls;
   logic insert_due;
   logic insert_wheel;
   logic [SESSIONS-1:0] insert_bits;
@@ -160,7 +161,13 @@ module slc_wheel
     end else begin
       insert_row = INDEX_BITS'(row_sum);
     end
-    insert_due = final_step.valid && (delay == '0 || (tick_q && next_row_q[insert_row]));
+    insert_falls = 1'b0;
+    for (int r = 0; r < ROW_COUNT; r++) begin
+      if (insert_row == INDEX_BITS'(r) && next_row_q[r]) begin
+        insert_falls = 1'b1;
+      end
+    end
+    insert_due = final_step.valid && (delay == '0 || (tick_q && insert_falls));
     insert_wheel = final_step.valid && !insert_due;
     insert_bits = '0;
     insert_bits[final_step.session] = 1'b1;
