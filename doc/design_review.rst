@@ -133,9 +133,9 @@ First review
        slot count reaches 24,000 cells, so the wheel has 32 slots and the
        slice 32,327 cells, 35% above the plan.
      - trial synthesis at 32, 48 and 64 slots (run record Trial synthesis
-       and the wheel size), and the floorplan check of utilization in CI
-     - passed for the trial synthesis, planned for the outline at RTL
-       freeze
+       and the wheel size), and the floorplan check of utilization (run
+       record Slice placement 1, 53.9% at the start)
+     - passed
    * - DR-10
      - Read against the clock port, a pass-through bit and a slice output
        each have too little of the cycle left for clock insertion and wire.

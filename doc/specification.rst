@@ -436,8 +436,8 @@ Floorplan
 ================================ ============================================
 Item                             Plan
 ================================ ============================================
-die                              about 437 x 292 um, long side east-west
-slices                           two rows of four, about 102 x 139 um each,
+die                              about 456 x 302 um, long side east-west
+slices                           two rows of four, 106.3 x 144.7 um each,
                                  54% starting utilization
 north row                        ``u_slice0`` to ``u_slice3``, R0
 south row                        ``u_slice4`` to ``u_slice7``, MX, so their
@@ -456,9 +456,11 @@ routing                          slices M1 to M6, top M1 to M7 in its own
                                  M8 and M9 supplies only
 ================================ ============================================
 
-The sizes follow from the architecture's estimate of 7,300 um2 per slice.
-The slice outline is fixed from the measured area at RTL freeze, and the die
-follows from it.
+The slice outline is that of the first slice placement, 53.9% of 8,223 um2
+of cells and SRAMs at 32 wheel slots. The die follows from it by the
+floorplan document's formula (section Die), with a 12.096 um west strip,
+three 3.456 um gaps, an east strip of about 8 um, an 11.88 um spine and
+0.54 um edges. The outline is fixed from the measured area at RTL freeze.
 
 Bit i of the packet-buffer bus runs on M7 from its north pin over a north-row
 slice to the spine, through both stages, and on M7 over a south-row slice to
