@@ -132,14 +132,16 @@ Equivalence
 ``make eqcheck-slice`` proved the slice netlist at 64 slots of commit
 6fddb84 equal to its RTL, SRAMs compared at their pins, in 78 s. The job
 names ``rst_n`` low for two cycles, because without a reset the search found
-no relation between the registers in 13 minutes. It lets an x of the RTL
-take any value, because the reference names the undefined wheel read above.
+no relation between the registers in 13 minutes. At that commit it also let
+an x of the RTL take any value, because the wheel read one row index past
+its last row.
 
-Two netlists with a planted fault did not pass: an AND gate in slc_bucket
-made an OR, and the inverter on ``out_data[0]`` made a buffer. Under the
-reset and the free x, neither got an answer within 15 minutes, which fails
-the job. A version of the job without a reset (commit 712e55e) reported the
-first kind of fault as a difference in 3 minutes.
+Commit ad1bf83 finds the wheel's falling row by comparison, so the RTL holds
+no such read. The job then runs with x left free. On the 32-slot netlist of
+that commit it gives EQUIVALENT in 16 s. The same netlist with one AND gate
+of slc_bucket changed to an OR gives NOT-EQUIVALENT in 6 minutes, so the job
+can fail. Before the change, with x taken as any value, that fault and an
+inverter on ``out_data[0]`` made a buffer got no answer within 15 minutes.
 
 Not checked here
 ----------------
