@@ -344,11 +344,13 @@ registers.
 
 Clock gating uses one wrapper ``ambr_clock_gate`` around the ASAP7
 integrated clock gate, with its test enable on ``scan_en``. The wheel slots,
-the scheduler's working set, the statistics counters and the AXI registers
+the scheduler's working set, the statistics and event counters, the global
+registers and the request and response registers of the configuration path
 are gated. The packet-buffer stages have no clock gate.
 
 ``rst_n`` is the only reset. The top stretches it to at least 16 cycles and
-resets its own logic and the slices in the same cycle. The interface
+resets its own logic with it. Each slice registers its reset once more, so
+its logic enters and leaves reset one cycle after the top's. The interface
 specification, section Reset, gives what a reset does at the ports.
 
 Memories
