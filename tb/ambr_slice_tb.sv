@@ -629,6 +629,10 @@ module ambr_slice_tb;
       configure_session(s, 2000, 8000);
     configure_session(20, 4095, 1000000);
     configure_session(21, 50, 400000);
+    configure_session(22, 100, 100000);
+    for (int s = 40; s < 45; s++)
+      configure_session(s, 100, 100000);
+    configure_session(23, 100, 100000);
     for (int s = 100; s < 104; s++)
       configure_session(s, 4095, 1000000);
     b = 100;
@@ -743,6 +747,39 @@ module ambr_slice_tb;
     send(21, 0, 100);
     wait_quiet();
     check_level(21, "stream after three ticks");
+
+    // two queued operations back to back after a long wait: the second takes last from the first
+    $display("[%0d] bucket: queued pair after 30 ticks", cycle);
+    for (int k = 0; k < 2; k++) begin
+      base = 22 + k;
+      send(base, 2, int'(model.level_at(base, tick_count)) + 4000);
+      wait_quiet();
+      check_level(base, "before the queued pair");
+    end
+    quiet_ticks(30);
+    send(22, 0, 100);
+    send(22, 1, 100);
+    send(23, 3, 100);
+    send(23, 0, 100);
+    wait_quiet();
+    for (int k = 0; k < 2; k++)
+      if (released_count[22 + k] != 1)
+        bench_fail($sformatf("session %0d at -1000 B released %0d of its queued pair", 22 + k, released_count[22 + k] - 1));
+    check_counters("queued pair");
+
+    // an enqueue right behind the tick's refresh of its session takes last from the refresh
+    $display("[%0d] bucket: enqueues behind the refresh walker", cycle);
+    while (((tick_count + 1) % SESSIONS_PER_SLICE) != 40)
+      fast_ticks(1);
+    for (int offset = 0; offset < 5; offset++) begin
+      wait_quiet();
+      @(posedge clk);
+      tick_now();
+      wait_cycles(offset);
+      send(40 + offset, 3, 100);
+      wait_quiet();
+      check_level(40 + offset, $sformatf("behind the refresh, offset %0d", offset));
+    end
 
     // queued ones drain, each level read after its last release
     for (int s = 0; s < 3; s++)
