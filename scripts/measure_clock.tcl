@@ -118,8 +118,9 @@ if {[catch {
         if {[dict exists $port_registers [file dirname $pin]]} { lappend offsets [expr {$time - $top_mean}] }
     }
     if {[llength $offsets]} {
-        say [format "%s: %d port registers of %s, %.1f to %.1f ps from its mean (DR-10 asks within %.1f ps; sign-off judges them)" $label \
-            [llength $offsets] $level [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $window]
+        set port_mean [expr {$top_mean + [tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+        say [format "%s: %d port registers of %s at %.1f ps on average, %.1f to %.1f ps from its mean (DR-10 asks within %.1f ps; sign-off judges them)" \
+            $label [llength $offsets] $level $port_mean [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $window]
     }
 
     # Slice clock pins
