@@ -296,7 +296,7 @@ module slc_drr
 
   // A held session always has backlog, so it always has a next operation
   for (genvar m = 0; m < MEMBERS; m++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) state_q[m] == MEMBER_HELD |-> backlog_q[m] != '0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) state_q[m] == MEMBER_HELD |-> backlog_q[m] != '0);
   end
 
   // Current bearer of every session, kept at the end of each service

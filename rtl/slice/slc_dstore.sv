@@ -108,7 +108,7 @@ module slc_dstore
   end
 
   // Only a free entry is taken
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !free_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && !free_valid));
 
   assign free_valid = count_q != '0 && (next_valid_q || count_q == COUNT_BITS'(1));
   assign free_entry = head_q;
@@ -179,7 +179,7 @@ module slc_dstore
     end
 
     // Issue waits while the write stage writes this bank
-    assert property (@(posedge clk) disable iff (!rst_n) !(issue_write && stage_write && !init_write));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(issue_write && stage_write && !init_write));
 
     slc_desc_ram u_ram (
       .clk(clk),

@@ -73,6 +73,6 @@ module slc_egress
   assign fifo_count = count_q;
 
   // Issue leaves room for every release in flight
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count_q == 3'(DEPTH)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count_q == 3'(DEPTH)));
 
 endmodule

@@ -86,6 +86,6 @@ module slc_ingress
   assign in_credit = in_credit_q;
 
   // The top never sends without a credit
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count_q == (POINTER_BITS+1)'(DEPTH)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count_q == (POINTER_BITS+1)'(DEPTH)));
 
 endmodule
