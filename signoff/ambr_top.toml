@@ -3,6 +3,8 @@ include = "signoff/ambr_top.limits.toml"
 design = "design.json"
 # Eight hardened slices and 207,000 cells in all: tools get four times their time.
 patience = 4
+# axi_clk is divided from the source of clk outside the block, with every rising edge on one of clk.
+related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/synth/ambr_top/ambr_top.v"
@@ -43,9 +45,16 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["model/fakeregfile_128x64.sv"]
 
-# Scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread.
+# Scan chains are stitched after placement. In the RTL each top chain input feeds its slices' chain
+# inputs, and scan_out comes from the slices' chain ends, which the slice ties low.
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en at 0"
+
+# Registers are word aligned, so the byte offset within a word is never decoded.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the byte offset of word-aligned AXI4-Lite registers"
