@@ -923,19 +923,24 @@ module ambr_slice_tb;
       bench_fail($sformatf("read after write reads %h", cfg_rdata_q));
     model.configure(11, 10, 5000, tick_count);
 
-    // leave session 100's current bearer at 2 before the next reset
-    configure_session(100, 4095, 1000000);
-    send(100, 1, 16383);
-    for (int i = 0; i < 3; i++)
-      send(100, 1, 64);
+    // every session leaves its current bearer at 2 and holds a descriptor on bearer 3 at the reset
+    $display("[%0d] init: current bearer and backlog of every session before a reset", cycle);
+    for (int session = 0; session < SESSIONS_PER_SLICE; session++)
+      configure_session(session, 4095, 4000);
+    quiet_ticks(1);
+    for (int session = 0; session < SESSIONS_PER_SLICE; session++) begin
+      send(session, 0, 16383);
+      send(session, 1, 64);
+    end
     wait_quiet();
-    while (released_count[100] < 4 && tick_count < 40)
+    while (model.in_flight() > 0 && tick_count < 40)
       quiet_ticks(1);
-
-    // session 110 holds queued descriptors on every bearer when the reset comes
-    send(110, 0, 64);
-    for (int b = 0; b < BEARERS; b++)
-      send(110, b, 100);
+    for (int session = 0; session < SESSIONS_PER_SLICE; session++)
+      configure_session(session, 0, 4000);
+    for (int session = 0; session < SESSIONS_PER_SLICE; session++) begin
+      send(session, 2, 16383);
+      send(session, 3, 64);
+    end
     wait_quiet();
 
     $display("[%0d] init: reset in mid-traffic", cycle);
@@ -963,37 +968,33 @@ module ambr_slice_tb;
       bench_fail($sformatf("free entries %0d in the first read after reset", cfg_rdata_q[9:0]));
     wait_init();
     check_counters("after reset");
-    check_settled_session(110, "queues after reset");
-    for (int s = 0; s < 4; s++) begin
-      read_state(s, data);
+    for (int session = 0; session < SESSIONS_PER_SLICE; session++) begin
+      read_state(session, data);
       if (data !== 32'd0)
-        bench_fail($sformatf("session %0d state %h after reset", s, data));
-      check_config(s, "after reset");
+        bench_fail($sformatf("session %0d state %h after reset", session, data));
     end
+    for (int s = 0; s < 4; s++)
+      check_config(s, "after reset");
 
-    // a bearer that held descriptors before the reset passes again
-    configure_session(110, 4095, 1000000);
+    // every session's scheduler starts again from bearer 0
+    for (int session = 0; session < SESSIONS_PER_SLICE; session++) begin
+      configure_session(session, 4095, 4000);
+      release_bearers[session].delete();
+    end
     quiet_ticks(1);
-    for (int b = 0; b < BEARERS; b++)
-      send(110, b, 100);
+    for (int session = 0; session < SESSIONS_PER_SLICE; session++) begin
+      send(session, 0, 16383);
+      send(session, 3, 64);
+      send(session, 1, 64);
+    end
     wait_quiet();
-    if (model.passed_total != BEARERS)
-      bench_fail($sformatf("after reset %0d of 4 descriptors to session 110 passed", model.passed_total));
-
-    // the scheduler starts again from bearer 0
-    configure_session(100, 4095, 1000000);
-    release_bearers[100].delete();
-    send(100, 0, 16383);
-    send(100, 3, 64);
-    send(100, 3, 64);
-    send(100, 1, 64);
-    send(100, 1, 64);
-    wait_quiet();
-    while (released_count[100] < 5 && tick_count < 40)
+    while (model.in_flight() > 0 && tick_count < 40)
       quiet_ticks(1);
-    if (release_bearers[100].size() != 5 || release_bearers[100][1] != 1 || release_bearers[100][3] != 3)
-      bench_fail($sformatf("after reset the scheduler did not start at bearer 0: %0d releases, second from bearer %0d",
-                           release_bearers[100].size(), release_bearers[100].size() > 1 ? release_bearers[100][1] : -1));
+    for (int session = 0; session < SESSIONS_PER_SLICE; session++)
+      if (release_bearers[session].size() != 3 || release_bearers[session][1] != 1)
+        bench_fail($sformatf("after reset session %0d did not start at bearer 0: %0d releases, second from bearer %0d",
+                             session, release_bearers[session].size(),
+                             release_bearers[session].size() > 1 ? release_bearers[session][1] : -1));
 
     for (int s = 0; s < 16; s++)
       configure_session(s, 200, 3000);
