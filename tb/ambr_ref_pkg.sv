@@ -2,8 +2,7 @@
 
 package ambr_ref_pkg;
 
-  // descriptor fields
-  localparam int DESCRIPTOR_BITS = 46;
+  // sizes
   localparam int LENGTH_MAX = 16383;
   localparam int OVERHEAD_MAX = 255;
   localparam int QUANTUM_FLOOR = LENGTH_MAX + OVERHEAD_MAX;
@@ -12,12 +11,6 @@ package ambr_ref_pkg;
   localparam int BEARERS = 4;
   localparam int DESCRIPTOR_ENTRIES = 512;
   localparam int SLICE_FIFO_DEPTH = 8;
-
-  // session word limits
-  localparam longint LEVEL_MIN = -1048576;
-  localparam longint LEVEL_MAX = 1048575;
-  localparam int RATE_MAX = 4095;
-  localparam int BURST_MAX = 1048575;
 
   // slice register words
   localparam int WORD_OVERHEAD = 'h100;
@@ -32,7 +25,6 @@ package ambr_ref_pkg;
   localparam int STATE_IN_WHEEL = 24;
   localparam int STATE_IN_SERVICE = 25;
   localparam int STATE_RATE_ZERO = 26;
-  localparam int STATE_BACKLOG = 28;
 
   // global registers
   localparam logic [15:0] ADDRESS_CONTROL = 16'h0000;

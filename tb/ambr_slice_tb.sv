@@ -85,7 +85,6 @@ module ambr_slice_tb;
   int     in_credits;
   longint last_send_cycle;
   longint last_in_credit_cycle;
-  longint sent_total;
   int     next_handle;
 
   // egress
@@ -111,9 +110,6 @@ module ambr_slice_tb;
   logic [9:0]  cfg_addr_q;
   logic [31:0] cfg_wdata_q;
   logic [31:0] cfg_rdata_q;
-  longint      cfg_sent_cycle;
-  longint      cfg_answer_cycle;
-  int          cfg_answers;
   int          quantum_written [SESSIONS_PER_SLICE*BEARERS];
   int          select_written [SESSIONS_PER_SLICE*BEARERS];
 
@@ -176,7 +172,6 @@ module ambr_slice_tb;
 
   task automatic drive_inputs();
     logic [45:0] descriptor;
-    kind_t kind;
 
     tick = 0;
     in_valid = 0;
@@ -225,10 +220,9 @@ module ambr_slice_tb;
       in_data = descriptor;
       in_credits--;
       last_send_cycle = cycle;
-      sent_total++;
       if (cycle >= window_start && cycle < window_end)
         window_enqueues++;
-      kind = model.accept(descriptor, session_of(descriptor), tick_count, cycle);
+      void'(model.accept(descriptor, session_of(descriptor), tick_count, cycle));
     end
 
     // egress credits
@@ -246,7 +240,6 @@ module ambr_slice_tb;
       cfg_req_wdata = cfg_wdata_q;
       cfg_pending = 0;
       cfg_outstanding = 1;
-      cfg_sent_cycle = cycle;
     end
   endtask
 
@@ -322,8 +315,6 @@ module ambr_slice_tb;
         bench_fail("configuration answer without a request");
       cfg_outstanding = 0;
       cfg_rdata_q = cfg_rsp_rdata;
-      cfg_answer_cycle = cycle;
-      cfg_answers++;
       if (cfg_write_q && cfg_rsp_rdata !== '0)
         bench_fail($sformatf("write answer carries data %h", cfg_rsp_rdata));
     end
@@ -1452,7 +1443,6 @@ module ambr_slice_tb;
     int bearer;
     int quantum;
     int select;
-    logic [31:0] data;
 
     $display("[%0d] dense: 64 sessions, 4 bearers, tokens below the offered load", cycle);
 
@@ -1578,7 +1568,6 @@ module ambr_slice_tb;
     last_send_cycle = 0;
     last_in_credit_cycle = 0;
     last_out_valid_cycle = 0;
-    sent_total = 0;
     next_handle = 0;
     slice_out_credits = 0;
     egress_stall = 0;
@@ -1590,7 +1579,6 @@ module ambr_slice_tb;
     window_dequeues = 0;
     cfg_pending = 0;
     cfg_outstanding = 0;
-    cfg_answers = 0;
     cfg_write_q = 0;
     cfg_addr_q = '0;
     cfg_wdata_q = '0;

@@ -8,7 +8,6 @@ module ambr_top_tb;
 
   localparam int SLICES = 8;
   localparam int RESET_STRETCH = 16;
-  localparam int INIT_CYCLES = 300;
   localparam int FIRST_DESCRIPTOR_CYCLES = 330;
   localparam int FIRST_SLICE_ACCESS_CYCLES = 340;
   localparam int FIRST_GLOBAL_ACCESS_CYCLES = 32;
@@ -127,7 +126,6 @@ module ambr_top_tb;
   bit          previous_stall;
   logic [45:0] previous_data;
   longint      released_count;
-  longint      last_release_cycle;
   longint      released_slice [SLICES];
   longint      window_start;
   longint      window_end;
@@ -348,7 +346,6 @@ module ambr_top_tb;
 
   task automatic sample_outputs();
     int slice;
-    kind_t kind;
 
     if (!reset_applied && !reset_seen)
       return;
@@ -382,7 +379,7 @@ module ambr_top_tb;
         bench_fail($sformatf("in_ready high %0d cycles after reset, before the slices' init", cycle - reset_release_cycle));
     end
     if (in_valid && in_ready === 1'b1) begin
-      kind = model.accept(presented, descriptor_context(presented), tick_estimate(), cycle);
+      void'(model.accept(presented, descriptor_context(presented), tick_estimate(), cycle));
       slice = slice_of_context(descriptor_context(presented));
       in_flight_slice[slice]++;
       accepted_slice[slice]++;
@@ -411,11 +408,10 @@ module ambr_top_tb;
       note_first_valid();
     if (out_valid === 1'b1 && out_ready) begin
       slice = slice_of_context(descriptor_context(out_data));
-      kind = model.record_release(out_data, descriptor_context(out_data), tick_estimate(), cycle);
+      void'(model.record_release(out_data, descriptor_context(out_data), tick_estimate(), cycle));
       in_flight_slice[slice]--;
       released_count++;
       released_slice[slice]++;
-      last_release_cycle = cycle;
       if (cycle >= window_start && cycle < window_end)
         window_releases++;
       if (track_fairness)
@@ -787,7 +783,6 @@ module ambr_top_tb;
   // DR-6: accesses in the first cycle after reset and during init
   task automatic first_cycle_access(bit write, logic [15:0] address, logic [31:0] data, int limit, string what);
     logic [1:0] response;
-    logic [31:0] read_value;
 
     @(posedge clk);
     reset_hold = 1;
@@ -821,8 +816,6 @@ module ambr_top_tb;
   endtask
 
   task automatic test_init();
-    logic [31:0] data;
-    logic [1:0] response;
 
     $display("[%0d] init: slice write in the first cycle after reset", cycle);
     first_cycle_access(1, slice_address(5, 6), {20'd65000, 12'd777}, FIRST_SLICE_ACCESS_CYCLES, "slice 5 write");
@@ -876,9 +869,6 @@ module ambr_top_tb;
   endtask
 
   task automatic reset_in_traffic(int cycles, string what);
-    logic [31:0] data;
-    logic [1:0] response;
-    bit read_open;
 
     configure_open_sessions(2);
     ready_mode = 2;
@@ -953,8 +943,6 @@ module ambr_top_tb;
 
   // head-of-line blocking behind a full slice
   task automatic test_hol();
-    logic [31:0] data;
-    logic [1:0] response;
     longint released_before;
 
     $display("[%0d] hol: a session of slice 0 held at rate 0 fills the store", cycle);
@@ -981,10 +969,19 @@ module ambr_top_tb;
     read_expect(ADDRESS_STATUS, 32'h0000_00FF, 32'h0000_FFFF, RESPONSE_OKAY, "hol: rate-zero bit cleared");
   endtask
 
-  // register map, strobes and unmapped addresses
-  task automatic test_axi();
+  task automatic read_ticks(output longint value);
     logic [31:0] data;
     logic [1:0] response;
+
+    axi_read(ADDRESS_TICKS, data, response);
+    if (response !== RESPONSE_OKAY)
+      bench_fail($sformatf("TICKS read answered %0d", response));
+    value = data;
+  endtask
+
+  // register map, strobes and unmapped addresses
+  task automatic test_axi();
+    longint ticks_now;
     longint ticks_before;
     longint ticks_after;
 
@@ -1045,29 +1042,24 @@ module ambr_top_tb;
 
     $display("[%0d] axi: tick period, tick enable and the tick counter", cycle);
     wait_cycles(1000);
-    axi_read(ADDRESS_TICKS, data, response);
-    ticks_before = data;
+    read_ticks(ticks_before);
     wait_cycles(5000);
-    axi_read(ADDRESS_TICKS, data, response);
-    ticks_after = data;
+    read_ticks(ticks_after);
     if (ticks_after - ticks_before < 48 || ticks_after - ticks_before > 52)
       bench_fail($sformatf("%0d ticks in 5000 cycles at a period of 100", ticks_after - ticks_before));
     write_expect(ADDRESS_TICK_PERIOD, 32'd4, 4'hF, RESPONSE_OKAY, "tick period below 16");
     wait_cycles(200);
-    axi_read(ADDRESS_TICKS, data, response);
-    ticks_before = data;
+    read_ticks(ticks_before);
     wait_cycles(1600);
-    axi_read(ADDRESS_TICKS, data, response);
-    ticks_after = data;
+    read_ticks(ticks_after);
     if (ticks_after - ticks_before < 99 || ticks_after - ticks_before > 101)
       bench_fail($sformatf("%0d ticks in 1600 cycles at a period written as 4", ticks_after - ticks_before));
     write_expect(ADDRESS_CONTROL, 32'd0, 4'hF, RESPONSE_OKAY, "tick disable");
-    axi_read(ADDRESS_TICKS, data, response);
-    ticks_before = data;
+    read_ticks(ticks_before);
     wait_cycles(500);
-    axi_read(ADDRESS_TICKS, data, response);
-    if (data != ticks_before)
-      bench_fail($sformatf("ticks ran with tick_enable 0: %0d to %0d", ticks_before, data));
+    read_ticks(ticks_now);
+    if (ticks_now != ticks_before)
+      bench_fail($sformatf("ticks ran with tick_enable 0: %0d to %0d", ticks_before, ticks_now));
     read_expect(ADDRESS_CONTROL, 32'd0, 32'hFFFF_FFFF, RESPONSE_OKAY, "CONTROL after disable");
     write_expect(ADDRESS_CONTROL, 32'd1, 4'hF, RESPONSE_OKAY, "tick enable");
     set_tick_period(900);
@@ -1174,7 +1166,6 @@ module ambr_top_tb;
     previous_stall = 0;
     previous_data = '0;
     released_count = 0;
-    last_release_cycle = 0;
     window_start = 0;
     window_end = 0;
     window_accepts = 0;
