@@ -33,6 +33,19 @@ proc outside_loads {instance port} {
     return $found
 }
 
+# Read a SPEF with its own hierarchy divider, which names its nets, then go back to the netlist's
+proc read_parasitics {file args} {
+    set divider /
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider] || [string match {\*D_NET*} $line]} break
+    }
+    close $stream
+    sta::set_path_divider $divider
+    read_spef {*}$args $file
+    sta::set_path_divider /
+}
+
 proc finite {value} { expr {[string is double -strict $value] && abs($value) < 1e20} }
 
 # The latest arrival at the boundary pins, and the earliest required time there, taken as that
@@ -107,10 +120,10 @@ if {[catch {
         if {![file readable $file]} { error "no parasitics file $file" }
     }
     say "$label: reading [setting FLAT_SPEF]"
-    read_spef [setting FLAT_SPEF]
+    read_parasitics [setting FLAT_SPEF]
     foreach instance $blocks {
         say "$label: reading [setting FLAT_BLOCK_SPEF] for $instance"
-        read_spef -path $instance [setting FLAT_BLOCK_SPEF]
+        read_parasitics [setting FLAT_BLOCK_SPEF] -path $instance
     }
 
     # Constraints of the top, with the tree built

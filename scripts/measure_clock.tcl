@@ -15,6 +15,19 @@ proc setting {name {default ""}} {
     error "$name is not set"
 }
 
+# Read a SPEF with its own hierarchy divider, which names its nets, then go back to the netlist's
+proc read_parasitics {file args} {
+    set divider /
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider] || [string match {\*D_NET*} $line]} break
+    }
+    close $stream
+    sta::set_path_divider $divider
+    read_spef {*}$args $file
+    sta::set_path_divider /
+}
+
 proc finite {value} { expr {[string is double -strict $value] && abs($value) < 1e20} }
 
 proc owner_of {name blocks} {
@@ -73,10 +86,10 @@ if {[catch {
         if {![file readable $file]} { error "no parasitics file $file" }
     }
     say "$label: reading [setting CLOCK_SPEF]"
-    read_spef [setting CLOCK_SPEF]
+    read_parasitics [setting CLOCK_SPEF]
     foreach instance $blocks {
         say "$label: reading [setting CLOCK_BLOCK_SPEF] for $instance"
-        read_spef -path $instance [setting CLOCK_BLOCK_SPEF]
+        read_parasitics [setting CLOCK_BLOCK_SPEF] -path $instance
     }
 
     # Constraints, with the tree built
