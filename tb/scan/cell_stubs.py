@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
 # Cell models that Liberty lacks: final netlists in, a Verilog file of clock gates and physical cells out
-#
-# Liberty gives ASAP7's clock gates no function, and the tap, filler and decap cells no view at all.
 
 import argparse
 import re
 import sys
 
+# Liberty gives ASAP7's clock gates no function, and the tap, filler and decap cells no view at all
 INSTANCE = re.compile(r"^\s*((ICG|TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+)\s+\S+\s*\(")
 
 # latch open while CLK is low, as the Liberty's clock gate statetable

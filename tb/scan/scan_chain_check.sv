@@ -1,7 +1,4 @@
 // Scan chain shift check
-//
-// Shifts random bits through every chain with scan_en high and finds each chain's length and
-// polarity from what comes out. ASAP7's scan flop has only QN, so a chain of odd length inverts.
 module scan_chain_check #(
   parameter int CHAINS = 4,
   parameter realtime PERIOD = 10ns
@@ -21,6 +18,7 @@ module scan_chain_check #(
   bit out_bits [CHAINS][];
 
   // First lag at which the output repeats the input, or -1
+  // ASAP7's scan flop has only QN, so a chain of odd length gives the input inverted.
   function automatic int find_length(int chain, output bit polarity);
     for (int lag = 0; lag <= max_length; lag++) begin
       polarity = out_bits[chain][lag] ^ in_bits[chain][0];
