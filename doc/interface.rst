@@ -133,9 +133,9 @@ descriptor gets one transfer in every round, so with k slices backlogged and
 ``out_ready`` high each gets one transfer in every k.
 
 Every accepted descriptor leaves ``out_data`` exactly once, with all 46 bits
-unchanged. Descriptors of
-one bearer of one session leave in the order in which they were accepted.
-There is no order between bearers of a session, or between sessions.
+unchanged. Descriptors of one bearer of one session leave in the order in
+which they were accepted. There is no order between bearers of a session, or
+between sessions.
 
 The latency from the ingress transfer to the first cycle of ``out_valid``,
 for a descriptor whose session has tokens and whose bearer queue is empty,
@@ -145,9 +145,9 @@ stages, is a target of the specification, section Targets.
 Packet-buffer write bus
 -----------------------
 
-``pb_out`` carries ``pb_in`` delayed by two ``clk`` cycles, bit for
-bit. The two stages have no clock gate and no reset and ignore ``rst_n``, so
-the bus keeps running while the block is in reset. Bit i enters on the north
+``pb_out`` carries ``pb_in`` delayed by two ``clk`` cycles, bit for bit.
+The two stages have no clock gate and no reset, so the bus keeps running
+while the block is in reset. Bit i enters on the north
 edge and leaves on the south edge at the same x coordinate.
 
 AXI4-Lite slave
