@@ -284,7 +284,7 @@ After reset each slice clears its session SRAM (128 words) and its two bearer
 SRAMs (256 words each), links its 512 descriptor entries into the free list
 and empties its wheel. All of these run in parallel, and the bearer SRAMs set
 the length at 256 cycles of writes. The slice bench's init run measured 265
-cycles from the release of the slice's ``rst_n`` at commit c4b94ac, against
+cycles from the release of the slice's ``rst_n`` at commit 3c512a6, against
 the limit in the interface specification, section Reset. The slice then
 returns its 8 ingress credits and executes the configuration request that it
 has held.
