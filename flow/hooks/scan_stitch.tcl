@@ -166,6 +166,29 @@ foreach inst [$block getInsts] {
 }
 set total [llength $flops]
 
+# Port buffers next to their ports: placement pulled some toward the slice chains that the
+# ports reached before the stitch
+set moved 0
+for {set k 0} {$k < $chains} {incr k} {
+  foreach port [list "scan_in\[$k\]" "scan_out\[$k\]"] {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [stitch_centre [$bterm getBBox]] px py
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        $inst setLocation [expr {int($px)}] [expr {int($py)}]
+        $inst setPlacementStatus PLACED
+        incr moved
+      }
+    }
+  }
+}
+puts "Port buffers moved to their scan ports: $moved"
+
 # Ports: the net after each scan_in's buffers, what it already drives (at the top, slice chains),
 # and where each scan_out's buffers start
 set heads {}
@@ -202,8 +225,7 @@ set first {}
 set final {}
 for {set k 0} {$k < $chains} {incr k} {
   lappend first [stitch_take_nearest flops [lindex $starts $k]]
-  set out_hook [lindex $ends $k 0]
-  lappend final [stitch_take_nearest flops [stitch_centre [$out_hook getBBox]]]
+  lappend final [stitch_take_nearest flops [stitch_centre [[$block findBTerm "scan_out\[$k\]"] getBBox]]]
 }
 
 # Order the rest in columns 10 um wide, up one column and down the next
