@@ -3,7 +3,7 @@
 PNR_DIR := $(BUILD)/pnr
 PNR_OPENROAD_EXE ?= $(shell command -v openroad)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-PNR_THREADS := 8
+PNR_THREADS ?= 8
 
 # Inputs from synthesis and constraints
 SLICE_NETLIST ?= $(BUILD)/synth/ambr_slice/ambr_slice.v
