@@ -17,4 +17,33 @@ help:
 	@echo "make synth       synthesis of both levels"
 	@echo "make place       floorplan and placement of both levels"
 	@echo "make signoff     every level to GDS, then the sign-off command"
-	@echo "make test        what CI runs"
+	@echo "make test        what CI runs: benches, function sign-off and mutants, synthesis,"
+	@echo "                 equivalence, slice placement and views, early checks of both levels"
+
+# What CI runs, from committed files into an empty build folder.
+# Each sign-off run has a folder of its own under build/ci, since a run empties its folder.
+# The sign-off command compares the locked limits itself, where the lock is present.
+CI_DIR := $(BUILD)/ci
+CI_JOBS := 4
+SLICE_PLACED_DEF = $(call pnr_results,ambr_slice)/3_place.def
+TOP_SYNTH_NETLIST := $(BUILD)/synth/ambr_top/ambr_top.v
+
+.PHONY: test test-function test-implementation
+test: test-function test-implementation
+	@echo "test: pass"
+
+# Benches, then the function groups of sign-off at each level: lock, design, bench, coverage, mutants
+test-function: bench
+	signoff run signoff/ambr_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/ambr_slice_function
+	signoff run signoff/ambr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/ambr_top_function
+
+# Synthesis and its equivalence with the RTL, the slice placed on its floorplan and checked, the
+# slice's views from its clock tree, the top synthesized on them, and the early checks of both levels
+test-implementation:
+	$(MAKE) synth-slice
+	$(MAKE) eqcheck-slice
+	$(MAKE) place-slice
+	$(MAKE) abstract-slice
+	$(MAKE) synth-top
+	signoff run signoff/ambr_slice.toml --early $(SLICE_PLACED_DEF) -j $(CI_JOBS) --out $(CI_DIR)/ambr_slice_early
+	signoff run signoff/ambr_top.toml --early $(TOP_SYNTH_NETLIST) -j $(CI_JOBS) --out $(CI_DIR)/ambr_top_early
