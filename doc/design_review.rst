@@ -1,11 +1,10 @@
 Design review
 =============
 
-The plan of Liger-AMBR was reviewed before design work by reviewers who had
-no part in it and had only the requirements and the plan. They worked
-concrete cases through it and reported each fault with a case that fails.
-The plan was then fixed, and a second review of the fixed plan found six
-more cases. This table keeps every finding, the fix in the design, and the
+The plan of Liger-AMBR went through one design review before design work,
+by reading. It worked concrete cases through the plan and gave each fault a
+case that fails. The plan was then fixed. A second review of the fixed plan
+found six more cases. This table keeps every finding, the fix in the design, and the
 bench run or flow run that covers it.
 
 Severity is high when the fault loses or corrupts descriptors, stops the
