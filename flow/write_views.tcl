@@ -10,7 +10,13 @@ read_db $::env(VIEW_ODB)
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Extracted wires on a routed slice, estimated ones before routing
+if {$::env(VIEW_EXTRACT)} {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 puts "Writing $::env(VIEW_LIB)"
 write_timing_model -library_name $::env(VIEW_NAME) -cell_name ambr_slice $::env(VIEW_LIB)

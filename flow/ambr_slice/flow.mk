@@ -1,8 +1,10 @@
-# Slice stages: floorplan, placement, clock tree, routing and the views that the top reads
+# Slice stages: floorplan, placement, clock tree, routing, finish and the views that the top reads
 #
 # Inputs: the slice netlist and SDC named in flow/flow.mk. Outputs: build/pnr/ambr_slice/.
 
-.PHONY: floorplan-slice place-slice cts-slice route-slice abstract-slice
+.PHONY: floorplan-slice place-slice cts-slice route-slice finish-slice abstract-slice
+
+SLICE_RESULTS = $(call pnr_results,ambr_slice)
 
 # Slice
 floorplan-slice:
@@ -19,29 +21,67 @@ place-slice: floorplan-slice
 	$(call pnr_timing,ambr_slice,3_place,$(SLICE_MACRO_SLOW_LIBS))
 	$(call pnr_check,ambr_slice)
 
-cts-slice: place-slice
-	$(call pnr_flow,ambr_slice,$(SLICE_SDC)) do-cts
+# Each stage target runs its stage again from the database before it, and builds that
+# database only where it is missing, so a stage can be redone alone
+$(SLICE_RESULTS)/3_place.odb:
+	$(MAKE) --no-print-directory place-slice
 
-route-slice: cts-slice
+cts-slice: $(SLICE_RESULTS)/3_place.odb
+	$(call pnr_flow,ambr_slice,$(SLICE_SDC)) do-cts
+	$(call pnr_timing,ambr_slice,4_cts,$(SLICE_MACRO_SLOW_LIBS))
+
+$(SLICE_RESULTS)/4_cts.odb:
+	$(MAKE) --no-print-directory cts-slice
+
+route-slice: $(SLICE_RESULTS)/4_cts.odb
 	$(call pnr_flow,ambr_slice,$(SLICE_SDC)) do-route
 
+$(SLICE_RESULTS)/5_route.odb:
+	$(MAKE) --no-print-directory route-slice
+
+# Finish: the final report on extracted wires at each corner, the DEF, netlist and GDS, then
+# the views from the routed slice
+finish-slice: $(SLICE_RESULTS)/5_route.odb
+	$(call pnr_flow,ambr_slice,$(SLICE_SDC)) do-finish do-gds
+	$(call pnr_def_and_picture,ambr_slice,6_final,route)
+	$(MAKE) --no-print-directory abstract-slice SLICE_VIEW_SOURCE=6_final
+
+$(SLICE_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory finish-slice
+
 # Slice views for the top, from the slice behind its clock tree: placed alone, its clock pin
-# would carry every register's load
-SLICE_VIEW_SOURCE ?= 4_cts
+# would carry every register's load. The routed slice's views replace those of the tree once it
+# is finished. Each file is written under a temporary name and moved, so the top never reads a
+# half-written view.
+SLICE_VIEW_SOURCE ?= $(if $(wildcard $(SLICE_RESULTS)/6_final.odb),6_final,4_cts)
 SLICE_VIEW_DIR := $(dir $(SLICE_VIEW_LEF))
 PNR_FAST_LIBS := $(subst _SS_,_FF_,$(PNR_SLOW_LIBS))
-abstract-slice: $(SLICE_VIEW_LEF)
-$(call pnr_results,ambr_slice)/4_cts.odb: $(call pnr_results,ambr_slice)/3_place.odb
-	$(call pnr_flow,ambr_slice,$(SLICE_SDC)) do-cts
-$(SLICE_VIEW_LEF): $(call pnr_results,ambr_slice)/$(SLICE_VIEW_SOURCE).odb
-	mkdir -p $(SLICE_VIEW_DIR)
-	grep -v '^set_driving_cell' $(call pnr_results,ambr_slice)/$(SLICE_VIEW_SOURCE).sdc > $(SLICE_VIEW_DIR)views.sdc
-	VIEW_ODB=$< VIEW_SDC=$(SLICE_VIEW_DIR)views.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-		VIEW_LIBS="$(PNR_SLOW_LIBS) $(SLICE_MACRO_SLOW_LIBS)" VIEW_NAME=ambr_slice_slow \
-		VIEW_LIB=$(SLICE_VIEW_DIR)ambr_slice_slow.lib VIEW_LEF=$@ \
-		$(PNR_OPENROAD_EXE) -exit -no_init flow/write_views.tcl
-	VIEW_ODB=$< VIEW_SDC=$(SLICE_VIEW_DIR)views.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-		VIEW_LIBS="$(PNR_FAST_LIBS) $(SLICE_MACRO_SLOW_LIBS)" VIEW_NAME=ambr_slice_fast \
-		VIEW_LIB=$(SLICE_VIEW_DIR)ambr_slice_fast.lib \
-		$(PNR_OPENROAD_EXE) -exit -no_init flow/write_views.tcl
+PNR_TYPICAL_LIBS := $(subst _SS_,_TT_,$(PNR_SLOW_LIBS))
 
+# One corner's view in a session of its own: $(1) corner, $(2) cell Liberty, $(3) LEF too (yes or empty)
+define slice_view
+	VIEW_ODB=$(SLICE_RESULTS)/$(SLICE_VIEW_SOURCE).odb VIEW_SDC=$(SLICE_VIEW_DIR)views.sdc \
+		VIEW_EXTRACT=$(if $(filter 6_final,$(SLICE_VIEW_SOURCE)),1,0) PLATFORM_DIR=$(PLATFORM_DIR) \
+		VIEW_LIBS="$(2) $(SLICE_MACRO_SLOW_LIBS)" VIEW_NAME=ambr_slice_$(1) \
+		VIEW_LIB=$(SLICE_VIEW_DIR)ambr_slice_$(1).lib.part \
+		$(if $(3),VIEW_LEF=$(SLICE_VIEW_LEF).part) \
+		$(PNR_OPENROAD_EXE) -exit -no_init flow/write_views.tcl > $(SLICE_VIEW_DIR)view_$(1).log 2>&1 \
+		|| { tail -20 $(SLICE_VIEW_DIR)view_$(1).log; exit 1; }
+	mv $(SLICE_VIEW_DIR)ambr_slice_$(1).lib.part $(SLICE_VIEW_DIR)ambr_slice_$(1).lib
+	$(if $(3),mv $(SLICE_VIEW_LEF).part $(SLICE_VIEW_LEF))
+endef
+
+# The top's floorplan asks for the LEF; a missing one is written from the latest stage
+$(SLICE_VIEW_LEF):
+	$(MAKE) --no-print-directory abstract-slice
+
+abstract-slice: $(SLICE_RESULTS)/$(SLICE_VIEW_SOURCE).odb
+	mkdir -p $(SLICE_VIEW_DIR)
+	@echo "abstract-slice: views from $(SLICE_VIEW_SOURCE)"
+	grep -v '^set_driving_cell' $(SLICE_RESULTS)/$(SLICE_VIEW_SOURCE).sdc > $(SLICE_VIEW_DIR)views.sdc
+	$(call slice_view,slow,$(PNR_SLOW_LIBS),yes)
+	$(call slice_view,typical,$(PNR_TYPICAL_LIBS))
+	$(call slice_view,fast,$(PNR_FAST_LIBS))
+	$(if $(filter 6_final,$(SLICE_VIEW_SOURCE)),cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEW_DIR)ambr_slice.gds.part \
+		&& mv $(SLICE_VIEW_DIR)ambr_slice.gds.part $(SLICE_VIEW_DIR)ambr_slice.gds)
+	echo "$(SLICE_VIEW_SOURCE)" > $(SLICE_VIEW_DIR)source.txt
