@@ -35,9 +35,10 @@ descriptor rate             1 per cycle             900 M per second at 900 MHz
 slice rate                  1 enqueue and 1         requirements
                             dequeue per 4 cycles
 slice capacity, aggregate   2 per cycle             8 slices at 1 per 4 cycles each
-cells per slice             32,327                  trial synthesis, 32 wheel slots
-                                                    (24,000 planned)
-cells of the top's logic    13,388                  trial synthesis (15,000 planned)
+cells per slice             32,069                  synthesis at commit 9d801de, 32
+                                                    wheel slots (24,000 planned)
+cells of the top's logic    13,388                  synthesis at commit 9d801de
+                                                    (15,000 planned)
 =========================== ======================= ======================================
 
 A 400 Gb/s pipeline carries at most 595 M packets per second, with 64-byte
