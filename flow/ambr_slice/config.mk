@@ -47,3 +47,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
 # Flat timing read hold inside a block 4 to 6 ps worse than the block alone; 8 ps covers it
 export HOLD_SLACK_MARGIN = 8
 export TNS_END_PERCENT = 100
+
+# Finish
+# The regfiles have no layout in the kit, like the fakerams: the GDS merge leaves them empty
+export GDS_ALLOW_EMPTY = fake.*
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/final_corners.tcl
