@@ -1,4 +1,4 @@
-# Layout picture: PICTURE_LEFS and PICTURE_DEF in, PICTURE_PNG out (klayout -zz -r)
+# Layout picture: PICTURE_LEFS, PICTURE_DEF, optional PICTURE_WIRES (layers) and PICTURE_WIDTH (pixels) in, PICTURE_PNG out (klayout -zz -r)
 
 import os
 
@@ -27,7 +27,7 @@ view.load_layout(def_file, options, "", True)
 view.max_hier()
 view.zoom_fit()
 
-# Show cell outlines, macros, pins and M7 over a dark ground
+# Show cell outlines, macros, pins, M7 and the wires asked for over a dark ground
 view.clear_layers()
 layout = view.cellview(0).layout()
 styles = {
@@ -39,6 +39,11 @@ styles = {
     "M7.PIN": (0x40ffff, 0),
     "PLACEMENT_BLK": (0xa060ff, 1),
 }
+
+# Wires of a routed layout, when PICTURE_WIRES names their layers
+wire_colors = {"M2": 0x5070ff, "M3": 0x40b040, "M4": 0xd0d040, "M5": 0xe08030, "M6": 0xd050d0}
+for name in os.environ.get("PICTURE_WIRES", "").split():
+    styles[name] = (wire_colors.get(name, 0xc0c0c0), 1)
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     if info.name in styles:
@@ -55,4 +60,5 @@ view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.set_config("grid-visible", "false")
 print("Writing %s" % png)
-view.save_image(png, 900, int(900 * layout.top_cell().dbbox().height() / layout.top_cell().dbbox().width()))
+width = int(os.environ.get("PICTURE_WIDTH", "900"))
+view.save_image(png, width, int(width * layout.top_cell().dbbox().height() / layout.top_cell().dbbox().width()))

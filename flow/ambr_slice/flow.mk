@@ -39,11 +39,14 @@ route-slice: $(SLICE_RESULTS)/4_cts.odb
 $(SLICE_RESULTS)/5_route.odb:
 	$(MAKE) --no-print-directory route-slice
 
-# Finish: the final report on extracted wires at each corner, the DEF, netlist and GDS, then
-# the views from the routed slice
+# Finish: the final report on extracted wires at each corner, the DEF, netlist and GDS, a
+# picture with the wires, then the views from the routed slice
 finish-slice: $(SLICE_RESULTS)/5_route.odb
 	$(call pnr_flow,ambr_slice,$(SLICE_SDC)) do-finish do-gds
-	$(call pnr_def_and_picture,ambr_slice,6_final,route)
+	set -o pipefail; PICTURE_WIRES="M4 M5 M6" PICTURE_WIDTH=600 \
+		PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PNR_CELL_LEFS) $(SLICE_MACRO_LEFS)" \
+		PICTURE_DEF=$(SLICE_RESULTS)/6_final.def PICTURE_PNG=$(PNR_DIR)/ambr_slice/ambr_slice_route.png \
+		klayout -zz -r flow/picture.py 2>&1 | grep -v '^Warning'
 	$(MAKE) --no-print-directory abstract-slice SLICE_VIEW_SOURCE=6_final
 
 $(SLICE_RESULTS)/6_final.odb:
