@@ -71,6 +71,7 @@ module ambr_slice_tb;
   // reset state
   bit     reset_hold;
   bit     reset_seen;
+  int     reset_edges;
   bit     reset_applied;
   longint reset_release_cycle;
   bit     init_done;
@@ -160,6 +161,10 @@ module ambr_slice_tb;
   function automatic int session_of(logic [45:0] descriptor);
     return int'(descriptor[45:39]);
   endfunction
+
+  // rising edges with the reset asserted
+  always @(posedge clk)
+    reset_edges = (rst_n === 1'b0) ? reset_edges + 1 : 0;
 
   // pin driver: inputs change at the falling edge, outputs are read highest the next rising edge
   always begin
@@ -252,7 +257,8 @@ module ambr_slice_tb;
       return;
     if (!rst_n || reset_applied) begin
       reset_seen = 1;
-      if (reset_applied && (in_credit !== 1'b0 || out_valid !== 1'b0 || cfg_rsp_valid !== 1'b0 || cfg_rsp_rdata !== '0))
+      // The slice registers its reset, so its outputs settle on the second edge in reset.
+      if (reset_applied && reset_edges >= 2 && (in_credit !== 1'b0 || out_valid !== 1'b0 || cfg_rsp_valid !== 1'b0 || cfg_rsp_rdata !== '0))
         bench_fail($sformatf("outputs active in reset: in_credit %b out_valid %b cfg_rsp_valid %b cfg_rsp_rdata %h",
                              in_credit, out_valid, cfg_rsp_valid, cfg_rsp_rdata));
       return;
@@ -1550,6 +1556,7 @@ module ambr_slice_tb;
     run_complete = 0;
     reset_hold = 1;
     reset_seen = 0;
+    reset_edges = 0;
     reset_applied = 0;
     rst_n = 0;
     in_valid = 0;
