@@ -17,7 +17,8 @@ help:
 	@echo "make synth       synthesis of both levels"
 	@echo "make place       floorplan and placement of both levels"
 	@echo "make signoff     every level to GDS, then the sign-off command"
-	@echo "make test        what CI runs: benches, function sign-off and mutants, synthesis,"
+	@echo "make fourstate   the reset runs of both benches in four states"
+	@echo "make test        what CI runs: benches, four-state reset runs, function sign-off and mutants, synthesis,"
 	@echo "                 equivalence, slice placement and views, early checks of both levels"
 
 # What CI runs, from committed files into an empty build folder.
@@ -33,7 +34,7 @@ test: test-function test-implementation
 	@echo "test: pass"
 
 # Benches, then the function groups of sign-off at each level: lock, design, bench, coverage, mutants
-test-function: bench
+test-function: bench fourstate fourstate-broken
 	signoff run signoff/ambr_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/ambr_slice_function
 	signoff run signoff/ambr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/ambr_top_function
 
