@@ -90,3 +90,23 @@ eqcheck-slice: $(SYNTH_DIR)/ambr_slice/ambr_slice.v
 	    -e "s|@LIBS@|$$(printf "'%s', " $(EQ_LIBS) | sed 's/, $$//')|" \
 	    tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
+
+# Equivalence of the placed slice, scan chains stitched, with its RTL
+# Functional mode holds scan_en at 0; the chain ends leave both sides, since the RTL ties them low.
+EQ_PLACED_DIR := $(SYNTH_DIR)/ambr_slice/eqcheck_placed
+EQ_PLACED_ODB = $(call pnr_results,ambr_slice)/3_place.odb
+
+.PHONY: eqcheck-slice-placed
+eqcheck-slice-placed:
+	rm -rf $(EQ_PLACED_DIR)
+	mkdir -p $(EQ_PLACED_DIR)/in
+	$(GATESYN) ref --top ambr_slice $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	  -o $(EQ_PLACED_DIR)/in/ref.v --findings $(EQ_PLACED_DIR)/in/findings.txt $(SLICE_FILES) > $(EQ_PLACED_DIR)/ref.log 2>&1
+	NETLIST_ODB=$(EQ_PLACED_ODB) NETLIST_OUT=$(EQ_PLACED_DIR)/placed.v \
+	  $(PNR_OPENROAD_EXE) -exit -no_init tools/write_netlist.tcl > $(EQ_PLACED_DIR)/netlist.log 2>&1
+	python3 tools/drop_ports.py $(EQ_PLACED_DIR)/placed.v --top ambr_slice --port scan_out --out $(EQ_PLACED_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/ambr_slice/stages $(EQ_PLACED_DIR)/in/stages
+	{ sed -e 's|@TOP@|ambr_slice|' \
+	    -e "s|@LIBS@|$$(printf "'%s', " $(EQ_LIBS) | sed 's/, $$//')|" tools/eqcheck.yaml.in; \
+	  echo 'constants: {scan_en: 0}'; } > $(EQ_PLACED_DIR)/job.yaml
+	cd $$(realpath $(EQ_PLACED_DIR)) && $(EQCHECK) --config job.yaml
