@@ -38,12 +38,14 @@ test-function: bench fourstate fourstate-broken
 	signoff run signoff/ambr_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/ambr_slice_function
 	signoff run signoff/ambr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/ambr_top_function
 
-# Synthesis and its equivalence with the RTL, the slice placed on its floorplan and checked, the
+# Synthesis and its equivalence with the RTL, the slice placed on its floorplan and checked and its
+# placed netlist proved equal to the RTL, the
 # slice's views from its clock tree, the top synthesized on them, and the early checks of both levels
 test-implementation:
 	$(MAKE) synth-slice
 	$(MAKE) eqcheck-slice
 	$(MAKE) place-slice
+	$(MAKE) eqcheck-slice-placed
 	$(MAKE) abstract-slice
 	$(MAKE) synth-top
 	signoff run signoff/ambr_slice.toml --early $(SLICE_PLACED_DEF) -j $(CI_JOBS) --out $(CI_DIR)/ambr_slice_early
