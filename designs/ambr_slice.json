@@ -37,7 +37,8 @@
       "+test=drr",
       "+test=overhead",
       "+test=random",
-      "+test=wheel"
+      "+test=wheel",
+      "+test=dense"
     ]
   },
   "spec": "doc/specification.rst",
