@@ -11,6 +11,8 @@ module ambr_slice_tb;
   localparam int INIT_CYCLES_MAX = 300;
   localparam int QUIET_CYCLES = 40;
   localparam int CONFIG_TIMEOUT = 4000;
+  localparam int WHEEL_HORIZON = 31;
+  localparam int SENTINEL_BURST = 16000;
 
   // design ports
   logic        clk;
@@ -1441,6 +1443,95 @@ module ambr_slice_tb;
     wait_quiet();
     for (int k = 0; k < 16; k++)
       check_level(20 + 3 * k, "after release");
+    test_rotation();
+  endtask
+
+  // arm the sentinel: one packet waits at the horizon, then a high rate refills it before its slot
+  // A burst below the longest packet takes the level below 0 again at every arming.
+  task automatic arm_sentinel(int sentinel, output longint armed_tick);
+    configure_session(sentinel, 1, SENTINEL_BURST);
+    send(sentinel, 1, LENGTH_MAX);
+    send(sentinel, 1, 64);
+    wait_quiet();
+    armed_tick = tick_count;
+    configure_session(sentinel, 4095, SENTINEL_BURST);
+  endtask
+
+  task automatic check_sentinel(int sentinel, int expected_count, longint due_tick, string where);
+    if (released_count[sentinel] != expected_count)
+      bench_fail($sformatf("rotation %s: sentinel %0d released %0d descriptors, expected %0d (due at tick %0d, now %0d)",
+                           where, sentinel, released_count[sentinel], expected_count, due_tick, tick_count));
+  endtask
+
+  // the sentinel leaves the wheel at its slot and not before
+  task automatic sentinel_slot(int sentinel, longint armed_tick, int sentinel_count);
+    while (tick_count < armed_tick + WHEEL_HORIZON)
+      quiet_ticks(1);
+    check_sentinel(sentinel, sentinel_count + 1, armed_tick + WHEEL_HORIZON, "at its slot");
+    if (last_release_tick[sentinel] != armed_tick + WHEEL_HORIZON)
+      bench_fail($sformatf("rotation: sentinel released at tick %0d, due at %0d", last_release_tick[sentinel],
+                           armed_tick + WHEEL_HORIZON));
+  endtask
+
+  // Rotating priority: the lone due session is taken at every distance from the take pointer, and
+  // no session leaves its wheel slot early. A setter session moves the pointer to the target's
+  // distance. A sentinel waits at the horizon with a rate raised after its insertion, so a take
+  // that names the wrong session serves it early.
+  task automatic test_rotation();
+    localparam int TARGET = 5;
+    localparam int SENTINEL = TARGET + 16;
+    localparam int STEPS_PER_ARM = 13;
+    int setter;
+    int steps;
+    int sentinel_count;
+    int target_count;
+    int setter_count;
+    longint armed_tick;
+    longint step_tick;
+
+    $display("[%0d] wheel: rotating priority at every distance from the take pointer", cycle);
+    for (int s = 0; s < SESSIONS_PER_SLICE; s++)
+      if (s != SENTINEL)
+        configure_session(s, 4095, (s == TARGET) ? 200 : 0);
+    quiet_ticks(2);
+    arm_sentinel(SENTINEL, armed_tick);
+    quiet_ticks(3);
+    sentinel_count = released_count[SENTINEL];
+    steps = 0;
+    for (int distance = 0; distance < SESSIONS_PER_SLICE; distance++) begin
+      setter = (TARGET - distance - 1 + SESSIONS_PER_SLICE) % SESSIONS_PER_SLICE;
+      if (setter == TARGET || setter == SENTINEL)
+        continue;
+
+      // the setter falls due one tick ahead of the target
+      step_tick = tick_count;
+      target_count = released_count[TARGET];
+      setter_count = released_count[setter];
+      send(setter, 0, 4000);
+      send(setter, 0, 64);
+      send(TARGET, 0, 8000);
+      send(TARGET, 0, 64);
+      quiet_ticks(2);
+      if (released_count[setter] != setter_count + 2 || last_release_tick[setter] != step_tick + 1)
+        bench_fail($sformatf("rotation: setter %0d released %0d of 2, the last at tick %0d, due at %0d",
+                             setter, released_count[setter] - setter_count, last_release_tick[setter], step_tick + 1));
+      if (released_count[TARGET] != target_count + 2 || last_release_tick[TARGET] != step_tick + 2)
+        bench_fail($sformatf("rotation: target %0d at distance %0d released %0d of 2, the last at tick %0d, due at %0d",
+                             TARGET, distance, released_count[TARGET] - target_count, last_release_tick[TARGET],
+                             step_tick + 2));
+      check_sentinel(SENTINEL, sentinel_count, armed_tick + WHEEL_HORIZON, $sformatf("distance %0d", distance));
+      steps++;
+
+      // the sentinel's slot comes, then it waits again
+      if (steps % STEPS_PER_ARM == 0) begin
+        sentinel_slot(SENTINEL, armed_tick, sentinel_count);
+        arm_sentinel(SENTINEL, armed_tick);
+        quiet_ticks(3);
+        sentinel_count = released_count[SENTINEL];
+      end
+    end
+    sentinel_slot(SENTINEL, armed_tick, sentinel_count);
+    $display("[%0d] wheel: %0d distances checked", cycle, steps);
   endtask
 
   // dense traffic on every bearer, with software accesses between the scheduler's operations
