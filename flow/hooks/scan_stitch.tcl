@@ -129,6 +129,40 @@ proc stitch_repeaters {block k} {
   return $found
 }
 
+# A buffer between a chain's last flop and its scan_out port, where the port has none: the RTL
+# ties the port low, so the flow's port buffering passed it by. It takes the cell of the flow's
+# other output buffers and stands at the port. Returns the buffer's input pin.
+proc stitch_port_buffer {block bterm k} {
+  set master ""
+  foreach other [$block getBTerms] {
+    set net [$other getNet]
+    if {[$other getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set master [[$iterm getInst] getMaster]
+        break
+      }
+    }
+    if {$master ne ""} {
+      break
+    }
+  }
+  if {$master eq ""} {
+    error "scan_stitch: no output port buffer to copy for scan_out\[$k\]"
+  }
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$k"]
+  lassign [stitch_centre [$bterm getBBox]] px py
+  $buffer setLocation [expr {int($px)}] [expr {int($py)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "scan_out_port_$k"]
+  $bterm connect $net
+  [$buffer findITerm Y] connect $net
+  puts "  scan_out\[$k\]: [$master getName] added at its port"
+  return [$buffer findITerm A]
+}
+
 # Centre of a box, as {x y}
 proc stitch_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
@@ -311,6 +345,7 @@ for {set k 0} {$k < $chains} {incr k} {
 # Stitch each chain. Alone: port, flops, port. Where the port drove slice chains, half the flops
 # go ahead of them and half after, so that no port-to-port path crosses the die through a slice.
 # Port buffers stay at their ports: the chain starts after an input's and ends ahead of an output's.
+set added 0
 for {set k 0} {$k < $chains} {incr k} {
   set group [lindex $chain_group $k]
   lassign [lindex $heads $k] head loads
@@ -342,5 +377,14 @@ for {set k 0} {$k < $chains} {incr k} {
     set last [stitch_flops $block $tail $after]
     puts "  chain $k: [llength $ahead] flops, [llength $loads] slice pins, [llength $after] flops"
   }
+  if {$hook eq [$block findBTerm "scan_out\[$k\]"]} {
+    set hook [stitch_port_buffer $block $hook $k]
+    incr added
+  }
   $hook connect $last
+}
+
+# Supply pins of the added buffers
+if {$added > 0} {
+  global_connect
 }
