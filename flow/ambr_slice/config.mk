@@ -43,7 +43,7 @@ export SCAN_CHAINS = 4
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/ambr_slice/post_cts.tcl
 # Flat timing read hold inside a block 4 to 6 ps worse than the block alone; 8 ps covers it
 export HOLD_SLACK_MARGIN = 8
 export TNS_END_PERCENT = 100
