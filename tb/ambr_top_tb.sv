@@ -135,6 +135,16 @@ module ambr_top_tb;
   longint      fair_count [SLICES];
   longint      latency_max;
   int          latency_samples;
+  int          release_bearers [CONTEXTS][$];
+
+  // bearer configuration as written
+  int          quantum_written [CONTEXTS*BEARERS];
+  int          select_written [CONTEXTS*BEARERS];
+
+  // deficit round-robin order of one session
+  int          drr_lengths [BEARERS][$];
+  int          drr_quanta [BEARERS];
+  int          drr_order [$];
 
   // time base estimate
   int          tick_period;
@@ -412,6 +422,7 @@ module ambr_top_tb;
       in_flight_slice[slice]--;
       released_count++;
       released_slice[slice]++;
+      release_bearers[descriptor_context(out_data)].push_back(descriptor_bearer(out_data));
       if (cycle >= window_start && cycle < window_end)
         window_releases++;
       if (track_fairness)
@@ -663,7 +674,23 @@ module ambr_top_tb;
                   $sformatf("%s slice %0d free entries", where, n));
       read_expect(slice_address(n, WORD_STAT_ENQUEUED), 32'(accepted_slice[n]), 32'hFFFF_FFFF, RESPONSE_OKAY,
                   $sformatf("%s slice %0d descriptors taken", where, n));
+      check_statistics(n, where);
     end
+  endtask
+
+  // with every queue empty, each descriptor taken either passed or was queued and dequeued
+  task automatic check_statistics(int slice, string where);
+    logic [31:0] passed;
+    logic [31:0] queued;
+    logic [31:0] dequeued;
+    logic [1:0] response;
+
+    axi_read(slice_address(slice, WORD_STAT_PASSED), passed, response);
+    axi_read(slice_address(slice, WORD_STAT_QUEUED), queued, response);
+    axi_read(slice_address(slice, WORD_STAT_DEQUEUED), dequeued, response);
+    if (longint'(passed) + longint'(queued) != accepted_slice[slice] || dequeued != queued)
+      bench_fail($sformatf("%s: slice %0d counts %0d passed, %0d queued and %0d dequeued of %0d taken", where, slice,
+                           passed, queued, dequeued, accepted_slice[slice]));
   endtask
 
   task automatic finish_run();
@@ -1061,8 +1088,11 @@ module ambr_top_tb;
     if (ticks_now != ticks_before)
       bench_fail($sformatf("ticks ran with tick_enable 0: %0d to %0d", ticks_before, ticks_now));
     read_expect(ADDRESS_CONTROL, 32'd0, 32'hFFFF_FFFF, RESPONSE_OKAY, "CONTROL after disable");
+    read_expect(ADDRESS_TICK_PERIOD, 32'd4, 32'hFFFF_FFFF, RESPONSE_OKAY, "TICK_PERIOD after a CONTROL write");
     write_expect(ADDRESS_CONTROL, 32'd1, 4'hF, RESPONSE_OKAY, "tick enable");
+    read_expect(ADDRESS_TICK_PERIOD, 32'd4, 32'hFFFF_FFFF, RESPONSE_OKAY, "TICK_PERIOD after a CONTROL write");
     set_tick_period(900);
+    read_expect(ADDRESS_CONTROL, 32'd1, 32'hFFFF_FFFF, RESPONSE_OKAY, "CONTROL after a TICK_PERIOD write");
 
     $display("[%0d] axi: rate-zero bit and its clear", cycle);
     send(context_of(5, 3), 0, 100);
@@ -1113,6 +1143,172 @@ module ambr_top_tb;
     end
     wait_sent();
     ready_mode = 0;
+  endtask
+
+  // bearer configuration through a slice window
+  task automatic configure_bearer(int context_number, int bearer, int quantum, int select);
+    int index;
+
+    index = context_number*BEARERS + bearer;
+    quantum_written[index] = quantum;
+    select_written[index] = select;
+    write_expect(slice_address(slice_of_context(context_number), WORD_BEARER_CONFIG + 4 * (context_number >> 3) + bearer),
+                 {14'd0, select[1:0], quantum[15:0]}, 4'hF, RESPONSE_OKAY, "bearer configuration");
+  endtask
+
+  // quantum and select as written; the queued count too when no release is in flight
+  task automatic check_bearer(int context_number, int bearer, bit count_settled, string where);
+    logic [31:0] data;
+    logic [1:0] response;
+    int index;
+
+    index = context_number*BEARERS + bearer;
+    axi_read(slice_address(slice_of_context(context_number), WORD_BEARER_CONFIG + 4 * (context_number >> 3) + bearer),
+             data, response);
+    if (response !== RESPONSE_OKAY || data[15:0] != quantum_written[index][15:0] || data[17:16] != select_written[index][1:0])
+      bench_fail($sformatf("%s: context %0d bearer %0d quantum %0d select %0d (response %0d), written %0d and %0d", where,
+                           context_number, bearer, data[15:0], data[17:16], response, quantum_written[index],
+                           select_written[index]));
+    if (count_settled && data[27:18] != 10'd0)
+      bench_fail($sformatf("%s: context %0d bearer %0d holds %0d descriptors after the drain", where, context_number,
+                           bearer, data[27:18]));
+  endtask
+
+  // Deficit round-robin as the specification states it, for one session whose
+  // queues are filled before its first service
+  task automatic expected_drr_order(int start);
+    int current;
+    int bearer;
+    int deficit [BEARERS];
+    int quantum;
+    int remaining;
+
+    drr_order.delete();
+    remaining = 0;
+    for (int b = 0; b < BEARERS; b++) begin
+      deficit[b] = 0;
+      remaining += drr_lengths[b].size();
+    end
+    current = start;
+    while (remaining > 0) begin
+      bearer = current;
+      while (drr_lengths[bearer].size() == 0)
+        bearer = (bearer + 1) % BEARERS;
+      quantum = (drr_quanta[bearer] > QUANTUM_FLOOR) ? drr_quanta[bearer] : QUANTUM_FLOOR;
+      deficit[bearer] += quantum;
+      while (drr_lengths[bearer].size() > 0 && drr_lengths[bearer][0] <= deficit[bearer]) begin
+        deficit[bearer] -= drr_lengths[bearer].pop_front();
+        drr_order.push_back(bearer);
+        remaining--;
+      end
+      if (drr_lengths[bearer].size() == 0)
+        deficit[bearer] = 0;
+      current = (bearer + 1) % BEARERS;
+    end
+  endtask
+
+  task automatic check_drr_order(int context_number, int expected [$], string where);
+    int shown;
+
+    shown = 0;
+    if (release_bearers[context_number].size() != expected.size())
+      bench_fail($sformatf("%s: context %0d released %0d descriptors, expected %0d", where, context_number,
+                           release_bearers[context_number].size(), expected.size()));
+    foreach (expected[i]) begin
+      if (i < release_bearers[context_number].size() && release_bearers[context_number][i] != expected[i] && shown < 3) begin
+        bench_fail($sformatf("%s: context %0d release %0d from bearer %0d, expected bearer %0d", where, context_number, i,
+                             release_bearers[context_number][i], expected[i]));
+        shown++;
+      end
+    end
+  endtask
+
+  // Every slice at once: four sessions per slice whose release order is known are served together while
+  // bursts to one slice at a time keep its bearer banks busy, with bearer reads and writes between.
+  task automatic test_dense();
+    localparam int ORDERED = 4;
+    localparam int BACKGROUND = 12;
+    int ordered_order [ORDERED][$];
+    int context_number;
+    int slice;
+    int bearer;
+    int length;
+    int burst_left;
+
+    $display("[%0d] dense: four sessions per slice with a known release order, bursts to one slice at a time", cycle);
+    set_tick_period(24);
+
+    // Up to about 100 descriptors wait in the egress buffers and merges at one per cycle, so a release
+    // leaves out_data up to 5 ticks of 24 cycles after its charge.
+    model.conformance_extra_ticks = 6;
+    for (int k = 0; k < ORDERED; k++) begin
+      for (int b = 0; b < BEARERS; b++) begin
+        drr_lengths[b].delete();
+        drr_quanta[b] = (k * 4 + b) * 9000 % 50000;
+        for (int i = 0; i < 6; i++)
+          drr_lengths[b].push_back(500 + 900 * b + 1700 * i + 300 * k);
+      end
+      expected_drr_order(0);
+      ordered_order[k] = drr_order;
+    end
+
+    // ordered sessions: one packet passes, the rest wait at the horizon with rate 0
+    for (int n = 0; n < SLICES; n++) begin
+      for (int k = 0; k < ORDERED; k++) begin
+        context_number = context_of(n, 100 + k);
+        for (int b = 0; b < BEARERS; b++)
+          configure_bearer(context_number, b, (k * 4 + b) * 9000 % 50000, (b + k + n) & 3);
+        send(context_number, 0, 64);
+        for (int b = 0; b < BEARERS; b++)
+          for (int i = 0; i < 6; i++)
+            send(context_number, b, 500 + 900 * b + 1700 * i + 300 * k);
+      end
+    end
+    for (int n = 0; n < SLICES; n++)
+      for (int s = 0; s < BACKGROUND; s++)
+        configure_context(context_of(n, s), 30 + 20 * s, 2000);
+    wait_sent();
+    wait_cycles(100);
+    for (int n = 0; n < SLICES; n++)
+      for (int k = 0; k < ORDERED; k++) begin
+        context_number = context_of(n, 100 + k);
+        release_bearers[context_number].delete();
+        configure_context(context_number, 3000, 8000);
+      end
+
+    // bursts of 8 to 24 descriptors to one slice, each bank in turn
+    burst_left = 0;
+    slice = 0;
+    for (int i = 0; i < 2400; i++) begin
+      if (burst_left == 0) begin
+        slice = $urandom_range(SLICES - 1, 0);
+        burst_left = $urandom_range(24, 8);
+      end
+      burst_left--;
+      context_number = context_of(slice, $urandom_range(BACKGROUND - 1, 0));
+      bearer = ((context_number >> 3) & 1) ^ ((i / 300) & 1) ^ (2 * $urandom_range(1, 0));
+      length = $urandom_range(700, 60);
+      send(context_number, bearer, length);
+      if (i % 60 == 30)
+        check_bearer(context_of($urandom_range(SLICES - 1, 0), 100 + $urandom_range(ORDERED - 1, 0)),
+                     $urandom_range(BEARERS - 1, 0), 0, "dense: read under traffic");
+      if (i % 150 == 75) begin
+        context_number = context_of($urandom_range(SLICES - 1, 0), $urandom_range(BACKGROUND - 1, 0));
+        bearer = $urandom_range(BEARERS - 1, 0);
+        configure_bearer(context_number, bearer, $urandom_range(65535, 0), $urandom_range(3, 0));
+        check_bearer(context_number, bearer, 0, "dense: read after write");
+      end
+      if (send_queue.size() > 24)
+        wait (send_queue.size() < 12);
+    end
+    drain(20000, "dense");
+    for (int n = 0; n < SLICES; n++)
+      for (int k = 0; k < ORDERED; k++) begin
+        context_number = context_of(n, 100 + k);
+        check_drr_order(context_number, ordered_order[k], "dense: release order with busy banks");
+        for (int b = 0; b < BEARERS; b++)
+          check_bearer(context_number, b, 1, "dense: after the drain");
+      end
   endtask
 
   // test selection
@@ -1191,6 +1387,10 @@ module ambr_top_tb;
     read_response = '0;
     read_data = '0;
     response_delay = 0;
+    for (int i = 0; i < CONTEXTS*BEARERS; i++) begin
+      quantum_written[i] = 0;
+      select_written[i] = 0;
+    end
     for (int n = 0; n < SLICES; n++) begin
       in_flight_slice[n] = 0;
       accepted_slice[n] = 0;
@@ -1211,6 +1411,7 @@ module ambr_top_tb;
       "axi": test_axi();
       "shaping": test_shaping();
       "backpressure": test_backpressure();
+      "dense": test_dense();
       default: bench_fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
