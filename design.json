@@ -50,7 +50,8 @@
       "+test=hol",
       "+test=axi",
       "+test=shaping",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=dense"
     ]
   },
   "spec": "doc/specification.rst",
