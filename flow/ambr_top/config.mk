@@ -24,7 +24,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOORPLAN)/macros.tcl
 # The slices stand where macros.tcl puts them, and the tap step cuts the rows around them
 export MACRO_PLACE_HALO = 0 0
 export IO_CONSTRAINTS = $(TOP_FLOORPLAN)/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/ambr_top/post_floorplan.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/hooks/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/ambr_top/pdn.tcl
 
@@ -32,16 +32,25 @@ export PDN_TCL = $(FLOW_DIR)/ambr_top/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(FLOW_DIR)/ambr_top/fastroute.tcl
 
 # Placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ambr_top/post_global_place.tcl
 export SCAN_CHAINS = 16
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/place_checks.tcl
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
-# Flat timing read hold inside a block 4 to 6 ps worse than the block alone; 8 ps covers it
-export HOLD_SLACK_MARGIN = 8
+export POST_CTS_TCL = $(FLOW_DIR)/ambr_top/post_cts.tcl
+# Repair reads hold on estimated wires; after routing, the extracted wires read it up to 12 ps worse
+# at SS on the spine's clk-to-axi_clk and pass-through paths (runs/route_top_1.rst), so the top keeps 20 ps
+export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
+
+# Finish: M8 and M9 resistance for the drop analysis, the final slack by corner, and the slices'
+# layout merged into the GDS; the SRAM abstracts inside the slice have no layout in the kit
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/ambr_top/pre_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/final_corners.tcl
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/ambr_slice.gds
+export GDS_ALLOW_EMPTY = fake.*

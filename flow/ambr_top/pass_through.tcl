@@ -67,12 +67,15 @@ proc pass_path {block bit} {
 }
 
 # Drop the buffers that placement put on the paths, all but the port buffers: each bit is one straight
-# wire over a slice on each side of the spine, and buffers can only stand in the spine, where they add delay
+# wire over a slice on each side of the spine, and buffers can only stand in the spine, where they add delay.
+# A port buffer reads the input port's net or drives the output port's net.
 set buffers {}
 set bits 0
 while {[$block findBTerm "pb_in\[$bits\]"] ne "NULL"} {
-  foreach inst [pass_path $block $bits] {
-    if {[get_property [get_cells [$inst getName]] is_buffer] && ![regexp {^(input|output)\d+$} [$inst getName]]} {
+  set path [pass_path $block $bits]
+  set ports [list [lindex $path 0] [lindex $path end]]
+  foreach inst $path {
+    if {[get_property [get_cells [$inst getName]] is_buffer] && $inst ni $ports} {
       lappend buffers [$inst getName]
     }
   }
@@ -83,27 +86,51 @@ if {[llength $buffers] > 0} {
   remove_buffers {*}$buffers
 }
 
-# Stack the cells from the north edge of the spine to its south edge, in path order;
-# neighbouring bits take turns of three rows, so their flops overlap less
+# Give every port of the bus a buffer of its own in the spine, where there is none: the port's wire
+# over the slice then ends at the buffer, and hold repair can pad between the buffer and the flop.
+# The cell is the one that the flow's port buffering uses (the platform's MIN_BUF_CELL_AND_PORTS).
+set port_buffer BUFx2_ASAP7_75t_L
+set added 0
+for {set bit 0} {$bit < $bits} {incr bit} {
+  set path [pass_path $block $bit]
+  foreach port [list "pb_in\[$bit\]" "pb_out\[$bit\]"] inst [list [lindex $path 0] [lindex $path end]] {
+    if {![get_property [get_cells [$inst getName]] is_buffer]} {
+      insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $port_buffer \
+        -buffer_name pass_port_buffer -net_name pass_port
+      incr added
+    }
+  }
+}
+puts "Pass-through: $added port buffers added"
+
+# Stack the cells at the bit's x in the spine's pass-through bands, clear of the column anchors: the
+# first stage and the cells ahead of it in the north band, the rest in the south band. Neighbouring
+# bits take turns of three rows, so their flops overlap less.
+set band $::env(TOP_PASS_ROWS)
 set moved 0
 for {set bit 0} {$bit < $bits} {incr bit} {
   set in [$block findBTerm "pb_in\[$bit\]"]
   set x [expr {([[$in getBBox] xMin] + [[$in getBBox] xMax]) / 2}]
   set path [pass_path $block $bit]
-  set count [llength $path]
-  set index 0
-  foreach inst $path {
-    set fraction [expr {$count > 1 ? double($index) / ($count - 1) : 0.5}]
-    set y [expr {$top - round($fraction * ($top - $bottom) / $row) * $row}]
-    set y [expr {$y + ($fraction < 0.5 ? -1 : 1) * ($bit % 3) * $row}]
-    set width [[$inst getMaster] getWidth]
-    $inst setLocation [expr {$x - $width / 2}] $y
-    $inst setPlacementStatus PLACED
-    incr index
-    incr moved
+  set split [lsearch -regexp [lmap inst $path {[$inst getMaster] getName}] {^SDF}]
+  if {$split < 0} {
+    error "pass_through: bit $bit has no flop"
+  }
+  set north [lrange $path 0 $split]
+  set south [lreverse [lrange $path [expr {$split + 1}] end]]
+  foreach cells [list $north $south] side {-1 1} start [list $top $bottom] {
+    set index 0
+    foreach inst $cells {
+      set y [expr {$start + $side * (($index + $bit % 3) % $band) * $row}]
+      set width [[$inst getMaster] getWidth]
+      $inst setLocation [expr {$x - $width / 2}] $y
+      $inst setPlacementStatus PLACED
+      incr index
+      incr moved
+    }
   }
 }
-puts "Pass-through: $moved cells of $bits bits stacked at their pins' x in the spine"
+puts "Pass-through: $moved cells of $bits bits stacked at their pins' x in the spine's $band-row bands"
 
 # Keep repairs off the wires over the slices: a buffer there has no row and ends far away
 set wires {}
