@@ -18,6 +18,7 @@ help:
 	@echo "make place       floorplan and placement of both levels"
 	@echo "make signoff     every level to GDS, then the sign-off command"
 	@echo "make fourstate   the reset runs of both benches in four states"
+	@echo "make handoff     the hand-off views of both levels into build/handoff"
 	@echo "make test        what CI runs: benches, four-state reset runs, function sign-off and mutants, synthesis,"
 	@echo "                 equivalence, slice placement and views, early checks of both levels"
 
@@ -50,3 +51,43 @@ test-implementation:
 	$(MAKE) synth-top
 	signoff run signoff/ambr_slice.toml --early $(SLICE_PLACED_DEF) -j $(CI_JOBS) --out $(CI_DIR)/ambr_slice_early
 	signoff run signoff/ambr_top.toml --early $(TOP_SYNTH_NETLIST) -j $(CI_JOBS) --out $(CI_DIR)/ambr_top_early
+
+# Every level from synthesis to GDS, the slice first since the top reads its views, then the
+# sign-off command at each level and the project's own measurements.
+# Each step is a make of its own, so that it reads the files that the step before wrote.
+SIGNOFF_JOBS := 8
+.PHONY: signoff layout
+layout:
+	$(MAKE) synth-slice
+	$(MAKE) place-slice
+	$(MAKE) cts-slice
+	$(MAKE) route-slice
+	$(MAKE) finish-slice
+	$(MAKE) synth-top
+	$(MAKE) place-top
+	$(MAKE) cts-top
+	$(MAKE) route-top
+	$(MAKE) finish-top
+
+signoff: layout
+	signoff run signoff/ambr_slice.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/ambr_top.toml -j $(SIGNOFF_JOBS) --record
+	$(MAKE) fourstate
+	$(MAKE) measure
+
+# Hand-off views of each level: GDS, LEF, Liberty at three corners, netlist, SPEF by corner, SDC by mode
+HANDOFF_DIR := $(BUILD)/handoff
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/ambr_slice $(HANDOFF_DIR)/ambr_top
+	cp $(call pnr_results,ambr_slice)/6_final.gds $(call pnr_results,ambr_slice)/6_final.v $(HANDOFF_DIR)/ambr_slice/
+	cp $(SLICE_VIEW_DIR)ambr_slice.lef $(SLICE_VIEW_DIR)ambr_slice_slow.lib $(SLICE_VIEW_DIR)ambr_slice_typical.lib \
+		$(SLICE_VIEW_DIR)ambr_slice_fast.lib $(HANDOFF_DIR)/ambr_slice/
+	cp $(call pnr_results,ambr_top)/6_final.gds $(call pnr_results,ambr_top)/6_final.v $(HANDOFF_DIR)/ambr_top/
+	cp $(BUILD)/signoff/ambr_slice/parasitics/*.spef $(HANDOFF_DIR)/ambr_slice/
+	cp $(BUILD)/signoff/ambr_top/parasitics/*.spef $(HANDOFF_DIR)/ambr_top/
+	cp constraints/ambr_slice.*.sdc $(HANDOFF_DIR)/ambr_slice/
+	cp constraints/ambr_top.*.sdc $(HANDOFF_DIR)/ambr_top/
+	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
+	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/MANIFEST.sha256) files in $(HANDOFF_DIR)"
