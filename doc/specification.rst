@@ -184,6 +184,17 @@ rate and burst written to the session since reset. The tick of a release is
 the tick count when the descriptor leaves ``out_data``. The added tick covers
 a descriptor that was charged in the tick before it left.
 
+The model also checks that every dequeued packet was charged at a level that
+is not negative. A slice releases the descriptors of a session in the order
+of their charges, because every charged descriptor enters the one egress FIFO
+at the write stage, and the top keeps the order of each slice. The model
+charges a passing descriptor when it is accepted, which can be before the
+slice charges it. A passing descriptor of the session that has been accepted
+and not yet released was therefore charged after the dequeue, and the model
+adds its length back. The check fails when that level, refilled to the tick
+of the release, is below minus the session's rate. The rate allows for a
+tick between the charge and the release.
+
 The model also checks the scheduler's shares. Each dequeued packet counts
 as its length divided by its bearer's effective quantum. Between two bearers
 a and b of a session that are both backlogged, the count of a may exceed the

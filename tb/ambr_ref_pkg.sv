@@ -153,6 +153,7 @@ package ambr_ref_pkg;
     int queued_count [CONTEXTS*BEARERS];
     int unsure_count [CONTEXTS];
     longint queued_bytes [CONTEXTS];
+    longint passed_bytes [CONTEXTS];
     int quantum [CONTEXTS*BEARERS];
 
     // descriptors in flight
@@ -198,6 +199,7 @@ package ambr_ref_pkg;
         config_tick[s] = 0;
         unsure_count[s] = 0;
         queued_bytes[s] = 0;
+        passed_bytes[s] = 0;
         history_tick[s].delete();
         history_bytes[s].delete();
       end
@@ -348,6 +350,7 @@ package ambr_ref_pkg;
         KIND_PASS: begin
           bucket_operation(session, tick);
           level[session] -= entry.length;
+          passed_bytes[session] += entry.length;
           passed_total++;
         end
         KIND_QUEUE: begin
@@ -472,7 +475,10 @@ package ambr_ref_pkg;
           queued_count[index]--;
           queued_bytes[entry.session] -= entry.length;
           dequeued_total++;
+          // Add back passes not yet seen: a slice releases a session's descriptors in the order of
+          // their charges, so those were charged after this dequeue, though charged here at acceptance.
           level_range(entry.session, tick, low, highest);
+          highest += passed_bytes[entry.session];
           if (check_scheduler && !inexact[entry.session] && highest < -longint'(rate[entry.session]))
             fail($sformatf("cycle %0d: session %0d dequeued handle %0d at level %0d (negative)", cycle, entry.session, handle, highest));
           if (check_scheduler)
@@ -486,6 +492,7 @@ package ambr_ref_pkg;
           level[entry.session] -= entry.length;
         end
         default: begin
+          passed_bytes[entry.session] -= entry.length;
         end
       endcase
 
