@@ -97,3 +97,15 @@ foreach clock {clk axi_clk} {
   puts [format "Clock balance: %s registers from %+.1f to %+.1f ps about the mean %.1f ps (window %.1f ps)" \
     $clock [expr {$low - $mean}] [expr {$high - $mean}] $mean $window]
 }
+
+# The sharpest and the slowest clock edge at a register, at SS
+set worst 0.0
+set where ""
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max_rise]
+  if {$slew > $worst} {
+    set worst $slew
+    set where [get_full_name $pin]
+  }
+}
+puts [format "Clock balance: largest clock slew at a register %.1f ps at SS, at %s" $worst $where]

@@ -41,12 +41,17 @@ export SCAN_CHAINS = 16
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/place_checks.tcl
 
 # Clock tree and repair
+# A leaf of 19 east-strip flops spread over 64 um of the 6 um strip reached 95 ps of clock slew at SS,
+# against sign-off's 60 ps at TT: leaf clusters span at most 30 um
+export CTS_CLUSTER_DIAMETER = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/ambr_top/post_cts.tcl
-# Repair reads hold on estimated wires; after routing, the extracted wires read it up to 12 ps worse
-# at SS on the spine's clk-to-axi_clk and pass-through paths (runs/route_top_1.rst), so the top keeps 20 ps
-export HOLD_SLACK_MARGIN = 20
+# Flat timing read hold inside a block 4 to 6 ps worse than the block alone; 8 ps covers it
+export HOLD_SLACK_MARGIN = 8
 export TNS_END_PERCENT = 100
+
+# Routing: timing repaired once more on extracted wires
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/ambr_top/post_detail_route.tcl
 
 # Finish: M8 and M9 resistance for the drop analysis, the final slack by corner, and the slices'
 # layout merged into the GDS; the SRAM abstracts inside the slice have no layout in the kit

@@ -8,6 +8,11 @@ read_sdc $::env(PNR_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Even out the tree's slew: sign-off holds register clock pins to 60 ps at TT, and the tree as built
+# left 72.6 ps at SS and 60.5 ps at TT on 8 east-strip flops (runs/route_top_1.rst)
+repair_clock_tree -max_slew 55
+estimate_parasitics -placement
+
 source $::env(FLOW_DIR)/ambr_top/clock_balance.tcl
 
 # The SDC again, since its budgets count from means that the balance moved
