@@ -35,12 +35,13 @@ fourstate-top: $(BENCH_GATE)
 	$(call fourstate_run,$(FOURSTATE_DIR)/top.f,ambr_top_tb,reset,$(FOURSTATE_DIR)/top_reset.log)
 	$(call fourstate_run,$(FOURSTATE_DIR)/top.f,ambr_top_tb,latency,$(FOURSTATE_DIR)/top_latency.log)
 
-# The check on a broken copy: the egress skid's valid loses its reset, so out_valid starts unknown.
+# The check on a broken copy: the skids' entry count loses its reset, so in_ready and out_valid
+# turn unknown once the reset stretch ends.
 # This target passes only when the four-state run fails.
 FOURSTATE_BROKEN := $(FOURSTATE_DIR)/broken
 fourstate-broken: $(BENCH_GATE)
 	@mkdir -p $(FOURSTATE_BROKEN)
-	sed '/if (!rst_n) begin/,/end else begin/{/valid_q <= 1.b0;/d}' rtl/top/ambr_skid.sv > $(FOURSTATE_BROKEN)/ambr_skid.sv
+	sed '/if (!rst_n) begin/,/end else begin/{/count_q <= .0;/d}' rtl/top/ambr_skid.sv > $(FOURSTATE_BROKEN)/ambr_skid.sv
 	@! cmp -s rtl/top/ambr_skid.sv $(FOURSTATE_BROKEN)/ambr_skid.sv
 	$(call fourstate_list,design.json,$(FOURSTATE_BROKEN)/top.f)
 	sed -i 's|^rtl/top/ambr_skid.sv$$|$(FOURSTATE_BROKEN)/ambr_skid.sv|' $(FOURSTATE_BROKEN)/top.f
