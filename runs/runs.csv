@@ -2,3 +2,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 place_slice_1,placement,52.8,0,-10.9,0.0999,,8223
 route_slice_1,finish,25.1,0,8.4,0,0,8381
 place_top_1,placement,13.9,0,18.5,0.0971,,125820
+route_slice_2a,finish,37.9,0,8.2,0,0,8405
+signoff_slice_1,signoff,48.0,0,2.1,0,0,8353
+route_slice_2c,finish,38.8,0,8.9,0,0,8425
+signoff_slice_2,signoff,49.7,0,8.6,0,0,8372
