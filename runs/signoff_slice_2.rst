@@ -41,7 +41,7 @@ clock slew at the registers    27.9 ps        28.3 ps
 cell area                      5,463.6 um2    5,483.1 um2
 utilization                    56.6%          56.8%
 wire length                    225,709 um     226,822 um
-router and DRC markers         0 and 0       0 and 0
+router and DRC markers         0 and 0        0 and 0
 static IR drop                 0.58%          0.58%
 power                          62.9 mW        62.9 mW
 ============================== ============== ==============
