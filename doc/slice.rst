@@ -455,3 +455,60 @@ working-set session words 4                     the entry's session word is writ
 working-set bearer words  4                     the entry's bearer word is written
 statistics counters       1                     any counter counts
 ========================= ===================== ========================================
+
+Layout
+------
+
+The slice is a hard block of 106.272 x 144.72 um. The floorplan document
+derives its outline, macro places, pins and grid. You build it in stages, each
+from the database of the stage before:
+
+=================== =================================================== ==========
+Target              Stage                                               Time
+=================== =================================================== ==========
+``place-slice``     floorplan, placement, scan stitch, floorplan check  33 s
+``cts-slice``       clock tree, repair of setup and of hold in both     19 s
+                    modes
+``route-slice``     global and detailed route                           35 s
+``finish-slice``    final report, GDS, picture and the top's views      68 s
+=================== =================================================== ==========
+
+The times are wall-clock at 8 threads (record Slice clock tree, route and
+finish 2). A stage target builds the database before it only where that is
+missing, so you can redo one stage alone. ``make abstract-slice`` writes the
+views from the latest stage: ``6_final`` once the slice is finished, else
+``4_cts``. The top reads them in ``build/pnr/ambr_slice/views/``: the LEF,
+one Liberty view for each of the slow, typical and fast corners, each
+written in a session of its own, and the GDS.
+
+.. image:: images/slice_route.png
+   :alt: The routed slice: SRAMs in red on the west edge and in the
+         south-east corner, M4 to M6 wires over the logic
+   :width: 300
+
+The picture shows the routed slice of run Slice sign-off 2 with its M4 to M6
+wires. The session SRAM and the two bearer SRAMs stand on the west edge, the
+four descriptor register files in the south-east corner, and the pins on the
+south edge, which faces the spine.
+
+Results of run Slice sign-off 2 (commit f5dff51), which passed every layout
+and timing check:
+
+============================== ====================================================
+Figure                         Value
+============================== ====================================================
+worst setup slack              +49.7 ps, functional mode at SS
+worst hold slack               +9.0 ps functional at FF, +8.6 ps shift at FF
+clock latency at SS            211.1 ps mean, 20.3 ps skew
+port registers                 within 11.3 ps of the mean arrival
+placed cells                   35,349, 5,483.1 um2, SLVT 0%
+utilization                    53.9% at the start, 56.8% finished
+wire length                    226,822 um on M2 to M6, none on M7
+router and DRC markers         0
+static IR drop                 0.58% (4.0 mV)
+power                          62.9 mW, 55.6 mW of it in the SRAMs (an estimate)
+============================== ====================================================
+
+The SRAMs have a typical timing view only, so the slack at their pins is an
+estimate. The worst hold slack at their inputs is +80.3 ps at SS and +14.7 ps
+at FF, beyond their 50 ps hold time.
