@@ -125,8 +125,93 @@ LEF leaves M7 free, to the spine and on over a south-row slice. Global
 placement pulls the output side of each bit toward its south pin, over the
 slice, and the buffers that it adds there can only stand in the spine.
 ``flow/ambr_top/pass_through.tcl`` therefore takes the buffers off each bit's
-path after global placement and stacks its cells at the bit's x, from the
-spine's north rows (first stage) to its south rows (second stage).
+path after global placement, keeps or adds one port buffer at each end, and
+stacks the cells at the bit's x: the input buffer and the first stage in the
+5 rows at the north edge of the spine, the second stage and the output
+buffer in the 5 rows at its south edge. One stage of the 144 bits of a
+column takes about 2.2 rows (a buffer and a flop, 1.62 um, every 0.75 um).
+
+The spine's other 30 rows hold the logic that serves the columns. Global
+placement spreads that logic along the spine unless it is held, because the
+egress merge of every column also reaches the east strip and the answer
+registers reach the west strip. ``floorplan/top_floorplan.py`` therefore
+writes ``placement.tcl``, which the flow runs after the floorplan:
+
+========================= ================================================ ============================
+Guide                     Cells                                            Place
+========================= ================================================ ============================
+anchor ``egress<c>``      column ``c``'s column register (data, valid,     over the x range of the
+                          backlog, 49 flops)                               slices' ``out_data`` pins
+anchor ``answer<c>``      column ``c``'s configuration answer register     over the slices'
+                          (33 flops)                                       ``cfg_rsp_*`` pins
+anchor ``time<c>``        the tick and reset stages of slices ``c`` and    at the ``tick`` pin
+                          ``c + 4`` (4 flops)
+fence ``east``            the east merge, each column's east buffer and    east strip, 100 um either
+                          the output skid (2,002 cells)                    side of the spine's middle
+========================= ================================================ ============================
+
+An anchored flop is FIRM through global placement, in every other row from
+row 6 to row 33 of the spine and at least 1.512 um from the next, so the
+merge logic gathers round it. ``post_global_place.tcl`` releases the anchors
+and lifts the fence before repair and legalization. The placer takes every
+fence as exclusive: the cells outside it lose its area, and clock and repair
+buffers join no fence. Kept through the tree, the east fence left leaves of
+19 to 25 east-strip flops on 47 um of wire at 80 ps of clock slew. Fences
+over the spine itself would leave the pass-through stages and every repeater
+the 10 band rows alone.
+
+Spine tracks
+------------
+
+Every east-west wire of the top runs in the spine. The slices block M1 to
+M6, and M7 is vertical, so the spine's 11.88 um carry all of it on M2, M4
+and M6. The table counts the tracks that cross a cut of the spine
+(``scripts/measure_channels.py`` on the routed top of runs/route_top_1.rst,
+commit 52a500b).
+
+======= ======== ================================== ======= ==================== ====================
+Layer   Pitch    Taken by supply                    Tracks  Router's reserve     Left to the router
+======= ======== ================================== ======= ==================== ====================
+M2      7 a row  one rail a row                     266     20% (was 25%)        213 (was 200)
+M4      48 nm    none                               247     10% (was 25%)        222 (was 185)
+M6      64 nm    one strap pair, 11 tracks          176     10% (was 25%)        158 (was 123)
+total                                               689                          593 (was 508)
+======= ======== ================================== ======= ==================== ====================
+
+Before this floorplan the spine held two M6 strap pairs (164 M6 tracks, 677
+in all). The demand follows from the RTL, at a cut inside column ``c``:
+
+========================================= ===========================
+Wires                                     Count at a cut in column c
+========================================= ===========================
+distribution bus and valids               46 + 2 (4 - c)
+configuration request and valids          43 + 2 (4 - c)
+configuration answers to the west strip   33 (3 - c), and half of
+                                          column c's
+egress column registers to the east strip 49 c
+credits, ticks, resets, scan chains       about 30 - 4 c
+========================================= ===========================
+
+That is 250 to 270 wires that cross the whole cut. The 370 slice pins of
+each column (185 from each row, 0.39 um apart) and the logic behind them add
+local wires. The measured crossing peaks at 479 nets at x = 292 um at
+placement and 470 at x = 152 um in the routed top, 70% of the 689 tracks.
+
+The earlier floorplan overflowed global routing by 4,595 tracks (M2 1,239,
+M4 1,975, M6 1,381) on this synthesis and the slice's routed views, with 477
+nets at its worst cut. The platform's 25% reserve on every layer left 508
+tracks a cut for that demand. The long wires run on M4 and M6 with few vias,
+so ``flow/ambr_top/fastroute.tcl`` keeps 10% of those layers back and 20% of
+M2, under the cells' pins. On the same placement that alone brought the
+overflow to 132 tracks. The anchors, the east fence, the single M6 pair and
+a placement density of 0.50 brought it to 82 at placement and to 77 after
+the tree and the repairs (runs/route_top_1.rst), most of them at two cuts
+(x = 150 um and 290 um) where the pins of columns 1 and 2 meet the long
+wires. Detailed routing ended with no marker, so the reserve held.
+
+The pass-through takes 576 of the M7 tracks over the slices. A slice is
+106.272 um wide, 1,660 M7 tracks, of which the straps (0.544 um with 0.2 um
+clear every 5.4 um) take 17%. Its 144 bits use 11% of the rest.
 
 Power
 -----
@@ -139,12 +224,24 @@ straps (0.288 um), one VDD and one VSS strap every 4.32 um on each layer. The
 M6 straps are the slice's supply pins. The SRAMs' M4 supply pins join the M5
 straps that cross them.
 
-The top grid repeats the rails and the M5 and M6 straps in the strips and the
-spine. Over the whole die it adds M7 straps of 0.544 um, one VDD and one VSS
-every 10.8 um, which cross the slices' M6 pins, and meshes on M8 and M9 of
-1.6 um straps, one VDD and one VSS every 12.5 um. The M9 straps are the
-block's supply pins. The V6 cuts stand 0.34 x 0.08 um apart and the V8 cuts
-0.114 um apart, as the ASAP7 deck's via spacing needs.
+The top grid repeats the rails and the M5 straps in the strips and the
+spine. Its M6 straps come every 8.64 um rather than 4.32 um, so that one pair
+crosses the spine, whose tracks carry every east-west wire (section Spine
+tracks); they still meet every M5 strap of the strips. Over the whole die it
+adds M7 straps of 0.544 um, one VDD and one VSS every 10.8 um, which cross
+the slices' M6 pins, and meshes on M8 and M9 of 1.6 um straps, one VDD and
+one VSS every 12.5 um. The M9 straps are the block's supply pins. The V6
+cuts stand 0.34 x 0.08 um apart and the V8 cuts 0.114 um apart, as the ASAP7
+deck's via spacing needs. ``flow/ambr_top/pre_final_report.tcl`` gives M8 and
+M9 their resistance for the flow's own drop report, since the platform
+gives them none.
+
+The block is fed from flip-chip bumps on a 50 um grid per rail, VSS half a
+pitch off VDD in x and y. Each bump is a 16 um pad over the M9 straps of its
+rail, and sign-off's IR analysis takes three feed points 6 um apart along
+each strap under a pad: 54 VDD and 40 VSS bumps on the 455.76 x 302.4 um die.
+``scripts/bump_sources.py`` writes these points from the routed DEF into
+``signoff/ambr_top.toml``.
 
 A slice draws about 50 mW: 28 mW for its seven SRAMs at the requirements'
 4 mW each, and about 22 mW for 13,600 um2 of logic at 1.6 W/mm2. At 0.7 V
@@ -224,3 +321,12 @@ leaves the database, a DEF, a picture (``build/pnr/<level>/<level>_place.png``)
 and the worst setup paths at SS by unit (``timing_3_place.txt``) in
 ``build/pnr/<level>/``, and runs the check. ``make cts-slice`` and ``make
 route-slice`` carry the slice on.
+
+``make cts-top``, ``make route-top`` and ``make finish-top`` carry the top
+on, each from the database of the stage before. After the tree,
+``flow/ambr_top/clock_balance.tcl`` delays axi_clk's tree at its port by
+buffers until its registers' mean arrival meets clk's, and reports each
+slice's clock pin with the insertion delay that the slice's slow view gives
+(its ``max_clock_tree_path``) against the top's mean (Liger-AMBR
+architecture, section Interfaces). ``finish-top`` merges the slice's GDS
+(``build/pnr/ambr_slice/views/ambr_slice.gds``) into the top's.

@@ -6,3 +6,5 @@ route_slice_2a,finish,37.9,0,8.2,0,0,8405
 signoff_slice_1,signoff,48.0,0,2.1,0,0,8353
 route_slice_2c,finish,38.8,0,8.9,0,0,8425
 signoff_slice_2,signoff,49.7,0,8.6,0,0,8372
+place_top_2,placement,-107.8,-2473.4,11.8,0.0997,,125862
+route_top_1,finish,112.7,0,7.7,77,0,126446
