@@ -66,7 +66,9 @@ The flow's SDC holds ``scan_en`` at 0. Three input flops beside the port take
 arrival that the port delay counts from. The slice's hook after the tree now
 repairs hold once more with ``scan_en`` free (``flow/ambr_slice/post_cts.tcl``),
 which added 46 hold buffers. ``--only slack,electrical`` on the new layout
-then passed both checks:
+then passed both checks. The stitch fix is commit 49c2b0d and the shift hold
+fix commit f5dff51 (builds b and c of the record Slice clock tree, route and
+finish 2):
 
 ==================== ============== ============= ==============
 Figure               Sign-off 1     Stitch fix    Shift hold fix
