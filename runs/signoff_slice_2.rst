@@ -26,7 +26,10 @@ open on their pending rows. Every layout and timing check passed::
 
 The gate-level item ``test=random`` fails from start state 2 on the
 synthesized and the final netlist alike, and ``mutants`` reached 25 of 30
-(85% asked). Neither depends on the layout.
+(85% asked). Neither depends on the layout. The random run's fault lay in
+the bench's reference model, which was corrected after this run (record
+Random run: a dequeue checked against a later pass), and its pending rows
+were dropped.
 
 ============================== ============== ==============
 Figure                         Sign-off 1     Sign-off 2
