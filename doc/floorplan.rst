@@ -229,27 +229,30 @@ spine. Its M6 straps come every 8.64 um rather than 4.32 um, so that one pair
 crosses the spine, whose tracks carry every east-west wire (section Spine
 tracks); they still meet every M5 strap of the strips. Over the whole die it
 adds M7 straps of 0.544 um, one VDD and one VSS every 10.8 um, which cross
-the slices' M6 pins, and meshes on M8 and M9 of 1.6 um straps, one VDD and
-one VSS every 12.5 um. The M9 straps are the block's supply pins. The V6
+the slices' M6 pins, and meshes on M8 and M9 of 2 um straps, the deck's
+widest, 1 um apart: one VDD and one VSS every 6 um, two thirds of each layer.
+The M9 straps are the block's supply pins. The V6
 cuts stand 0.34 x 0.08 um apart and the V8 cuts 0.114 um apart, as the ASAP7
 deck's via spacing needs. ``flow/ambr_top/pre_final_report.tcl`` gives M8 and
 M9 their resistance for the flow's own drop report, since the platform
 gives them none.
 
-The block is fed from flip-chip bumps on a 50 um grid per rail, VSS half a
-pitch off VDD in x and y. Each bump is a 16 um pad over the M9 straps of its
-rail, and sign-off's IR analysis takes three feed points 6 um apart along
-each strap under a pad: 54 VDD and 40 VSS bumps on the 455.76 x 302.4 um die.
-``scripts/bump_sources.py`` writes these points from the routed DEF into
-``signoff/ambr_top.toml``.
+The block is fed from flip-chip bumps on a 50 um grid per rail, VSS 25 um
+east of VDD in each row. Each bump is a 16 um pad over two or three M9
+straps of its rail, and sign-off's IR analysis takes three feed points 6 um
+apart along each strap under a pad: 54 VDD and 48 VSS bumps on the
+455.76 x 302.4 um die. ``scripts/bump_sources.py`` writes these points from
+the routed DEF into ``signoff/ambr_top.toml``. The first mesh, 1.6 um straps
+every 12.5 um, left 4.34% of drop on VDD and 5.53% on VSS at sign-off, with
+the slices drawing 62.9 mW each by their own workload (runs/signoff_top_1.rst).
 
 A slice draws about 50 mW: 28 mW for its seven SRAMs at the requirements'
 4 mW each, and about 22 mW for 13,600 um2 of logic at 1.6 W/mm2. At 0.7 V
 that is 71 mA per slice and about 0.6 A for the block, 3.5 W/mm2 over the
-die. Each rail's bump on the 50 um grid then feeds 12 mA. With the M8 and M9
-straps every 12.5 um, four parallel straps share each bump's current within
-its 50 um cell. These figures are estimates. Sign-off's IR check gives the
-drop once the activity of the workload is known.
+die. Each rail's bump on the 50 um grid then feeds 12 mA. These figures are
+estimates. Sign-off's power check measured 62.9 mW for a slice under the
+bench's workload, 55.6 mW of it in the SRAMs' models, and 12.5 mW for the
+top's own cells: 0.52 W in all, 0.74 A at 0.7 V and 13.6 mA a VDD bump.
 
 Scan
 ----

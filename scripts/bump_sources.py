@@ -6,10 +6,10 @@ import re
 import sys
 
 # flip-chip bumps on a 50 um grid per rail, modelled as feed points on the M9 straps under 16 um pads
-# (Liger-AMBR architecture, section Routing and power); VSS bumps sit half a pitch off VDD's in x and y
+# (Liger-AMBR architecture, section Routing and power); VSS bumps sit half a pitch east of VDD's in each row
 BUMP_PITCH = 50.0
 PAD = 16.0
-RAIL_OFFSET = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+RAIL_OFFSET = {"VDD": (25.0, 25.0), "VSS": (50.0, 25.0)}
 # points along each strap under a pad, from its middle
 POINT_STEPS = (-6.0, 0.0, 6.0)
 

@@ -8,7 +8,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid; pitches and widths are derived in the floorplan document
 lassign $::env(TOP_M7_STRAPS) m7_width m7_pitch m7_offset
-puts "Top grid: M5 straps every 4.32 um, M6 every 8.64 um, M7 straps $m7_width um every [expr {$m7_pitch / 2}] um, M8 and M9 meshes of one VDD and one VSS strap every 12.5 um"
+puts "Top grid: M5 straps every 4.32 um, M6 every 8.64 um, M7 straps $m7_width um every [expr {$m7_pitch / 2}] um, M8 and M9 meshes of one VDD and one VSS strap every 6 um"
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
@@ -18,8 +18,10 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offse
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.08
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
   -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.0
+# M8 and M9 carry the block's 0.5 W from the bumps: straps of the deck's largest width (2 um), 1 um apart,
+# cover two thirds of each layer; 1.6 um straps every 12.5 um left 4.3% of drop on VDD at sign-off
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

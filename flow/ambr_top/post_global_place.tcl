@@ -29,3 +29,16 @@ foreach region [$block getRegions] {
 
 source $::env(FLOW_DIR)/ambr_top/pass_through.tcl
 source $::env(FLOW_DIR)/hooks/scan_stitch.tcl
+
+# Rename a net that still bears an output port's name after the stitch moved the port to another net:
+# the netlist would give the port two drivers, the chain's end and the slice output on the old net
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$block findNet $name]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    $net rename "[string map {[ _ ] {}} $name]_chain"
+    incr renamed
+  }
+}
+puts "Nets renamed off their former ports: $renamed"
