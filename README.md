@@ -13,55 +13,77 @@ by deficit round-robin at each session's aggregate maximum bit rate.
 - Source: SystemVerilog RTL, SDC constraints, OpenROAD-flow-scripts with Tcl
   hooks, Python for floorplan generation and timing triage.
 
-![Top placement: eight slices in two rows, the spine between them](doc/images/top_place.png)
+![The routed top: eight slices under the pass-through bus on M7, the spine between the rows](doc/images/top_route.png)
 
-The picture is the top placement of run record Top placement 1
-(`runs/place_top_1.rst`, commit c03604e): the slices are their abstracts.
+The picture is the routed top of run record Top route 1 (`runs/route_top_1.rst`,
+commit 52a500b): the slices are their abstracts, under the 1,152 pass-through
+wires on M7.
 
 ## Status
 
-**Not signed off.** No whole sign-off run has passed at either level.
-The slice has been routed with no DRC marker; the top has been placed.
-Figures below name the commit and run that made them.
+**Not signed off.** The slice's last whole sign-off run ended SIGNOFF OPEN,
+with every layout and timing check passing and the mutant bar missed by one
+mutant. The top is routed to GDS with no routing marker; its whole sign-off
+run has not been recorded yet. Figures below name the commit and run that
+made them.
 
 ### Targets and measured figures
 
 | Target (requirements) | Measured | Run, commit |
 |---|---|---|
-| 1 enqueue and 1 dequeue every 4 cycles per slice (250 per kcycle) | 282 enqueues, 268 dequeues per kcycle | slice bench run test=workload, `make bench` at commit 9d801de |
+| 1 enqueue and 1 dequeue every 4 cycles per slice (250 per kcycle) | 282 enqueues, 268 dequeues per kcycle | slice bench run test=workload, Slice sign-off 2 (`runs/signoff_slice_2.rst`), layout of commit f5dff51 |
 | 1,000 accepted and 1,000 released per kcycle at the top | 1,000 and 1,000 | top bench run test=workload, `make bench` at commit 9d801de |
 | latency at most 10 cycles | 9 cycles | top bench run test=latency, `make bench` at commit 9d801de |
-| 24,000 cells per slice (plan) | 32,069 cells, 7,565 flops, 7,387 um2 (32 wheel slots) | `make synth-slice` at commit 9d801de |
-| 15,000 cells of the top's own (plan) | 13,388 cells, 4,284 flops, 2,055 um2 | `make synth-top` at commit 9d801de |
-| slice setup at SS after routing | +25.1 ps, hold +8.4 ps, 0 DRC markers | run record Slice clock tree and route 1, commit c03604e |
-| top setup at SS after placement | +13.9 ps | run record Top placement 1, commit c03604e |
-| mutants: 26 of 30, and 14 of 20 in control logic | not met at either level; figures come with the next function runs | listed in `signoff/pending` |
-| coverage 90% of lines and branches | not yet run at this commit | |
+| 24,000 cells per slice (plan) | 32,062 cells after synthesis, 7,565 flops; 35,163 placed | Slice sign-off 2 |
+| 15,000 cells of the top's own (plan) | 13,388 cells, 4,284 flops | `make synth-top` at commit 9d801de |
+| slice setup at SS, hold at SS and FF, in func and shift | setup +49.7 ps; hold +9.0 ps func, +8.6 ps shift at FF | Slice sign-off 2 |
+| slice DRC, LVS, IR drop within 3% | 0 DRC markers, LVS pass, 0.58% | Slice sign-off 2 |
+| slice utilization 54% at the start | 53.9% at the start, 56.8% placed | Slice sign-off 2, `make measure-utilization` |
+| SLVT at most 25% of the cells | 0% at the slice | Slice sign-off 2, `make measure-vt` |
+| slice clock | 211.1 ps insertion at SS, 20.3 ps skew | Slice sign-off 2, `make measure-clock-slice-SS` |
+| top route | +112.7 ps setup at SS, +7.7 ps hold at FF (flow's figures), 0 routing markers | Top route 1 (`runs/route_top_1.rst`), commit 52a500b |
+| spine and gaps at most 12 um | spine 11.88 um, 689 tracks a cut for at most 479 crossing nets | Top route 1, `make measure-channels` |
+| top port registers within 5% (55.6 ps) of the mean | -3.2 to +15.5 ps (clk), -3.2 to +0.5 ps (axi_clk) | Top route 1 |
+| mutants: 26 of 30, and 14 of 20 in control logic | slice 25 of 30, control 100% | Slice sign-off 2 (listed in `signoff/pending`) |
+| coverage 90% of lines and branches | slice 100% lines, 99.3% branches | Slice sign-off 2 |
 
-The sizes are 35% above the plan's 24,000 cells per slice: no legal wheel size
+The slice is 34% above the plan's 24,000 cells: no legal wheel size
 reaches it (run record Trial synthesis and the wheel size, `runs/synthesis.rst`).
+SRAM timing rests on the SRAMs' typical view, so the slack at their pins is
+an estimate.
 
 ### Closed
 
 - RTL of every unit at full size: 128 sessions, 512 descriptors, 576 bits of
   pass-through, 56 SRAMs, scan ports and clock gates.
-- Both benches: 11 slice runs and 9 top runs pass, with the reference model
-  as scoreboard; every design-review finding DR-1 to DR-8 and the six cases
-  of the second review have a run that fails on the faulty behaviour
-  (`doc/design_review.rst`).
+- Both benches pass, with the reference model as scoreboard. Every
+  design-review finding DR-1 to DR-8 and the six cases of the second review
+  have a run that fails on the faulty behaviour (`doc/design_review.rst`).
+- Four-state reset runs of both levels (`make fourstate`).
 - Constraints of both levels in modes `func` and `shift`.
-- Synthesis of both levels, and equivalence of the synthesized slice with its
-  RTL.
-- Floorplans of both levels from the Python generators, and placement of both
-  levels.
+- Synthesis of both levels, equivalence of the synthesized and the placed
+  slice with its RTL (`runs/equivalence_placed.rst`).
+- The slice: placement, clock tree, routing, GDS, views for the top, scan
+  chain flush, and every sign-off check but mutants.
+- The top: placement, clock tree to the architecture's rule, routing, GDS
+  merged with the slice's.
 
 ### Open
 
-- Mutants at both levels miss the bars (listed in `signoff/pending`).
-- Top: global routing, the clock tree to the architecture's rule, GDS.
-- Whole sign-off runs at both levels, flat timing across the levels, IR drop
-  and the other layout measurements.
+- Mutants: the slice bench catches 25 of the 30 drawn mutants, one short of
+  the bar (listed in `signoff/pending`).
+- The top's whole sign-off run, flat timing across the levels, the IR drop
+  of both levels added, and the top's scan flush.
 - RTL freeze is not declared.
+
+### Known weaknesses
+
+- The reference model allows one tick between a dequeue's charge and its
+  release when it checks the dequeue's level. The random run stalls egress
+  for up to about 8 ticks; no false failure was seen in seeds 1 to 40, and the
+  case is not analysed further (`runs/random_seed_fault.rst`).
+- The slice's worst hold slack is +8.6 ps in shift at FF. Flat timing reads
+  hold inside a block a few ps worse than the block alone.
 
 ## Required tools
 
