@@ -6,6 +6,7 @@
 # of the mean; clk and axi_clk are balanced to each other.
 
 set period [get_property [get_clocks clk] period]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set window [expr {0.05 * $period}]
 
 # Arrival of the rising edge at a pin at SS, midway between early and late. With both corners loaded
@@ -50,12 +51,94 @@ proc balance_insertion {lib slew} {
   return [expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}]
 }
 
+# The tree's path from the clock port to each slice's clock pin, as driver instances from the root down
+proc balance_path {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set path [linsert $path 0 $inst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $path
+}
+
+# Mean lateness of the slices' registers against the top's mean, each at its pin arrival plus its insertion
+set lib $::env(SLICE_VIEWS)/ambr_slice_slow.lib
+set slice_pins [get_pins -of_objects [get_cells -filter "ref_name == ambr_slice" *] -filter "name == clk"]
+proc balance_slice_lateness {pins lib} {
+  set mean [balance_mean clk]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [balance_arrival $pin] + [balance_insertion $lib [get_property $pin slew_max_rise]] - $mean}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Where the slices' registers come late, delay the rest of the tree: every branch that leaves the paths
+# to the slices gets one more buffer, as long as that brings the slices' registers nearer the mean
+set block [ord::get_db_block]
+set on_paths {}
+foreach pin $slice_pins {
+  lappend on_paths [get_full_name [get_cells -of_objects $pin]]
+  foreach inst [balance_path [$block findITerm [get_full_name $pin]]] {
+    if {[$inst getName] ni $on_paths} {
+      lappend on_paths [$inst getName]
+    }
+  }
+}
+set nodes [lmap name $on_paths {$block findInst $name}]
+set lateness [balance_slice_lateness $slice_pins $lib]
+puts [format "Clock balance: slices' registers %+.1f ps late on average, %d clock cells on their paths" $lateness \
+  [expr {[llength $on_paths] - [llength $slice_pins]}]]
+set added 0
+while {$lateness > 10.0 && $added < 4} {
+  set branches {}
+  foreach inst $nodes {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set others {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] getName] ni $on_paths} {
+        lappend others [$iterm getName]
+      }
+    }
+    if {[llength $others] > 0} {
+      lappend branches [list $inst $others]
+    }
+  }
+  if {[llength $branches] == 0} {
+    break
+  }
+  foreach branch $branches {
+    lassign $branch inst others
+    set box [$inst getBBox]
+    insert_buffer -load_pins [get_pins $others] -buffer_cell [[$inst getMaster] getName] \
+      -buffer_name clk_register_delay -net_name clk_register_delay \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  }
+  estimate_parasitics -placement
+  set next [balance_slice_lateness $slice_pins $lib]
+  puts [format "Clock balance: %d register branches delayed by a buffer; slices' registers %+.1f ps late on average, from %+.1f" \
+    [llength $branches] $next $lateness]
+  incr added
+  if {abs($next) >= abs($lateness)} {
+    break
+  }
+  set lateness $next
+}
+
 # Delay axi_clk's tree at its port until its registers' mean meets clk's, a buffer at a time
 set port [get_ports axi_clk]
 set bterm [[ord::get_db_block] findBTerm axi_clk]
 set place [[$bterm getBBox] xMax]
 set place_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set added 0
 while {1} {
   set core_mean [balance_mean clk]
