@@ -136,6 +136,9 @@ module ambr_top_tb;
   longint      latency_max;
   int          latency_samples;
   int          release_bearers [CONTEXTS][$];
+  longint      context_accept_cycle [CONTEXTS];
+  longint      context_release_cycle [CONTEXTS];
+  int          context_releases [CONTEXTS];
 
   // bearer configuration as written
   int          quantum_written [CONTEXTS*BEARERS];
@@ -390,6 +393,7 @@ module ambr_top_tb;
     end
     if (in_valid && in_ready === 1'b1) begin
       void'(model.accept(presented, descriptor_context(presented), tick_estimate(), cycle));
+      context_accept_cycle[descriptor_context(presented)] = cycle;
       slice = slice_of_context(descriptor_context(presented));
       in_flight_slice[slice]++;
       accepted_slice[slice]++;
@@ -423,6 +427,8 @@ module ambr_top_tb;
       released_count++;
       released_slice[slice]++;
       release_bearers[descriptor_context(out_data)].push_back(descriptor_bearer(out_data));
+      context_release_cycle[descriptor_context(out_data)] = cycle;
+      context_releases[descriptor_context(out_data)]++;
       if (cycle >= window_start && cycle < window_end)
         window_releases++;
       if (track_fairness)
@@ -1234,6 +1240,8 @@ module ambr_top_tb;
     int bearer;
     int length;
     int burst_left;
+    int burst_count;
+    int bank;
 
     $display("[%0d] dense: four sessions per slice with a known release order, bursts to one slice at a time", cycle);
     set_tick_period(24);
@@ -1276,17 +1284,21 @@ module ambr_top_tb;
         configure_context(context_number, 3000, 8000);
       end
 
-    // bursts of 8 to 24 descriptors to one slice, each bank in turn
+    // bursts of 8 to 24 descriptors to one slice and one bearer bank, the slices in turn
     burst_left = 0;
+    burst_count = 0;
     slice = 0;
+    bank = 0;
     for (int i = 0; i < 2400; i++) begin
       if (burst_left == 0) begin
-        slice = $urandom_range(SLICES - 1, 0);
+        slice = burst_count % SLICES;
+        bank = (burst_count / SLICES) & 1;
         burst_left = $urandom_range(24, 8);
+        burst_count++;
       end
       burst_left--;
       context_number = context_of(slice, $urandom_range(BACKGROUND - 1, 0));
-      bearer = ((context_number >> 3) & 1) ^ ((i / 300) & 1) ^ (2 * $urandom_range(1, 0));
+      bearer = ((context_number >> 3) & 1) ^ bank ^ (2 * $urandom_range(1, 0));
       length = $urandom_range(700, 60);
       send(context_number, bearer, length);
       if (i % 60 == 30)
@@ -1308,6 +1320,100 @@ module ambr_top_tb;
         check_drr_order(context_number, ordered_order[k], "dense: release order with busy banks");
         for (int b = 0; b < BEARERS; b++)
           check_bearer(context_number, b, 1, "dense: after the drain");
+      end
+  endtask
+
+  // After reset every session of every slice has an empty backlog map and starts its scheduler at
+  // bearer 0: one packet passes on bearer 2, then bearers 1 and 0 wait and leave in the order 0, 1.
+  task automatic test_sessions();
+    int expected [$];
+
+    $display("[%0d] sessions: every context configured, then one packet each on bearers 2, 1 and 0", cycle);
+    set_tick_period(48);
+    for (int c = 0; c < CONTEXTS; c++)
+      configure_context(c, 4095, 0);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      release_bearers[c].delete();
+      send(c, 2, LENGTH_MAX);
+      send(c, 1, 64);
+      send(c, 0, 64);
+    end
+    drain(20000, "sessions");
+    expected = {2, 0, 1};
+    for (int c = 0; c < CONTEXTS; c++)
+      check_drr_order(c, expected, "sessions: first service after reset");
+  endtask
+
+  // Design review cases S-1 and S-2 in every slice: a descriptor meets a dequeue of a session that the
+  // scheduler holds, on the held bearer or on an empty one. Two sessions per slice start each round at
+  // a level of 3000 B, pass 4500 B and queue 1500 B, which the scheduler takes at the next tick. The
+  // meeting descriptors of 1500 B are sent at every offset before those dequeues leave, calibrated on
+  // slice 0. Every order leaves each level at -500 B, so a probe sent after them must wait for the
+  // next tick; one that passes shows a charge that was lost.
+  task automatic test_held();
+    localparam int HELD = 90;
+    localparam int PAIR = 2;
+    localparam int PERIOD = 96;
+    localparam int OFFSET_FIRST = 4;
+    localparam int OFFSETS = 25;
+    localparam int PASS_LATENCY_MAX = 40;
+    longint reference;
+    longint round_release;
+    longint latency;
+    int follow_bearer;
+    int offset;
+    int first_context;
+    int releases_before;
+    int context_number;
+
+    $display("[%0d] held: descriptors meet the dequeues of held sessions, every slice", cycle);
+    set_tick_period(PERIOD);
+    for (int n = 0; n < SLICES; n++)
+      for (int k = 0; k < PAIR; k++)
+        configure_context(context_of(n, HELD + k), 4000, 3000);
+    wait_cycles(3 * PERIOD);
+
+    // calibrate: slice 0's first queued packet leaves a fixed time after its tick
+    first_context = context_of(0, HELD);
+    releases_before = context_releases[first_context];
+    held_setup(HELD, PAIR);
+    wait (context_releases[first_context] == releases_before + 2);
+    reference = context_release_cycle[first_context];
+    $display("[%0d] held: the dequeue of slice 0 left at cycle %0d", cycle, reference);
+
+    for (int round = 0; round < 2 * OFFSETS; round++) begin
+      follow_bearer = (round < OFFSETS) ? 1 : 0;
+      offset = OFFSET_FIRST + round % OFFSETS;
+      round_release = reference + 3 * PERIOD * (round + 1);
+      wait (cycle >= round_release - PERIOD);
+      held_setup(HELD, PAIR);
+      wait (cycle >= round_release - offset);
+      for (int n = 0; n < SLICES; n++)
+        for (int k = 0; k < PAIR; k++)
+          send(context_of(n, HELD + k), follow_bearer, 1500);
+      wait (cycle >= round_release + 24);
+      for (int k = 0; k < PAIR; k++)
+        for (int n = 0; n < SLICES; n++)
+          send(context_of(n, HELD + k), 2, 600);
+      wait (cycle >= round_release + PERIOD + 60);
+      for (int k = 0; k < PAIR; k++)
+        for (int n = 0; n < SLICES; n++) begin
+          context_number = context_of(n, HELD + k);
+          latency = context_release_cycle[context_number] - context_accept_cycle[context_number];
+          if (latency < 0)
+            bench_fail($sformatf("held: context %0d probe not released a tick after it was sent", context_number));
+          else if (latency <= PASS_LATENCY_MAX)
+            bench_fail($sformatf("held: context %0d probe passed %0d cycles after a descriptor on bearer %0d sent %0d cycles ahead of the dequeue; its level was not negative",
+                                 context_number, latency, follow_bearer, offset));
+        end
+    end
+  endtask
+
+  task automatic held_setup(int session, int count);
+    for (int k = 0; k < count; k++)
+      for (int n = 0; n < SLICES; n++) begin
+        send(context_of(n, session + k), 0, 4500);
+        send(context_of(n, session + k), 0, 1500);
       end
   endtask
 
@@ -1387,6 +1493,11 @@ module ambr_top_tb;
     read_response = '0;
     read_data = '0;
     response_delay = 0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      context_accept_cycle[c] = 0;
+      context_release_cycle[c] = 0;
+      context_releases[c] = 0;
+    end
     for (int i = 0; i < CONTEXTS*BEARERS; i++) begin
       quantum_written[i] = 0;
       select_written[i] = 0;
@@ -1412,6 +1523,8 @@ module ambr_top_tb;
       "shaping": test_shaping();
       "backpressure": test_backpressure();
       "dense": test_dense();
+      "sessions": test_sessions();
+      "held": test_held();
       default: bench_fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
