@@ -51,7 +51,9 @@
       "+test=axi",
       "+test=shaping",
       "+test=backpressure",
-      "+test=dense"
+      "+test=dense",
+      "+test=sessions",
+      "+test=held"
     ]
   },
   "spec": "doc/specification.rst",
