@@ -24,6 +24,15 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 repair_timing_helper
+
+# The flow's SDC holds scan_en at 0, so its paths to the SE pins go untimed, while the shift mode times
+# scan_en as data with no delay outside the block. Sign-off missed hold there by 9.2 ps at SS, at the
+# gated counters' flops, whose clock comes late (runs/signoff_top_1.rst).
+puts "Repairing hold on the scan enable's paths with scan_en free"
+unset_case_analysis [get_ports scan_en]
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
