@@ -327,9 +327,11 @@ route-slice`` carry the slice on.
 
 ``make cts-top``, ``make route-top`` and ``make finish-top`` carry the top
 on, each from the database of the stage before. After the tree,
-``flow/ambr_top/clock_balance.tcl`` delays axi_clk's tree at its port by
-buffers until its registers' mean arrival meets clk's, and reports each
-slice's clock pin with the insertion delay that the slice's slow view gives
-(its ``max_clock_tree_path``) against the top's mean (Liger-AMBR
-architecture, section Interfaces). ``finish-top`` merges the slice's GDS
+``flow/ambr_top/clock_balance.tcl`` brings the clocks to the architecture's
+rule (section Interfaces). It takes each slice's insertion delay from the
+``max_clock_tree_path`` of the slice's slow view. Where the slices' registers
+come late against the top's mean, it adds a buffer to every branch of clk's
+tree that leaves the paths to the slices; then it delays axi_clk's tree at
+its port by buffers until its registers' mean meets clk's. It reports each
+slice and the spread of the top's registers. ``finish-top`` merges the slice's GDS
 (``build/pnr/ambr_slice/views/ambr_slice.gds``) into the top's.

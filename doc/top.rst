@@ -357,3 +357,33 @@ Every clock gate's test enable is ``scan_en``.
 Each top scan chain ``scan_in[k]`` runs through two chains of slice k / 2 and out at ``scan_out[k]``.
 Chain 2n passes slice n's chains 0 and 1, and chain 2n + 1 passes its chains 2 and 3.
 The top's own registers are added to the chains after placement.
+
+Layout
+------
+
+The floorplan document derives the die, the spine and the power grid.
+This section gives what the top's own layout measured (runs/route_top_2.rst, commit 82e88a0).
+Figures that cross a slice rest on the slice's abstract and timing views, and the SRAMs inside the slices have typical timing only, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 455.76 x 302.4 um, the slices 123,036 um2 of its 137,822 um2
+   * - Spine
+     - 11.88 um, 689 horizontal tracks a cut, at most 476 nets crossing one
+   * - Global route overflow, detailed route markers
+     - 132 tracks, 0
+   * - clk tree at SS, top's registers
+     - -2.2 to +17.5 ps about their mean of 449.7 ps
+   * - axi_clk tree at SS
+     - mean 446.3 ps, 3.4 ps before clk's, through 20 buffers at its port
+   * - Slices' registers at SS
+     - +0.5 to +4.2 ps from the top's mean (window 55.6 ps)
+   * - Flow's final slack
+     - setup +9.6 ps at SS, hold +25.1 ps at SS and +7.3 ps at FF
+
+A slice's insertion delay is 218 ps at SS by its view, and its clock pin arrives 232 to 236 ps after the root.
+The tree reaches the slices' pins sooner than the top's registers, so each branch that leaves the paths to the slices carries two more buffers.
