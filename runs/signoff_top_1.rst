@@ -1,0 +1,125 @@
+Top sign-off 1
+==============
+
+``signoff run signoff/ambr_top.toml -j 8 --record``, both modes, on the
+layout of runs/route_top_1.rst (commit 52a500b, sign-off configuration of
+commit fe196d8) and the slice's routed views. It took 60 minutes on the
+shared machine, 57 of them in drc.
+
+Verdict::
+
+  SIGNOFF FAIL ambr_top (not signed off): 23 passed; failed: equiv, rtl,
+  structure, ir; open: mutants, levels
+
+What passed
+-----------
+
+Every layout check but ir passed: placement, macros, grid, routing, drc
+(286 of 1,426 windows drawn, no marker beyond the 14 rules that stock blocks
+break), lvs, parasitics, corners, slack, clocks, electrical and power, and
+the function checks design, bench, coverage, gatesim, crossings, sdc,
+constrained and exceptions.
+
+============================== ==============================================
+Figure                         Value
+============================== ==============================================
+setup slack, func              SS +134.7 ps, TT +244.3 ps, FF +303.7 ps
+hold slack, func               SS +22.3 ps, TT +16.0 ps, FF +8.1 ps
+hold slack, shift              SS +1.7 ps, TT +3.2 ps, FF +7.5 ps
+setup slack, shift             SS +5,237.5 ps
+clock skew, latency            28.1 ps, 387.9 ps (the top's own registers)
+port skew                      19.2 ps
+largest clock slew             30.4 ps at TT
+power                          515.1 mW, 503.4 mW of it in the eight slices
+                               at their own run's 62.92 mW
+cells                          22,950 placed at the top, 269,683 at all
+                               levels
+bench latency                  9 cycles
+============================== ==============================================
+
+What failed, and the fix
+------------------------
+
+``structure``::
+
+  fail constant_output: 2 constant outputs not listed under [[allow]] ...:
+       s_axi_bresp[0], s_axi_rresp[0]
+  fail drivers: 5 nets with drivers that can fight ...: scan_out[10],
+       scan_out[12], scan_out[13], scan_out[14], scan_out[15]
+
+Bit 0 of an AXI4-Lite response is 0 for OKAY and SLVERR alike; the
+configuration now lists both under ``[[allow]]``. The five scan ports had
+been moved by the stitch to new nets while the nets that they left kept the
+ports' names, so the written netlist gave each port a second driver, the
+slice output on the old net. ``post_global_place.tcl`` now renames such
+nets (5 of them).
+
+``equiv`` and ``rtl``::
+
+  fail macros: 16 of 800 macro inputs differ from the synthesised netlist:
+       u_slice7/scan_in[0], u_slice7/scan_in[2], u_slice6/scan_in[0], ...
+
+The stitch feeds scan_in[0] and scan_in[2] of every slice from the top's
+flops. With scan_en at 0 every slice flop takes D, so these pins are not
+read in functional mode; the configuration now holds them at 0 in both
+netlists (``[[inserted]] hold``).
+
+``ir``::
+
+  fail drop/VDD: 4.343 % (at most 3), 30.4 mV at u_slice7 (394.416, 73.596)
+  fail drop/VSS: 5.5297 % (at most 3), 38.7 mV at u_slice4 (65.232, 73.98)
+
+The slices draw 62.9 mW each by their own run, 55.6 mW of it in the SRAMs'
+models, so the block draws 0.52 W, 3.7 W/mm2. The M8 and M9 meshes of 1.6 um
+straps every 12.5 um covered a quarter of each layer, and each 16 um bump
+pad met one strap of its rail. The meshes are now 2 um straps, the deck's
+widest, every 6 um, two thirds of each layer, a pad meets two or three
+straps, and the VSS bumps stand beside VDD's in each row (48 in place of
+40).
+
+``mutants`` stays open under its row in signoff/pending (24 of 30 caught),
+and ``levels`` waits for the slice's own verdict, which is OPEN.
+
+Second run
+----------
+
+The same command on the layout with the new meshes, the renamed nets and
+the slices' clock balance (commit bed8c3a), stopped by hand in drc after 31
+minutes, since a third layout was ready. Structure, equiv, rtl and ir
+passed (ir with 378 VDD and 342 VSS feed points), and so did every other
+check that had ended, but slack::
+
+  fail hold/shift/SS: -0.009203 ns (at least 0), scan_en to
+       u_released.count_q[12]$_DFF_P_/SE; 8 of 13652 endpoints miss
+
+The flow repaired hold only in the functional mode, where scan_en is held at
+0. The fix, a repair with scan_en free after the tree, is in
+runs/route_top_2.rst.
+
+Third run
+---------
+
+``--only`` every check but drc and mutants, into ``build/lay_top/signoff_3``,
+on the layout of runs/route_top_2.rst (commit 82e88a0). 11 minutes::
+
+  SIGNOFF PARTIAL ambr_top (not signed off): 26 passed; open: levels;
+  not applicable: frozen, antenna, rebuilt, faults; not run: mutants, drc, record
+
+============================== ==============================================
+Figure                         Value
+============================== ==============================================
+setup slack, func              SS +53.9 ps, TT +193.4 ps, FF +264.3 ps
+hold slack, func and shift     SS +27.9 ps, TT +14.4 ps, FF +7.2 ps
+setup slack, shift             SS +5,225.7 ps
+clock skew, latency            20.3 ps, 441.3 ps (the top's own registers)
+port skew                      15.0 ps
+largest clock slew             26.7 ps at TT
+static drop at the top         2.24% (15.7 mV)
+power                          515.5 mW
+placed cells at the top        25,092
+============================== ==============================================
+
+The levels' drops add (``scripts/measure_ir.py``): the slice's own 4.01 mV
+on VDD and 4.03 mV on VSS on top of the top's drop at each slice give at most
+19.70 mV on VDD (2.81%, u_slice2) and 19.15 mV on VSS (2.74%, u_slice4),
+within 3%.
