@@ -207,7 +207,9 @@ overflow to 132 tracks. The anchors, the east fence, the single M6 pair and
 a placement density of 0.50 brought it to 82 at placement and to 77 after
 the tree and the repairs (runs/route_top_1.rst), most of them at two cuts
 (x = 150 um and 290 um) where the pins of columns 1 and 2 meet the long
-wires. Detailed routing ended with no marker, so the reserve held.
+wires. Detailed routing ended with no marker, so the reserve held. Route 2
+(runs/route_top_2.rst), with 5,880 hold buffers in place of 3,716, left 132
+tracks at the same two cuts, and again no marker.
 
 The pass-through takes 576 of the M7 tracks over the slices. A slice is
 106.272 um wide, 1,660 M7 tracks, of which the straps (0.544 um with 0.2 um
