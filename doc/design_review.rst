@@ -12,7 +12,8 @@ block, breaks the AMBR bound or misses a target, and medium when the block
 keeps running with a wrong share or a late change that cannot be made in
 place.
 
-The status of a bench run is that on the RTL and benches of commit 3c512a6.
+The status of a bench run is that on the RTL and benches of commit 76e387b
+(run record Mutant runs of the benches).
 A flow run names its run record in ``runs/``. "Passed" means that every
 named run passed, and "planned" that the run has not been made yet.
 
