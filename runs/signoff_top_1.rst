@@ -123,3 +123,48 @@ The levels' drops add (``scripts/measure_ir.py``): the slice's own 4.01 mV
 on VDD and 4.03 mV on VSS on top of the top's drop at each slice give at most
 19.70 mV on VDD (2.81%, u_slice2) and 19.15 mV on VSS (2.74%, u_slice4),
 within 3%.
+
+Measurements
+------------
+
+The project's own measurements (``scripts/measure.mk``) on the third run's
+netlist and parasitics (layout of commit 82e88a0) and the slice's last
+sign-off, with ``MEASURE_TOP_FINAL`` and ``measure_top_spef`` pointed at
+``build/lay_top/signoff_3``. Flat timing and clock arrivals read both levels'
+netlists and SPEFs in sta, 8 to 14 minutes a corner.
+
+=============================== ============================================================ =======
+Measurement                     Figure                                                       Verdict
+=============================== ============================================================ =======
+channels                        6 plain gaps of 3.456 um; spine 11.88 um with rows, 689      pass
+                                tracks a cut for at most 476 crossing nets
+clock, SS                       top's registers 440.9 ps mean, spread 20.3 ps; port          pass
+                                registers -5.2 to +14.8 ps; slices' registers -16.1 to
+                                -12.4 ps from the top's mean; axi_clk 441.3 ps
+clock, FF                       top's registers 281.5 ps mean, spread 16.2 ps; port          pass
+                                registers -7.2 to +8.2 ps; slices' registers -12.5 to
+                                -4.8 ps; axi_clk 249.0 ps, 32.5 ps before clk
+flat timing, func SS            setup +49.7 ps, hold +13.6 ps, every net annotated           pass
+flat timing, func FF            setup +271.4 ps, hold -3.2 ps on 10 pass-through inputs      FAIL
+flat timing, shift SS           setup +5,236.3 ps, hold +13.6 ps                             pass
+budget                          70 of 1,448 slice port paths over the top's 65%              FAIL
+IR, both levels added           VDD 19.70 mV (2.81%), VSS 19.15 mV (2.74%)                   pass
+=============================== ============================================================ =======
+
+Flat hold at FF misses on ``pb_in`` to the first stage, by 3.2 ps at most
+(10 paths, 20.5 ps in all). The port's 0 ps minimum delay counts from the
+clock arrival of the register that the SDC takes as the mean; read flat, that
+mean takes in the slices' 60,520 registers, which come 5 to 13 ps before the
+top's, and the reference arrives at 250.7 ps against the first stages'
+301.9 ps. Sign-off, which reads the top with the slices as views, takes the
+top's registers and passes hold at FF by 7.2 ps.
+
+The budget misses are listed in signoff/pending under ``ambr_top_budget``:
+62 slice inputs give the top up to 759.0 ps (slices 3 and 7, the far end of
+the distribution and configuration buses) and 8 slice outputs up to
+833.7 ps (``out_valid`` and ``in_credit`` into the column merge and the
+ingress credits), against 722.1 ps. No slice side is over its 388.8 ps.
+
+At FF, axi_clk's tree arrives 32.5 ps before clk's, while at SS they are
+0.4 ps apart: the 20 buffers at its port scale with the cells, the clk tree
+also with its wires.
