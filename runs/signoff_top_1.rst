@@ -168,3 +168,23 @@ ingress credits), against 722.1 ps. No slice side is over its 388.8 ps.
 At FF, axi_clk's tree arrives 32.5 ps before clk's, while at SS they are
 0.4 ps apart: the 20 buffers at its port scale with the cells, the clk tree
 also with its wires.
+
+Fourth run
+----------
+
+``signoff run signoff/ambr_top.toml -j 7 --record``, both modes, on the same
+layout as the third run (commit 82e88a0), with seven jobs so that the
+measurements above could run beside it. 77 minutes, 76 of them in drc and
+mutants::
+
+  SIGNOFF FAIL ambr_top (not signed off): 27 passed; failed: mutants;
+  open: levels
+
+Every layout check passed: drc (286 of 1,426 windows, no marker beyond the
+14 rules that stock blocks break), lvs, routing, grid, ir (2.24%), slack
+(+53.9 ps setup at SS, +7.2 ps hold at FF, both modes), clocks (skew 20.3 ps,
+port skew 15.0 ps, slew 26.7 ps at TT) and electrical. Mutants passed its
+two measured items and failed the third only because its pending row,
+``ambr_top:mutants``, still stood when the run read it and had nothing left
+to cover; the row has since been taken out. Levels waits for the slice's
+own verdict (OPEN).
