@@ -147,12 +147,14 @@ clock, FF                       top's registers 281.5 ps mean, spread 16.2 ps; p
 flat timing, func SS            setup +49.7 ps, hold +13.6 ps, every net annotated           pass
 flat timing, func FF            setup +271.4 ps, hold -3.2 ps on 10 pass-through inputs      FAIL
 flat timing, shift SS           setup +5,236.3 ps, hold +13.6 ps                             pass
+flat timing, shift FF           setup +5,995.0 ps, hold -3.2 ps on the same 10 paths         FAIL
+Vt                              25,092 cells at the top, all LVT, 0% SLVT                    pass
 budget                          70 of 1,448 slice port paths over the top's 65%              FAIL
 IR, both levels added           VDD 19.70 mV (2.81%), VSS 19.15 mV (2.74%)                   pass
 =============================== ============================================================ =======
 
-Flat hold at FF misses on ``pb_in`` to the first stage, by 3.2 ps at most
-(10 paths, 20.5 ps in all). The port's 0 ps minimum delay counts from the
+Flat hold at FF misses on ``pb_in`` to the first stage in both modes, by
+3.2 ps at most (10 paths, 20.5 ps in all). The port's 0 ps minimum delay counts from the
 clock arrival of the register that the SDC takes as the mean; read flat, that
 mean takes in the slices' 60,520 registers, which come 5 to 13 ps before the
 top's, and the reference arrives at 250.7 ps against the first stages'
