@@ -145,8 +145,11 @@ First review
        the slice's insertion and keeps its port registers within 5% of the
        period of the mean.
      - flat timing across both levels at SS and FF, and the sign-off clocks
-       check at the top
-     - planned
+       check at the top (run record Top sign-off 1, third and fourth runs)
+     - open: the clocks check passes (port skew 15.0 ps) and flat setup
+       meets by 49.7 ps at SS, but flat hold at FF misses by 3.2 ps on 10
+       pass-through inputs and 70 of 1,448 slice port paths give the top
+       more than its 65%
 
 Second review
 -------------
