@@ -15,75 +15,115 @@ by deficit round-robin at each session's aggregate maximum bit rate.
 
 ![The routed top: eight slices under the pass-through bus on M7, the spine between the rows](doc/images/top_route.png)
 
-The picture is the routed top of run record Top route 1 (`runs/route_top_1.rst`,
-commit 52a500b): the slices are their abstracts, under the 1,152 pass-through
+The picture is the routed top of run record Top route 2 (`runs/route_top_2.rst`,
+commit 82e88a0): the slices are their abstracts, under the 1,152 pass-through
 wires on M7.
 
 ## Status
 
-**Not signed off.** The slice's last whole sign-off run ended SIGNOFF OPEN,
-with every layout and timing check passing and the mutant bar missed by one
-mutant. The top is routed to GDS with no routing marker; its whole sign-off
-run has not been recorded yet. Figures below name the commit and run that
-made them.
+**Not signed off.** Both levels are routed to GDS. Every layout and timing
+check of the sign-off command passes at both levels: DRC, LVS, routing, power
+grid, IR drop, setup and hold in both modes at every corner, clocks and
+electrical rules. What keeps the verdicts from SIGNOFF PASS:
+
+- The slice's bench catches 25 of the 30 drawn mutants, one short of the 26
+  that sign-off asks. Its verdict is SIGNOFF OPEN on that pending row.
+- The top's last whole run ended SIGNOFF FAIL on a stale pending row alone:
+  its bench caught 27 of 30 and 16 of 20 control mutants, both bars met, but
+  the row for its earlier miss still stood when the run read it. The row has
+  been taken out. The top's `levels` check stays open while the slice is OPEN.
+- Two of the project's own measurements fail: flat hold at FF (-3.2 ps on
+  10 pass-through inputs) and the slice port budget (70 of 1,448 paths give
+  the top more than its 65%).
+
+RTL freeze: the RTL has not changed since commit 6ff51b2, and every layout
+and sign-off run above is built from it. It is the frozen RTL; a later change
+needs a reason from a report, a review or a failing test, named in its commit.
 
 ### Targets and measured figures
 
+Each figure names its run record in `runs/` and the commit of the layout or
+benches it was measured on.
+
 | Target (requirements) | Measured | Run, commit |
 |---|---|---|
-| 1 enqueue and 1 dequeue every 4 cycles per slice (250 per kcycle) | 282 enqueues, 268 dequeues per kcycle | slice bench run test=workload, Slice sign-off 2 (`runs/signoff_slice_2.rst`), layout of commit f5dff51 |
-| 1,000 accepted and 1,000 released per kcycle at the top | 1,000 and 1,000 | top bench run test=workload, `make bench` at commit 9d801de |
-| latency at most 10 cycles | 9 cycles | top bench run test=latency, `make bench` at commit 9d801de |
-| 24,000 cells per slice (plan) | 32,062 cells after synthesis, 7,565 flops; 35,163 placed | Slice sign-off 2 |
-| 15,000 cells of the top's own (plan) | 13,388 cells, 4,284 flops | `make synth-top` at commit 9d801de |
-| slice setup at SS, hold at SS and FF, in func and shift | setup +49.7 ps; hold +9.0 ps func, +8.6 ps shift at FF | Slice sign-off 2 |
-| slice DRC, LVS, IR drop within 3% | 0 DRC markers, LVS pass, 0.58% | Slice sign-off 2 |
-| slice utilization 54% at the start | 53.9% at the start, 56.8% placed | Slice sign-off 2, `make measure-utilization` |
-| SLVT at most 25% of the cells | 0% at the slice | Slice sign-off 2, `make measure-vt` |
-| slice clock | 211.1 ps insertion at SS, 20.3 ps skew | Slice sign-off 2, `make measure-clock-slice-SS` |
-| top route | +112.7 ps setup at SS, +7.7 ps hold at FF (flow's figures), 0 routing markers | Top route 1 (`runs/route_top_1.rst`), commit 52a500b |
-| spine and gaps at most 12 um | spine 11.88 um, 689 tracks a cut for at most 479 crossing nets | Top route 1, `make measure-channels` |
-| top port registers within 5% (55.6 ps) of the mean | -3.2 to +15.5 ps (clk), -3.2 to +0.5 ps (axi_clk) | Top route 1 |
-| mutants: 26 of 30, and 14 of 20 in control logic | slice 25 of 30, control 100% | Slice sign-off 2 (listed in `signoff/pending`) |
-| coverage 90% of lines and branches | slice 100% lines, 99.3% branches | Slice sign-off 2 |
+| 1 enqueue and 1 dequeue every 4 cycles per slice (250 per kcycle) | 282 enqueues, 268 dequeues per kcycle | slice bench run test=workload, Mutant runs of the benches (`runs/mutants.rst`), commit 76e387b |
+| 1,000 accepted and 1,000 released per kcycle at the top | 1,000 and 1,000 | top bench run test=workload, Top sign-off 1, fourth run, commit 82e88a0 |
+| latency at most 10 cycles | 9 cycles | top bench run test=latency, Top sign-off 1, fourth run |
+| 900 MHz, setup at SS, slice | +49.7 ps | Slice sign-off 2 (`runs/signoff_slice_2.rst`), layout of commit f5dff51 |
+| hold at SS and FF, both modes, slice | +9.0 ps func, +8.6 ps shift at FF | Slice sign-off 2 |
+| 900 MHz, setup at SS, top (slices as views) | +53.9 ps; hold +7.2 ps at FF | Top sign-off 1, fourth run (`runs/signoff_top_1.rst`), layout of commit 82e88a0 |
+| flat timing across the levels | setup +49.7 ps at SS; hold +13.6 ps at SS, -3.2 ps at FF on 10 pass-through inputs (miss) | Top sign-off 1, measurements, `make measure-flat` |
+| slice port budget: top 65%, slice 35% | 70 of 1,448 paths give the top up to 833.7 ps of its 722.1 ps (miss); no slice side over 35% | Top sign-off 1, measurements, `make measure-budget` |
+| DRC, LVS | 0 markers beyond the stock block's rules, LVS pass, both levels | Slice sign-off 2; Top sign-off 1, fourth run |
+| static IR drop within 3% per rail, both levels added | 2.81% VDD, 2.74% VSS (top 2.24%, slice 0.58%) | Top sign-off 1, measurements, `make measure-ir` |
+| top's port registers within 5% (55.6 ps) of the mean; slices' clock pins early by their insertion | port registers -5.2 to +14.8 ps; slices' registers -16.1 to -12.4 ps from the top's mean at SS | Top sign-off 1, measurements, `make measure-clock` |
+| clock skew | slice 20.3 ps, top 20.3 ps | Slice sign-off 2; Top sign-off 1, fourth run |
+| spine and gaps at most 12 um | spine 11.88 um, gaps 3.456 um; 689 tracks a spine cut for at most 470 crossing nets | Top sign-off 1, measurements, `make measure-channels` |
+| slice outline from 54% utilization | 53.9% at the start, 56.8% placed; slice 106.272 x 144.72 um | Slice sign-off 2, `make measure-utilization` |
+| die about 1.5:1 | 455.76 x 302.4 um (1.51:1) | Top placement 1 (`runs/place_top_1.rst`) |
+| SLVT at most 25% of the cells at each level | 0% at both levels | `make measure-vt` on Slice sign-off 2 and Top sign-off 1 |
+| full scan: 4 chains per slice, 16 at the top | slice: 4 chains hold all 7,565 flops, flush passes | Slice sign-off 2, `make measure-scan-slice` |
+| mutants: 26 of 30, and 14 of 20 in control logic | slice 25 of 30 (miss), 20 of 20; top 27 of 30, 16 of 20 | Mutant runs of the benches, commit 76e387b |
+| coverage 90% of lines and branches | slice 100% and 99.3%; top 100% and 99.1% | Mutant runs of the benches, commit 76e387b |
+| 24,000 cells per slice, 15,000 of the top's own (plan) | 32,062 and 13,240 after synthesis; 35,163 and 25,092 placed | Slice sign-off 2; Top sign-off 1, fourth run |
+| power (no target) | 62.9 mW per slice, 515.5 mW in all, from the activity of the workload runs | Slice sign-off 2; Top sign-off 1, fourth run |
 
 The slice is 34% above the plan's 24,000 cells: no legal wheel size
 reaches it (run record Trial synthesis and the wheel size, `runs/synthesis.rst`).
-SRAM timing rests on the SRAMs' typical view, so the slack at their pins is
-an estimate.
+SRAM timing rests on the SRAMs' typical view, and the top's sign-off reads
+the slices as views, so those slacks are estimates.
 
 ### Closed
 
 - RTL of every unit at full size: 128 sessions, 512 descriptors, 576 bits of
   pass-through, 56 SRAMs, scan ports and clock gates.
-- Both benches pass, with the reference model as scoreboard. Every
-  design-review finding DR-1 to DR-8 and the six cases of the second review
-  have a run that fails on the faulty behaviour (`doc/design_review.rst`).
+- Both benches pass, 12 runs each, with the reference model as scoreboard.
+  Every design-review finding DR-1 to DR-9 and the six cases of the second
+  review have a run or a check that fails on the faulty behaviour
+  (`doc/design_review.rst`).
 - Four-state reset runs of both levels (`make fourstate`).
 - Constraints of both levels in modes `func` and `shift`.
 - Synthesis of both levels, equivalence of the synthesized and the placed
   slice with its RTL (`runs/equivalence_placed.rst`).
 - The slice: placement, clock tree, routing, GDS, views for the top, scan
   chain flush, and every sign-off check but mutants.
-- The top: placement, clock tree to the architecture's rule, routing, GDS
-  merged with the slice's.
+- The top: placement, clock tree to the architecture's rule, routing, power
+  meshes on M8 and M9 fed from bumps, GDS merged with the slice's, and every
+  sign-off check.
+- Mutants and coverage at the top.
 
 ### Open
 
-- Mutants: the slice bench catches 25 of the 30 drawn mutants, one short of
-  the bar (listed in `signoff/pending`).
-- The top's whole sign-off run, flat timing across the levels, the IR drop
-  of both levels added, and the top's scan flush.
-- RTL freeze is not declared.
+| Item | State | Where |
+|---|---|---|
+| slice mutants | 25 of 30, one short; four survivors change no output by inspection but sign-off's proof did not finish, one moves only the cycle of a dequeue | `signoff/pending`, `runs/mutants.rst` |
+| top verdict | the next whole run of the top, with its stale row gone | `runs/signoff_top_1.rst` |
+| flat hold at FF | -3.2 ps on 10 `pb_in` first stages: flat timing takes the slices' registers into the mean that the port delay counts from | `runs/signoff_top_1.rst` |
+| slice port budget | 70 of 1,448 paths over the top's 65% | `signoff/pending` (`ambr_top_budget`) |
+| top scan flush | `make measure-scan-top` on the final top netlist | not recorded |
+| DR-10 | open on the two items above | `doc/design_review.rst` |
 
 ### Known weaknesses
 
 - The reference model allows one tick between a dequeue's charge and its
-  release when it checks the dequeue's level. The random run stalls egress
-  for up to about 8 ticks; no false failure was seen in seeds 1 to 40, and the
-  case is not analysed further (`runs/random_seed_fault.rst`).
-- The slice's worst hold slack is +8.6 ps in shift at FF. Flat timing reads
+  release when it checks the dequeue's level, and the top's dense run allows
+  6 ticks, since egress queueing across eight slices takes longer. The
+  specification's conformance bound carries the one-tick assumption. No
+  false failure was seen in seeds 1 to 40 of the slice's random run
+  (`runs/random_seed_fault.rst`).
+- The top's reference model keeps its scheduler checks off: in the dense run
+  they gave false failures, because egress queueing bunches the releases.
+- A bank 1 write-buffer fault of one slice survives the top's control draw:
+  the top's committed traffic does not reach it under sign-off's seed. The
+  slice bench catches that class of fault.
+- The top's `sessions` run takes about 6 s of CPU time in the mutant
+  simulation, half of sign-off's 12 s limit per run.
+- The slice's worst hold slack is +8.6 ps in shift at FF; flat timing reads
   hold inside a block a few ps worse than the block alone.
+- The first four-state broken-copy check, as committed in ba04c5d, ran with
+  a clock period of 0 ps and so showed nothing; the check was mended in
+  6d13653, and it now fails on the broken copy as it should.
 
 ## Required tools
 
