@@ -43,8 +43,10 @@ in y. ``floorplan/slice_floorplan.py`` measures ``A`` from the synthesized
 netlist, with every flop counted at its scan flop's area, since the flow
 swaps them, and the seven SRAMs at their LEF size (2,889 um2). The
 architecture's estimate of 7,300 um2 gives a slice of 101.52 x 139.32 um and
-a die of 436.752 x 291.6 um (1.50:1). Once the RTL is frozen, you pass the outline as
-``SLICE_OUTLINE`` so that the slice no longer follows its netlist.
+a die of 436.752 x 291.6 um (1.50:1). The RTL is frozen at commit 6ff51b2, so
+``flow/ambr_slice/flow.mk`` sets ``SLICE_OUTLINE`` to 106.272 x 144.72 um, the
+generator's result for that netlist, and the slice no longer follows its
+netlist.
 
 Slice
 -----

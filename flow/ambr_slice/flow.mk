@@ -6,6 +6,10 @@
 
 SLICE_RESULTS = $(call pnr_results,ambr_slice)
 
+# The outline, frozen with the RTL at commit 6ff51b2: the generator's result for that netlist
+# at 54% utilization (Liger-AMBR floorplan, section Die)
+SLICE_OUTLINE ?= 106.272 144.72
+
 # Slice
 floorplan-slice:
 	python3 floorplan/slice_floorplan.py --netlist $(SLICE_NETLIST) \
