@@ -248,7 +248,10 @@ apart along each strap under a pad: 54 VDD and 48 VSS bumps on the
 455.76 x 302.4 um die. ``scripts/bump_sources.py`` writes these points from
 the routed DEF into ``signoff/ambr_top.toml``. The first mesh, 1.6 um straps
 every 12.5 um, left 4.34% of drop on VDD and 5.53% on VSS at sign-off, with
-the slices drawing 62.9 mW each by their own workload (runs/signoff_top_1.rst).
+the slices drawing 62.9 mW each by their own workload. The present mesh
+leaves 2.24% (15.7 mV) at the top, and 2.81% on VDD and 2.74% on VSS with
+the slice's own drop added by ``scripts/measure_ir.py`` (runs/signoff_top_1.rst,
+third and fourth runs, commit 82e88a0).
 
 A slice draws about 50 mW: 28 mW for its seven SRAMs at the requirements'
 4 mW each, and about 22 mW for 13,600 um2 of logic at 1.6 W/mm2. At 0.7 V
