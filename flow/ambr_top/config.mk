@@ -41,8 +41,8 @@ export SCAN_CHAINS = 16
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/place_checks.tcl
 
 # Clock tree and repair
-# A leaf of 19 east-strip flops spread over 64 um of the 6 um strip reached 95 ps of clock slew at SS,
-# against sign-off's 60 ps at TT: leaf clusters span at most 30 um
+# Leaf clusters span at most 30 um, so that no leaf runs far along the 6 um east strip: with the east
+# fence kept through the tree, leaves there reached 95 ps of clock slew at SS against sign-off's 60 ps at TT
 export CTS_CLUSTER_DIAMETER = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/ambr_top/post_cts.tcl
