@@ -27,7 +27,9 @@ grid, IR drop, setup and hold in both modes at every corner, clocks and
 electrical rules. What keeps the verdicts from SIGNOFF PASS:
 
 - The slice's bench catches 25 of the 30 drawn mutants, one short of the 26
-  that sign-off asks. Its verdict is SIGNOFF OPEN on that pending row.
+  that sign-off asks. Its last whole run, Slice sign-off 3
+  (`runs/signoff_slice_3.rst`, benches of commit 5154ef4), ended SIGNOFF OPEN
+  with 27 checks passing and that pending row alone open.
 - The top's last whole run ended SIGNOFF FAIL on a stale pending row alone:
   its bench caught 27 of 30 and 16 of 20 control mutants, both bars met, but
   the row for its earlier miss still stood when the run read it. The row has
@@ -87,7 +89,7 @@ the slices as views, so those slacks are estimates.
 - Synthesis of both levels, equivalence of the synthesized and the placed
   slice with its RTL (`runs/equivalence_placed.rst`).
 - The slice: placement, clock tree, routing, GDS, views for the top, scan
-  chain flush, and every sign-off check but mutants.
+  chain flush, and every sign-off check but mutants (Slice sign-off 3).
 - The top: placement, clock tree to the architecture's rule, routing, power
   meshes on M8 and M9 fed from bumps, GDS merged with the slice's, and every
   sign-off check.
