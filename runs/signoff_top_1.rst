@@ -149,6 +149,9 @@ flat timing, func FF            setup +271.4 ps, hold -3.2 ps on 10 pass-through
 flat timing, shift SS           setup +5,236.3 ps, hold +13.6 ps                             pass
 flat timing, shift FF           setup +5,995.0 ps, hold -3.2 ps on the same 10 paths         FAIL
 Vt                              25,092 cells at the top, all LVT, 0% SLVT                    pass
+scan flush, top                 16 chains of 4,050 or 4,051 flops through both levels,       pass
+                                64,804 flops in 65,060 shift cycles (fourth run's netlist;
+                                27 minutes, 21 of them building the bench)
 budget                          70 of 1,448 slice port paths over the top's 65%              FAIL
 IR, both levels added           VDD 19.70 mV (2.81%), VSS 19.15 mV (2.74%)                   pass
 =============================== ============================================================ =======
