@@ -65,7 +65,7 @@ benches it was measured on.
 | slice outline from 54% utilization | 53.9% at the start, 56.8% placed; slice 106.272 x 144.72 um | Slice sign-off 2, `make measure-utilization` |
 | die about 1.5:1 | 455.76 x 302.4 um (1.51:1) | Top placement 1 (`runs/place_top_1.rst`) |
 | SLVT at most 25% of the cells at each level | 0% at both levels | `make measure-vt` on Slice sign-off 2 and Top sign-off 1 |
-| full scan: 4 chains per slice, 16 at the top | slice: 4 chains hold all 7,565 flops, flush passes | Slice sign-off 2, `make measure-scan-slice` |
+| full scan: 4 chains per slice, 16 at the top | slice: 4 chains hold all 7,565 flops; top: 16 chains of 4,050 or 4,051 flops through both levels hold all 64,804; both flushes pass | Slice sign-off 2, `make measure-scan-slice`; Top sign-off 1, measurements, `make measure-scan-top` |
 | mutants: 26 of 30, and 14 of 20 in control logic | slice 25 of 30 (miss), 20 of 20; top 27 of 30, 16 of 20 | Mutant runs of the benches, commit 76e387b |
 | coverage 90% of lines and branches | slice 100% and 99.3%; top 100% and 99.1% | Mutant runs of the benches, commit 76e387b |
 | 24,000 cells per slice, 15,000 of the top's own (plan) | 32,062 and 13,240 after synthesis; 35,163 and 25,092 placed | Slice sign-off 2; Top sign-off 1, fourth run |
@@ -91,8 +91,8 @@ the slices as views, so those slacks are estimates.
 - The slice: placement, clock tree, routing, GDS, views for the top, scan
   chain flush, and every sign-off check but mutants (Slice sign-off 3).
 - The top: placement, clock tree to the architecture's rule, routing, power
-  meshes on M8 and M9 fed from bumps, GDS merged with the slice's, and every
-  sign-off check.
+  meshes on M8 and M9 fed from bumps, GDS merged with the slice's, scan chain
+  flush through both levels, and every sign-off check.
 - Mutants and coverage at the top.
 
 ### Open
@@ -103,7 +103,6 @@ the slices as views, so those slacks are estimates.
 | top verdict | the next whole run of the top, with its stale row gone | `runs/signoff_top_1.rst` |
 | flat hold at FF | -3.2 ps on 10 `pb_in` first stages: flat timing takes the slices' registers into the mean that the port delay counts from | `runs/signoff_top_1.rst` |
 | slice port budget | 70 of 1,448 paths over the top's 65% | `signoff/pending` (`ambr_top_budget`) |
-| top scan flush | `make measure-scan-top` on the final top netlist | not recorded |
 | DR-10 | open on the two items above | `doc/design_review.rst` |
 
 ### Known weaknesses
