@@ -15,9 +15,10 @@ by deficit round-robin at each session's aggregate maximum bit rate.
 
 ![The routed top: eight slices under the pass-through bus on M7, the spine between the rows](doc/images/top_route.png)
 
-The picture is the routed top of run record Top route 2 (`runs/route_top_2.rst`,
-commit 82e88a0): the slices are their abstracts, under the 1,152 pass-through
-wires on M7.
+The picture is the routed top of run record Top route 1 (`runs/route_top_1.rst`,
+commit 52a500b): the slices are their abstracts, under the 1,152 pass-through
+wires on M7. The final layout is that of Top route 2 (commit 82e88a0), which
+has not been drawn.
 
 ## Status
 
@@ -122,6 +123,17 @@ the slices as views, so those slacks are estimates.
   simulation, half of sign-off's 12 s limit per run.
 - The slice's worst hold slack is +8.6 ps in shift at FF; flat timing reads
   hold inside a block a few ps worse than the block alone.
+- The top went to detailed routing with 77 to 132 tracks of global-route
+  overflow at two spine cuts, against the rule of starting it only with none;
+  every detailed route of the top ended with no marker.
+- Hold repair at the top inserted 5,880 buffers. One path to `scan_out[8]`
+  carries 13 of them and +348 ps of hold slack; the cause is not traced.
+- The flow's last repair after routing holds scan_en at 0, so the scan enable's
+  paths are repaired before routing only. Sign-off passes them.
+- At FF, axi_clk arrives 32.5 ps before clk; at SS they are 0.4 ps apart.
+- The top's placement anchors find registers by name patterns in the
+  synthesized netlist; a renamed register empties its group, which stops the
+  flow.
 - The first four-state broken-copy check, as committed in ba04c5d, ran with
   a clock period of 0 ps and so showed nothing; the check was mended in
   6d13653, and it now fails on the broken copy as it should.
