@@ -102,7 +102,7 @@ the slices as views, so those slacks are estimates.
 |---|---|---|
 | slice mutants | 25 of 30, one short; four survivors change no output by inspection but sign-off's proof did not finish, one moves only the cycle of a dequeue | `signoff/pending`, `runs/mutants.rst` |
 | top verdict | the next whole run of the top, with its stale row gone | `runs/signoff_top_1.rst` |
-| flat hold at FF | -3.2 ps on 10 `pb_in` first stages: flat timing takes the slices' registers into the mean that the port delay counts from | `runs/signoff_top_1.rst` |
+| flat hold at FF | -3.2 ps on 10 `pb_in` first stages: flat timing takes the slices' registers into the mean that the port delay counts from | `signoff/pending` (`ambr_top_flat`), `runs/signoff_top_1.rst` |
 | slice port budget | 70 of 1,448 paths over the top's 65% | `signoff/pending` (`ambr_top_budget`) |
 | DR-10 | open on the two items above | `doc/design_review.rst` |
 
