@@ -193,3 +193,19 @@ two measured items and failed the third only because its pending row,
 ``ambr_top:mutants``, still stood when the run read it and had nothing left
 to cover; the row has since been taken out. Levels waits for the slice's
 own verdict (OPEN).
+
+Fifth run
+---------
+
+``signoff run signoff/ambr_top.toml --only
+lock,design,bench,coverage,mutants,levels -j 8``, at commit 41dc9a8, after
+the ``ambr_top:mutants`` row was taken out and the slice's third sign-off
+ended OPEN. 17 minutes::
+
+  PASS  mutants      2 of 2 items passed, 917 s
+  OPEN  levels       0 of 1 items passed, 0 s
+  SIGNOFF PARTIAL ambr_top (not signed off): 5 passed; open: levels
+
+The bench caught 27 of 30 mutants (90%) and 16 of 20 in control logic (80%);
+coverage was 100% of lines and 99.1% of branches. ``levels`` stays open
+while the slice's verdict is OPEN. No whole run of the top followed this one.
