@@ -34,7 +34,9 @@ electrical rules. What keeps the verdicts from SIGNOFF PASS:
 - The top's last whole run ended SIGNOFF FAIL on a stale pending row alone:
   its bench caught 27 of 30 and 16 of 20 control mutants, both bars met, but
   the row for its earlier miss still stood when the run read it. The row has
-  been taken out. The top's `levels` check stays open while the slice is OPEN.
+  been taken out, and a later run of the function checks alone passed
+  mutants (Top sign-off 1, fifth run). The top's `levels` check stays open
+  while the slice is OPEN.
 - Two of the project's own measurements fail: flat hold at FF (-3.2 ps on
   10 pass-through inputs) and the slice port budget (70 of 1,448 paths give
   the top more than its 65%).
@@ -101,7 +103,7 @@ the slices as views, so those slacks are estimates.
 | Item | State | Where |
 |---|---|---|
 | slice mutants | 25 of 30, one short; four survivors change no output by inspection but sign-off's proof did not finish, one moves only the cycle of a dequeue | `signoff/pending`, `runs/mutants.rst` |
-| top verdict | the next whole run of the top, with its stale row gone | `runs/signoff_top_1.rst` |
+| top verdict | no whole run of the top since its stale row went; the function checks alone pass | `runs/signoff_top_1.rst`, fifth run |
 | flat hold at FF | -3.2 ps on 10 `pb_in` first stages: flat timing takes the slices' registers into the mean that the port delay counts from | `signoff/pending` (`ambr_top_flat`), `runs/signoff_top_1.rst` |
 | slice port budget | 70 of 1,448 paths over the top's 65% | `signoff/pending` (`ambr_top_budget`) |
 | DR-10 | open on the two items above | `doc/design_review.rst` |
