@@ -158,7 +158,7 @@ CI runs `.ci/run`, which installs what the tests use and calls `make test`:
 both benches, the function checks of sign-off (lock, design, bench, coverage,
 mutants) at both levels, synthesis of both levels, equivalence of the slice,
 the slice placement and its views, and the early checks of both levels.
-`make help` lists the other targets. From a clean clone of commit 41dc9a8,
+`make help` lists the other targets. From a clean clone of commit 353c07b,
 with an empty home folder, `.ci/run` passed in 38.7 minutes on this machine,
 most of it the mutant runs.
 
