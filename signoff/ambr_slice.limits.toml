@@ -42,3 +42,9 @@ min = 250
 [[goal]]
 figure = "bench_deq_per_kcycle"
 min = 250
+
+# Outline fixed at RTL freeze from 54% starting utilization: 106.272 x 144.72 um.
+[[goal]]
+figure = "die_area_um2"
+min = 15370
+max = 15390

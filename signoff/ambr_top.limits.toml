@@ -107,3 +107,9 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze from the slices' outline: 455.76 x 302.4 um, 1.51:1.
+[[goal]]
+figure = "die_area_um2"
+min = 137800
+max = 137850
