@@ -101,6 +101,8 @@ module ambr_slice_tb;
   longint last_release_cycle [SESSIONS_PER_SLICE];
   longint last_release_tick [SESSIONS_PER_SLICE];
   int     release_bearers [SESSIONS_PER_SLICE][$];
+  int     watch_session;
+  longint watch_cycles [$];
   longint window_start;
   longint window_end;
   longint window_enqueues;
@@ -307,6 +309,8 @@ module ambr_slice_tb;
       last_release_cycle[session] = cycle;
       last_release_tick[session] = tick_count;
       release_bearers[session].push_back(descriptor_bearer(out_data));
+      if (session == watch_session)
+        watch_cycles.push_back(cycle);
       if (kind != KIND_PASS && cycle >= window_start && cycle < window_end)
         window_dequeues++;
       delay = egress_delay;
@@ -1343,6 +1347,69 @@ module ambr_slice_tb;
     wait_quiet();
     for (int s = 30; s < 33; s++)
       check_level(s, "drr drained");
+    test_cadence();
+  endtask
+
+  // A dequeue reads no SRAM, so a full bearer write buffer never delays it
+  // (specification, section Throughput and latency). Queued descriptors of
+  // another session on the same bank arrive every 3 cycles, aligned so that
+  // each one's bearer read meets the write of the one before, while a held
+  // session dequeues every 3 cycles.
+  task automatic test_cadence();
+    localparam int HELD = 36;
+    localparam int OTHER = 38;
+    localparam int PACKETS = 40;
+    localparam int ARRIVALS = 24;
+    int first_released;
+    longint start;
+    int late;
+
+    $display("[%0d] drr: a held session releases every 3 cycles beside queued arrivals on its bank", cycle);
+    // a burst of 0 leaves both levels at 0, so each first packet passes and the rest are queued
+    configure_session(HELD, 1, 0);
+    configure_session(OTHER, 1, 0);
+    send(OTHER, 0, 64);
+    send(HELD, 0, 16383);
+    for (int i = 0; i < PACKETS; i++)
+      send(HELD, 0, 64);
+    wait_quiet();
+    configure_session(HELD, 4095, 1000000);
+    first_released = released_count[HELD];
+    watch_session = HELD;
+    watch_cycles.delete();
+
+    // tick until the service starts, then start the arrivals 3 cycles after its first release
+    start = tick_count;
+    while (released_count[HELD] == first_released && tick_count - start < 40) begin
+      wait_quiet();
+      @(posedge clk);
+      tick_now();
+      for (int i = 0; i < 200 && released_count[HELD] == first_released; i++)
+        @(posedge clk);
+    end
+    last_send_cycle = cycle;
+    send_interval = 3;
+    for (int i = 0; i < ARRIVALS; i++)
+      send(OTHER, 0, 64);
+    wait_quiet();
+    send_interval = 1;
+    watch_session = -1;
+
+    if (watch_cycles.size() != PACKETS)
+      bench_fail($sformatf("cadence: session %0d released %0d of %0d packets in one service", HELD,
+                           watch_cycles.size(), PACKETS));
+    late = 0;
+    for (int i = 1; i < watch_cycles.size(); i++) begin
+      if (watch_cycles[i] - watch_cycles[i-1] != 3) begin
+        late++;
+        if (late <= 3)
+          bench_fail($sformatf("cadence: release %0d of session %0d came %0d cycles after the one before, expected 3",
+                               i, HELD, watch_cycles[i] - watch_cycles[i-1]));
+      end
+    end
+    $display("[%0d] drr: %0d releases of session %0d checked, %0d off the 3-cycle cadence", cycle,
+             watch_cycles.size(), HELD, late);
+    configure_session(OTHER, 4095, 1000000);
   endtask
 
   // case 4: overhead words and selects survive passing traffic; the frozen design charges length only
@@ -1666,6 +1733,7 @@ module ambr_slice_tb;
     last_send_cycle = 0;
     last_in_credit_cycle = 0;
     last_out_valid_cycle = 0;
+    watch_session = -1;
     next_handle = 0;
     slice_out_credits = 0;
     egress_stall = 0;
