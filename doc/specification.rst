@@ -330,6 +330,41 @@ micro-architecture, sections Pipeline and Scheduler cycle table, give the
 cycle tables, including one dequeue every 4 cycles when each service
 dequeues one packet.
 
+A dequeue reads neither the session SRAM nor a bearer SRAM (slice
+micro-architecture, section Memory ports), so a write that waits in an SRAM's
+write buffer never delays it. A session that the scheduler holds alone, with
+packets queued on one bearer and a level that stays at or above 0, releases
+one packet every 3 cycles. Its next dequeue issues in the cycle in which the
+one before is at the write stage, and the write stage is 3 cycles after the
+issue.
+
+The cadence holds when queued descriptors of another session arrive on the
+same bearer bank every 3 cycles and each enqueue issues in the cycle before a
+dequeue. Each enqueue reads the bank, and its write meets the read of the
+next enqueue 3 cycles later. The write then waits in the bank's write buffer,
+and the bank refuses reads in the next cycle, which is a dequeue's cycle. An
+enqueue cannot take that cycle either, because the free list gives one entry
+every other cycle. The table counts cycles from the first enqueue:
+
+===== ================= ===================================== =====================
+Cycle Issue             Write stage                           Bank's write buffer
+===== ================= ===================================== =====================
+0     enqueue 1                                               empty
+1     dequeue           the dequeue before                    empty
+2                                                             empty
+3     enqueue 2         enqueue 1, its write meets the read   empty
+                        of enqueue 2
+4     dequeue           the dequeue of cycle 1                full, reads refused
+5                                                             drains
+6     enqueue 3         enqueue 2, its write meets the read   empty
+                        of enqueue 3
+7     dequeue           the dequeue of cycle 4                full, reads refused
+===== ================= ===================================== =====================
+
+A dequeue's packet is at ``out_valid`` 4 cycles after its issue, so you see
+the held session's packets 3 cycles apart, at cycles 5, 8 and 11. The slice
+bench's drr run checks this cadence on 40 packets.
+
 Clocks, modes and reset
 -----------------------
 
