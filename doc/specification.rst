@@ -363,7 +363,7 @@ Cycle Issue             Write stage                           Bank's write buffe
 
 A dequeue's packet is at ``out_valid`` 4 cycles after its issue, so you see
 the held session's packets 3 cycles apart, at cycles 5, 8 and 11. The slice
-bench's drr run checks this cadence on 40 packets.
+bench's drr run checks this cadence in four services of 40 packets.
 
 Clocks, modes and reset
 -----------------------

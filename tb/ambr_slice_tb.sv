@@ -1354,62 +1354,81 @@ module ambr_slice_tb;
   // (specification, section Throughput and latency). Queued descriptors of
   // another session on the same bank arrive every 3 cycles, aligned so that
   // each one's bearer read meets the write of the one before, while a held
-  // session dequeues every 3 cycles.
-  task automatic test_cadence();
-    localparam int HELD = 36;
-    localparam int OTHER = 38;
+  // session dequeues every 3 cycles. Helper sessions with one packet each
+  // fall due with the held one and are taken ahead of it, so the held session
+  // is served from a different working-set entry in each round.
+  task automatic cadence_round(int held, int helpers, int other);
     localparam int PACKETS = 40;
     localparam int ARRIVALS = 24;
     int first_released;
     longint start;
+    int checked;
     int late;
 
-    $display("[%0d] drr: a held session releases every 3 cycles beside queued arrivals on its bank", cycle);
-    // a burst of 0 leaves both levels at 0, so each first packet passes and the rest are queued
-    configure_session(HELD, 1, 0);
-    configure_session(OTHER, 1, 0);
-    send(OTHER, 0, 64);
-    send(HELD, 0, 16383);
+    $display("[%0d] drr: session %0d behind %0d helpers releases every 3 cycles beside arrivals of session %0d",
+             cycle, held, helpers, other);
+
+    // a burst of 0 leaves each level at 0, so each first packet passes and the rest are queued
+    configure_session(held, 1, 0);
+    configure_session(other, 1, 0);
+    for (int k = 1; k <= helpers; k++)
+      configure_session(held - k, 1, 0);
+    send(other, 0, 64);
+    send(held, 0, 16383);
+    for (int k = 1; k <= helpers; k++) begin
+      send(held - k, 0, 16383);
+      send(held - k, 0, 64);
+    end
     for (int i = 0; i < PACKETS; i++)
-      send(HELD, 0, 64);
+      send(held, 0, 64);
     wait_quiet();
-    configure_session(HELD, 4095, 1000000);
-    first_released = released_count[HELD];
-    watch_session = HELD;
+    for (int k = helpers; k >= 0; k--)
+      configure_session(held - k, 4095, 1000000);
+    first_released = released_count[held];
+    watch_session = held;
     watch_cycles.delete();
 
     // tick until the service starts, then start the arrivals 3 cycles after its first release
     start = tick_count;
-    while (released_count[HELD] == first_released && tick_count - start < 40) begin
+    while (released_count[held] == first_released && tick_count - start < 40) begin
       wait_quiet();
       @(posedge clk);
       tick_now();
-      for (int i = 0; i < 200 && released_count[HELD] == first_released; i++)
+      for (int i = 0; i < 60 && released_count[held] == first_released; i++)
         @(posedge clk);
     end
     last_send_cycle = cycle;
     send_interval = 3;
     for (int i = 0; i < ARRIVALS; i++)
-      send(OTHER, 0, 64);
+      send(other, 0, 64);
     wait_quiet();
     send_interval = 1;
     watch_session = -1;
 
     if (watch_cycles.size() != PACKETS)
-      bench_fail($sformatf("cadence: session %0d released %0d of %0d packets in one service", HELD,
+      bench_fail($sformatf("cadence: session %0d released %0d of %0d packets in one service", held,
                            watch_cycles.size(), PACKETS));
+    checked = 0;
     late = 0;
     for (int i = 1; i < watch_cycles.size(); i++) begin
+      checked++;
       if (watch_cycles[i] - watch_cycles[i-1] != 3) begin
         late++;
         if (late <= 3)
           bench_fail($sformatf("cadence: release %0d of session %0d came %0d cycles after the one before, expected 3",
-                               i, HELD, watch_cycles[i] - watch_cycles[i-1]));
+                               i, held, watch_cycles[i] - watch_cycles[i-1]));
       end
     end
-    $display("[%0d] drr: %0d releases of session %0d checked, %0d off the 3-cycle cadence", cycle,
-             watch_cycles.size(), HELD, late);
-    configure_session(OTHER, 4095, 1000000);
+    $display("[%0d] drr: %0d gaps of session %0d checked, %0d off the 3-cycle cadence", cycle, checked, held, late);
+
+    // release the arrivals
+    configure_session(other, 4095, 1000000);
+    drain_session(other, 40, "cadence");
+  endtask
+
+  task automatic test_cadence();
+    for (int helpers = 0; helpers < 4; helpers++)
+      cadence_round(36 + 8 * helpers, helpers, 38 + 8 * helpers);
   endtask
 
   // case 4: overhead words and selects survive passing traffic; the frozen design charges length only
