@@ -1354,10 +1354,10 @@ module ambr_slice_tb;
   // (specification, section Throughput and latency). Queued descriptors of
   // another session on the same bank arrive every 3 cycles, aligned so that
   // each one's bearer read meets the write of the one before, while a held
-  // session dequeues every 3 cycles. Helper sessions with one packet each
-  // fall due with the held one and are taken ahead of it, so the held session
-  // is served from a different working-set entry in each round.
-  task automatic cadence_round(int held, int helpers, int other);
+  // session dequeues every 3 cycles. Sessions with one packet each fall due
+  // with the held one and are taken ahead of it, so the held session is
+  // served from a different working-set entry in each round.
+  task automatic cadence_round(int held, int ahead, int other);
     localparam int PACKETS = 40;
     localparam int ARRIVALS = 24;
     int first_released;
@@ -1365,24 +1365,24 @@ module ambr_slice_tb;
     int checked;
     int late;
 
-    $display("[%0d] drr: session %0d behind %0d helpers releases every 3 cycles beside arrivals of session %0d",
-             cycle, held, helpers, other);
+    $display("[%0d] drr: session %0d behind %0d others releases every 3 cycles beside arrivals of session %0d",
+             cycle, held, ahead, other);
 
     // a burst of 0 leaves each level at 0, so each first packet passes and the rest are queued
     configure_session(held, 1, 0);
     configure_session(other, 1, 0);
-    for (int k = 1; k <= helpers; k++)
+    for (int k = 1; k <= ahead; k++)
       configure_session(held - k, 1, 0);
     send(other, 0, 64);
     send(held, 0, 16383);
-    for (int k = 1; k <= helpers; k++) begin
+    for (int k = 1; k <= ahead; k++) begin
       send(held - k, 0, 16383);
       send(held - k, 0, 64);
     end
     for (int i = 0; i < PACKETS; i++)
       send(held, 0, 64);
     wait_quiet();
-    for (int k = helpers; k >= 0; k--)
+    for (int k = ahead; k >= 0; k--)
       configure_session(held - k, 4095, 1000000);
     first_released = released_count[held];
     watch_session = held;
@@ -1427,8 +1427,8 @@ module ambr_slice_tb;
   endtask
 
   task automatic test_cadence();
-    for (int helpers = 0; helpers < 4; helpers++)
-      cadence_round(36 + 8 * helpers, helpers, 38 + 8 * helpers);
+    for (int ahead = 0; ahead < 4; ahead++)
+      cadence_round(36 + 8 * ahead, ahead, 38 + 8 * ahead);
   endtask
 
   // case 4: overhead words and selects survive passing traffic; the frozen design charges length only
