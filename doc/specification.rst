@@ -333,10 +333,11 @@ dequeues one packet.
 A dequeue reads neither the session SRAM nor a bearer SRAM (slice
 micro-architecture, section Memory ports), so a write that waits in an SRAM's
 write buffer never delays it. A session that the scheduler holds alone, with
-packets queued on one bearer and a level that stays at or above 0, releases
-one packet every 3 cycles. Its next dequeue issues in the cycle in which the
-one before is at the write stage, and the write stage is 3 cycles after the
-issue.
+packets queued on one bearer, releases one packet every 3 cycles within one
+visit. This holds while its level stays at or above 0, the egress FIFO has
+room, and no configuration request or tick takes an issue cycle. Its next
+dequeue issues in the cycle in which the one before is at the write stage,
+and the write stage is 3 cycles after the issue.
 
 The cadence holds when queued descriptors of another session arrive on the
 same bearer bank every 3 cycles and each enqueue issues in the cycle before a
