@@ -212,3 +212,137 @@ Top, control logic:
 
 No check added here failed on the RTL of commit 76e387b, so the runs found
 no design fault.
+
+Slice survivors after the RTL freeze
+------------------------------------
+
+At commit e533eca the slice bench still caught 25 of the 30 mutants drawn
+over all modules, one short of its bar of 26, and 20 of 20 in control logic.
+The RTL, the draw and its default seed stayed as they were. The same five
+mutants survived, with the same numbers in the draw.
+
+Each survivor was compared with the design as it stands. The mutant run
+builds one netlist that holds every drawn mutant, each switched on by a
+run-time argument. A comparison bench, kept in the build folder and not in
+the repository, put two copies of that netlist side by side, one with the
+survivor switched on and one with none, drove both from the slice bench with
+the same inputs, and compared every output port in every cycle, valid or
+not. It did so in all twelve runs with the sign-off's simulator seed. The
+runs random, dense, init, race and held were repeated with seeds 2 to 5 and
+random register starts. There the two copies differed only on ``out_data``
+while ``out_valid`` was low and on ``in_credit`` in the first cycle, exactly as
+they did with no mutant switched on: the ``out_data`` register has no reset,
+and the two copies start from different random values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Survivor
+     - First difference at a port
+     - Verdict
+   * - 2, ``ambr_pkg.sv:121``, ``reads_bearer`` inverted in the scheduler's eligibility of working-set entry 1 only
+     - run workload, cycle 3820, ``out_data`` while ``out_valid`` is high: the dequeues of sessions 113 and 114 swap places. Run dense, cycle 3576, ``in_credit``.
+     - Caught by the new cadence check of run drr. The orders that the workload and dense runs see are free (interface specification, section Egress), and their rates stay within the targets.
+   * - 17, ``slc_dstore.sv:89``, a session read counts as a dequeue read
+     - none, in any run or cycle
+     - Stays. A session read issues alone, so the extra read of bank 0 row 0 meets no reader: each reader of a register file uses the data of its own read in the next cycle. The refill that it could hold back is wanted only in the cycle of an enqueue's pop.
+   * - 19, ``slc_bqm.sv:311``, working-set bearer copy written without the write stage's valid bit
+     - none
+     - Stays. Outside reset an empty stage holds ``OP_NONE``, for which no copy is written. In reset the stages keep stale kinds, a copy may be written, and every entry is free. A load fills an entry's copy before any use.
+   * - 25, ``ambr_pkg.sv:110``, ``has_bearer`` compares with ``OP_NONE`` in the scheduler's eligibility
+     - none
+     - Stays. The scheduler offers loads, dequeues and switches only, and an entry with no operation is never eligible.
+   * - 29, ``ambr_pkg.sv:104``, the dequeue term of ``has_session`` stuck in the scheduler's eligibility of entry 1
+     - none
+     - Stays. ``reads_session`` of a dequeue is false with or without the term, and no other kind matches it.
+
+No port differs in any cycle for the last four, so no check at the ports can
+catch them, and sign-off's proof of each did not finish within its minute.
+
+The check for mutant 2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant lets a full write buffer of a bearer bank hold back a dequeue of
+entry 1, and lets a load or switch of that entry be offered in that cycle and
+refused. The scheduler cycle table of the slice micro-architecture covers no
+cycle in which a dequeue meets a full bearer write buffer, so it left the
+cycle of such a dequeue free. The specification, section Throughput and
+latency, now states that a dequeue never waits for an SRAM's write buffer,
+and derives the 3-cycle release cadence of a session that the scheduler holds
+alone, with a cycle table for queued arrivals of another session on the same
+bank, one cycle ahead of each dequeue.
+
+Run drr checks that cadence in four services of 40 packets of 64 B. Queued
+descriptors of another session on the same bank arrive every 3 cycles from the
+third cycle after the held session's first release. In the rounds, 0 to 3
+sessions with one packet each fall due with the held one and are taken ahead
+of it, so it is served from each working-set entry in turn. Every release
+after the first must come 3 cycles after the one before. A trace of the RTL,
+in a build outside the repository, shows the held session in entries
+0, 1, 2 and 3 in turn. The run grew from 6,043 to 20,587 cycles, and the
+twelve runs take 2.4 s of simulation (2.7 s before), against 40 s.
+
+The first version (commit f7862f7) had one round, in which the session is
+served from entry 0. It failed on the mutant built by hand for every entry,
+but passed on the drawn one, which changes entry 1 only (run slice_mut_2, 25
+of 30). With four rounds the drawn mutant fails in the second round:
+
+.. code-block:: text
+
+   [9625] drr: session 44 behind 1 others releases every 3 cycles beside arrivals of session 46
+   ERROR [11829] cadence: release 4 of session 44 came 4 cycles after the one before, expected 3
+   [11829] drr: 39 gaps of session 44 checked, 1 off the 3-cycle cadence
+
+On the RTL every round passes with 39 gaps of 3 cycles.
+
+What was run
+~~~~~~~~~~~~
+
+.. code-block:: sh
+
+   signoff run signoff/ambr_slice.toml --only lock,design,bench,coverage,mutants -j 2 --out build/verif/slice_mut_N
+
+The lock check of these runs reports N/A, because the working tree has no
+locked copies beside it. ``signoff lock``, pointed at the locked copies,
+passed. The mutant check takes 510 to 680 s at 2 threads.
+
+======= ================ ================ ================ ================ =====
+Draw    slice_mut_1      slice_mut_2      slice_mut_3      slice_mut_4      Bar
+        e533eca          f7862f7          9dc4306          2450183
+======= ================ ================ ================ ================ =====
+all     25 of 30         25 of 30         26 of 30         26 of 30         26
+control 20 of 20         20 of 20         20 of 20         20 of 20         14
+verdict open             open             fail             pass
+======= ================ ================ ================ ================ =====
+
+Every run of the bench passed on the RTL in all four, with 100% of lines,
+99.3% of branches, and 282 enqueues and 268 dequeues per 1,000 cycles in run
+workload. Run slice_mut_3 failed only because the pending row of the slice's
+mutants had nothing left to cover. The row was removed, and run slice_mut_4
+passes the mutant check with the same figures:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 678 s
+   all 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   control 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
+The two commits between 9dc4306 and 2450183 renamed variables of the
+bench and removed the pending row.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The four survivors stay in every draw with this seed, so the slice meets its
+bar of 26 with no margin. A change of the bench that loses any caught mutant
+makes the check fail again.
+
+The cadence check sees only ``out_valid``. That the bank's write buffer is full
+in the cycle of a dequeue, as the specification's table shows, is not seen at
+the ports. In the runs the arrivals also lose their alignment after an
+enqueue waits for a register-file write at the write stage, after which the
+buffer is no longer full in a dequeue's cycle. The trace shows each round
+meeting the full buffer exactly once, in the issue cycle of the dequeue of the
+fourth release, which is where the drawn mutant fails. A fault that shows
+only later in a service is not reached.
