@@ -78,8 +78,8 @@ FORCE:
 EQ_DIR := $(SYNTH_DIR)/ambr_slice/eqcheck
 EQ_LIBS := $(SYNTH_LIBS) $(SRAM_LIBS)
 
-.PHONY: eqcheck-slice
-eqcheck-slice: $(SYNTH_DIR)/ambr_slice/ambr_slice.v
+.PHONY: equivalence-slice
+equivalence-slice: $(SYNTH_DIR)/ambr_slice/ambr_slice.v
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top ambr_slice $(addprefix --lib ,$(EQ_LIBS)) \
@@ -96,8 +96,8 @@ eqcheck-slice: $(SYNTH_DIR)/ambr_slice/ambr_slice.v
 EQ_PLACED_DIR := $(SYNTH_DIR)/ambr_slice/eqcheck_placed
 EQ_PLACED_ODB = $(call pnr_results,ambr_slice)/3_place.odb
 
-.PHONY: eqcheck-slice-placed
-eqcheck-slice-placed:
+.PHONY: equivalence-slice-placed
+equivalence-slice-placed:
 	rm -rf $(EQ_PLACED_DIR)
 	mkdir -p $(EQ_PLACED_DIR)/in
 	$(GATESYN) ref --top ambr_slice $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
