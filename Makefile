@@ -44,9 +44,9 @@ test-function: bench fourstate fourstate-broken
 # slice's views from its clock tree, the top synthesized on them, and the early checks of both levels
 test-implementation:
 	$(MAKE) synth-slice
-	$(MAKE) eqcheck-slice
+	$(MAKE) equivalence-slice
 	$(MAKE) place-slice
-	$(MAKE) eqcheck-slice-placed
+	$(MAKE) equivalence-slice-placed
 	$(MAKE) abstract-slice
 	$(MAKE) synth-top
 	signoff run signoff/ambr_slice.toml --early $(SLICE_PLACED_DEF) -j $(CI_JOBS) --out $(CI_DIR)/ambr_slice_early

@@ -1,7 +1,7 @@
 Equivalence of the placed slice
 ===============================
 
-``make eqcheck-slice-placed`` proves the netlist of the slice's placement
+``make equivalence-slice-placed`` proves the netlist of the slice's placement
 (``3_place.odb``) equal to the RTL. That netlist holds the scan flops, the
 four stitched chains and the buffers and sizes of placement. The job holds
 ``scan_en`` at 0, as the functional mode does, and leaves the chain ends

@@ -129,7 +129,7 @@ These units need RTL pipelining before layout:
 Equivalence
 -----------
 
-``make eqcheck-slice`` proved the slice netlist at 64 slots of commit
+``make equivalence-slice`` proved the slice netlist at 64 slots of commit
 6fddb84 equal to its RTL, SRAMs compared at their pins, in 78 s. The job
 names ``rst_n`` low for two cycles, because without a reset the search found
 no relation between the registers in 13 minutes. At that commit it also let
