@@ -19,38 +19,105 @@ help:
 	@echo "make signoff     every level to GDS, then the sign-off command"
 	@echo "make fourstate   the reset runs of both benches in four states"
 	@echo "make handoff     the hand-off views of both levels into build/handoff"
-	@echo "make test        what CI runs: benches, four-state reset runs, function sign-off and mutants, synthesis,"
-	@echo "                 equivalence, slice placement and views, early checks of both levels"
+	@echo "make test        what CI runs, steps side by side: function sign-off with benches, coverage and mutants,"
+	@echo "                 four-state reset runs, slice synthesis, placement, equivalence and views, top synthesis,"
+	@echo "                 early checks of both levels; times in build/ci/times.tsv"
 
-# What CI runs, from committed files into an empty build folder.
+# What CI runs, from committed files into an empty build folder
+# The steps run side by side wherever none reads another's output. Each writes its log to
+# build/ci/logs and one line of step, start, end, seconds and result to build/ci/times.tsv.
 # Each sign-off run has a folder of its own under build/ci, since a run empties its folder.
 # The sign-off command compares the locked limits itself, where the lock is present.
 CI_DIR := $(BUILD)/ci
-CI_JOBS := 4
+CI_TIMES := $(CI_DIR)/times.tsv
 SLICE_PLACED_DEF = $(call pnr_results,ambr_slice)/3_place.def
 TOP_SYNTH_NETLIST := $(BUILD)/synth/ambr_top/ambr_top.v
 
-.PHONY: test test-function test-implementation
-test: test-function test-implementation
-	@echo "test: pass"
+# Threads: CI has the machine's 15 cores. The top's function checks are the longest step, most of
+# it mutant runs that scale with their jobs (runs/ci_time.rst), so they take 10. The slice's take 3
+# and end within the top's first half. The implementation steps run one after another beside both.
+CI_JOBS := 15
+CI_TOP_JOBS := 10
+CI_SLICE_JOBS := 3
+CI_FLOW_JOBS := 2
 
-# Benches, then the function groups of sign-off at each level: lock, design, bench, coverage, mutants
-test-function: bench fourstate fourstate-broken
-	signoff run signoff/ambr_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/ambr_slice_function
-	signoff run signoff/ambr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/ambr_top_function
+CI_STEPS := ci-function-top ci-function-slice ci-fourstate ci-synth-slice ci-place-slice \
+	ci-equivalence-slice ci-views-slice ci-synth-top ci-early-slice ci-early-top
 
-# Synthesis and its equivalence with the RTL, the slice placed on its floorplan and checked and its
-# placed netlist proved equal to the RTL, the
-# slice's views from its clock tree, the top synthesized on them, and the early checks of both levels
-test-implementation:
-	$(MAKE) synth-slice
-	$(MAKE) equivalence-slice
-	$(MAKE) place-slice
-	$(MAKE) equivalence-slice-placed
-	$(MAKE) abstract-slice
-	$(MAKE) synth-top
-	signoff run signoff/ambr_slice.toml --early $(SLICE_PLACED_DEF) -j $(CI_JOBS) --out $(CI_DIR)/ambr_slice_early
-	signoff run signoff/ambr_top.toml --early $(TOP_SYNTH_NETLIST) -j $(CI_JOBS) --out $(CI_DIR)/ambr_top_early
+.PHONY: test ci-steps $(CI_STEPS)
+
+# Every step, then the table of times; make goes on past a failed step so that all are reported
+test:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)/logs
+	@status=0; $(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) ci-steps || status=1; \
+	echo "ci: times of the steps (UTC, seconds)"; \
+	sort -k2 $(CI_TIMES) | awk -F'\t' '{printf "  %-22s %s  %s  %5d s  %s\n", $$1, $$2, $$3, $$4, $$5}'; \
+	passed=$$(grep -c 'pass$$' $(CI_TIMES)); \
+	echo "test: $$passed passed, $$(( $(words $(CI_STEPS)) - passed )) failed"; \
+	exit $$status
+
+ci-steps: $(CI_STEPS)
+
+# Run one step: $(1) name, $(2) command. Its log is printed once it ends, the tail only for a
+# long log of a step that passed.
+define ci_step
+	@mkdir -p $(CI_DIR)/logs
+	@echo "ci: $(1) starts at $$(date -u +%T)"
+	@start=$$(date -u +%T); t0=$$(date +%s); \
+	( $(2) ) > $(CI_DIR)/logs/$(1).log 2>&1; status=$$?; \
+	t1=$$(date +%s); result=$$([ $$status -eq 0 ] && echo pass || echo fail); \
+	printf '%s\t%s\t%s\t%d\t%s\n' $(1) $$start $$(date -u +%T) $$((t1 - t0)) $$result >> $(CI_TIMES); \
+	if [ $$status -eq 0 ]; then tail -25 $(CI_DIR)/logs/$(1).log; else tail -80 $(CI_DIR)/logs/$(1).log; fi; \
+	echo "ci: $(1) $$result in $$((t1 - t0)) s, log $(CI_DIR)/logs/$(1).log"; \
+	exit $$status
+endef
+
+# The function groups of sign-off at each level: lock, design, bench, coverage, mutants.
+# Sign-off's bench group builds and runs every bench run, so CI runs no bench of its own.
+CI_FUNCTION_GROUPS := lock,design,bench,coverage,mutants
+
+ci-function-top:
+	$(call ci_step,$@,signoff run signoff/ambr_top.toml --only $(CI_FUNCTION_GROUPS) \
+		-j $(CI_TOP_JOBS) --out $(CI_DIR)/ambr_top_function)
+
+ci-function-slice:
+	$(call ci_step,$@,signoff run signoff/ambr_slice.toml --only $(CI_FUNCTION_GROUPS) \
+		-j $(CI_SLICE_JOBS) --out $(CI_DIR)/ambr_slice_function)
+
+# Four-state reset runs, and the broken copy that they must catch
+# The four-state make file is read before the bench's, so its runs get the clock gate model here.
+fourstate-slice fourstate-top fourstate-broken: $(BENCH_GATE)
+
+ci-fourstate:
+	$(call ci_step,$@,$(MAKE) --no-print-directory fourstate fourstate-broken)
+
+# The slice synthesized, placed on its floorplan and checked, its placed netlist proved equal to
+# the RTL, which covers synthesis too
+ci-synth-slice:
+	$(call ci_step,$@,$(MAKE) --no-print-directory synth-slice SYNTH_THREADS=$(CI_FLOW_JOBS))
+
+ci-place-slice: ci-synth-slice
+	$(call ci_step,$@,$(MAKE) --no-print-directory place-slice PNR_THREADS=$(CI_FLOW_JOBS))
+
+ci-equivalence-slice: ci-place-slice
+	$(call ci_step,$@,$(MAKE) --no-print-directory equivalence-slice-placed)
+
+# The slice's views from its clock tree, and the top synthesized on them
+ci-views-slice: ci-place-slice
+	$(call ci_step,$@,$(MAKE) --no-print-directory abstract-slice PNR_THREADS=$(CI_FLOW_JOBS))
+
+ci-synth-top: ci-views-slice
+	$(call ci_step,$@,$(MAKE) --no-print-directory synth-top SYNTH_THREADS=$(CI_FLOW_JOBS))
+
+# The early checks of both levels
+ci-early-slice: ci-place-slice
+	$(call ci_step,$@,signoff run signoff/ambr_slice.toml --early $(SLICE_PLACED_DEF) \
+		-j $(CI_FLOW_JOBS) --out $(CI_DIR)/ambr_slice_early)
+
+ci-early-top: ci-synth-top
+	$(call ci_step,$@,signoff run signoff/ambr_top.toml --early $(TOP_SYNTH_NETLIST) \
+		-j $(CI_FLOW_JOBS) --out $(CI_DIR)/ambr_top_early)
 
 # Every level from synthesis to GDS, the slice first since the top reads its views, then the
 # sign-off command at each level and the project's own measurements.
