@@ -18,7 +18,9 @@ help:
 	@echo "make place       floorplan and placement of both levels"
 	@echo "make signoff     every level to GDS, then the sign-off command"
 	@echo "make fourstate   the reset runs of both benches in four states"
-	@echo "make handoff     the hand-off views of both levels into build/handoff"
+	@echo "make handoff     the hand-off into build/handoff: GDS, LEF, Liberty, netlists, SPEF, SDC, budgets,"
+	@echo "                 flat timing and the ECO, with a manifest"
+	@echo "make pictures    the pictures of the final layouts into doc/images"
 	@echo "make test        what CI runs, steps side by side: function sign-off with benches, coverage and mutants,"
 	@echo "                 four-state reset runs, slice synthesis, placement, equivalence and views, top synthesis,"
 	@echo "                 early checks of both levels; times in build/ci/times.tsv"
@@ -142,19 +144,71 @@ signoff: layout
 	$(MAKE) fourstate
 	$(MAKE) measure
 
-# Hand-off views of each level: GDS, LEF, Liberty at three corners, netlist, SPEF by corner, SDC by mode
+# Hand-off: what chip integration takes, into build/handoff with a manifest
+# Every file comes from a run that make starts in this checkout: the layout (make layout), the
+# sign-off runs (make signoff), flat timing (make measure-flat) and the late change's ECO layout.
+# A missing file stops the hand-off with its name and the run that makes it.
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST.tsv
+HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':!build' || echo -modified)
+
+# The ECO layout's database and the late change's patch; another layout can be named on the command line
+ECO_PNR_DIR ?= $(PNR_DIR)/ambr_slice_eco
+ECO_DATABASES ?= $(ECO_PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/6_final.def
+ECO_PATCHES ?= $(wildcard eco/*.patch)
+
+# Copy one file and add its manifest line: $(1) its path in the hand-off, $(2) source, $(3) run.
+# A committed file gives the last commit that changed it, a built one the checkout's commit.
+define handoff_file
+	@test -f $(2) || { echo "handoff: missing $(2), made by $(3)"; exit 1; }
+	@mkdir -p $(dir $(HANDOFF_DIR)/$(1))
+	@cp $(2) $(HANDOFF_DIR)/$(1)
+	@commit=$$(git log -1 --format=%h -- $(2) 2>/dev/null); \
+	printf '%s\t%s\t%s\t%s\t%s\n' $(1) $${commit:-$(HANDOFF_COMMIT)} "$(3)" $(2) \
+		$$(sha256sum $(2) | cut -c1-16) >> $(HANDOFF_MANIFEST)
+
+endef
+
+SIGNOFF_OUT := $(BUILD)/signoff
+HANDOFF_CORNERS := $(notdir $(basename $(wildcard $(SIGNOFF_OUT)/ambr_slice/parasitics/*.spef)))
+HANDOFF_RUNS := func_SS func_FF shift_SS shift_FF
+
 .PHONY: handoff
 handoff:
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/ambr_slice $(HANDOFF_DIR)/ambr_top
-	cp $(call pnr_results,ambr_slice)/6_final.gds $(call pnr_results,ambr_slice)/6_final.v $(HANDOFF_DIR)/ambr_slice/
-	cp $(SLICE_VIEW_DIR)ambr_slice.lef $(SLICE_VIEW_DIR)ambr_slice_slow.lib $(SLICE_VIEW_DIR)ambr_slice_typical.lib \
-		$(SLICE_VIEW_DIR)ambr_slice_fast.lib $(HANDOFF_DIR)/ambr_slice/
-	cp $(call pnr_results,ambr_top)/6_final.gds $(call pnr_results,ambr_top)/6_final.v $(HANDOFF_DIR)/ambr_top/
-	cp $(BUILD)/signoff/ambr_slice/parasitics/*.spef $(HANDOFF_DIR)/ambr_slice/
-	cp $(BUILD)/signoff/ambr_top/parasitics/*.spef $(HANDOFF_DIR)/ambr_top/
-	cp constraints/ambr_slice.*.sdc $(HANDOFF_DIR)/ambr_slice/
-	cp constraints/ambr_top.*.sdc $(HANDOFF_DIR)/ambr_top/
-	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
-	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/MANIFEST.sha256) files in $(HANDOFF_DIR)"
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)
+	@test -n "$(ECO_PATCHES)" || { echo "handoff: missing the late change's patch, eco/*.patch"; exit 1; }
+	@test -n "$(HANDOFF_CORNERS)" || { echo "handoff: missing the slice's SPEF in $(SIGNOFF_OUT)/ambr_slice/parasitics, made by make signoff"; exit 1; }
+	@printf 'file\tcommit\trun\tsource\tsha256\n' > $(HANDOFF_MANIFEST)
+	$(call handoff_file,ambr_top/ambr_top.gds,$(call pnr_results,ambr_top)/6_final.gds,make layout: finish-top with the slices merged in)
+	$(call handoff_file,ambr_slice/ambr_slice.lef,$(SLICE_VIEW_DIR)ambr_slice.lef,make layout: abstract-slice from the routed slice)
+	$(foreach c,slow typical fast,$(call handoff_file,ambr_slice/ambr_slice_$(c).lib,$(SLICE_VIEW_DIR)ambr_slice_$(c).lib,make layout: abstract-slice from the routed slice))
+	$(call handoff_file,ambr_slice/ambr_slice.gds,$(call pnr_results,ambr_slice)/6_final.gds,make layout: finish-slice)
+	$(foreach l,$(LEVELS),$(call handoff_file,$(l)/$(l).v,$(SIGNOFF_OUT)/$(l)/layout/final.v,make signoff: sign-off run of $(l)))
+	$(foreach l,$(LEVELS),$(foreach c,$(HANDOFF_CORNERS),$(call handoff_file,$(l)/$(l)_$(c).spef,$(SIGNOFF_OUT)/$(l)/parasitics/$(c).spef,make signoff: sign-off run of $(l))))
+	$(foreach l,$(LEVELS),$(foreach m,func shift,$(call handoff_file,$(l)/$(l).$(m).sdc,constraints/$(l).$(m).sdc,committed)))
+	$(call handoff_file,budgets/ambr_slice.toml,signoff/ambr_slice.toml,committed: the slice's port budgets in its timing.port tables)
+	$(call handoff_file,budgets/budget.log,$(MEASURE_DIR)/budget.log,make measure-budget)
+	$(call handoff_file,budgets/func_SS.ports.tsv,$(MEASURE_DIR)/flat/func_SS.ports.tsv,make measure-flat)
+	$(foreach r,$(HANDOFF_RUNS),$(call handoff_file,timing/flat_$(r).log,$(MEASURE_DIR)/flat_$(r).log,make measure-flat))
+	$(foreach r,$(HANDOFF_RUNS),$(call handoff_file,timing/flat_$(r).paths.rpt,$(MEASURE_DIR)/flat/$(r).paths.rpt,make measure-flat))
+	$(foreach f,$(ECO_DATABASES),$(call handoff_file,eco/ambr_slice_eco$(suffix $(f)),$(f),ECO layout of the late change))
+	$(foreach f,$(ECO_PATCHES),$(call handoff_file,eco/$(notdir $(f)),$(f),committed: the late change))
+	@echo "handoff: $$(($$(wc -l < $(HANDOFF_MANIFEST)) - 1)) files in $(HANDOFF_DIR), checkout at commit $(HANDOFF_COMMIT); manifest $(HANDOFF_MANIFEST)"
+
+# Pictures of the final layouts for the documents: the top at README size with its slices' SRAMs,
+# and the slice with the region kept for the late change
+PICTURE_TOP_DEF ?= $(call pnr_results,ambr_top)/6_final.def
+PICTURE_SLICE_DEF ?= $(call pnr_results,ambr_slice)/6_final.def
+PICTURE_SLICE_LEF ?= $(SLICE_VIEW_LEF)
+PICTURE_SLICE_RECORD ?= $(PNR_DIR)/ambr_slice/floorplan/floorplan.json
+PICTURE_TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PNR_CELL_LEFS)
+
+.PHONY: pictures
+pictures:
+	set -o pipefail; PICTURE_LIGHT=M7 PICTURE_WIDTH=900 PICTURE_RECORD=$(PICTURE_SLICE_RECORD) PICTURE_BLOCK=ambr_slice \
+		PICTURE_LEFS="$(PICTURE_TECH_LEFS) $(PICTURE_SLICE_LEF)" PICTURE_DEF=$(PICTURE_TOP_DEF) \
+		PICTURE_PNG=doc/images/top_final.png klayout -zz -r flow/picture.py 2>&1 | grep -v '^Warning'
+	set -o pipefail; PICTURE_LIGHT="M5 M6" PICTURE_WIDTH=600 PICTURE_RECORD=$(PICTURE_SLICE_RECORD) \
+		PICTURE_LEFS="$(PICTURE_TECH_LEFS) $(SLICE_MACRO_LEFS)" PICTURE_DEF=$(PICTURE_SLICE_DEF) \
+		PICTURE_PNG=doc/images/slice_final.png klayout -zz -r flow/picture.py 2>&1 | grep -v '^Warning'
