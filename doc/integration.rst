@@ -113,54 +113,119 @@ must count the two cycles of latency in the packet buffer's write path.
 Power
 -----
 
-The block takes its supplies on M8 and M9 meshes over the whole die, which
-you feed from flip-chip bumps on a 50 um grid per rail. M1 to M7 inside the
-block carry no supply pins for you to reach.
+The block takes its supplies only on M9. VDD and VSS run as meshes of 2 um
+straps on M8 and M9 over the whole die, one VDD and one VSS strap every
+6 um on each layer, and the M9 straps are the block's supply pins. M1 to M7
+carry no supply pin for you to reach. The floorplan document, section Power,
+gives the grid of each level.
 
-The static IR drop inside the block is held within 3% of the supply on each
-rail, 2% in the top's mesh and 1% inside each slice, measured from the
-bumps (specification, section IR drop). The power behind it assumes 4 mW for
-each of the 56 SRAMs, which is an estimate, because the SRAMs have only a
-typical model.
+The block assumes flip-chip bumps on a 50 um grid per rail, with each VSS
+bump 25 um east of the VDD bump of its row. Each bump is a 16 um pad over
+two or three M9 straps of its rail: 54 VDD and 48 VSS bumps on the
+455.76 x 302.4 um die. Sign-off's IR analysis feeds the M9 straps at these
+points, and ``scripts/bump_sources.py`` writes them from the routed layout. If
+your bump grid differs, you must run that script and the analysis again.
 
-Hand-off views
---------------
+The static drop is limited to 3% of the supply on each rail, both levels
+added. The specification, section IR drop, gives the top 2% and each slice
+1%. The measured drops are these (Top sign-off 1, measurements, layout of
+commit 82e88a0):
+
+=========== ======= ============================================
+Level       Share   Measured, VDD
+=========== ======= ============================================
+top         2%      2.24%
+slice       1%      0.58%
+both        3%      2.81% on VDD, 2.74% on VSS
+=========== ======= ============================================
+
+The power behind these drops is 0.52 W for the block, 62.9 mW for each slice
+under the bench's workload and 12.5 mW for the top's own cells. It assumes
+4 mW for each of the 56 SRAMs, which is an estimate, because the SRAMs have
+only a typical model.
+
+Register map
+------------
+
+Software sees 64 KiB of AXI4-Lite space: global registers at 0x0000 to
+0x0FFF and one 4 KiB window for each slice from 0x1000. The interface
+specification, sections Address map, Global registers and Slice registers,
+gives every register and its reset value. An access above 0x8FFF gets
+SLVERR.
+
+Each slice window holds the four encapsulation overheads OVERHEAD[0] to
+OVERHEAD[3] (word 0x100 to 0x103, 8 bits each), and each bearer word
+BEARER_CONFIG holds the 2-bit overhead select in bits 17:16. The frozen
+design stores and reads them back but charges no overhead. After the late
+change, each packet is charged its length plus the selected overhead
+(section The late change below).
+
+Scan
+----
+
+Every register of both levels is a scan flop on a chain. The top has 16
+chains from ``scan_in[k]`` to ``scan_out[k]``, all on the west edge, and
+each top chain passes two chains of one slice. In the layout of
+Top sign-off 1 the 16 chains hold 64,804 flops, 4,050 or 4,051 each, and a
+shift of every chain through both levels passes (``make measure-scan-top``).
+
+In scan shift you drive ``clk`` and ``axi_clk`` with the tester's 100 MHz
+clock and hold ``scan_en`` at 1. Every clock gate is held open by
+``scan_en``. The shift constraints give every port 3 ns outside the block.
+The interface specification, section Scan, and the floorplan document,
+section Scan, give the chain order. No compression or test point is
+inserted.
+
+Hand-off
+--------
+
+``make handoff`` gathers the hand-off into ``build/handoff`` from the
+layout, the sign-off runs, flat timing and the late change's ECO layout of
+the same checkout. ``build/handoff/MANIFEST.tsv`` names each file's source,
+the commit it was built from (for a committed file, the last commit that
+changed it), the run that made it and the start of its SHA-256. The
+hand-off stops with the missing file's name and the run that makes it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 40 48
+   :widths: 30 42 28
 
-   * - View
+   * - File in ``build/handoff``
      - Contents
-     - Where make writes it
-   * - GDS
-     - the top's layout with the eight slices merged in, and the slice's
-     - ``build/pnr/<level>/results/asap7/<level>/base/6_final.gds``
-   * - LEF
-     - the slice's abstract, which the top is placed against
-     - ``build/pnr/ambr_slice/views/ambr_slice.lef``
-   * - Liberty
+     - Made by
+   * - ``ambr_top/ambr_top.gds``
+     - the top's layout with the eight slices merged in
+     - ``make layout``
+   * - ``ambr_slice/ambr_slice.gds``, ``ambr_slice.lef``
+     - the slice's layout and its abstract, which the top is placed against
+     - ``make layout``
+   * - ``ambr_slice/ambr_slice_<corner>.lib``
      - the slice's timing views at the slow, typical and fast corners
-     - ``build/pnr/ambr_slice/views/ambr_slice_<corner>.lib``
-   * - netlist
-     - the final Verilog netlist of each level
-     - ``build/signoff/<level>/layout/final.v``, written by the sign-off run
-   * - SPEF
-     - extracted parasitics of each level, at each corner
-     - ``build/signoff/<level>/parasitics/<corner>.spef``, written by the
-       sign-off run
-   * - SDC
-     - the constraints of each level, by mode (``func``, ``shift``)
-     - ``constraints/<level>.<mode>.sdc``, kept in the repository
-
-``make abstract-slice`` writes the slice's LEF and Liberty views from its
-layout, and the top's floorplan and placement read them. The sign-off run of
-each level (``signoff run signoff/<level>.toml``) writes that level's final
-netlist and parasitics. ``make measure-flat`` times both levels flat, with
-the parasitics of both.
+     - ``make layout``
+   * - ``<level>/<level>.v``
+     - the final netlist of each level
+     - ``make signoff``
+   * - ``<level>/<level>_<corner>.spef``
+     - extracted parasitics of each level at SS, TT and FF
+     - ``make signoff``
+   * - ``<level>/<level>.<mode>.sdc``
+     - the constraints of each level in modes ``func`` and ``shift``
+     - committed
+   * - ``budgets/``
+     - the slice's port budgets (``ambr_slice.toml``, its port tables), the
+       budget check's log and the slice port paths of flat timing
+     - committed, ``make measure-budget``
+   * - ``timing/flat_<mode>_<corner>.*``
+     - flat timing across both levels in both modes at SS and FF: the
+       summary and the worst paths
+     - ``make measure-flat``
+   * - ``eco/``
+     - the ECO layout's database (``.odb`` and ``.def``) and the late
+       change's patch
+     - the ECO layout, committed
 
 The SRAM timing in every view rests on a typical-only model, so the timing
-figures of the slice and top Liberty views are estimates.
+figures of the slice and top views are estimates.
 
 The late change
 ---------------
@@ -186,3 +251,22 @@ frozen parts are unchanged.
 For you, the change will replace the slice's GDS, Liberty and netlist and the
 top's merged GDS. The slice's LEF and the top's pins, outline, budgets and
 register map stay the same.
+
+Known limits
+------------
+
+The block is not signed off. These items were open when the hand-off
+views above were built (Top sign-off 1 and Slice sign-off 3):
+
+- Flat hold at FF misses by 3.2 ps on 10 first-stage registers of
+  ``pb_in``. Flat timing takes the slices' registers into the mean that the
+  port delay counts from.
+- 70 of 1,448 slice port paths give the top more than its 65% of the cycle,
+  at most 833.7 ps of its 722.1 ps. No slice side exceeds its 35%.
+- The top's own IR drop, 2.24%, is above its 2% share. The sum of both
+  levels, 2.81%, is within 3%.
+- The slice's bench catches 25 of 30 drawn mutants, one short of the bar.
+- At FF, ``axi_clk`` reaches its registers 32.5 ps before ``clk``. At SS
+  the two are 0.4 ps apart.
+- All SRAM timing and power come from typical-only models and are
+  estimates.
