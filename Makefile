@@ -18,39 +18,108 @@ help:
 	@echo "make place       floorplan and placement of both levels"
 	@echo "make signoff     every level to GDS, then the sign-off command"
 	@echo "make fourstate   the reset runs of both benches in four states"
-	@echo "make handoff     the hand-off views of both levels into build/handoff"
-	@echo "make test        what CI runs: benches, four-state reset runs, function sign-off and mutants, synthesis,"
-	@echo "                 equivalence, slice placement and views, early checks of both levels"
+	@echo "make handoff     the hand-off into build/handoff: GDS, LEF, Liberty, netlists, SPEF, SDC, budgets,"
+	@echo "                 flat timing and the ECO, with a manifest"
+	@echo "make pictures    the pictures of the final layouts into doc/images"
+	@echo "make test        what CI runs, steps side by side: function sign-off with benches, coverage and mutants,"
+	@echo "                 four-state reset runs, slice synthesis, placement, equivalence and views, top synthesis,"
+	@echo "                 early checks of both levels; times in build/ci/times.tsv"
 
-# What CI runs, from committed files into an empty build folder.
+# What CI runs, from committed files into an empty build folder
+# The steps run side by side wherever none reads another's output. Each writes its log to
+# build/ci/logs and one line of step, start, end, seconds and result to build/ci/times.tsv.
 # Each sign-off run has a folder of its own under build/ci, since a run empties its folder.
 # The sign-off command compares the locked limits itself, where the lock is present.
 CI_DIR := $(BUILD)/ci
-CI_JOBS := 4
+CI_TIMES := $(CI_DIR)/times.tsv
 SLICE_PLACED_DEF = $(call pnr_results,ambr_slice)/3_place.def
 TOP_SYNTH_NETLIST := $(BUILD)/synth/ambr_top/ambr_top.v
 
-.PHONY: test test-function test-implementation
-test: test-function test-implementation
-	@echo "test: pass"
+# Threads: CI has the machine's 15 cores. The top's function checks are the longest step, most of
+# it mutant runs that scale with their jobs (runs/ci_time.rst), so they take 10. The slice's take 3
+# and end within the top's first half. The implementation steps run one after another beside both.
+CI_JOBS := 15
+CI_TOP_JOBS := 10
+CI_SLICE_JOBS := 3
+CI_FLOW_JOBS := 2
 
-# Benches, then the function groups of sign-off at each level: lock, design, bench, coverage, mutants
-test-function: bench fourstate fourstate-broken
-	signoff run signoff/ambr_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/ambr_slice_function
-	signoff run signoff/ambr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/ambr_top_function
+CI_STEPS := ci-function-top ci-function-slice ci-fourstate ci-synth-slice ci-place-slice \
+	ci-equivalence-slice ci-views-slice ci-synth-top ci-early-slice ci-early-top
 
-# Synthesis and its equivalence with the RTL, the slice placed on its floorplan and checked and its
-# placed netlist proved equal to the RTL, the
-# slice's views from its clock tree, the top synthesized on them, and the early checks of both levels
-test-implementation:
-	$(MAKE) synth-slice
-	$(MAKE) eqcheck-slice
-	$(MAKE) place-slice
-	$(MAKE) eqcheck-slice-placed
-	$(MAKE) abstract-slice
-	$(MAKE) synth-top
-	signoff run signoff/ambr_slice.toml --early $(SLICE_PLACED_DEF) -j $(CI_JOBS) --out $(CI_DIR)/ambr_slice_early
-	signoff run signoff/ambr_top.toml --early $(TOP_SYNTH_NETLIST) -j $(CI_JOBS) --out $(CI_DIR)/ambr_top_early
+.PHONY: test ci-steps $(CI_STEPS)
+
+# Every step, then the table of times; make goes on past a failed step so that all are reported
+test:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)/logs
+	@status=0; $(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) ci-steps || status=1; \
+	echo "ci: times of the steps (UTC, seconds)"; \
+	sort -k2 $(CI_TIMES) | awk -F'\t' '{printf "  %-22s %s  %s  %5d s  %s\n", $$1, $$2, $$3, $$4, $$5}'; \
+	passed=$$(grep -c 'pass$$' $(CI_TIMES)); \
+	echo "test: $$passed passed, $$(( $(words $(CI_STEPS)) - passed )) failed"; \
+	exit $$status
+
+ci-steps: $(CI_STEPS)
+
+# Run one step: $(1) name, $(2) command. Its log is printed once it ends, the tail only for a
+# long log of a step that passed.
+define ci_step
+	@mkdir -p $(CI_DIR)/logs
+	@echo "ci: $(1) starts at $$(date -u +%T)"
+	@start=$$(date -u +%T); t0=$$(date +%s); \
+	( $(2) ) > $(CI_DIR)/logs/$(1).log 2>&1; status=$$?; \
+	t1=$$(date +%s); result=$$([ $$status -eq 0 ] && echo pass || echo fail); \
+	printf '%s\t%s\t%s\t%d\t%s\n' $(1) $$start $$(date -u +%T) $$((t1 - t0)) $$result >> $(CI_TIMES); \
+	if [ $$status -eq 0 ]; then tail -25 $(CI_DIR)/logs/$(1).log; else tail -80 $(CI_DIR)/logs/$(1).log; fi; \
+	echo "ci: $(1) $$result in $$((t1 - t0)) s, log $(CI_DIR)/logs/$(1).log"; \
+	exit $$status
+endef
+
+# The function groups of sign-off at each level: lock, design, bench, coverage, mutants.
+# Sign-off's bench group builds and runs every bench run, so CI runs no bench of its own.
+CI_FUNCTION_GROUPS := lock,design,bench,coverage,mutants
+
+ci-function-top:
+	$(call ci_step,$@,signoff run signoff/ambr_top.toml --only $(CI_FUNCTION_GROUPS) \
+		-j $(CI_TOP_JOBS) --out $(CI_DIR)/ambr_top_function)
+
+ci-function-slice:
+	$(call ci_step,$@,signoff run signoff/ambr_slice.toml --only $(CI_FUNCTION_GROUPS) \
+		-j $(CI_SLICE_JOBS) --out $(CI_DIR)/ambr_slice_function)
+
+# Four-state reset runs, and the broken copy that they must catch
+# The four-state make file is read before the bench's, so its runs get the clock gate model here.
+fourstate-slice fourstate-top fourstate-broken: $(BENCH_GATE)
+
+ci-fourstate:
+	$(call ci_step,$@,$(MAKE) --no-print-directory fourstate fourstate-broken)
+
+# The slice synthesized, placed on its floorplan and checked, its placed netlist proved equal to
+# the RTL, which covers synthesis too
+ci-synth-slice:
+	$(call ci_step,$@,$(MAKE) --no-print-directory synth-slice SYNTH_THREADS=$(CI_FLOW_JOBS))
+
+ci-place-slice: ci-synth-slice
+	$(call ci_step,$@,$(MAKE) --no-print-directory place-slice PNR_THREADS=$(CI_FLOW_JOBS))
+
+ci-equivalence-slice: ci-place-slice
+	$(call ci_step,$@,$(MAKE) --no-print-directory equivalence-slice-placed)
+
+# The slice's views from its clock tree, and the top synthesized on them
+ci-views-slice: ci-place-slice
+	$(call ci_step,$@,$(MAKE) --no-print-directory abstract-slice PNR_THREADS=$(CI_FLOW_JOBS))
+
+ci-synth-top: ci-views-slice
+	$(call ci_step,$@,$(MAKE) --no-print-directory synth-top SYNTH_THREADS=$(CI_FLOW_JOBS))
+
+# The early checks of both levels
+ci-early-slice: ci-place-slice
+	$(call ci_step,$@,signoff run signoff/ambr_slice.toml --early $(SLICE_PLACED_DEF) \
+		-j $(CI_FLOW_JOBS) --out $(CI_DIR)/ambr_slice_early)
+
+ci-early-top: ci-synth-top
+	$(call ci_step,$@,signoff run signoff/ambr_top.toml --early $(TOP_SYNTH_NETLIST) \
+		-j $(CI_FLOW_JOBS) --out $(CI_DIR)/ambr_top_early)
 
 # Every level from synthesis to GDS, the slice first since the top reads its views, then the
 # sign-off command at each level and the project's own measurements.
@@ -75,19 +144,71 @@ signoff: layout
 	$(MAKE) fourstate
 	$(MAKE) measure
 
-# Hand-off views of each level: GDS, LEF, Liberty at three corners, netlist, SPEF by corner, SDC by mode
+# Hand-off: what chip integration takes, into build/handoff with a manifest
+# Every file comes from a run that make starts in this checkout: the layout (make layout), the
+# sign-off runs (make signoff), flat timing (make measure-flat) and the late change's ECO layout.
+# A missing file stops the hand-off with its name and the run that makes it.
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST.tsv
+HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':!build' || echo -modified)
+
+# The ECO layout's database and the late change's patch; another layout can be named on the command line
+ECO_PNR_DIR ?= $(PNR_DIR)/ambr_slice_eco
+ECO_DATABASES ?= $(ECO_PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/6_final.def
+ECO_PATCHES ?= $(wildcard eco/*.patch)
+
+# Copy one file and add its manifest line: $(1) its path in the hand-off, $(2) source, $(3) run.
+# A committed file gives the last commit that changed it, a built one the checkout's commit.
+define handoff_file
+	@test -f $(2) || { echo "handoff: missing $(2), made by $(3)"; exit 1; }
+	@mkdir -p $(dir $(HANDOFF_DIR)/$(1))
+	@cp $(2) $(HANDOFF_DIR)/$(1)
+	@commit=$$(git log -1 --format=%h -- $(2) 2>/dev/null); \
+	printf '%s\t%s\t%s\t%s\t%s\n' $(1) $${commit:-$(HANDOFF_COMMIT)} "$(3)" $(2) \
+		$$(sha256sum $(2) | cut -c1-16) >> $(HANDOFF_MANIFEST)
+
+endef
+
+SIGNOFF_OUT := $(BUILD)/signoff
+HANDOFF_CORNERS := $(notdir $(basename $(wildcard $(SIGNOFF_OUT)/ambr_slice/parasitics/*.spef)))
+HANDOFF_RUNS := func_SS func_FF shift_SS shift_FF
+
 .PHONY: handoff
 handoff:
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/ambr_slice $(HANDOFF_DIR)/ambr_top
-	cp $(call pnr_results,ambr_slice)/6_final.gds $(call pnr_results,ambr_slice)/6_final.v $(HANDOFF_DIR)/ambr_slice/
-	cp $(SLICE_VIEW_DIR)ambr_slice.lef $(SLICE_VIEW_DIR)ambr_slice_slow.lib $(SLICE_VIEW_DIR)ambr_slice_typical.lib \
-		$(SLICE_VIEW_DIR)ambr_slice_fast.lib $(HANDOFF_DIR)/ambr_slice/
-	cp $(call pnr_results,ambr_top)/6_final.gds $(call pnr_results,ambr_top)/6_final.v $(HANDOFF_DIR)/ambr_top/
-	cp $(BUILD)/signoff/ambr_slice/parasitics/*.spef $(HANDOFF_DIR)/ambr_slice/
-	cp $(BUILD)/signoff/ambr_top/parasitics/*.spef $(HANDOFF_DIR)/ambr_top/
-	cp constraints/ambr_slice.*.sdc $(HANDOFF_DIR)/ambr_slice/
-	cp constraints/ambr_top.*.sdc $(HANDOFF_DIR)/ambr_top/
-	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
-	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/MANIFEST.sha256) files in $(HANDOFF_DIR)"
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)
+	@test -n "$(ECO_PATCHES)" || { echo "handoff: missing the late change's patch, eco/*.patch"; exit 1; }
+	@test -n "$(HANDOFF_CORNERS)" || { echo "handoff: missing the slice's SPEF in $(SIGNOFF_OUT)/ambr_slice/parasitics, made by make signoff"; exit 1; }
+	@printf 'file\tcommit\trun\tsource\tsha256\n' > $(HANDOFF_MANIFEST)
+	$(call handoff_file,ambr_top/ambr_top.gds,$(call pnr_results,ambr_top)/6_final.gds,make layout: finish-top with the slices merged in)
+	$(call handoff_file,ambr_slice/ambr_slice.lef,$(SLICE_VIEW_DIR)ambr_slice.lef,make layout: abstract-slice from the routed slice)
+	$(foreach c,slow typical fast,$(call handoff_file,ambr_slice/ambr_slice_$(c).lib,$(SLICE_VIEW_DIR)ambr_slice_$(c).lib,make layout: abstract-slice from the routed slice))
+	$(call handoff_file,ambr_slice/ambr_slice.gds,$(call pnr_results,ambr_slice)/6_final.gds,make layout: finish-slice)
+	$(foreach l,$(LEVELS),$(call handoff_file,$(l)/$(l).v,$(SIGNOFF_OUT)/$(l)/layout/final.v,make signoff: sign-off run of $(l)))
+	$(foreach l,$(LEVELS),$(foreach c,$(HANDOFF_CORNERS),$(call handoff_file,$(l)/$(l)_$(c).spef,$(SIGNOFF_OUT)/$(l)/parasitics/$(c).spef,make signoff: sign-off run of $(l))))
+	$(foreach l,$(LEVELS),$(foreach m,func shift,$(call handoff_file,$(l)/$(l).$(m).sdc,constraints/$(l).$(m).sdc,committed)))
+	$(call handoff_file,budgets/ambr_slice.toml,signoff/ambr_slice.toml,committed: the slice's port budgets in its timing.port tables)
+	$(call handoff_file,budgets/budget.log,$(MEASURE_DIR)/budget.log,make measure-budget)
+	$(call handoff_file,budgets/func_SS.ports.tsv,$(MEASURE_DIR)/flat/func_SS.ports.tsv,make measure-flat)
+	$(foreach r,$(HANDOFF_RUNS),$(call handoff_file,timing/flat_$(r).log,$(MEASURE_DIR)/flat_$(r).log,make measure-flat))
+	$(foreach r,$(HANDOFF_RUNS),$(call handoff_file,timing/flat_$(r).paths.rpt,$(MEASURE_DIR)/flat/$(r).paths.rpt,make measure-flat))
+	$(foreach f,$(ECO_DATABASES),$(call handoff_file,eco/ambr_slice_eco$(suffix $(f)),$(f),ECO layout of the late change))
+	$(foreach f,$(ECO_PATCHES),$(call handoff_file,eco/$(notdir $(f)),$(f),committed: the late change))
+	@echo "handoff: $$(($$(wc -l < $(HANDOFF_MANIFEST)) - 1)) files in $(HANDOFF_DIR), checkout at commit $(HANDOFF_COMMIT); manifest $(HANDOFF_MANIFEST)"
+
+# Pictures of the final layouts for the documents: the top at README size with its slices' SRAMs,
+# and the slice with the region kept for the late change
+PICTURE_TOP_DEF ?= $(call pnr_results,ambr_top)/6_final.def
+PICTURE_SLICE_DEF ?= $(call pnr_results,ambr_slice)/6_final.def
+PICTURE_SLICE_LEF ?= $(SLICE_VIEW_LEF)
+PICTURE_SLICE_RECORD ?= $(PNR_DIR)/ambr_slice/floorplan/floorplan.json
+PICTURE_TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PNR_CELL_LEFS)
+
+.PHONY: pictures
+pictures:
+	set -o pipefail; PICTURE_LIGHT=M7 PICTURE_WIDTH=900 PICTURE_RECORD=$(PICTURE_SLICE_RECORD) PICTURE_BLOCK=ambr_slice \
+		PICTURE_LEFS="$(PICTURE_TECH_LEFS) $(PICTURE_SLICE_LEF)" PICTURE_DEF=$(PICTURE_TOP_DEF) \
+		PICTURE_PNG=doc/images/top_final.png klayout -zz -r flow/picture.py 2>&1 | grep -v '^Warning'
+	set -o pipefail; PICTURE_LIGHT="M5 M6" PICTURE_WIDTH=600 PICTURE_RECORD=$(PICTURE_SLICE_RECORD) \
+		PICTURE_LEFS="$(PICTURE_TECH_LEFS) $(SLICE_MACRO_LEFS)" PICTURE_DEF=$(PICTURE_SLICE_DEF) \
+		PICTURE_PNG=doc/images/slice_final.png klayout -zz -r flow/picture.py 2>&1 | grep -v '^Warning'

@@ -16,3 +16,4 @@ slice_mut_1,function,,,,,,
 slice_mut_2,function,,,,,,
 slice_mut_3,function,,,,,,
 slice_mut_4,function,,,,,,
+ci_time,CI through the slice placement: 26.6 min (38.7 before),,,,,,
