@@ -37,7 +37,8 @@ fourstate-top: $(BENCH_GATE)
 
 # The check on a broken copy: the skids' entry count loses its reset, so in_ready and out_valid
 # turn unknown once the reset stretch ends.
-# This target passes only when the four-state run fails.
+# This target passes only when the four-state run fails on an unknown in_ready or out_valid;
+# a failure of any other kind, such as a file that the simulator can't read, fails it.
 FOURSTATE_BROKEN := $(FOURSTATE_DIR)/broken
 fourstate-broken: $(BENCH_GATE)
 	@mkdir -p $(FOURSTATE_BROKEN)
@@ -48,4 +49,6 @@ fourstate-broken: $(BENCH_GATE)
 	@if $(POPPY) sim -f $(FOURSTATE_BROKEN)/top.f --top ambr_top_tb $(FOURSTATE_FLAGS) +test=reset \
 		> $(FOURSTATE_BROKEN)/top_reset.log 2>&1 && test "$$(tail -1 $(FOURSTATE_BROKEN)/top_reset.log)" = "BENCH PASS"; then \
 		echo "fourstate-broken: the broken copy passed"; exit 1; \
-	else grep -m1 -E 'FAIL|error|unknown' $(FOURSTATE_BROKEN)/top_reset.log; echo "fourstate-broken: the broken copy fails, as it should"; fi
+	elif grep -m1 -E '^ERROR \[[0-9]+\] (in_ready|out_valid) unknown$$' $(FOURSTATE_BROKEN)/top_reset.log; then \
+		echo "fourstate-broken: the broken copy fails on an unknown output, as it should"; \
+	else tail -5 $(FOURSTATE_BROKEN)/top_reset.log; echo "fourstate-broken: the broken copy failed, but not on an unknown output"; exit 1; fi
