@@ -3,6 +3,7 @@
 # Settings by environment: FLAT_LIBS (one corner), FLAT_NETLISTS, FLAT_TOP, FLAT_SPEF, FLAT_BLOCK (the
 # hardened module), FLAT_BLOCK_CLOCKS (its clock ports), FLAT_BLOCK_SPEF (read once per instance),
 # FLAT_SDC (one mode), FLAT_LABEL (mode and corner) and FLAT_OUT (report folder).
+# FLAT_CLOCK names the clock whose registers' mean the port budgets count from (default clk).
 
 proc say {text} { puts "flat_timing: $text"; flush stdout }
 
@@ -71,30 +72,52 @@ proc boundary {pins beyond} {
     return [list $latest $required]
 }
 
-# Midway between early and late arrival of the active edge at each register clock pin, by instance prefix
-proc mean_arrivals {blocks} {
+# Midway between early and late arrival of the rising edge at each register clock pin of one clock,
+# by owner: the top or a slice instance
+proc register_arrivals {clock blocks} {
     set arrivals {}
     foreach pin [all_registers -clock_pins] {
         set cell [get_cells -of_objects $pin]
         # skip clock gates and SRAMs, as sign-off's mean does
         set master [get_property $cell ref_name]
         if {[string match ICG* $master] || ![string match *_ASAP7_75t_* $master]} continue
+        if {$clock ni [lmap each [get_property $pin clocks] { get_name $each }]} continue
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
         if {![finite $early] || ![finite $late]} continue
         set owner top
+        set name [get_full_name $pin]
         foreach block $blocks {
-            if {[string first "$block/" [get_full_name $pin]] == 0} { set owner $block }
+            if {[string first "$block/" $name] == 0} { set owner $block }
         }
-        dict lappend arrivals $owner [expr {($early + $late) / 2}]
+        dict set arrivals $owner $name [expr {($early + $late) / 2}]
     }
-    set means {}
-    foreach owner [concat top $blocks] {
-        if {![dict exists $arrivals $owner]} { error "no clocked register in $owner" }
-        set times [dict get $arrivals $owner]
-        dict set means $owner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    return $arrivals
+}
+
+proc average {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+
+# Startpoint or endpoint owner of a path: a port, the top, or a slice instance
+proc owner_of {pin blocks} {
+    set name [get_full_name $pin]
+    foreach block $blocks {
+        if {[string first "$block/" $name] == 0} { return slice }
     }
-    return $means
+    # a port's name has no hierarchy
+    if {[string first / $name] < 0} { return port }
+    return top
+}
+
+# Worst slack of each kind of path, from the paths within reach of the worst
+proc slack_by_kind {side worst reach blocks} {
+    set found {}
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+            -slack_max [expr {$worst + $reach}]] {
+        set kind "[owner_of [get_property $path startpoint] $blocks] to [owner_of [get_property $path endpoint] $blocks]"
+        set slack [get_property $path slack]
+        if {![dict exists $found $kind] || $slack < [dict get $found $kind]} { dict set found $kind $slack }
+    }
+    return $found
 }
 
 if {[catch {
@@ -127,11 +150,28 @@ if {[catch {
     }
 
     # Constraints of the top, with the tree built
+    # The SDC counts port budgets from the register nearest the mean clock arrival of the registers that
+    # it sees. Read flat, those take in the slices' registers (60,520 against the top's 4,198 in run
+    # record Flat timing across the levels), so the mean moves to theirs and the reference into a slice.
+    # The top's sign-off sees the slices as views and counts from the top's registers alone, as the
+    # architecture's section Interfaces asks, so the clock is kept out of the slices while the SDC is
+    # read and let in again before timing.
+    set block_clocks [setting FLAT_BLOCK_CLOCKS]
+    set clock_loads {}
+    foreach instance $blocks {
+        foreach port $block_clocks {
+            set loads [inside_pins $instance $port input]
+            if {![llength $loads]} { error "$instance/$port reaches no cell inside $instance" }
+            lappend clock_loads {*}$loads
+        }
+    }
+    set_disable_timing $clock_loads
     set ::clock_tree_built 1
     foreach sdc [setting FLAT_SDC] {
-        say "$label: reading $sdc"
+        say "$label: reading $sdc, the slices' clock held off at [llength $clock_loads] pins"
         read_sdc $sdc
     }
+    unset_disable_timing $clock_loads
     set_propagated_clock [all_clocks]
 
     # SRAM derate
@@ -177,6 +217,82 @@ if {[catch {
     }
     say "$label: [llength $missing] loaded nets without parasitics, of the report in $out/$label.unannotated.txt"
 
+    if {![regexp {Found \d+ unannotated drivers} $text] || ![regexp {Found \d+ partially unannotated drivers} $text]} {
+        error "the annotation report lacks its unannotated or partly annotated section"
+    }
+
+    # Registers without a clock
+    set unclocked {}
+    foreach pin [all_registers -clock_pins] {
+        if {![llength [get_property $pin clocks]]} { lappend unclocked [get_full_name $pin] }
+    }
+    say "$label: [llength $unclocked] register clock pins without a clock"
+    if {[llength $unclocked]} { say "$label: unclocked: [join [lrange $unclocked 0 9] { }]" }
+
+    # Mean clock arrivals
+    # Budgets count from the mean arrival at each level's registers of the budget clock.
+    set budget_clock clk
+    if {[info exists ::env(FLAT_CLOCK)] && $::env(FLAT_CLOCK) ne ""} { set budget_clock $::env(FLAT_CLOCK) }
+    set means {}
+    set arrivals {}
+    foreach clock [lmap each [all_clocks] { get_name $each }] {
+        dict set arrivals $clock [register_arrivals $clock $blocks]
+        foreach owner [dict keys [dict get $arrivals $clock]] {
+            dict set means $clock $owner [average [dict values [dict get $arrivals $clock $owner]]]
+        }
+    }
+    foreach owner [concat top $blocks] {
+        if {![dict exists $means $budget_clock $owner]} { error "no register of $owner on $budget_clock" }
+    }
+
+    # Reference pins of the port delays
+    # Each clock's port delays must count from one register of the top that lies nearest the mean of
+    # the top's registers of that clock, as at the top's sign-off.
+    write_sdc -no_timestamp $out/$label.sdc
+    set references {}
+    set unreferenced 0
+    set stream [open $out/$label.sdc]
+    while {[gets $stream line] >= 0} {
+        # names stand in braces, or bare where they hold no bracket
+        if {![regexp {^set_(?:input|output)_delay .*-clock \[get_clocks (?:\{([^\}]+)\}|([^\s\]]+))\]} $line -> braced bare]} continue
+        set clock $braced$bare
+        if {[regexp {\-reference_pin \[get_pins (?:\{([^\}]+)\}|([^\s\]]+))\]} $line -> braced bare]} {
+            dict set references $clock [string map {\\ {}} $braced$bare] 1
+        } else {
+            incr unreferenced
+        }
+    }
+    close $stream
+    set wrong {}
+    if {$unreferenced} { lappend wrong "$unreferenced port delays count from the clock port, not a register" }
+    if {![dict exists $references $budget_clock]} { lappend wrong "no port delay counts from a register of $budget_clock" }
+    dict for {clock pins} $references {
+        if {![dict exists $means $clock top]} {
+            lappend wrong "$clock reaches no register of the top"
+            continue
+        }
+        set top_mean [dict get $means $clock top]
+        set nearest [tcl::mathfunc::min {*}[lmap time [dict values [dict get $arrivals $clock top]] { expr {abs($time - $top_mean)} }]]
+        foreach reference [dict keys $pins] {
+            set pin [get_pins -quiet $reference]
+            if {$pin eq ""} {
+                lappend wrong "$clock counts from $reference, which is no pin"
+                continue
+            }
+            set time [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+            say [format "%s: %s counts from %s: %.1f ps early, %.1f ps late, midway %.1f ps; mean of the top's %d registers %.1f ps" \
+                $label $clock $reference [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] $time \
+                [dict size [dict get $arrivals $clock top]] $top_mean]
+            if {![dict exists $arrivals $clock top $reference]} {
+                lappend wrong "$clock counts from $reference, which is no register of the top"
+            } elseif {abs($time - $top_mean) > $nearest + 0.1} {
+                lappend wrong [format "%s counts from %s, %.1f ps from the top's mean, where a register lies %.1f ps from it" \
+                    $clock $reference [expr {$time - $top_mean}] $nearest]
+            }
+        }
+    }
+    foreach text $wrong { say "$label: reference: $text" }
+
     # Slack
     say "$label: timing"
     set setup [worst_slack -max]
@@ -187,18 +303,32 @@ if {[catch {
         -digits 1 > $out/$label.paths.rpt
     report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {slew capacitance fanout} \
         -digits 1 >> $out/$label.paths.rpt
+    set report [read [set stream [open $out/$label.paths.rpt]]]
+    close $stream
+    foreach side {max min} {
+        if {[string first "Path Type: $side" $report] < 0} { error "$out/$label.paths.rpt has no $side paths" }
+    }
+
+    # Slack by kind of path
+    # Inside the slices, flat reading costs hold that the slice's own sign-off does not see.
+    foreach {side worst reach} [list max $setup 60.0 min $hold 25.0] {
+        set kinds [slack_by_kind $side $worst $reach $blocks]
+        foreach kind {"port to top" "top to port" "top to top" "top to slice" "slice to top" "slice to slice"} {
+            set figure [expr {[dict exists $kinds $kind] ? [format "%.1f ps" [dict get $kinds $kind]] : [format "over %.1f ps" [expr {$worst + $reach}]]}]
+            say [format "%s: %s slack, %-14s %s" $label [expr {$side eq "max" ? "setup" : "hold"}] $kind $figure]
+        }
+    }
 
     # Slice ports
     # Wires between the two levels count to the top: an input's time is taken at the slice's first
     # cell, an output's at the slice's last cell.
-    set block_clocks [setting FLAT_BLOCK_CLOCKS]
-    set period [get_property [get_clocks clk] period]
-    set means [mean_arrivals $blocks]
+    set period [get_property [get_clocks $budget_clock] period]
     set table [open $out/$label.ports.tsv w]
+    puts $table "# label\t$label"
     puts $table "# period_ps\t$period"
-    foreach owner [concat top $blocks] { puts $table "# mean_arrival_ps\t$owner\t[dict get $means $owner]" }
+    foreach owner [concat top $blocks] { puts $table "# mean_arrival_ps\t$owner\t[dict get $means $budget_clock $owner]" }
     puts $table "instance\tport\tdirection\tarrival_ps\trequired_ps"
-    set crossings 0
+    set crossings {}
     foreach instance $blocks {
         foreach pin [get_pins $instance/*] {
             set port [string range [get_full_name $pin] [string length $instance/] end]
@@ -213,16 +343,23 @@ if {[catch {
             # a port tied off or left unread carries no path
             if {$arrival < -1e29} continue
             puts $table "$instance\t$port\t$direction\t[format %.1f $arrival]\t[format %.1f $required]"
-            incr crossings
+            dict incr crossings "$instance $direction"
         }
     }
     close $table
-    say "$label: $crossings slice port paths written to $out/$label.ports.tsv"
+    set empty {}
+    foreach instance $blocks {
+        foreach direction {input output} {
+            if {![dict exists $crossings "$instance $direction"]} { lappend empty "$instance ${direction}s" }
+        }
+    }
+    say "$label: [tcl::mathop::+ 0 {*}[dict values $crossings]] slice port paths written to $out/$label.ports.tsv"
+    if {[llength $empty]} { say "$label: no port path for [join $empty {, }]" }
 
     say "$label: setup WNS [format %.1f $setup] ps, TNS [format %.1f $setup_tns] ps"
     say "$label: hold WNS [format %.1f $hold] ps, TNS [format %.1f $hold_tns] ps"
     say "$label: worst paths in $out/$label.paths.rpt"
-    set failed [expr {$setup < 0 || $hold < 0 || [llength $missing] > 0 || $crossings == 0}]
+    set failed [expr {$setup < 0 || $hold < 0 || [llength $missing] || [llength $unclocked] || [llength $wrong] || [llength $empty]}]
     say "$label: [expr {$failed ? "FAIL" : "pass"}]"
 } message]} {
     say "FAIL, $message"

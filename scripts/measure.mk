@@ -89,22 +89,24 @@ measure-clock:
 	@$(call measure_each,$@,measure-clock-slice-SS measure-clock-slice-FF measure-clock-top-SS measure-clock-top-FF)
 
 # Flat timing across both levels: setup at SS, hold at SS and FF, in both modes
+# One thread a run, so that two corners can run side by side.
+MEASURE_FLAT_THREADS ?= 1
 define measure_flat_target
 measure-flat-$(1)-$(2):
 	@$$(call measure_log,flat_$(1)_$(2),FLAT_LIBS="$$(call measure_libs,$(2))" FLAT_LABEL=$(1)_$(2) \
 		FLAT_NETLISTS="$$(MEASURE_SLICE_FINAL) $$(MEASURE_TOP_FINAL)" FLAT_TOP=ambr_top FLAT_SPEF=$$(call measure_top_spef,$(2)) \
 		FLAT_BLOCK=ambr_slice FLAT_BLOCK_CLOCKS=clk FLAT_BLOCK_SPEF=$$(call measure_slice_spef,$(2)) \
 		FLAT_SDC=constraints/ambr_top.$(1).sdc \
-		FLAT_OUT=$$(MEASURE_DIR)/flat sta -no_splash -exit scripts/flat_timing.tcl)
+		FLAT_OUT=$$(MEASURE_DIR)/flat sta -threads $$(MEASURE_FLAT_THREADS) -no_splash -exit scripts/flat_timing.tcl)
 endef
 $(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call measure_flat_target,$(mode),$(corner)))))
 
 measure-flat:
 	@$(call measure_each,$@,measure-flat-func-SS measure-flat-func-FF measure-flat-shift-SS measure-flat-shift-FF)
 
-# Each level's share of the slice port paths, from flat timing at SS
+# Each level's share of the slice port paths, from flat timing of the functional mode at SS and FF
 measure-budget:
-	@$(call measure_log,budget,python3 scripts/budget_check.py $(MEASURE_DIR)/flat/func_SS.ports.tsv)
+	@$(call measure_log,budget,python3 scripts/budget_check.py $(MEASURE_DIR)/flat/func_SS.ports.tsv $(MEASURE_DIR)/flat/func_FF.ports.tsv)
 
 # Scan shift through every chain of each level's final netlist
 MEASURE_SCAN_DIR := $(MEASURE_DIR)/scan
