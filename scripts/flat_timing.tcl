@@ -313,7 +313,8 @@ if {[catch {
     # Inside the slices, flat reading costs hold that the slice's own sign-off does not see.
     foreach {side worst reach} [list max $setup 60.0 min $hold 25.0] {
         set kinds [slack_by_kind $side $worst $reach $blocks]
-        foreach kind {"port to top" "top to port" "top to top" "top to slice" "slice to top" "slice to slice"} {
+        foreach kind {"port to top" "port to slice" "port to port" "top to port" "top to top" "top to slice"
+                "slice to port" "slice to top" "slice to slice"} {
             set figure [expr {[dict exists $kinds $kind] ? [format "%.1f ps" [dict get $kinds $kind]] : [format "over %.1f ps" [expr {$worst + $reach}]]}]
             say [format "%s: %s slack, %-14s %s" $label [expr {$side eq "max" ? "setup" : "hold"}] $kind $figure]
         }
