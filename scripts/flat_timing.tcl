@@ -283,6 +283,7 @@ if {[catch {
             say [format "%s: %s counts from %s: %.1f ps early, %.1f ps late, midway %.1f ps; mean of the top's %d registers %.1f ps" \
                 $label $clock $reference [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] $time \
                 [dict size [dict get $arrivals $clock top]] $top_mean]
+            # 0.1 ps allowed: the rounding of the figures printed here
             if {![dict exists $arrivals $clock top $reference]} {
                 lappend wrong "$clock counts from $reference, which is no register of the top"
             } elseif {abs($time - $top_mean) > $nearest + 0.1} {
@@ -310,7 +311,8 @@ if {[catch {
     }
 
     # Slack by kind of path
-    # Inside the slices, flat reading costs hold that the slice's own sign-off does not see.
+    # Inside the slices, flat reading can cost hold that the slice's own sign-off does not see. Only
+    # endpoints within reach of the worst are listed, which keeps the listing short.
     foreach {side worst reach} [list max $setup 60.0 min $hold 25.0] {
         set kinds [slack_by_kind $side $worst $reach $blocks]
         foreach kind {"port to top" "port to slice" "port to port" "top to port" "top to top" "top to slice"
