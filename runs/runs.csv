@@ -17,3 +17,5 @@ slice_mut_2,function,,,,,,
 slice_mut_3,function,,,,,,
 slice_mut_4,function,,,,,,
 ci_time,CI through the slice placement: 26.6 min (38.7 before),,,,,,
+flat_timing_1,flat timing,49.7,0,-3.2,,,
+flat_timing_2,flat timing,49.7,0,7.2,,,
