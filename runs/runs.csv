@@ -19,3 +19,4 @@ slice_mut_4,function,,,,,,
 ci_time,CI through the slice placement: 26.6 min (38.7 before),,,,,,
 flat_timing_1,flat timing,49.7,0,-3.2,,,
 flat_timing_2,flat timing,49.7,0,7.2,,,
+signoff_slice_4,signoff,49.7,0,8.6,0,0,8372
