@@ -383,6 +383,75 @@ Where requests meet
    * - descriptor for a slice without a free input place
      - It waits at the head and stops ingress for every context.
 
+Encapsulation overhead (ECO database)
+-------------------------------------
+
+This section applies to the ECO database, which the late change builds from
+the frozen design with the patch in ``eco/`` (specification of the patched
+copy, section Encapsulation overhead). In the frozen database the same words
+are stored and read back, and they change no charge.
+
+In the ECO database both the bucket and the deficit charge every packet
+``length + OVERHEAD[select]``, where ``select`` is BEARER_CONFIG[17:16] of
+the packet's bearer. The largest charge is 16,383 + 255 = 16,638 bytes.
+
+Each slice window holds its own four overheads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Register
+     - Byte address in slice n
+     - Fields (value after init)
+   * - OVERHEAD[k], k = 0 to 3
+     - 0x1400 + 0x1000 n + 4 k (word 0x100 + k)
+     - [7:0] overhead in bytes, 0 to 255 (0). [31:8] read 0, and their
+       write data is ignored.
+   * - BEARER_CONFIG[s][b]
+     - 0x1800 + 0x1000 n + 16 s + 4 b (word 0x200 + 4 s + b)
+     - [17:16] overhead select (0), as in section Slice registers.
+
+Slice 0's overheads are at 0x1400 to 0x140C and slice 7's at 0x8400 to
+0x840C. The top has no broadcast write, so you set one overhead in all eight
+slices with eight writes, one to each window, and all four in every slice
+with 32 writes. After reset every overhead is 0, which charges the length
+alone, as the frozen design does.
+
+A written overhead applies to every charge that the slice forms in the
+cycle of its answer to the write or later. The AXI write response follows
+that answer, so every descriptor that you present after the response is
+charged with the new value. A queued descriptor is charged when it is
+dequeued, with the overhead and select of that time. A select write is an
+operation of the slice's ordered pipeline, and every later operation of the
+bearer uses the new select. Slices take a value one after another as you
+write them, so until the eighth write two slices can charge a select
+differently.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - OVERHEAD write while a descriptor of a bearer with that select is in
+       flight
+     - The descriptor is charged with the old or the new overhead, and the
+       bucket and the deficit take the same value. A descriptor presented
+       after the write response is charged with the new value.
+   * - BEARER_CONFIG write of the select while the bearer holds queued
+       descriptors
+     - Each queued descriptor is charged at its dequeue with the select of
+       that time. The write is not lost while the bearer is in service.
+   * - select or overhead change between two dequeues of one visit
+     - The next dequeue's charge uses the new value for both its deficit
+       test and its bucket charge. A visit that no longer covers the head
+       packet ends, and the next visit adds the quantum.
+   * - overhead 255 with a length of 16,383
+     - The charge is 16,638 bytes, which the effective quantum of
+       16,638 bytes covers, so every visit to the bearer dequeues at least
+       this packet.
+
 Reset
 -----
 
