@@ -230,3 +230,106 @@ Second review
      - top bench, run test=reset (one-cycle reset in mid-traffic, then an
        access in the first cycle after it)
      - passed
+
+Encapsulation overhead
+----------------------
+
+The late change makes the bucket and the deficit charge ``length +
+OVERHEAD[select]``, and it changes the architecture, so its plan went
+through the same review. Each case below was worked through the frozen
+slice's pipeline and the plan of the change, cycle by cycle. The change is
+the patch in ``eco/`` (run record ECO of the encapsulation overhead, RTL and
+benches). Its runs are the benches of the patched copy, ``make eco-bench``.
+Severity "none" marks a case that was worked through and found no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 29 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E-1
+     - An OVERHEAD write lands while packets of a bearer with that select
+       are in the pipeline. OVERHEAD is a register of the configuration
+       unit, not an operation of the pipeline. The charge is formed once,
+       at the read stage, and the bucket's charge and the deficit's test
+       and charge in the loop stage read the same registered value. A
+       packet is therefore charged with the old or the new overhead, whole,
+       and one presented after the write response with the new one.
+     - none
+     - The interface specification states the outcome (section
+       Encapsulation overhead (ECO database)).
+     - patched slice bench, run test=overhead: a write at 12 offsets from a
+       passing packet (9 took the old overhead, 3 the new, each level one
+       of the two); writes under traffic to a session in service
+     - passed
+   * - E-2
+     - The largest length with the largest overhead: 16,383 + 255 =
+       16,638 bytes. The 15-bit charge holds up to 32,767, the 21-bit level
+       goes down to -16,638 from a level of 0, and the 17-bit deficit stays
+       below 65,535 + 16,638 = 82,173. The effective quantum of 16,638 bytes
+       equals the largest charge, so a new visit always dequeues.
+     - none
+     - None needed. The 8-bit OVERHEAD field sets the largest overhead.
+     - run test=overhead: a 16,383-byte packet with overhead 255 takes the
+       level from 16,000 to -638; a bearer at the quantum floor dequeues
+       one such packet a visit, and one with quantum 33,100 one charge
+       where two lengths would fit
+     - passed
+   * - E-3
+     - A select write on a backlogged bearer. The queued packets were not
+       charged at enqueue. Each is charged at its dequeue with the select
+       of that time, in the bucket and the deficit alike.
+     - none
+     - The specification of the patched copy states it (section
+       Encapsulation overhead).
+     - run test=overhead: 10 queued packets, select 0 to 3 while the
+       session waits, drained and charged with overhead 255, level exact
+     - passed
+   * - E-4
+     - A select write at the loop stage and an operation of the same bearer
+       at the read stage in the next cycle. The read stage takes the bearer
+       word from the SRAM or an older copy, and the newer word only at the
+       loop stage through the near forward. An adder that reads the select
+       from the read stage's word charges the later operation with the old
+       select, against the pipeline's order.
+     - medium
+     - The bearer unit forwards the select of the operation one stage
+       ahead to the read stage, as it forwards the bearer word a stage
+       later.
+     - no run tells the two outcomes apart at the ports: the interface
+       lets a descriptor presented before the write response take either
+       select
+     - fixed in the patch, not separately tested
+   * - E-5
+     - A session held by the scheduler: its bearer word, with the select,
+       is the working set's copy. A select write to the held bearer writes
+       that copy (case S-1), a dequeue's read stage takes it, and the final
+       write-back stores it, so no write is lost and the next dequeue uses
+       it.
+     - none
+     - None needed.
+     - run test=overhead: 6 select and 6 overhead writes in a stream to
+       session 95, at least one read found it in service, select read back
+       after the service
+     - passed
+   * - E-6
+     - Timing. The plan keeps slack in the stage ahead of the loop, but the
+       slice's worst setup path ends in that stage, at the refill register
+       (+49.7 ps at SS, run Slice sign-off 2). The select reaches the read
+       stage at 961 ps and the length at 664 ps. An adder after the select,
+       in series with the read stage's burst-less-charge subtraction, which
+       ends at 1,168 ps (+93.4 ps) now, would end about 400 ps after the
+       required time of 1,262 ps.
+     - high
+     - The four sums ``length + OVERHEAD[k]`` start from the early length,
+       and the select only picks one. The burst-less-charge subtraction
+       moves beside the loop, from the registered burst and charge, beside
+       the loop's own sum and compare.
+     - the ECO's sign-off timing at SS, on the ECO layout
+     - open until the ECO layout is timed; figures from
+       ``eco/preloop_timing.tcl`` on the frozen layout
