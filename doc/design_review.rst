@@ -321,10 +321,12 @@ Severity "none" marks a case that was worked through and found no fault.
      - Timing. The plan keeps slack in the stage ahead of the loop, but the
        slice's worst setup path ends in that stage, at the refill register
        (+49.7 ps at SS, run Slice sign-off 2). The select reaches the read
-       stage at 961 ps and the length at 664 ps. An adder after the select,
-       in series with the read stage's burst-less-charge subtraction, which
-       ends at 1,168 ps (+93.4 ps) now, would end about 400 ps after the
-       required time of 1,262 ps.
+       stage at 961 ps and the length at 664 ps. The read stage's
+       burst-less-charge subtraction ends at 1,168 ps (+93.4 ps). An adder
+       after the select, in series with that subtraction, would end about
+       430 ps after the required time of 1,262 ps, by an estimate of 50 ps
+       for the select's multiplexer, 200 ps for the adder and the 480 ps
+       that the subtraction takes now.
      - high
      - The four sums ``length + OVERHEAD[k]`` start from the early length,
        and the select only picks one. The burst-less-charge subtraction
