@@ -1,3 +1,35 @@
+diff --git a/doc/slice.rst b/doc/slice.rst
+index 587af25..17d07bc 100644
+--- a/doc/slice.rst
++++ b/doc/slice.rst
+@@ -63,7 +63,8 @@ Cycle Stage     What happens
+                 is taken from the free list and the descriptor is written into it.
+ 2     read      SRAM data arrives and the forwarding select picks the newest copy
+                 of both words. ``elapsed = now - last`` and ``refill = elapsed *
+-                rate`` are formed, and the charge (the length) is taken.
++                rate`` are formed, and the charge ``length + OVERHEAD[select]``
++                is formed.
+ 3     loop      ``capped = min(level + refill, burst)``, the sign test, the pass
+                 decision and ``level = capped - charge``. The bearer word is
+                 updated in the same cycle.
+@@ -246,9 +247,14 @@ Bearer read of every ingress operation
+ 
+ Every enqueue reads its session word and its bearer word in the issue cycle
+ (design review, case S-4). The bearer word reaches the read stage, ahead of
+-the loop, with the select in bits 62:61. The late change forms ``length +
+-overhead[select]`` there, beside the refill multiplier, and the loop takes
+-the sum as its charge. In the frozen design the charge is the length.
++the loop, with the select in bits 62:61. The charge ``length +
++OVERHEAD[select]`` is formed there, beside the refill multiplier, and
++registered. The select arrives late with the bearer word, so the four sums
++``length + OVERHEAD[k]`` are formed from the length and the select picks one.
++When a bearer write of the same bearer is one stage ahead, the select is
++taken from that write (design review, case E-4). The loop stage forms
++``burst - charge`` from the registered burst and charge, beside its own sum
++and compare, and the bucket and the deficit both take the registered charge.
+ 
+ Timing wheel
+ ------------
 diff --git a/doc/specification.rst b/doc/specification.rst
 index 42daf33..fbc4a4b 100644
 --- a/doc/specification.rst
