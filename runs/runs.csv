@@ -20,3 +20,5 @@ ci_time,CI through the slice placement: 26.6 min (38.7 before),,,,,,
 flat_timing_1,flat timing,49.7,0,-3.2,,,
 flat_timing_2,flat timing,49.7,0,7.2,,,
 signoff_slice_4,signoff,49.7,0,8.6,0,0,8372
+eco_slice_1,function,,,,,,
+eco_top_1,function,,,,,,
