@@ -306,10 +306,10 @@ index 95bc8d8..d3a8554 100644
    endclass
  
 diff --git a/tb/ambr_slice_tb.sv b/tb/ambr_slice_tb.sv
-index eeffc94..9407b31 100644
+index f9f2c2f..212eccb 100644
 --- a/tb/ambr_slice_tb.sv
 +++ b/tb/ambr_slice_tb.sv
-@@ -115,6 +115,7 @@ module ambr_slice_tb;
+@@ -117,6 +117,7 @@ module ambr_slice_tb;
    logic [31:0] cfg_rdata_q;
    int          quantum_written [SESSIONS_PER_SLICE*BEARERS];
    int          select_written [SESSIONS_PER_SLICE*BEARERS];
@@ -317,7 +317,7 @@ index eeffc94..9407b31 100644
  
    // time base
    longint tick_count;
-@@ -391,6 +392,13 @@ module ambr_slice_tb;
+@@ -395,6 +396,13 @@ module ambr_slice_tb;
      select_written[session*BEARERS + bearer] = select;
      model.set_quantum(session, bearer, quantum);
      cfg_write(WORD_BEARER_CONFIG + 4*session + bearer, word);
@@ -331,8 +331,8 @@ index eeffc94..9407b31 100644
    endtask
  
    // read back what software wrote, and the queue count when it is settled
-@@ -1345,44 +1353,221 @@ module ambr_slice_tb;
-       check_level(s, "drr drained");
+@@ -1431,44 +1439,221 @@ module ambr_slice_tb;
+       cadence_round(36 + 8 * ahead, ahead, 38 + 8 * ahead);
    endtask
  
 -  // case 4: overhead words and selects survive passing traffic; the frozen design charges length only

@@ -31,7 +31,7 @@ index 587af25..17d07bc 100644
  Timing wheel
  ------------
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 42daf33..fbc4a4b 100644
+index 3436b43..9b48256 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -136,11 +136,13 @@ One bucket operation on a session at tick ``now`` does the following:
@@ -114,7 +114,7 @@ index 42daf33..fbc4a4b 100644
  63      visit open         1       set while a visit to the bearer is open
  ======= ================== ======= =====================================
  
-@@ -490,28 +496,32 @@ LVT only, and SLVT is left to timing repair in layout. A synthesis trial of
+@@ -526,28 +532,32 @@ LVT only, and SLVT is left to timing repair in layout. A synthesis trial of
  the slice with SLVT allowed put 6.9% of the cells in SLVT for 6 ps of slack
  (run record Trial synthesis and the wheel size).
  
@@ -169,7 +169,7 @@ index 42daf33..fbc4a4b 100644
  
  Targets
  -------
-@@ -577,6 +587,6 @@ Targets
+@@ -613,6 +623,6 @@ Targets
     * - reset
       - no unknown control output after reset
       - four-state simulation
