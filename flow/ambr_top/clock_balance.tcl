@@ -134,26 +134,105 @@ while {$lateness > 10.0 && $added < 4} {
   set lateness $next
 }
 
-# Delay axi_clk's tree at its port until its registers' mean meets clk's, a buffer at a time
-set port [get_ports axi_clk]
-set bterm [[ord::get_db_block] findBTerm axi_clk]
-set place [[$bterm getBBox] xMax]
-set place_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
+# Build axi_clk's trunk as clk's: the same cells at the same places as clk's path to the west-strip register
+# nearest clk's mean, down to where axi_clk's own tree of gate and leaves takes over. A chain of buffers at
+# the port scales with the cells alone, clk's trunk also with its wires: such a chain left axi_clk 0.4 ps
+# from clk at SS and 32.5 ps early at FF (runs/signoff_top_1.rst), and 80 ps early on global routes.
+proc balance_fast_arrival {pin} {
+  expr {[get_property $pin arrival_min_rise] / 0.95}
+}
+proc balance_fast_mean {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set sum [expr {$sum + [balance_fast_arrival $pin]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+set core_mean [balance_mean clk]
+set axi_own [balance_mean axi_clk]
+set core_port_net [[$block findBTerm clk] getNet]
+set model ""
+set model_gap 1e9
+foreach pin [all_registers -clock_pins -clock clk] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match SDF* [get_property $cell ref_name]]} {
+    continue
+  }
+  set inst [$block findInst [get_full_name $cell]]
+  if {[lindex [$inst getLocation] 0] > 20 * $dbu} {
+    continue
+  }
+  set gap [expr {abs([balance_arrival $pin] - $core_mean)}]
+  if {$gap < $model_gap} {
+    set path [balance_path [$inst findITerm CLK]]
+    set root [[lindex $path 0] findITerm A]
+    if {$root ne "NULL" && [$root getNet] eq $core_port_net} {
+      set model $path
+      set model_gap $gap
+    }
+  }
+}
+if {$model eq ""} {
+  error "clock_balance: no ungated clk register in the west strip to model axi_clk's trunk on"
+}
+
+# Copy the trunk stage by stage while axi_clk's own tree behind it still fits under clk's mean; an
+# inverter of clk's trunk becomes a buffer of the same size, and copies stand 1 um east of their model
+set stages {}
+set inverted 0
+set copied 0
+foreach inst [lrange $model 0 end-1] {
+  set master [[$inst getMaster] getName]
+  if {[string match *INV* $master]} {
+    set inverted [expr {!$inverted}]
+  }
+  lappend stages $inst
+  if {!$inverted} {
+    set arrival [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] / 1.05}]
+    if {$arrival + $axi_own > $core_mean} {
+      set stages [lrange $stages 0 end-1]
+      break
+    }
+    set copied [llength $stages]
+  }
+}
+set stages [lrange $stages 0 [expr {$copied - 1}]]
+set port_net [get_nets -of_objects [get_ports axi_clk]]
+foreach inst [lreverse $stages] {
+  set master [[$inst getMaster] getName]
+  if {[string match *INV* $master]} {
+    set master BUFx12f_ASAP7_75t_L
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -net $port_net -buffer_cell $master -buffer_name axi_clk_trunk -net_name axi_clk_trunk \
+    -location [list [expr {double($x) / $dbu + 1.0}] [expr {double($y) / $dbu}]]
+}
+estimate_parasitics -placement
+puts [format "Clock balance: axi_clk's trunk copies %d stages of clk's path to [[lindex $model end] getName]" [llength $stages]]
+
+# Close the rest of the gap at SS with small buffers at the port, to within half of one (15 ps at SS)
+set place [[[$block findBTerm axi_clk] getBBox] xMax]
+set place_y [expr {([[[$block findBTerm axi_clk] getBBox] yMin] + [[[$block findBTerm axi_clk] getBBox] yMax]) / 2}]
 set added 0
 while {1} {
   set core_mean [balance_mean clk]
   set axi_mean [balance_mean axi_clk]
   set gap [expr {$core_mean - $axi_mean}]
-  if {$gap < 10 || $added >= 60} {
+  if {$gap < 7.5 || $added >= 8} {
     break
   }
-  set net [get_nets -of_objects $port]
-  insert_buffer -net $net -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name axi_clk_delay -net_name axi_clk_delay \
+  insert_buffer -net [get_nets -of_objects [get_ports axi_clk]] -buffer_cell BUFx4f_ASAP7_75t_L \
+    -buffer_name axi_clk_delay -net_name axi_clk_delay \
     -location [list [expr {double($place) / $dbu + 1.0}] [expr {double($place_y) / $dbu}]]
   estimate_parasitics -placement
   incr added
 }
-puts "Clock balance: axi_clk delayed by $added buffers; means clk [format %.1f $core_mean] ps, axi_clk [format %.1f $axi_mean] ps"
+puts [format "Clock balance: axi_clk trunk and %d buffers; means at SS clk %.1f ps, axi_clk %.1f ps; at FF clk %.1f ps, axi_clk %.1f ps" \
+  $added $core_mean $axi_mean [balance_fast_mean clk] [balance_fast_mean axi_clk]]
 
 # Each slice's registers: its pin arrival and its insertion delay against the top's mean
 set lib $::env(SLICE_VIEWS)/ambr_slice_slow.lib

@@ -50,6 +50,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/ambr_top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 8
 export TNS_END_PERCENT = 100
 
+# Global routing: limits and setup repaired on the global routes, hold not (post_global_route.tcl)
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/ambr_top/post_global_route.tcl
+
 # Routing: timing repaired once more on extracted wires
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/ambr_top/post_detail_route.tcl
 

@@ -2,9 +2,14 @@
 #
 # Inputs: the top netlist and SDC named in flow/flow.mk, the slice's views. Outputs: build/pnr/ambr_top/.
 
-.PHONY: floorplan-top place-top cts-top route-top finish-top
+.PHONY: floorplan-top place-top cts-top grt-top route-top finish-top
 
 TOP_RESULTS = $(call pnr_results,ambr_top)
+
+# Pin the top's thread count: the router's results repeat exactly only at a fixed count, and the
+# signed-off top layout (run record Top route 3) was built with 5
+TOP_PNR_THREADS ?= 5
+floorplan-top place-top cts-top grt-top route-top finish-top: PNR_THREADS = $(TOP_PNR_THREADS)
 
 # Top
 floorplan-top: $(SLICE_VIEW_LEF)
@@ -46,3 +51,7 @@ finish-top: $(TOP_RESULTS)/5_route.odb
 		PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PNR_CELL_LEFS) $(SLICE_VIEW_LEF)" \
 		PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_PNG=$(PNR_DIR)/ambr_top/ambr_top_route.png \
 		klayout -zz -r flow/picture.py 2>&1 | grep -v '^Warning'
+
+# Global route alone, to judge a placement and tree before detailed routing
+grt-top: $(TOP_RESULTS)/4_cts.odb
+	$(call pnr_flow,ambr_top,$(TOP_SDC)) do-5_1_grt

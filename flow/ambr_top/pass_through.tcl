@@ -103,6 +103,24 @@ for {set bit 0} {$bit < $bits} {incr bit} {
 }
 puts "Pass-through: $added port buffers added"
 
+# Give each first stage's input one more buffer, so that its data come after the latest first stage's
+# clock. The port's minimum delay of 0 ps counts from the register nearest the mean, while the first
+# stages spread about the mean and their own clocks carry the late derate: at FF they missed hold by up
+# to 16.4 ps on extracted wires, which hold repair met with 2.4 buffers a bit wherever it saw them.
+set input_delays {}
+for {set bit 0} {$bit < $bits} {incr bit} {
+  set path [pass_path $block $bit]
+  set flop [lindex $path 1]
+  if {![string match SDF* [[$flop getMaster] getName]]} {
+    continue
+  }
+  set load [get_pins -of_objects [get_cells [$flop getName]] -filter "direction == input"]
+  set load [lsearch -inline -all -glob [lmap pin $load {get_full_name $pin}] */D]
+  lappend input_delays [insert_buffer -load_pins [get_pins $load] -buffer_cell $port_buffer \
+    -buffer_name pass_input_delay -net_name pass_input]
+}
+puts "Pass-through: [llength $input_delays] first-stage inputs delayed by a buffer"
+
 # Stack the cells at the bit's x in the spine's pass-through bands, clear of the column anchors: the
 # first stage and the cells ahead of it in the north band, the rest in the south band. Neighbouring
 # bits take turns of three rows, so their flops overlap less.
@@ -139,3 +157,13 @@ foreach port [get_ports {pb_in[*] pb_out[*]}] {
 }
 set_dont_touch $wires
 puts "Pass-through: [llength $wires] pin wires kept as they are"
+
+# Keep the input delays: setup repair removes buffers on paths with slack to spare
+set delays {}
+foreach inst [$block getInsts] {
+  if {[string match pass_input_delay* [$inst getName]]} {
+    lappend delays [$inst getName]
+  }
+}
+set_dont_touch [get_cells $delays]
+puts "Pass-through: [llength $delays] input delays kept as they are"

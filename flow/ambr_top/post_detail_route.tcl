@@ -3,4 +3,17 @@
 # Repair before routing reads estimated wires; on the extracted ones, hold on the spine's clk-to-axi_clk
 # and pass-through paths read up to 12 ps worse at SS (runs/route_top_1.rst). 3 ps of hold margin
 # covers sign-off's own extraction.
+# The routing stage sets no cell list of its own: keep repair to the cells that the other stages use
+set_dont_use $::env(DONT_USE_CELLS)
 repair_routed_timing -hold_margin 3 -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+
+# The routing stage times the functional mode, where scan_en is held at 0, so its paths to the SE pins
+# get no repair here, while the shift mode times scan_en as data with no delay outside the block. After
+# the tree's own scan_en repair, routing moved the enable's buffers, and sign-off missed shift hold by
+# 27.1 ps at one second stage (runs/route_top_3.rst). Repair hold once more with the enable free, and
+# only where it misses: with scan_en free the functional setup checks read scan paths as data paths
+# (-1,240 ps), so setup is left alone by a margin far below them, and a margin of 3 ps padded 849 ends.
+unset_case_analysis [get_ports scan_en]
+repair_routed_timing -rounds 1 -setup_margin -100000 -hold_margin 0 -skip_design \
+  -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+set_case_analysis 0 [get_ports scan_en]

@@ -1,0 +1,21 @@
+# After global routing: slew, capacitance and setup repaired on the global routes; hold is left to
+# the tree's stage and to routed, extracted wires
+#
+# The global routes price the clock trunks about 40% slower than extraction does (clkbuf_4_1__f_clk
+# at FF: 58.4 ps against 37.6 ps in sign-off), so hold read here is off by the tree's inflated
+# derates: repair put 4,893 hold buffers on 1,160 ends, whose sign-off hold at FF was then a median
+# 29 to 171 ps by kind of path (runs/route_top_3.rst).
+puts "Repairing limits and setup on the global routes, without hold"
+estimate_parasitics -global_routing
+repair_design
+# Setup repair also pads hold where it reads a miss; a margin of -1 ns keeps it from that here
+repair_timing -setup -setup_margin 0 -hold_margin -1000 -repair_tns $::env(TNS_END_PERCENT) -verbose
+
+# Route the nets that the repair and legalization changed
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+write_guides $::env(RESULTS_DIR)/route.guide
