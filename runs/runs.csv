@@ -22,3 +22,5 @@ flat_timing_2,flat timing,49.7,0,7.2,,,
 signoff_slice_4,signoff,49.7,0,8.6,0,0,8372
 eco_slice_1,function,,,,,,
 eco_top_1,function,,,,,,
+place_top_3,global route,-51.1,-53.1,-32.8,1926,,126486
+route_top_3,finish,154.1,0,3.3,56,0,126297
