@@ -10,4 +10,4 @@ GATESYN := gatesyn
 EQCHECK := eqcheck
 
 # Steps
--include tools/synth.mk tools/pnr.mk tools/sim.mk
+-include tools/synth.mk tools/pnr.mk tools/sim.mk tools/eco.mk
