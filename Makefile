@@ -10,6 +10,7 @@ include tools/tools.mk
 include tb/bench.mk
 include flow/flow.mk
 -include scripts/measure.mk
+include flow/ambr_slice_eco/eco.mk
 
 .PHONY: help
 help:

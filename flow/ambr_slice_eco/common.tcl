@@ -1,0 +1,112 @@
+# ECO steps' shared procedures: ECO_LIBS, ECO_IN, ECO_SDC and PLATFORM_DIR in, a loaded design out
+
+# Load one corner's Liberty, the database and the constraints
+proc eco_load {} {
+  foreach lib $::env(ECO_LIBS) {
+    read_liberty $lib
+  }
+  read_db $::env(ECO_IN)
+  # The flow's SDC names the SS library in set_driving_cell: drop the name, so that the cell is
+  # taken from the corner loaded
+  set file [open $::env(ECO_SDC)]
+  set sdc [regsub -all -- {-library \S+ } [read $file] {}]
+  close $file
+  set corner_sdc $::env(ECO_REPORTS)/[file rootname [file tail $::env(ECO_OUT)]].sdc
+  set file [open $corner_sdc w]
+  puts $file $sdc
+  close $file
+  read_sdc $corner_sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+  # Layers and adjustment of the slice's flow (flow settings and the platform's fastroute.tcl)
+  set_global_routing_layer_adjustment M2-M6 0.25
+  set_routing_layers -clock M4-M6
+  set_routing_layers -signal M2-M6
+}
+
+# Placement and connections of every net, to find what an edit touched
+proc eco_net_state {} {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+# Instances' places and masters, to count what moved and what was resized
+proc eco_inst_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+# Lock every placed cell but those named, so that legalization moves only new and resized cells
+proc eco_lock {free} {
+  set free_set [dict create]
+  foreach name $free {
+    dict set free_set $name 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free_set [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc eco_unlock {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Take the wires off every net whose pins changed or moved, and route those nets again
+proc eco_reroute {before} {
+  set after [eco_net_state]
+  set touched 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [[ord::get_db_block] findNet $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  puts "eco: $touched nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(ECO_REPORTS)/[file rootname [file tail $::env(ECO_OUT)]]_drc.rpt \
+    -droute_end_iter 64 -verbose 0
+  return $touched
+}
+
+# Cells moved and resized between two states, for the step's report
+proc eco_changes {before after} {
+  set moved 0
+  set resized 0
+  dict for {name old} $before {
+    if {![dict exists $after $name]} {
+      continue
+    }
+    set new [dict get $after $name]
+    if {[lindex $old 0] ne [lindex $new 0]} {
+      incr resized
+    } elseif {[lrange $old 1 2] ne [lrange $new 1 2]} {
+      incr moved
+    }
+  }
+  return [list $moved $resized]
+}

@@ -1,0 +1,52 @@
+# ECO repair step at one corner: a routed database (ECO_IN), that corner's Liberty (ECO_LIBS) and
+# ECO_CHECK (setup or hold) in, the repaired and routed database (ECO_OUT) and its slack out
+
+source $::env(ECO_STEPS)/common.tcl
+eco_load
+set check $::env(ECO_CHECK)
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Time the routed wires
+extract_parasitics -for_timing -ext_model_file $rules
+set side [expr {$check eq "setup" ? "max" : "min"}]
+set before [expr {[sta::worst_slack_cmd $side] * 1e12}]
+puts "eco: $check slack before repair [format %.1f $before] ps, tns [format %.1f [expr {[sta::total_negative_slack_cmd $side] * 1e12}]] ps"
+report_checks -path_delay $side -group_path_count 3 -fields {slew cap} -digits 1 \
+  > $::env(ECO_REPORTS)/[file rootname [file tail $::env(ECO_OUT)]]_before.rpt
+
+# Repair only where the change left a miss. Hold repair then pads to the flow's margin
+# (HOLD_SLACK_MARGIN, 8 ps); a slack inside that margin alone cost 368 buffers for 0.4 ps.
+set hold_margin 8
+set cells_before [eco_inst_state]
+set nets_before [eco_net_state]
+set misses [expr {$before < 0}]
+if {$misses} {
+  global_route -start_incremental
+  if {$check eq "setup"} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+  } else {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+
+  # Legalize only what repair added or resized
+  set after [eco_inst_state]
+  set free {}
+  dict for {name cell} $after {
+    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [lindex $cell 0]} {
+      lappend free $name
+    }
+  }
+  set locked [eco_lock $free]
+  detailed_placement
+  eco_unlock $locked
+  check_placement -verbose
+  eco_reroute $nets_before
+  extract_parasitics -for_timing -ext_model_file $rules
+}
+lassign [eco_changes $cells_before [eco_inst_state]] moved resized
+set added [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $cells_before]}]
+puts "eco: $check step added $added, moved $moved and resized $resized cells"
+puts "eco: $check slack after repair [format %.1f [expr {[sta::worst_slack_cmd $side] * 1e12}]] ps, tns [format %.1f [expr {[sta::total_negative_slack_cmd $side] * 1e12}]] ps"
+report_checks -path_delay $side -group_path_count 3 -fields {slew cap} -digits 1 \
+  > $::env(ECO_REPORTS)/[file rootname [file tail $::env(ECO_OUT)]]_after.rpt
+write_db $::env(ECO_OUT)
