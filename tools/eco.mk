@@ -19,7 +19,7 @@ eco-synth-slice: eco-source
 # Equivalence of the ECO layout's netlist, scan chains stitched, with the patched RTL
 # As for the placed slice: scan_en held at 0 and the chain ends off both sides.
 ECO_EQ_DIR := $(ECO_SYNTH_DIR)/eqcheck_layout
-ECO_EQ_ODB ?= $(PNR_DIR)/ambr_slice_eco/6_final.odb
+ECO_EQ_ODB ?= $(PNR_DIR)/ambr_slice_eco/results/asap7/ambr_slice/eco/6_final.odb
 
 eco-eqcheck-slice:
 	rm -rf $(ECO_EQ_DIR)
@@ -32,5 +32,5 @@ eco-eqcheck-slice:
 	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQ_DIR)/in/stages
 	{ sed -e 's|@TOP@|ambr_slice|' \
 	    -e "s|@LIBS@|$$(printf "'%s', " $(EQ_LIBS) | sed 's/, $$//')|" tools/eqcheck.yaml.in; \
-	  echo 'constants: {scan_en: 0}'; } > $(ECO_EQ_DIR)/job.yaml
+	  echo 'constants: {scan_en: 0}'; } | sed 's/^threads: .*/threads: $(ECO_THREADS)/' > $(ECO_EQ_DIR)/job.yaml
 	cd $$(realpath $(ECO_EQ_DIR)) && $(EQCHECK) --config job.yaml
