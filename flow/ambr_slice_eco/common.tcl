@@ -1,4 +1,4 @@
-# ECO steps' shared procedures: ECO_LIBS, ECO_IN, ECO_SDC and PLATFORM_DIR in, a loaded design out
+# ECO steps' shared procedures: ECO_LIBS, ECO_IN, ECO_SDC, ECO_FASTROUTE and PLATFORM_DIR in, a loaded design out
 
 # Load one corner's Liberty, the database and the constraints
 proc eco_load {} {
@@ -18,10 +18,8 @@ proc eco_load {} {
   read_sdc $corner_sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_propagated_clock [all_clocks]
-  # Layers and adjustment of the slice's flow (flow settings and the platform's fastroute.tcl)
-  set_global_routing_layer_adjustment M2-M6 0.25
-  set_routing_layers -clock M4-M6
-  set_routing_layers -signal M2-M6
+  # Layers and capacities of the level's own flow: its FASTROUTE_TCL, with its layer settings
+  source $::env(ECO_FASTROUTE)
 }
 
 # Placement and connections of every net, to find what an edit touched

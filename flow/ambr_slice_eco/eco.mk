@@ -23,16 +23,22 @@ ECO_CELL_LIBERTY := $(foreach f,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_
 ECO_REGION = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["keepouts"]["late_change"])' \
 	$(ECO_FLOORPLAN)/floorplan.json)
 
-# One step in a session of its own: $(1) script, $(2) database in, $(3) database out, $(4) Liberty, $(5) more variables
+# One step in a session of its own: $(1) script, $(2) database in, $(3) database out in $(4),
+# $(5) Liberty, $(6) level settings, $(7) more variables
 define eco_step
-	mkdir -p $(ECO_STEPS_DIR) $(ECO_REPORTS_DIR)
-	set -o pipefail; ECO_STEPS=flow/ambr_slice_eco ECO_IN=$(2) ECO_OUT=$(ECO_STEPS_DIR)/$(3).odb \
-		ECO_LIBS="$(4)" ECO_SDC=$(ECO_FROZEN)/6_final.sdc ECO_REPORTS=$(ECO_REPORTS_DIR) \
-		PLATFORM_DIR=$(PLATFORM_DIR) $(5) \
+	mkdir -p $(4)/steps $(4)/reports
+	set -o pipefail; ECO_STEPS=flow/ambr_slice_eco ECO_IN=$(2) ECO_OUT=$(4)/steps/$(3).odb \
+		ECO_LIBS="$(5)" ECO_REPORTS=$(4)/reports PLATFORM_DIR=$(PLATFORM_DIR) $(6) $(7) \
 		$(PNR_OPENROAD_EXE) -exit -no_init -threads $(ECO_THREADS) flow/ambr_slice_eco/$(1).tcl \
-		> $(ECO_REPORTS_DIR)/$(3).log 2>&1 || { tail -30 $(ECO_REPORTS_DIR)/$(3).log; exit 1; }
-	grep '^eco:' $(ECO_REPORTS_DIR)/$(3).log
+		> $(4)/reports/$(3).log 2>&1 || { tail -30 $(4)/reports/$(3).log; exit 1; }
+	grep '^eco:' $(4)/reports/$(3).log
 endef
+
+# The slice's constraints and routing layers (flow/ambr_slice/config.mk, the platform's fastroute.tcl)
+ECO_SLICE_SETTINGS := ECO_SDC=$(ECO_FROZEN)/6_final.sdc ECO_FASTROUTE=$(PLATFORM_DIR)/fastroute.tcl \
+	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M6
+ECO_SLICE_SLOW := $(PNR_SLOW_LIBS) $(SLICE_MACRO_SLOW_LIBS)
+ECO_SLICE_FAST := $(PNR_FAST_LIBS) $(SLICE_MACRO_SLOW_LIBS)
 
 # The flow's own final steps on the ECO's filled database, as a variant of the slice
 eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -51,7 +57,7 @@ eco-slice:
 
 # Edit lists from the frozen layout's netlist and the patched synthesis
 eco-slice-edits:
-	mkdir -p $(ECO_DIR)
+	mkdir -p $(ECO_DIR) $(ECO_REPORTS_DIR)
 	python3 flow/ambr_slice_eco/netlist_patch.py --frozen $(ECO_FROZEN)/6_final.v --patched $(ECO_NETLIST) \
 		$(foreach l,$(PNR_CELL_LEFS) $(SLICE_MACRO_LEFS),--lef $(l)) \
 		$(foreach l,$(ECO_CELL_LIBERTY),--liberty $(l)) \
@@ -59,12 +65,12 @@ eco-slice-edits:
 
 # Patch, then setup at SS and hold at FF, one corner a session as sign-off times them
 eco-slice-layout: eco-slice-edits
-	$(call eco_step,patch,$(ECO_FROZEN)/6_final.odb,1_patch,$(PNR_SLOW_LIBS) $(SLICE_MACRO_SLOW_LIBS),\
+	$(call eco_step,patch,$(ECO_FROZEN)/6_final.odb,1_patch,$(ECO_DIR),$(ECO_SLICE_SLOW),$(ECO_SLICE_SETTINGS),\
 		ECO_EDITS=$(ECO_DIR)/edits.tcl ECO_REGION="$(ECO_REGION)")
-	$(call eco_step,repair,$(ECO_STEPS_DIR)/1_patch.odb,2_setup,$(PNR_SLOW_LIBS) $(SLICE_MACRO_SLOW_LIBS),ECO_CHECK=setup)
-	$(call eco_step,repair,$(ECO_STEPS_DIR)/2_setup.odb,3_hold,$(PNR_FAST_LIBS) $(SLICE_MACRO_SLOW_LIBS),ECO_CHECK=hold)
-	$(call eco_step,repair,$(ECO_STEPS_DIR)/3_hold.odb,4_check,$(PNR_SLOW_LIBS) $(SLICE_MACRO_SLOW_LIBS),ECO_CHECK=setup)
-	$(call eco_step,fill,$(ECO_STEPS_DIR)/4_check.odb,5_fill,$(PNR_SLOW_LIBS) $(SLICE_MACRO_SLOW_LIBS),\
+	$(call eco_step,repair,$(ECO_STEPS_DIR)/1_patch.odb,2_setup,$(ECO_DIR),$(ECO_SLICE_SLOW),$(ECO_SLICE_SETTINGS),ECO_CHECK=setup)
+	$(call eco_step,repair,$(ECO_STEPS_DIR)/2_setup.odb,3_hold,$(ECO_DIR),$(ECO_SLICE_FAST),$(ECO_SLICE_SETTINGS),ECO_CHECK=hold)
+	$(call eco_step,repair,$(ECO_STEPS_DIR)/3_hold.odb,4_check,$(ECO_DIR),$(ECO_SLICE_SLOW),$(ECO_SLICE_SETTINGS),ECO_CHECK=setup)
+	$(call eco_step,fill,$(ECO_STEPS_DIR)/4_check.odb,5_fill,$(ECO_DIR),$(ECO_SLICE_SLOW),$(ECO_SLICE_SETTINGS),\
 		ECO_RESULTS=$(ECO_RESULTS))
 	$(eco_flow) do-6_final.sdc do-6_report do-gds
 	python3 scripts/check_sram_placement.py --frozen $(ECO_FROZEN)/6_final.def --eco $(ECO_RESULTS)/6_final.def
@@ -98,3 +104,31 @@ check-sram-placement:
 check-sram-placement-broken:
 	! python3 scripts/check_sram_placement.py --frozen tests/cases/sram_frozen.def --eco tests/cases/sram_moved.def
 	@echo "check-sram-placement-broken: the moved SRAM was refused"
+
+# The top with the ECO slice: the top's routed database as the integrator's build holds it, timed
+# and repaired on the ECO slice's views (sizes and buffers only), and its GDS merged with the ECO
+# slice's. The slice's LEF is unchanged, so the top's placement and wiring stand.
+ECO_TOP_DIR := $(PNR_DIR)/ambr_top_eco
+ECO_TOP_START ?= $(PNR_DIR)/ambr_top/results/asap7/ambr_top/base
+ECO_TOP_RESULTS := $(ECO_TOP_DIR)/results/asap7/ambr_top/eco
+ECO_TOP_SETTINGS := ECO_SDC=$(ECO_TOP_START)/6_final.sdc ECO_FASTROUTE=flow/ambr_top/fastroute.tcl \
+	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7
+ECO_TOP_SLOW := $(PNR_SLOW_LIBS) $(ECO_VIEW_DIR)/ambr_slice_slow.lib
+ECO_TOP_FAST := $(PNR_FAST_LIBS) $(ECO_VIEW_DIR)/ambr_slice_fast.lib
+
+.PHONY: eco-top
+eco-top:
+	$(call eco_step,repair,$(ECO_TOP_START)/6_final.odb,1_setup,$(ECO_TOP_DIR),$(ECO_TOP_SLOW),$(ECO_TOP_SETTINGS),\
+		ECO_CHECK=setup ECO_UNFILL=1)
+	$(call eco_step,repair,$(ECO_TOP_DIR)/steps/1_setup.odb,2_hold,$(ECO_TOP_DIR),$(ECO_TOP_FAST),$(ECO_TOP_SETTINGS),ECO_CHECK=hold)
+	$(call eco_step,repair,$(ECO_TOP_DIR)/steps/2_hold.odb,3_check,$(ECO_TOP_DIR),$(ECO_TOP_SLOW),$(ECO_TOP_SETTINGS),ECO_CHECK=setup)
+	$(call eco_step,fill,$(ECO_TOP_DIR)/steps/3_check.odb,4_fill,$(ECO_TOP_DIR),$(ECO_TOP_SLOW),$(ECO_TOP_SETTINGS),\
+		ECO_RESULTS=$(ECO_TOP_RESULTS))
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+		DESIGN_CONFIG=$(abspath flow/ambr_top/config.mk) \
+		WORK_HOME=$(abspath $(ECO_TOP_DIR)) FLOW_VARIANT=eco \
+		FLOW_DIR=$(abspath flow) OPENROAD_EXE=$(PNR_OPENROAD_EXE) NUM_CORES=$(ECO_THREADS) \
+		DONT_USE_CELLS="$(PNR_DONT_USE)" PNR_SDC=$(abspath $(TOP_SDC)) \
+		TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
+		TOP_FLOORPLAN=$(abspath $(PNR_DIR)/ambr_top/floorplan) SLICE_VIEWS=$(abspath $(ECO_VIEW_DIR)) \
+		do-6_final.sdc do-6_report do-gds

@@ -3,6 +3,11 @@
 
 source $::env(ECO_STEPS)/common.tcl
 eco_load
+
+# A filled start database gives up its fillers, so that repairs find free sites
+if {[info exists ::env(ECO_UNFILL)]} {
+  remove_fillers
+}
 set check $::env(ECO_CHECK)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
