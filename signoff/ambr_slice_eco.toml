@@ -1,5 +1,6 @@
-# Liger-AMBR slice partition with the late change (ambr_slice_eco)
+# Liger-AMBR slice partition with the encapsulation overhead (ECO)
 include = "signoff/ambr_slice.limits.toml"
+# The patched copy of the sources: make eco-source writes it.
 design = "designs/ambr_slice_eco.json"
 
 # The ECO layout on the frozen routed slice, and the synthesis of the patched RTL
