@@ -12,3 +12,5 @@ route_top_2,finish,9.6,0,7.3,132,0,126585
 signoff_top_1a,signoff,134.7,0,1.7,,0,126307
 signoff_top_1d,signoff,53.9,0,7.2,,0,126446
 signoff_slice_3,signoff,49.7,0,8.6,0,0,8372
+eco_slice_1,eco,-5.1,-18.8,7.2,,0,8371
+eco_top_1,eco,53.9,0,7.2,,,
