@@ -1,4 +1,4 @@
-# ECO steps' shared procedures: ECO_LIBS, ECO_IN, ECO_SDC, ECO_FASTROUTE and PLATFORM_DIR in, a loaded design out
+# ECO steps' shared procedures: ECO_LIBS, ECO_LEFS, ECO_IN, ECO_SDC, ECO_FASTROUTE and PLATFORM_DIR in, a loaded design out
 
 # Load one corner's Liberty, the database and the constraints
 proc eco_load {} {
@@ -6,6 +6,13 @@ proc eco_load {} {
     read_liberty $lib
   }
   read_db $::env(ECO_IN)
+  # Add the cell libraries that repair may take from (SLVT), once: the database keeps them
+  foreach lef $::env(ECO_LEFS) {
+    set name [file rootname [file tail $lef]]
+    if {[[ord::get_db] findLib $name] eq "NULL"} {
+      read_lef -library $lef
+    }
+  }
   # The flow's SDC names the SS library in set_driving_cell: drop the name, so that the cell is
   # taken from the corner loaded
   set file [open $::env(ECO_SDC)]
@@ -16,6 +23,7 @@ proc eco_load {} {
   puts $file $sdc
   close $file
   read_sdc $corner_sdc
+  set_dont_use $::env(ECO_DONT_USE)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_propagated_clock [all_clocks]
   # Layers and capacities of the level's own flow: its FASTROUTE_TCL, with its layer settings

@@ -34,11 +34,16 @@ define eco_step
 	grep '^eco:' $(4)/reports/$(3).log
 endef
 
-# The slice's constraints and routing layers (flow/ambr_slice/config.mk, the platform's fastroute.tcl)
+# The slice's constraints, barred cells and routing layers (flow/ambr_slice/config.mk, flow/flow.mk,
+# the platform's fastroute.tcl). Repair may take SLVT cells, which the frozen slice has none of, for
+# paths that LVT cannot close (Liger-AMBR architecture, section Routing and power: LVT first).
+ECO_SLVT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 ECO_SLICE_SETTINGS := ECO_SDC=$(ECO_FROZEN)/6_final.sdc ECO_FASTROUTE=$(PLATFORM_DIR)/fastroute.tcl \
-	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M6
-ECO_SLICE_SLOW := $(PNR_SLOW_LIBS) $(SLICE_MACRO_SLOW_LIBS)
-ECO_SLICE_FAST := $(PNR_FAST_LIBS) $(SLICE_MACRO_SLOW_LIBS)
+	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M6 \
+	ECO_LEFS=$(ECO_SLVT_LEF) ECO_DONT_USE="$(PNR_DONT_USE)"
+ECO_SLVT = $(subst _LVT_,_SLVT_,$(1))
+ECO_SLICE_SLOW := $(PNR_SLOW_LIBS) $(call ECO_SLVT,$(PNR_SLOW_LIBS)) $(SLICE_MACRO_SLOW_LIBS)
+ECO_SLICE_FAST := $(PNR_FAST_LIBS) $(call ECO_SLVT,$(PNR_FAST_LIBS)) $(SLICE_MACRO_SLOW_LIBS)
 
 # The flow's own final steps on the ECO's filled database, as a variant of the slice
 eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -47,7 +52,7 @@ eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_DIR=$(abspath flow) OPENROAD_EXE=$(PNR_OPENROAD_EXE) NUM_CORES=$(ECO_THREADS) \
 	DONT_USE_CELLS="$(PNR_DONT_USE)" PNR_SDC=$(abspath $(SLICE_SDC)) \
 	SLICE_NETLIST=$(abspath $(ECO_NETLIST)) SLICE_SDC=$(abspath $(SLICE_SDC)) \
-	SLICE_FLOORPLAN=$(abspath $(ECO_FLOORPLAN))
+	SLICE_FLOORPLAN=$(abspath $(ECO_FLOORPLAN)) ASAP7_USE_VT="LVT SLVT"
 
 .PHONY: eco-slice eco-slice-edits eco-slice-layout eco-slice-views check-sram-placement check-sram-placement-broken
 
@@ -88,13 +93,15 @@ endef
 eco-slice-views:
 	mkdir -p $(ECO_VIEW_DIR)
 	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $(ECO_VIEW_DIR)/views.sdc
-	$(call eco_view,slow,$(PNR_SLOW_LIBS),yes)
-	$(call eco_view,typical,$(PNR_TYPICAL_LIBS))
-	$(call eco_view,fast,$(PNR_FAST_LIBS))
+	$(call eco_view,slow,$(PNR_SLOW_LIBS) $(call ECO_SLVT,$(PNR_SLOW_LIBS)),yes)
+	$(call eco_view,typical,$(PNR_TYPICAL_LIBS) $(call ECO_SLVT,$(PNR_TYPICAL_LIBS)))
+	$(call eco_view,fast,$(PNR_FAST_LIBS) $(call ECO_SLVT,$(PNR_FAST_LIBS)))
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_VIEW_DIR)/ambr_slice.gds
-	diff <(grep -v '^#' $(PNR_DIR)/ambr_slice/views/ambr_slice.lef) <(grep -v '^#' $(ECO_VIEW_DIR)/ambr_slice.lef) \
-		> $(ECO_REPORTS_DIR)/lef.diff && echo "eco-slice-views: LEF equal to the frozen slice's" \
-		|| { echo "eco-slice-views: LEF differs from the frozen slice's, see $(ECO_REPORTS_DIR)/lef.diff"; exit 1; }
+	# Compare outline and pins, which come before the obstructions; SLVT cells add implant layers there
+	diff <(awk '/^ *OBS/ {exit} !/^#/' $(PNR_DIR)/ambr_slice/views/ambr_slice.lef) \
+		<(awk '/^ *OBS/ {exit} !/^#/' $(ECO_VIEW_DIR)/ambr_slice.lef) \
+		> $(ECO_REPORTS_DIR)/lef.diff && echo "eco-slice-views: LEF outline and pins equal to the frozen slice's" \
+		|| { echo "eco-slice-views: LEF outline or pins differ from the frozen slice's, see $(ECO_REPORTS_DIR)/lef.diff"; exit 1; }
 
 # Each SRAM's origin and orientation in the ECO DEF against the frozen DEF
 check-sram-placement:
@@ -112,7 +119,7 @@ ECO_TOP_DIR := $(PNR_DIR)/ambr_top_eco
 ECO_TOP_START ?= $(PNR_DIR)/ambr_top/results/asap7/ambr_top/base
 ECO_TOP_RESULTS := $(ECO_TOP_DIR)/results/asap7/ambr_top/eco
 ECO_TOP_SETTINGS := ECO_SDC=$(ECO_TOP_START)/6_final.sdc ECO_FASTROUTE=flow/ambr_top/fastroute.tcl \
-	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7
+	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 ECO_LEFS= ECO_DONT_USE="$(PNR_DONT_USE)"
 ECO_TOP_SLOW := $(PNR_SLOW_LIBS) $(ECO_VIEW_DIR)/ambr_slice_slow.lib
 ECO_TOP_FAST := $(PNR_FAST_LIBS) $(ECO_VIEW_DIR)/ambr_slice_fast.lib
 

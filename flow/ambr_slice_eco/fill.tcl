@@ -4,8 +4,17 @@
 source $::env(ECO_STEPS)/common.tcl
 eco_load
 
-# Fill the rows with the slice flow's fillers and decaps (the platform's FILL_CELLS)
-filler_placement "FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L"
+# Fill the rows with the flow's fillers and decaps (the platform's FILL_CELLS), in both
+# threshold voltages, since a gap beside an SLVT cell takes SLVT fill
+set fillers {}
+foreach vt {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    if {[[ord::get_db] findMaster ${cell}_ASAP7_75t_$vt] ne "NULL"} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 puts "eco: fill step, [llength [[ord::get_db_block] getInsts]] instances"
