@@ -39,80 +39,88 @@ Steps
 
 Each step ran in a session of its own and saved its database
 (``build/pnr/ambr_slice_eco/steps``). Timing in the steps is the router's
-extraction at one corner, 20 ps more pessimistic than sign-off's at SS here.
+extraction at one corner. Two builds were made. Build ``a`` repaired with
+LVT cells only, as the frozen slice was built. Its repair stalled at -25.2 ps
+in the steps' timing (-5.1 ps at sign-off, run ``eco_2``), and four more
+rounds of ``repair_timing -setup`` gained nothing. Build ``b`` (commit f93dff8)
+lets repair take SLVT cells, keeps the flow's barred cells out, and fills gaps
+in both threshold voltages.
 
-=========== =============================== ============== ========= =========== ==============
-Step        Work                            Worst slack    Cells     Cells moved Nets routed
-                                            before, after  added     / resized   again
-=========== =============================== ============== ========= =========== ==============
-1 patch     edits, new cells placed with    (setup at SS   218       0 / 0       531
-            the frozen cells locked         -345.7 after)
-2 setup SS  ``repair_timing -setup``        -345.7, -32.8  286       7 / 964     2,544
-3 hold FF   none: no hold miss              +7.6, +7.6     0         0 / 0       0
-4 setup SS  ``repair_timing -setup``        -32.8, -25.2   0         0 / 8       26
-5 fill      fillers, supply connections     -              -         -           -
-=========== =============================== ============== ========= =========== ==============
+=========== =============================== ================ ========= ============ ==============
+Step        Work                            Worst slack,     Cells     Cells moved  Nets routed
+                                            before, after    added     / resized    again
+=========== =============================== ================ ========= ============ ==============
+1 patch     edits; new cells placed with    setup at SS      218       0 / 0        531
+            the frozen cells locked         -345.7 after
+2 setup SS  ``repair_timing -setup``        a: -345.7, -32.8 a: 286    a: 7 / 964   a: 2,544
+                                            b: -345.7, +1.9  b: 207    b: 1 / 540   b: 1,451
+3 hold FF   none: no hold miss              a: +7.6; b: +8.9 0         0 / 0        0
+4 setup SS  ``repair_timing -setup``        a: -32.8, -25.2  0         a: 0 / 8     a: 26
+                                            b: +1.9, none
+5 fill      fillers and decaps, supplies    -                -         -            -
+=========== =============================== ================ ========= ============ ==============
 
 Of the 218 new cells, 61 started outside the region left for the late change
 (floorplan document, section Slice) and were brought to its edge before
-legalization. Detailed routing ended with no violation at every step. The
-LEF written from the ECO slice equals the frozen slice's, and
-``scripts/check_sram_placement.py`` found all 7 SRAMs at their frozen origin
-and orientation. The whole of ``make eco-slice`` took 2 minutes at 3
-threads.
+legalization. Detailed routing ended with no violation at every step. Build
+``b`` holds 490 SLVT cells of 35,602 (1.4%). The LEF written from the ECO
+slice has the frozen slice's outline and pins; the SLVT cells add their
+implant layers to its obstructions. ``scripts/check_sram_placement.py`` found
+all 7 SRAMs at their frozen origin and orientation. ``make eco-slice-layout``
+took 1 minute 39 seconds at 3 threads.
 
 Sign-off
 --------
 
 ``signoff run signoff/ambr_slice_eco.toml --only
-slack,electrical,frozen,goals,placement,routing,parasitics,power,ir -j 3``
-(run ``eco_2``; power and IR in run ``eco_3``)::
+slack,electrical,frozen,goals,placement,routing,parasitics -j 2`` on build
+``b`` (run ``eco_4``; ``--only power,ir`` in run ``eco_5``, both passing)::
 
-  PASS  placement    4 of 4 items passed
-  PASS  frozen       3 of 3 items passed
-  PASS  electrical   13 of 13 items passed
-  PASS  parasitics   3 of 3 items passed
-  FAIL  slack        35 of 36 items passed
-        fail setup/func/SS: -0.005078 ns (at least 0), u_issue.p1_q[20]$_DFFE_PP_/QN
-        to u_bucket.p2_charge_q[9]$_DFF_P_/D; 6 of 15849 endpoints miss, by 0.01884 ns in all
-  PASS  routing      6 of 6 items passed
+  PASS  placement    4 of 4 items passed, 18 s
+  PASS  frozen       3 of 3 items passed, 113 s
+  PASS  electrical   13 of 13 items passed, 590 s
+  PASS  parasitics   3 of 3 items passed, 593 s
+  PASS  slack        36 of 36 items passed, 595 s
+  PASS  routing      6 of 6 items passed, 759 s
+  ERROR goals        3 of 5 items passed, 0 s
 
-``goals`` passes the ECO's own goal (cells moved and resized, 1,017 of at most
+``goals`` passes the ECO's own goal (cells moved and resized, 504 of at most
 1,758) and the outline, and errs on the bench figures, which a run without
-the bench does not measure.
+the bench does not measure. Build ``a`` (run ``eco_2``) failed ``slack`` at
+setup, func SS, by 5.1 ps on 6 bits of ``u_bucket.p2_charge_q``.
 
-================================ ============== ============== =================
-Figure                           Frozen         ECO            Source
-================================ ============== ============== =================
-setup slack, func SS             +49.7 ps       -5.1 ps        sign-off
-hold slack, worst mode, FF       +8.6 ps        +7.2 ps        sign-off
-hold slack, func SS              -              +25.4 ps       sign-off
-cells added, removed             -              504, 172       sign-off frozen
-cells resized, moved             -              914, 103       sign-off frozen
-nets rerouted                    -              3,058          sign-off frozen
-placed cells                     35,163         35,681         sign-off
-cell area                        -              5,482.1 um2    sign-off
-static IR drop, worst rail       0.58%          0.58% (4.0 mV) sign-off
-power, typical corner            62.9 mW        62.9 mW        sign-off
-================================ ============== ============== =================
+================================ ============== ============== ============== =================
+Figure                           Frozen         ECO build a    ECO build b    Source
+================================ ============== ============== ============== =================
+setup slack, func SS             +49.7 ps       -5.1 ps        +11.8 ps       sign-off
+hold slack, worst mode, FF       +8.6 ps        +7.2 ps        +8.3 ps        sign-off
+cells added, removed             -              504, 172       425, 172       sign-off frozen
+cells resized, moved             -              914, 103       484, 20        sign-off frozen
+nets rerouted                    -              3,058          1,939          sign-off frozen
+placed cells                     35,163         35,681         35,602         sign-off
+cell area                        -              5,482.1 um2    5,493.8 um2    sign-off
+static IR drop, worst rail       0.58%          0.58%          0.58% (4.0 mV) sign-off
+power, typical corner            62.9 mW        62.9 mW        62.9 mW        sign-off
+================================ ============== ============== ============== =================
 
-The setup miss
---------------
+The charge path
+---------------
 
-The six failing endpoints are bits of ``u_bucket.p2_charge_q``. The path runs
-from the issue register through the bearer word's forwarding compare to the
-bearer's select (774 ps at SS in the ECO step's timing), and then through the
-overhead adder. The patch forms the four sums first and lets the select pick
-one, but synthesis shared the adder behind a multiplexer of the overheads, so
-the select passes through five full adders before the register. The repair
-took the slack from -345.7 ps to -25.2 ps in the steps (-5.1 ps at sign-off)
-and spent most of the 914 resized cells doing so.
+The path that build ``a`` could not close runs from the issue register
+through the bearer word's forwarding compare to the bearer's select (774 ps
+at SS in the steps' timing), and then through the overhead adder into
+``u_bucket.p2_charge_q``. The patch forms the four sums first and lets the
+select pick one, but synthesis shared the adder behind a multiplexer of the
+overheads, so the select passes through five full adders before the register.
+Build ``b`` closes it with 490 SLVT cells and half the resizing of build
+``a``. The structure is still the weakest path of the slice.
 
 What went unchecked
 -------------------
 
 The scan flush on the ECO netlist, the benches, gatesim, antenna, DRC and LVS
-of the ECO GDS, and sign-off's own ``equiv`` and ``rtl`` checks were not run.
+of the ECO GDS, the Vt share by ``make measure-vt``, and sign-off's own
+``equiv`` and ``rtl`` checks were not run.
 Figures that pass through the SRAMs are estimates, since their views are
 typical only.
 
@@ -120,8 +128,9 @@ Equivalence
 -----------
 
 ``make eco-eqcheck-slice`` proved the netlist of the ECO database, scan chains
-stitched and ``scan_en`` held at 0, equal to the patched RTL in 6 minutes at 2
-threads::
+stitched and ``scan_en`` held at 0, equal to the patched RTL: build ``a`` in 6
+minutes at 2 threads, build ``b`` with its SLVT cells in 6 minutes at 1
+thread::
 
   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode
   replace, with registers free (not paired one to one), assuming inputs held at
@@ -132,32 +141,21 @@ The top
 
 ``make eco-top`` took the top's routed database, timed it on the ECO slice's
 views one corner a session, and merged its GDS with the ECO slice's. The
-slice's LEF is unchanged, so the top's placement and wiring stand. No repair
-was needed: setup +9.8 ps at SS and hold +7.3 ps at FF in the steps' timing,
-with no cell added, moved or resized. The run took 42 seconds at 2 threads.
+slice's LEF keeps its outline and pins, so the top's placement and wiring
+stand. No repair was needed: setup +9.8 ps at SS and hold +7.3 ps at FF in the
+steps' timing, with no cell added, moved or resized. The run took 69 seconds
+at 1 thread.
 
-``signoff run signoff/ambr_top_eco.toml --only slack,frozen -j 3`` (run
-``eco_top_2``)::
+``signoff run signoff/ambr_top_eco.toml --only slack -j 2`` on the views of
+build ``b`` (run ``eco_top_4``)::
 
-  ERROR frozen       0 of 1 items passed, 6 s
-        error run: frozen.start is the final layout itself
-  FAIL  slack        35 of 36 items passed, 193 s
-        fail min_period/func/SS: -0.026201 ns (at least 0), u_slice0/clk; 8 of 8 endpoints miss
+  PASS  slack        36 of 36 items passed, 272 s
+  figures: period_ns=1.111 setup_slack_ns=0.053948 hold_slack_ns=0.007174
 
-Setup at the top's own paths meets by 53.9 ps and hold by 7.2 ps. The
-minimum period fails at each slice's clock pin, because the ECO slice's slow
-view carries the slice's own register-to-register miss (1.137 ns against
-1.111 ns). It closes with the slice's setup miss. ``frozen`` cannot run while
-the ECO top's DEF is the frozen top's byte for byte, as it is when no repair
-is needed.
-
-What follows
-------------
-
-The setup miss belongs to the structure of the charge, not to the layout.
-Four more rounds of ``repair_timing -setup`` on the step 3 database gained
-nothing (-25.3 ps to -25.1 ps in the steps' timing). A charge in which the
-select picks one of four finished sums, kept so by synthesis, takes the five
-full adders off the select's path. Swapping the path's cells to SLVT would
-also close it, but the slice's flow, views and equivalence job read LVT only,
-so that was not tried.
+On the views of build ``a`` (run ``eco_top_2``) the same check failed the
+minimum period at each slice's clock pin by 26.2 ps, since the slice's slow
+view carried its own register-to-register miss. In that run ``frozen``
+stopped with "frozen.start is the final layout itself": with no repair, the
+ECO top's DEF is the frozen top's byte for byte, and the check has nothing to
+compare. It was not run on build ``b``'s top, which is the same database.
+The top was timed by the slice's views, not flat.

@@ -14,3 +14,6 @@ signoff_top_1d,signoff,53.9,0,7.2,,0,126446
 signoff_slice_3,signoff,49.7,0,8.6,0,0,8372
 eco_slice_1,function,,,,,,
 eco_top_1,function,,,,,,
+eco_slice_layout_1a,eco,-5.1,-18.8,7.2,,0,8371
+eco_slice_layout_1b,eco,11.8,0,8.3,,0,8383
+eco_top_layout_1,eco,53.9,0,7.2,,,
