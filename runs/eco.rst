@@ -25,7 +25,7 @@ registers dropped                      21: ``u_bucket.p2_burst_less_charge_q``,
 registers kept under a new cell name   20: ``u_bucket.p2_burst_q`` (now an enable
                                        flop in synthesis; the function is equal)
 registers added                        0
-cells added by the patch               218 (10 full adders, 7 majority gates)
+cells added by the patch               218 (27 full adders, 3 majority gates)
 gates swept                            151
 ====================================== ==========================================
 
@@ -130,11 +130,7 @@ Equivalence
 ``make eco-eqcheck-slice`` proved the netlist of the ECO database, scan chains
 stitched and ``scan_en`` held at 0, equal to the patched RTL: build ``a`` in 6
 minutes at 2 threads, build ``b`` with its SLVT cells in 6 minutes at 1
-thread::
-
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode
-  replace, with registers free (not paired one to one), assuming inputs held at
-  constants: scan_en=0
+thread. The checker's verdict lines are kept with the tools' log excerpts.
 
 The top
 -------
