@@ -11,6 +11,7 @@ include tb/bench.mk
 include flow/flow.mk
 -include scripts/measure.mk
 -include eco/eco.mk
+include flow/ambr_slice_eco/eco.mk
 
 .PHONY: help
 help:

@@ -24,3 +24,6 @@ eco_slice_1,function,,,,,,
 eco_top_1,function,,,,,,
 place_top_3,global route,-51.1,-53.1,-32.8,1926,,126486
 route_top_3,finish,154.1,0,3.3,56,0,126297
+eco_slice_layout_1a,eco,-5.1,-18.8,7.2,,0,8371
+eco_slice_layout_1b,eco,11.8,0,8.3,,0,8383
+eco_top_layout_1,eco,53.9,0,7.2,,,

@@ -1,0 +1,157 @@
+Slice ECO 1: the encapsulation overhead on the frozen routed slice
+===================================================================
+
+The late change was laid into the frozen routed slice (the database of Slice
+clock tree, route and finish 2, build c) by ``make eco-slice``, from the
+patch of the RTL in ``eco/rtl.patch``. Synthesis of the patched copy with the
+frozen script gave 32,592 cells and 7,544 registers, against 7,565 in the
+frozen netlist. The patch was found by function. Both netlists were simulated
+on the same 16,384 random patterns of registers, macro outputs and ports, and
+every register input whose values differed was taken as changed. Its cone was
+copied from the new netlist down to nets whose values the layout already held.
+A second simulation on new patterns found every register input of the edited
+layout equal to the new netlist before the database was touched.
+
+Edits
+-----
+
+====================================== ==========================================
+What                                   Count
+====================================== ==========================================
+register inputs changed                36: ``u_bucket.p2_charge_q`` (15),
+                                       ``u_bucket.p3_word_q`` (21, the level)
+registers dropped                      21: ``u_bucket.p2_burst_less_charge_q``,
+                                       each taken out of its scan chain
+registers kept under a new cell name   20: ``u_bucket.p2_burst_q`` (now an enable
+                                       flop in synthesis; the function is equal)
+registers added                        0
+cells added by the patch               218 (27 full adders, 3 majority gates)
+gates swept                            151
+====================================== ==========================================
+
+Dropping a register closes its chain by joining its scan input to the next
+flop's, so each of the chains that held one is shorter by the dropped flops and
+has one inversion fewer for each. The scan flush was not run on the ECO
+netlist.
+
+Steps
+-----
+
+Each step ran in a session of its own and saved its database
+(``build/pnr/ambr_slice_eco/steps``). Timing in the steps is the router's
+extraction at one corner. Two builds were made. Build ``a`` repaired with
+LVT cells only, as the frozen slice was built. Its repair stalled at -25.2 ps
+in the steps' timing (-5.1 ps at sign-off, run ``eco_2``), and four more
+rounds of ``repair_timing -setup`` gained nothing. Build ``b`` (commit f93dff8)
+lets repair take SLVT cells, keeps the flow's barred cells out, and fills gaps
+in both threshold voltages.
+
+=========== =============================== ================ ========= ============ ==============
+Step        Work                            Worst slack,     Cells     Cells moved  Nets routed
+                                            before, after    added     / resized    again
+=========== =============================== ================ ========= ============ ==============
+1 patch     edits; new cells placed with    setup at SS      218       0 / 0        531
+            the frozen cells locked         -345.7 after
+2 setup SS  ``repair_timing -setup``        a: -345.7, -32.8 a: 286    a: 7 / 964   a: 2,544
+                                            b: -345.7, +1.9  b: 207    b: 1 / 540   b: 1,451
+3 hold FF   none: no hold miss              a: +7.6; b: +8.9 0         0 / 0        0
+4 setup SS  ``repair_timing -setup``        a: -32.8, -25.2  0         a: 0 / 8     a: 26
+                                            b: +1.9, none
+5 fill      fillers and decaps, supplies    -                -         -            -
+=========== =============================== ================ ========= ============ ==============
+
+Of the 218 new cells, 61 started outside the region left for the late change
+(floorplan document, section Slice) and were brought to its edge before
+legalization. Detailed routing ended with no violation at every step. Build
+``b`` holds 490 SLVT cells of 35,602 (1.4%). The LEF written from the ECO
+slice has the frozen slice's outline and pins; the SLVT cells add their
+implant layers to its obstructions. ``scripts/check_sram_placement.py`` found
+all 7 SRAMs at their frozen origin and orientation. ``make eco-slice-layout``
+took 1 minute 39 seconds at 3 threads.
+
+Sign-off
+--------
+
+``signoff run signoff/ambr_slice_eco.toml --only
+slack,electrical,frozen,goals,placement,routing,parasitics -j 2`` on build
+``b`` (run ``eco_4``; ``--only power,ir`` in run ``eco_5``, both passing)::
+
+  PASS  placement    4 of 4 items passed, 18 s
+  PASS  frozen       3 of 3 items passed, 113 s
+  PASS  electrical   13 of 13 items passed, 590 s
+  PASS  parasitics   3 of 3 items passed, 593 s
+  PASS  slack        36 of 36 items passed, 595 s
+  PASS  routing      6 of 6 items passed, 759 s
+  ERROR goals        3 of 5 items passed, 0 s
+
+``goals`` passes the ECO's own goal (cells moved and resized, 504 of at most
+1,758) and the outline, and errs on the bench figures, which a run without
+the bench does not measure. Build ``a`` (run ``eco_2``) failed ``slack`` at
+setup, func SS, by 5.1 ps on 6 bits of ``u_bucket.p2_charge_q``.
+
+================================ ============== ============== ============== =================
+Figure                           Frozen         ECO build a    ECO build b    Source
+================================ ============== ============== ============== =================
+setup slack, func SS             +49.7 ps       -5.1 ps        +11.8 ps       sign-off
+hold slack, worst mode, FF       +8.6 ps        +7.2 ps        +8.3 ps        sign-off
+cells added, removed             -              504, 172       425, 172       sign-off frozen
+cells resized, moved             -              914, 103       484, 20        sign-off frozen
+nets rerouted                    -              3,058          1,939          sign-off frozen
+placed cells                     35,163         35,681         35,602         sign-off
+cell area                        -              5,482.1 um2    5,493.8 um2    sign-off
+static IR drop, worst rail       0.58%          0.58%          0.58% (4.0 mV) sign-off
+power, typical corner            62.9 mW        62.9 mW        62.9 mW        sign-off
+================================ ============== ============== ============== =================
+
+The charge path
+---------------
+
+The path that build ``a`` could not close runs from the issue register
+through the bearer word's forwarding compare to the bearer's select (774 ps
+at SS in the steps' timing), and then through the overhead adder into
+``u_bucket.p2_charge_q``. The patch forms the four sums first and lets the
+select pick one, but synthesis shared the adder behind a multiplexer of the
+overheads, so the select passes through five full adders before the register.
+Build ``b`` closes it with 490 SLVT cells and half the resizing of build
+``a``. The structure is still the weakest path of the slice.
+
+What went unchecked
+-------------------
+
+The scan flush on the ECO netlist, the benches, gatesim, antenna, DRC and LVS
+of the ECO GDS, the Vt share by ``make measure-vt``, and sign-off's own
+``equiv`` and ``rtl`` checks were not run.
+Figures that pass through the SRAMs are estimates, since their views are
+typical only.
+
+Equivalence
+-----------
+
+``make eco-eqcheck-slice`` proved the netlist of the ECO database, scan chains
+stitched and ``scan_en`` held at 0, equal to the patched RTL: build ``a`` in 6
+minutes at 2 threads, build ``b`` with its SLVT cells in 6 minutes at 1
+thread. The checker's verdict lines are kept with the tools' log excerpts.
+
+The top
+-------
+
+``make eco-top`` took the top's routed database, timed it on the ECO slice's
+views one corner a session, and merged its GDS with the ECO slice's. The
+slice's LEF keeps its outline and pins, so the top's placement and wiring
+stand. No repair was needed: setup +9.8 ps at SS and hold +7.3 ps at FF in the
+steps' timing, with no cell added, moved or resized. The run took 69 seconds
+at 1 thread.
+
+``signoff run signoff/ambr_top_eco.toml --only slack -j 2`` on the views of
+build ``b`` (run ``eco_top_4``)::
+
+  PASS  slack        36 of 36 items passed, 272 s
+  figures: period_ns=1.111 setup_slack_ns=0.053948 hold_slack_ns=0.007174
+
+On the views of build ``a`` (run ``eco_top_2``) the same check failed the
+minimum period at each slice's clock pin by 26.2 ps, since the slice's slow
+view carried its own register-to-register miss. In that run ``frozen``
+stopped with "frozen.start is the final layout itself": with no repair, the
+ECO top's DEF is the frozen top's byte for byte, and the check has nothing to
+compare. It was not run on build ``b``'s top, which is the same database.
+The top was timed by the slice's views, not flat.
