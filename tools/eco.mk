@@ -12,7 +12,7 @@ ECO_SLICE_FILES := $(addprefix $(ECO_SRC)/,$(SLICE_FILES))
 $(eval $(call synth_run,ambr_slice,$(ECO_SLICE_FILES),constraints/ambr_slice.func.sdc,$(SRAM_LIBS),,,$(ECO_SYNTH_DIR)))
 
 # The file list is read when make starts, so the synthesis runs in a second make after the copy
-.PHONY: eco-synth-slice eco-eqcheck-slice
+.PHONY: eco-synth-slice eco-equivalence-slice
 eco-synth-slice: eco-source
 	$(MAKE) --no-print-directory $(ECO_SYNTH_DIR)/ambr_slice.v
 
@@ -23,7 +23,7 @@ ECO_EQ_DIR := $(ECO_SYNTH_DIR)/eqcheck_layout
 ECO_EQ_LIBS := $(SYNTH_LIBS) $(subst _LVT_,_SLVT_,$(SYNTH_LIBS)) $(SRAM_LIBS)
 ECO_EQ_ODB ?= $(PNR_DIR)/ambr_slice_eco/results/asap7/ambr_slice/eco/6_final.odb
 
-eco-eqcheck-slice:
+eco-equivalence-slice:
 	rm -rf $(ECO_EQ_DIR)
 	mkdir -p $(ECO_EQ_DIR)/in
 	$(GATESYN) ref --top ambr_slice $(addprefix --lib ,$(ECO_EQ_LIBS)) --remove-port scan_out \
