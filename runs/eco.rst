@@ -127,7 +127,7 @@ typical only.
 Equivalence
 -----------
 
-``make eco-eqcheck-slice`` proved the netlist of the ECO database, scan chains
+``make eco-equivalence-slice`` proved the netlist of the ECO database, scan chains
 stitched and ``scan_en`` held at 0, equal to the patched RTL: build ``a`` in 6
 minutes at 2 threads, build ``b`` with its SLVT cells in 6 minutes at 1
 thread. The checker's verdict lines are kept with the tools' log excerpts.
