@@ -140,11 +140,32 @@ layout:
 	$(MAKE) route-top
 	$(MAKE) finish-top
 
+# The late change's ECO on the routed slice, and the top on the ECO slice's views
+.PHONY: eco release
+eco:
+	$(MAKE) eco-source
+	$(MAKE) eco-slice
+	$(MAKE) eco-top
+	$(MAKE) check-sram-placement check-eco-top-frozen
+
+# Sign-off of the frozen design and of the ECO at each level, slice first, since the top's levels
+# check reads the slice's whole run; then the project's measurements of both, and the release runs
 signoff: layout
+	$(MAKE) eco
 	signoff run signoff/ambr_slice.toml -j $(SIGNOFF_JOBS) --record
 	signoff run signoff/ambr_top.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/ambr_slice_eco.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/ambr_top_eco.toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) fourstate
 	$(MAKE) measure
+	$(MAKE) measure-eco
+	$(MAKE) release
+
+# The release bars on each configuration; each run has its own folder, so the runs above stay
+RELEASE_DIR := $(BUILD)/release
+release:
+	$(foreach c,ambr_slice ambr_top ambr_slice_eco ambr_top_eco,\
+		signoff run signoff/$(c).toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_DIR)/$(c) &&) true
 
 # Hand-off: what chip integration takes, into build/handoff with a manifest
 # Every file comes from a run that make starts in this checkout: the layout (make layout), the
@@ -155,7 +176,7 @@ HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST.tsv
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':!build' || echo -modified)
 
 # The ECO layout's database and the late change's patch; another layout can be named on the command line
-ECO_PNR_DIR ?= $(PNR_DIR)/ambr_slice_eco
+ECO_PNR_DIR ?= $(PNR_DIR)/ambr_slice_eco/results/asap7/ambr_slice/eco
 ECO_DATABASES ?= $(ECO_PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/6_final.def
 ECO_PATCHES ?= $(wildcard eco/*.patch)
 

@@ -3,21 +3,23 @@
 # Inputs: the place-and-route runs in build/pnr/<level>/ and the sign-off runs in
 # build/signoff/<level>/. Outputs: build/measure/, one log per measurement.
 
-MEASURE_DIR := $(BUILD)/measure
+MEASURE_DIR ?= $(BUILD)/measure
 MEASURE_SIGNOFF_DIR := $(BUILD)/signoff
 
 # The latest layout of a level: sign-off's, else the flow's last DEF
 measure_def = $(firstword $(wildcard $(call pnr_results,$(1))/6_final.def $(call pnr_results,$(1))/3_place.def))
-measure_layout = $(firstword $(wildcard $(MEASURE_SIGNOFF_DIR)/$(1)/layout/final.v) $(call measure_def,$(1)))
 
 MEASURE_SLICE_MACROS := fakeram7_128x64 fakeram_256x64 fakeregfile_128x64
 MEASURE_SLICE_LEF := $(PNR_DIR)/ambr_slice/views/ambr_slice.lef
 
 # Sign-off's final netlists and extracted parasitics of each level, by corner
-MEASURE_SLICE_FINAL ?= $(MEASURE_SIGNOFF_DIR)/ambr_slice/layout/final.v
-MEASURE_TOP_FINAL ?= $(MEASURE_SIGNOFF_DIR)/ambr_top/layout/final.v
-measure_slice_spef = $(MEASURE_SIGNOFF_DIR)/ambr_slice/parasitics/$(1).spef
-measure_top_spef = $(MEASURE_SIGNOFF_DIR)/ambr_top/parasitics/$(1).spef
+# (the ECO's measurements name the ECO configurations' runs in their place)
+MEASURE_SLICE_SIGNOFF ?= $(MEASURE_SIGNOFF_DIR)/ambr_slice
+MEASURE_TOP_SIGNOFF ?= $(MEASURE_SIGNOFF_DIR)/ambr_top
+MEASURE_SLICE_FINAL ?= $(MEASURE_SLICE_SIGNOFF)/layout/final.v
+MEASURE_TOP_FINAL ?= $(MEASURE_TOP_SIGNOFF)/layout/final.v
+measure_slice_spef = $(MEASURE_SLICE_SIGNOFF)/parasitics/$(1).spef
+measure_top_spef = $(MEASURE_TOP_SIGNOFF)/parasitics/$(1).spef
 
 # Liberty of one corner: every Vt flavour, and the SRAMs' typical views
 MEASURE_NLDM := $(PLATFORM_DIR)/lib/NLDM
@@ -60,15 +62,15 @@ measure-channels:
 
 # SLVT share at each level
 measure-vt:
-	@$(call measure_log,ambr_slice_vt,python3 scripts/measure_vt.py $(call measure_layout,ambr_slice) \
+	@$(call measure_log,ambr_slice_vt,python3 scripts/measure_vt.py $(firstword $(wildcard $(MEASURE_SLICE_FINAL)) $(call measure_def,ambr_slice)) \
 		$(foreach m,$(MEASURE_SLICE_MACROS),--macro $(m)))
-	@$(call measure_log,ambr_top_vt,python3 scripts/measure_vt.py $(call measure_layout,ambr_top) \
+	@$(call measure_log,ambr_top_vt,python3 scripts/measure_vt.py $(firstword $(wildcard $(MEASURE_TOP_FINAL)) $(call measure_def,ambr_top)) \
 		--top ambr_top --macro ambr_slice)
 
 # Static drop of each rail, the levels' drops added
 measure-ir:
 	@$(call measure_log,ir,python3 scripts/measure_ir.py \
-		--top $(MEASURE_SIGNOFF_DIR)/ambr_top/ir --slice $(MEASURE_SIGNOFF_DIR)/ambr_slice/ir)
+		--top $(MEASURE_TOP_SIGNOFF)/ir --slice $(MEASURE_SLICE_SIGNOFF)/ir)
 
 # Clock insertion and skew: the slice alone, then both levels flat, at SS and FF
 define measure_clock_targets
@@ -141,3 +143,11 @@ measure-scan-top: $(MEASURE_SCAN_DIR)/cells.v
 
 measure-scan:
 	@$(call measure_each,$@,measure-scan-slice measure-scan-top)
+
+# The same measurements of the ECO: its sign-off runs, into a folder of their own
+.PHONY: measure-eco
+measure-eco:
+	@for f in $(MEASURE_SIGNOFF_DIR)/ambr_slice_eco/layout/final.v $(MEASURE_SIGNOFF_DIR)/ambr_top_eco/layout/final.v; do \
+		test -f $$f || { echo "measure-eco: missing $$f, from the ECO's sign-off runs"; exit 1; }; done
+	$(MAKE) --no-print-directory measure MEASURE_DIR=$(BUILD)/measure_eco \
+		MEASURE_SLICE_SIGNOFF=$(MEASURE_SIGNOFF_DIR)/ambr_slice_eco MEASURE_TOP_SIGNOFF=$(MEASURE_SIGNOFF_DIR)/ambr_top_eco
