@@ -145,11 +145,11 @@ First review
        the slice's insertion and keeps its port registers within 5% of the
        period of the mean.
      - flat timing across both levels at SS and FF, and the sign-off clocks
-       check at the top (run record Top sign-off 1, third and fourth runs)
-     - open: the clocks check passes (port skew 15.0 ps) and flat setup
-       meets by 49.7 ps at SS, but flat hold at FF misses by 3.2 ps on 10
-       pass-through inputs and 70 of 1,448 slice port paths give the top
-       more than its 65%
+       check at the top (run records Top sign-off 2, Flat timing across
+       the levels)
+     - open: the clocks check passes and flat timing passes at SS and FF in
+       both modes (hold +3.3 ps at FF on Top route 3), but 9 of 1,448 slice
+       port paths still give the top more than its 65% at SS, up to 763.0 ps
 
 Second review
 -------------

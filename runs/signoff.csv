@@ -16,15 +16,15 @@ ambr_slice,wire_length_um,226822
 ambr_top,bench_accept_per_kcycle,1000
 ambr_top,bench_latency_cycles,9
 ambr_top,bench_release_per_kcycle,1000
-ambr_top,cell_area_um2,3409.07
+ambr_top,cell_area_um2,3120.7
 ambr_top,core_area_um2,137004
 ambr_top,die_area_um2,137822
 ambr_top,excepted_endpoints,0
 ambr_top,exceptions,1
-ambr_top,hold_slack_ns,0.007174
+ambr_top,hold_slack_ns,0.003268
 ambr_top,period_ns,1.111
-ambr_top,power_mw,515.493
-ambr_top,setup_slack_ns,0.053948
+ambr_top,power_mw,514.921
+ambr_top,setup_slack_ns,0.154077
 ambr_top,synth_cells,13240
 ambr_top,timed_endpoints,24370
-ambr_top,wire_length_um,439033
+ambr_top,wire_length_um,406575
