@@ -155,3 +155,48 @@ stopped with "frozen.start is the final layout itself": with no repair, the
 ECO top's DEF is the frozen top's byte for byte, and the check has nothing to
 compare. It was not run on build ``b``'s top, which is the same database.
 The top was timed by the slice's views, not flat.
+
+Sign-off of the ECO
+-------------------
+
+The ECO was built again in this checkout by ``make eco-source eco-slice
+eco-top`` (commit b51ceda, three threads) on the frozen slice of Slice
+sign-off 4 and the frozen top of Top sign-off 2, and gave the same edits and
+figures as build ``b``. ``make check-sram-placement`` found all seven SRAMs
+at their frozen origin and orientation.
+
+``signoff run signoff/ambr_slice_eco.toml -j 8 --record``, 20 minutes::
+
+  PASS  frozen       3 of 3 items passed, 241 s
+  PASS  drc          3 of 3 items passed, 1064 s
+  PASS  ir           2 of 2 items passed, 1150 s
+  PASS  mutants      2 of 2 items passed, 1155 s
+  PASS  goals        5 of 5 items passed, 0 s
+  SIGNOFF PASS ambr_slice_eco: 29 passed; not applicable: antenna, rebuilt,
+  levels, faults, record
+
+================================ ============== ==============
+Figure                           Frozen slice   ECO
+================================ ============== ==============
+setup slack, func SS             +49.7 ps       +11.8 ps
+hold slack, FF                   +8.6 ps        +8.3 ps
+cells added / removed            -              425 / 172
+cells resized / moved            -              484 / 20
+moved plus resized (goal 1,758)  -              504
+nets rerouted                    -              1,939
+IR drop, slice alone             0.58%          0.58% (4.0 mV)
+power                            62.9 mW        62.9 mW
+mutants, all / control           26/30, 20/20   26/30, 20/20
+lines, branches covered          100%, 99.3%    100%, 99.3%
+================================ ============== ==============
+
+The top with the ECO slice was not signed off in a whole run. A run of
+every check but mutants, drc and the checks that follow a whole run
+(``--only``, 25 checks, folder ``build/verif/eco_top_partial``) passed all 25:
+setup +154.1 ps at SS and hold +3.3 ps at FF, bench, coverage,
+gatesim, equiv, rtl, lvs, ir and power among them. ``frozen`` at the top
+stands on ``make check-eco-top-frozen`` (``signoff/pending``), since the ECO
+top's DEF equals the frozen top's. The top's mutants on the patched RTL
+passed with 27 of 30 and 16 of 20 in the function run of the patch
+(run record ECO of the encapsulation overhead). Not run on the ECO: the scan
+flush of its netlist, a whole run of the top, and ``--release``.

@@ -28,3 +28,4 @@ eco_slice_layout_1a,eco,-5.1,-18.8,7.2,,0,8371
 eco_slice_layout_1b,eco,11.8,0,8.3,,0,8383
 eco_top_layout_1,eco,53.9,0,7.2,,,
 signoff_top_2,signoff,154.1,0,3.3,,0,126297
+eco_slice_signoff_1,signoff,11.8,0,8.3,,0,8384
