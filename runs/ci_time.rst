@@ -131,3 +131,33 @@ both levels.
 
 Not measured: a run on an idle machine. Only one clean-clone run was made
 after the change.
+
+Second rehearsal
+----------------
+
+A second clean clone, of commit ef2aebf, was run the same way (``.ci/run``
+with an empty home folder) while the machine also ran flat timing and two
+scan-flush builds, fewer jobs than during the first rehearsal. It passed all 10 steps in 925 s
+(15.4 minutes), within the 20 minutes aimed at::
+
+  test: 10 passed, 0 failed
+  ci: make test ended at 00:49:30 after 925 s, exit 0
+
+================================ ================= ==================
+Step                             First rehearsal   Second rehearsal
+================================ ================= ==================
+function sign-off, top           1595 s            923 s
+function sign-off, slice         931 s             476 s
+early checks, slice / top        625 s / 112 s     299 s / 91 s
+placement, slice                 89 s              76 s
+views, slice                     82 s              69 s
+equivalence, placed slice        39 s              25 s
+synthesis, slice / top           20 s / 4 s        16 s / 5 s
+four-state runs                  3 s               3 s
+total                            1596 s (26.6 min) 925 s (15.4 min)
+================================ ================= ==================
+
+The top's function checks set the total in both. The first rehearsal's
+estimate for an idle machine, 23.8 minutes, was too high: with fewer jobs
+beside it, the top's function checks took 15.4 minutes. The machine's load
+was not recorded in either rehearsal.

@@ -198,5 +198,8 @@ gatesim, equiv, rtl, lvs, ir and power among them. ``frozen`` at the top
 stands on ``make check-eco-top-frozen`` (``signoff/pending``), since the ECO
 top's DEF equals the frozen top's. The top's mutants on the patched RTL
 passed with 27 of 30 and 16 of 20 in the function run of the patch
-(run record ECO of the encapsulation overhead). Not run on the ECO: the scan
-flush of its netlist, a whole run of the top, and ``--release``.
+(run record ECO of the encapsulation overhead). The scan flush of the ECO slice's
+final netlist passes (``make measure-scan-slice`` on the ECO slice sign-off):
+4 chains hold all 7,544 flops, 21 fewer than the frozen slice's 7,565 since
+the dropped registers left their chains. Not run on the ECO: a whole run of
+the top, and ``--release``.

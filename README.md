@@ -13,69 +13,76 @@ by deficit round-robin at each session's aggregate maximum bit rate.
 - Source: SystemVerilog RTL, SDC constraints, OpenROAD-flow-scripts with Tcl
   hooks, Python for floorplan generation and timing triage.
 
-![The routed top: eight slices under the pass-through bus on M7, the spine between the rows](doc/images/top_route.png)
+![The routed top: eight slices with their SRAMs in two rows, the spine between them, the west and east strips, and the M7 pass-through drawn light](doc/images/top_final.png)
 
-The picture is the routed top of run record Top route 1 (`runs/route_top_1.rst`,
-commit 52a500b): the slices are their abstracts, under the 1,152 pass-through
-wires on M7. The final layout is that of Top route 2 (commit 82e88a0), which
-has not been drawn.
+The routed top of run record Top route 3 (flow of commit 57c639d on the
+frozen RTL of commit 6ff51b2), drawn by `make pictures`: eight slice
+outlines with their SRAMs, the spine between the rows and the west and east
+strips, with the 1,152 pass-through wires on M7 drawn light.
 
 ## Status
 
-**Not signed off.** Both levels are routed to GDS. Every layout and timing
-check of the sign-off command passes at both levels: DRC, LVS, routing, power
-grid, IR drop, setup and hold in both modes at every corner, clocks and
-electrical rules. What keeps the verdicts from SIGNOFF PASS:
+**The frozen design passes sign-off at both levels; the ECO is not signed
+off yet.** Both levels are routed to GDS.
 
-- The slice's bench catches 25 of the 30 drawn mutants, one short of the 26
-  that sign-off asks. Its last whole run, Slice sign-off 3
-  (`runs/signoff_slice_3.rst`, benches of commit 5154ef4), ended SIGNOFF OPEN
-  with 27 checks passing and that pending row alone open.
-- The top's last whole run ended SIGNOFF FAIL on a stale pending row alone:
-  its bench caught 27 of 30 and 16 of 20 control mutants, both bars met, but
-  the row for its earlier miss still stood when the run read it. The row has
-  been taken out, and a later run of the function checks alone passed
-  mutants (Top sign-off 1, fifth run). The top's `levels` check stays open
-  while the slice is OPEN.
-- Two of the project's own measurements fail: flat hold at FF (-3.2 ps on
-  10 pass-through inputs) and the slice port budget (70 of 1,448 paths give
-  the top more than its 65%).
+- The slice: SIGNOFF PASS, 28 checks passed (Slice sign-off 4,
+  `runs/signoff_slice_4.rst`, layout of commit f5dff51, benches of commit
+  1a4093c).
+- The top: SIGNOFF PASS, 29 checks passed, `levels` included (Top sign-off
+  2, `runs/signoff_top_2.rst`, layout of Top route 3, commit 57c639d).
+- The project's measurements of the frozen design pass but one: the slice
+  port budget misses at SS on 9 of 1,448 paths (`signoff/pending`,
+  `ambr_top_budget`). So the frozen design is not signed off as the
+  requirements define it.
+- The ECO: the slice's ECO configuration gives SIGNOFF PASS, 29 checks
+  passed with `frozen` and the 5% goal (504 of 1,758 cells moved or
+  resized). The top's ECO configuration has not had a whole run: 25 of its
+  checks pass in a run without mutants and drc (`runs/eco.rst`). Its
+  `frozen` check is a `tool:` row, since the sign-off command refuses the
+  unchanged top layout as its own start (`signoff/pending`).
+- No release run has been made.
 
 RTL freeze: the RTL has not changed since commit 6ff51b2, and every layout
-and sign-off run above is built from it. It is the frozen RTL; a later change
-needs a reason from a report, a review or a failing test, named in its commit.
+and sign-off run above is built from it. The late change is an ECO on that
+frozen design: its RTL, bench and specification changes are patches in
+`eco/` that make applies to a copy, and its layout is a scripted stage on
+the frozen routed slice (run records ECO of the encapsulation overhead and
+Slice ECO 1).
 
 ### Targets and measured figures
 
 Each figure names its run record in `runs/` and the commit of the layout or
-benches it was measured on.
+benches it was measured on. The frozen slice is the layout of commit f5dff51;
+the frozen top is Top route 3 (commit 57c639d); the ECO is Slice ECO 1 on the
+frozen slice (commit b51ceda).
 
-| Target (requirements) | Measured | Run, commit |
-|---|---|---|
-| 1 enqueue and 1 dequeue every 4 cycles per slice (250 per kcycle) | 282 enqueues, 268 dequeues per kcycle | slice bench run test=workload, Mutant runs of the benches (`runs/mutants.rst`), commit 76e387b |
-| 1,000 accepted and 1,000 released per kcycle at the top | 1,000 and 1,000 | top bench run test=workload, Top sign-off 1, fourth run, commit 82e88a0 |
-| latency at most 10 cycles | 9 cycles | top bench run test=latency, Top sign-off 1, fourth run |
-| 900 MHz, setup at SS, slice | +49.7 ps | Slice sign-off 2 (`runs/signoff_slice_2.rst`), layout of commit f5dff51 |
-| hold at SS and FF, both modes, slice | +9.0 ps func, +8.6 ps shift at FF | Slice sign-off 2 |
-| 900 MHz, setup at SS, top (slices as views) | +53.9 ps; hold +7.2 ps at FF | Top sign-off 1, fourth run (`runs/signoff_top_1.rst`), layout of commit 82e88a0 |
-| flat timing across the levels | setup +49.7 ps at SS; hold +13.6 ps at SS, -3.2 ps at FF on 10 pass-through inputs (miss) | Top sign-off 1, measurements, `make measure-flat` |
-| slice port budget: top 65%, slice 35% | 70 of 1,448 paths give the top up to 833.7 ps of its 722.1 ps (miss); no slice side over 35% | Top sign-off 1, measurements, `make measure-budget` |
-| DRC, LVS | 0 markers beyond the stock block's rules, LVS pass, both levels | Slice sign-off 2; Top sign-off 1, fourth run |
-| static IR drop within 3% per rail, both levels added | 2.81% VDD, 2.74% VSS (top 2.24%, slice 0.58%) | Top sign-off 1, measurements, `make measure-ir` |
-| top's port registers within 5% (55.6 ps) of the mean; slices' clock pins early by their insertion | port registers -5.2 to +14.8 ps; slices' registers -16.1 to -12.4 ps from the top's mean at SS | Top sign-off 1, measurements, `make measure-clock` |
-| clock skew | slice 20.3 ps, top 20.3 ps | Slice sign-off 2; Top sign-off 1, fourth run |
-| spine and gaps at most 12 um | spine 11.88 um, gaps 3.456 um; 689 tracks a spine cut for at most 470 crossing nets | Top sign-off 1, measurements, `make measure-channels` |
-| slice outline from 54% utilization | 53.9% at the start, 56.8% placed; slice 106.272 x 144.72 um | Slice sign-off 2, `make measure-utilization` |
-| die about 1.5:1 | 455.76 x 302.4 um (1.51:1) | Top placement 1 (`runs/place_top_1.rst`) |
-| SLVT at most 25% of the cells at each level | 0% at both levels | `make measure-vt` on Slice sign-off 2 and Top sign-off 1 |
-| full scan: 4 chains per slice, 16 at the top | slice: 4 chains hold all 7,565 flops; top: 16 chains of 4,050 or 4,051 flops through both levels hold all 64,804; both flushes pass | Slice sign-off 2, `make measure-scan-slice`; Top sign-off 1, measurements, `make measure-scan-top` |
-| mutants: 26 of 30, and 14 of 20 in control logic | slice 25 of 30 (miss), 20 of 20; top 27 of 30, 16 of 20 | Mutant runs of the benches, commit 76e387b |
-| coverage 90% of lines and branches | slice 100% and 99.3%; top 100% and 99.1% | Mutant runs of the benches, commit 76e387b |
-| 24,000 cells per slice, 15,000 of the top's own (plan) | 32,062 and 13,240 after synthesis; 35,163 and 25,092 placed | Slice sign-off 2; Top sign-off 1, fourth run |
-| power (no target) | 62.9 mW per slice, 515.5 mW in all, from the activity of the workload runs | Slice sign-off 2; Top sign-off 1, fourth run |
+| Target (requirements) | Frozen design | ECO | Run, commit |
+|---|---|---|---|
+| 1 enqueue and 1 dequeue every 4 cycles per slice (250 per kcycle) | 282 and 268 per kcycle | 282 and 268 | Slice sign-off 4 (commit 1a4093c); ECO function run (`runs/eco_rtl.rst`) |
+| 1,000 accepted and 1,000 released per kcycle at the top | 1,000 and 1,000 | 1,000 and 1,000 | Top sign-off 2; ECO function run |
+| latency at most 10 cycles | 9 cycles | 9 cycles | top bench run test=latency, Top sign-off 2; ECO function run |
+| 900 MHz, setup at SS, slice | +49.7 ps | +11.8 ps | Slice sign-off 4; ECO slice sign-off (`runs/eco.rst`) |
+| hold at SS and FF, both modes, slice | +8.6 ps (shift, FF) | +8.3 ps (FF) | Slice sign-off 4; ECO slice sign-off |
+| 900 MHz, setup at SS, top (slices as views) | +154.1 ps | +154.1 ps (no repair needed) | Top sign-off 2; ECO top, `--only` run of 25 checks (`runs/eco.rst`) |
+| hold at FF, top | +3.3 ps at FF, +22.9 ps at SS, both modes | +3.3 ps at FF | Top sign-off 2; ECO top, `--only` run |
+| flat timing across the levels, SS and FF, both modes | setup +49.7 ps at SS; hold +22.9 ps at SS, +3.3 ps at FF; every net annotated | not measured yet | Flat timing across the levels (`runs/flat_timing.rst`), `make measure-flat` on Top route 3 |
+| slice port budget: top 65%, slice 35% | SS: 9 of 1,448 paths give the top up to 763.0 ps of its 722.1 ps (miss); FF: none over; no slice side over 35% | not measured yet | `make measure-budget` on Top route 3 |
+| DRC, LVS | 0 markers beyond the stock block's rules, LVS pass, both levels | slice: 0 markers, LVS pass; top: LVS pass, drc not run | Slice sign-off 4; Top sign-off 2; Slice ECO 1 |
+| static IR drop within 3% per rail, both levels added | worst 2.80% (top 15.6 mV and slice 4.0 mV at u_slice7) | slice 0.58% alone, as frozen | `make measure-ir` on Top sign-off 2 and Slice sign-off 4; Slice ECO 1 |
+| top's port registers within 5% (55.6 ps) of the mean; slices' clock pins early by their insertion | slices' registers -12.9 to -1.5 ps from the top's mean at SS | unchanged | `make measure-clock` on Top route 3 |
+| spine and gaps at most 12 um | 10 channels, none wider than 12 um; at most 472 nets cross a spine cut of 689 tracks | unchanged | `make measure-channels` on Top route 3 |
+| slice outline from 54% utilization, fixed at RTL freeze | 53.9%; 106.272 x 144.72 um (15,380 um2, goal 15,370 to 15,390) | outline and pins kept | Slice sign-off 4; Slice ECO 1 |
+| die about 1.5:1 | 455.76 x 302.4 um (1.51:1) | kept | Top placement 1 |
+| SLVT at most 25% of the cells at each level | 0% at both levels | 490 SLVT cells, 1.4% of the slice | `make measure-vt`; Slice ECO 1 |
+| full scan: 4 chains per slice, 16 at the top | slice: 4 chains hold all 7,565 flops; top: 16 chains of 4,050 or 4,051 flops through both levels hold all 64,804; both flushes pass | slice: 4 chains hold all 7,544 flops; flush passes | `make measure-scan` on Slice sign-off 4 and Top sign-off 2; the same on the ECO slice sign-off |
+| mutants: 26 of 30, and 14 of 20 in control logic | slice 26 of 30, 20 of 20; top 27 of 30, 16 of 20 | slice 26 of 30, 20 of 20; top 27 of 30, 16 of 20 | Slice sign-off 4; Top sign-off 2; ECO function runs |
+| coverage 90% of lines and branches | slice 100% and 99.3%; top 100% and 99.1% | the same | Slice sign-off 4; ECO function runs |
+| ECO: at most 5% of the slice's cells moved or resized (1,758 of 35,163) | - | 504 (484 resized, 20 moved); 425 added, 172 removed, 1,939 nets rerouted; SRAMs in place | Slice ECO 1 (`runs/eco.rst`) |
+| 24,000 cells per slice, 15,000 of the top's own (plan) | 32,062 and 13,240 after synthesis; 35,163 and 22,017 placed | 32,592 after synthesis | Slice sign-off 4; Top route 3; Slice ECO 1 |
+| power (no target) | 62.9 mW per slice | 62.9 mW per slice | Slice sign-off 4; Slice ECO 1 |
 
-The slice is 34% above the plan's 24,000 cells: no legal wheel size
-reaches it (run record Trial synthesis and the wheel size, `runs/synthesis.rst`).
+The slice is 34% above the plan's 24,000 cells: no legal wheel size reaches
+it (run record Trial synthesis and the wheel size, `runs/synthesis.rst`).
 SRAM timing rests on the SRAMs' typical view, and the top's sign-off reads
 the slices as views, so those slacks are estimates.
 
@@ -84,61 +91,59 @@ the slices as views, so those slacks are estimates.
 - RTL of every unit at full size: 128 sessions, 512 descriptors, 576 bits of
   pass-through, 56 SRAMs, scan ports and clock gates.
 - Both benches pass, 12 runs each, with the reference model as scoreboard.
-  Every design-review finding DR-1 to DR-9 and the six cases of the second
-  review have a run or a check that fails on the faulty behaviour
+  Every design-review finding DR-1 to DR-9, the six cases of the second
+  review and the six ECO cases E-1 to E-6 have a run or a check
   (`doc/design_review.rst`).
-- Four-state reset runs of both levels (`make fourstate`).
-- Constraints of both levels in modes `func` and `shift`.
-- Synthesis of both levels, equivalence of the synthesized and the placed
-  slice with its RTL (`runs/equivalence_placed.rst`).
-- The slice: placement, clock tree, routing, GDS, views for the top, scan
-  chain flush, and every sign-off check but mutants (Slice sign-off 3).
-- The top: placement, clock tree to the architecture's rule, routing, power
-  meshes on M8 and M9 fed from bumps, GDS merged with the slice's, scan chain
-  flush through both levels, and every sign-off check.
-- Mutants and coverage at the top.
+- The slice: SIGNOFF PASS (Slice sign-off 4), mutants included.
+- The top: layout with hold repaired on extracted wires only (2,793 hold
+  buffers, from 5,867), axi_clk's trunk built as a copy of clk's, flat
+  timing passing at SS and FF in both modes (run records Top route 3, Flat
+  timing across the levels).
+- The late change: patches of the RTL, bench and specification in `eco/`,
+  its review, benches passing at both levels, and the ECO layout on the
+  frozen slice with 504 cells moved or resized, equivalence of its netlist
+  with the patched RTL, and its SRAMs in place (`make check-sram-placement`).
+- Four-state reset runs of both levels (`make fourstate`); the broken-copy
+  check passes only on an unknown output.
+- CI from a clean clone in 15.4 minutes, from 38.7 (run record CI time).
+- Hand-off views with a manifest (`make handoff`), and the integration notes
+  (`doc/integration.rst`).
 
 ### Open
 
 | Item | State | Where |
 |---|---|---|
-| slice mutants | 25 of 30, one short; four survivors change no output by inspection but sign-off's proof did not finish, one moves only the cycle of a dequeue | `signoff/pending`, `runs/mutants.rst` |
-| top verdict | no whole run of the top since its stale row went; the function checks alone pass | `runs/signoff_top_1.rst`, fifth run |
-| flat hold at FF | -3.2 ps on 10 `pb_in` first stages: flat timing takes the slices' registers into the mean that the port delay counts from | `signoff/pending` (`ambr_top_flat`), `runs/signoff_top_1.rst` |
-| slice port budget | 70 of 1,448 paths over the top's 65% | `signoff/pending` (`ambr_top_budget`) |
-| DR-10 | open on the two items above | `doc/design_review.rst` |
+| slice port budget | 9 of 1,448 paths give the top more than its 65% at SS, up to 763.0 ps on `out_valid` into the column merge and 738.9 ps to slices 3 and 7; none at FF. Registering every slice port at its column met the rule in the RTL and passed both benches, but its layout overflowed global routing by 1,926 tracks in the spine | `signoff/pending` (`ambr_top_budget`), run record Top placement 3 |
+| the top's scheduler checks | off in the top's reference model; the derived tolerance goes with the column-register change | Known weaknesses |
+| ECO sign-off | the top's ECO configuration needs a whole run (mutants, drc, levels, goals); the ECO netlist's scan flush and the ECO's flat timing and port budget are not all measured yet | `runs/eco.rst` |
+| ECO top, frozen check | sign-off refuses an unchanged layout as its own start; `make check-eco-top-frozen` stands in | `signoff/pending` (`ambr_top_eco:frozen`) |
+| release | `make signoff` from a clean checkout, with the release runs, not yet run | |
+| DR-10 | open on the port budget | `doc/design_review.rst` |
 
 ### Known weaknesses
 
-- The reference model allows one tick between a dequeue's charge and its
-  release when it checks the dequeue's level, and the top's dense run allows
-  6 ticks, since egress queueing across eight slices takes longer. The
-  specification's conformance bound carries the one-tick assumption. No
-  false failure was seen in seeds 1 to 40 of the slice's random run
-  (`runs/random_seed_fault.rst`).
-- The top's reference model keeps its scheduler checks off: in the dense run
-  they gave false failures, because egress queueing bunches the releases.
-- A bank 1 write-buffer fault of one slice survives the top's control draw:
-  the top's committed traffic does not reach it under sign-off's seed. The
-  slice bench catches that class of fault.
-- The top's `sessions` run takes about 6 s of CPU time in the mutant
-  simulation, half of sign-off's 12 s limit per run.
-- The slice's worst hold slack is +8.6 ps in shift at FF; flat timing reads
-  hold inside a block a few ps worse than the block alone.
-- The top went to detailed routing with 77 to 132 tracks of global-route
-  overflow at two spine cuts, against the rule of starting it only with none;
-  every detailed route of the top ended with no marker.
-- Hold repair at the top inserted 5,880 buffers. One path to `scan_out[8]`
-  carries 13 of them and +348 ps of hold slack; the cause is not traced.
-- The flow's last repair after routing holds scan_en at 0, so the scan enable's
-  paths are repaired before routing only. Sign-off passes them.
-- At FF, axi_clk arrives 32.5 ps before clk; at SS they are 0.4 ps apart.
+- The slice meets its mutant bar with no margin: four survivors change no
+  output in any cycle of the twelve runs and stay in this draw.
+- The top's reference model keeps its scheduler checks off, and the
+  conformance tolerance at the top (6 ticks) is chosen, not derived. The
+  derivation and the checks belong to the column-register change, which is
+  not in this history (run record Top placement 3).
+- Top route 3 went to detailed routing with 56 tracks of global-route
+  overflow, against the rule of starting it only with none; the route ended
+  with no marker.
+- At FF, axi_clk arrives 9.1 ps before clk (32.5 ps before Top route 3); at
+  SS 1.5 ps.
+- The ECO closes setup with SLVT cells: synthesis shares one adder behind the
+  overhead select, so the late select runs through five full adders (Slice
+  ECO 1).
+- The ECO top needs no change, so its DEF equals the frozen top's, and
+  sign-off's frozen check refuses it as its own start; `make
+  check-eco-top-frozen` stands in (`signoff/pending`).
+- The top's own IR drop (up to 15.6 mV, 2.2%) is over the 2% that the
+  integration notes give the top; both levels added stay within 3%.
 - The top's placement anchors find registers by name patterns in the
   synthesized netlist; a renamed register empties its group, which stops the
   flow.
-- The first four-state broken-copy check, as committed in ba04c5d, ran with
-  a clock period of 0 ps and so showed nothing; the check was mended in
-  6d13653, and it now fails on the broken copy as it should.
 
 ## Required tools
 
@@ -155,17 +160,22 @@ the slices as views, so those slacks are estimates.
     make test
 
 CI runs `.ci/run`, which installs what the tests use and calls `make test`:
-both benches, the function checks of sign-off (lock, design, bench, coverage,
-mutants) at both levels, synthesis of both levels, equivalence of the slice,
-the slice placement and its views, and the early checks of both levels.
-`make help` lists the other targets. From a clean clone of commit 353c07b,
-with an empty home folder, `.ci/run` passed in 38.7 minutes on this machine,
-most of it the mutant runs.
+the function checks of sign-off (lock, design, bench, coverage, mutants) at
+both levels, beside the four-state runs, the slice's synthesis, placement
+with the floorplan check, equivalence of its placed netlist, its views, the
+top's synthesis and the early checks of both levels. The steps run side by
+side and write their times to `build/ci/times.tsv`. From a clean clone of
+commit ef2aebf, with an empty home folder, `.ci/run` passed in 15.4 minutes
+on this machine, most of it the top's function checks (run record CI time,
+`runs/ci_time.rst`); an earlier rehearsal under more load took 26.6.
 
-`make signoff` builds both levels from synthesis to GDS, runs the sign-off
-command at each level and then the project's own measurements.
-`make handoff` gathers the hand-off views of both levels (GDS, LEF, Liberty,
-netlist, SPEF, SDC) into `build/handoff`.
+`make signoff` builds both levels from synthesis to GDS and the late
+change's ECO, runs the sign-off command on the frozen and the ECO
+configuration of each level, the project's measurements of both, and the
+release runs. `make handoff` gathers the hand-off views (GDS, LEF, Liberty,
+netlists, SPEF, SDC, port budgets, flat timing reports, the ECO database and
+its patch) into `build/handoff` with a manifest. `make pictures` draws the
+layouts in `doc/images/`.
 
 ## The pending list
 
