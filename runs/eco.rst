@@ -203,3 +203,20 @@ final netlist passes (``make measure-scan-slice`` on the ECO slice sign-off):
 4 chains hold all 7,544 flops, 21 fewer than the frozen slice's 7,565 since
 the dropped registers left their chains. Not run on the ECO: a whole run of
 the top, and ``--release``.
+
+The project's measurements of the ECO ran as ``make measure`` with
+``MEASURE_DIR=build/measure_eco``, the ECO slice's sign-off folder and the
+ECO top's ``--only`` run folder (``build/verif/eco_top_partial``), since the
+top's ECO configuration has had no whole run. Flat timing passes in both
+modes at SS and FF: setup +11.8 ps at SS, hold +22.9 ps at SS and +3.3 ps
+at FF, +8.3 ps inside the slices at FF, every net annotated. The port budget
+misses at SS on the same 9 paths as the frozen design (up to 763.0 ps), and
+passes at FF. SLVT is 1.4% of the ECO slice's cells and 0% of the top's.
+The IR drop of that ``--only`` run is not valid: it ran before the ECO
+slice's whole run had finished, so it counted no power in the slices (0 mW
+of macro power against 503.4 mW in Top sign-off 2), and read 0.66% for the
+top alone. A run of ``power`` and ``ir`` alone after it (folder
+``build/verif/eco_top_ir``) counted each slice with the 62.92 mW of the ECO
+slice's run: 514.9 mW in all, and 2.24% (15.7 mV) for the top alone. With
+the ECO slice's own drop added (``scripts/measure_ir.py``), the worst rail
+is 2.80% (u_slice7, 15.6 mV and 4.0 mV), within 3%, as in the frozen design.

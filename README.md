@@ -65,10 +65,10 @@ frozen slice (commit b51ceda).
 | hold at SS and FF, both modes, slice | +8.6 ps (shift, FF) | +8.3 ps (FF) | Slice sign-off 4; ECO slice sign-off |
 | 900 MHz, setup at SS, top (slices as views) | +154.1 ps | +154.1 ps (no repair needed) | Top sign-off 2; ECO top, `--only` run of 25 checks (`runs/eco.rst`) |
 | hold at FF, top | +3.3 ps at FF, +22.9 ps at SS, both modes | +3.3 ps at FF | Top sign-off 2; ECO top, `--only` run |
-| flat timing across the levels, SS and FF, both modes | setup +49.7 ps at SS; hold +22.9 ps at SS, +3.3 ps at FF; every net annotated | not measured yet | Flat timing across the levels (`runs/flat_timing.rst`), `make measure-flat` on Top route 3 |
-| slice port budget: top 65%, slice 35% | SS: 9 of 1,448 paths give the top up to 763.0 ps of its 722.1 ps (miss); FF: none over; no slice side over 35% | not measured yet | `make measure-budget` on Top route 3 |
+| flat timing across the levels, SS and FF, both modes | setup +49.7 ps at SS; hold +22.9 ps at SS, +3.3 ps at FF; every net annotated | setup +11.8 ps at SS; hold +22.9 ps at SS, +3.3 ps at FF; every net annotated | Flat timing across the levels (`runs/flat_timing.rst`), `make measure-flat` on Top route 3 |
+| slice port budget: top 65%, slice 35% | SS: 9 of 1,448 paths give the top up to 763.0 ps of its 722.1 ps (miss); FF: none over; no slice side over 35% | the same 9 paths over at SS (miss); none at FF | `make measure-budget` on Top route 3; the same on the ECO slice sign-off and the ECO top's `--only` run |
 | DRC, LVS | 0 markers beyond the stock block's rules, LVS pass, both levels | slice: 0 markers, LVS pass; top: LVS pass, drc not run | Slice sign-off 4; Top sign-off 2; Slice ECO 1 |
-| static IR drop within 3% per rail, both levels added | worst 2.80% (top 15.6 mV and slice 4.0 mV at u_slice7) | slice 0.58% alone, as frozen | `make measure-ir` on Top sign-off 2 and Slice sign-off 4; Slice ECO 1 |
+| static IR drop within 3% per rail, both levels added | worst 2.80% (top 15.6 mV and slice 4.0 mV at u_slice7) | worst 2.80%, as frozen | `make measure-ir` on Top sign-off 2 and Slice sign-off 4; the ECO's `ir` runs (`runs/eco.rst`) |
 | top's port registers within 5% (55.6 ps) of the mean; slices' clock pins early by their insertion | slices' registers -12.9 to -1.5 ps from the top's mean at SS | unchanged | `make measure-clock` on Top route 3 |
 | spine and gaps at most 12 um | 10 channels, none wider than 12 um; at most 472 nets cross a spine cut of 689 tracks | unchanged | `make measure-channels` on Top route 3 |
 | slice outline from 54% utilization, fixed at RTL freeze | 53.9%; 106.272 x 144.72 um (15,380 um2, goal 15,370 to 15,390) | outline and pins kept | Slice sign-off 4; Slice ECO 1 |
@@ -95,7 +95,8 @@ the slices as views, so those slacks are estimates.
   review and the six ECO cases E-1 to E-6 have a run or a check
   (`doc/design_review.rst`).
 - The slice: SIGNOFF PASS (Slice sign-off 4), mutants included.
-- The top: layout with hold repaired on extracted wires only (2,793 hold
+- The top: SIGNOFF PASS (Top sign-off 2), on a layout with hold repaired on
+  extracted wires only (2,793 hold
   buffers, from 5,867), axi_clk's trunk built as a copy of clk's, flat
   timing passing at SS and FF in both modes (run records Top route 3, Flat
   timing across the levels).
@@ -115,7 +116,7 @@ the slices as views, so those slacks are estimates.
 |---|---|---|
 | slice port budget | 9 of 1,448 paths give the top more than its 65% at SS, up to 763.0 ps on `out_valid` into the column merge and 738.9 ps to slices 3 and 7; none at FF. Registering every slice port at its column met the rule in the RTL and passed both benches, but its layout overflowed global routing by 1,926 tracks in the spine | `signoff/pending` (`ambr_top_budget`), run record Top placement 3 |
 | the top's scheduler checks | off in the top's reference model; the derived tolerance goes with the column-register change | Known weaknesses |
-| ECO sign-off | the top's ECO configuration needs a whole run (mutants, drc, levels, goals); the ECO netlist's scan flush and the ECO's flat timing and port budget are not all measured yet | `runs/eco.rst` |
+| ECO sign-off | the top's ECO configuration needs a whole run (mutants, drc, levels, goals); the ECO's flat timing passes and its port budget misses as the frozen design's | `runs/eco.rst` |
 | ECO top, frozen check | sign-off refuses an unchanged layout as its own start; `make check-eco-top-frozen` stands in | `signoff/pending` (`ambr_top_eco:frozen`) |
 | release | `make signoff` from a clean checkout, with the release runs, not yet run | |
 | DR-10 | open on the port budget | `doc/design_review.rst` |
