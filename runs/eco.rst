@@ -211,7 +211,8 @@ top's ECO configuration has had no whole run. Flat timing passes in both
 modes at SS and FF: setup +11.8 ps at SS, hold +22.9 ps at SS and +3.3 ps
 at FF, +8.3 ps inside the slices at FF, every net annotated. The port budget
 misses at SS on the same 9 paths as the frozen design (up to 763.0 ps), and
-passes at FF. SLVT is 1.4% of the ECO slice's cells and 0% of the top's.
+passes at FF. SLVT is 1.4% of the ECO slice's cells and 0% of the top's. The clock
+measurements pass at SS and FF at both levels.
 The IR drop of that ``--only`` run is not valid: it ran before the ECO
 slice's whole run had finished, so it counted no power in the slices (0 mW
 of macro power against 503.4 mW in Top sign-off 2), and read 0.66% for the

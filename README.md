@@ -69,7 +69,7 @@ frozen slice (commit b51ceda).
 | slice port budget: top 65%, slice 35% | SS: 9 of 1,448 paths give the top up to 763.0 ps of its 722.1 ps (miss); FF: none over; no slice side over 35% | the same 9 paths over at SS (miss); none at FF | `make measure-budget` on Top route 3; the same on the ECO slice sign-off and the ECO top's `--only` run |
 | DRC, LVS | 0 markers beyond the stock block's rules, LVS pass, both levels | slice: 0 markers, LVS pass; top: LVS pass, drc not run | Slice sign-off 4; Top sign-off 2; Slice ECO 1 |
 | static IR drop within 3% per rail, both levels added | worst 2.80% (top 15.6 mV and slice 4.0 mV at u_slice7) | worst 2.80%, as frozen | `make measure-ir` on Top sign-off 2 and Slice sign-off 4; the ECO's `ir` runs (`runs/eco.rst`) |
-| top's port registers within 5% (55.6 ps) of the mean; slices' clock pins early by their insertion | slices' registers -12.9 to -1.5 ps from the top's mean at SS | unchanged | `make measure-clock` on Top route 3 |
+| top's port registers within 5% (55.6 ps) of the mean; slices' clock pins early by their insertion | slices' registers -12.9 to -1.5 ps from the top's mean at SS | passes at SS and FF | `make measure-clock` on Top route 3 and on the ECO's runs |
 | spine and gaps at most 12 um | 10 channels, none wider than 12 um; at most 472 nets cross a spine cut of 689 tracks | unchanged | `make measure-channels` on Top route 3 |
 | slice outline from 54% utilization, fixed at RTL freeze | 53.9%; 106.272 x 144.72 um (15,380 um2, goal 15,370 to 15,390) | outline and pins kept | Slice sign-off 4; Slice ECO 1 |
 | die about 1.5:1 | 455.76 x 302.4 um (1.51:1) | kept | Top placement 1 |
