@@ -139,6 +139,7 @@ layout:
 	$(MAKE) cts-top
 	$(MAKE) route-top
 	$(MAKE) finish-top
+	$(MAKE) budget-top
 
 # The late change's ECO on the routed slice, and the top on the ECO slice's views
 .PHONY: eco release
@@ -203,7 +204,7 @@ handoff:
 	@test -n "$(ECO_PATCHES)" || { echo "handoff: missing the late change's patch, eco/*.patch"; exit 1; }
 	@test -n "$(HANDOFF_CORNERS)" || { echo "handoff: missing the slice's SPEF in $(SIGNOFF_OUT)/ambr_slice/parasitics, made by make signoff"; exit 1; }
 	@printf 'file\tcommit\trun\tsource\tsha256\n' > $(HANDOFF_MANIFEST)
-	$(call handoff_file,ambr_top/ambr_top.gds,$(call pnr_results,ambr_top)/6_final.gds,make layout: finish-top with the slices merged in)
+	$(call handoff_file,ambr_top/ambr_top.gds,$(call pnr_final,ambr_top)/6_final.gds,make layout: budget-top with the slices merged in)
 	$(call handoff_file,ambr_slice/ambr_slice.lef,$(SLICE_VIEW_DIR)ambr_slice.lef,make layout: abstract-slice from the routed slice)
 	$(foreach c,slow typical fast,$(call handoff_file,ambr_slice/ambr_slice_$(c).lib,$(SLICE_VIEW_DIR)ambr_slice_$(c).lib,make layout: abstract-slice from the routed slice))
 	$(call handoff_file,ambr_slice/ambr_slice.gds,$(call pnr_results,ambr_slice)/6_final.gds,make layout: finish-slice)
@@ -221,7 +222,7 @@ handoff:
 
 # Pictures of the final layouts for the documents: the top at README size with its slices' SRAMs,
 # and the slice with the region kept for the late change
-PICTURE_TOP_DEF ?= $(call pnr_results,ambr_top)/6_final.def
+PICTURE_TOP_DEF ?= $(call pnr_final,ambr_top)/6_final.def
 PICTURE_SLICE_DEF ?= $(call pnr_results,ambr_slice)/6_final.def
 PICTURE_SLICE_LEF ?= $(SLICE_VIEW_LEF)
 PICTURE_SLICE_RECORD ?= $(PNR_DIR)/ambr_slice/floorplan/floorplan.json

@@ -22,6 +22,8 @@ PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG*
 
 # One run of the flow for a level: $(1) level, $(2) SDC
 pnr_results = $(PNR_DIR)/$(1)/results/asap7/$(1)/base
+# A level's final layout: the flow's, and at the top the budget repair's (flow/ambr_top/flow.mk)
+pnr_final = $(PNR_DIR)/$(1)/results/asap7/$(1)/$(if $(filter ambr_top,$(1)),budget,base)
 pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
 	WORK_HOME=$(abspath $(PNR_DIR)/$(1)) \

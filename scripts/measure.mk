@@ -7,7 +7,7 @@ MEASURE_DIR ?= $(BUILD)/measure
 MEASURE_SIGNOFF_DIR := $(BUILD)/signoff
 
 # The latest layout of a level: sign-off's, else the flow's last DEF
-measure_def = $(firstword $(wildcard $(call pnr_results,$(1))/6_final.def $(call pnr_results,$(1))/3_place.def))
+measure_def = $(firstword $(wildcard $(call pnr_final,$(1))/6_final.def $(call pnr_results,$(1))/3_place.def))
 
 MEASURE_SLICE_MACROS := fakeram7_128x64 fakeram_256x64 fakeregfile_128x64
 MEASURE_SLICE_LEF := $(PNR_DIR)/ambr_slice/views/ambr_slice.lef

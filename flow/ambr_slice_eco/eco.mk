@@ -116,7 +116,7 @@ check-sram-placement-broken:
 # and repaired on the ECO slice's views (sizes and buffers only), and its GDS merged with the ECO
 # slice's. The slice's LEF is unchanged, so the top's placement and wiring stand.
 ECO_TOP_DIR := $(PNR_DIR)/ambr_top_eco
-ECO_TOP_START ?= $(PNR_DIR)/ambr_top/results/asap7/ambr_top/base
+ECO_TOP_START ?= $(call pnr_final,ambr_top)
 ECO_TOP_RESULTS := $(ECO_TOP_DIR)/results/asap7/ambr_top/eco
 ECO_TOP_SETTINGS := ECO_SDC=$(ECO_TOP_START)/6_final.sdc ECO_FASTROUTE=flow/ambr_top/fastroute.tcl \
 	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 ECO_LEFS= ECO_DONT_USE="$(PNR_DONT_USE)"

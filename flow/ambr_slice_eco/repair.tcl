@@ -13,6 +13,11 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Time the routed wires
 extract_parasitics -for_timing -ext_model_file $rules
+# The top's budget repair adds the slice port budgets as constraints (flow/ambr_top/budget.tcl)
+if {$check eq "setup" && [info exists ::env(ECO_BUDGET_MARGIN)]} {
+  source $::env(ECO_BUDGET_TCL)
+  budget_constrain 0.65 $::env(ECO_BUDGET_MARGIN)
+}
 set side [expr {$check eq "setup" ? "max" : "min"}]
 set before [expr {[sta::worst_slack_cmd $side] * 1e12}]
 puts "eco: $check slack before repair [format %.1f $before] ps, tns [format %.1f [expr {[sta::total_negative_slack_cmd $side] * 1e12}]] ps"
@@ -28,7 +33,14 @@ set misses [expr {$before < 0}]
 if {$misses} {
   global_route -start_incremental
   if {$check eq "setup"} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100
+    if {[info exists ::env(ECO_BUDGET_MARGIN)]} {
+      # The budget's paths are long wires of small buffers: let repair spend area on them, and keep
+      # the clock tree, from whose mean the budgets count
+      set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
+      repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+    } else {
+      repair_timing -setup -setup_margin 0 -repair_tns 100
+    }
   } else {
     repair_timing -hold -hold_margin $hold_margin
   }

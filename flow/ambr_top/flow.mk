@@ -55,3 +55,45 @@ finish-top: $(TOP_RESULTS)/5_route.odb
 # Global route alone, to judge a placement and tree before detailed routing
 grt-top: $(TOP_RESULTS)/4_cts.odb
 	$(call pnr_flow,ambr_top,$(TOP_SDC)) do-5_1_grt
+
+# Budget repair on the routed top: the slice port budgets as constraints (flow/ambr_top/budget.tcl),
+# setup repaired at SS in two rounds, hold at FF, setup checked again at SS, then fill and the flow's
+# final steps as the flow variant 'budget'. Each step is a session of its own with one corner loaded,
+# as sign-off times them, and saves its database in build/pnr/ambr_top/budget/steps.
+# The top's part of each slice port path is 65% of the cycle (Liger-AMBR architecture, section
+# Interfaces); the margin is kept against the router's detours in the reroute of each round.
+TOP_BUDGET_DIR := $(PNR_DIR)/ambr_top/budget
+TOP_FINAL = $(call pnr_final,ambr_top)
+TOP_BUDGET_MARGIN ?= 15
+TOP_AREA_PER_PERIOD ?= 20
+TOP_BUDGET_SETTINGS = ECO_SDC=$(TOP_RESULTS)/6_final.sdc ECO_FASTROUTE=flow/ambr_top/fastroute.tcl \
+	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 ECO_LEFS= ECO_DONT_USE="$(PNR_DONT_USE)"
+TOP_BUDGET_CONSTRAINTS = ECO_BUDGET_TCL=flow/ambr_top/budget.tcl ECO_BUDGET_MARGIN=$(TOP_BUDGET_MARGIN) \
+	ECO_AREA_PER_PERIOD=$(TOP_AREA_PER_PERIOD) \
+	ECO_BUDGET_UNCERTAINTY=$(shell awk '$$1 == "set_clock_uncertainty" && $$2 == "-setup" {print $$3}' $(TOP_SDC))
+TOP_BUDGET_SLOW = $(PNR_SLOW_LIBS) $(PNR_DIR)/ambr_slice/views/ambr_slice_slow.lib
+TOP_BUDGET_FAST = $(PNR_FAST_LIBS) $(PNR_DIR)/ambr_slice/views/ambr_slice_fast.lib
+
+.PHONY: budget-top
+budget-top: ECO_THREADS = $(TOP_PNR_THREADS)
+budget-top: $(TOP_RESULTS)/6_final.odb
+	$(call eco_step,repair,$(TOP_RESULTS)/6_final.odb,1_budget,$(TOP_BUDGET_DIR),$(TOP_BUDGET_SLOW),$(TOP_BUDGET_SETTINGS),\
+		ECO_CHECK=setup ECO_UNFILL=1 $(TOP_BUDGET_CONSTRAINTS))
+	$(call eco_step,repair,$(TOP_BUDGET_DIR)/steps/1_budget.odb,2_budget,$(TOP_BUDGET_DIR),$(TOP_BUDGET_SLOW),$(TOP_BUDGET_SETTINGS),\
+		ECO_CHECK=setup $(TOP_BUDGET_CONSTRAINTS))
+	$(call eco_step,repair,$(TOP_BUDGET_DIR)/steps/2_budget.odb,3_hold,$(TOP_BUDGET_DIR),$(TOP_BUDGET_FAST),$(TOP_BUDGET_SETTINGS),ECO_CHECK=hold)
+	$(call eco_step,repair,$(TOP_BUDGET_DIR)/steps/3_hold.odb,4_check,$(TOP_BUDGET_DIR),$(TOP_BUDGET_SLOW),$(TOP_BUDGET_SETTINGS),\
+		ECO_CHECK=setup $(TOP_BUDGET_CONSTRAINTS))
+	$(call eco_step,fill,$(TOP_BUDGET_DIR)/steps/4_check.odb,5_fill,$(TOP_BUDGET_DIR),$(TOP_BUDGET_SLOW),$(TOP_BUDGET_SETTINGS),\
+		ECO_RESULTS=$(TOP_FINAL))
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+		DESIGN_CONFIG=$(abspath flow/ambr_top/config.mk) \
+		WORK_HOME=$(abspath $(PNR_DIR)/ambr_top) FLOW_VARIANT=budget \
+		FLOW_DIR=$(abspath flow) OPENROAD_EXE=$(PNR_OPENROAD_EXE) NUM_CORES=$(TOP_PNR_THREADS) \
+		DONT_USE_CELLS="$(PNR_DONT_USE)" PNR_SDC=$(abspath $(TOP_SDC)) \
+		TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
+		TOP_FLOORPLAN=$(abspath $(PNR_DIR)/ambr_top/floorplan) SLICE_VIEWS=$(abspath $(PNR_DIR)/ambr_slice/views) \
+		do-6_final.sdc do-6_report do-gds
+
+$(TOP_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory finish-top
