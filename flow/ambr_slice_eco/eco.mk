@@ -112,9 +112,9 @@ check-sram-placement-broken:
 	! python3 scripts/check_sram_placement.py --frozen tests/cases/sram_frozen.def --eco tests/cases/sram_moved.def
 	@echo "check-sram-placement-broken: the moved SRAM was refused"
 
-# The top with the ECO slice: the frozen top's routed database, timed
-# and repaired on the ECO slice's views (sizes and buffers only), and its GDS merged with the ECO
-# slice's. The slice's LEF is unchanged, so the top's placement and wiring stand.
+# The top with the ECO slice: the frozen top's routed database (after its budget repair), timed
+# and repaired on the ECO slice's views (sizes and buffers only) against the top's constraints and the
+# slice port budgets (flow/ambr_top/budget.tcl), and its GDS merged with the ECO slice's. The slice's LEF is unchanged, so the top's placement and wiring stand.
 ECO_TOP_DIR := $(PNR_DIR)/ambr_top_eco
 ECO_TOP_START ?= $(call pnr_final,ambr_top)
 ECO_TOP_RESULTS := $(ECO_TOP_DIR)/results/asap7/ambr_top/eco
@@ -126,9 +126,9 @@ ECO_TOP_FAST := $(PNR_FAST_LIBS) $(ECO_VIEW_DIR)/ambr_slice_fast.lib
 .PHONY: eco-top
 eco-top:
 	$(call eco_step,repair,$(ECO_TOP_START)/6_final.odb,1_setup,$(ECO_TOP_DIR),$(ECO_TOP_SLOW),$(ECO_TOP_SETTINGS),\
-		ECO_CHECK=setup ECO_UNFILL=1)
+		ECO_CHECK=setup ECO_UNFILL=1 $(TOP_BUDGET_CONSTRAINTS))
 	$(call eco_step,repair,$(ECO_TOP_DIR)/steps/1_setup.odb,2_hold,$(ECO_TOP_DIR),$(ECO_TOP_FAST),$(ECO_TOP_SETTINGS),ECO_CHECK=hold)
-	$(call eco_step,repair,$(ECO_TOP_DIR)/steps/2_hold.odb,3_check,$(ECO_TOP_DIR),$(ECO_TOP_SLOW),$(ECO_TOP_SETTINGS),ECO_CHECK=setup)
+	$(call eco_step,repair,$(ECO_TOP_DIR)/steps/2_hold.odb,3_check,$(ECO_TOP_DIR),$(ECO_TOP_SLOW),$(ECO_TOP_SETTINGS),ECO_CHECK=setup $(TOP_BUDGET_CONSTRAINTS))
 	$(call eco_step,fill,$(ECO_TOP_DIR)/steps/3_check.odb,4_fill,$(ECO_TOP_DIR),$(ECO_TOP_SLOW),$(ECO_TOP_SETTINGS),\
 		ECO_RESULTS=$(ECO_TOP_RESULTS))
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
