@@ -142,7 +142,7 @@ layout:
 	$(MAKE) budget-top
 
 # The late change's ECO on the routed slice, and the top on the ECO slice's views
-.PHONY: eco release
+.PHONY: eco
 eco:
 	$(MAKE) eco-source
 	$(MAKE) eco-slice
@@ -150,23 +150,24 @@ eco:
 	$(MAKE) check-sram-placement check-eco-top-frozen
 
 # Sign-off of the frozen design and of the ECO at each level, slice first, since the top's levels
-# check reads the slice's whole run; then the project's measurements of both, and the release runs
+# check reads the slice's whole run. Each configuration is signed off once, under the release bars
+# (an open item fails) and with its figures recorded, so that one session holds the whole release:
+# four whole runs of about 26, 72, 20 and 72 minutes (run records Slice sign-off 4, Top sign-off 2,
+# Slice ECO 1). Every run goes on past a failed one, then the four-state runs and the measurements of both
+# configurations; the target fails at the end if anything failed, and names it.
+SIGNOFF_CONFIGS := ambr_slice ambr_top ambr_slice_eco ambr_top_eco
+SIGNOFF_STATUS := $(BUILD)/signoff_status.txt
 signoff: layout
 	$(MAKE) eco
-	signoff run signoff/ambr_slice.toml -j $(SIGNOFF_JOBS) --record
-	signoff run signoff/ambr_top.toml -j $(SIGNOFF_JOBS) --record
-	signoff run signoff/ambr_slice_eco.toml -j $(SIGNOFF_JOBS) --record
-	signoff run signoff/ambr_top_eco.toml -j $(SIGNOFF_JOBS) --record
-	$(MAKE) fourstate
-	$(MAKE) measure
-	$(MAKE) measure-eco
-	$(MAKE) release
-
-# The release bars on each configuration; each run has its own folder, so the runs above stay
-RELEASE_DIR := $(BUILD)/release
-release:
-	$(foreach c,ambr_slice ambr_top ambr_slice_eco ambr_top_eco,\
-		signoff run signoff/$(c).toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_DIR)/$(c) &&) true
+	@rm -f $(SIGNOFF_STATUS); \
+	for c in $(SIGNOFF_CONFIGS); do \
+		signoff run signoff/$$c.toml -j $(SIGNOFF_JOBS) --record --release \
+			&& echo "$$c pass" >> $(SIGNOFF_STATUS) || echo "$$c FAIL" >> $(SIGNOFF_STATUS); \
+	done
+	@$(MAKE) fourstate && echo "fourstate pass" >> $(SIGNOFF_STATUS) || echo "fourstate FAIL" >> $(SIGNOFF_STATUS)
+	@$(MAKE) measure && echo "measure pass" >> $(SIGNOFF_STATUS) || echo "measure FAIL" >> $(SIGNOFF_STATUS)
+	@$(MAKE) measure-eco && echo "measure-eco pass" >> $(SIGNOFF_STATUS) || echo "measure-eco FAIL" >> $(SIGNOFF_STATUS)
+	@echo "signoff: results"; cat $(SIGNOFF_STATUS); ! grep -q FAIL $(SIGNOFF_STATUS)
 
 # Hand-off: what chip integration takes, into build/handoff with a manifest
 # Every file comes from a run that make starts in this checkout: the layout (make layout), the
