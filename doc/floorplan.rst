@@ -342,3 +342,14 @@ tree that leaves the paths to the slices; then it delays axi_clk's tree at
 its port by buffers until its registers' mean meets clk's. It reports each
 slice and the spread of the top's registers. ``finish-top`` merges the slice's GDS
 (``build/pnr/ambr_slice/views/ambr_slice.gds``) into the top's.
+
+``make budget-top`` is the top's last stage: the budget repair on the
+routed top (run record Top budget repair 1). Setup repair sees only the
+whole path's slack, which a slice port path can meet while the top's part
+runs over its 65% (Liger-AMBR architecture, section Interfaces). The stage gives
+each slice pin the top's part as a constraint of its own
+(``flow/ambr_top/budget.tcl``), counted from the top's mean clock arrival,
+and repairs at SS, then hold at FF, each corner in a session of its own. It
+resizes cells in place, routes again only the nets whose pins changed, and
+writes the flow variant ``budget`` (``results/asap7/ambr_top/budget``),
+which sign-off, the ECO top and the measurements read.

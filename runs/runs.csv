@@ -31,3 +31,4 @@ signoff_top_2,signoff,154.1,0,3.3,,0,126297
 eco_slice_signoff_1,signoff,11.8,0,8.3,,0,8384
 ci_time_2,CI from a clean clone: 15.4 min,,,,,,
 grt_top_4,global route,95.5,0,-0.7,1,,
+route_top_4,finish,117.0,0,6.9,1,0,126348
