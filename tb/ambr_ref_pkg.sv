@@ -479,7 +479,9 @@ package ambr_ref_pkg;
           // their charges, so those were charged after this dequeue, though charged here at acceptance.
           level_range(entry.session, tick, low, highest);
           highest += passed_bytes[entry.session];
-          if (check_scheduler && !inexact[entry.session] && highest < -longint'(rate[entry.session]))
+          // The level is refilled to the release tick, which can lie conformance_extra_ticks after the charge.
+          if (check_scheduler && !inexact[entry.session]
+              && highest < -longint'(rate[entry.session]) * conformance_extra_ticks)
             fail($sformatf("cycle %0d: session %0d dequeued handle %0d at level %0d (negative)", cycle, entry.session, handle, highest));
           if (check_scheduler)
             check_shares(entry.session, entry.bearer, entry.length);

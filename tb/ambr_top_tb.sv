@@ -13,6 +13,13 @@ module ambr_top_tb;
   localparam int FIRST_GLOBAL_ACCESS_CYCLES = 32;
   localparam int AXI_TIMEOUT = 3000;
   localparam int PB_WORDS = 18;
+  // Longest time from a slice's read of its tick count for a charge to out_data with out_ready high
+  // (specification, section AMBR conformance): 5 stages, and 8 slots a round for each descriptor ahead
+  // in the slice's egress FIFO (3), under its egress credits (4) and under its column's east credits (3)
+  localparam int RELEASE_DELAY_MAX = 5 + SLICES * (3 + 4 + 3);
+  // TICKS counts a tick 2 cycles before the slices do, and the bench counts it 2 cycles before TICKS
+  localparam int RELEASE_TICK_LAG = 2 + 2;
+  localparam int RESET_TICK_PERIOD = 900;
 
   // design ports
   logic         clk;
@@ -153,6 +160,21 @@ module ambr_top_tb;
   int          tick_period;
   longint      tick_origin_cycle;
   longint      tick_origin;
+  bit          tick_known;
+  bit          tick_switch_pending;
+  longint      tick_switch_cycle;
+  int          tick_next_period;
+  bit          release_ticks_pending;
+  longint      release_ticks_cycle;
+
+  // passing descriptors of each slice in the order of acceptance, and the later ones that left first
+  int          pass_order [SLICES][$];
+  int          overtaken_by [int];
+  bit          sure_pass [int];
+  bit          capped_pass [int];
+  longint      capped_ticks [CONTEXTS][$];
+  longint      capped_loss [CONTEXTS];
+  longint      order_checked;
 
   // packet-buffer bus
   logic [575:0] pb_history [3];
@@ -219,7 +241,97 @@ module ambr_top_tb;
     end
   endfunction
 
+  // Ticks between a charge and its release at out_data, from the specification's bound in cycles.
+  // Without a known tick phase the bench's tick count can lose one tick against the design's.
+  function automatic void set_release_ticks(int period);
+    model.conformance_extra_ticks = (RELEASE_DELAY_MAX + RELEASE_TICK_LAG + period - 1) / period + (tick_known ? 0 : 1);
+  endfunction
+
+  // Take a new tick period at the tick where the design takes it
+  function automatic void update_tick_schedule();
+    if (tick_switch_pending && cycle >= tick_switch_cycle) begin
+      tick_origin += (tick_switch_cycle - tick_origin_cycle) / tick_period;
+      tick_origin_cycle = tick_switch_cycle;
+      tick_period = tick_next_period;
+      tick_switch_pending = 0;
+    end
+
+    // Descriptors charged under the old period have left once the longest delay has passed
+    if (release_ticks_pending && !tick_switch_pending && cycle >= release_ticks_cycle) begin
+      set_release_ticks(tick_period);
+      release_ticks_pending = 0;
+    end
+  endfunction
+
+  // The design restarts its ticks from reset at the reset period. The bench counts a tick 2 cycles
+  // before TICKS, so that the tick of an acceptance is the slice's tick at its read stage.
+  function automatic void restart_ticks();
+    tick_period = RESET_TICK_PERIOD;
+    tick_origin = 0;
+    tick_origin_cycle = cycle + RESET_STRETCH + 3;
+    tick_known = 1;
+    tick_switch_pending = 0;
+    release_ticks_pending = 0;
+    set_release_ticks(tick_period);
+  endfunction
+
+  function automatic void clear_slice_order();
+    for (int n = 0; n < SLICES; n++)
+      pass_order[n].delete();
+    overtaken_by.delete();
+    sure_pass.delete();
+    capped_pass.delete();
+    for (int c = 0; c < CONTEXTS; c++) begin
+      capped_ticks[c].delete();
+      capped_loss[c] = 0;
+    end
+  endfunction
+
+  // The model charges a pass at its acceptance tick. A slice that charges it at a later tick, with the
+  // level at the burst, loses the refill of the ticks between, so the model's level can stand above the
+  // slice's by the rate times those ticks. A later pass of the session is charged later still, which
+  // bounds the ticks by those since the capped pass was accepted, or until it left. A pass is sure when
+  // the model's level covers that loss.
+  function automatic bit pass_is_sure(int context_number, longint tick);
+    longint low;
+    longint high;
+    longint loss;
+
+    if (!tick_known)
+      return 0;
+    loss = capped_loss[context_number];
+    if (capped_ticks[context_number].size() > 0
+        && longint'(model.rate_bound[context_number]) * (tick - capped_ticks[context_number][0]) > loss)
+      loss = longint'(model.rate_bound[context_number]) * (tick - capped_ticks[context_number][0]);
+    model.level_range(context_number, tick, low, high);
+    return low - model.queued_bytes[context_number] - loss >= 0;
+  endfunction
+
+  function automatic bit pass_is_capped(int context_number, longint tick);
+    longint low;
+    longint high;
+
+    model.level_range(context_number, tick, low, high);
+    return high >= longint'(model.burst[context_number]);
+  endfunction
+
+  // Count the refill that a capped pass may have lost
+  function automatic void note_capped_release(int context_number, int handle, longint accept_tick, longint tick);
+    longint loss;
+
+    if (!capped_pass.exists(handle))
+      return;
+    capped_pass.delete(handle);
+    void'(capped_ticks[context_number].pop_front());
+    loss = longint'(model.rate_bound[context_number]) * (tick - accept_tick);
+    if (!tick_known)
+      loss = longint'(LENGTH_MAX) * 1024;
+    if (loss > capped_loss[context_number])
+      capped_loss[context_number] = loss;
+  endfunction
+
   function automatic longint tick_estimate();
+    update_tick_schedule();
     if (tick_period <= 0)
       return 0;
     return tick_origin + (cycle - tick_origin_cycle) / tick_period;
@@ -359,10 +471,16 @@ module ambr_top_tb;
 
   task automatic sample_outputs();
     int slice;
+    int handle;
+    longint accept_tick;
+    bit sure;
+    bit capped;
+    kind_t kind;
 
     if (!reset_applied && !reset_seen)
       return;
     reset_seen = 1;
+    update_tick_schedule();
 
     // packet-buffer bus, two cycles late, in and out of reset
     if (pb_driven > 3 && pb_out !== pb_history[2])
@@ -392,9 +510,20 @@ module ambr_top_tb;
         bench_fail($sformatf("in_ready high %0d cycles after reset, before the slices' init", cycle - reset_release_cycle));
     end
     if (in_valid && in_ready === 1'b1) begin
-      void'(model.accept(presented, descriptor_context(presented), tick_estimate(), cycle));
+      handle = descriptor_handle(presented);
+      sure = pass_is_sure(descriptor_context(presented), tick_estimate());
+      capped = pass_is_capped(descriptor_context(presented), tick_estimate());
+      kind = model.accept(presented, descriptor_context(presented), tick_estimate(), cycle);
       context_accept_cycle[descriptor_context(presented)] = cycle;
       slice = slice_of_context(descriptor_context(presented));
+      if (kind == KIND_PASS) begin
+        pass_order[slice].push_back(handle);
+        sure_pass[handle] = sure;
+        if (capped) begin
+          capped_pass[handle] = 1;
+          capped_ticks[descriptor_context(presented)].push_back(tick_estimate());
+        end
+      end
       in_flight_slice[slice]++;
       accepted_slice[slice]++;
       presenting = 0;
@@ -422,7 +551,15 @@ module ambr_top_tb;
       note_first_valid();
     if (out_valid === 1'b1 && out_ready) begin
       slice = slice_of_context(descriptor_context(out_data));
-      void'(model.record_release(out_data, descriptor_context(out_data), tick_estimate(), cycle));
+      handle = descriptor_handle(out_data);
+      accept_tick = model.entries.exists(handle) ? model.entries[handle].accept_tick : -1;
+      kind = model.record_release(out_data, descriptor_context(out_data), tick_estimate(), cycle);
+      if (kind == KIND_PASS) begin
+        sure = sure_pass.exists(handle) && sure_pass[handle];
+        check_slice_order(slice, handle, sure || (tick_known && tick_estimate() == accept_tick));
+        note_capped_release(descriptor_context(out_data), handle, accept_tick, tick_estimate());
+        sure_pass.delete(handle);
+      end
       in_flight_slice[slice]--;
       released_count++;
       released_slice[slice]++;
@@ -440,6 +577,37 @@ module ambr_top_tb;
     if (axi_phase)
       sample_axi();
   endtask
+
+  // A slice charges its passing descriptors in the order in which they leave its input FIFO, which is
+  // the order of acceptance, and the merges change only how the slices interleave. The model's pass is
+  // a prediction, so only sure passes are held to the order: those that the model's level covers, and
+  // those released in the tick of their acceptance, since a queued descriptor waits for a tick.
+  function automatic void check_slice_order(int slice, int handle, bit sure);
+    int position;
+
+    position = -1;
+    foreach (pass_order[slice][i]) begin
+      if (pass_order[slice][i] == handle) begin
+        position = i;
+        break;
+      end
+    end
+    if (position < 0) begin
+      bench_fail($sformatf("slice %0d released passing handle %0d, which it was never given", slice, handle));
+      return;
+    end
+    if (sure && overtaken_by.exists(handle))
+      bench_fail($sformatf("slice %0d released passing handle %0d after handle %0d, which it took later (slice order lost)",
+                           slice, handle, overtaken_by[handle]));
+    if (sure)
+      order_checked++;
+    if (sure)
+      for (int i = 0; i < position; i++)
+        if (!overtaken_by.exists(pass_order[slice][i]))
+          overtaken_by[pass_order[slice][i]] = handle;
+    pass_order[slice].delete(position);
+    overtaken_by.delete(handle);
+  endfunction
 
   function automatic void note_first_valid();
     int handle;
@@ -594,11 +762,35 @@ module ambr_top_tb;
     write_expect(slice_address(slice, 2 * (context_number >> 3)), word, 4'hF, RESPONSE_OKAY, "session configuration");
   endtask
 
+  // The design takes a new period at the end of the running interval. Send the write just after a
+  // tick and see its answer before the next one, so that the bench knows the tick of the switch.
   task automatic set_tick_period(int value);
+    int period;
+    longint next_tick;
+
+    period = (value < 16) ? 16 : value;
+    if (!tick_known) begin
+      write_expect(ADDRESS_TICK_PERIOD, 32'(value), 4'hF, RESPONSE_OKAY, "tick period");
+      tick_origin = tick_estimate() + 1;
+      tick_period = period;
+      tick_origin_cycle = cycle;
+      set_release_ticks(period);
+      return;
+    end
+    wait (!tick_switch_pending);
+    wait (cycle > tick_origin_cycle && (cycle - tick_origin_cycle) % tick_period == 1);
+    next_tick = tick_origin_cycle + tick_period * ((cycle - tick_origin_cycle) / tick_period + 1);
     write_expect(ADDRESS_TICK_PERIOD, 32'(value), 4'hF, RESPONSE_OKAY, "tick period");
-    tick_origin = tick_estimate() + 1;
-    tick_period = (value < 16) ? 16 : value;
-    tick_origin_cycle = cycle;
+    if (cycle + 2 >= next_tick)
+      bench_fail($sformatf("tick period write answered at cycle %0d, too close to the tick at cycle %0d", cycle, next_tick));
+
+    // Keep the larger tolerance until descriptors charged under the old period have left
+    set_release_ticks((period < tick_period) ? period : tick_period);
+    tick_switch_cycle = next_tick;
+    tick_next_period = period;
+    tick_switch_pending = 1;
+    release_ticks_cycle = next_tick + RELEASE_DELAY_MAX + RELEASE_TICK_LAG;
+    release_ticks_pending = 1;
   endtask
 
   // descriptors
@@ -638,6 +830,7 @@ module ambr_top_tb;
     reset_hold = 1;
     wait_cycles(cycles);
     model.reset();
+    clear_slice_order();
     send_queue.delete();
     for (int i = 0; i < SLICES; i++)
       in_flight_slice[i] = 0;
@@ -645,9 +838,7 @@ module ambr_top_tb;
     released_count = 0;
     for (int i = 0; i < SLICES; i++)
       accepted_slice[i] = 0;
-    tick_period = 900;
-    tick_origin = 0;
-    tick_origin_cycle = cycle + RESET_STRETCH + 3;
+    restart_ticks();
     reset_hold = 0;
   endtask
 
@@ -703,6 +894,7 @@ module ambr_top_tb;
     drain(40000, "end of run");
     check_counters("end of run");
     check_free_all("end of run");
+    $display("[%0d] slice order: %0d sure passes held to their slice's order", cycle, order_checked);
     $display("[%0d] run %s: %0d accepted, %0d released, %0d errors", cycle, test_name,
              model.accepted_total, model.released_total, bench_errors + model.errors);
     run_complete = 1;
@@ -821,6 +1013,8 @@ module ambr_top_tb;
     reset_hold = 1;
     wait_cycles(5);
     model.reset();
+    clear_slice_order();
+    restart_ticks();
     send_queue.delete();
     accepted_count = 0;
     released_count = 0;
@@ -840,6 +1034,10 @@ module ambr_top_tb;
     end
     reset_hold = 0;
     wait (write ? write_done : read_done);
+    if (write && address == ADDRESS_TICK_PERIOD) begin
+      tick_known = 0;
+      set_release_ticks(tick_period);
+    end
     $display("[%0d] init: %s answered %0d cycles after reset", cycle, what, cycle - reset_release_cycle);
     if (cycle - reset_release_cycle > limit)
       bench_fail($sformatf("%s answered %0d cycles after reset, limit %0d", what, cycle - reset_release_cycle, limit));
@@ -880,6 +1078,8 @@ module ambr_top_tb;
     reset_hold = 1;
     wait_cycles(4);
     model.reset();
+    clear_slice_order();
+    restart_ticks();
     accepted_count = 0;
     released_count = 0;
     for (int i = 0; i < SLICES; i++)
@@ -919,6 +1119,7 @@ module ambr_top_tb;
     reset_hold = 1;
     wait_cycles(cycles);
     model.reset();
+    clear_slice_order();
     send_queue.delete();
     for (int i = 0; i < SLICES; i++)
       in_flight_slice[i] = 0;
@@ -926,9 +1127,7 @@ module ambr_top_tb;
     released_count = 0;
     for (int i = 0; i < SLICES; i++)
       accepted_slice[i] = 0;
-    tick_period = 900;
-    tick_origin = 0;
-    tick_origin_cycle = cycle + RESET_STRETCH + 3;
+    restart_ticks();
     ready_mode = 0;
 
     // first cycle after reset: a global read and a descriptor
@@ -1062,6 +1261,9 @@ module ambr_top_tb;
     join
     if (read_taken_cycle <= write_taken_cycle)
       bench_fail("read taken before the write presented in the same cycle");
+    // The tick period changes behind the bench's count from here on
+    tick_known = 0;
+    set_release_ticks(tick_period);
     fork
       write_expect(ADDRESS_TICK_PERIOD, 32'd100, 4'hF, RESPONSE_OKAY, "global write beside a read");
       read_expect(ADDRESS_TICK_PERIOD, 32'd100, 32'hFFFF_FFFF, RESPONSE_OKAY, "global read beside a write");
@@ -1076,6 +1278,10 @@ module ambr_top_tb;
     $display("[%0d] axi: tick period, tick enable and the tick counter", cycle);
     wait_cycles(1000);
     read_ticks(ticks_before);
+
+    // The count holds no more ticks than the shortest period allows since reset
+    if (ticks_before > (cycle - reset_release_cycle) / 16 + 1)
+      bench_fail($sformatf("TICKS reads %0d, %0d cycles after reset", ticks_before, cycle - reset_release_cycle));
     wait_cycles(5000);
     read_ticks(ticks_after);
     if (ticks_after - ticks_before < 48 || ticks_after - ticks_before > 52)
@@ -1115,11 +1321,11 @@ module ambr_top_tb;
 
   // AMBR conformance across slices
   task automatic test_shaping();
+    localparam int SPREAD_TICK_PERIOD = 256;
     int context_number;
 
     $display("[%0d] shaping: 16 sessions over all slices above their rates", cycle);
     set_tick_period(64);
-    model.conformance_extra_ticks = 2;
     for (int i = 0; i < 16; i++)
       configure_context(context_of(i % SLICES, open_session(i / SLICES)), 300 + 100 * i, 3000 + 500 * (i % 4));
     for (int i = 0; i < 1500; i++) begin
@@ -1129,6 +1335,21 @@ module ambr_top_tb;
         wait (send_queue.size() < 4);
       wait_cycles(6);
     end
+    wait_sent();
+
+    // Give one session per slice a burst that its scheduler must spread over 6 ticks: two packets of 1000 B
+    // pass on a full bucket of 1000 B, and the six queued ones may leave one a tick at 1000 B a tick.
+    // The burst is sent just after a tick, so every decision is exact and the level check applies.
+    $display("[%0d] shaping: a burst of 8 packets to one session of every slice", cycle);
+    drain(20000, "shaping");
+    set_tick_period(SPREAD_TICK_PERIOD);
+    for (int n = 0; n < SLICES; n++)
+      configure_context(context_of(n, open_session(2)), 1000, 1000);
+    wait_cycles(3 * SPREAD_TICK_PERIOD);
+    wait ((cycle - tick_origin_cycle) % SPREAD_TICK_PERIOD == 8);
+    for (int i = 0; i < 8; i++)
+      for (int n = 0; n < SLICES; n++)
+        send(context_of(n, open_session(2)), 0, 1000);
     wait_sent();
   endtask
 
@@ -1245,10 +1466,6 @@ module ambr_top_tb;
 
     $display("[%0d] dense: four sessions per slice with a known release order, bursts to one slice at a time", cycle);
     set_tick_period(24);
-
-    // Up to about 100 descriptors wait in the egress buffers and merges at one per cycle, so a release
-    // leaves out_data up to 5 ticks of 24 cycles after its charge.
-    model.conformance_extra_ticks = 6;
     for (int k = 0; k < ORDERED; k++) begin
       for (int b = 0; b < BEARERS; b++) begin
         drr_lengths[b].delete();
@@ -1420,8 +1637,6 @@ module ambr_top_tb;
   // test selection
   initial begin
     model = new("top model");
-    model.check_scheduler = 0;
-    model.conformance_extra_ticks = 2;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     cycle = 0;
@@ -1475,9 +1690,13 @@ module ambr_top_tb;
     track_fairness = 0;
     latency_max = 0;
     latency_samples = 0;
-    tick_period = 900;
+    tick_period = RESET_TICK_PERIOD;
     tick_origin = 0;
     tick_origin_cycle = 0;
+    tick_known = 1;
+    tick_switch_pending = 0;
+    release_ticks_pending = 0;
+    order_checked = 0;
     write_pending = 0;
     write_state = 0;
     write_done = 0;
