@@ -172,28 +172,87 @@ the refill between t1 and t2 adds at most R (t2 - t1), every charge is taken
 at a level of at least 0, and the last charge leaves the level no lower than
 -16,383.
 
-The reference model checks this bound at ``out_data``, where the charge
-itself cannot be seen. For every session, and for any two of its descriptors
-released at ticks t1 <= t2, the bytes of that session released from the
-first through the second must be at most
+The reference model checks this bound at the port where it sees the
+releases, where the charge itself cannot be seen. For every session, and for
+any two of its descriptors released at ticks t1 <= t2, the bytes of that
+session released from the first through the second must be at most
 
-   B + R (t2 - t1 + 1) + L
+   B + R (t2 - t1 + E) + L
 
 where L is the length of the second descriptor, and R and B are the highest
 rate and burst written to the session since reset. The tick of a release is
-the tick count when the descriptor leaves ``out_data``. The added tick covers
-a descriptor that was charged in the tick before it left.
+the port's tick count when the descriptor leaves the port, which is TICKS at
+the top. E is the largest number of ticks between a descriptor's charge and
+its release, so the first descriptor of the window was charged at tick
+t1 - E or later.
+
+E follows from two figures. D is the longest time, in cycles, from the read
+stage, where the slice takes ``now`` for the refill, to the transfer at the
+port while the port's ready or credits are given at once. T is the number of
+cycles by which ``now`` counts a tick after the port's tick count. A
+descriptor that waits D cycles sees at most
+
+   E = ceil((D + T) / TICK_PERIOD)
+
+ticks.
+
+* At the slice's ``out_data``, D = 2 + 3 + 1 = 6 cycles: the loop and write
+  stages, at most 3 descriptors ahead in the egress FIFO at one per cycle,
+  and the output register. The slice registers its ``tick`` port, so T = 1.
+* At the top's ``out_data``, D = L + N (F + G + K) = 5 + 8 x (3 + 4 + 3) =
+  85 cycles, and T = 2, because the tick reaches the slices through one
+  register per slice and the slice's own port register after TICKS has
+  counted it. Each descriptor ahead of this one costs at most one round of
+  the east merge.
+
+===== ======= ===============================================================
+Term  Value   Source
+===== ======= ===============================================================
+L     5       read, loop and write stages, the slice's output register, the
+              column register and the output skid, without contention
+              (top-level micro-architecture, section Descriptor pipeline)
+N     8       cycles in a round: the east merge gives every slice that holds
+              data one slot per round, a round has at most 8 slots, and with
+              ``out_ready`` high the output skid takes one descriptor a cycle
+F     3       descriptors ahead in the slice's egress FIFO of 4 entries,
+              because an enqueue or dequeue starts only with room for itself
+              and every one in flight
+G     4       descriptors ahead between the slice's output register and the
+              column merge, one for each egress credit
+K     3       descriptors ahead in the column register and the east buffer,
+              one for each east credit, from either slice of the column
+===== ======= ===============================================================
+
+=========== ==== ==== ==== ==== ==== ====
+TICK_PERIOD  16   24   48   64   96  900
+=========== ==== ==== ==== ==== ==== ====
+E, slice     1    1    1    1    1    1
+E, top       6    4    2    2    1    1
+=========== ==== ==== ==== ==== ==== ====
+
+In the top bench's twelve runs the longest time seen from the read stage to
+``out_data`` with ``out_ready`` high is 70 cycles, in the dense run (run
+record Top scheduler checks). While ``out_ready`` is low, or a slice's
+egress credits are withheld, D grows by the cycles of back-pressure, so a
+bench that applies back-pressure must add them. The top bench's runs with
+back-pressure carry only sessions that stay far inside their bounds, and its
+run with random back-pressure checks no conformance bound.
 
 The model also checks that every dequeued packet was charged at a level that
 is not negative. A slice releases the descriptors of a session in the order
 of their charges, because every charged descriptor enters the one egress FIFO
-at the write stage, and the top keeps the order of each slice. The model
-charges a passing descriptor when it is accepted, which can be before the
-slice charges it. A passing descriptor of the session that has been accepted
-and not yet released was therefore charged after the dequeue, and the model
-adds its length back. The check fails when that level, refilled to the tick
-of the release, is below minus the session's rate. The rate allows for a
-tick between the charge and the release.
+at the write stage. The top's merges change only how the slices interleave,
+never the order within one slice, so the order holds at the top's
+``out_data`` too. A slice charges its passing descriptors in the order in
+which they leave its input FIFO, and the top bench checks that each slice's
+passing descriptors leave ``out_data`` in the order of their acceptance. The
+model charges a passing descriptor when it is accepted, which can be before
+the slice charges it. A passing descriptor of the session that has been
+accepted and not yet released was therefore charged after the dequeue, and
+the model adds its length back. The check fails when that level, refilled to
+the tick of the release, is below -E R. The model refills the level to the
+release tick, up to E ticks after the slice refilled it, and a cap at the
+burst in between can leave the model's level up to E R below the slice's.
 
 The model also checks the scheduler's shares. Each dequeued packet counts
 as its length divided by its bearer's effective quantum. Between two bearers
