@@ -1,5 +1,5 @@
 diff --git a/tb/ambr_ref_pkg.sv b/tb/ambr_ref_pkg.sv
-index 95bc8d8..d3a8554 100644
+index ad1bbc1..4854ff7 100644
 --- a/tb/ambr_ref_pkg.sv
 +++ b/tb/ambr_ref_pkg.sv
 @@ -6,6 +6,9 @@ package ambr_ref_pkg;
@@ -259,8 +259,8 @@ index 95bc8d8..d3a8554 100644
            dequeued_total++;
            // Add back passes not yet seen: a slice releases a session's descriptors in the order of
            // their charges, so those were charged after this dequeue, though charged here at acceptance.
-@@ -482,21 +574,23 @@ package ambr_ref_pkg;
-           if (check_scheduler && !inexact[entry.session] && highest < -longint'(rate[entry.session]))
+@@ -484,21 +576,23 @@ package ambr_ref_pkg;
+               && highest < -longint'(rate[entry.session]) * conformance_extra_ticks)
              fail($sformatf("cycle %0d: session %0d dequeued handle %0d at level %0d (negative)", cycle, entry.session, handle, highest));
            if (check_scheduler)
 -            check_shares(entry.session, entry.bearer, entry.length);
@@ -288,7 +288,7 @@ index 95bc8d8..d3a8554 100644
        return entry.kind;
      endfunction
  
-@@ -550,8 +644,14 @@ package ambr_ref_pkg;
+@@ -552,8 +646,14 @@ package ambr_ref_pkg;
          return;
        end
        expected = level[session];
@@ -582,11 +582,11 @@ index f9f2c2f..212eccb 100644
  
    // the wheel: a session falls due ceil(need / rate) ticks after its insertion
 diff --git a/tb/ambr_top_tb.sv b/tb/ambr_top_tb.sv
-index bec902a..2265e31 100644
+index 3e3c7eb..1756460 100644
 --- a/tb/ambr_top_tb.sv
 +++ b/tb/ambr_top_tb.sv
-@@ -1122,6 +1122,17 @@ module ambr_top_tb;
-     model.conformance_extra_ticks = 2;
+@@ -1328,6 +1328,17 @@ module ambr_top_tb;
+     set_tick_period(64);
      for (int i = 0; i < 16; i++)
        configure_context(context_of(i % SLICES, open_session(i / SLICES)), 300 + 100 * i, 3000 + 500 * (i % 4));
 +
@@ -603,7 +603,7 @@ index bec902a..2265e31 100644
      for (int i = 0; i < 1500; i++) begin
        context_number = context_of(i % SLICES, open_session((i / SLICES) % 2));
        send(context_number, $urandom_range(3, 0), $urandom_range(1500, 64));
-@@ -1160,6 +1171,7 @@ module ambr_top_tb;
+@@ -1381,6 +1392,7 @@ module ambr_top_tb;
      select_written[index] = select;
      write_expect(slice_address(slice_of_context(context_number), WORD_BEARER_CONFIG + 4 * (context_number >> 3) + bearer),
                   {14'd0, select[1:0], quantum[15:0]}, 4'hF, RESPONSE_OKAY, "bearer configuration");
@@ -611,11 +611,11 @@ index bec902a..2265e31 100644
    endtask
  
    // quantum and select as written; the queued count too when no release is in flight
-@@ -1420,6 +1432,7 @@ module ambr_top_tb;
+@@ -1637,6 +1649,7 @@ module ambr_top_tb;
    // test selection
    initial begin
      model = new("top model");
 +    model.context_keys = 1;
-     model.check_scheduler = 0;
-     model.conformance_extra_ticks = 2;
      test_name = "workload";
+     void'($value$plusargs("test=%s", test_name));
+     cycle = 0;

@@ -31,7 +31,7 @@ index 587af25..17d07bc 100644
  Timing wheel
  ------------
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 3436b43..9b48256 100644
+index 4b4046d..cee8fe5 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -136,11 +136,13 @@ One bucket operation on a session at tick ``now`` does the following:
@@ -51,7 +51,7 @@ index 3436b43..9b48256 100644
  is repaid by the refill before the session passes again. The 21-bit level
  holds the full burst range and this debt.
  
-@@ -167,22 +169,26 @@ AMBR conformance
+@@ -167,24 +169,29 @@ AMBR conformance
  
  For any run of bucket operations of one session, from one at tick t1 to one
  at tick t2, with rate R and burst B, the bytes charged are at most
@@ -62,37 +62,82 @@ index 3436b43..9b48256 100644
 --16,383.
 +-16,638.
  
- The reference model checks this bound at ``out_data``, where the charge
- itself cannot be seen. For every session, and for any two of its descriptors
--released at ticks t1 <= t2, the bytes of that session released from the
--first through the second must be at most
-+released at ticks t1 <= t2, the charges of that session's descriptors
-+released from the first through the second must add up to at most
+ The reference model checks this bound at the port where it sees the
+ releases, where the charge itself cannot be seen. For every session, and for
+-any two of its descriptors released at ticks t1 <= t2, the bytes of that
+-session released from the first through the second must be at most
++any two of its descriptors released at ticks t1 <= t2, the charges of that
++session's descriptors released from the first through the second must add
++up to at most
  
--   B + R (t2 - t1 + 1) + L
-+   B + R (t2 - t1 + 1) + C
+-   B + R (t2 - t1 + E) + L
++   B + R (t2 - t1 + E) + C
  
 -where L is the length of the second descriptor, and R and B are the highest
 +where C is the charge of the second descriptor, and R and B are the highest
  rate and burst written to the session since reset. The tick of a release is
- the tick count when the descriptor leaves ``out_data``. The added tick covers
--a descriptor that was charged in the tick before it left.
-+a descriptor that was charged in the tick before it left. A descriptor that
-+is in flight while you write its overhead or its bearer's select can be
-+charged with the old or the new value (interface specification, section
-+Where requests meet). The model then keeps both values, adds the lower one
-+to the sum and allows the difference when it compares a level read back.
+ the port's tick count when the descriptor leaves the port, which is TICKS at
+ the top. E is the largest number of ticks between a descriptor's charge and
+ its release, so the first descriptor of the window was charged at tick
+-t1 - E or later.
++t1 - E or later. A descriptor that is in flight while you write its
++overhead or its bearer's select can be charged with the old or the new value
++(interface specification, section Where requests meet). The model then keeps
++both values, adds the lower one to the sum and allows the difference when it
++compares a level read back.
  
+ E follows from two figures. D is the longest time, in cycles, from the read
+ stage, where the slice takes ``now`` for the refill, to the transfer at the
+@@ -205,39 +212,7 @@ ticks.
+   counted it. Each descriptor ahead of this one costs at most one round of
+   the east merge.
+ 
+-===== ======= ===============================================================
+-Term  Value   Source
+-===== ======= ===============================================================
+-L     5       read, loop and write stages, the slice's output register, the
+-              column register and the output skid, without contention
+-              (top-level micro-architecture, section Descriptor pipeline)
+-N     8       cycles in a round: the east merge gives every slice that holds
+-              data one slot per round, a round has at most 8 slots, and with
+-              ``out_ready`` high the output skid takes one descriptor a cycle
+-F     3       descriptors ahead in the slice's egress FIFO of 4 entries,
+-              because an enqueue or dequeue starts only with room for itself
+-              and every one in flight
+-G     4       descriptors ahead between the slice's output register and the
+-              column merge, one for each egress credit
+-K     3       descriptors ahead in the column register and the east buffer,
+-              one for each east credit, from either slice of the column
+-===== ======= ===============================================================
+-
+-=========== ==== ==== ==== ==== ==== ====
+-TICK_PERIOD  16   24   48   64   96  900
+-=========== ==== ==== ==== ==== ==== ====
+-E, slice     1    1    1    1    1    1
+-E, top       6    4    2    2    1    1
+-=========== ==== ==== ==== ==== ==== ====
+-
+-In the top bench's twelve runs the longest time seen from the read stage to
+-``out_data`` with ``out_ready`` high is 70 cycles, in the dense run (run
+-record Top scheduler checks). While ``out_ready`` is low, or a slice's
+-egress credits are withheld, D grows by the cycles of back-pressure, so a
+-bench that applies back-pressure must add them. The top bench's runs with
+-back-pressure carry only sessions that stay far inside their bounds, and its
+-run with random back-pressure checks no conformance bound.
+-
++===== ======= ========================================================
  The model also checks that every dequeued packet was charged at a level that
  is not negative. A slice releases the descriptors of a session in the order
-@@ -191,15 +197,15 @@ at the write stage, and the top keeps the order of each slice. The model
- charges a passing descriptor when it is accepted, which can be before the
- slice charges it. A passing descriptor of the session that has been accepted
- and not yet released was therefore charged after the dequeue, and the model
--adds its length back. The check fails when that level, refilled to the tick
-+adds its charge back. The check fails when that level, refilled to the tick
- of the release, is below minus the session's rate. The rate allows for a
- tick between the charge and the release.
+ of their charges, because every charged descriptor enters the one egress FIFO
+@@ -249,16 +224,16 @@ passing descriptors leave ``out_data`` in the order of their acceptance. The
+ model charges a passing descriptor when it is accepted, which can be before
+ the slice charges it. A passing descriptor of the session that has been
+ accepted and not yet released was therefore charged after the dequeue, and
+-the model adds its length back. The check fails when that level, refilled to
++the model adds its charge back. The check fails when that level, refilled to
+ the tick of the release, is below -E R. The model refills the level to the
+ release tick, up to E ticks after the slice refilled it, and a cap at the
+ burst in between can leave the model's level up to E R below the slice's.
  
  The model also checks the scheduler's shares. Each dequeued packet counts
 -as its length divided by its bearer's effective quantum. Between two bearers
@@ -105,7 +150,7 @@ index 3436b43..9b48256 100644
  
  Timing wheel
  ------------
-@@ -254,7 +260,7 @@ Bits    Field              Width   Unit
+@@ -313,7 +288,7 @@ Bits    Field              Width   Unit
  27:18   count              10      descriptors, 0 to 512
  44:28   deficit            17      bytes
  60:45   quantum            16      bytes, 0 to 65,535, set by BEARER_CONFIG
@@ -114,7 +159,7 @@ index 3436b43..9b48256 100644
  63      visit open         1       set while a visit to the bearer is open
  ======= ================== ======= =====================================
  
-@@ -526,28 +532,32 @@ LVT only, and SLVT is left to timing repair in layout. A synthesis trial of
+@@ -585,28 +560,32 @@ LVT only, and SLVT is left to timing repair in layout. A synthesis trial of
  the slice with SLVT allowed put 6.9% of the cells in SLVT for 6 ps of slack
  (run record Trial synthesis and the wheel size).
  
@@ -169,7 +214,7 @@ index 3436b43..9b48256 100644
  
  Targets
  -------
-@@ -613,6 +623,6 @@ Targets
+@@ -672,6 +651,6 @@ Targets
     * - reset
       - no unknown control output after reset
       - four-state simulation
