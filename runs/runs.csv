@@ -30,3 +30,4 @@ eco_top_layout_1,eco,53.9,0,7.2,,,
 signoff_top_2,signoff,154.1,0,3.3,,0,126297
 eco_slice_signoff_1,signoff,11.8,0,8.3,,0,8384
 ci_time_2,CI from a clean clone: 15.4 min,,,,,,
+top_scheduler_1,function,,,,,,
