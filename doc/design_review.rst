@@ -144,12 +144,15 @@ First review
        registers. The top's tree delivers each slice's clock pin early by
        the slice's insertion and keeps its port registers within 5% of the
        period of the mean.
-     - flat timing across both levels at SS and FF, and the sign-off clocks
-       check at the top (run records Top sign-off 2, Flat timing across
-       the levels)
-     - open: the clocks check passes and flat timing passes at SS and FF in
-       both modes (hold +3.3 ps at FF on Top route 3), but 9 of 1,448 slice
-       port paths still give the top more than its 65% at SS, up to 763.0 ps
+       The top's budget repair holds the top's part of every slice port
+       path to 65% of the cycle on the routed top.
+     - flat timing across both levels at SS and FF, the port budget
+       measurement, and the sign-off clocks check at the top (run records
+       Top sign-off 3, Top budget repair 1, Flat timing across the levels)
+     - closed: the clocks check passes, flat timing passes at SS and FF in
+       both modes (hold +3.4 ps at FF), and no slice port path gives the top
+       more than its 65% at SS or FF (worst 705.6 ps of 722.1 ps, from 763.0
+       ps on Top route 3)
 
 Second review
 -------------

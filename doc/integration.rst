@@ -230,43 +230,42 @@ figures of the slice and top views are estimates.
 The late change
 ---------------
 
-One change will come after closure, and it will be made as an ECO. Both the
-bucket and the deficit will then charge each packet's length plus one of four
-overheads set by software, chosen per bearer. The change adds an adder ahead
-of the bucket's loop in every slice.
+The late change is made as an ECO on the frozen design. Both the bucket and
+the deficit charge each packet's length plus one of four overheads set by
+software, chosen per bearer. The change adds an adder ahead of the bucket's
+loop in every slice.
 
 The frozen design already holds everything the change reads: the overhead
 select in each bearer word (BEARER_CONFIG[17:16]) and the four overhead words
 OVERHEAD[0] to OVERHEAD[3] of each slice window. Software can therefore write
 them before the change, and they take effect only after it.
 
-The ECO will be a script on the frozen slice's routed database, with the RTL
-change as a patch in ``eco/`` that make applies to a copy. The frozen RTL and
-scripts stay as they are, so the frozen database can always be rebuilt. The
-ECO must keep the slice outline, pins and SRAM placement and move or resize
-at most 5% of the slice's standard cells. It has its own sign-off
-configuration, with the same limits as the frozen design and a check that the
-frozen parts are unchanged.
+The ECO is a scripted stage on the frozen slice's routed database (``make
+eco``), with the RTL change as a patch in ``eco/`` that make applies to a
+copy. The frozen RTL and scripts stay as they are, so the frozen database can
+always be rebuilt. The ECO keeps the slice outline, pins and SRAM placement
+and moves or resizes 504 of the slice's 35,163 cells, within the 5% (1,758)
+that the requirements allow (run record Slice ECO 1). It has its own
+sign-off configuration at each level, with the same limits as the frozen
+design and a check that the frozen parts are unchanged.
 
-For you, the change will replace the slice's GDS, Liberty and netlist and the
+For you, the change replaces the slice's GDS, Liberty and netlist and the
 top's merged GDS. The slice's LEF and the top's pins, outline, budgets and
 register map stay the same.
 
 Known limits
 ------------
 
-The block is not signed off. These items were open when the hand-off
-views above were built (Top sign-off 1 and Slice sign-off 3):
+These items are open on the views of Slice sign-off 4 and Top sign-off 3,
+where both levels of the frozen design give SIGNOFF PASS and the project's
+measurements pass:
 
-- Flat hold at FF misses by 3.2 ps on 10 first-stage registers of
-  ``pb_in``. Flat timing takes the slices' registers into the mean that the
-  port delay counts from.
-- 70 of 1,448 slice port paths give the top more than its 65% of the cycle,
-  at most 833.7 ps of its 722.1 ps. No slice side exceeds its 35%.
 - The top's own IR drop, 2.24%, is above its 2% share. The sum of both
   levels, 2.81%, is within 3%.
-- The slice's bench catches 25 of 30 drawn mutants, one short of the bar.
-- At FF, ``axi_clk`` reaches its registers 32.5 ps before ``clk``. At SS
-  the two are 0.4 ps apart.
+- At FF, ``axi_clk`` reaches its registers 8.8 ps before ``clk``. At SS
+  they are 1.4 ps apart.
+- The top's layout starts detailed routing with 56 tracks of global-route
+  overflow; the routed layout has no marker.
+- No release run has been made.
 - All SRAM timing and power come from typical-only models and are
   estimates.

@@ -33,3 +33,5 @@ ci_time_2,CI from a clean clone: 15.4 min,,,,,,
 grt_top_4,global route,95.5,0,-0.7,1,,
 route_top_4,finish,117.0,0,6.9,1,0,126348
 top_scheduler_1,function,,,,,,
+signoff_top_3,signoff,141.7,0,3.4,,0,
+eco_top_signoff_1,signoff,141.7,0,3.4,,0,
