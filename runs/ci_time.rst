@@ -161,3 +161,21 @@ The top's function checks set the total in both. The first rehearsal's
 estimate for an idle machine, 23.8 minutes, was too high: with fewer jobs
 beside it, the top's function checks took 15.4 minutes. The machine's load
 was not recorded in either rehearsal.
+
+Third rehearsal
+---------------
+
+A clean clone of commit 6100763, which holds the top's scheduler checks
+(run record Top scheduler checks) and the budget repair, ran ``.ci/run``
+with an empty home folder while the machine also ran ``make measure-eco``
+(flat timing and scan flushes, one thread each). It passed all 10 steps in
+829 s (13.8 minutes)::
+
+  ci-function-slice      04:51:56  04:58:25    389 s  pass
+  ci-function-top        04:51:56  05:05:44    828 s  pass
+  ci-early-slice         04:53:09  04:57:20    251 s  pass
+  test: 10 passed, 0 failed
+  ci: make test ended at 05:05:44 after 829 s, exit 0
+
+The lock check was not applicable in the clone, which has no lock beside
+it; CI compares the lock where there is one.

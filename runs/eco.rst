@@ -201,8 +201,9 @@ passed with 27 of 30 and 16 of 20 in the function run of the patch
 (run record ECO of the encapsulation overhead). The scan flush of the ECO slice's
 final netlist passes (``make measure-scan-slice`` on the ECO slice sign-off):
 4 chains hold all 7,544 flops, 21 fewer than the frozen slice's 7,565 since
-the dropped registers left their chains. Not run on the ECO: a whole run of
-the top, and ``--release``.
+the dropped registers left their chains. Not run on the ECO at that point: a
+whole run of the top (made since, section ECO top sign-off 1), and
+``--release``.
 
 The project's measurements of the ECO ran as ``make measure`` with
 ``MEASURE_DIR=build/measure_eco``, the ECO slice's sign-off folder and the
@@ -221,3 +222,75 @@ top alone. A run of ``power`` and ``ir`` alone after it (folder
 slice's run: 514.9 mW in all, and 2.24% (15.7 mV) for the top alone. With
 the ECO slice's own drop added (``scripts/measure_ir.py``), the worst rail
 is 2.80% (u_slice7, 15.6 mV and 4.0 mV), within 3%, as in the frozen design.
+
+ECO top sign-off 1
+------------------
+
+``make eco-top`` ran again on the budget-repaired top (run record Top budget
+repair 1, commit f02b046): its setup steps now carry the slice port budgets
+as well. On the ECO slice's views the budget constraints meet (+1.0 ps in
+the steps' session), hold at FF is +6.7 ps, no cell changed, and the ECO
+top's DEF equals the budget-repaired top's (``make check-eco-top-frozen``;
+``make check-eco-top-frozen-broken`` fails on a moved component, as it
+should).
+
+``signoff run signoff/ambr_top_eco.toml -j 8 --record``, after Top sign-off
+3, with the ECO slice's whole run (above) in ``build/signoff/ambr_slice_eco``.
+It took 75 minutes, 63 of them in drc::
+
+  OPEN  frozen       0 of 1 items passed, 8 s
+        error run: frozen.start is the final layout itself [open: tool: ...]
+  PASS  ir           2 of 2 items passed, 619 s
+  PASS  lvs          7 of 7 items passed, 686 s
+  PASS  mutants      2 of 2 items passed, 2612 s
+  PASS  drc          3 of 3 items passed, 3758 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        5 of 5 items passed, 0 s
+  SIGNOFF OPEN ambr_top_eco (not signed off): 29 passed; open: frozen; not
+  applicable: antenna, rebuilt, faults, record
+
+Every check but ``frozen`` passes, ``levels`` on the ECO slice's whole run
+(``build/signoff/ambr_slice_eco/report.json says PASS``). ``frozen`` is the
+``tool:`` row of ``signoff/pending``: with no change needed at the top, the
+ECO top's DEF is its start byte for byte, and sign-off refuses that start
+as "the final layout itself". ``make check-eco-top-frozen`` stands in.
+
+================================ ================== ==================
+Figure                           Top sign-off 3     ECO top sign-off 1
+================================ ================== ==================
+setup slack, func SS             +141.7 ps          +141.7 ps
+hold slack, SS / FF              +22.9 / +3.4 ps    +22.9 / +3.4 ps
+clk / axi_clk mean, FF           258.1 / 249.2 ps   258.1 / 249.2 ps
+IR drop, top alone               2.24% (15.7 mV)    2.24% (15.7 mV)
+power, with the slices           514.9 mW           514.9 mW
+mutants, all / control           27/30, 16/20       27/30, 16/20
+lines, branches covered          100%, 99.1%        100%, 99.1%
+drc markers beyond stock rules   0                  0
+================================ ================== ==================
+
+The slices are timed by their views at the top: the ECO slice's slow view
+carries its own +11.8 ps, which flat timing reads (below).
+
+``make measure-eco`` on the two ECO whole runs (logs in
+``build/measure_eco``) passes in full. Flat timing passes in both modes at
+SS and FF: setup +11.8 ps at SS (inside the ECO slice), hold +22.9 ps at SS
+and +3.4 ps at FF (+8.3 ps inside the slices at FF), every net annotated.
+The port budget passes at SS and FF, with no path over: the worst top side
+is 705.7 ps of 722.1 ps, the worst slice side 289.2 ps of 388.8 ps (9 paths
+over before the top's budget repair). IR drop with both levels added is
+2.81% at worst (u_slice2 VDD: 15.7 mV of the top, 4.0 mV of the slice).
+The slices' registers lie -12.6 to -1.1 ps from the top's mean at SS. SLVT
+is 1.4% of the ECO slice's cells and 0% of the top's. The scan flush passes
+at both levels: 4 chains of the ECO slice hold all 7,544 flops, and the
+top's 16 chains through both levels all 64,636::
+
+  budget_check: func_SS: 0 port paths over their share: pass
+  budget_check: func_FF: 0 port paths over their share: pass
+  measure_ir: 0 slice rails over 3.0%: pass
+  measure-flat: pass
+  measure-clock: pass
+  SCAN PASS: 4 chains, 7544 flops
+  SCAN PASS: 16 chains, 64636 flops
+
+Not run on the ECO: ``--release``, and the release run from a clean
+checkout.

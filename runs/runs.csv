@@ -35,3 +35,4 @@ route_top_4,finish,117.0,0,6.9,1,0,126348
 top_scheduler_1,function,,,,,,
 signoff_top_3,signoff,141.7,0,3.4,,0,
 eco_top_signoff_1,signoff,141.7,0,3.4,,0,
+ci_time_3,CI from a clean clone: 13.8 min,,,,,,

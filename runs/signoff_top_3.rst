@@ -58,7 +58,7 @@ SS and FF (setup +49.7 ps at SS, hold +22.9 ps at SS and +3.4 ps at FF,
 every net annotated); the port budget passes at SS and FF, with no slice
 port path over (9 on Top sign-off 2); IR drop with both levels added is
 2.81% at worst (u_slice2 VDD, 15.7 mV of the top and 4.0 mV of the slice);
-the slices' registers lie -12.8 to -1.3 ps from the top's mean at SS; 10
+the slices' registers lie -12.8 to -1.4 ps from the top's mean at SS; 10
 channels, none over 12 um, and at most 472 nets on a spine cut of 689
 tracks; no SLVT cell at either level; the scan flush passes at both
 levels::
