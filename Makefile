@@ -151,7 +151,7 @@ eco:
 
 # Sign-off of the frozen design and of the ECO at each level, slice first, since the top's levels
 # check reads the slice's whole run. Each configuration is signed off once, under the release bars
-# (an open item fails) and with its figures recorded, so that one session holds the whole release:
+# (an open item fails) and with its figures recorded, so that the release is one pass of about five hours:
 # four whole runs of about 26, 72, 20 and 72 minutes (run records Slice sign-off 4, Top sign-off 2,
 # Slice ECO 1). Every run goes on past a failed one, then the four-state runs and the measurements of both
 # configurations; the target fails at the end if anything failed, and names it.
