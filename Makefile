@@ -18,7 +18,8 @@ help:
 	@echo "make bench       both testbenches on the RTL"
 	@echo "make synth       synthesis of both levels"
 	@echo "make place       floorplan and placement of both levels"
-	@echo "make signoff     every level to GDS, then the sign-off command"
+	@echo "make signoff     every level to GDS, then the sign-off command under the release bars, and the measurements"
+	@echo "make signoff-record  whole sign-off runs that write runs/signoff.csv"
 	@echo "make fourstate   the reset runs of both benches in four states"
 	@echo "make handoff     the hand-off into build/handoff: GDS, LEF, Liberty, netlists, SPEF, SDC, budgets,"
 	@echo "                 flat timing and the ECO, with a manifest"
@@ -150,24 +151,31 @@ eco:
 	$(MAKE) check-sram-placement check-eco-top-frozen
 
 # Sign-off of the frozen design and of the ECO at each level, slice first, since the top's levels
-# check reads the slice's whole run. Each configuration is signed off once, under the release bars
-# (an open item fails) and with its figures recorded, so that the release is one pass of about five hours:
-# four whole runs of about 26, 72, 20 and 72 minutes (run records Slice sign-off 4, Top sign-off 2,
-# Slice ECO 1). Every run goes on past a failed one, then the four-state runs and the measurements of both
+# check reads the slice's whole run. Each configuration is signed off once under the release bars:
+# an open item fails, and the main figures are compared with the committed record, runs/signoff.csv
+# (a release run cannot write the record; make signoff-record does, in runs of its own). Four whole
+# runs of about 26, 72, 20 and 75 minutes (run records Slice sign-off 4, Top sign-off 3, Slice ECO 1).
+# Every run goes on past a failed one, then the four-state runs and the measurements of both
 # configurations; the target fails at the end if anything failed, and names it.
 SIGNOFF_CONFIGS := ambr_slice ambr_top ambr_slice_eco ambr_top_eco
 SIGNOFF_STATUS := $(BUILD)/signoff_status.txt
+.PHONY: signoff-record
 signoff: layout
 	$(MAKE) eco
 	@rm -f $(SIGNOFF_STATUS); \
 	for c in $(SIGNOFF_CONFIGS); do \
-		signoff run signoff/$$c.toml -j $(SIGNOFF_JOBS) --record --release \
+		signoff run signoff/$$c.toml -j $(SIGNOFF_JOBS) --release \
 			&& echo "$$c pass" >> $(SIGNOFF_STATUS) || echo "$$c FAIL" >> $(SIGNOFF_STATUS); \
 	done
 	@$(MAKE) fourstate && echo "fourstate pass" >> $(SIGNOFF_STATUS) || echo "fourstate FAIL" >> $(SIGNOFF_STATUS)
 	@$(MAKE) measure && echo "measure pass" >> $(SIGNOFF_STATUS) || echo "measure FAIL" >> $(SIGNOFF_STATUS)
 	@$(MAKE) measure-eco && echo "measure-eco pass" >> $(SIGNOFF_STATUS) || echo "measure-eco FAIL" >> $(SIGNOFF_STATUS)
 	@echo "signoff: results"; cat $(SIGNOFF_STATUS); ! grep -q FAIL $(SIGNOFF_STATUS)
+
+# Whole runs that write each configuration's figures to runs/signoff.csv, after a change that moves
+# them; the layouts must be built (make layout eco). Commit the file after them.
+signoff-record:
+	$(foreach c,$(SIGNOFF_CONFIGS),signoff run signoff/$(c).toml -j $(SIGNOFF_JOBS) --record &&) true
 
 # Hand-off: what chip integration takes, into build/handoff with a manifest
 # Every file comes from a run that make starts in this checkout: the layout (make layout), the

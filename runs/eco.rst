@@ -294,3 +294,26 @@ top's 16 chains through both levels all 64,636::
 
 Not run on the ECO: ``--release``, and the release run from a clean
 checkout.
+
+Release bars on the ECO slice
+-----------------------------
+
+``signoff run signoff/ambr_slice_eco.toml -j 8 --release`` at commit
+fd04962, on this checkout's build (the ECO slice of Slice ECO 1), not from a
+clean checkout. A first call with ``--record`` as well stopped at once::
+
+  SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+so ``make signoff`` now runs each configuration under the release bars
+alone, and ``make signoff-record`` writes the record in runs of its own.
+The run took 20 minutes::
+
+  PASS  frozen       3 of 3 items passed, 165 s
+  PASS  drc          3 of 3 items passed, 1091 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS ambr_slice_eco: 30 passed; not applicable: antenna, rebuilt,
+  levels, faults
+
+Its 17 figures lie within 2% of ``runs/signoff.csv``. The other three
+configurations had no release-bar run; ``ambr_top_eco`` would fail one
+while its ``frozen`` row stays open, since a release fails on an open item.

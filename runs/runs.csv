@@ -36,3 +36,4 @@ top_scheduler_1,function,,,,,,
 signoff_top_3,signoff,141.7,0,3.4,,0,
 eco_top_signoff_1,signoff,141.7,0,3.4,,0,
 ci_time_3,CI from a clean clone: 13.8 min,,,,,,
+eco_slice_release_1,release bars,11.8,0,8.3,,0,

@@ -50,10 +50,13 @@ release run has been made.**
   (`signoff/pending`, `ambr_top_eco:frozen`). The project's measurements
   of the ECO pass on the two ECO whole runs (`make measure-eco`): flat
   timing, port budgets (0 paths over), IR, clock, Vt and scan flush.
-- No release run has been made. `make signoff` now signs off each of the
-  four configurations once, under the release bars and with its figures
-  recorded; from a clean checkout it takes about five hours and has not
-  been run.
+- No release run has been made. `make signoff` builds everything and signs
+  off each of the four configurations once under the release bars, which
+  compare the main figures with the committed record (`runs/signoff.csv`);
+  from a clean checkout it takes about five hours and has not been run.
+  One release-bar run was made on this build, not from a clean checkout:
+  the slice's ECO configuration gives SIGNOFF PASS, 30 checks with the
+  record (`runs/eco.rst`, section Release bars on the ECO slice).
 
 RTL freeze: the RTL has not changed since commit 6ff51b2, and every layout
 and sign-off run above is built from it. The late change is an ECO on that
@@ -198,8 +201,11 @@ on this machine, most of it the top's function checks (run record CI time,
 `make signoff` builds both levels from synthesis to GDS, with the top's
 budget repair, and the late change's ECO; it runs the sign-off command once
 on the frozen and once on the ECO configuration of each level, each run
-under the release bars and recorded, then the four-state runs and the
-project's measurements of both, and names what failed at the end. `make handoff` gathers the hand-off views (GDS, LEF, Liberty,
+under the release bars, then the four-state runs and the project's
+measurements of both, and names what failed at the end. A release run
+compares its figures with `runs/signoff.csv` and cannot write it: `make
+signoff-record` renews the record in whole runs of its own, after a change
+that moves the figures. `make handoff` gathers the hand-off views (GDS, LEF, Liberty,
 netlists, SPEF, SDC, port budgets, flat timing reports, the ECO database and
 its patch) into `build/handoff` with a manifest. `make pictures` draws the
 layouts in `doc/images/`.
