@@ -128,13 +128,19 @@ ci-early-top: ci-synth-top
 # sign-off command at each level and the project's own measurements.
 # Each step is a make of its own, so that it reads the files that the step before wrote.
 SIGNOFF_JOBS := 8
-.PHONY: signoff layout
+.PHONY: signoff layout layout-slice layout-top
 layout:
+	$(MAKE) layout-slice
+	$(MAKE) layout-top
+
+layout-slice:
 	$(MAKE) synth-slice
 	$(MAKE) place-slice
 	$(MAKE) cts-slice
 	$(MAKE) route-slice
 	$(MAKE) finish-slice
+
+layout-top:
 	$(MAKE) synth-top
 	$(MAKE) place-top
 	$(MAKE) cts-top
@@ -145,8 +151,15 @@ layout:
 # The late change's ECO on the routed slice, and the top on the ECO slice's views
 .PHONY: eco
 eco:
+	$(MAKE) eco-slice-stage
+	$(MAKE) eco-top-stage
+
+.PHONY: eco-slice-stage eco-top-stage
+eco-slice-stage:
 	$(MAKE) eco-source
 	$(MAKE) eco-slice
+
+eco-top-stage:
 	$(MAKE) eco-top
 	$(MAKE) check-sram-placement check-eco-top-frozen
 
@@ -154,23 +167,43 @@ eco:
 # check reads the slice's whole run. Each configuration is signed off once under the release bars:
 # an open item fails, and the main figures are compared with the committed record, runs/signoff.csv
 # (a release run cannot write the record; make signoff-record does, in runs of its own). Four whole
-# runs of about 26, 72, 20 and 75 minutes (run records Slice sign-off 4, Top sign-off 3, Slice ECO 1).
-# Every run goes on past a failed one, then the four-state runs and the measurements of both
-# configurations; the target fails at the end if anything failed, and names it.
+# runs of about 26, 72, 20 and 75 minutes (run records Slice sign-off 4, Top sign-off 3, Slice ECO 1),
+# one at a time. Work that no running step reads goes beside them, each in the background with its
+# log in build/signoff_logs: the top's layout (5 threads) beside the slice's run, the ECO top beside
+# the top's run, the four-state runs and the measurements of the frozen design beside the ECO runs;
+# each sign-off run takes 8 threads, so at most 13 of the machine's 15 are busy.
+# Every run goes on past a failed one; the target fails at the end if anything failed, and names it.
 SIGNOFF_CONFIGS := ambr_slice ambr_top ambr_slice_eco ambr_top_eco
 SIGNOFF_STATUS := $(BUILD)/signoff_status.txt
-.PHONY: signoff-record
-signoff: layout
-	$(MAKE) eco
-	@rm -f $(SIGNOFF_STATUS); \
-	for c in $(SIGNOFF_CONFIGS); do \
-		signoff run signoff/$$c.toml -j $(SIGNOFF_JOBS) --release \
-			&& echo "$$c pass" >> $(SIGNOFF_STATUS) || echo "$$c FAIL" >> $(SIGNOFF_STATUS); \
-	done
-	@$(MAKE) fourstate && echo "fourstate pass" >> $(SIGNOFF_STATUS) || echo "fourstate FAIL" >> $(SIGNOFF_STATUS)
-	@$(MAKE) measure && echo "measure pass" >> $(SIGNOFF_STATUS) || echo "measure FAIL" >> $(SIGNOFF_STATUS)
-	@$(MAKE) measure-eco && echo "measure-eco pass" >> $(SIGNOFF_STATUS) || echo "measure-eco FAIL" >> $(SIGNOFF_STATUS)
-	@echo "signoff: results"; cat $(SIGNOFF_STATUS); ! grep -q FAIL $(SIGNOFF_STATUS)
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+
+# One whole run under the release bars and its line in the status file: $(1) configuration
+signoff_one = echo "signoff: $(1) starts at $$(date -u +%T)"; \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --release \
+		&& echo "$(1) pass" >> $(SIGNOFF_STATUS) || echo "$(1) FAIL" >> $(SIGNOFF_STATUS)
+
+# One make in the background into its log, its line in the status file at the end: $(1) name, $(2) targets
+signoff_side = { echo "signoff: $(1) starts at $$(date -u +%T), log $(SIGNOFF_LOGS)/$(1).log"; \
+	$(MAKE) --no-print-directory $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 \
+		&& echo "$(1) pass" >> $(SIGNOFF_STATUS) || { echo "$(1) FAIL" >> $(SIGNOFF_STATUS); tail -40 $(SIGNOFF_LOGS)/$(1).log; }; }
+
+signoff:
+	@rm -rf $(SIGNOFF_STATUS) $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) layout-slice
+	@$(call signoff_side,layout-top,layout-top) & top=$$!; \
+	$(call signoff_one,ambr_slice); \
+	$(call signoff_side,eco-slice,eco-slice-stage); \
+	wait $$top; \
+	if grep -q 'layout-top FAIL' $(SIGNOFF_STATUS); then cat $(SIGNOFF_STATUS); exit 1; fi; \
+	$(call signoff_side,eco-top,eco-top-stage) & ecotop=$$!; \
+	$(call signoff_one,ambr_top); \
+	wait $$ecotop; \
+	{ $(call signoff_side,fourstate,fourstate); $(call signoff_side,measure,measure); } & frozen=$$!; \
+	$(call signoff_one,ambr_slice_eco); \
+	$(call signoff_one,ambr_top_eco); \
+	wait $$frozen; \
+	$(call signoff_side,measure-eco,measure-eco); \
+	echo "signoff: results at $$(date -u +%T)"; cat $(SIGNOFF_STATUS); ! grep -q FAIL $(SIGNOFF_STATUS)
 
 # Whole runs that write each configuration's figures to runs/signoff.csv, after a change that moves
 # them; the layouts must be built (make layout eco). Commit the file after them.
