@@ -205,6 +205,11 @@ signoff:
 	$(call signoff_side,measure-eco,measure-eco); \
 	echo "signoff: results at $$(date -u +%T)"; cat $(SIGNOFF_STATUS); ! grep -q FAIL $(SIGNOFF_STATUS)
 
+# The release run's verdicts and main figures, frozen and ECO side by side, as tables for its run record
+.PHONY: release-table
+release-table:
+	python3 scripts/release_table.py --signoff $(BUILD)/signoff --status $(SIGNOFF_STATUS)
+
 # Whole runs that write each configuration's figures to runs/signoff.csv, after a change that moves
 # them; the layouts must be built (make layout eco). Commit the file after them.
 signoff-record:

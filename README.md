@@ -29,6 +29,13 @@ the top's ECO configuration passes every check but `frozen`, which the
 sign-off command cannot judge on an unchanged top (a `tool:` row). No
 release run has been made.**
 
+- The top of Top sign-off 3 is not the top that the committed files make:
+  its netlist was synthesized on the slice's views before the final slice's
+  were written. A clean build gives 13,313 synthesized and 21,360 placed
+  cells and +90.5 ps of setup slack at SS; the record (`runs/signoff.csv`)
+  of the top and the ECO top is renewed from it (run record Top clean
+  rebuild 1). The top's figures below are Top sign-off 3's until a release
+  run replaces them.
 - The slice: SIGNOFF PASS, 28 checks passed (Slice sign-off 4,
   `runs/signoff_slice_4.rst`, layout of commit f5dff51, benches of commit
   1a4093c).
