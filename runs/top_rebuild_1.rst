@@ -68,7 +68,7 @@ record: with ``--only`` a run renews those checks' figures):
   then ``--only power`` with ``--record``.
 
 These are partial runs: none is a sign-off of the top, and the release run
-that follows (run record Release 1) is the whole one.
+that follows (run record Release 2) is the whole one.
 
 ================================ ====================== ======================
 Figure (ambr_top)                Top sign-off 3         Clean build, 0e72b51
@@ -83,6 +83,8 @@ setup slack, shift SS            +5,194.1 ps            +5,520.7 ps
 hold slack, func SS              +22.9 ps               +27.1 ps
 hold slack, FF (both modes)      +3.4 ps                +6.0 ps
 power with the slices            514.9 mW               514.9 mW
+hold buffers                     2,793                  2,022
+route overflow before detailing  56 tracks on 55 edges  97 tracks on 94 edges
 timed endpoints                  24,370                 24,370
 ================================ ====================== ======================
 

@@ -69,11 +69,12 @@ def read_status(path):
 
 def counts(report):
     statuses = [check["status"] for check in report["checks"].values()]
-    unknown = sorted(set(statuses) - {"pass", "n/a", "open", "fail"})
+    unknown = sorted(set(statuses) - {"pass", "n/a", "open", "fail", "error"})
     if unknown:
         fail(f"{report['name']}: check status {unknown} unread")
     passed = statuses.count("pass")
-    missed = sorted(n for n, c in report["checks"].items() if c["status"] in ("open", "fail"))
+    missed = sorted(f"{n} ({c['status']})" for n, c in report["checks"].items()
+                    if c["status"] in ("open", "fail", "error"))
     return passed, missed
 
 

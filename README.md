@@ -23,47 +23,34 @@ the 1,152 pass-through wires on M7 drawn light.
 
 ## Status
 
-**The frozen design passes sign-off at both levels, and every measurement
-of the project passes on it. The slice's ECO configuration passes sign-off;
-the top's ECO configuration passes every check but `frozen`, which the
-sign-off command cannot judge on an unchanged top (a `tool:` row). No
-release run has been made.**
+**Release 2 (run record Release 2, `runs/release_2.rst`): `make signoff`
+from a clean checkout of commit 73326e0, 2026-12-23 07:44 to 11:46 UTC.
+The frozen design is signed off at both levels and the slice's ECO is
+signed off; the top's ECO is not signed off (SIGNOFF FAIL on its `tool:`
+row alone). Every project measurement passes for both.**
 
-- The top of Top sign-off 3 is not the top that the committed files make:
-  its netlist was synthesized on the slice's views before the final slice's
-  were written. A clean build gives 13,313 synthesized and 21,360 placed
-  cells and +90.5 ps of setup slack at SS; the record (`runs/signoff.csv`)
-  of the top and the ECO top is renewed from it (run record Top clean
-  rebuild 1). The top's figures below are Top sign-off 3's until a release
-  run replaces them.
-- The slice: SIGNOFF PASS, 28 checks passed (Slice sign-off 4,
-  `runs/signoff_slice_4.rst`, layout of commit f5dff51, benches of commit
-  1a4093c).
-- The top: SIGNOFF PASS, 29 checks passed, `levels` included (Top sign-off
-  3, `runs/signoff_top_3.rst`, layout of Top route 3 with Top budget repair
-  1, commit 524b2a5).
-- The project's measurements of the frozen design all pass on those two
-  runs (`make measure`, run at commit 964c2f5): flat timing in both modes at SS and
-  FF, the slice port budgets (0 of 1,448 paths over; 9 before the budget
-  repair), channels, clock balance, IR with both levels added, Vt,
-  utilization and the scan flush of both levels.
-- The ECO: the slice's ECO configuration gives SIGNOFF PASS, 29 checks
-  passed with `frozen` and the 5% goal (504 of 1,758 cells moved or
-  resized; `runs/eco.rst`). The top's ECO configuration gives SIGNOFF OPEN:
-  29 checks passed, `levels` on the ECO slice's whole run, and only `frozen`
-  open (ECO top sign-off 1, `runs/eco.rst`). The ECO needs no change at the
-  top, so the top's DEF is its frozen start byte for byte, and the sign-off
-  command refuses that start; `make check-eco-top-frozen` stands in
-  (`signoff/pending`, `ambr_top_eco:frozen`). The project's measurements
-  of the ECO pass on the two ECO whole runs (`make measure-eco`): flat
-  timing, port budgets (0 paths over), IR, clock, Vt and scan flush.
-- No release run has been made. `make signoff` builds everything and signs
-  off each of the four configurations once under the release bars, which
-  compare the main figures with the committed record (`runs/signoff.csv`);
-  from a clean checkout it takes about five hours and has not been run.
-  One release-bar run was made on this build, not from a clean checkout:
-  the slice's ECO configuration gives SIGNOFF PASS, 30 checks with the
-  record (`runs/eco.rst`, section Release bars on the ECO slice).
+| Configuration | Verdict under the release bars | Checks passed | Open |
+|---|---|---|---|
+| `ambr_slice` | SIGNOFF PASS | 28 | none |
+| `ambr_top` | SIGNOFF PASS (`levels` on the slice's run) | 29 | none |
+| `ambr_slice_eco` | SIGNOFF PASS (504 of 1,758 cells moved or resized) | 29 | none |
+| `ambr_top_eco` | SIGNOFF FAIL | 29 | `frozen`: the ECO top's DEF equals its frozen start, which sign-off refuses; `make check-eco-top-frozen` stands in and passed |
+
+Figures of that run, frozen and ECO: slice setup +49.7 / +11.8 ps at SS,
+hold +8.6 / +8.3 ps at FF; top setup +90.5 / +90.5 ps at SS, hold +6.0 ps
+at FF; flat timing passes in both modes at SS and FF (setup +49.7 / +11.8
+ps, hold +6.0 ps at FF); port budgets 0 of 1,448 paths over (worst top
+side 700.5 ps of 722.1 ps); IR with both levels added 2.81% at worst;
+SLVT 0% / 1.4%; scan flush 64,804 / 64,636 flops through both levels;
+four-state runs pass; mutants slice 26/30 and 20/20, top 27/30 and 16/20;
+latency 9 cycles, 1,000 accepts and releases per kcycle, 282 enqueues and
+268 dequeues per kcycle per slice. The top of this release is the clean
+build's: 13,313 synthesized and 21,360 placed cells, 2,022 hold buffers,
+axi_clk 6.4 ps before clk at SS and 3.4 ps after it at FF; it went to
+detailed routing with 97 tracks of global-route overflow (run record Top
+clean rebuild 1). The targets table below still gives the figures of
+Top sign-off 3 for the top, a layout that the committed files no longer
+make; Release 2's figures above replace them.
 
 RTL freeze: the RTL has not changed since commit 6ff51b2, and every layout
 and sign-off run above is built from it. The late change is an ECO on that
@@ -147,9 +134,9 @@ the slices as views, so those slacks are estimates.
 | Item | State | Where |
 |---|---|---|
 | ECO top, frozen check | sign-off refuses an unchanged layout as its own start; `make check-eco-top-frozen` stands in and fails on a moved component | `signoff/pending` (`ambr_top_eco:frozen`) |
-| release | `make signoff` from a clean checkout, with every configuration under the release bars, not yet run | |
-| global-route overflow at the top | Top route 3 starts detailed routing with 56 tracks of overflow, against the rule of none (its detailed route ends with no marker). A floorplan and grid change takes it to 1 track and passes the checks that were run on it, at 24.7 ps of setup slack and 649 more hold buffers; it is not adopted without a whole sign-off | run records Top global route 4, Top route 4 (branch `top-overflow`) |
-| axi_clk against clk | axi_clk arrives 8.8 ps before clk at FF, 1.4 ps at SS (Top sign-off 3) | Known weaknesses |
+| ECO top signed off | Release 2: SIGNOFF FAIL on the frozen tool row alone | `runs/release_2.rst` |
+| global-route overflow at the top | The released top (clean build) starts detailed routing with 97 tracks of overflow (Top route 3: 56), against the rule of none (its detailed route ends with no marker). A floorplan and grid change takes it to 1 track and passes the checks that were run on it, at 24.7 ps of setup slack and 649 more hold buffers; it is not adopted without a whole sign-off | run records Top global route 4, Top route 4 (branch `top-overflow`) |
+| axi_clk against clk | released top: axi_clk 3.4 ps after clk at FF, 6.4 ps before it at SS (Top sign-off 3: 8.8 and 1.4 ps) | Known weaknesses |
 
 ### Known weaknesses
 
