@@ -147,12 +147,13 @@ First review
        The top's budget repair holds the top's part of every slice port
        path to 65% of the cycle on the routed top.
      - flat timing across both levels at SS and FF, the port budget
-       measurement, and the sign-off clocks check at the top (run records
-       Top sign-off 3, Top budget repair 1, Flat timing across the levels)
+       measurement, and the sign-off clocks check at the top (run record
+       Release 2; methods in Top budget repair 1 and Flat timing across the
+       levels)
      - closed: the clocks check passes, flat timing passes at SS and FF in
-       both modes (hold +3.4 ps at FF), and no slice port path gives the top
-       more than its 65% at SS or FF (worst 705.6 ps of 722.1 ps, from 763.0
-       ps on Top route 3)
+       both modes (hold +6.0 ps at FF), and no slice port path gives the top
+       more than its 65% at SS or FF (worst 700.5 ps of 722.1 ps in Release
+       2, from 763.0 ps before the budget repair)
 
 Second review
 -------------

@@ -127,20 +127,29 @@ points, and ``scripts/bump_sources.py`` writes them from the routed layout. If
 your bump grid differs, you must run that script and the analysis again.
 
 The static drop is limited to 3% of the supply on each rail, both levels
-added. The specification, section IR drop, gives the top 2% and each slice
-1%. The measured drops are these (Top sign-off 1, measurements, layout of
-commit 82e88a0):
+added. The specification, section IR drop, shares it out as 2% (14 mV) for
+the top and 1% (7 mV) for each slice. Release 1.0 measures these drops (run
+record Release 2, sign-off's ir check of each level and ``make
+measure-ir``):
 
-=========== ======= ============================================
-Level       Share   Measured, VDD
-=========== ======= ============================================
-top         2%      2.24%
-slice       1%      0.58%
-both        3%      2.81% on VDD, 2.74% on VSS
-=========== ======= ============================================
+=========== ======= ================================ ===========================
+Level       Share   Measured                         Result
+=========== ======= ================================ ===========================
+top         2%      2.24% (15.69 mV at ``u_slice2``, miss: over its share
+                    VDD)
+slice       1%      0.58% (4.01 mV VDD, 4.03 mV VSS) met
+both        3%      2.81% on VDD (``u_slice2``),     met
+                    2.74% on VSS (``u_slice4``)
+=========== ======= ================================ ===========================
 
-The power behind these drops is 0.52 W for the block, 62.9 mW for each slice
-under the bench's workload and 12.5 mW for the top's own cells. It assumes
+The top's own drop is over its share, so release 1.0 meets the 3% rule only
+because the slice uses less than its 1%. If you draw more current through
+the block's supply pins than these figures assume, or feed it from fewer
+bumps, the sum can exceed 3%.
+
+The power behind these drops is 514.9 mW for the block, 62.9 mW for each
+slice under the bench's workload and 11.5 mW for the top's own cells (run
+record Release 2). It assumes
 4 mW for each of the 56 SRAMs, which is an estimate, because the SRAMs have
 only a typical model.
 
@@ -165,9 +174,9 @@ Scan
 
 Every register of both levels is a scan flop on a chain. The top has 16
 chains from ``scan_in[k]`` to ``scan_out[k]``, all on the west edge, and
-each top chain passes two chains of one slice. In the layout of
-Top sign-off 1 the 16 chains hold 64,804 flops, 4,050 or 4,051 each, and a
-shift of every chain through both levels passes (``make measure-scan-top``).
+each top chain passes two chains of one slice. In release 1.0 the 16
+chains hold 64,804 flops, 4,050 or 4,051 each, and a shift of every chain
+through both levels passes (run record Release 2, ``make measure-scan-top``).
 
 In scan shift you drive ``clk`` and ``axi_clk`` with the tester's 100 MHz
 clock and hold ``scan_en`` at 1. Every clock gate is held open by
@@ -244,8 +253,9 @@ The ECO is a scripted stage on the frozen slice's routed database (``make
 eco``), with the RTL change as a patch in ``eco/`` that make applies to a
 copy. The frozen RTL and scripts stay as they are, so the frozen database can
 always be rebuilt. The ECO keeps the slice outline, pins and SRAM placement
-and moves or resizes 504 of the slice's 35,163 cells, within the 5% (1,758)
-that the requirements allow (run record Slice ECO 1). It has its own
+and moves or resizes 504 of the slice's 35,349 standard cells, within the
+goal of 1,758 that its sign-off configuration sets for the 5% that the
+requirements allow (run records Slice ECO 1 and Release 2). It has its own
 sign-off configuration at each level, with the same limits as the frozen
 design and a check that the frozen parts are unchanged.
 
@@ -256,16 +266,18 @@ register map stay the same.
 Known limits
 ------------
 
-These items are open on the views of Slice sign-off 4 and Top sign-off 3,
-where both levels of the frozen design give SIGNOFF PASS and the project's
-measurements pass:
+These items are open in release 1.0 (run record Release 2), where the
+frozen slice, the frozen top and the ECO slice give SIGNOFF PASS and the
+project's measurements pass:
 
-- The top's own IR drop, 2.24%, is above its 2% share. The sum of both
+- The top's own IR drop, 2.24%, is over its 2% share. The sum of both
   levels, 2.81%, is within 3%.
-- At FF, ``axi_clk`` reaches its registers 8.8 ps before ``clk``. At SS
-  they are 1.4 ps apart.
-- The top's layout starts detailed routing with 56 tracks of global-route
+- The ECO top is not signed off. It needs no change at the top, and the
+  sign-off command refuses its unchanged layout as its own start; a check
+  that its DEF equals the frozen top's stands in.
+- ``axi_clk`` reaches its registers 6.4 ps before ``clk`` at SS and 3.4 ps
+  after it at FF.
+- The top's layout starts detailed routing with 97 tracks of global-route
   overflow; the routed layout has no marker.
-- No release run has been made.
 - All SRAM timing and power come from typical-only models and are
   estimates.

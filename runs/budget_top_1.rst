@@ -1,6 +1,12 @@
 Top budget repair 1
 ===================
 
+Superseded by run record Release 2 for its figures. The repaired layout
+below is the top of Top sign-off 3, whose netlist the committed files no
+longer make (run record Top clean rebuild 1). The method stands and is the
+released flow's ``budget-top`` stage; the figures of the released top are in
+Release 2.
+
 ``make budget-top`` with the flow of commit 524b2a5, on the routed top of run
 record Top route 3 (``build/pnr/ambr_top/results/asap7/ambr_top/base``). Five
 threads, the top's pinned count. The result is the flow variant ``budget``

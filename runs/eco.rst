@@ -1,6 +1,12 @@
 Slice ECO 1: the encapsulation overhead on the frozen routed slice
 ===================================================================
 
+The top's part of this record (sections The top, ECO top sign-off 1 and the
+ECO measurements) is superseded by run record Release 2: that top was
+synthesized on slice views older than the final slice's, so the committed
+files no longer make it (run record Top clean rebuild 1). The slice's part
+stands: Release 2 made the ECO slice again byte for byte.
+
 The late change was laid into the frozen routed slice (the database of Slice
 clock tree, route and finish 2, build c) by ``make eco-slice``, from the
 patch of the RTL in ``eco/rtl.patch``. Synthesis of the patched copy with the
@@ -225,6 +231,9 @@ is 2.80% (u_slice7, 15.6 mV and 4.0 mV), within 3%, as in the frozen design.
 
 ECO top sign-off 1
 ------------------
+
+Superseded by run record Release 2, whose ECO top run (``ambr_top_eco``)
+replaces this one on the top that the committed files make.
 
 ``make eco-top`` ran again on the budget-repaired top (run record Top budget
 repair 1, commit f02b046): its setup steps now carry the slice port budgets

@@ -1,6 +1,10 @@
 Flat timing across the levels
 =============================
 
+Superseded by run record Release 2 for its figures, which were measured on
+an earlier top that the committed files no longer make. The method stands
+and is the released ``make measure-flat`` and ``make measure-budget``.
+
 ``make measure-flat`` and ``make measure-budget`` on the top's layout of
 commit 82e88a0 (Top sign-off 1, fourth run) and the slice's layout of Slice
 sign-off 3, with each level's sign-off netlist and extracted parasitics.

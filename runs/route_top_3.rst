@@ -1,6 +1,12 @@
 Top route 3
 ===========
 
+Superseded by run record Release 2 for its figures. This layout was built
+on the top netlist of Top sign-off 3, which the committed files no longer
+make (run record Top clean rebuild 1). The causes and the flow changes below
+stand and are the released flow's; the released top's figures are in
+Release 2.
+
 ``make place-top``, ``cts-top``, ``route-top`` and ``finish-top`` with the
 flow of commit 57c639d, on the netlist of commit 82e88a0 (the layout of run
 record Top route 2), so that the figures compare with that layout's fourth

@@ -1,41 +1,41 @@
-run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
-place_slice_1,placement,52.8,0,-10.9,0.0999,,8223
-route_slice_1,finish,25.1,0,8.4,0,0,8381
-place_top_1,placement,13.9,0,18.5,0.0971,,125820
-route_slice_2a,finish,37.9,0,8.2,0,0,8405
-signoff_slice_1,signoff,48.0,0,2.1,0,0,8353
-route_slice_2c,finish,38.8,0,8.9,0,0,8425
-signoff_slice_2,signoff,49.7,0,8.6,0,0,8372
-place_top_2,placement,-107.8,-2473.4,11.8,0.0997,,125862
-route_top_1,finish,112.7,0,7.7,77,0,126446
-route_top_2,finish,9.6,0,7.3,132,0,126585
-signoff_top_1a,signoff,134.7,0,1.7,,0,126307
-signoff_top_1d,signoff,53.9,0,7.2,,0,126446
-signoff_slice_3,signoff,49.7,0,8.6,0,0,8372
-slice_mut_1,function,,,,,,
-slice_mut_2,function,,,,,,
-slice_mut_3,function,,,,,,
-slice_mut_4,function,,,,,,
-ci_time,CI through the slice placement: 26.6 min (38.7 before),,,,,,
-flat_timing_1,flat timing,49.7,0,-3.2,,,
-flat_timing_2,flat timing,49.7,0,7.2,,,
-signoff_slice_4,signoff,49.7,0,8.6,0,0,8372
-eco_slice_1,function,,,,,,
-eco_top_1,function,,,,,,
-place_top_3,global route,-51.1,-53.1,-32.8,1926,,126486
-route_top_3,finish,154.1,0,3.3,56,0,126297
-eco_slice_layout_1a,eco,-5.1,-18.8,7.2,,0,8371
-eco_slice_layout_1b,eco,11.8,0,8.3,,0,8383
-eco_top_layout_1,eco,53.9,0,7.2,,,
-signoff_top_2,signoff,154.1,0,3.3,,0,126297
-eco_slice_signoff_1,signoff,11.8,0,8.3,,0,8384
-ci_time_2,CI from a clean clone: 15.4 min,,,,,,
-grt_top_4,global route,95.5,0,-0.7,1,,
-route_top_4,finish,117.0,0,6.9,1,0,126348
-top_scheduler_1,function,,,,,,
-signoff_top_3,signoff,141.7,0,3.4,,0,
-eco_top_signoff_1,signoff,141.7,0,3.4,,0,
-ci_time_3,CI from a clean clone: 13.8 min,,,,,,
-eco_slice_release_1,release bars,11.8,0,8.3,,0,
-top_rebuild_1,clean rebuild of the top; record renewed,90.5,0,6.0,,,
-release_2,make signoff from a clean checkout of 73326e0: 3 of 4 PASS (ambr_top_eco FAIL on its tool row),90.5,0,6.0,97,0,
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,superseded_by
+place_slice_1,placement,52.8,0,-10.9,0.0999,,8223,
+route_slice_1,finish,25.1,0,8.4,0,0,8381,
+place_top_1,placement,13.9,0,18.5,0.0971,,125820,release_2
+route_slice_2a,finish,37.9,0,8.2,0,0,8405,
+signoff_slice_1,signoff,48.0,0,2.1,0,0,8353,
+route_slice_2c,finish,38.8,0,8.9,0,0,8425,
+signoff_slice_2,signoff,49.7,0,8.6,0,0,8372,
+place_top_2,placement,-107.8,-2473.4,11.8,0.0997,,125862,release_2
+route_top_1,finish,112.7,0,7.7,77,0,126446,release_2
+route_top_2,finish,9.6,0,7.3,132,0,126585,release_2
+signoff_top_1a,signoff,134.7,0,1.7,,0,126307,release_2
+signoff_top_1d,signoff,53.9,0,7.2,,0,126446,release_2
+signoff_slice_3,signoff,49.7,0,8.6,0,0,8372,
+slice_mut_1,function,,,,,,,
+slice_mut_2,function,,,,,,,
+slice_mut_3,function,,,,,,,
+slice_mut_4,function,,,,,,,
+ci_time,CI through the slice placement: 26.6 min (38.7 before),,,,,,,
+flat_timing_1,flat timing,49.7,0,-3.2,,,,release_2
+flat_timing_2,flat timing,49.7,0,7.2,,,,release_2
+signoff_slice_4,signoff,49.7,0,8.6,0,0,8372,
+eco_slice_1,function,,,,,,,
+eco_top_1,function,,,,,,,
+place_top_3,global route,-51.1,-53.1,-32.8,1926,,126486,
+route_top_3,finish,154.1,0,3.3,56,0,126297,release_2
+eco_slice_layout_1a,eco,-5.1,-18.8,7.2,,0,8371,
+eco_slice_layout_1b,eco,11.8,0,8.3,,0,8383,
+eco_top_layout_1,eco,53.9,0,7.2,,,,release_2
+signoff_top_2,signoff,154.1,0,3.3,,0,126297,release_2
+eco_slice_signoff_1,signoff,11.8,0,8.3,,0,8384,
+ci_time_2,CI from a clean clone: 15.4 min,,,,,,,
+grt_top_4,global route,95.5,0,-0.7,1,,,
+route_top_4,finish,117.0,0,6.9,1,0,126348,
+top_scheduler_1,function,,,,,,,
+signoff_top_3,signoff,141.7,0,3.4,,0,,release_2
+eco_top_signoff_1,signoff,141.7,0,3.4,,0,,release_2
+ci_time_3,CI from a clean clone: 13.8 min,,,,,,,
+eco_slice_release_1,release bars,11.8,0,8.3,,0,,
+top_rebuild_1,clean rebuild of the top; record renewed,90.5,0,6.0,,,,
+release_2,make signoff from a clean checkout of 73326e0: 3 of 4 PASS (ambr_top_eco FAIL on its tool row),90.5,0,6.0,97,0,,

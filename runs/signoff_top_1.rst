@@ -1,6 +1,9 @@
 Top sign-off 1
 ==============
 
+Superseded by run record Release 2: this top is an earlier layout that
+the committed files no longer make.
+
 ``signoff run signoff/ambr_top.toml -j 8 --record``, both modes, on the
 layout of runs/route_top_1.rst (commit 52a500b, sign-off configuration of
 commit fe196d8) and the slice's routed views. It took 60 minutes on the

@@ -1,6 +1,9 @@
 Top sign-off 2
 ==============
 
+Superseded by run record Release 2: this top is an earlier layout that
+the committed files no longer make.
+
 ``signoff run signoff/ambr_top.toml -j 8 --record``, both modes, on the
 layout of run record Top route 3 (flow of commit 57c639d, five threads, on
 the netlist of the frozen RTL of commit 6ff51b2) and the views of the frozen

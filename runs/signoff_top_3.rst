@@ -1,6 +1,11 @@
 Top sign-off 3
 ==============
 
+Superseded by run record Release 2. The top of this run was synthesized on
+slice views older than the final slice's, so the committed files no longer
+make it (run record Top clean rebuild 1); its figures and the measurements
+below describe that top, not the released one.
+
 ``signoff run signoff/ambr_top.toml -j 8 --record``, both modes, on the
 layout of run record Top budget repair 1 (Top route 3 with the budget repair
 of commit 524b2a5, the flow variant ``budget``) and the views of the frozen
