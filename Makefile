@@ -23,6 +23,7 @@ help:
 	@echo "make fourstate   the reset runs of both benches in four states"
 	@echo "make handoff     the hand-off into build/handoff: GDS, LEF, Liberty, netlists, SPEF, SDC, budgets,"
 	@echo "                 flat timing and the ECO, with a manifest"
+	@echo "make handoff-check   every view of build/handoff (or HANDOFF_DIR=...) read back once"
 	@echo "make pictures    the pictures of the final layouts into doc/images"
 	@echo "make test        what CI runs, steps side by side: function sign-off with benches, coverage and mutants,"
 	@echo "                 four-state reset runs, slice synthesis, placement, equivalence and views, top synthesis,"
@@ -245,7 +246,7 @@ HANDOFF_CORNERS := $(notdir $(basename $(wildcard $(SIGNOFF_OUT)/ambr_slice/para
 HANDOFF_RUNS := func_SS func_FF shift_SS shift_FF
 
 .PHONY: handoff
-handoff:
+handoff: abstract-top
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	@test -n "$(ECO_PATCHES)" || { echo "handoff: missing the late change's patch, eco/*.patch"; exit 1; }
@@ -255,6 +256,8 @@ handoff:
 	$(call handoff_file,ambr_slice/ambr_slice.lef,$(SLICE_VIEW_DIR)ambr_slice.lef,make layout: abstract-slice from the routed slice)
 	$(foreach c,slow typical fast,$(call handoff_file,ambr_slice/ambr_slice_$(c).lib,$(SLICE_VIEW_DIR)ambr_slice_$(c).lib,make layout: abstract-slice from the routed slice))
 	$(call handoff_file,ambr_slice/ambr_slice.gds,$(call pnr_results,ambr_slice)/6_final.gds,make layout: finish-slice)
+	$(call handoff_file,ambr_top/ambr_top.lef,$(TOP_VIEW_DIR)ambr_top.lef,make handoff: abstract-top from the final top)
+	$(foreach c,slow typical fast,$(call handoff_file,ambr_top/ambr_top_$(c).lib,$(TOP_VIEW_DIR)ambr_top_$(c).lib,make handoff: abstract-top from the final top))
 	$(foreach l,$(LEVELS),$(call handoff_file,$(l)/$(l).v,$(SIGNOFF_OUT)/$(l)/layout/final.v,make signoff: sign-off run of $(l)))
 	$(foreach l,$(LEVELS),$(foreach c,$(HANDOFF_CORNERS),$(call handoff_file,$(l)/$(l)_$(c).spef,$(SIGNOFF_OUT)/$(l)/parasitics/$(c).spef,make signoff: sign-off run of $(l))))
 	$(foreach l,$(LEVELS),$(foreach m,func shift,$(call handoff_file,$(l)/$(l).$(m).sdc,constraints/$(l).$(m).sdc,committed)))
@@ -266,6 +269,59 @@ handoff:
 	$(foreach f,$(ECO_DATABASES),$(call handoff_file,eco/ambr_slice_eco$(suffix $(f)),$(f),ECO layout of the late change))
 	$(foreach f,$(ECO_PATCHES),$(call handoff_file,eco/$(notdir $(f)),$(f),committed: the late change))
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF_MANIFEST)) - 1)) files in $(HANDOFF_DIR), checkout at commit $(HANDOFF_COMMIT); manifest $(HANDOFF_MANIFEST)"
+
+# Hand-off check: every view of a hand-off read back once, a pass or fail line each, into
+# build/handoff_check. The layouts that the views are compared with come from the build folder that
+# holds the hand-off; name another with HANDOFF_BUILD, or each file on its own.
+HANDOFF_BUILD ?= $(patsubst %/,%,$(dir $(abspath $(HANDOFF_DIR))))
+HANDOFF_SLICE_DEF ?= $(HANDOFF_BUILD)/pnr/ambr_slice/results/asap7/ambr_slice/base/6_final.def
+HANDOFF_TOP_DEF ?= $(HANDOFF_BUILD)/pnr/ambr_top/results/asap7/ambr_top/budget/6_final.def
+HANDOFF_SIGNOFF_REPORT ?= $(HANDOFF_BUILD)/signoff/ambr_top/report.json
+HANDOFF_CHECK_DIR := $(BUILD)/handoff_check
+HANDOFF_CHECK_THREADS ?= 2
+handoff_check = set -o pipefail; mkdir -p $(2); python3 scripts/handoff_check.py --handoff $(1) \
+	--slice-def $(HANDOFF_SLICE_DEF) --top-def $(HANDOFF_TOP_DEF) --signoff-report $(HANDOFF_SIGNOFF_REPORT) \
+	--platform $(PLATFORM_DIR) --openroad $(shell command -v openroad) --threads $(HANDOFF_CHECK_THREADS) \
+	--out $(2) $(3) 2>&1 | tee $(2)/handoff_check.log
+
+.PHONY: handoff-check handoff-check-broken
+handoff-check:
+	@$(call handoff_check,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR))
+
+# The same checks on a damaged copy: links to the hand-off's files, and in place of seven of them
+# a copy with one fault each. It passes only if every check of a damaged view fails.
+HANDOFF_BROKEN_DIR := $(BUILD)/handoff_broken
+HANDOFF_BROKEN_CHECKS := manifest,lef_slice,liberty_fast,spef_ambr_slice_TT,spef_ambr_top_TT,sdc_ambr_top_shift,gds_ambr_slice
+handoff-check-broken:
+	rm -rf $(HANDOFF_BROKEN_DIR)
+	mkdir -p $(HANDOFF_BROKEN_DIR)
+	cp -rs $(abspath $(HANDOFF_DIR))/. $(HANDOFF_BROKEN_DIR)/
+	@# rename one slice pin in the LEF
+	rm $(HANDOFF_BROKEN_DIR)/ambr_slice/ambr_slice.lef
+	sed 's/^  PIN tick$$/  PIN tick_renamed/; s/^  END tick$$/  END tick_renamed/' $(HANDOFF_DIR)/ambr_slice/ambr_slice.lef \
+		> $(HANDOFF_BROKEN_DIR)/ambr_slice/ambr_slice.lef
+	@# rename the same pin in the fast Liberty
+	rm $(HANDOFF_BROKEN_DIR)/ambr_slice/ambr_slice_fast.lib
+	sed 's/pin("tick")/pin("tick_renamed")/' $(HANDOFF_DIR)/ambr_slice/ambr_slice_fast.lib > $(HANDOFF_BROKEN_DIR)/ambr_slice/ambr_slice_fast.lib
+	@# drop the tenth net from the slice's TT parasitics
+	rm $(HANDOFF_BROKEN_DIR)/ambr_slice/ambr_slice_TT.spef
+	awk '/^\*D_NET/ { count++; if (count == 10) drop = 1 } !drop { print } /^\*END/ { drop = 0 }' \
+		$(HANDOFF_DIR)/ambr_slice/ambr_slice_TT.spef > $(HANDOFF_BROKEN_DIR)/ambr_slice/ambr_slice_TT.spef
+	@# give the top's TT parasitics one net name that the netlist lacks
+	rm $(HANDOFF_BROKEN_DIR)/ambr_top/ambr_top_TT.spef
+	awk '/^\*D_NET/ && !done { $$2 = "no_such_net"; done = 1 } { print }' \
+		$(HANDOFF_DIR)/ambr_top/ambr_top_TT.spef > $(HANDOFF_BROKEN_DIR)/ambr_top/ambr_top_TT.spef
+	@# name a missing port in the top's shift SDC
+	rm $(HANDOFF_BROKEN_DIR)/ambr_top/ambr_top.shift.sdc
+	{ cat $(HANDOFF_DIR)/ambr_top/ambr_top.shift.sdc; echo 'set_input_delay -clock clk 0 [get_ports no_such_port]'; } \
+		> $(HANDOFF_BROKEN_DIR)/ambr_top/ambr_top.shift.sdc
+	@# put the top's GDS in the slice's place
+	ln -sfn $(abspath $(HANDOFF_DIR))/ambr_top/ambr_top.gds $(HANDOFF_BROKEN_DIR)/ambr_slice/ambr_slice.gds
+	@# change one checksum in the manifest, of a file left whole
+	rm $(HANDOFF_BROKEN_DIR)/MANIFEST.tsv
+	awk -F '\t' -v OFS='\t' '$$1 == "budgets/budget.log" { $$5 = "0000000000000000" } { print }' \
+		$(HANDOFF_DIR)/MANIFEST.tsv > $(HANDOFF_BROKEN_DIR)/MANIFEST.tsv
+	@$(call handoff_check,$(HANDOFF_BROKEN_DIR),$(BUILD)/handoff_check_broken,--only $(HANDOFF_BROKEN_CHECKS) --expect-fail $(HANDOFF_BROKEN_CHECKS))
 
 # Pictures of the final layouts for the documents: the top at README size with its slices' SRAMs,
 # and the slice with the region kept for the late change

@@ -1,4 +1,4 @@
-# Slice views for the top: VIEW_ODB, VIEW_SDC and one corner's VIEW_LIBS in, VIEW_LIB (library VIEW_NAME) and VIEW_LEF out
+# Block views: VIEW_ODB, VIEW_SDC and one corner's VIEW_LIBS in, VIEW_LIB (library VIEW_NAME, cell VIEW_CELL, default ambr_slice) and VIEW_LEF out
 
 # One corner a session: with several corners loaded, the fast view took the slow clock-to-output
 foreach lib $::env(VIEW_LIBS) {
@@ -18,8 +18,10 @@ if {$::env(VIEW_EXTRACT)} {
   estimate_parasitics -placement
 }
 
+set cell ambr_slice
+if {[info exists ::env(VIEW_CELL)]} { set cell $::env(VIEW_CELL) }
 puts "Writing $::env(VIEW_LIB)"
-write_timing_model -library_name $::env(VIEW_NAME) -cell_name ambr_slice $::env(VIEW_LIB)
+write_timing_model -library_name $::env(VIEW_NAME) -cell_name $cell $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)]} {
   puts "Writing $::env(VIEW_LEF)"
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)

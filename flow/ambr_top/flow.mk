@@ -97,3 +97,31 @@ budget-top: $(TOP_RESULTS)/6_final.odb
 
 $(TOP_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory finish-top
+
+# Top views for chip integration: the abstract LEF and a timing model a corner, from the final top.
+# Each corner is written in a session of its own, as for the slice, from an SDC without
+# set_driving_cell; the slice's views of the same corner stand for the slices.
+.PHONY: abstract-top
+TOP_VIEW_DIR ?= $(PNR_DIR)/ambr_top/views/
+TOP_VIEW_SOURCE ?= $(TOP_FINAL)/6_final
+TOP_VIEW_SLICE_DIR ?= $(SLICE_VIEW_DIR)
+
+# One corner's view: $(1) corner, $(2) cell Liberty, $(3) LEF too (yes or empty)
+define top_view
+	VIEW_ODB=$(TOP_VIEW_SOURCE).odb VIEW_SDC=$(TOP_VIEW_DIR)views.sdc VIEW_EXTRACT=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+		VIEW_LIBS="$(2) $(TOP_VIEW_SLICE_DIR)ambr_slice_$(1).lib" VIEW_NAME=ambr_top_$(1) VIEW_CELL=ambr_top \
+		VIEW_LIB=$(TOP_VIEW_DIR)ambr_top_$(1).lib.part \
+		$(if $(3),VIEW_LEF=$(TOP_VIEW_DIR)ambr_top.lef.part) \
+		$(PNR_OPENROAD_EXE) -exit -no_init flow/write_views.tcl > $(TOP_VIEW_DIR)view_$(1).log 2>&1 \
+		|| { tail -20 $(TOP_VIEW_DIR)view_$(1).log; exit 1; }
+	mv $(TOP_VIEW_DIR)ambr_top_$(1).lib.part $(TOP_VIEW_DIR)ambr_top_$(1).lib
+	$(if $(3),mv $(TOP_VIEW_DIR)ambr_top.lef.part $(TOP_VIEW_DIR)ambr_top.lef)
+endef
+
+abstract-top: $(TOP_VIEW_SOURCE).odb
+	mkdir -p $(TOP_VIEW_DIR)
+	@echo "abstract-top: views from $(TOP_VIEW_SOURCE).odb into $(TOP_VIEW_DIR)"
+	grep -v '^set_driving_cell' $(TOP_VIEW_SOURCE).sdc > $(TOP_VIEW_DIR)views.sdc
+	$(call top_view,slow,$(PNR_SLOW_LIBS),yes)
+	$(call top_view,typical,$(PNR_TYPICAL_LIBS))
+	$(call top_view,fast,$(PNR_FAST_LIBS))
