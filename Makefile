@@ -289,17 +289,18 @@ handoff-check:
 	@$(call handoff_check,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR))
 
 # The same checks on a damaged copy: links to the hand-off's files, and in place of seven of them
-# a copy with one fault each. It passes only if every check of a damaged view fails.
+# a copy with one fault each (the manifest's is a checksum of a file left whole). It passes only if every check of a damaged view fails.
 HANDOFF_BROKEN_DIR := $(BUILD)/handoff_broken
 HANDOFF_BROKEN_CHECKS := manifest,lef_slice,liberty_fast,spef_ambr_slice_TT,spef_ambr_top_TT,sdc_ambr_top_shift,gds_ambr_slice
 handoff-check-broken:
 	rm -rf $(HANDOFF_BROKEN_DIR)
 	mkdir -p $(HANDOFF_BROKEN_DIR)
 	cp -rs $(abspath $(HANDOFF_DIR))/. $(HANDOFF_BROKEN_DIR)/
-	@# rename one slice pin in the LEF
+	@# move one slice pin in the LEF by a pin step
+	@# A renamed LEF pin crashes OpenROAD in every session that reads the top, so the pin is moved.
 	rm $(HANDOFF_BROKEN_DIR)/ambr_slice/ambr_slice.lef
-	sed 's/^  PIN tick$$/  PIN tick_renamed/; s/^  END tick$$/  END tick_renamed/' $(HANDOFF_DIR)/ambr_slice/ambr_slice.lef \
-		> $(HANDOFF_BROKEN_DIR)/ambr_slice/ambr_slice.lef
+	awk '/^  PIN tick$$/ { inside = 1 } inside && $$1 == "RECT" { $$2 += 0.432; $$4 += 0.432 } /^  END tick$$/ { inside = 0 } { print }' \
+		$(HANDOFF_DIR)/ambr_slice/ambr_slice.lef > $(HANDOFF_BROKEN_DIR)/ambr_slice/ambr_slice.lef
 	@# rename the same pin in the fast Liberty
 	rm $(HANDOFF_BROKEN_DIR)/ambr_slice/ambr_slice_fast.lib
 	sed 's/pin("tick")/pin("tick_renamed")/' $(HANDOFF_DIR)/ambr_slice/ambr_slice_fast.lib > $(HANDOFF_BROKEN_DIR)/ambr_slice/ambr_slice_fast.lib
