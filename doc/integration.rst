@@ -136,7 +136,8 @@ measure-ir``):
 Level       Share   Measured                         Result
 =========== ======= ================================ ===========================
 top         2%      2.24% (15.69 mV at ``u_slice2``, miss: over its share
-                    VDD)
+                    VDD), 2.16% (15.12 mV at
+                    ``u_slice4``, VSS)
 slice       1%      0.58% (4.01 mV VDD, 4.03 mV VSS) met
 both        3%      2.81% on VDD (``u_slice2``),     met
                     2.74% on VSS (``u_slice4``)
@@ -211,6 +212,10 @@ hand-off stops with the missing file's name and the run that makes it.
    * - ``ambr_slice/ambr_slice_<corner>.lib``
      - the slice's timing views at the slow, typical and fast corners
      - ``make layout``
+   * - ``ambr_top/ambr_top.lef``, ``ambr_top_<corner>.lib``
+     - the block's abstract and its timing models at the slow, typical and
+       fast corners, written from the final top with the slices' views
+     - ``make handoff`` (``abstract-top``)
    * - ``<level>/<level>.v``
      - the final netlist of each level
      - ``make signoff``
@@ -234,7 +239,16 @@ hand-off stops with the missing file's name and the run that makes it.
      - the ECO layout, committed
 
 The SRAM timing in every view rests on a typical-only model, so the timing
-figures of the slice and top views are estimates.
+figures of the slice and top views are estimates. The SS, TT and FF
+parasitics of a level are one extraction, since the ASAP7 kit has one set of
+interconnect rules.
+
+``make handoff-check`` reads every view back once and writes a pass or fail
+line for each: the LEFs against their DEFs (size, pins, shapes,
+obstructions), the top's netlist timed with the slice's Liberty at each
+corner, every SPEF and SDC on its netlist, the GDS against the DEF's die,
+and the manifest's checksums. The top's Liberty models are loaded and
+linked, not timed. Run record Hand-off 1 gives the results for release 1.0.
 
 The late change
 ---------------
