@@ -248,18 +248,20 @@ apart along each strap under a pad: 54 VDD and 48 VSS bumps on the
 455.76 x 302.4 um die. ``scripts/bump_sources.py`` writes these points from
 the routed DEF into ``signoff/ambr_top.toml``. The first mesh, 1.6 um straps
 every 12.5 um, left 4.34% of drop on VDD and 5.53% on VSS at sign-off, with
-the slices drawing 62.9 mW each by their own workload. The present mesh
-leaves 2.24% (15.7 mV) at the top, and 2.81% on VDD and 2.74% on VSS with
-the slice's own drop added by ``scripts/measure_ir.py`` (runs/signoff_top_1.rst,
-third and fourth runs, commit 82e88a0).
+the slices drawing 62.9 mW each by their own workload. In release 1.0 the
+present mesh leaves 2.24% (15.69 mV) on VDD and 2.16% (15.12 mV) on VSS at
+the top, over the top's 2% share, and 2.81% on VDD and 2.74% on VSS with
+the slice's own drop added by ``scripts/measure_ir.py`` (run record
+Release 2).
 
 A slice draws about 50 mW: 28 mW for its seven SRAMs at the requirements'
 4 mW each, and about 22 mW for 13,600 um2 of logic at 1.6 W/mm2. At 0.7 V
 that is 71 mA per slice and about 0.6 A for the block, 3.5 W/mm2 over the
 die. Each rail's bump on the 50 um grid then feeds 12 mA. These figures are
-estimates. Sign-off's power check measured 62.9 mW for a slice under the
-bench's workload, 55.6 mW of it in the SRAMs' models, and 12.5 mW for the
-top's own cells: 0.52 W in all, 0.74 A at 0.7 V and 13.6 mA a VDD bump.
+estimates. Sign-off's power check in release 1.0 measured 62.9 mW for a
+slice under the bench's workload, 55.6 mW of it in the SRAMs' models, and
+11.5 mW for the top's own cells: 514.9 mW in all, 0.74 A at 0.7 V and 13.6
+mA a VDD bump (run record Release 2).
 
 Scan
 ----
