@@ -104,9 +104,9 @@ slice Liberty, typical           the same at TT: setup +210.7 ps, hold +15.1 ps;
                                  +210.71 and +15.12 ps
 slice Liberty, fast              the same at FF: setup +276.7 ps, hold +6.0 ps; sign-off
                                  +276.72 and +5.98 ps
-top Liberty, each corner         loads in a session of its own and links to the top's
-                                 netlist as one cell of 31 ports; its arcs are not compared
-                                 with the top's timing
+top Liberty, each corner         loads in a session of its own and links as one cell with
+                                 the top netlist's ports and buses; its arcs are not
+                                 compared with the top's timing
 slice SPEF, each corner          35,973 nets onto the netlist's 36,018: no loaded net without
                                  parasitics, no SPEF net without a netlist net (45 drivers
                                  without a load have none)
@@ -124,6 +124,13 @@ flat timing reports              each mode and corner's log ends in pass, with s
 budgets                          the budget log ends in pass; 1,448 slice port paths in the
                                  port table; 3 port tables in the slice's configuration
 ================================ ============================================================
+
+Both LEFs, as the flow writes them, block the whole die on every layer they
+use, the top's on M1 to M9 over its own M9 supply pins and the slice's on
+M1 to M6 over its M6 supply pins. The check passes them, since the pins
+are present with their shapes; a tool that will not connect a pin under an
+obstruction of its own cell needs the obstruction cut back around the
+pins, which the hand-off does not do.
 
 Unchecked beyond their checksums: the ECO layout's database
 (``eco/ambr_slice_eco.odb``), and the three patches of the late change,
@@ -154,4 +161,6 @@ checksums no longer match.
 
 A renamed pin in the slice's LEF stops every OpenROAD session that reads
 the top before the check can report, so the damaged LEF moves one pin by a
-pin step instead.
+pin step instead. A renamed pin in the fast Liberty also stops that
+corner's timing session; the check counts a session that does not finish
+as a failure, and reports the pin from the files as well.

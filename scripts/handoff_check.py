@@ -668,7 +668,7 @@ def judge_liberty_load(item, result, ports):
     values = result["values"]
     if int(values["unlinked"].split()[0]):
         item.fail(f"instances without a Liberty cell: {values['unlinked']}")
-    item.note(f"loaded in a session of its own and linked to the top's netlist as a cell of {ports} ports")
+    item.note(f"loaded in a session of its own and linked to the top's netlist as a cell with the netlist's {ports} ports and buses")
 
 
 # GDS
@@ -965,7 +965,8 @@ def main():
             view(file, "parsed", item)
 
     # Top views written for the hand-off
-    ports = len(re.findall(r"^\s*(?:input|output|inout)\b", (handoff / "ambr_top/ambr_top.v").read_text(), re.M))
+    header = re.search(r"module\s+ambr_top\s*\((.*?)\);", (handoff / "ambr_top/ambr_top.v").read_text(), re.S)
+    ports = len(header.group(1).split(",")) if header else 0
     for corner in LIBERTY_CORNERS:
         label = f"toplib_{corner}"
         if label in results:
