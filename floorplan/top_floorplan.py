@@ -42,8 +42,9 @@ EAST_GROUPS = ["out_valid", "out_ready", "out_data*"]
 # Placement by data flow (Liger-AMBR architecture, section Top level). Each column's registers stand in
 # front of the slice pins that they serve, held there during global placement so that the column's logic
 # gathers around them and not along the spine: name pattern, ranges of bus indices (none: all), the slice
-# pins that set the x, the spine rows (none: ANCHOR_ROWS) and whether the x range reaches the slice's east edge. Column c holds slices c (north, index 0 of
-# a column register) and c + 4 (south, index 1); its answer register is bits 32 c to 32 c + 31.
+# pins that set the x, the spine rows (none: ANCHOR_ROWS) and the x range: over the pins, from them to the
+# slice's east edge, or west of them. Column c holds slices c (north, index 0 of a column register) and
+# c + 4 (south, index 1); its answer register is bits 32 c to 32 c + 31.
 COLUMN_REGISTER = r"^gen_column\\?\[{c}\\?\]\."
 # the release registers of the south slice, the merge register and those of the north slice share the
 # out_data pins' x range, so they take the spine's rows from south to north in that order, and reach east
@@ -54,14 +55,19 @@ MERGE_ROWS = range(14, 24, 2)
 RELEASE_NORTH_ROWS = range(24, 34, 2)
 ANCHORS = [
     ("egress", [(r"^u_egress\.gen_column\\?\[{c}\\?\]\.u_column\.column_(data|valid|backlog)_q", lambda c: [])],
-     "out_data", None, False),
+     "out_data", None, "pins"),
     ("answer", [(r"^u_config\.column_rdata_q\\?\[(\d+)\\?\]", lambda c: [(32 * c, 32 * c + 31)]),
                 (r"^u_config\.column_valid_q\\?\[(\d+)\\?\]", lambda c: [(c, c)])],
-     "cfg_rsp_", None, False),
+     "cfg_rsp_", None, "west"),
     ("time", [(r"^u_tick\.slice_tick_q\\?\[(\d+)\\?\]", lambda c: [(c, c), (c + COLUMNS, c + COLUMNS)]),
               (r"^u_reset\.slice_n_q\\?\[(\d+)\\?\]", lambda c: [(c, c), (c + COLUMNS, c + COLUMNS)])],
-     "tick", None, False),
+     "tick", None, "pins"),
 ]
+# An answer register over its cfg_rsp pins shared their x with the west end of the column fence, and 462
+# nets crossed the spine there (run record Top global route 4). Its outputs run west, so it stands west of
+# the pins, as wide as they are, and this far west of the slice's clk pin, which sits beside them and
+# takes the leaf of the clock tree.
+CLOCK_PIN_CLEAR = 2.0
 # anchors take every other row between the spine's pass-through bands (rows 5 to 34 of its 40), and
 # spread across the x range of the pins they serve, so that the flops' pins and the merge logic around
 # them use the spine's tracks no more densely than the pins do
@@ -193,15 +199,29 @@ def read_pin_x(paths, master):
     return xs
 
 
+def anchor_span(span, xs, pin_x, slice_w):
+    if span == "pins":
+        return min(xs), max(xs)
+    if span == "edge":
+        return min(xs), slice_w
+    if span == "west":
+        if "clk" not in pin_x:
+            sys.exit("top_floorplan: the slice LEF has no clk pin")
+        high = min(min(xs), pin_x["clk"]) - CLOCK_PIN_CLEAR
+        return high - (max(xs) - min(xs)), high
+    sys.exit("top_floorplan: unknown anchor span %s" % span)
+
+
 def anchor_groups(places, pin_x, row_y, slice_w):
     groups = []
     for c in range(COLUMNS):
-        for name, rules, pin_prefix, rows, to_edge in ANCHORS:
+        for name, rules, pin_prefix, rows, span in ANCHORS:
             xs = [x for pin, x in pin_x.items() if pin.startswith(pin_prefix)]
             if not xs:
                 sys.exit("top_floorplan: no slice pin starts with %s" % pin_prefix)
+            low, high = anchor_span(span, xs, pin_x, slice_w)
             groups.append(("%s%d" % (name, c), [(pattern.replace("{c}", str(c)), ranges(c)) for pattern, ranges in rules],
-                           round(places[c][1] + min(xs), 3), round(places[c][1] + (slice_w if to_edge else max(xs)), 3),
+                           round(places[c][1] + low, 3), round(places[c][1] + high, 3),
                            [row_y(r) for r in (rows or ANCHOR_ROWS)]))
     return groups
 

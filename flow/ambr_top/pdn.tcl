@@ -8,11 +8,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid; pitches and widths are derived in the floorplan document
 lassign $::env(TOP_M7_STRAPS) m7_width m7_pitch m7_offset
-puts "Top grid: M5 straps every 4.32 um, M6 every 8.64 um, M7 straps $m7_width um every [expr {$m7_pitch / 2}] um, M8 and M9 meshes of one VDD and one VSS strap every 6 um"
+puts "Top grid: M5 straps every 8.64 um, M6 every 8.64 um, M7 straps $m7_width um every [expr {$m7_pitch / 2}] um, M8 and M9 meshes of one VDD and one VSS strap every 6 um"
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+# M5 pairs every 8.64 um: each joins the M2 rails through a V2-V4 stack whose M4 pad takes a spine track,
+# and at 4.32 um a pair met every plateau of demand along the spine (run record Top global route 4)
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 8.64 -offset 1.08
 # M6 runs along the spine, whose tracks carry every east-west wire: one VDD and one VSS strap every 8.64 um
 # leave a single pair in its 11.88 um and still cross every M5 strap of the strips
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.08
