@@ -55,7 +55,7 @@ MERGE_ROWS = range(14, 24, 2)
 RELEASE_NORTH_ROWS = range(24, 34, 2)
 ANCHORS = [
     ("egress", [(r"^u_egress\.gen_column\\?\[{c}\\?\]\.u_column\.column_(data|valid|backlog)_q", lambda c: [])],
-     "out_data", None, "pins"),
+     "out_data", None, "edge"),
     ("answer", [(r"^u_config\.column_rdata_q\\?\[(\d+)\\?\]", lambda c: [(32 * c, 32 * c + 31)]),
                 (r"^u_config\.column_valid_q\\?\[(\d+)\\?\]", lambda c: [(c, c)])],
      "cfg_rsp_", None, "west"),

@@ -52,6 +52,8 @@ export TNS_END_PERCENT = 100
 
 # Global routing: limits and setup repaired on the global routes, hold not (post_global_route.tcl)
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/ambr_top/pre_global_route.tcl
+export TOP_PLAIN_CLOCK_SLICES ?= u_slice0 u_slice4
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/ambr_top/post_global_route.tcl
 
 # Routing: timing repaired once more on extracted wires

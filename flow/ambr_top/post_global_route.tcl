@@ -8,8 +8,13 @@
 puts "Repairing limits and setup on the global routes, without hold"
 estimate_parasitics -global_routing
 repair_design
-# Setup repair also pads hold where it reads a miss; a margin of -1 ns keeps it from that here
-repair_timing -setup -setup_margin 0 -hold_margin -1000 -repair_tns $::env(TNS_END_PERCENT) -verbose
+# Setup repair also repairs every end that it reads as missing hold, whatever -hold_margin says: a
+# margin below 0 spares only the ends that meet hold. On these routes 352 ends missed by up to 14.5 ps
+# (pass-through first stages), and it put 472 hold buffers on them in release 1.0 (run record Top
+# route 5). Take hold out of timing for the repair and put it back after.
+set_false_path -hold -to [all_clocks]
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -verbose
+unset_path_exceptions -hold -to [all_clocks]
 
 # Route the nets that the repair and legalization changed
 global_route -start_incremental
