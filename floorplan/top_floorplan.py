@@ -53,6 +53,9 @@ COLUMN_REGISTER = r"^gen_column\\?\[{c}\\?\]\."
 RELEASE_SOUTH_ROWS = range(6, 14, 2)
 MERGE_ROWS = range(14, 24, 2)
 RELEASE_NORTH_ROWS = range(24, 34, 2)
+# The egress registers of a column spread from its out_data pins to the slice's east edge: over the pins'
+# 18 um alone their block met an M5 strap pair of the grid at 312.1 um, whose V2-V4 stacks take spine
+# tracks, and overflowed there by 6 tracks (run record Top route 5)
 ANCHORS = [
     ("egress", [(r"^u_egress\.gen_column\\?\[{c}\\?\]\.u_column\.column_(data|valid|backlog)_q", lambda c: [])],
      "out_data", None, "edge"),
