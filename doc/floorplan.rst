@@ -228,10 +228,11 @@ straps (0.288 um), one VDD and one VSS strap every 4.32 um on each layer. The
 M6 straps are the slice's supply pins. The SRAMs' M4 supply pins join the M5
 straps that cross them.
 
-The top grid repeats the rails and the M5 straps in the strips and the
-spine. Its M6 straps come every 8.64 um rather than 4.32 um, so that one pair
+The top grid repeats the rails in the strips and the spine. Its M5 and M6
+straps come every 8.64 um rather than 4.32 um. Each M5 strap joins the rails
+through V2 to V4 stacks, whose M4 pads take spine tracks, and one M6 pair
 crosses the spine, whose tracks carry every east-west wire (section Spine
-tracks); they still meet every M5 strap of the strips. Over the whole die it
+tracks); the M6 straps still meet every M5 strap of the strips. Over the whole die it
 adds M7 straps of 0.544 um, one VDD and one VSS every 10.8 um, which cross
 the slices' M6 pins, and meshes on M8 and M9 of 2 um straps, the deck's
 widest, 1 um apart: one VDD and one VSS every 6 um, two thirds of each layer.
