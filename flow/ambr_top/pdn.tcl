@@ -17,7 +17,13 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offse
 # leave a single pair in its 11.88 um and still cross every M5 strap of the strips
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.08
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
-  -pitch $m7_pitch -offset $m7_offset
+  -pitch $m7_pitch -offset $m7_offset -starts_with GROUND
+# Partner straps of the other net beside each M7 strap, so that a slice's M6 pins meet a strap of
+# their own net every half pitch; the floorplan generator finds each one a gap in the pass-through
+source $::env(TOP_FLOORPLAN)/m7_partners.tcl
+foreach {net offset} $m7_partners {
+  add_pdn_stripe -grid top -layer M7 -width 0.288 -nets $net -offset $offset -pitch $m7_pitch -number_of_straps 1
+}
 # M8 and M9 carry the block's 0.5 W from the bumps: straps of the deck's largest width (2 um), 1 um apart,
 # cover two thirds of each layer; 1.6 um straps every 12.5 um left 4.3% of drop on VDD at sign-off
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
