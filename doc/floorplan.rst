@@ -232,8 +232,11 @@ The top grid repeats the rails and the M5 straps in the strips and the
 spine. Its M6 straps come every 8.64 um rather than 4.32 um, so that one pair
 crosses the spine, whose tracks carry every east-west wire (section Spine
 tracks); they still meet every M5 strap of the strips. Over the whole die it
-adds M7 straps of 0.544 um, one VDD and one VSS every 10.8 um, which cross
-the slices' M6 pins, and meshes on M8 and M9 of 2 um straps, the deck's
+adds M7 straps of 0.544 um, one VSS and one VDD every 10.8 um, which cross
+the slices' M6 pins. Beside each of them stands a 0.288 um partner strap of
+the other net, in the first gap of the pass-through east of it, so that a
+slice's M6 pins meet a strap of their own net about every 5.4 um rather than
+every 10.8 um. Over the whole die it also has meshes on M8 and M9 of 2 um straps, the deck's
 widest, 1 um apart: one VDD and one VSS every 6 um, two thirds of each layer.
 The M9 straps are the block's supply pins. The V6
 cuts stand 0.34 x 0.08 um apart and the V8 cuts 0.114 um apart, as the ASAP7
@@ -253,6 +256,20 @@ present mesh leaves 2.24% (15.69 mV) on VDD and 2.16% (15.12 mV) on VSS at
 the top, over the top's 2% share, and 2.81% on VDD and 2.74% on VSS with
 the slice's own drop added by ``scripts/measure_ir.py`` (run record
 Release 2).
+
+The slice's current leaves its M6 supply pins only where an M7 strap of the
+same net crosses them, and sign-off's analysis draws each pin's current at
+the pin's middle. With one strap of a net every 10.8 um, that current ran up
+to 6 um along the 0.288 um M6 pin (1.32 ohm/um) and through six V6 cuts, and
+these took most of the top's 15.69 mV at ``u_slice2``: setting the
+resistance of M8, M9 or M7 to zero in that analysis took off 3.1, 1.96 and
+1.2 mV. The partners halve the run along M6. A partner keeps 0.072 um
+from the pass-through wires, the deck's spacing, and 0.16 um from its strap,
+since the grid generator drops a narrower gap; the floorplan generator
+writes their places into ``m7_partners.tcl``, and the pins stay where they
+were. With the partners the top's own drop is 11.9 mV (1.70%) on VDD and
+11.3 mV (1.61%) on VSS, within its 2% share (sign-off's ir check on the
+routed top, run record Top grid 1).
 
 A slice draws about 50 mW: 28 mW for its seven SRAMs at the requirements'
 4 mW each, and about 22 mW for 13,600 um2 of logic at 1.6 W/mm2. At 0.7 V
