@@ -8,7 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid; pitches and widths are derived in the floorplan document
 lassign $::env(TOP_M7_STRAPS) m7_width m7_pitch m7_offset
-puts "Top grid: M5 straps every 8.64 um, M6 every 8.64 um, M7 straps $m7_width um every [expr {$m7_pitch / 2}] um, M8 and M9 meshes of one VDD and one VSS strap every 6 um"
+source $::env(TOP_FLOORPLAN)/m7_partners.tcl
+puts "Top grid: M5 straps every 8.64 um, M6 every 8.64 um, M7 straps $m7_width um every [expr {$m7_pitch / 2}] um with [expr {[llength $m7_partners] / 2}] partners, M8 and M9 meshes of one VDD and one VSS strap every 6 um"
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
@@ -19,7 +20,12 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 8.64 -offse
 # leave a single pair in its 11.88 um and still cross every M5 strap of the strips
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.08
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
-  -pitch $m7_pitch -offset $m7_offset
+  -pitch $m7_pitch -offset $m7_offset -starts_with GROUND
+# Partner straps of the other net beside each M7 strap, so that a slice's M6 pins meet a strap of
+# their own net every half pitch; the floorplan generator finds each one a gap in the pass-through
+foreach {net offset} $m7_partners {
+  add_pdn_stripe -grid top -layer M7 -width 0.288 -nets $net -offset $offset -pitch $m7_pitch -number_of_straps 1
+}
 # M8 and M9 carry the block's 0.5 W from the bumps: straps of the deck's largest width (2 um), 1 um apart,
 # cover two thirds of each layer; 1.6 um straps every 12.5 um left 4.3% of drop on VDD at sign-off
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
