@@ -10,6 +10,10 @@ import sys
 # static drop within 3% per rail, the levels' drops added (Liger-AMBR requirements, Targets)
 LIMIT_PCT = 3.0
 
+# each level's share of it (Liger-AMBR specification, section IR drop)
+TOP_SHARE_PCT = 2.0
+SLICE_SHARE_PCT = 1.0
+
 # the typical corner gives IR drop; ASAP7's TT Liberty states nom_voltage 0.7 V
 SUPPLY_V = 0.7
 
@@ -50,6 +54,8 @@ def main():
     parser.add_argument("--blocks", type=int, default=8, help="slice instances expected at the top")
     parser.add_argument("--supply", type=float, default=SUPPLY_V)
     parser.add_argument("--limit", type=float, default=LIMIT_PCT)
+    parser.add_argument("--top-share", type=float, default=TOP_SHARE_PCT)
+    parser.add_argument("--slice-share", type=float, default=SLICE_SHARE_PCT)
     args = parser.parse_args()
 
     print("measure_ir: reading %s and %s" % (args.top, args.slice))
@@ -65,7 +71,10 @@ def main():
         return 1
 
     failed = 0
+    over_share = 0
     limit_v = args.limit / 100 * args.supply
+    top_share_v = args.top_share / 100 * args.supply
+    slice_share_v = args.slice_share / 100 * args.supply
     for net in sorted(top_rails):
         top_drops, ground = drops(top_rails[net], args.supply)
         slice_drops, slice_ground = drops(slice_rails[net], args.supply)
@@ -81,6 +90,15 @@ def main():
             return 1
         print("measure_ir: %s (%s): slice's own drop %.2f mV; the top's own cells %.2f mV"
               % (net, "ground" if ground else "power", 1e3 * own, 1e3 * max(cells, default=0.0)))
+
+        # each level against its own share
+        top_worst = max(list(blocks.values()) + cells)
+        for level, value, share, share_v in (("top", top_worst, args.top_share, top_share_v),
+                                             ("slice", own, args.slice_share, slice_share_v)):
+            verdict = "pass" if value <= share_v else "FAIL"
+            over_share += verdict == "FAIL"
+            print("  %-5s share: %6.2f mV, %.2f%% of %.2f V (share %.1f%%): %s"
+                  % (level, 1e3 * value, 100 * value / args.supply, args.supply, share, verdict))
         for name in sorted(blocks):
             total = blocks[name] + own
             verdict = "pass" if total <= limit_v else "FAIL"
@@ -90,7 +108,8 @@ def main():
                      args.supply, args.limit, verdict))
 
     print("measure_ir: %d slice rails over %.1f%%: %s" % (failed, args.limit, "FAIL" if failed else "pass"))
-    return 1 if failed else 0
+    print("measure_ir: %d level drops over their share: %s" % (over_share, "FAIL" if over_share else "pass"))
+    return 1 if failed or over_share else 0
 
 
 if __name__ == "__main__":

@@ -20,6 +20,10 @@ read_sdc $::env(PNR_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Keep each port's buffer: sign-off asks for a buffer between a port and its logic, and the setup
+# repair's rebuilt cones took out_ready's away (run record Top route 6)
+set_opt_config -keep_port_buffers 1
+
 # Repair setup and hold at both corners
 report_worst_slack -max
 report_worst_slack -min

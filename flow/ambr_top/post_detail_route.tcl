@@ -5,6 +5,9 @@
 # covers sign-off's own extraction.
 # The routing stage sets no cell list of its own: keep repair to the cells that the other stages use
 set_dont_use $::env(DONT_USE_CELLS)
+# Keep each port's buffer, as at the tree (run record Top route 6)
+set_opt_config -keep_port_buffers 1
+
 # Once an end misses the margin, hold repair also pads the ends that meet it, unless told to mend the
 # missing ones alone: on release 1.0's routes 4 ends under 3 ps took 808 buffers, against 3 so
 # (run record Top route 5)

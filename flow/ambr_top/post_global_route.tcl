@@ -13,6 +13,7 @@ repair_design
 # (pass-through first stages), and it put 472 hold buffers on them in release 1.0 (run record Top
 # route 5). Take hold out of timing for the repair and put it back after.
 set_false_path -hold -to [all_clocks]
+set_opt_config -keep_port_buffers 1
 repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -verbose
 unset_path_exceptions -hold -to [all_clocks]
 
