@@ -26,6 +26,15 @@ M7_PITCH = 10.8
 M7_OFFSET = 2.7
 # a pin stays this far from a strap's edge
 M7_CLEAR = 0.2
+# beside each strap, a narrow strap of the other net in the first pass-through gap east of it;
+# a slice's M6 pins then meet a strap of their own net every half pitch
+M7_PARTNER_WIDTH = 0.288
+# the deck's spacing of an M7 wire wider than 0.033 um, and half a pass-through wire
+M7_WIDE_SPACING = 0.072
+M7_WIRE_HALF = 0.016
+# The grid drops a partner closer than about 0.15 um to its 0.544 um strap, though the deck asks
+# for 0.072 um, so a partner keeps 0.16 um.
+M7_PARTNER_CLEAR = 0.16
 
 PB_BITS = 576
 
@@ -42,8 +51,9 @@ EAST_GROUPS = ["out_valid", "out_ready", "out_data*"]
 # Placement by data flow (Liger-AMBR architecture, section Top level). Each column's registers stand in
 # front of the slice pins that they serve, held there during global placement so that the column's logic
 # gathers around them and not along the spine: name pattern, ranges of bus indices (none: all), the slice
-# pins that set the x, the spine rows (none: ANCHOR_ROWS) and whether the x range reaches the slice's east edge. Column c holds slices c (north, index 0 of
-# a column register) and c + 4 (south, index 1); its answer register is bits 32 c to 32 c + 31.
+# pins that set the x, the spine rows (none: ANCHOR_ROWS) and the x range: over the pins, from them to the
+# slice's east edge, or west of them. Column c holds slices c (north, index 0 of a column register) and
+# c + 4 (south, index 1); its answer register is bits 32 c to 32 c + 31.
 COLUMN_REGISTER = r"^gen_column\\?\[{c}\\?\]\."
 # the release registers of the south slice, the merge register and those of the north slice share the
 # out_data pins' x range, so they take the spine's rows from south to north in that order, and reach east
@@ -52,16 +62,24 @@ COLUMN_REGISTER = r"^gen_column\\?\[{c}\\?\]\."
 RELEASE_SOUTH_ROWS = range(6, 14, 2)
 MERGE_ROWS = range(14, 24, 2)
 RELEASE_NORTH_ROWS = range(24, 34, 2)
+# The egress registers of a column spread from its out_data pins to the slice's east edge: over the pins'
+# 18 um alone their block met an M5 strap pair of the grid at 312.1 um, whose V2-V4 stacks take spine
+# tracks, and overflowed there by 6 tracks (run record Top route 5)
 ANCHORS = [
     ("egress", [(r"^u_egress\.gen_column\\?\[{c}\\?\]\.u_column\.column_(data|valid|backlog)_q", lambda c: [])],
-     "out_data", None, False),
+     "out_data", None, "edge"),
     ("answer", [(r"^u_config\.column_rdata_q\\?\[(\d+)\\?\]", lambda c: [(32 * c, 32 * c + 31)]),
                 (r"^u_config\.column_valid_q\\?\[(\d+)\\?\]", lambda c: [(c, c)])],
-     "cfg_rsp_", None, False),
+     "cfg_rsp_", None, "west"),
     ("time", [(r"^u_tick\.slice_tick_q\\?\[(\d+)\\?\]", lambda c: [(c, c), (c + COLUMNS, c + COLUMNS)]),
               (r"^u_reset\.slice_n_q\\?\[(\d+)\\?\]", lambda c: [(c, c), (c + COLUMNS, c + COLUMNS)])],
-     "tick", None, False),
+     "tick", None, "pins"),
 ]
+# An answer register over its cfg_rsp pins shared their x with the west end of the column fence, and 462
+# nets crossed the spine there (run record Top global route 4). Its outputs run west, so it stands west of
+# the pins, as wide as they are, and this far west of the slice's clk pin, which sits beside them and
+# takes the leaf of the clock tree.
+CLOCK_PIN_CLEAR = 2.0
 # anchors take every other row between the spine's pass-through bands (rows 5 to 34 of its 40), and
 # spread across the x range of the pins they serve, so that the flops' pins and the merge logic around
 # them use the spine's tracks no more densely than the pins do
@@ -96,12 +114,41 @@ def slice_places(slice_w, slice_h):
 
 
 def strap_clear(x, core_x0, width):
-    # M7 straps: VDD at the offset, VSS half a pitch later, both every M7_PITCH
+    # M7 straps: VSS at the offset, VDD half a pitch later, both every M7_PITCH
     for start in (M7_OFFSET, M7_OFFSET + M7_PITCH / 2):
         phase = (x - core_x0 - start) % M7_PITCH
         if phase < M7_WIDTH + M7_CLEAR or phase > M7_PITCH - M7_CLEAR:
             return False
     return 0 < x < width
+
+
+def partner_straps(xs, core_x0, core_x1):
+    # The grid centres a strap on its offset. A partner keeps the deck's spacing to its strap and
+    # to the pass-through wires on both sides, so it takes the first gap east that is wide enough.
+    pins = sorted(xs)
+    keep = M7_PARTNER_WIDTH / 2 + M7_WIDE_SPACING + M7_WIRE_HALF
+    partners = []
+    for start, net in ((M7_OFFSET, "VDD"), (M7_OFFSET + M7_PITCH / 2, "VSS")):
+        centre = core_x0 + start
+        while centre < core_x1:
+            x = round(centre + M7_WIDTH / 2 + M7_PARTNER_CLEAR + M7_PARTNER_WIDTH / 2, 3)
+            while any(abs(x - pin) < keep for pin in pins):
+                x = round(x + 0.002, 3)
+            if x + M7_PARTNER_WIDTH / 2 + M7_WIDE_SPACING > centre + M7_PITCH / 2 - M7_WIDTH / 2:
+                sys.exit("top_floorplan: no gap for a partner strap east of x %.3f" % centre)
+            if x + M7_PARTNER_WIDTH / 2 < core_x1:
+                partners.append((net, x))
+            centre += M7_PITCH
+    return sorted(partners, key=lambda item: item[1])
+
+
+def write_partners(path, partners, core_x0):
+    with open(path, "w") as tcl:
+        tcl.write("# Partner straps on M7, generated by floorplan/top_floorplan.py: net and offset from the core\n\n")
+        tcl.write("set m7_partners {\n")
+        for net, x in partners:
+            tcl.write("  %s %.3f\n" % (net, x - core_x0))
+        tcl.write("}\n")
 
 
 def pass_through_tracks(x_from, x_to, core_x0, width):
@@ -193,15 +240,29 @@ def read_pin_x(paths, master):
     return xs
 
 
+def anchor_span(span, xs, pin_x, slice_w):
+    if span == "pins":
+        return min(xs), max(xs)
+    if span == "edge":
+        return min(xs), slice_w
+    if span == "west":
+        if "clk" not in pin_x:
+            sys.exit("top_floorplan: the slice LEF has no clk pin")
+        high = min(min(xs), pin_x["clk"]) - CLOCK_PIN_CLEAR
+        return high - (max(xs) - min(xs)), high
+    sys.exit("top_floorplan: unknown anchor span %s" % span)
+
+
 def anchor_groups(places, pin_x, row_y, slice_w):
     groups = []
     for c in range(COLUMNS):
-        for name, rules, pin_prefix, rows, to_edge in ANCHORS:
+        for name, rules, pin_prefix, rows, span in ANCHORS:
             xs = [x for pin, x in pin_x.items() if pin.startswith(pin_prefix)]
             if not xs:
                 sys.exit("top_floorplan: no slice pin starts with %s" % pin_prefix)
+            low, high = anchor_span(span, xs, pin_x, slice_w)
             groups.append(("%s%d" % (name, c), [(pattern.replace("{c}", str(c)), ranges(c)) for pattern, ranges in rules],
-                           round(places[c][1] + min(xs), 3), round(places[c][1] + (slice_w if to_edge else max(xs)), 3),
+                           round(places[c][1] + low, 3), round(places[c][1] + high, 3),
                            [row_y(r) for r in (rows or ANCHOR_ROWS)]))
     return groups
 
@@ -306,6 +367,8 @@ def main():
         mk.write("export TOP_M7_STRAPS = %.3f %.3f %.3f\n" % (M7_WIDTH, M7_PITCH, M7_OFFSET))
     write_macros(os.path.join(args.out, "macros.tcl"), places)
     write_pins(os.path.join(args.out, "pins.tcl"), width, height, places, slice_h, core[0], xs)
+    partners = partner_straps(xs, core[0], core[2])
+    write_partners(os.path.join(args.out, "m7_partners.tcl"), partners, core[0])
     spine_row0 = EDGE_MARGIN + slice_h + HALO_Y
     spine_mid = EDGE_MARGIN + slice_h + SPINE / 2
     east_box = (round(east_edge + HALO_X, 3), round(spine_mid - EAST_REGION_HALF_HEIGHT, 3),
@@ -321,7 +384,7 @@ def main():
                   / ((core[2] - core[0]) * (core[3] - core[1])),
                   own_utilization=measured["cell_area"] / free_area,
                   slices=[{"index": p[0], "x": p[1], "y": p[2], "orient": p[3]} for p in places],
-                  pass_through_x=xs, east_fence=east_box, column_fences=column_boxes,
+                  pass_through_x=xs, m7_partners=partners, east_fence=east_box, column_fences=column_boxes,
                   anchors={name: [low, high] for name, rules, low, high, rows in groups})
     with open(os.path.join(args.out, "floorplan.json"), "w") as out:
         json.dump(record, out, indent=1)
