@@ -339,3 +339,135 @@ Severity "none" marks a case that was worked through and found no fault.
      - the ECO's sign-off timing at SS, on the ECO layout
      - open until the ECO layout is timed; figures from
        ``eco/preloop_timing.tcl`` on the frozen layout
+
+The top's floorplan and grid, release 1.1
+-----------------------------------------
+
+Release 1.1 changes the top's layout only: the answer registers' anchors,
+the pitch of the top's M5 straps, the M7 straps at the slices' clock pins
+and supply pins, and the repair steps, so that detailed routing starts from
+no overflow and the top's own drop meets its 2% share. The slices, their
+views and the ECO slice stay as released, and so do the top's outline and
+pins. The plan was reviewed by reading, with the requirements, the plan and
+the reports of run record Release 2. The drop figures of T-1 come from the
+reviewer's own solve of sign-off's current files, not from a sign-off run.
+A status names the layout of run record Top route 6, on which partial
+sign-off runs and the measurements were made; its whole sign-off has not
+been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 29 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T-1
+     - The plan strengthens the grid from the bumps down to M7, but the
+       top's drop is not there. Sign-off draws each slice's current at the
+       centre of every M6 supply pin; for ``u_slice2`` VDD (15.69 mV) the
+       nearest M7 straps cross the pins 6.05 and 4.75 um from that centre,
+       so the M6 pins and the V6 cuts take 10.6 to 12.8 mV, and the path
+       from the bumps to M7 only 2.9 to 5.1 mV. V7 and V8 already fill their
+       overlaps, and a wider M7 strap does not shorten the M6 path.
+     - high
+     - Feed each slice's M6 pins from M7 straps as near its centre as the
+       pass-through tracks allow, and measure the result.
+     - sign-off's ir check of the top and ``make measure-ir`` (run records
+       Top grid 1, Top route 6)
+     - fixed: a 0.288 um partner strap of the other net beside each M7 strap
+       takes the top's own drop to 1.70% on VDD and 1.61% on VSS
+   * - T-2
+     - No check holds a level to its share: sign-off limits the top alone
+       to 3%, and the sum of both levels is checked against 3%, so release
+       1.0 passes both at 2.24% for the top.
+     - medium
+     - ``scripts/measure_ir.py`` checks the top's worst drop against 2% and
+       the slice's against 1% on each rail.
+     - ``make measure-ir``; on release 1.0 it fails (15.69 mV on VDD, 15.12
+       mV on VSS, against 14 mV)
+     - fixed
+   * - T-3
+     - The M7 strap at x 68.04 um, beside the clock pin of ``u_slice0`` and
+       ``u_slice4``, is the nearest VSS feed of those slices (1.72 to 1.83
+       mA of each pin's 2.70 to 2.83 mA). Shifting it east adds 0.3 to 0.45
+       mV to ``u_slice4`` VSS, the worst VSS rail, and cutting it over the
+       slice sends that current 8 to 13.6 um further along M6.
+     - medium
+     - Cut the strap only over the spine and the slice's edge, north of
+       the outermost M6 pin (y 142.6 um in ``u_slice4``), so that no V6
+       crossing is lost. Column 3's clock pin at x 397.164 um meets the
+       VDD strap at 397.168 um in the same way.
+     - the top's global-route congestion report at the four clock pins
+       (run record Top route 5)
+     - fixed otherwise: the strap stays, and the last clock leaf into
+       ``u_slice0`` and ``u_slice4`` drops the tree's double spacing, which
+       clears the track
+   * - T-4
+     - ``floorplan/top_floorplan.py`` places the pass-through pins clear of
+       each M7 strap as if a strap began at its offset, while the grid
+       centres it there. Twelve pass-through pins lie under a strap (for
+       example ``pb_in[73]`` at 67.792 um under 67.768 to 68.312 um), which
+       the router jogs on M6 at both die edges, and 23 more are within 0.2
+       um of one.
+     - medium
+     - Pins stay where they are, since integration has them. A strap that
+       the change moves or adds is checked against every pass-through track
+       from its centreline.
+     - the floorplan generator places each partner strap 0.072 um from the
+       pass-through wires by construction (run record Top grid 1)
+     - fixed for the partner straps; the 12 pins under the wide straps stay,
+       since integration has them
+   * - T-5
+     - The plan estimated the cost of halving the M5 straps at 0.5 mV on
+       the rails and left out the spine's single M5 strap and its V5 cuts;
+       Top route 4 measured the top's own cells 2.6 and 2.1 mV worse.
+     - low
+     - The measured figures replace the estimate; the top's own cells stay
+       far within the share (1.44% at worst).
+     - sign-off's ir check of the top (run record Top route 6)
+     - measured; see run record Top route 6
+   * - T-6
+     - The ECO top needs no change at the top, so rebuilding it on a new
+       frozen top gives a DEF equal to its start again, which sign-off
+       refuses as "the final layout itself".
+     - high
+     - None in the design: the refusal stays the pending ``tool:`` row, and
+       ``make check-eco-top-frozen`` stands in.
+     - ``signoff run signoff/ambr_top_eco.toml --only frozen``
+     - open (tool)
+   * - T-7
+     - The plan says that hold is repaired on extracted routes only, but the
+       tree's step repairs hold too (772 buffers), and after routing 1,738
+       buffers went in for 33 ends under the 3 ps margin in Top route 4.
+     - medium
+     - Count the hold buffers of every step by endpoint class and by the
+       corner that asked for them, and trace each padding to its cause.
+     - the top's stage logs and ``scripts/hold_table.py`` (run records Top
+       route 5, Top route 6)
+     - fixed: hold is out of timing during the setup repair on global
+       routes, and the routed repair mends missing ends alone; 2,022 hold
+       buffers fall below 1,000
+   * - T-8
+     - Moving each answer register west puts it over the slices'
+       ``cfg_req_wdata`` pins and next to their clock pin (column 0: 55.78
+       to 68.37 um); in Top route 4 the worst top side of a slice port path
+       rose from 705.6 to 709.1 ps of 722.1 ps.
+     - low
+     - Keep the anchors about 2 um from the clock pins and watch the
+       ``cfg_req`` margin.
+     - ``make measure-budget`` at SS and FF
+     - anchors 2 um clear of the clock pins; budgets pass (run record Top
+       route 6)
+   * - T-9
+     - The plan quotes release 1.0's margins, while its trial already cost
+       24.7 ps of setup, 16 ps of shift hold at SS and 14 ps of slice
+       register offset.
+     - low
+     - Compare the change with release 1.0 and with its trial, and write
+       down every margin that falls.
+     - sign-off slack and clocks, ``make measure-clock``
+     - the margins that fell are listed in run record Top route 6

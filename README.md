@@ -25,10 +25,11 @@ is the slice of the same run, with the region kept for the late change.
 ## Release 1.0
 
 Release 1.0 is the commit tagged `release-1.0`. Its design, flow, sign-off
-configurations and record are those of commit 73326e0. The commits after it
-change documents and run records, add the hand-off's check, and add the
-step that writes the block's own LEF and Liberty for the hand-off, which no
-sign-off run or layout reads. It stands on
+configurations and record are those of commit 73326e0. The commits between
+that one and the tag change documents and run records, add the hand-off's
+check, and add the step that writes the block's own LEF and Liberty for the
+hand-off, which no sign-off run or layout reads. The commits after the tag
+work toward release 1.1 (section below). It stands on
 run record Release 2 (`runs/release_2.rst`): `make signoff` from a clean
 checkout of commit 73326e0 with an empty build folder, on 2026-12-23 from
 07:44 to 11:46 UTC (4 hours 2 minutes). Release 1.0 rebuilds from its commit
@@ -54,8 +55,8 @@ These goals are not met in release 1.0:
 
 | Goal | Release 1.0 (Release 2) | Best figure so far |
 |---|---|---|
-| the top starts detailed routing with no global-route overflow | 97 tracks on 94 gcell edges (99 at the first global route); the detailed route ends with 0 markers | 1 track, on a trial floorplan and grid that was not signed off (run records Top global route 4, Top route 4) |
-| the top's own static drop within its 2% share (specification, section IR drop) | 15.69 mV, 2.24%, at `u_slice2` on VDD and 15.12 mV, 2.16%, at `u_slice4` on VSS; both levels added stay within 3% | as released |
+| the top starts detailed routing with no global-route overflow | 97 tracks on 94 gcell edges (99 at the first global route); the detailed route ends with 0 markers | 2 tracks at the first route and 1 at the start of detailed routing, on the layout toward release 1.1, not yet signed off (run record Top route 6) |
+| the top's own static drop within its 2% share (specification, section IR drop) | 15.69 mV, 2.24%, at `u_slice2` on VDD and 15.12 mV, 2.16%, at `u_slice4` on VSS; both levels added stay within 3% | 1.70% on VDD and 1.61% on VSS, on the layout toward release 1.1, not yet signed off (run record Top route 6) |
 | the ECO top signed off | SIGNOFF FAIL on its `tool:` row alone | as released |
 
 The hand-off of this run holds 38 files (GDS, LEF and Liberty of the slice
@@ -199,6 +200,49 @@ describe a top whose netlist came from slice views older than the final
 ones, so the committed files no longer make that top (run record Top clean
 rebuild 1). Each of those records says so at its start, and `runs/runs.csv`
 marks its rows. Release 2 replaces them.
+
+## Toward release 1.1: the top's floorplan and grid
+
+The commits after release 1.0 change the top's layout only; the slices,
+their views and the ECO slice are release 1.0's, and so are the top's
+outline and pins. They are not signed off as a whole yet: the layout that
+they make was checked by partial sign-off runs (placement, parasitics,
+electrical, slack, routing, clocks, ir, all passing) and the project's
+measurements (run record Top route 6). `runs/signoff.csv` still holds
+release 1.0's record, so `make signoff` at this commit fails the record
+check of the top until `make signoff-record` renews it; release 1.0
+rebuilds from its tag.
+
+| Figure | Release 1.0 (Release 2) | Top route 6 |
+|---|---|---|
+| global-route overflow, first route / detailed routing start | 99 / 105 tracks | 2 / 1 tracks, one gcell of the spine at x 113.4 um (**not zero**) |
+| hold buffers | 2,022 | 995 |
+| top's own drop, VDD / VSS (share 2%) | 2.24% / 2.16% | 1.70% / 1.61% |
+| both levels added (limit 3%) | 2.81% | 2.27% |
+| setup at SS | +90.5 ps | +141.4 ps |
+| hold at FF | +6.0 ps | +1.8 ps (lower) |
+| `axi_clk` against `clk`, SS / FF | 6.4 ps before / 3.4 ps after | 2.1 ps after / 1.5 ps after |
+| flat timing, both modes, SS and FF | setup +49.7 ps, hold +6.0 ps at FF | setup +49.7 ps, hold +1.8 ps at FF, all pass |
+| slice port paths over budget | 0 of 1,448 (worst top side 700.5 ps) | 0 of 1,448 (699.0 ps) |
+
+The changes: each answer register anchored west of its slices' `cfg_rsp_`
+pins and the egress registers spread to the slice's edge; the top's M5
+straps every 8.64 um; a 0.288 um M7 partner strap of the other net beside
+every M7 strap, so that the slices' M6 pins meet their net every 5.4 um;
+the tree's spacing rule dropped on the clock leaf into `u_slice0` and
+`u_slice4`; hold taken out of the setup repair on global routes and the
+routed hold repair limited to the ends that miss; port buffers kept in
+every repair (run records Top grid 1, Top route 5, Top route 6).
+`scripts/measure_ir.py` now also checks each level against its share
+(top 2%, slice 1%), which release 1.0's top fails. The ECO top was built
+again on this top and, needing no change, equals it. Not yet run on this
+layout: the whole sign-off of either configuration, the record, the release
+run and the hand-off.
+
+The flow's scripts for the top call the router's own `repair_routed_timing`
+and its repair options `-hold_missed_only` and `-keep_port_buffers`, which
+stock OpenROAD does not have; by the project's rule these belong in
+`tools/`, and they have not been moved there yet.
 
 ## Required tools
 
