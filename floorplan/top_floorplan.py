@@ -86,6 +86,12 @@ CLOCK_PIN_CLEAR = 2.0
 ANCHOR_ROWS = range(6, 34, 2)
 # at least 28 sites (1.512 um) between anchored flops, so that SDFHx1 flops (1.35 um) never touch
 ANCHOR_PITCH = 28 * asap7.SITE_WIDTH
+# each egress anchor row is shifted east by a quarter of the step from the row below it, four rows a cycle,
+# so that the egress flops stand on diagonals and not in upright stacks: stacked, those of column 0 filled
+# one gcell edge 2 tracks over its 20 (x 113.4 um, y 150.5 um), and column 2's stack was the die's
+# tightest area (run record Top route 7). The other anchors keep their x: the answer registers stay 2 um
+# clear of the slice's clk pin.
+ANCHOR_STAGGER = 4
 # rows at each edge of the spine that pass_through.tcl fills with the pass-through stages: one stage of
 # 144 bits a column takes about 2.2 rows of cells (buffer and flop, 1.62 um a bit, 0.75 um apart)
 PASS_ROWS = 5
@@ -297,9 +303,10 @@ def write_placement(path, groups, east_box, column_boxes):
         tcl.write("set pitch [expr {round(%.3f * $dbu)}]\n" % ANCHOR_PITCH)
         tcl.write("set groups {\n")
         for name, rules, low, high, rows in groups:
-            tcl.write("  {%s {%s} %.3f %.3f {%s}}\n" % (name, " ".join("{{%s} {%s}}" % (pattern, " ".join("{%d %d}" % r for r in ranges))
+            tcl.write("  {%s {%s} %.3f %.3f {%s} %d}\n" % (name, " ".join("{{%s} {%s}}" % (pattern, " ".join("{%d %d}" % r for r in ranges))
                                                                      for pattern, ranges in rules), low, high,
-                                                          " ".join("%.3f" % y for y in rows)))
+                                                          " ".join("%.3f" % y for y in rows),
+                                                          ANCHOR_STAGGER if name.startswith("egress") else 1))
         tcl.write("}\n")
         tcl.write("proc anchor_takes {ranges index} {\n")
         tcl.write("  if {[llength $ranges] == 0} {\n    return 1\n  }\n")
@@ -307,7 +314,7 @@ def write_placement(path, groups, east_box, column_boxes):
         tcl.write("    if {$index >= [lindex $range 0] && $index <= [lindex $range 1]} {\n      return 1\n    }\n  }\n")
         tcl.write("  return 0\n}\n")
         tcl.write("foreach group $groups {\n")
-        tcl.write("  lassign $group name rules low high rows\n")
+        tcl.write("  lassign $group name rules low high rows stagger\n")
         tcl.write("  set members {}\n")
         tcl.write("  foreach inst [$block getInsts] {\n")
         tcl.write("    foreach rule $rules {\n")
@@ -325,7 +332,9 @@ def write_placement(path, groups, east_box, column_boxes):
         tcl.write("  foreach member [lsort -dictionary -index 0 $members] {\n")
         tcl.write("    set inst [lindex $member 1]\n")
         tcl.write("    set y [expr {round([lindex $rows [expr {$index / $across}]] * $dbu)}]\n")
-        tcl.write("    $inst setLocation [expr {$left + ($index % $across) * $step}] $y\n")
+        tcl.write("    set shift [expr {(($index / $across) % $stagger) * $step / $stagger}]\n")
+        tcl.write("    set shift [expr {$shift - $shift % $site}]\n")
+        tcl.write("    $inst setLocation [expr {$left + ($index % $across) * $step + $shift}] $y\n")
         tcl.write("    $inst setPlacementStatus FIRM\n")
         tcl.write("    incr index\n  }\n")
         tcl.write('  puts "Anchor $name: [llength $members] registers, $across a row, from x [format %.1f [expr {double($left) / $dbu}]] um"\n}\n')

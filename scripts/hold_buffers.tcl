@@ -14,9 +14,6 @@ proc say {text} { puts "hold_buffers: $text"; flush stdout }
 foreach lib [setting HOLD_LIBS] { read_liberty $lib }
 read_verilog [setting HOLD_NETLIST]
 link_design ambr_top
-set ::clock_tree_built 1
-read_sdc [setting HOLD_SDC]
-foreach clock [all_clocks] { if {![get_property $clock is_virtual]} { set_propagated_clock $clock } }
 set divider /
 set stream [open [setting HOLD_SPEF]]
 while {[gets $stream line] >= 0} {
@@ -26,6 +23,13 @@ close $stream
 sta::set_path_divider $divider
 read_spef [setting HOLD_SPEF]
 sta::set_path_divider /
+
+# The SDC after the parasitics: its ports' delays count from the registers' mean clock arrival, which
+# read before them came out without the clock wires: the input-fed u_ingress.u_skid.first_q[43] read
+# -5.9 ps of hold at FF against +5.2 ps so (run record Top route 7)
+set ::clock_tree_built 1
+read_sdc [setting HOLD_SDC]
+foreach clock [all_clocks] { if {![get_property $clock is_virtual]} { set_propagated_clock $clock } }
 
 # Name the kind of an end as the run records do
 proc end_class {pin} {

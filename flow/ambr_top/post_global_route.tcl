@@ -14,13 +14,20 @@ repair_design
 # route 5). Take hold out of timing for the repair and put it back after.
 set_false_path -hold -to [all_clocks]
 set_opt_config -keep_port_buffers 1
-repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -verbose
+# The margin is release 1.0's setup slack at SS (90 ps): the tick counter's 32-bit chain (about 990 ps
+# of cells) met at 0 and was left at minimum sizes, 68 ps at sign-off (run record Top route 7)
+repair_timing -setup -setup_margin 90 -repair_tns $::env(TNS_END_PERCENT) -verbose
 unset_path_exceptions -hold -to [all_clocks]
 
 # Route the nets that the repair and legalization changed
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+# Incremental routing reroutes only the nets that changed and keeps the overflow that they meet (1
+# track in column 2's egress block, run record Top route 7): route every net again from these cells,
+# so that detailed routing starts from routes with no overflow. The log's final congestion report is
+# this route's; a report file would hold the incremental route's markers (GRT-1279), so none is written.
+global_route -congestion_iterations 30 -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
