@@ -28,7 +28,7 @@ pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
 	WORK_HOME=$(abspath $(PNR_DIR)/$(1)) \
 	FLOW_DIR=$(abspath flow) \
-	OPENROAD_EXE=$(PNR_OPENROAD_EXE) \
+	OPENROAD_EXE=$(PNR_OPENROAD_EXE) ROUTER_TCL=$(abspath $(PNR_ROUTER_TCL)) \
 	NUM_CORES=$(PNR_THREADS) \
 	DONT_USE_CELLS="$(PNR_DONT_USE)" \
 	PNR_SDC=$(abspath $(2)) \

@@ -49,7 +49,7 @@ ECO_SLICE_FAST := $(PNR_FAST_LIBS) $(call ECO_SLVT,$(PNR_FAST_LIBS)) $(SLICE_MAC
 eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/ambr_slice/config.mk) \
 	WORK_HOME=$(abspath $(ECO_DIR)) FLOW_VARIANT=eco \
-	FLOW_DIR=$(abspath flow) OPENROAD_EXE=$(PNR_OPENROAD_EXE) NUM_CORES=$(ECO_THREADS) \
+	FLOW_DIR=$(abspath flow) OPENROAD_EXE=$(PNR_OPENROAD_EXE) ROUTER_TCL=$(abspath $(PNR_ROUTER_TCL)) NUM_CORES=$(ECO_THREADS) \
 	DONT_USE_CELLS="$(PNR_DONT_USE)" PNR_SDC=$(abspath $(SLICE_SDC)) \
 	SLICE_NETLIST=$(abspath $(ECO_NETLIST)) SLICE_SDC=$(abspath $(SLICE_SDC)) \
 	SLICE_FLOORPLAN=$(abspath $(ECO_FLOORPLAN)) ASAP7_USE_VT="LVT SLVT"
@@ -134,7 +134,7 @@ eco-top:
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 		DESIGN_CONFIG=$(abspath flow/ambr_top/config.mk) \
 		WORK_HOME=$(abspath $(ECO_TOP_DIR)) FLOW_VARIANT=eco \
-		FLOW_DIR=$(abspath flow) OPENROAD_EXE=$(PNR_OPENROAD_EXE) NUM_CORES=$(ECO_THREADS) \
+		FLOW_DIR=$(abspath flow) OPENROAD_EXE=$(PNR_OPENROAD_EXE) ROUTER_TCL=$(abspath $(PNR_ROUTER_TCL)) NUM_CORES=$(ECO_THREADS) \
 		DONT_USE_CELLS="$(PNR_DONT_USE)" PNR_SDC=$(abspath $(TOP_SDC)) \
 		TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
 		TOP_FLOORPLAN=$(abspath $(PNR_DIR)/ambr_top/floorplan) SLICE_VIEWS=$(abspath $(ECO_VIEW_DIR)) \

@@ -89,7 +89,7 @@ budget-top: $(TOP_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 		DESIGN_CONFIG=$(abspath flow/ambr_top/config.mk) \
 		WORK_HOME=$(abspath $(PNR_DIR)/ambr_top) FLOW_VARIANT=budget \
-		FLOW_DIR=$(abspath flow) OPENROAD_EXE=$(PNR_OPENROAD_EXE) NUM_CORES=$(TOP_PNR_THREADS) \
+		FLOW_DIR=$(abspath flow) OPENROAD_EXE=$(PNR_OPENROAD_EXE) ROUTER_TCL=$(abspath $(PNR_ROUTER_TCL)) NUM_CORES=$(TOP_PNR_THREADS) \
 		DONT_USE_CELLS="$(PNR_DONT_USE)" PNR_SDC=$(abspath $(TOP_SDC)) \
 		TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
 		TOP_FLOORPLAN=$(abspath $(PNR_DIR)/ambr_top/floorplan) SLICE_VIEWS=$(abspath $(PNR_DIR)/ambr_slice/views) \

@@ -1,6 +1,10 @@
 # After the tree: the constraints read again against the built clocks, the trees balanced to the
 # architecture's rule, then timing repair and legal placement
 
+# The router's own commands (tools/router.tcl)
+if {![info exists ::env(ROUTER_TCL)]} { error "ROUTER_TCL is not set: the router's commands are in tools/router.tcl" }
+source $::env(ROUTER_TCL)
+
 # Port budgets count from the mean clock arrival, which the SDC takes from the tree
 set ::clock_tree_built 1
 puts "Reading $::env(PNR_SDC) again with the clock tree built"
@@ -22,7 +26,7 @@ estimate_parasitics -placement
 
 # Keep each port's buffer: sign-off asks for a buffer between a port and its logic, and the setup
 # repair's rebuilt cones took out_ready's away (run record Top route 6)
-set_opt_config -keep_port_buffers 1
+router_keep_port_buffers
 
 # Repair setup and hold at both corners
 report_worst_slack -max

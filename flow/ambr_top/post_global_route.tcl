@@ -5,6 +5,10 @@
 # at FF: 58.4 ps against 37.6 ps in sign-off), so hold read here is off by the tree's inflated
 # derates: repair put 4,893 hold buffers on 1,160 ends, whose sign-off hold at FF was then a median
 # 29 to 171 ps by kind of path (runs/route_top_3.rst).
+# The router's own commands (tools/router.tcl)
+if {![info exists ::env(ROUTER_TCL)]} { error "ROUTER_TCL is not set: the router's commands are in tools/router.tcl" }
+source $::env(ROUTER_TCL)
+
 puts "Repairing limits and setup on the global routes, without hold"
 estimate_parasitics -global_routing
 repair_design
@@ -13,7 +17,7 @@ repair_design
 # (pass-through first stages), and it put 472 hold buffers on them in release 1.0 (run record Top
 # route 5). Take hold out of timing for the repair and put it back after.
 set_false_path -hold -to [all_clocks]
-set_opt_config -keep_port_buffers 1
+router_keep_port_buffers
 # The margin is release 1.0's setup slack at SS (90 ps): the tick counter's 32-bit chain (about 990 ps
 # of cells) met at 0 and was left at minimum sizes, 68 ps at sign-off (run record Top route 7)
 repair_timing -setup -setup_margin 90 -repair_tns $::env(TNS_END_PERCENT) -verbose
