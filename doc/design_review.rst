@@ -351,9 +351,11 @@ views and the ECO slice stay as released, and so do the top's outline and
 pins. The plan was reviewed by reading, with the requirements, the plan and
 the reports of run record Release 2. The drop figures of T-1 come from the
 reviewer's own solve of sign-off's current files, not from a sign-off run.
-A status names the layout of run record Top route 6, on which partial
-sign-off runs and the measurements were made; its whole sign-off has not
-been run.
+A status names the layout of run record Top route 6 or Top route 7, on
+which partial sign-off runs and the measurements were made. Top route 7
+adds the egress anchors on diagonals, a second whole global route after the
+repair on global routes, and a 90 ps setup margin in that repair; its
+detailed routing starts from no overflow.
 
 .. list-table::
    :header-rows: 1
@@ -460,8 +462,8 @@ been run.
      - Keep the anchors about 2 um from the clock pins and watch the
        ``cfg_req`` margin.
      - ``make measure-budget`` at SS and FF
-     - anchors 2 um clear of the clock pins; budgets pass (run record Top
-       route 6)
+     - anchors 2 um clear of the clock pins; budgets pass (run records Top
+       route 6 and Top route 7, worst top side 674.6 ps)
    * - T-9
      - The plan quotes release 1.0's margins, while its trial already cost
        24.7 ps of setup, 16 ps of shift hold at SS and 14 ps of slice
@@ -470,4 +472,5 @@ been run.
      - Compare the change with release 1.0 and with its trial, and write
        down every margin that falls.
      - sign-off slack and clocks, ``make measure-clock``
-     - the margins that fell are listed in run record Top route 6
+     - the margins that fell are listed in run records Top route 6 and Top
+       route 7

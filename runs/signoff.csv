@@ -31,30 +31,30 @@ ambr_slice_eco,wire_length_um,229575
 ambr_top,bench_accept_per_kcycle,1000
 ambr_top,bench_latency_cycles,9
 ambr_top,bench_release_per_kcycle,1000
-ambr_top,cell_area_um2,3068.9
+ambr_top,cell_area_um2,2955.26
 ambr_top,core_area_um2,137004
 ambr_top,die_area_um2,137822
 ambr_top,excepted_endpoints,0
 ambr_top,exceptions,1
-ambr_top,hold_slack_ns,0.005977
+ambr_top,hold_slack_ns,0.002487
 ambr_top,period_ns,1.111
-ambr_top,power_mw,514.893
-ambr_top,setup_slack_ns,0.09045
+ambr_top,power_mw,514.616
+ambr_top,setup_slack_ns,0.11598
 ambr_top,synth_cells,13313
 ambr_top,timed_endpoints,24370
-ambr_top,wire_length_um,406834
+ambr_top,wire_length_um,400968
 ambr_top_eco,bench_accept_per_kcycle,1000
 ambr_top_eco,bench_latency_cycles,9
 ambr_top_eco,bench_release_per_kcycle,1000
-ambr_top_eco,cell_area_um2,3068.9
+ambr_top_eco,cell_area_um2,2955.26
 ambr_top_eco,core_area_um2,137004
 ambr_top_eco,die_area_um2,137822
 ambr_top_eco,excepted_endpoints,0
 ambr_top_eco,exceptions,1
-ambr_top_eco,hold_slack_ns,0.005977
+ambr_top_eco,hold_slack_ns,0.002487
 ambr_top_eco,period_ns,1.111
-ambr_top_eco,power_mw,514.879
-ambr_top_eco,setup_slack_ns,0.09045
+ambr_top_eco,power_mw,514.602
+ambr_top_eco,setup_slack_ns,0.11598
 ambr_top_eco,synth_cells,13313
 ambr_top_eco,timed_endpoints,24370
-ambr_top_eco,wire_length_um,406834
+ambr_top_eco,wire_length_um,400968

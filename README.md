@@ -55,8 +55,8 @@ These goals are not met in release 1.0:
 
 | Goal | Release 1.0 (Release 2) | Best figure so far |
 |---|---|---|
-| the top starts detailed routing with no global-route overflow | 97 tracks on 94 gcell edges (99 at the first global route); the detailed route ends with 0 markers | 2 tracks at the first route and 1 at the start of detailed routing, on the layout toward release 1.1, not yet signed off (run record Top route 6) |
-| the top's own static drop within its 2% share (specification, section IR drop) | 15.69 mV, 2.24%, at `u_slice2` on VDD and 15.12 mV, 2.16%, at `u_slice4` on VSS; both levels added stay within 3% | 1.70% on VDD and 1.61% on VSS, on the layout toward release 1.1, not yet signed off (run record Top route 6) |
+| the top starts detailed routing with no global-route overflow | 97 tracks on 94 gcell edges (99 at the first global route); the detailed route ends with 0 markers | none at the first route or at the start of detailed routing, on the layout toward release 1.1, not yet signed off (run record Top route 7) |
+| the top's own static drop within its 2% share (specification, section IR drop) | 15.69 mV, 2.24%, at `u_slice2` on VDD and 15.12 mV, 2.16%, at `u_slice4` on VSS; both levels added stay within 3% | 1.70% on VDD and 1.61% on VSS, on the layout toward release 1.1, not yet signed off (run records Top route 6 and Top route 7) |
 | the ECO top signed off | SIGNOFF FAIL on its `tool:` row alone | as released |
 
 The hand-off of this run holds 38 files (GDS, LEF and Liberty of the slice
@@ -208,41 +208,45 @@ their views and the ECO slice are release 1.0's, and so are the top's
 outline and pins. They are not signed off as a whole yet: the layout that
 they make was checked by partial sign-off runs (placement, parasitics,
 electrical, slack, routing, clocks, ir, all passing) and the project's
-measurements (run record Top route 6). `runs/signoff.csv` still holds
-release 1.0's record, so `make signoff` at this commit fails the record
-check of the top until `make signoff-record` renews it; release 1.0
-rebuilds from its tag.
+measurements (run records Top route 6 and Top route 7). The top's and the
+ECO top's rows of `runs/signoff.csv` were written again from that layout by
+partial `--record` runs (run record Top route 7); the release run of 1.1
+is the whole sign-off. Release 1.0 rebuilds from its tag.
 
-| Figure | Release 1.0 (Release 2) | Top route 6 |
-|---|---|---|
-| global-route overflow, first route / detailed routing start | 99 / 105 tracks | 2 / 1 tracks, one gcell of the spine at x 113.4 um (**not zero**) |
-| hold buffers | 2,022 | 995 |
-| top's own drop, VDD / VSS (share 2%) | 2.24% / 2.16% | 1.70% / 1.61% |
-| both levels added (limit 3%) | 2.81% | 2.27% |
-| setup at SS | +90.5 ps | +141.4 ps |
-| hold at FF | +6.0 ps | +1.8 ps (lower) |
-| `axi_clk` against `clk`, SS / FF | 6.4 ps before / 3.4 ps after | 2.1 ps after / 1.5 ps after |
-| flat timing, both modes, SS and FF | setup +49.7 ps, hold +6.0 ps at FF | setup +49.7 ps, hold +1.8 ps at FF, all pass |
-| slice port paths over budget | 0 of 1,448 (worst top side 700.5 ps) | 0 of 1,448 (699.0 ps) |
+| Figure | Release 1.0 (Release 2) | Top route 6 | Top route 7 (this commit's layout) |
+|---|---|---|---|
+| global-route overflow, first route / detailed routing start | 99 / 105 tracks | 2 / 1 tracks | 0 / 0 |
+| hold buffers | 2,022 | 995 | 725 |
+| top's own drop, VDD / VSS (share 2%) | 2.24% / 2.16% | 1.70% / 1.61% | 1.70% / 1.61% |
+| both levels added (limit 3%) | 2.81% | 2.27% | 2.27% |
+| setup at SS | +90.5 ps | +141.4 ps | +116.0 ps |
+| hold at SS / FF | +27.1 / +6.0 ps | +15.4 / +1.8 ps | +3.0 / +2.5 ps (lower) |
+| `axi_clk` against `clk`, SS / FF | 6.4 ps before / 3.4 ps after | 2.1 / 1.5 ps after | 5.0 / 9.8 ps before (further apart at FF) |
+| flat timing, both modes, SS and FF | setup +49.7 ps, hold +6.0 ps at FF | setup +49.7 ps, hold +1.8 ps at FF | setup +49.7 ps, hold +2.5 ps at FF, all pass |
+| slice port paths over budget | 0 of 1,448 (worst top side 700.5 ps) | 0 of 1,448 (699.0 ps) | 0 of 1,448 (674.6 ps) |
 
 The changes: each answer register anchored west of its slices' `cfg_rsp_`
-pins and the egress registers spread to the slice's edge; the top's M5
-straps every 8.64 um; a 0.288 um M7 partner strap of the other net beside
-every M7 strap, so that the slices' M6 pins meet their net every 5.4 um;
-the tree's spacing rule dropped on the clock leaf into `u_slice0` and
-`u_slice4`; hold taken out of the setup repair on global routes and the
-routed hold repair limited to the ends that miss; port buffers kept in
-every repair (run records Top grid 1, Top route 5, Top route 6).
-`scripts/measure_ir.py` now also checks each level against its share
+pins and the egress registers spread to the slice's edge, on diagonals;
+the top's M5 straps every 8.64 um; a 0.288 um M7 partner strap of the other
+net beside every M7 strap, so that the slices' M6 pins meet their net every
+5.4 um; the tree's spacing rule dropped on the clock leaf into `u_slice0`
+and `u_slice4`; hold taken out of the setup repair on global routes, that
+repair given a 90 ps setup margin, and every net routed again after it;
+the routed hold repair limited to the ends that miss; port buffers kept in
+every repair (run records Top grid 1, Top route 5, Top route 6, Top route
+7). `scripts/measure_ir.py` now also checks each level against its share
 (top 2%, slice 1%), which release 1.0's top fails. The ECO top was built
-again on this top and, needing no change, equals it. Not yet run on this
-layout: the whole sign-off of either configuration, the record, the release
-run and the hand-off.
+again on this top and, needing no change, equals it. The margins that fall
+against release 1.0 (hold at SS and FF, `axi_clk` against `clk` at FF) are
+listed with their causes in run record Top route 7. Not yet run on this
+layout: the whole sign-off of either configuration, the release run and
+the hand-off.
 
-The flow's scripts for the top call the router's own `repair_routed_timing`
-and its repair options `-hold_missed_only` and `-keep_port_buffers`, which
-stock OpenROAD does not have; by the project's rule these belong in
-`tools/`, and they have not been moved there yet.
+The router's own repair commands and options, which stock OpenROAD does
+not have (the repair on routed wires that mends only the ends missing hold,
+and port buffers kept in repair), are procedures in `tools/router.tcl`,
+which the top's flow hooks call; no flow script outside `tools/` names them.
+The top built that way has the same DEF as before (run record Top route 7).
 
 ## Required tools
 
