@@ -182,6 +182,28 @@ pass-through second stage   3     0    3     0       3      0            0      
 all                         725   3    717   5       684    0            41
 =========================== ===== ==== ===== ======= ====== ============ ============== =============
 
+The same table on release 1.0's top, built again from commit 02d2ea9 on the
+same synthesis and slice views (its routed netlist has release 1.0's 2,022
+hold buffers and 21,360 standard cells) and extracted by ``signoff run
+signoff/ambr_top.toml --only parasitics``:
+
+=========================== ===== ==== ===== ======= ====== ============ ============== =============
+End                         all   SS   FF    untimed tree   global route after routing  worst FF hold
+=========================== ===== ==== ===== ======= ====== ============ ============== =============
+other register              789   0    789   0       274    28           487            +10.6 ps
+pass-through first stage    655   0    655   0       0      433          222            +16.1 ps
+scan input                  330   0    330   0       242    8            80             +12.6 ps
+AXI slave                   223   0    223   0       198    3            22             +6.0 ps
+pass-through second stage   16    0    16    0       16     0            0              +18.9 ps
+not traced                  9     0    0     9       9      0            0
+all                         2,022 0    2,013 9       739    472          811
+=========================== ===== ==== ===== ======= ====== ============ ============== =============
+
+The pass-through first stages took 655 buffers in release 1.0, from the
+repair on global routes and after routing, and take none now: hold is out
+of the setup repair on global routes, and the routed repair mends only the
+ends that miss (run record Top route 5).
+
 Five buffers from the tree's stage have no timed path through them in the
 functional mode (the table reads that mode's constraints). Their ends were
 not traced further.
