@@ -355,7 +355,9 @@ A status names the layout of run record Top route 6 or Top route 7, on
 which partial sign-off runs and the measurements were made. Top route 7
 adds the egress anchors on diagonals, a second whole global route after the
 repair on global routes, and a 90 ps setup margin in that repair; its
-detailed routing starts from no overflow.
+detailed routing starts from no overflow. Release 1.1's run, run record
+Release 3, built the layout of Top route 7 from a clean checkout and signed
+off its frozen top (SIGNOFF PASS under the release bars); T-6 stays open.
 
 .. list-table::
    :header-rows: 1

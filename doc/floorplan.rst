@@ -142,10 +142,14 @@ writes ``placement.tcl``, which the flow runs after the floorplan:
 ========================= ================================================ ============================
 Guide                     Cells                                            Place
 ========================= ================================================ ============================
-anchor ``egress<c>``      column ``c``'s column register (data, valid,     over the x range of the
-                          backlog, 49 flops)                               slices' ``out_data`` pins
-anchor ``answer<c>``      column ``c``'s configuration answer register     over the slices'
-                          (33 flops)                                       ``cfg_rsp_*`` pins
+anchor ``egress<c>``      column ``c``'s column register (data, valid,     from the slices' ``out_data``
+                          backlog, 49 flops)                               pins to the slice's east
+                                                                           edge, each row a quarter
+                                                                           step east of the one below
+anchor ``answer<c>``      column ``c``'s configuration answer register     west of the slices'
+                          (33 flops)                                       ``cfg_rsp_*`` pins, as wide
+                                                                           as they are, 2 um clear of
+                                                                           the ``clk`` pin
 anchor ``time<c>``        the tick and reset stages of slices ``c`` and    at the ``tick`` pin
                           ``c + 4`` (4 flops)
 fence ``east``            the east merge, each column's east buffer and    east strip, 100 um either
@@ -154,7 +158,10 @@ fence ``east``            the east merge, each column's east buffer and    east 
 
 An anchored flop is FIRM through global placement, in every other row from
 row 6 to row 33 of the spine and at least 1.512 um from the next, so the
-merge logic gathers round it. ``post_global_place.tcl`` releases the anchors
+merge logic gathers round it. The egress rows are staggered so that the
+flops stand on diagonals: in upright stacks, four a row at the same x, they
+filled a gcell edge of column 0's egress block 2 tracks over its capacity
+(run record Top route 7). ``post_global_place.tcl`` releases the anchors
 and lifts the fence before repair and legalization. The placer takes every
 fence as exclusive: the cells outside it lose its area, and clock and repair
 buffers join no fence. Kept through the tree, the east fence left leaves of
@@ -270,7 +277,9 @@ since the grid generator drops a narrower gap; the floorplan generator
 writes their places into ``m7_partners.tcl``, and the pins stay where they
 were. With the partners the top's own drop is 11.9 mV (1.70%) on VDD and
 11.3 mV (1.61%) on VSS, within its 2% share (sign-off's ir check on the
-routed top, run record Top grid 1).
+routed top, run record Top grid 1). Release 1.1 has the same: 11.90 mV
+(1.70%) at ``u_slice7`` on VDD and 11.29 mV (1.61%) at ``u_slice5`` on VSS,
+2.27% and 2.19% with the slice's own drop added (run record Release 3).
 
 A slice draws about 50 mW: 28 mW for its seven SRAMs at the requirements'
 4 mW each, and about 22 mW for 13,600 um2 of logic at 1.6 W/mm2. At 0.7 V
@@ -279,7 +288,8 @@ die. Each rail's bump on the 50 um grid then feeds 12 mA. These figures are
 estimates. Sign-off's power check in release 1.0 measured 62.9 mW for a
 slice under the bench's workload, 55.6 mW of it in the SRAMs' models, and
 11.5 mW for the top's own cells: 514.9 mW in all, 0.74 A at 0.7 V and 13.6
-mA a VDD bump (run record Release 2).
+mA a VDD bump (run record Release 2). Release 1.1 measured 514.6 mW in all
+(run record Release 3).
 
 Scan
 ----

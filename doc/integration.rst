@@ -128,29 +128,29 @@ your bump grid differs, you must run that script and the analysis again.
 
 The static drop is limited to 3% of the supply on each rail, both levels
 added. The specification, section IR drop, shares it out as 2% (14 mV) for
-the top and 1% (7 mV) for each slice. Release 1.0 measures these drops (run
-record Release 2, sign-off's ir check of each level and ``make
+the top and 1% (7 mV) for each slice. Release 1.1 measures these drops (run
+record Release 3, sign-off's ir check of each level and ``make
 measure-ir``):
 
 =========== ======= ================================ ===========================
 Level       Share   Measured                         Result
 =========== ======= ================================ ===========================
-top         2%      2.24% (15.69 mV at ``u_slice2``, miss: over its share
-                    VDD), 2.16% (15.12 mV at
-                    ``u_slice4``, VSS)
+top         2%      1.70% (11.90 mV at ``u_slice7``, met
+                    VDD), 1.61% (11.29 mV at
+                    ``u_slice5``, VSS)
 slice       1%      0.58% (4.01 mV VDD, 4.03 mV VSS) met
-both        3%      2.81% on VDD (``u_slice2``),     met
-                    2.74% on VSS (``u_slice4``)
+both        3%      2.27% on VDD (``u_slice7``),     met
+                    2.19% on VSS (``u_slice5``)
 =========== ======= ================================ ===========================
 
-The top's own drop is over its share, so release 1.0 meets the 3% rule only
-because the slice uses less than its 1%. If you draw more current through
-the block's supply pins than these figures assume, or feed it from fewer
-bumps, the sum can exceed 3%.
+Release 1.0's top was over its share (2.24% on VDD, run record Release 2);
+release 1.1 adds a partner strap of the other net beside each M7 strap
+(floorplan document, section Power). If you draw more current through the
+block's supply pins than these figures assume, or feed it from fewer bumps,
+the sum can exceed 3%.
 
-The power behind these drops is 514.9 mW for the block, 62.9 mW for each
-slice under the bench's workload and 11.5 mW for the top's own cells (run
-record Release 2). It assumes
+The power behind these drops is 514.6 mW for the block and 62.9 mW for each
+slice under the bench's workload (run record Release 3). It assumes
 4 mW for each of the 56 SRAMs, which is an estimate, because the SRAMs have
 only a typical model.
 
@@ -175,9 +175,9 @@ Scan
 
 Every register of both levels is a scan flop on a chain. The top has 16
 chains from ``scan_in[k]`` to ``scan_out[k]``, all on the west edge, and
-each top chain passes two chains of one slice. In release 1.0 the 16
-chains hold 64,804 flops, 4,050 or 4,051 each, and a shift of every chain
-through both levels passes (run record Release 2, ``make measure-scan-top``).
+each top chain passes two chains of one slice. In release 1.1 the 16
+chains hold 64,804 flops, and a shift of every chain through both levels
+passes (run record Release 3, ``make measure-scan-top``).
 
 In scan shift you drive ``clk`` and ``axi_clk`` with the tester's 100 MHz
 clock and hold ``scan_en`` at 1. Every clock gate is held open by
@@ -248,7 +248,8 @@ line for each: the LEFs against their DEFs (size, pins, shapes,
 obstructions), the top's netlist timed with the slice's Liberty at each
 corner, every SPEF and SDC on its netlist, the GDS against the DEF's die,
 and the manifest's checksums. The top's Liberty models are loaded and
-linked, not timed. Run record Hand-off 1 gives the results for release 1.0.
+linked, not timed. Run record Hand-off 2 gives the results for release 1.1,
+Hand-off 1 those for release 1.0.
 
 The late change
 ---------------
@@ -269,7 +270,7 @@ copy. The frozen RTL and scripts stay as they are, so the frozen database can
 always be rebuilt. The ECO keeps the slice outline, pins and SRAM placement
 and moves or resizes 504 of the slice's 35,349 standard cells, within the
 goal of 1,758 that its sign-off configuration sets for the 5% that the
-requirements allow (run records Slice ECO 1 and Release 2). It has its own
+requirements allow (run records Slice ECO 1 and Release 3). It has its own
 sign-off configuration at each level, with the same limits as the frozen
 design and a check that the frozen parts are unchanged.
 
@@ -280,18 +281,16 @@ register map stay the same.
 Known limits
 ------------
 
-These items are open in release 1.0 (run record Release 2), where the
+These items are open in release 1.1 (run record Release 3), where the
 frozen slice, the frozen top and the ECO slice give SIGNOFF PASS and the
 project's measurements pass:
 
-- The top's own IR drop, 2.24%, is over its 2% share. The sum of both
-  levels, 2.81%, is within 3%.
 - The ECO top is not signed off. It needs no change at the top, and the
   sign-off command refuses its unchanged layout as its own start; a check
   that its DEF equals the frozen top's stands in.
-- ``axi_clk`` reaches its registers 6.4 ps before ``clk`` at SS and 3.4 ps
-  after it at FF.
-- The top's layout starts detailed routing with 97 tracks of global-route
-  overflow; the routed layout has no marker.
+- ``axi_clk`` reaches its registers 5.0 ps before ``clk`` at SS and 9.8 ps
+  before it at FF (release 1.0: 6.4 ps before and 3.4 ps after).
+- The top's hold margins are +3.0 ps at SS and +2.5 ps at FF (release 1.0:
+  +27.1 and +6.0 ps).
 - All SRAM timing and power come from typical-only models and are
   estimates.

@@ -43,3 +43,5 @@ handoff_1,hand-off of Release 2: 38 views; 27 of 27 read-back checks pass; 7 of 
 route_top_5,finish,75.8,0,1.6,0,0,126142,
 route_top_6,finish,141.4,0,1.8,1,0,,
 route_top_7,finish,116.0,0,2.5,0,0,,
+release_3,make signoff from a clean checkout of e351763: 3 of 4 PASS (ambr_top_eco FAIL on its tool row),116.0,0,2.5,0,0,,
+handoff_2,hand-off of Release 3: 38 views; 27 of 27 read-back checks pass; 7 of 7 damaged checks fail,,,,,,,

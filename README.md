@@ -13,27 +13,30 @@ by deficit round-robin at each session's aggregate maximum bit rate.
 - Source: SystemVerilog RTL, SDC constraints, OpenROAD-flow-scripts with Tcl
   hooks, Python for floorplan generation and timing triage.
 
-![The routed top of release 1.0: eight slices with their SRAMs in two rows, the spine between them, the west and east strips, and the M7 pass-through drawn light](doc/images/top_final.png)
+![The routed top of release 1.1: eight slices with their SRAMs in two rows, the spine between them, the west and east strips, and the M7 pass-through drawn light](doc/images/top_final.png)
 
-The routed top of release 1.0, as run record Release 2 built it from commit
-73326e0 (`build/pnr/ambr_top/results/asap7/ambr_top/budget/6_final.def`),
+The routed top of release 1.1, as run record Release 3 built it from commit
+e351763 (`build/pnr/ambr_top/results/asap7/ambr_top/budget/6_final.def`),
 drawn by `make pictures` on that run's build: eight slice outlines with
 their SRAMs, the spine between the rows and the west and east strips, with
 the 1,152 pass-through wires on M7 drawn light. `doc/images/slice_final.png`
 is the slice of the same run, with the region kept for the late change.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit tagged `release-1.0`. Its design, flow, sign-off
-configurations and record are those of commit 73326e0. The commits between
-that one and the tag change documents and run records, add the hand-off's
-check, and add the step that writes the block's own LEF and Liberty for the
-hand-off, which no sign-off run or layout reads. The commits after the tag
-work toward release 1.1 (section below). It stands on
-run record Release 2 (`runs/release_2.rst`): `make signoff` from a clean
-checkout of commit 73326e0 with an empty build folder, on 2026-12-23 from
-07:44 to 11:46 UTC (4 hours 2 minutes). Release 1.0 rebuilds from its commit
-with `make signoff`, then `make handoff` and `make handoff-check`.
+Release 1.1 is the commit tagged `release-1.1`. Its design, flow, sign-off
+configurations and record are those of commit e351763; the commits between
+that one and the tag change documents and run records only. It stands on
+run record Release 3 (`runs/release_3.rst`): `make signoff` from a clean
+checkout of commit e351763 with an empty build folder, from 22:14 UTC on
+2026-12-23 to 00:38 UTC on 2026-12-24 (2 hours 24 minutes). Release 1.1 rebuilds from its commit
+with `make signoff`, then `make handoff` and `make handoff-check` (run
+record Hand-off 2).
+
+Release 1.0 is commit 02d2ea9, tagged `release-1.0` (design, flow and
+record of commit 73326e0, run record Release 2). It rebuilds from a clean
+checkout of that commit with `make signoff`, then `make handoff` and `make
+handoff-check`; its README there holds its targets table.
 
 | Configuration | Verdict under the release bars | Checks passed | Open or failed |
 |---|---|---|---|
@@ -43,81 +46,98 @@ with `make signoff`, then `make handoff` and `make handoff-check`.
 | `ambr_top_eco` (the top on the ECO slice) | SIGNOFF FAIL | 29 | `frozen`, a `tool:` row |
 
 The frozen slice, the frozen top and the ECO slice are signed off. The ECO
-top is not. It needs no change at the top, so its DEF equals its frozen
+top is not: it needs no change at the top, so its DEF equals its frozen
 start byte for byte, and the sign-off command refuses such a start as "the
 final layout itself"; under the release bars that open item fails the run.
 `make check-eco-top-frozen` stands in (the ECO top's DEF equals the frozen
-top's, so pins, outline and logic are kept) and passed in the same run. Every
-project measurement passed for the frozen design (`make measure`) and the
-ECO (`make measure-eco`), and so did the four-state reset runs.
+top's, so pins, outline and logic are kept) and passed in the same run.
+Every project measurement passed for the frozen design (`make measure`) and
+the ECO (`make measure-eco`), and so did the four-state reset runs.
 
-These goals are not met in release 1.0:
+### What changed from release 1.0
 
-| Goal | Release 1.0 (Release 2) | Best figure so far |
+Release 1.1 changes the top's layout only. The slices, their views and the
+ECO slice are release 1.0's (the slice's LEF, Liberty views and netlist
+have release 1.0's checksums), and so are the top's outline, pins, RTL,
+constraints and benches. The changes: each answer register anchored west of
+its slices' `cfg_rsp_` pins, and the egress registers spread to the slice's
+edge on diagonals; the top's M5 straps every 8.64 um; a 0.288 um M7 partner
+strap of the other net beside every M7 strap, so that the slices' M6 pins
+meet their net every 5.4 um; the tree's spacing rule dropped on the clock
+leaf into `u_slice0` and `u_slice4`; hold taken out of the setup repair on
+global routes, that repair given a 90 ps setup margin, and every net routed
+again after it; the routed hold repair limited to the ends that miss; port
+buffers kept in every repair; the router's own repair commands moved into
+`tools/router.tcl` (run records Top grid 1, Top route 5, Top route 6, Top
+route 7, and the design review's cases T-1 to T-9).
+
+| Figure | Release 1.0 (Release 2) | Release 1.1 (Release 3) |
 |---|---|---|
-| the top starts detailed routing with no global-route overflow | 97 tracks on 94 gcell edges (99 at the first global route); the detailed route ends with 0 markers | none at the first route or at the start of detailed routing, on the layout toward release 1.1, not yet signed off (run record Top route 7) |
-| the top's own static drop within its 2% share (specification, section IR drop) | 15.69 mV, 2.24%, at `u_slice2` on VDD and 15.12 mV, 2.16%, at `u_slice4` on VSS; both levels added stay within 3% | 1.70% on VDD and 1.61% on VSS, on the layout toward release 1.1, not yet signed off (run records Top route 6 and Top route 7) |
-| the ECO top signed off | SIGNOFF FAIL on its `tool:` row alone | as released |
+| global-route overflow, first route / detailed routing start | 99 / 105 tracks (97 in its log) | 0 / 0 |
+| hold buffers (tree / global route / after routing) | 2,022 (739 / 472 / 811) | 725 (684 / 0 / 41) |
+| top's own static drop, VDD / VSS (share 2%) | 2.24% / 2.16%, over its share | 1.70% / 1.61% |
+| both levels added, worst (limit 3%) | 2.81% | 2.27% |
+| setup at SS, top | +90.5 ps | +116.0 ps |
+| hold at SS / FF, top | +27.1 / +6.0 ps | +3.0 / +2.5 ps (lower) |
+| `axi_clk` against `clk`, SS / FF | 6.4 ps before / 3.4 ps after | 5.0 ps before / 9.8 ps before (further apart at FF) |
+| slice port paths over budget | 0 of 1,448 (worst top side 700.5 ps) | 0 of 1,448 (674.6 ps) |
 
-The hand-off of this run holds 38 files (GDS, LEF and Liberty of the slice
-and of the block, both netlists, SPEF of each corner, SDC of each mode, port
-budgets, flat timing reports, the ECO's database and patches). `make
-handoff-check` read every view back and passed all 27 checks; the ECO's
-database and patches are checked only by checksum, and the block's Liberty
-models are loaded but not timed. Its damaged copy failed each of the 7
-damaged checks (run record Hand-off 1, `runs/handoff_1.rst`).
+The hold buffers are counted by end and corner in run record Top route 7:
+the pass-through first stages took 655 of release 1.0's and take none now.
+Three margins fall against release 1.0, each with its cause in that record:
+hold at SS and FF (fewer buffers; the routed repair mends only ends under
+its 3 ps margin), `axi_clk` against `clk` at FF (the tree's clock balance
+stage balances the two at SS alone), and the slices' registers at FF, up
+to +17.8 ps after the top's mean (within 55.6 ps).
 
 RTL freeze: the RTL has not changed since commit 6ff51b2, and both levels of
-release 1.0 are built from it. The late change is an ECO on that frozen
+both releases are built from it. The late change is an ECO on that frozen
 design: its RTL, bench and specification changes are patches in `eco/` that
 make applies to a copy, and its layout is a scripted stage on the frozen
 routed slice (run records ECO of the encapsulation overhead and Slice ECO 1).
 
 ### Targets and measured figures
 
-Every figure below comes from run record Release 2: from the four sign-off
+Every figure below comes from run record Release 3: from the four sign-off
 runs (`build/signoff/<configuration>/report.json` and reports), from `make
 measure` and `make measure-eco`, and from the layout's own logs, all of the
 same build. The frozen column is `ambr_slice` and `ambr_top`, the ECO column
 `ambr_slice_eco` and `ambr_top_eco`.
 
-| Target (requirements) | Frozen design | ECO | Source in Release 2 |
+| Target (requirements) | Frozen design | ECO | Source in Release 3 |
 |---|---|---|---|
 | 1 enqueue and 1 dequeue every 4 cycles per slice (250 per kcycle) | 282 and 268 per kcycle | 282 and 268 | slice runs, bench |
 | 1,000 accepted and 1,000 released per kcycle at the top | 1,000 and 1,000 | 1,000 and 1,000 | top runs, bench |
 | latency at most 10 cycles | 9 cycles | 9 cycles | top runs, bench |
 | 900 MHz, setup at SS, slice | +49.7 ps | +11.8 ps | slice runs, slack |
 | hold at SS and FF, both modes, slice | +21.4 ps at SS (shift), +8.6 ps at FF (shift) | +18.7 ps at SS (shift), +8.3 ps at FF | slice runs, slack |
-| 900 MHz, setup at SS, top (slices as views) | +90.5 ps | +90.5 ps | top runs, slack |
-| hold at SS and FF, both modes, top | +27.1 ps at SS, +6.0 ps at FF | +27.1 ps at SS, +6.0 ps at FF | top runs, slack |
-| flat timing across the levels, SS and FF, both modes | setup +49.7 ps at SS; hold +27.1 ps at SS, +6.0 ps at FF; every net annotated | setup +11.8 ps at SS; hold +26.1 ps at SS, +6.0 ps at FF | `make measure-flat`, `make measure-eco` |
-| slice port budget: top 65% (722.1 ps), slice 35% (388.8 ps) | 0 of 1,448 paths over at SS and FF; worst top side 700.5 ps (`u_slice7` `cfg_req_wdata[27]`), worst slice side 296.4 ps | 0 of 1,448 over; worst top side 700.5 ps, worst slice side 296.2 ps | `make measure-budget`, `make measure-eco` |
+| 900 MHz, setup at SS, top (slices as views) | +116.0 ps | +116.0 ps | top runs, slack |
+| hold at SS and FF, both modes, top | +3.0 ps at SS, +2.5 ps at FF | +3.0 ps at SS, +2.5 ps at FF | top runs, slack |
+| flat timing across the levels, SS and FF, both modes | setup +49.7 ps at SS; hold +3.0 ps at SS, +2.5 ps at FF; every net annotated | setup +11.8 ps at SS; hold +3.0 ps at SS, +2.5 ps at FF | `make measure-flat`, `make measure-eco` |
+| slice port budget: top 65% (722.1 ps), slice 35% (388.8 ps) | 0 of 1,448 paths over at SS and FF; worst top side 674.6 ps (`u_slice7` `in_data[24]`), worst slice side 292.9 ps (`u_slice7` `cfg_req_valid`) | 0 of 1,448 over; worst top side 674.6 ps, worst slice side 292.7 ps | `make measure-budget`, `make measure-eco` |
 | DRC, LVS | 0 markers beyond the stock block's rules, LVS pass, both levels | the same | all four runs, drc and lvs |
-| static IR drop within 3% per rail, both levels added | 2.81% on VDD (`u_slice2`: top 15.69 mV, slice 4.01 mV), 2.74% on VSS (`u_slice4`) | 2.81% on VDD, as frozen | `make measure-ir`, `make measure-eco` |
-| IR shares: top 2%, slice 1% (specification, section IR drop) | top 2.24% on VDD (15.69 mV) and 2.16% on VSS (15.12 mV), **over its share**; slice 0.58% (4.03 mV) | top 2.24%, slice 0.58% | top and slice runs, ir; `make measure-ir` |
-| top's port registers within 5% (55.6 ps) of their mean; slices' registers at the top's mean | port registers -11.7 to +6.1 ps at SS, -8.5 to +5.9 ps at FF; slices' registers -11.9 to -3.3 ps at SS, -7.2 to +6.5 ps at FF; clock skew 19.1 ps | slices' registers -11.6 to -3.1 ps at SS, -7.0 to +6.7 ps at FF | `make measure-clock`, `make measure-eco`, top runs |
-| `clk` and `axi_clk` balanced from one source | `axi_clk` 6.4 ps before `clk` at SS (426.9 and 433.3 ps), 3.4 ps after it at FF (264.6 and 261.2 ps) | the same | `make measure-clock` |
-| spine and gaps at most 12 um | 10 channels (spine 11.88 um, gaps 3.456 um); at most 472 nets cross a spine cut of 689 tracks | the same layout | `make measure-channels` |
-| global-route overflow before detailed routing: none | slice 0; top 97 tracks, **not met** | slice: the ECO reroutes in place; top as frozen | layout logs (`5_1_grt.log`, `5_2_route.log`) |
+| static IR drop within 3% per rail, both levels added | 2.27% on VDD (`u_slice7`: top 11.90 mV, slice 4.01 mV), 2.19% on VSS (`u_slice5`) | 2.27% on VDD, 2.19% on VSS, as frozen | `make measure-ir`, `make measure-eco` |
+| IR shares: top 2%, slice 1% (specification, section IR drop) | top 1.70% on VDD (11.90 mV) and 1.61% on VSS (11.29 mV); slice 0.58% (4.03 mV) | top 1.70%, slice 0.58% | top and slice runs, ir; `make measure-ir` |
+| top's port registers within 5% (55.6 ps) of their mean; slices' registers at the top's mean | port registers -6.4 to +11.4 ps at SS, -14.2 to +7.3 ps at FF; slices' registers -21.9 to +5.4 ps at SS, -13.0 to +17.8 ps at FF | slices' registers -21.7 to +5.6 ps at SS, -12.8 to +17.9 ps at FF | `make measure-clock`, `make measure-eco`, top runs |
+| `clk` and `axi_clk` balanced from one source | `axi_clk` 5.0 ps before `clk` at SS (406.9 and 411.9 ps), 9.8 ps before it at FF (240.7 and 250.5 ps) | the same | `make measure-clock` |
+| spine and gaps at most 12 um | 10 channels, none wider than 12 um; at most 430 nets cross a spine cut of 689 tracks | the same layout | `make measure-channels` |
+| global-route overflow before detailed routing: none | slice 0; top 0 at the first route and at the start of detailed routing | slice: the ECO reroutes in place; top as frozen | layout logs (`5_1_grt.log`, `5_2_route.log`) |
 | slice outline from 54% utilization, fixed at RTL freeze | 53.9% at the start; 106.272 x 144.72 um | outline and pins kept | `make measure-utilization`; ECO slice run, frozen |
 | die about 1.5:1 | 455.76 x 302.4 um (1.51:1) | kept | top run, layout |
-| SLVT at most 25% of the cells at each level | 0% of 35,349 slice and 21,360 top cells | 1.4% of 35,602 ECO slice cells; 0% at the top | `make measure-vt`, `make measure-eco` |
+| SLVT at most 25% of the cells at each level | 0% of 35,349 slice and 19,815 top cells | 1.4% of 35,602 ECO slice cells; 0% at the top | `make measure-vt`, `make measure-eco` |
 | full scan: 4 chains per slice, 16 at the top | slice: 4 chains hold all 7,565 flops; top: 16 chains through both levels hold all 64,804; both flushes pass | 7,544 and 64,636 flops; both flushes pass | `make measure-scan`, `make measure-eco` |
 | mutants: 26 of 30, and 14 of 20 in control logic | slice 26 of 30, 20 of 20; top 27 of 30, 16 of 20 | the same | all four runs, mutants |
 | coverage 90% of lines and branches | slice 100% and 99.3%; top 99.5% and 98.7% | slice 100% and 99.3%; top 99.5% and 98.7% | all four runs, coverage |
-| ECO: at most 5% of the slice's cells moved or resized | - | 504 (484 resized, 20 moved) against the goal of 1,758; 425 added, 172 removed, 1,939 nets rerouted; SRAMs in place | ECO slice run, goals; `make check-sram-placement` |
-| 24,000 cells per slice, 15,000 of the top's own (plan) | after synthesis 32,062 and 13,313; in the routed netlist 35,349 and 21,360 | 32,585 after synthesis, 35,602 routed | slice and top runs |
-| power (no target) | 62.9 mW per slice; 514.9 mW for the block with its slices | 62.9 mW; 514.9 mW | slice and top runs, power |
+| ECO: at most 5% of the slice's cells moved or resized | - | 504 (484 resized, 20 moved) against the goal of 1,758; SRAMs in place | ECO slice run, goals; `make check-sram-placement` |
+| 24,000 cells per slice, 15,000 of the top's own (plan) | after synthesis 32,062 and 13,313; in the routed netlist 35,349 and 19,815 | 32,585 after synthesis, 35,602 routed | slice and top runs |
+| power (no target) | 62.9 mW per slice; 514.6 mW for the block with its slices | 62.9 mW; 514.6 mW | slice and top runs, power |
 
 Cell counts: "after synthesis" is the sign-off command's count of the
 synthesized netlist (logic cells and registers, without SRAMs). "In the
-routed netlist" is its count of standard cells in the final netlist, which
-leaves out the SRAMs, tap cells and fill: the slice's routed DEF holds in
-addition 1,802 taps and 43,796 fill and decap cells, the top's 4,762 taps
-and 36,314 fill and decap cells. The ECO goal of 1,758 cells is 5% of
-35,163, a placed count that an earlier sign-off gave for the same frozen
-slice and that this release cannot reproduce; 5% of 35,349 is 1,767, so the
-goal is the stricter by 9 cells.
+routed netlist" is the count of standard cells in the final netlist, which
+leaves out the SRAMs, tap cells and fill. The ECO goal of 1,758 cells is 5%
+of 35,163, a placed count that an earlier sign-off gave for the same frozen
+slice; 5% of 35,349 is 1,767, so the goal is the stricter by 9 cells.
 
 The slice is 34% above the plan's 24,000 cells: no legal wheel size reaches
 it (run record Trial synthesis and the wheel size, `runs/synthesis.rst`).
@@ -130,18 +150,22 @@ the slices as views, so those slacks are estimates.
   pass-through, 56 SRAMs, scan ports and clock gates.
 - Both benches pass, 12 runs each, with the reference model as scoreboard.
   Every design-review finding DR-1 to DR-9, the six cases of the second
-  review and the six ECO cases E-1 to E-6 have a run or a check
-  (`doc/design_review.rst`).
+  review, the six ECO cases E-1 to E-6 and the top's floorplan and grid
+  cases T-1 to T-9 have a run or a check (`doc/design_review.rst`); T-6 is
+  the ECO top's `tool:` row.
 - The frozen slice and the frozen top: SIGNOFF PASS under the release bars
-  from a clean checkout (Release 2), mutants included, with hold repaired on
-  extracted wires only (2,022 hold buffers at the top) and `axi_clk`'s trunk
-  built as a copy of `clk`'s.
+  from a clean checkout (Release 3), mutants included, with hold repaired on
+  extracted wires only and `axi_clk`'s trunk built as a copy of `clk`'s.
+- The top starts detailed routing with no global-route overflow (release
+  1.0: 97 tracks), and its own static drop is within its 2% share on both
+  rails (release 1.0: 2.24%); `scripts/measure_ir.py` checks each level
+  against its share.
 - Flat timing across the levels passes at SS and FF in both modes, every
-  net annotated (Release 2; method in run record Flat timing across the
+  net annotated (Release 3; method in run record Flat timing across the
   levels).
 - The slice port budgets: a scripted repair stage on the routed top gives
   each slice pin the top's 65% as a constraint; no path is over at SS or FF
-  (Release 2; method in run record Top budget repair 1). DR-10 is closed.
+  (Release 3; method in run record Top budget repair 1). DR-10 is closed.
 - The top's scheduler checks: the top's reference model checks levels,
   shares and each slice's release order, with the conformance tolerance
   derived in the specification (section AMBR conformance) from the delay
@@ -151,25 +175,33 @@ the slices as views, so those slacks are estimates.
   its review, benches passing at both levels, and the ECO layout on the
   frozen slice with 504 cells moved or resized, equivalence of its netlist
   with the patched RTL, and its SRAMs in place (`make check-sram-placement`).
-  The ECO slice: SIGNOFF PASS under the release bars (Release 2).
+  The ECO slice: SIGNOFF PASS under the release bars (Release 3).
 - Four-state reset runs of both levels (`make fourstate`); the broken-copy
   check passes only on an unknown output.
-- CI from a clean clone in 13.8 minutes, from 38.7 (run record CI time).
+- CI from a clean clone in 13.8 minutes, from 38.7 (run record CI time); a
+  rehearsal of commit e351763 beside the release run passed in 860 s.
 - Hand-off views with a manifest (`make handoff`), each view read back by
-  `make handoff-check` (run record Hand-off 1), and the integration notes
-  (`doc/integration.rst`).
+  `make handoff-check` (run record Hand-off 2 for this release), and the
+  integration notes (`doc/integration.rst`).
+- The router's own repair commands stand in `tools/router.tcl`; no flow
+  script outside `tools/` names a program or its own commands.
 
 ### Open
 
 | Item | State | Where |
 |---|---|---|
 | ECO top, frozen check | sign-off refuses an unchanged layout as its own start; `make check-eco-top-frozen` stands in and fails on a moved component | `signoff/pending` (`ambr_top_eco:frozen`) |
-| ECO top signed off | Release 2: SIGNOFF FAIL on the frozen tool row alone | `runs/release_2.rst` |
-| global-route overflow at the top | release 1.0 starts detailed routing with 97 tracks of overflow, against the rule of none; its detailed route ends with no marker. A trial floorplan and grid took it to 1 track and was not signed off | run records Release 2, Top global route 4, Top route 4 |
-| the top's own IR drop | 2.24% on VDD (15.69 mV) and 2.16% on VSS (15.12 mV) against its 2% share; both levels added 2.81%, within 3% | run record Release 2 |
+| ECO top signed off | Release 3: SIGNOFF FAIL on the frozen tool row alone, as in release 1.0 | `runs/release_3.rst` |
 
 ### Known weaknesses
 
+- The top's hold margins are thin: +3.0 ps at SS and +2.5 ps at FF, against
+  +27.1 and +6.0 ps in release 1.0. The routed repair's 3 ps margin was not
+  varied (run record Top route 7).
+- `axi_clk` and `clk` are balanced to 5.0 ps at SS and 9.8 ps at FF, not
+  equal: the tree's clock balance stage balances them at SS alone.
+- The setup margin of the repair on global routes (90 ps) was set once, to
+  release 1.0's setup slack, and not varied.
 - The slice meets its mutant bar with no margin: four survivors change no
   output in any cycle of the twelve runs and stay in this draw.
 - The top's scheduler checks hold only sure passes to the release order,
@@ -181,8 +213,6 @@ the slices as views, so those slacks are estimates.
 - The budget repair's margin of 15 ps was set once and not varied; it
   resized cells only, so the far columns' wires still run through small
   buffers (run record Top budget repair 1).
-- `axi_clk` and `clk` are balanced to 6.4 ps at SS and 3.4 ps at FF, not
-  equal.
 - The ECO closes setup with SLVT cells: synthesis shares one adder behind the
   overhead select, so the late select runs through five full adders (Slice
   ECO 1).
@@ -192,61 +222,17 @@ the slices as views, so those slacks are estimates.
 - The top's placement anchors find registers by name patterns in the
   synthesized netlist; a renamed register empties its group, which stops the
   flow.
+- Five of the top's hold buffers, from the tree's stage, have no timed path
+  through them in the functional mode, and their ends were not traced
+  further (run record Top route 7).
 
-### Records replaced by Release 2
+### Records replaced
 
 Top sign-off 3, ECO top sign-off 1 and the measurements made on them
 describe a top whose netlist came from slice views older than the final
-ones, so the committed files no longer make that top (run record Top clean
-rebuild 1). Each of those records says so at its start, and `runs/runs.csv`
-marks its rows. Release 2 replaces them.
-
-## Toward release 1.1: the top's floorplan and grid
-
-The commits after release 1.0 change the top's layout only; the slices,
-their views and the ECO slice are release 1.0's, and so are the top's
-outline and pins. They are not signed off as a whole yet: the layout that
-they make was checked by partial sign-off runs (placement, parasitics,
-electrical, slack, routing, clocks, ir, all passing) and the project's
-measurements (run records Top route 6 and Top route 7). The top's and the
-ECO top's rows of `runs/signoff.csv` were written again from that layout by
-partial `--record` runs (run record Top route 7); the release run of 1.1
-is the whole sign-off. Release 1.0 rebuilds from its tag.
-
-| Figure | Release 1.0 (Release 2) | Top route 6 | Top route 7 (this commit's layout) |
-|---|---|---|---|
-| global-route overflow, first route / detailed routing start | 99 / 105 tracks | 2 / 1 tracks | 0 / 0 |
-| hold buffers | 2,022 | 995 | 725 |
-| top's own drop, VDD / VSS (share 2%) | 2.24% / 2.16% | 1.70% / 1.61% | 1.70% / 1.61% |
-| both levels added (limit 3%) | 2.81% | 2.27% | 2.27% |
-| setup at SS | +90.5 ps | +141.4 ps | +116.0 ps |
-| hold at SS / FF | +27.1 / +6.0 ps | +15.4 / +1.8 ps | +3.0 / +2.5 ps (lower) |
-| `axi_clk` against `clk`, SS / FF | 6.4 ps before / 3.4 ps after | 2.1 / 1.5 ps after | 5.0 / 9.8 ps before (further apart at FF) |
-| flat timing, both modes, SS and FF | setup +49.7 ps, hold +6.0 ps at FF | setup +49.7 ps, hold +1.8 ps at FF | setup +49.7 ps, hold +2.5 ps at FF, all pass |
-| slice port paths over budget | 0 of 1,448 (worst top side 700.5 ps) | 0 of 1,448 (699.0 ps) | 0 of 1,448 (674.6 ps) |
-
-The changes: each answer register anchored west of its slices' `cfg_rsp_`
-pins and the egress registers spread to the slice's edge, on diagonals;
-the top's M5 straps every 8.64 um; a 0.288 um M7 partner strap of the other
-net beside every M7 strap, so that the slices' M6 pins meet their net every
-5.4 um; the tree's spacing rule dropped on the clock leaf into `u_slice0`
-and `u_slice4`; hold taken out of the setup repair on global routes, that
-repair given a 90 ps setup margin, and every net routed again after it;
-the routed hold repair limited to the ends that miss; port buffers kept in
-every repair (run records Top grid 1, Top route 5, Top route 6, Top route
-7). `scripts/measure_ir.py` now also checks each level against its share
-(top 2%, slice 1%), which release 1.0's top fails. The ECO top was built
-again on this top and, needing no change, equals it. The margins that fall
-against release 1.0 (hold at SS and FF, `axi_clk` against `clk` at FF) are
-listed with their causes in run record Top route 7. Not yet run on this
-layout: the whole sign-off of either configuration, the release run and
-the hand-off.
-
-The router's own repair commands and options, which stock OpenROAD does
-not have (the repair on routed wires that mends only the ends missing hold,
-and port buffers kept in repair), are procedures in `tools/router.tcl`,
-which the top's flow hooks call; no flow script outside `tools/` names them.
-The top built that way has the same DEF as before (run record Top route 7).
+ones (run record Top clean rebuild 1); Release 2 replaced them. Release 2's
+top figures are release 1.0's, and Release 3 gives release 1.1's. Each
+replaced record says so at its start, and `runs/runs.csv` marks its rows.
 
 ## Required tools
 
