@@ -253,15 +253,36 @@ the sum as its charge. In the frozen design the charge is the length.
 Timing wheel
 ------------
 
-The wheel holds WHEEL_SLOTS - 1 row bitmaps of 128 sessions in registers
-and the due bitmap, WHEEL_SLOTS bitmaps in all. WHEEL_SLOTS is 32, the legal
-value nearest the planned slice size (trial synthesis record), and 32 to 128
-are legal. A pointer names the current row. On every tick
-the pointer moves to the next row modulo WHEEL_SLOTS - 1, which is ORed into
-the due bitmap and cleared. A session inserted with a delay of d ticks goes
-into the row d places after the current one, so it falls due after d ticks,
-as in a wheel that reads the slot of ``now mod WHEEL_SLOTS``. An insertion
-that meets the tick that empties its row goes straight into the due bitmap.
+The wheel has WHEEL_SLOTS - 1 rows and a due bitmap. WHEEL_SLOTS is 32,
+and 32 to 128 are legal. A pointer names the current row, and the row after
+it is the falling row. On every tick both pointers move on by one row modulo
+WHEEL_SLOTS - 1, and every session that waits in the falling row is ORed into
+the due bitmap and leaves the row. A session inserted with a delay of d ticks
+goes into the row d places after the current one, so it falls due after d
+ticks, as in a wheel that reads the slot of ``now mod WHEEL_SLOTS``. An
+insertion that meets the tick that empties its row goes straight into the
+due bitmap.
+
+The rows are not stored as bitmaps. A session joins the wheel only when it
+is in neither the wheel nor service, and it leaves the wheel only when the
+scheduler takes it from the due bitmap, so it waits in at most one row at a
+time. Each session therefore keeps the number of its row (5 bits at 32 slots)
+and a waiting bit. On a tick, a session falls due when its waiting bit is set
+and its row equals the falling row: 128 comparisons of 5 bits against the
+falling pointer. The waiting bits and the due bitmap reset and clear during
+the init. A row number loads only when its session is inserted, and it is not
+reset, since the waiting bit qualifies it.
+
+=========================== ======= ==============================================
+Register                    Bits    Meaning
+=========================== ======= ==============================================
+``current_q``               5       current row, 0 to WHEEL_SLOTS - 2
+``falling_q``               5       the row after the current one
+``waiting_q``               128     the session waits in a row
+``g_session[s].row_q``      5 each  row of session ``s`` while it waits
+``due_q``                   128     the session is due and can be taken
+``in_wheel_q``              128     the session is in the divider, a row or due
+=========================== ======= ==============================================
 
 A session that needs ``need`` bytes to reach a level of 0 is inserted at
 ``d = min(WHEEL_SLOTS - 1, ceil(need / rate))`` ticks. A pipelined divider of
@@ -443,14 +464,14 @@ horizon because its rate is 0. Writing 1 to bit 16 clears it.
 Clock gating
 ------------
 
-The clock-gate wrapper sits in front of each wheel slot, each working-set
+The clock-gate wrapper sits in front of each session's wheel row number, each working-set
 entry and the statistics counters. Each gate opens only in the cycles in
 which its registers load. The test enable of every gate is ``scan_en``.
 
 ========================= ===================== ========================================
 Group                     Gates                 Open when
 ========================= ===================== ========================================
-wheel slots               WHEEL_SLOTS - 1       a tick, an insertion into the slot, init
+wheel row numbers         128, one a session    an insertion of the session
 working-set session words 4                     the entry's session word is written
 working-set bearer words  4                     the entry's bearer word is written
 statistics counters       1                     any counter counts

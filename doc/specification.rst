@@ -35,8 +35,9 @@ descriptor rate             1 per cycle             900 M per second at 900 MHz
 slice rate                  1 enqueue and 1         requirements
                             dequeue per 4 cycles
 slice capacity, aggregate   2 per cycle             8 slices at 1 per 4 cycles each
-cells per slice             32,069                  synthesis at commit 9d801de, 32
-                                                    wheel slots (24,000 planned)
+cells per slice             20,910                  synthesis of the wheel stored by
+                                                    session, 32 wheel slots (24,000
+                                                    planned; run record Synthesis 2)
 cells of the top's logic    13,388                  synthesis at commit 9d801de
                                                     (15,000 planned)
 =========================== ======================= ======================================
@@ -263,14 +264,14 @@ effective quanta and La is the longest packet served on a.
 Timing wheel
 ------------
 
-The wheel holds the sessions that wait for tokens, as 128-bit session
-bitmaps in registers, one per tick of delay, and a due bitmap. A session
-inserted with a delay of d ticks falls due d ticks later. WHEEL_SLOTS can be
-32 to 128, and it is 32. The slots are the largest group of registers in the
-slice, and trial synthesis gave 32,327 cells per slice at 32 slots against
-46,678 at 64 (run record Trial synthesis and the wheel size). No legal slot
-count reaches the planned 24,000 cells, so the smallest was taken and the
-slice outline is sized for it.
+The wheel holds the sessions that wait for tokens in WHEEL_SLOTS - 1 rows,
+one per tick of delay, and a due bitmap. WHEEL_SLOTS can be 32 to 128, and
+it is 32. A session waits in at most one row, so the wheel keeps, for each
+session, the number of its row and a waiting bit in registers (slice
+micro-architecture, section Timing wheel). Stored as one 128-bit bitmap per
+row, the wheel took 16,135 of the slice's 32,069 cells at 32 slots; stored
+by session it takes 4,846 of 20,910 (run record Synthesis 2). The function
+is the same in every cycle (run record Wheel comparison 1).
 
 A session that must wait for tokens is inserted with a delay of
 ``min(WHEEL_SLOTS - 1, ceil(need / rate))`` ticks, where ``need`` is the

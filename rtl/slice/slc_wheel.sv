@@ -54,9 +54,10 @@ module slc_wheel
   logic refresh_pending_q;
   logic [SESSIONS-1:0] in_wheel_q;
   logic [SESSIONS-1:0] due_q;
-  logic [SESSIONS-1:0] row_word [ROW_COUNT];
+  logic [SESSIONS-1:0] waiting_q;
+  logic [SESSIONS-1:0] row_falls;
   logic [INDEX_BITS-1:0] current_q;
-  logic [ROW_COUNT-1:0] next_row_q;
+  logic [INDEX_BITS-1:0] falling_q;
   logic rate_zero_seen_q;
   logic request;
   logic [LEVEL_BITS-1:0] need;
@@ -74,7 +75,6 @@ module slc_wheel
   logic insert_wheel;
   logic [SESSIONS-1:0] insert_bits;
   logic [SESSIONS-1:0] take_bits;
-  logic [SESSIONS-1:0] falling_due;
 
   // Time base
   always_ff @(posedge clk) begin
@@ -161,12 +161,7 @@ module slc_wheel
     end else begin
       insert_row = INDEX_BITS'(row_sum);
     end
-    insert_falls = 1'b0;
-    for (int r = 0; r < ROW_COUNT; r++) begin
-      if (insert_row == INDEX_BITS'(r) && next_row_q[r]) begin
-        insert_falls = 1'b1;
-      end
-    end
+    insert_falls = insert_row == falling_q;
     insert_due = final_step.valid && (delay == '0 || (tick_q && insert_falls));
     insert_wheel = final_step.valid && !insert_due;
     insert_bits = '0;
@@ -175,49 +170,52 @@ module slc_wheel
     take_bits[take_session] = take_valid;
   end
 
-  // Wheel rows: the row after the current one falls due on each tick
-  always_comb begin
-    falling_due = '0;
-    for (int r = 0; r < ROW_COUNT; r++) begin
-      if (next_row_q[r]) begin
-        falling_due = falling_due | row_word[r];
-      end
-    end
-  end
-
-  for (genvar r = 0; r < ROW_COUNT; r++) begin : g_row
+  // Row of each waiting session
+  // A session waits in one row at a time, since it joins the wheel only when it is in neither the
+  // wheel nor service, so a row number per session holds what a bitmap per row would.
+  for (genvar s = 0; s < SESSIONS; s++) begin : g_session
     logic gated_clk;
-    logic clear;
-    logic [SESSIONS-1:0] row_q;
-
-    // A row loads only to take an insertion or to be cleared
-    assign clear = init_active || (tick_q && next_row_q[r]);
+    logic [INDEX_BITS-1:0] row_q;
 
     ambr_clock_gate u_gate (
       .clk(clk),
-      .enable(clear || (insert_wheel && insert_row == INDEX_BITS'(r))),
+      .enable(insert_wheel && final_step.session == SESSION_BITS'(s)),
       .test_enable(scan_en),
       .gated_clk(gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      row_q <= (row_q | insert_bits) & {SESSIONS{!clear}};
+      row_q <= insert_row;
     end
 
-    assign row_word[r] = row_q;
+    assign row_falls[s] = waiting_q[s] && row_q == falling_q;
   end
 
+  // Rows: the row after the current one falls due on each tick
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_q <= '0;
-      next_row_q <= ROW_COUNT'(2);
+      falling_q <= INDEX_BITS'(1);
     end else if (tick_q && !init_active) begin
       if (current_q == INDEX_BITS'(ROW_COUNT - 1)) begin
         current_q <= '0;
       end else begin
         current_q <= current_q + INDEX_BITS'(1);
       end
-      next_row_q <= {next_row_q[ROW_COUNT-2:0], next_row_q[ROW_COUNT-1]};
+      if (falling_q == INDEX_BITS'(ROW_COUNT - 1)) begin
+        falling_q <= '0;
+      end else begin
+        falling_q <= falling_q + INDEX_BITS'(1);
+      end
+    end
+  end
+
+  // Sessions held in a row; init empties every row
+  always_ff @(posedge clk) begin
+    if (!rst_n || init_active) begin
+      waiting_q <= '0;
+    end else begin
+      waiting_q <= (waiting_q & ~(tick_q ? row_falls : '0)) | (insert_wheel ? insert_bits : '0);
     end
   end
 
@@ -229,7 +227,7 @@ module slc_wheel
       rate_zero_seen_q <= 1'b0;
     end else begin
       if (!init_active) begin
-        due_q <= (due_q | (tick_q ? falling_due : '0) | (insert_due ? insert_bits : '0)) & ~take_bits;
+        due_q <= (due_q | (tick_q ? row_falls : '0) | (insert_due ? insert_bits : '0)) & ~take_bits;
       end
       in_wheel_q <= (in_wheel_q | ((request ? SESSIONS'(1) : SESSIONS'(0)) << p3_op.session)) & ~take_bits;
       if (final_step.valid && final_step.rate == '0) begin
