@@ -8,7 +8,7 @@ SLICE_RESULTS = $(call pnr_results,ambr_slice)
 
 # The outline, frozen with the RTL at commit 6ff51b2: the generator's result for that netlist
 # at 54% utilization (Liger-AMBR floorplan, section Die)
-SLICE_OUTLINE ?= 106.272 144.72
+SLICE_OUTLINE ?= 93.744 128.52
 
 # Slice
 floorplan-slice:
