@@ -15,11 +15,11 @@ gds = "build/pnr/ambr_slice_eco/results/asap7/ambr_slice/eco/6_final.gds"
 start = "build/pnr/ambr_slice/results/asap7/ambr_slice/base/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 
-# Moved and resized cells: at most 5% of the frozen slice's 35,163 standard cells
+# Moved and resized cells: at most 5% of the frozen slice's 23,244 standard cells in its routed netlist
 [[goal]]
 figure = "eco_cells_moved_resized"
 value = "cells_moved + cells_resized"
-max = 1758
+max = 1162
 
 [[mode]]
 name = "func"

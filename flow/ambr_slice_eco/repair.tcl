@@ -39,7 +39,10 @@ if {$misses} {
       set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
       repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
     } else {
-      repair_timing -setup -setup_margin 0 -repair_tns 100
+      # Repair times global routes, and the detailed routes that follow read a few ps slower: on
+      # the slice of the wheel stored by session it ended at +0.1 ps and read -3.6 ps once routed
+      # (run record Slice ECO 2), so it aims 10 ps past the clock
+      repair_timing -setup -setup_margin 10 -repair_tns 100
     }
   } else {
     repair_timing -hold -hold_margin $hold_margin
