@@ -263,14 +263,15 @@ ticks, as in a wheel that reads the slot of ``now mod WHEEL_SLOTS``. An
 insertion that meets the tick that empties its row goes straight into the
 due bitmap.
 
-The rows are not stored as bitmaps. A session joins the wheel only when it
-is in neither the wheel nor service, and it leaves the wheel only when the
+The rows are not stored as bitmaps. An enqueue inserts a session only when
+it is neither in the wheel nor in service, and a load or an eviction inserts
+it in the cycle that it leaves service. It leaves the wheel only when the
 scheduler takes it from the due bitmap, so it waits in at most one row at a
-time. Each session therefore keeps the number of its row (5 bits at 32 slots)
+time (design review, case W-5). Each session therefore keeps the number of its row (5 bits at 32 slots)
 and a waiting bit. On a tick, a session falls due when its waiting bit is set
 and its row equals the falling row: 128 comparisons of 5 bits against the
-falling pointer. The waiting bits and the due bitmap reset and clear during
-the init. A row number loads only when its session is inserted, and it is not
+falling pointer. The waiting bits reset and clear during the init, and the
+due bitmap resets and holds during the init. A row number loads only when its session is inserted, and it is not
 reset, since the waiting bit qualifies it.
 
 =========================== ======= ==============================================
@@ -288,8 +289,8 @@ A session that needs ``need`` bytes to reach a level of 0 is inserted at
 ``d = min(WHEEL_SLOTS - 1, ceil(need / rate))`` ticks. A pipelined divider of
 4 stages, outside the loop, gives the saturating quotient. A rate of 0 gives
 ``d = WHEEL_SLOTS - 1`` and sets the rate-zero bit of SLICE_STATUS. A session
-that must go into the wheel with ``need`` of 0 goes straight into the due
-bitmap.
+that must go into the wheel with ``need`` of 0 and a rate above 0 goes
+straight into the due bitmap.
 
 The refresh walker starts one refresh operation on session ``now mod 128``
 after every tick. It has priority over descriptors and the scheduler, so it
@@ -422,7 +423,7 @@ Init
 The slice leaves reset into its init. For 256 cycles the init sequencer
 writes 0 to every session word and to every bearer word of both banks, and
 writes the next field ``entry + 1`` into every row of the four descriptor
-banks at once. It clears the wheel's rows in the same time. The free list
+banks at once. It empties the wheel's rows in the same time. The free list
 then starts at entry 0 with 512 entries. ``in_credit`` is high for the first
 time 258 cycles after the first clock edge at which ``rst_n`` is sampled
 high, and then for 8 consecutive cycles in all, within the 300 cycles that

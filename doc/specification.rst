@@ -451,7 +451,7 @@ top has 16, each of which passes two slice chains and a share of the top's
 registers.
 
 Clock gating uses one wrapper ``ambr_clock_gate`` around the ASAP7
-integrated clock gate, with its test enable on ``scan_en``. The wheel slots,
+integrated clock gate, with its test enable on ``scan_en``. The wheel's row numbers,
 the scheduler's working set, the statistics and event counters, the global
 registers and the request and response registers of the configuration path
 are gated. The packet-buffer stages have no clock gate.

@@ -171,8 +171,9 @@ module slc_wheel
   end
 
   // Row of each waiting session
-  // A session waits in one row at a time, since it joins the wheel only when it is in neither the
-  // wheel nor service, so a row number per session holds what a bitmap per row would.
+  // A session waits in one row at a time: an enqueue inserts it only when it is not in the wheel,
+  // and a load or an eviction inserts it as it leaves service, so a row number per session holds
+  // what a bitmap per row would.
   for (genvar s = 0; s < SESSIONS; s++) begin : g_session
     logic gated_clk;
     logic [INDEX_BITS-1:0] row_q;
@@ -229,7 +230,9 @@ module slc_wheel
       if (!init_active) begin
         due_q <= (due_q | (tick_q ? row_falls : '0) | (insert_due ? insert_bits : '0)) & ~take_bits;
       end
-      in_wheel_q <= (in_wheel_q | ((request ? SESSIONS'(1) : SESSIONS'(0)) << p3_op.session)) & ~take_bits;
+      // Shift only when there is a request: the session of an invalid operation is unknown after
+      // reset, and an unknown shift would leave every bit unknown in four-state simulation
+      in_wheel_q <= (in_wheel_q | (request ? SESSIONS'(1) << p3_op.session : SESSIONS'(0))) & ~take_bits;
       if (final_step.valid && final_step.rate == '0) begin
         rate_zero_seen_q <= 1'b1;
       end else if (rate_zero_clear) begin
