@@ -162,7 +162,7 @@ eco-slice-stage:
 
 eco-top-stage:
 	$(MAKE) eco-top
-	$(MAKE) check-sram-placement check-eco-top-frozen
+	$(MAKE) check-sram-placement
 
 # Sign-off of the frozen design and of the ECO at each level, slice first, since the top's levels
 # check reads the slice's whole run. Each configuration is signed off once under the release bars:

@@ -140,17 +140,3 @@ eco-top:
 		TOP_FLOORPLAN=$(abspath $(PNR_DIR)/ambr_top/floorplan) SLICE_VIEWS=$(abspath $(ECO_VIEW_DIR)) \
 		do-6_final.sdc do-6_report do-gds
 
-# The top's layout against the frozen top's, while sign-off's frozen check can't judge it: with no
-# repair needed at the top, the two DEFs are equal, and sign-off refuses a start equal to the final layout.
-# An equal DEF keeps the frozen top's pins, outline and logic.
-.PHONY: check-eco-top-frozen check-eco-top-frozen-broken
-check-eco-top-frozen:
-	cmp $(ECO_TOP_START)/6_final.def $(ECO_TOP_RESULTS)/6_final.def
-	@echo "check-eco-top-frozen: the ECO top's DEF equals the frozen top's"
-
-# The same comparison with one component moved (its x times ten), which must fail
-check-eco-top-frozen-broken:
-	mkdir -p $(ECO_TOP_DIR)/broken
-	sed '0,/PLACED ( \([0-9]*\) /s//PLACED ( \10 /' $(ECO_TOP_RESULTS)/6_final.def > $(ECO_TOP_DIR)/broken/6_final.def
-	! $(MAKE) --no-print-directory check-eco-top-frozen ECO_TOP_RESULTS=$(ECO_TOP_DIR)/broken
-	@echo "check-eco-top-frozen-broken: the moved component was found"

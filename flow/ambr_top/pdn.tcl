@@ -14,8 +14,10 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # M5 pairs every 8.64 um: each joins the M2 rails through a V2-V4 stack whose M4 pad takes a spine track,
-# and at 4.32 um a pair met every plateau of demand along the spine (run record Top global route 4)
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 8.64 -offset 1.08
+# and at 4.32 um a pair met every plateau of demand along the spine (run record Top global route 4).
+# Half a pitch from the core's edge, the pairs miss the peaks of columns 1 and 2 (x 165.6 and 286.7 um,
+# run record Top route 8), where a pair at 1.08 um left the spine's cut full across its height.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 8.64 -offset 5.40
 # M6 runs along the spine, whose tracks carry every east-west wire: one VDD and one VSS strap every 8.64 um
 # leave a single pair in its 11.88 um and still cross every M5 strap of the strips
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.08
