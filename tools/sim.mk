@@ -63,11 +63,12 @@ fourstate-broken: $(BENCH_GATE)
 WHEEL_COMPARE_DIR := $(BUILD)/wheel_compare
 WHEEL_COMPARE_SEED ?= 1
 WHEEL_COMPARE_CYCLES ?= 10000000
+WHEEL_COMPARE_JOBS ?= 8
 WHEEL_COMPARE_GATE := $(WHEEL_COMPARE_DIR)/clock_gate_model.sv
 WHEEL_COMPARE_FILES := rtl/common/ambr_pkg.sv rtl/common/ambr_clock_gate.sv tests/fixtures/slc_wheel_release_1_1.sv
 WHEEL_COMPARE_BENCH := tests/wheel_compare/wheel_compare_tb.sv
 WHEEL_COMPARE_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	--top-module wheel_compare_tb -j 8
+	--top-module wheel_compare_tb -j $(WHEEL_COMPARE_JOBS)
 
 # Build the bench with a wheel: $(1) the wheel's file, $(2) folder. The clock gate model is the
 # benches' own, written into this folder.
