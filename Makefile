@@ -26,8 +26,8 @@ help:
 	@echo "make handoff-check   every view of build/handoff (or HANDOFF_DIR=...) read back once"
 	@echo "make pictures    the pictures of the final layouts into doc/images"
 	@echo "make test        what CI runs, steps side by side: function sign-off with benches, coverage and mutants,"
-	@echo "                 four-state reset runs, slice synthesis, placement, equivalence and views, top synthesis,"
-	@echo "                 early checks of both levels; times in build/ci/times.tsv"
+	@echo "                 four-state reset runs, the wheel comparison, slice synthesis, placement, equivalence and"
+	@echo "                 views, top synthesis, early checks of both levels; times in build/ci/times.tsv"
 
 # What CI runs, from committed files into an empty build folder
 # The steps run side by side wherever none reads another's output. Each writes its log to
@@ -47,7 +47,7 @@ CI_TOP_JOBS := 10
 CI_SLICE_JOBS := 3
 CI_FLOW_JOBS := 2
 
-CI_STEPS := ci-function-top ci-function-slice ci-fourstate ci-synth-slice ci-place-slice \
+CI_STEPS := ci-function-top ci-function-slice ci-fourstate ci-wheel-compare ci-synth-slice ci-place-slice \
 	ci-equivalence-slice ci-views-slice ci-synth-top ci-early-slice ci-early-top
 
 .PHONY: test ci-steps $(CI_STEPS)
@@ -97,6 +97,10 @@ fourstate-slice fourstate-top fourstate-broken: $(BENCH_GATE)
 
 ci-fourstate:
 	$(call ci_step,$@,$(MAKE) --no-print-directory fourstate fourstate-broken)
+
+# The timing wheel against release 1.1's, and the faulty copy that it must catch
+ci-wheel-compare:
+	$(call ci_step,$@,$(MAKE) --no-print-directory wheel-compare wheel-compare-fault WHEEL_COMPARE_JOBS=$(CI_FLOW_JOBS))
 
 # The slice synthesized, placed on its floorplan and checked, its placed netlist proved equal to
 # the RTL, which covers synthesis too
