@@ -476,3 +476,132 @@ off its frozen top (SIGNOFF PASS under the release bars); T-6 stays open.
      - sign-off slack and clocks, ``make measure-clock``
      - the margins that fell are listed in run records Top route 6 and Top
        route 7
+
+The wheel stored by session, release 2.0
+----------------------------------------
+
+Release 2.0 stores the timing wheel's rows as a row number and a waiting
+bit per session in place of a 128-bit bitmap per row, with the function
+unchanged (slice micro-architecture, section Timing wheel). The plan of
+that storage was reviewed against the requirements by reading the slice's
+RTL and working each case cycle by cycle. The review also ran the locked
+slice bench on the new RTL, the same bench in four states, and a lockstep
+comparison of two whole slices, one with each wheel, driven by the same
+random port stimulus (36.8 million cycles at 32, 33, 64, 100 and 128
+slots, with no difference). That comparison's harness is not part of the
+repository. The repository's own comparison of the two wheels is run record
+Wheel comparison 1. A status names the RTL of commit 3538759 unless it
+says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 29 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - W-1
+     - An insertion in a tick cycle into the falling row (delay 1), into
+       the current row (delay 31) and into another row. The falling row
+       goes straight to due, the current row falls on the 31st tick.
+     - none
+     - none
+     - ``+test=wheel``, ``make wheel-compare``
+     - passes; 3,259 insertions met the tick emptying their row
+   * - W-2
+     - A take while another session falls due, and a take in an insertion
+       cycle. The take reads the registered due bitmap, so a session that
+       falls at cycle t is taken at t + 1 at the earliest.
+     - none
+     - none
+     - ``+test=workload``, ``+test=dense``, ``make wheel-compare``
+     - passes
+   * - W-3
+     - Several sessions fall due on one tick. The take order depends only
+       on the due bitmap, which is equal bit for bit.
+     - none
+     - none
+     - ``+test=wheel``, ``make wheel-compare``
+     - passes
+   * - W-4
+     - Rate 0, and rate 0 with a need of 0: the divider saturates, and the
+       session goes to the horizon, not straight to due. The slice
+       micro-architecture said that a need of 0 always goes to due.
+     - low
+     - The document now says that a need of 0 goes to due only at a rate
+       above 0. The RTL is unchanged.
+     - ``+test=limits``, ``make wheel-compare`` (44,624 rate-zero
+       insertions)
+     - fixed in the document
+   * - W-5
+     - Can an insertion meet a session that is already in the divider, a
+       row or due? An enqueue is gated by ``in_wheel_q``, which covers all
+       three until the take; a load or an eviction comes from the working
+       set member that holds the session, which it got by a take. No path
+       exists. The plan's sentence "joins the wheel only when it is in
+       neither the wheel nor service" does not fit a load or an eviction,
+       which insert the session in the cycle that it leaves service.
+     - low
+     - The document and the RTL comment say what the RTL checks.
+     - ``+test=held``, ``+test=drr``, ``+test=race``, ``make
+       wheel-compare`` (membership model)
+     - fixed in the document
+   * - W-6
+     - A configuration write of the rate while the session waits. The
+       wheel reads the session word only at an insertion, so neither
+       storage moves the session.
+     - none
+     - none
+     - ``+test=wheel``
+     - passes
+   * - W-7
+     - A reset in mid-traffic, then the init. The waiting bits clear on
+       the reset and stay clear during the init, the row numbers keep stale
+       values under a clear waiting bit, and the due bitmap resets and
+       holds during the init. The plan said that the due bitmap clears
+       during the init.
+     - low
+     - The document says that the due bitmap resets and holds.
+     - ``+test=init``, ``make wheel-compare`` (41 resets)
+     - fixed in the document
+   * - W-8
+     - Clock gating and scan. A row number loads exactly when its waiting
+       bit is set, and its gate's enable comes from registers. With
+       ``scan_en`` high every gate opens, so shift reaches every row
+       number. With ``scan_en`` high in the functional mode the two
+       storages differ, which the interface does not allow.
+     - none
+     - none
+     - scan flush of both levels (``make measure``)
+     - open until the first full pass
+   * - W-9
+     - Four states: after the power-up reset the session of an invalid
+       operation is unknown, and ``in_wheel_q`` took a shift of 0 by that
+       session, which leaves all 128 bits unknown. With the new storage a
+       session inserted while its bit is unknown keeps an unknown waiting
+       bit and is never taken, so 11 of the 12 slice runs fail in four
+       states (``+test=bucket``: session 0 still holds 1 descriptor at
+       cycle 13,896). Release 1.1 has the same shift, and its row gate
+       loaded a definite 1. Two states and silicon are not affected.
+     - medium
+     - Shift only under a request, which gives the same value in two
+       states. The four-state runs now include ``+test=bucket``.
+     - ``make fourstate`` (slice ``bucket``), ``make wheel-compare``
+     - fixed; fails on commit b75fb64, passes on commit 3538759
+   * - W-10
+     - Slot counts other than 32: the width of the row numbers and the
+       wrap of both pointers.
+     - none
+     - none
+     - the review's lockstep comparison at 33, 64, 100 and 128 slots
+     - no difference; not in the repository's runs
+   * - W-11
+     - The specification listed the wheel slots among the gated registers,
+       and the init was said to clear the wheel's rows.
+     - low
+     - The documents name the row numbers and the waiting bits.
+     - none
+     - fixed in the documents

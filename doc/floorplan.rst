@@ -43,10 +43,25 @@ in y. ``floorplan/slice_floorplan.py`` measures ``A`` from the synthesized
 netlist, with every flop counted at its scan flop's area, since the flow
 swaps them, and the seven SRAMs at their LEF size (2,889 um2). The
 architecture's estimate of 7,300 um2 gives a slice of 101.52 x 139.32 um and
-a die of 436.752 x 291.6 um (1.50:1). The RTL is frozen at commit 6ff51b2, so
-``flow/ambr_slice/flow.mk`` sets ``SLICE_OUTLINE`` to 106.272 x 144.72 um, the
-generator's result for that netlist, and the slice no longer follows its
-netlist.
+a die of 436.752 x 291.6 um (1.50:1). The RTL of releases 1.0 and 1.1 was
+frozen at commit 6ff51b2, whose netlist gave a slice of 106.272 x 144.72 um
+and a die of 455.76 x 302.4 um. The RTL of release 2.0, which stores the
+timing wheel by session, is frozen at commit 3538759. Its netlist holds
+3,287 um2 of cells with scan flops, so ``A`` is 6,176 um2, and
+``flow/ambr_slice/flow.mk`` sets ``SLICE_OUTLINE`` to the generator's result,
+93.744 x 128.52 um (12,048 um2, 53.4% of its core). The slice no longer
+follows its netlist. The top's generator places eight such slices and gives
+a die of 405.648 x 270.0 um (109,525 um2, 1.50:1).
+
+===================== ===================== =====================
+Figure                Release 1.1           Release 2.0
+===================== ===================== =====================
+slice cells, with     5,118 um2             3,287 um2
+scan flops
+slice outline         106.272 x 144.72 um   93.744 x 128.52 um
+die                   455.76 x 302.4 um     405.648 x 270.0 um
+column step           109.728 um            97.2 um
+===================== ===================== =====================
 
 Slice
 -----
@@ -220,9 +235,19 @@ wires. Detailed routing ended with no marker, so the reserve held. Route 2
 (runs/route_top_2.rst), with 5,880 hold buffers in place of 3,716, left 132
 tracks at the same two cuts, and again no marker.
 
-The pass-through takes 576 of the M7 tracks over the slices. A slice is
-106.272 um wide, 1,660 M7 tracks, of which the straps (0.544 um with 0.2 um
-clear every 5.4 um) take 17%. Its 144 bits use 11% of the rest.
+The pass-through takes 576 of the M7 tracks over the slices. A slice of
+release 1.1 is 106.272 um wide, 1,660 M7 tracks, of which the straps (0.544
+um with 0.2 um clear every 5.4 um) take 17%. Its 144 bits use 11% of the
+rest. A slice of release 2.0 is 93.744 um wide, 1,464 M7 tracks, and its 144
+bits use 12% of those that the straps leave.
+
+On the die of release 2.0 the spine's worst cut is crossed by 428 nets,
+against 430 in release 1.1. The columns' merge logic peaks over about 10 um
+(422 nets at x 165.6 um in column 1, 438 at x 286.7 um in column 2), and
+where such a peak fell on an M5 pair of the top's grid, the pair's V2-V4
+stacks left the cut full over the spine's height. The M5 pairs therefore
+start half a pitch from the core's edge (offset 5.40 um), which took the
+global routes' overflow from 21 to 4 tracks (run record Top route 8).
 
 Power
 -----
@@ -256,7 +281,8 @@ The block is fed from flip-chip bumps on a 50 um grid per rail, VSS 25 um
 east of VDD in each row. Each bump is a 16 um pad over two or three M9
 straps of its rail, and sign-off's IR analysis takes three feed points 6 um
 apart along each strap under a pad: 54 VDD and 48 VSS bumps on the
-455.76 x 302.4 um die. ``scripts/bump_sources.py`` writes these points from
+455.76 x 302.4 um die of release 1.1, and 40 VDD and 35 VSS bumps on the
+405.648 x 270.0 um die of release 2.0. ``scripts/bump_sources.py`` writes these points from
 the routed DEF into ``signoff/ambr_top.toml``. The first mesh, 1.6 um straps
 every 12.5 um, left 4.34% of drop on VDD and 5.53% on VSS at sign-off, with
 the slices drawing 62.9 mW each by their own workload. In release 1.0 the

@@ -110,6 +110,32 @@ M7 over a south-row slice from the second stage. You must bring each bit to
 the x of its north pin and take it from the same x on the south edge, and you
 must count the two cycles of latency in the packet buffer's write path.
 
+Outline
+-------
+
+The block is a rectangle with its long side east-west. Release 1.1, the
+current release, is 455.76 x 302.4 um (137,822 um2), with slices of
+106.272 x 144.72 um. The RTL of release 2.0 stores the slices' timing wheel
+more cheaply, and its outlines are fixed from a 54% starting utilization of
+the slice at that RTL's freeze (run record Synthesis 2):
+
+=========== ============================== ============================== =========
+Level       Release 1.1                    Release 2.0                    Ratio
+=========== ============================== ============================== =========
+slice       106.272 x 144.72 um            93.744 x 128.52 um             1:1.37
+            (15,380 um2)                   (12,048 um2)
+block       455.76 x 302.4 um              405.648 x 270.0 um             1.50:1
+            (137,822 um2)                  (109,525 um2)
+=========== ============================== ============================== =========
+
+Each group of pins stays on the same edge and in the same order in both
+releases (floorplan document, section Top level). The pass-through bits
+keep their order from west to east, and ``pb_in[i]`` and ``pb_out[i]``
+share one x, but the x of each bit follows the die's width, so a packet
+buffer laid out for one release does not line up with the other. Release
+2.0 is not released: its figures are in the README's section on the work
+toward it.
+
 Power
 -----
 

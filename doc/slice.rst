@@ -481,7 +481,8 @@ statistics counters       1                     any counter counts
 Layout
 ------
 
-The slice is a hard block of 106.272 x 144.72 um. The floorplan document
+The slice is a hard block of 93.744 x 128.52 um from the RTL freeze of
+release 2.0 (106.272 x 144.72 um in release 1.1). The floorplan document
 derives its outline, macro places, pins and grid. You build it in stages, each
 from the database of the stage before:
 

@@ -546,8 +546,8 @@ Floorplan
 ================================ ============================================
 Item                             Plan
 ================================ ============================================
-die                              about 456 x 302 um, long side east-west
-slices                           two rows of four, 106.3 x 144.7 um each,
+die                              405.648 x 270.0 um, long side east-west
+slices                           two rows of four, 93.744 x 128.52 um each,
                                  54% starting utilization
 north row                        ``u_slice0`` to ``u_slice3``, R0
 south row                        ``u_slice4`` to ``u_slice7``, MX, so their
@@ -566,8 +566,10 @@ routing                          slices M1 to M6, top M1 to M7 in its own
                                  M8 and M9 supplies only
 ================================ ============================================
 
-The slice outline is that of the first slice placement, 53.9% of 8,223 um2
-of cells and SRAMs at 32 wheel slots. The die follows from it by the
+The slice outline holds the 6,176 um2 of cells and SRAMs of the netlist of
+the release 2.0 RTL freeze at 53.4%, with the wheel stored by session at 32
+slots (release 1.1: 106.272 x 144.72 um, a die of 455.76 x 302.4 um). The
+die follows from it by the
 floorplan document's formula (section Die), with a 12.096 um west strip,
 three 3.456 um gaps, an east strip of about 8 um, an 11.88 um spine and
 0.54 um edges. The outline is fixed from the measured area at RTL freeze.
