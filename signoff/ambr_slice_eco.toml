@@ -15,11 +15,11 @@ gds = "build/pnr/ambr_slice_eco/results/asap7/ambr_slice/eco/6_final.gds"
 start = "build/pnr/ambr_slice/results/asap7/ambr_slice/base/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 
-# Moved and resized cells: at most 5% of the frozen slice's 23,244 standard cells in its routed netlist
+# Moved and resized cells: at most 5% of the frozen slice's 23,110 placed standard cells (sign-off's count)
 [[goal]]
 figure = "eco_cells_moved_resized"
 value = "cells_moved + cells_resized"
-max = 1162
+max = 1155
 
 [[mode]]
 name = "func"
