@@ -14,3 +14,8 @@ proc router_repair_routed {hold_margin extract_args args} {
   repair_routed_timing -hold_margin $hold_margin -hold_args "-hold_missed_only" \
     -extract_args $extract_args {*}$args
 }
+
+# Hold repair that mends only the ends under the margin and pads none that meet it
+proc router_repair_hold_missed {hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+}
