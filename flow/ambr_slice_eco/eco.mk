@@ -27,7 +27,7 @@ ECO_REGION = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.arg
 # $(5) Liberty, $(6) level settings, $(7) more variables
 define eco_step
 	mkdir -p $(4)/steps $(4)/reports
-	set -o pipefail; ECO_STEPS=flow/ambr_slice_eco ECO_IN=$(2) ECO_OUT=$(4)/steps/$(3).odb \
+	set -o pipefail; ECO_STEPS=flow/ambr_slice_eco ECO_IN=$(2) ECO_OUT=$(4)/steps/$(3).odb ROUTER_TCL=$(abspath $(PNR_ROUTER_TCL)) \
 		ECO_LIBS="$(5)" ECO_REPORTS=$(4)/reports PLATFORM_DIR=$(PLATFORM_DIR) $(6) $(7) \
 		$(PNR_OPENROAD_EXE) -exit -no_init -threads $(ECO_THREADS) flow/ambr_slice_eco/$(1).tcl \
 		> $(4)/reports/$(3).log 2>&1 || { tail -30 $(4)/reports/$(3).log; exit 1; }
@@ -127,7 +127,7 @@ ECO_TOP_FAST := $(PNR_FAST_LIBS) $(ECO_VIEW_DIR)/ambr_slice_fast.lib
 eco-top:
 	$(call eco_step,repair,$(ECO_TOP_START)/6_final.odb,1_setup,$(ECO_TOP_DIR),$(ECO_TOP_SLOW),$(ECO_TOP_SETTINGS),\
 		ECO_CHECK=setup ECO_UNFILL=1 $(TOP_BUDGET_CONSTRAINTS))
-	$(call eco_step,repair,$(ECO_TOP_DIR)/steps/1_setup.odb,2_hold,$(ECO_TOP_DIR),$(ECO_TOP_FAST),$(ECO_TOP_SETTINGS),ECO_CHECK=hold)
+	$(call eco_step,repair,$(ECO_TOP_DIR)/steps/1_setup.odb,2_hold,$(ECO_TOP_DIR),$(ECO_TOP_FAST),$(ECO_TOP_SETTINGS),ECO_CHECK=hold $(TOP_CROSS_HOLD))
 	$(call eco_step,repair,$(ECO_TOP_DIR)/steps/2_hold.odb,3_check,$(ECO_TOP_DIR),$(ECO_TOP_SLOW),$(ECO_TOP_SETTINGS),ECO_CHECK=setup $(TOP_BUDGET_CONSTRAINTS))
 	$(call eco_step,fill,$(ECO_TOP_DIR)/steps/3_check.odb,4_fill,$(ECO_TOP_DIR),$(ECO_TOP_SLOW),$(ECO_TOP_SETTINGS),\
 		ECO_RESULTS=$(ECO_TOP_RESULTS))

@@ -18,6 +18,17 @@ if {$check eq "setup" && [info exists ::env(ECO_BUDGET_MARGIN)]} {
   source $::env(ECO_BUDGET_TCL)
   budget_constrain 0.65 $::env(ECO_BUDGET_MARGIN)
 }
+# Paths between the top's two clocks run between trees that part at their ports, so the router's
+# extraction and sign-off's differ on them: sign-off read one clk to axi_clk path at FF 3.7 ps below
+# the router (run record Release 2.0 pass 1). The top's hold step gives those paths a margin of their
+# own (ECO_CROSS_HOLD_MARGIN, ps) as hold uncertainty between the clocks, and repairs to it alone.
+if {$check eq "hold" && [info exists ::env(ECO_CROSS_HOLD_MARGIN)]} {
+  lassign $::env(ECO_CROSS_CLOCKS) first second
+  set uncertainty [expr {$::env(ECO_HOLD_UNCERTAINTY) + $::env(ECO_CROSS_HOLD_MARGIN)}]
+  set_clock_uncertainty -hold $uncertainty -from [get_clocks $first] -to [get_clocks $second]
+  set_clock_uncertainty -hold $uncertainty -from [get_clocks $second] -to [get_clocks $first]
+  puts "eco: hold uncertainty $uncertainty ps between $first and $second"
+}
 set side [expr {$check eq "setup" ? "max" : "min"}]
 set before [expr {[sta::worst_slack_cmd $side] * 1e12}]
 puts "eco: $check slack before repair [format %.1f $before] ps, tns [format %.1f [expr {[sta::total_negative_slack_cmd $side] * 1e12}]] ps"
@@ -44,6 +55,10 @@ if {$misses} {
       # (run record Slice ECO 2), so it aims 10 ps past the clock
       repair_timing -setup -setup_margin 10 -repair_tns 100
     }
+  } elseif {[info exists ::env(ECO_CROSS_HOLD_MARGIN)]} {
+    # The margin is in the clocks' uncertainty, so only the ends that miss are mended
+    source $::env(ROUTER_TCL)
+    router_repair_hold_missed 0
   } else {
     repair_timing -hold -hold_margin $hold_margin
   }

@@ -66,6 +66,10 @@ TOP_BUDGET_DIR := $(PNR_DIR)/ambr_top/budget
 TOP_FINAL = $(call pnr_final,ambr_top)
 TOP_BUDGET_MARGIN ?= 15
 TOP_AREA_PER_PERIOD ?= 20
+# Hold margin of the paths between clk and axi_clk at FF, in ps, on top of the SDC's uncertainty
+TOP_CROSS_HOLD_MARGIN ?= 5
+TOP_CROSS_HOLD = ECO_CROSS_HOLD_MARGIN=$(TOP_CROSS_HOLD_MARGIN) ECO_CROSS_CLOCKS="clk axi_clk" \
+	ECO_HOLD_UNCERTAINTY=$(shell awk '$$1 == "set_clock_uncertainty" && $$2 == "-hold" {print $$3}' $(TOP_SDC))
 TOP_BUDGET_SETTINGS = ECO_SDC=$(TOP_RESULTS)/6_final.sdc ECO_FASTROUTE=flow/ambr_top/fastroute.tcl \
 	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 ECO_LEFS= ECO_DONT_USE="$(PNR_DONT_USE)"
 TOP_BUDGET_CONSTRAINTS = ECO_BUDGET_TCL=flow/ambr_top/budget.tcl ECO_BUDGET_MARGIN=$(TOP_BUDGET_MARGIN) \
@@ -81,7 +85,8 @@ budget-top: $(TOP_RESULTS)/6_final.odb
 		ECO_CHECK=setup ECO_UNFILL=1 $(TOP_BUDGET_CONSTRAINTS))
 	$(call eco_step,repair,$(TOP_BUDGET_DIR)/steps/1_budget.odb,2_budget,$(TOP_BUDGET_DIR),$(TOP_BUDGET_SLOW),$(TOP_BUDGET_SETTINGS),\
 		ECO_CHECK=setup $(TOP_BUDGET_CONSTRAINTS))
-	$(call eco_step,repair,$(TOP_BUDGET_DIR)/steps/2_budget.odb,3_hold,$(TOP_BUDGET_DIR),$(TOP_BUDGET_FAST),$(TOP_BUDGET_SETTINGS),ECO_CHECK=hold)
+	$(call eco_step,repair,$(TOP_BUDGET_DIR)/steps/2_budget.odb,3_hold,$(TOP_BUDGET_DIR),$(TOP_BUDGET_FAST),$(TOP_BUDGET_SETTINGS),\
+		ECO_CHECK=hold $(TOP_CROSS_HOLD))
 	$(call eco_step,repair,$(TOP_BUDGET_DIR)/steps/3_hold.odb,4_check,$(TOP_BUDGET_DIR),$(TOP_BUDGET_SLOW),$(TOP_BUDGET_SETTINGS),\
 		ECO_CHECK=setup $(TOP_BUDGET_CONSTRAINTS))
 	$(call eco_step,fill,$(TOP_BUDGET_DIR)/steps/4_check.odb,5_fill,$(TOP_BUDGET_DIR),$(TOP_BUDGET_SLOW),$(TOP_BUDGET_SETTINGS),\
