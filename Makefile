@@ -335,12 +335,14 @@ PICTURE_SLICE_DEF ?= $(call pnr_results,ambr_slice)/6_final.def
 PICTURE_SLICE_LEF ?= $(SLICE_VIEW_LEF)
 PICTURE_SLICE_RECORD ?= $(PNR_DIR)/ambr_slice/floorplan/floorplan.json
 PICTURE_TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PNR_CELL_LEFS)
+PICTURE_TOP_PNG ?= doc/images/top_final.png
+PICTURE_SLICE_PNG ?= doc/images/slice_final.png
 
 .PHONY: pictures
 pictures:
 	set -o pipefail; PICTURE_LIGHT=M7 PICTURE_WIDTH=900 PICTURE_RECORD=$(PICTURE_SLICE_RECORD) PICTURE_BLOCK=ambr_slice \
 		PICTURE_LEFS="$(PICTURE_TECH_LEFS) $(PICTURE_SLICE_LEF)" PICTURE_DEF=$(PICTURE_TOP_DEF) \
-		PICTURE_PNG=doc/images/top_final.png klayout -zz -r flow/picture.py 2>&1 | grep -v '^Warning'
+		PICTURE_PNG=$(PICTURE_TOP_PNG) klayout -zz -r flow/picture.py 2>&1 | grep -v '^Warning'
 	set -o pipefail; PICTURE_LIGHT="M5 M6" PICTURE_WIDTH=600 PICTURE_RECORD=$(PICTURE_SLICE_RECORD) \
 		PICTURE_LEFS="$(PICTURE_TECH_LEFS) $(SLICE_MACRO_LEFS)" PICTURE_DEF=$(PICTURE_SLICE_DEF) \
-		PICTURE_PNG=doc/images/slice_final.png klayout -zz -r flow/picture.py 2>&1 | grep -v '^Warning'
+		PICTURE_PNG=$(PICTURE_SLICE_PNG) klayout -zz -r flow/picture.py 2>&1 | grep -v '^Warning'

@@ -576,7 +576,8 @@ says otherwise.
      - none
      - none
      - scan flush of both levels (``make measure``)
-     - open until the first full pass
+     - passes: 4 chains and 4,339 flops in the slice, 16 chains and
+       38,996 flops through both levels (run record Release 2.0 pass 1)
    * - W-9
      - Four states: after the power-up reset the session of an invalid
        operation is unknown, and ``in_wheel_q`` took a shift of 0 by that

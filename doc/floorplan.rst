@@ -317,6 +317,50 @@ slice under the bench's workload, 55.6 mW of it in the SRAMs' models, and
 mA a VDD bump (run record Release 2). Release 1.1 measured 514.6 mW in all
 (run record Release 3).
 
+Grids of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+The smaller outline keeps both grids' pitches and widths, and the shares
+are derived again from the currents. A slice draws what it drew before,
+63.0 mW, 55.6 mW of it in the SRAMs' models (the wheel's rows that went
+were behind clock gates that open only on a tick or an insertion), and the
+block 515.1 mW (sign-off's
+power check, run record Release 2.0 pass 1). The same current now crosses
+less of each grid:
+
+- The slice's own drop runs from its cells through M1 and M2 rails, the
+  M5 and M6 straps every 4.32 um, to its M6 pins. The straps are as dense
+  as before and the paths no longer, but the current per area is 28% higher
+  (63 mW on 12,048 um2 against 15,380 um2), so its drop rises by at most
+  that: from 4.03 to at most 5.2 mV, within its 7 mV share.
+- The top's drop at a slice is mostly the run of the slice's current along
+  its M6 pins to the nearest M7 strap of their net (design review, case
+  T-1). With a strap or partner of each net every 5.4 um, a 93.744 um slice
+  meets 17.4 of them a net against 19.7 on 106.272 um, so each carries 13%
+  more current and that part of the drop rises by 13%.
+- Above M7, the 0.736 A of the block reaches the die through 40 VDD and 35
+  VSS bumps on 109,525 um2 in place of 54 and 48 on 137,822 um2, 35% more
+  current a bump, over M8 and M9 meshes of the same pitch.
+
+On release 1.1's 11.90 mV, of which about 9 mV were the M6 pins and their
+V6 cuts, that gives 13.5 to 14 mV at the top, at its 2% share of 14 mV,
+and 18 to 19 mV with the slice's own drop added, within 3% (21 mV). The
+grids therefore stay as they are for the first pass, and the measured
+drops decide. The first pass measured:
+
+=============== ========================= ========================= =========
+Rail            Top's own (share 2%)      Slice's own (share 1%)    Added
+=============== ========================= ========================= =========
+VDD             13.85 mV, 1.98%           4.04 mV, 0.58%            2.56%
+                                                                    (``u_slice3``)
+VSS             12.84 mV, 1.83%           4.59 mV, 0.66%            2.49%
+                                                                    (``u_slice0``)
+=============== ========================= ========================= =========
+
+Every share holds, but the top's VDD drop is 0.15 mV inside its share. A
+second partner strap of each net in the pass-through gaps, which halves the
+run along the M6 pins again, is the next step if the top's current grows.
+
 Scan
 ----
 
