@@ -179,3 +179,21 @@ with an empty home folder while the machine also ran ``make measure-eco``
 
 The lock check was not applicable in the clone, which has no lock beside
 it; CI compares the lock where there is one.
+
+Fourth rehearsal: the wheel stored by session
+---------------------------------------------
+
+A clean clone of commit 9b5c08b (the release 2.0 RTL freeze and its first
+pass), with the wheel comparison and its faulty copy as an eleventh step,
+ran ``.ci/run`` with an empty home folder, niced, while a whole sign-off
+run of the ECO top used 8 threads. It passed all 11 steps in 902 s (15.0
+minutes)::
+
+  ci-wheel-compare       04:14:24  04:15:13     49 s  pass
+  ci-function-slice      04:14:24  04:19:35    311 s  pass
+  ci-function-top        04:14:24  04:29:25    901 s  pass
+  test: 11 passed, 0 failed
+  ci: make test ended at 04:29:25 after 902 s, exit 0
+
+The top's function checks remain the longest step. No rehearsal was made
+on an idle machine for this commit.

@@ -45,3 +45,8 @@ route_top_6,finish,141.4,0,1.8,1,0,,
 route_top_7,finish,116.0,0,2.5,0,0,,
 release_3,make signoff from a clean checkout of e351763: 3 of 4 PASS (ambr_top_eco FAIL on its tool row),116.0,0,2.5,0,0,,
 handoff_2,hand-off of Release 3: 38 views; 27 of 27 read-back checks pass; 7 of 7 damaged checks fail,,,,,,,
+synthesis_2,synthesis of the release 2.0 RTL freeze: slice 20402 cells (20395 standard) and 4339 flops; top 13218,,,,,,5791,
+wheel_compare_1,the wheel against release 1.1's: 10000000 cycles at seeds 1 and 2 with no output difference; planted fault fails at cycle 708,,,,,,,
+route_top_8,finish,139.2,0,3.1,4,0,,
+pass_2_0_1,whole sign-off of the four configurations of release 2.0: all SIGNOFF OPEN (die area goals; top mutants 83.3%),139.2,0,0.9,4,0,,
+ci_2_0,CI rehearsal of 9b5c08b from a clean clone: 11 of 11 steps pass in 902 s,,,,,,,
