@@ -90,8 +90,9 @@ its 3 ps margin), `axi_clk` against `clk` at FF (the tree's clock balance
 stage balances the two at SS alone), and the slices' registers at FF, up
 to +17.8 ps after the top's mean (within 55.6 ps).
 
-RTL freeze: the RTL has not changed since commit 6ff51b2, and both levels of
-both releases are built from it. The late change is an ECO on that frozen
+RTL freeze of releases 1.0 and 1.1: the RTL did not change from commit
+6ff51b2 to the tag `release-1.1`, and both levels of both releases are built
+from it. The late change is an ECO on that frozen
 design: its RTL, bench and specification changes are patches in `eco/` that
 make applies to a copy, and its layout is a scripted stage on the frozen
 routed slice (run records ECO of the encapsulation overhead and Slice ECO 1).
@@ -190,7 +191,7 @@ the slices as views, so those slacks are estimates.
 
 | Item | State | Where |
 |---|---|---|
-| ECO top, frozen check | sign-off refuses an unchanged layout as its own start; `make check-eco-top-frozen` stands in and fails on a moved component | `signoff/pending` (`ambr_top_eco:frozen`) |
+| ECO top, frozen check | sign-off refuses an unchanged layout as its own start; `make check-eco-top-frozen` stands in and fails on a moved component | `signoff/pending` at the tag `release-1.1` (`ambr_top_eco:frozen`) |
 | ECO top signed off | Release 3: SIGNOFF FAIL on the frozen tool row alone, as in release 1.0 | `runs/release_3.rst` |
 
 ### Known weaknesses
@@ -234,6 +235,125 @@ ones (run record Top clean rebuild 1); Release 2 replaced them. Release 2's
 top figures are release 1.0's, and Release 3 gives release 1.1's. Each
 replaced record says so at its start, and `runs/runs.csv` marks its rows.
 
+## Toward release 2.0
+
+Release 1.1 is the current release. Release 2.0 stores the slice's timing
+wheel as the number of the row that each session waits in and a waiting
+bit, in place of a 128-bit bitmap per row, and keeps every function, unit,
+port and constraint of release 1.1. Its first part is done: the RTL is
+frozen at commit 3538759 (later RTL changes need a reason from a report, a
+review or a failing test), both outlines are fixed from it, and both levels
+went through one whole pass. Release 2.0 is not signed off, and no release
+run has been made.
+
+| Outline | Release 1.1 | Release 2.0 |
+|---|---|---|
+| slice, from 54% starting utilization (53.4% measured) | 106.272 x 144.72 um, 15,380 um2 | 93.744 x 128.52 um, 12,048 um2 |
+| die, two rows of four slices, 1.50:1 | 455.76 x 302.4 um, 137,822 um2 | 405.648 x 270.0 um, 109,525 um2 |
+
+The figures below come from run record Release 2.0 pass 1
+(`runs/pass_2_0_1.rst`): the layouts of commit 3f03274 built in the main
+checkout, whole sign-off runs of the four configurations from 02:20 to
+04:48 UTC on 2026-12-24, and `make measure` and `make measure-eco` on
+them. The pictures of that pass are `doc/images/top_2_0_pass_1.png` and
+`doc/images/slice_2_0_pass_1.png`.
+
+| Configuration | Verdict | Checks passed | Open |
+|---|---|---|---|
+| `ambr_slice` | SIGNOFF OPEN | 27 | `goals` (die area) |
+| `ambr_top` | SIGNOFF OPEN | 26 | `goals` (die area), `mutants` (83.3%), `levels` (the slice is open) |
+| `ambr_slice_eco` | SIGNOFF OPEN | 28 | `goals` (die area) |
+| `ambr_top_eco` | SIGNOFF OPEN | 27 | `goals` (die area), `mutants` (83.3%), `levels` (the ECO slice is open) |
+
+Every open item stands in `signoff/pending` with its figure. The locked
+`die_area_um2` goals hold release 1.1's outlines until the lock takes the
+new ones. The top's mutant score is 25 of 30 against a bar of 85%: two of
+the five survivors sit in the new row numbers of one session each, and the
+locked top bench, which does not time a waiting session's release, cannot
+answer them (the slice's own draw passes, 26 of 30). Every project
+measurement passed: `make measure` and `make measure-eco` (for the ECO:
+flat setup +32.2 ps at SS and hold +0.9 ps at FF, no port path over
+budget, both scan flushes, 2.6% SLVT in the ECO slice).
+
+| Figure | Release 1.1 (Release 3) | Release 2.0 pass 1 |
+|---|---|---|
+| cells after synthesis: slice, top's own, block | 32,062, 13,313, 269,809 | 20,395, 13,218, 176,378 |
+| standard cells routed: slice, top's own, block | 35,349, 19,815, 302,607 | 23,110, 19,878, 204,758 |
+| setup at SS: slice, top, flat | +49.7, +116.0, +49.7 ps | +48.1, +139.2, +48.1 ps |
+| hold at FF: slice, top, flat | +8.6, +2.5, +2.5 ps | +7.9, +0.9, +0.9 ps (lower) |
+| hold buffers inserted (layout logs): slice, top | 1,255, 787 | 1,016, 664 |
+| slice port paths over budget, SS and FF; worst top and slice side | 0 of 1,448; 674.6 and 292.9 ps | 0 of 1,448; 696.3 and 296.0 ps |
+| static drop, top's own (share 2%) | 1.70% VDD, 1.61% VSS | 1.98% VDD, 1.83% VSS (higher) |
+| static drop, slice's own (share 1%) | 0.58% VDD and VSS | 0.58% VDD, 0.66% VSS |
+| static drop, both levels added (limit 3%) | 2.27% VDD, 2.19% VSS | 2.56% VDD, 2.49% VSS (higher) |
+| `axi_clk` against `clk`, SS / FF | 5.0 ps before / 9.8 ps before | 4.6 ps before / 4.2 ps after |
+| slices' registers from the top's mean, SS / FF (window 55.6 ps) | -21.9 to +5.4 / -13.0 to +17.8 ps | -17.1 to -10.5 / -10.2 to +0.7 ps |
+| spine: widest gap; most nets at a cut | none over 12 um; 430 of 689 tracks | none over 12 um; 429 of 683 tracks |
+| top's global-route overflow, first route / detailed routing start | 0 / 0 | 3 / 4 tracks (higher) |
+| ECO cells moved or resized | 504 of 1,758 allowed | 516 of 1,155 allowed (5% of 23,110) |
+| ECO slice setup at SS | +11.8 ps | +32.3 ps |
+| power: slice, block | 62.9, 514.6 mW | 63.0, 515.1 mW |
+
+Worse than release 1.1, each with its cause in the run record: hold at FF
+at the top (+0.9 ps on an AXI input port, `s_axi_wdata[5]`; the routed
+repair keeps a 3 ps margin, and sign-off read one clk-to-axi_clk path
+3.7 ps below the router, which the budget stage now covers on those paths
+with 5 ps); the top's drop, which carries the same slice current
+along narrower slices to fewer bumps (floorplan document, section Grids of
+release 2.0), 0.15 mV inside the share on VDD; the global-route overflow
+at the top, 4 tracks at M5 strap pairs of the spine where the columns'
+merge logic peaks (run record Top route 8; detailed routing ends with no
+marker); and the worst top side of a slice port path, 21.7 ps later, still
+25.8 ps inside its budget.
+
+### Closed for release 2.0
+
+- The review of the wheel stored by session: cases W-1 to W-11 in
+  `doc/design_review.rst`; its one fault (W-9, four states only) is fixed in
+  the freeze, and the four-state runs now include the slice's bucket test.
+- Same function, shown: the locked benches pass at both levels, frozen and
+  ECO; `make wheel-compare` drives release 1.1's wheel and the new one with
+  the same legal random stimulus for 10,000,000 cycles and compares every
+  output in every cycle, and `make wheel-compare-fault` sees it fail on a
+  planted fault (run record Wheel comparison 1); the placed slice netlist
+  is proved equal to the RTL (`make equivalence-slice-placed`, and sign-off's
+  equivalence check in each run).
+- Synthesis by unit before and after (run record Synthesis 2), the RTL
+  freeze and both outlines.
+- The first whole pass of both levels and of the late change on them.
+- The ECO top now changes one cell, so sign-off's frozen check judges it
+  (3 of 3 pass); release 1.1's `tool:` row and its stand-in,
+  `check-eco-top-frozen`, are gone.
+
+### Open for release 2.0
+
+| Item | State | Where |
+|---|---|---|
+| die area goals of all four configurations | locked at release 1.1's outlines; the new ones are above | `signoff/pending` |
+| top mutants | 83.3% (25 of 30), bar 85%; survivors listed | `signoff/pending` |
+| `levels` of both tops | open while the slices are open | follows the slices |
+| global-route overflow at the top | 3 / 4 tracks, not zero | run record Top route 8 |
+| release run and hand-off of release 2.0 | not made; under the release bars every open item above fails `make signoff` | - |
+
+### Known weaknesses of release 2.0
+
+- The top's hold margin at FF is +0.9 ps, and its VDD drop is 0.15 mV
+  inside the top's 2% share.
+- The top bench does not time a waiting session's release: a fault that
+  makes one session fall due late changes no checked output.
+- The wheel comparison runs one wheel size (32 slots) and two seeds, with
+  `scan_en` low; it models the slice's stimulus rather than driving the
+  slice.
+- The ECO slice's setup repair aims 10 ps past the clock, a margin set once
+  from one build's 3.7 ps gap between global and detailed routes, and the
+  top's hold margin between `clk` and `axi_clk` (5 ps) was set once from
+  one path's 3.7 ps gap between the router and sign-off.
+- The ECO top changes one cell only because one budget path missed by
+  0.8 ps on the ECO slice's views; a build whose ECO top needs no change
+  would meet sign-off's refusal of an unchanged start again.
+- `runs/signoff.csv` holds this pass's figures; release 1.1's record is at
+  its tag.
+
 ## Required tools
 
 - `signoff` 1.6d, the machine's sign-off command. Only its SIGNOFF PASS is
@@ -250,13 +370,16 @@ replaced record says so at its start, and `runs/runs.csv` marks its rows.
 
 CI runs `.ci/run`, which installs what the tests use and calls `make test`:
 the function checks of sign-off (lock, design, bench, coverage, mutants) at
-both levels, beside the four-state runs, the slice's synthesis, placement
+both levels, beside the four-state runs, the wheel comparison with its
+faulty copy, the slice's synthesis, placement
 with the floorplan check, equivalence of its placed netlist, its views, the
 top's synthesis and the early checks of both levels. The steps run side by
 side and write their times to `build/ci/times.tsv`. From a clean clone of
-commit 6100763, with an empty home folder, `.ci/run` passed in 13.8 minutes
-on this machine, most of it the top's function checks (run record CI time,
-`runs/ci_time.rst`, third rehearsal).
+commit 9b5c08b, with an empty home folder, `.ci/run` passed all 11 steps in
+902 s (15.0 minutes), niced beside a whole sign-off run of the ECO top; most
+of it is the top's function checks, and the wheel comparison took 49 s. From
+a clean clone of commit 6100763 on an idle machine it took 13.8 minutes (run
+record CI time, `runs/ci_time.rst`, third rehearsal).
 
 `make signoff` builds both levels from synthesis to GDS, with the top's
 budget repair, and the late change's ECO; it runs the sign-off command once
