@@ -43,8 +43,9 @@ min = 250
 figure = "bench_deq_per_kcycle"
 min = 250
 
-# Outline fixed at RTL freeze from 54% starting utilization: 106.272 x 144.72 um.
+# Outline fixed at the RTL freeze of release 2.0 from 54% starting utilization:
+# 93.744 x 128.52 um (12,048 um2).
 [[goal]]
 figure = "die_area_um2"
-min = 15370
-max = 15390
+min = 12040
+max = 12056

@@ -108,8 +108,9 @@ min = 1000
 figure = "bench_latency_cycles"
 max = 10
 
-# Outline fixed at RTL freeze from the slices' outline: 455.76 x 302.4 um, 1.51:1.
+# Outline fixed at the RTL freeze of release 2.0 from the slices' outline:
+# 405.648 x 270.0 um (109,525 um2), 1.50:1.
 [[goal]]
 figure = "die_area_um2"
-min = 137800
-max = 137850
+min = 109500
+max = 109550
