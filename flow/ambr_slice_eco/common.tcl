@@ -1,4 +1,5 @@
-# ECO steps' shared procedures: ECO_LIBS, ECO_LEFS, ECO_IN, ECO_SDC, ECO_FASTROUTE and PLATFORM_DIR in, a loaded design out
+# ECO steps' shared procedures: ECO_LIBS, ECO_LEFS, ECO_IN, ECO_SDC, ECO_FASTROUTE and PLATFORM_DIR in (ECO_RC_LEFS,
+# ECO_RC_EXE and ECO_RC_THREADS where the wires are timed as sign-off extracts them), a loaded design out
 
 # Load one corner's Liberty, the database and the constraints
 proc eco_load {} {
@@ -13,6 +14,11 @@ proc eco_load {} {
       read_lef -library $lef
     }
   }
+  # Where the step times the wires as sign-off extracts them, the parasitics come before the
+  # constraints, whose port budgets count from the registers' mean clock arrival on those wires
+  if {[eco_signoff_rc]} {
+    eco_read_signoff_rc
+  }
   # The flow's SDC names the SS library in set_driving_cell: drop the name, so that the cell is
   # taken from the corner loaded
   set file [open $::env(ECO_SDC)]
@@ -22,12 +28,42 @@ proc eco_load {} {
   set file [open $corner_sdc w]
   puts $file $sdc
   close $file
+  # The design is routed: an SDC that counts port budgets from the clock tree's arrivals reads them
+  set ::clock_tree_built 1
   read_sdc $corner_sdc
   set_dont_use $::env(ECO_DONT_USE)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_propagated_clock [all_clocks]
   # Layers and capacities of the level's own flow: its FASTROUTE_TCL, with its layer settings
   source $::env(ECO_FASTROUTE)
+}
+
+# A step times the wires as sign-off extracts them where ECO_RC_LEFS is given: the router's own
+# extraction draws every via at no resistance (flow/rc_spef.tcl)
+proc eco_signoff_rc {} {
+  expr {[info exists ::env(ECO_RC_LEFS)] && $::env(ECO_RC_LEFS) ne ""}
+}
+
+# The routed design as DEF to OpenROAD's extraction with the cut layers' resistance (ECO_RC_EXE,
+# flow/rc_spef.tcl), and its SPEF back to the timer
+proc eco_read_signoff_rc {} {
+  set base $::env(ECO_REPORTS)/[file rootname [file tail $::env(ECO_OUT)]]_rc
+  write_def $base.def
+  exec env RC_LEFS=$::env(ECO_RC_LEFS) RC_DEF=$base.def RC_SPEF=$base.spef PLATFORM_DIR=$::env(PLATFORM_DIR) \
+    $::env(ECO_RC_EXE) -no_splash -no_init -threads $::env(ECO_RC_THREADS) -exit $::env(ECO_STEPS)/../rc_spef.tcl \
+    >& $base.log
+  read_spef $base.spef
+  file delete $base.def $base.spef
+  puts "eco: wires timed as sign-off extracts them ($base.log)"
+}
+
+# Time the routed wires: as sign-off extracts them, or by the router's extraction
+proc eco_time_wires {} {
+  if {[eco_signoff_rc]} {
+    eco_read_signoff_rc
+  } else {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  }
 }
 
 # Placement and connections of every net, to find what an edit touched

@@ -127,7 +127,7 @@ ECO_TOP_FAST := $(PNR_FAST_LIBS) $(ECO_VIEW_DIR)/ambr_slice_fast.lib
 eco-top:
 	$(call eco_step,repair,$(ECO_TOP_START)/6_final.odb,1_setup,$(ECO_TOP_DIR),$(ECO_TOP_SLOW),$(ECO_TOP_SETTINGS),\
 		ECO_CHECK=setup ECO_UNFILL=1 $(TOP_BUDGET_CONSTRAINTS))
-	$(call eco_step,repair,$(ECO_TOP_DIR)/steps/1_setup.odb,2_hold,$(ECO_TOP_DIR),$(ECO_TOP_FAST),$(ECO_TOP_SETTINGS),ECO_CHECK=hold $(TOP_CROSS_HOLD))
+	$(call eco_step,repair,$(ECO_TOP_DIR)/steps/1_setup.odb,2_hold,$(ECO_TOP_DIR),$(ECO_TOP_FAST),$(ECO_TOP_SETTINGS),ECO_CHECK=hold $(call TOP_SIGNOFF_HOLD,$(ECO_VIEW_DIR)/ambr_slice.lef))
 	$(call eco_step,repair,$(ECO_TOP_DIR)/steps/2_hold.odb,3_check,$(ECO_TOP_DIR),$(ECO_TOP_SLOW),$(ECO_TOP_SETTINGS),ECO_CHECK=setup $(TOP_BUDGET_CONSTRAINTS))
 	$(call eco_step,fill,$(ECO_TOP_DIR)/steps/3_check.odb,4_fill,$(ECO_TOP_DIR),$(ECO_TOP_SLOW),$(ECO_TOP_SETTINGS),\
 		ECO_RESULTS=$(ECO_TOP_RESULTS))

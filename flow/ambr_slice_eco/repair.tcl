@@ -9,25 +9,15 @@ if {[info exists ::env(ECO_UNFILL)]} {
   remove_fillers
 }
 set check $::env(ECO_CHECK)
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# Time the routed wires
-extract_parasitics -for_timing -ext_model_file $rules
+# Time the routed wires; eco_load has read them already where they are timed as sign-off extracts them
+if {![eco_signoff_rc]} {
+  eco_time_wires
+}
 # The top's budget repair adds the slice port budgets as constraints (flow/ambr_top/budget.tcl)
 if {$check eq "setup" && [info exists ::env(ECO_BUDGET_MARGIN)]} {
   source $::env(ECO_BUDGET_TCL)
   budget_constrain 0.65 $::env(ECO_BUDGET_MARGIN)
-}
-# Paths between the top's two clocks run between trees that part at their ports, so the router's
-# extraction and sign-off's differ on them: sign-off read one clk to axi_clk path at FF 3.7 ps below
-# the router (run record Release 2.0 pass 1). The top's hold step gives those paths a margin of their
-# own (ECO_CROSS_HOLD_MARGIN, ps) as hold uncertainty between the clocks, and repairs to it alone.
-if {$check eq "hold" && [info exists ::env(ECO_CROSS_HOLD_MARGIN)]} {
-  lassign $::env(ECO_CROSS_CLOCKS) first second
-  set uncertainty [expr {$::env(ECO_HOLD_UNCERTAINTY) + $::env(ECO_CROSS_HOLD_MARGIN)}]
-  set_clock_uncertainty -hold $uncertainty -from [get_clocks $first] -to [get_clocks $second]
-  set_clock_uncertainty -hold $uncertainty -from [get_clocks $second] -to [get_clocks $first]
-  puts "eco: hold uncertainty $uncertainty ps between $first and $second"
 }
 set side [expr {$check eq "setup" ? "max" : "min"}]
 set before [expr {[sta::worst_slack_cmd $side] * 1e12}]
@@ -40,7 +30,13 @@ report_checks -path_delay $side -group_path_count 3 -fields {slew cap} -digits 1
 set hold_margin 8
 set cells_before [eco_inst_state]
 set nets_before [eco_net_state]
-set misses [expr {$before < 0}]
+# A hold step on the wires as sign-off extracts them mends the ends under its own margin
+# (ECO_HOLD_MISSED_MARGIN, ps) and pads none that meet it
+if {$check eq "hold" && [info exists ::env(ECO_HOLD_MISSED_MARGIN)]} {
+  set misses [expr {$before < $::env(ECO_HOLD_MISSED_MARGIN)}]
+} else {
+  set misses [expr {$before < 0}]
+}
 if {$misses} {
   global_route -start_incremental
   if {$check eq "setup"} {
@@ -55,10 +51,9 @@ if {$misses} {
       # (run record Slice ECO 2), so it aims 10 ps past the clock
       repair_timing -setup -setup_margin 10 -repair_tns 100
     }
-  } elseif {[info exists ::env(ECO_CROSS_HOLD_MARGIN)]} {
-    # The margin is in the clocks' uncertainty, so only the ends that miss are mended
+  } elseif {[info exists ::env(ECO_HOLD_MISSED_MARGIN)]} {
     source $::env(ROUTER_TCL)
-    router_repair_hold_missed 0
+    router_repair_hold_missed $::env(ECO_HOLD_MISSED_MARGIN)
   } else {
     repair_timing -hold -hold_margin $hold_margin
   }
@@ -76,7 +71,7 @@ if {$misses} {
   eco_unlock $locked
   check_placement -verbose
   eco_reroute $nets_before
-  extract_parasitics -for_timing -ext_model_file $rules
+  eco_time_wires
 }
 lassign [eco_changes $cells_before [eco_inst_state]] moved resized
 set added [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $cells_before]}]

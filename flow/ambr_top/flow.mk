@@ -66,10 +66,18 @@ TOP_BUDGET_DIR := $(PNR_DIR)/ambr_top/budget
 TOP_FINAL = $(call pnr_final,ambr_top)
 TOP_BUDGET_MARGIN ?= 15
 TOP_AREA_PER_PERIOD ?= 20
-# Hold margin of the paths between clk and axi_clk at FF, in ps, on top of the SDC's uncertainty
-TOP_CROSS_HOLD_MARGIN ?= 5
-TOP_CROSS_HOLD = ECO_CROSS_HOLD_MARGIN=$(TOP_CROSS_HOLD_MARGIN) ECO_CROSS_CLOCKS="clk axi_clk" \
-	ECO_HOLD_UNCERTAINTY=$(shell awk '$$1 == "set_clock_uncertainty" && $$2 == "-hold" {print $$3}' $(TOP_SDC))
+# Hold at FF: the router's extraction draws every via at no resistance and read the worst hold 2.0 ps
+# better than sign-off (run record Top hold 1), so the hold step times the wires as sign-off extracts
+# them (flow/rc_spef.tcl), reads the top's own SDC on them, whose port budgets count from the registers'
+# mean clock arrival, and mends only the ends under TOP_HOLD_MARGIN ps. The router's STA read the worst
+# end 0.4 ps better than sign-off's on the same SPEF (run record Top hold 1), and routing the new
+# buffers moves a few ps; 3 ps is the routed repair's margin (flow/ambr_top/post_detail_route.tcl).
+TOP_HOLD_MARGIN ?= 3
+TOP_RC_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach v,L R SL SRAM,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(v)_1x_220121a.lef) $(SLICE_MACRO_LEFS)
+# $(1): the slice LEF of the views that the step reads
+TOP_SIGNOFF_HOLD = ECO_HOLD_MISSED_MARGIN=$(TOP_HOLD_MARGIN) ECO_SDC=$(abspath $(TOP_SDC)) \
+	ECO_RC_LEFS="$(TOP_RC_LEFS) $(abspath $(1))" ECO_RC_EXE=$(PNR_RC_EXE) ECO_RC_THREADS=$(TOP_PNR_THREADS)
 TOP_BUDGET_SETTINGS = ECO_SDC=$(TOP_RESULTS)/6_final.sdc ECO_FASTROUTE=flow/ambr_top/fastroute.tcl \
 	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 ECO_LEFS= ECO_DONT_USE="$(PNR_DONT_USE)"
 TOP_BUDGET_CONSTRAINTS = ECO_BUDGET_TCL=flow/ambr_top/budget.tcl ECO_BUDGET_MARGIN=$(TOP_BUDGET_MARGIN) \
@@ -86,7 +94,7 @@ budget-top: $(TOP_RESULTS)/6_final.odb
 	$(call eco_step,repair,$(TOP_BUDGET_DIR)/steps/1_budget.odb,2_budget,$(TOP_BUDGET_DIR),$(TOP_BUDGET_SLOW),$(TOP_BUDGET_SETTINGS),\
 		ECO_CHECK=setup $(TOP_BUDGET_CONSTRAINTS))
 	$(call eco_step,repair,$(TOP_BUDGET_DIR)/steps/2_budget.odb,3_hold,$(TOP_BUDGET_DIR),$(TOP_BUDGET_FAST),$(TOP_BUDGET_SETTINGS),\
-		ECO_CHECK=hold $(TOP_CROSS_HOLD))
+		ECO_CHECK=hold $(call TOP_SIGNOFF_HOLD,$(SLICE_VIEW_LEF)))
 	$(call eco_step,repair,$(TOP_BUDGET_DIR)/steps/3_hold.odb,4_check,$(TOP_BUDGET_DIR),$(TOP_BUDGET_SLOW),$(TOP_BUDGET_SETTINGS),\
 		ECO_CHECK=setup $(TOP_BUDGET_CONSTRAINTS))
 	$(call eco_step,fill,$(TOP_BUDGET_DIR)/steps/4_check.odb,5_fill,$(TOP_BUDGET_DIR),$(TOP_BUDGET_SLOW),$(TOP_BUDGET_SETTINGS),\
