@@ -48,7 +48,7 @@ if {$misses} {
     } else {
       # Repair times global routes, and the detailed routes that follow read a few ps slower: on
       # the slice of the wheel stored by session it ended at +0.1 ps and read -3.6 ps once routed
-      # (run record Slice ECO 2), so it aims 10 ps past the clock
+      # (commit 8ae5a5f), so it aims 10 ps past the clock
       repair_timing -setup -setup_margin 10 -repair_tns 100
     }
   } elseif {[info exists ::env(ECO_HOLD_MISSED_MARGIN)]} {
