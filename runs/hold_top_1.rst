@@ -76,6 +76,22 @@ check alone (``signoff run signoff/ambr_top.toml --only slack``) passed
 36 of 36, with hold +2.77 ps at FF and setup +139.2 ps at SS. The
 whole runs of release 2.0 give the final figures (run record Release 4).
 
+Hold buffers
+------------
+
+The first pass inserted 664 hold buffers at the top: 616 and 18 in the
+tree stage, 2 on global routes, 27 after routing and 1 in the budget
+stage, as the layout logs count them. With the fix the budget stage adds
+one buffer and resizes one cell, so the count stays 664. One attempt at fewer: the tree's
+and the routed repair's hold margin (``HOLD_SLACK_MARGIN``) from 8 to
+3 ps, since the last step now mends to sign-off's wires. That build
+inserted 635 (598, 2, 4 and 31; the budget stage resized 2 cells), 29
+fewer, but its global routes overflowed 3 tracks at the first route and 8
+at the start of detailed routing in place of 4, and it was not adopted.
+Most of the tree stage's buffers mend ends that miss hold outright at FF
+(run record Top route 7 counts them by end), so the margin is not what
+sets their number.
+
 Not changed
 -----------
 
