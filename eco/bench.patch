@@ -1,5 +1,5 @@
 diff --git a/tb/ambr_ref_pkg.sv b/tb/ambr_ref_pkg.sv
-index ad1bbc1..4854ff7 100644
+index dbdf896..7c326bf 100644
 --- a/tb/ambr_ref_pkg.sv
 +++ b/tb/ambr_ref_pkg.sv
 @@ -6,6 +6,9 @@ package ambr_ref_pkg;
@@ -12,7 +12,7 @@ index ad1bbc1..4854ff7 100644
    localparam int SESSIONS_PER_SLICE = 128;
    localparam int CONTEXTS = 1024;
    localparam int BEARERS = 4;
-@@ -50,6 +53,8 @@ package ambr_ref_pkg;
+@@ -60,6 +63,8 @@ package ambr_ref_pkg;
      int          session;
      int          bearer;
      int          length;
@@ -21,7 +21,7 @@ index ad1bbc1..4854ff7 100644
      kind_t       kind;
      longint      accept_cycle;
      longint      accept_tick;
-@@ -123,7 +128,10 @@ package ambr_ref_pkg;
+@@ -133,7 +138,10 @@ package ambr_ref_pkg;
    // bench passes: the local session in the slice bench, the context at the
    // top. Passing charges are applied at acceptance, queued ones when their
    // release is seen, which is exact while the bench keeps ticks away from
@@ -33,7 +33,7 @@ index ad1bbc1..4854ff7 100644
    class ambr_ref;
      string name;
      int errors;
-@@ -155,6 +163,10 @@ package ambr_ref_pkg;
+@@ -169,6 +177,10 @@ package ambr_ref_pkg;
      longint queued_bytes [CONTEXTS];
      longint passed_bytes [CONTEXTS];
      int quantum [CONTEXTS*BEARERS];
@@ -44,7 +44,7 @@ index ad1bbc1..4854ff7 100644
  
      // descriptors in flight
      int pending [CONTEXTS*BEARERS][$];
-@@ -166,7 +178,7 @@ package ambr_ref_pkg;
+@@ -198,7 +210,7 @@ package ambr_ref_pkg;
  
      // deficit round-robin service difference, in quanta
      real service_difference [CONTEXTS*BEARERS*BEARERS];
@@ -53,14 +53,18 @@ index ad1bbc1..4854ff7 100644
  
      function new(string model_name);
        name = model_name;
-@@ -200,13 +212,18 @@ package ambr_ref_pkg;
+@@ -236,6 +248,7 @@ package ambr_ref_pkg;
          unsure_count[s] = 0;
          queued_bytes[s] = 0;
          passed_bytes[s] = 0;
 +        charge_slack[s] = 0;
          history_tick[s].delete();
          history_bytes[s].delete();
+         wait_state[s] = WAIT_IDLE;
+@@ -246,10 +259,14 @@ package ambr_ref_pkg;
+         due_high_known[s] = 0;
        end
+       served_first = 0;
 +      for (int n = 0; n < SLICE_COUNT; n++)
 +        for (int k = 0; k < OVERHEADS; k++)
 +          overhead[n][k] = 0;
@@ -73,7 +77,7 @@ index ad1bbc1..4854ff7 100644
          pending[i].delete();
        end
        for (int i = 0; i < CONTEXTS*BEARERS*BEARERS; i++)
-@@ -249,6 +266,79 @@ package ambr_ref_pkg;
+@@ -295,6 +312,79 @@ package ambr_ref_pkg;
        quantum[session*BEARERS + bearer] = value;
      endfunction
  
@@ -153,7 +157,7 @@ index ad1bbc1..4854ff7 100644
      function int effective_quantum(int session, int bearer);
        int value;
  
-@@ -270,8 +360,8 @@ package ambr_ref_pkg;
+@@ -316,8 +406,8 @@ package ambr_ref_pkg;
      function void level_range(int session, longint tick, output longint low, output longint high);
        longint value;
  
@@ -164,7 +168,29 @@ index ad1bbc1..4854ff7 100644
        if (!uncertain[session])
          return;
        for (longint t = last_tick[session] + 1; t <= config_tick[session]; t++) begin
-@@ -338,6 +428,8 @@ package ambr_ref_pkg;
+@@ -358,9 +448,19 @@ package ambr_ref_pkg;
+     endfunction
+ 
+     // How far the charges of passes in flight and of dequeues seen can leave the slice's level below the
+-    // model's: the model knows every charge
++    // model's: the model charges the lowest value of each
+     function longint charge_spread(int session);
+-      return 0;
++      longint spread;
++      int handle;
++
++      spread = charge_slack[session];
++      for (int b = 0; b < BEARERS; b++)
++        foreach (pending[session*BEARERS + b][i]) begin
++          handle = pending[session*BEARERS + b][i];
++          if (entries.exists(handle) && entries[handle].kind == KIND_PASS)
++            spread += entries[handle].charge_high - entries[handle].charge_low;
++        end
++      return spread;
+     endfunction
+ 
+     // Ceiling of a need over a rate, as the wheel's divider gives it
+@@ -476,6 +576,8 @@ package ambr_ref_pkg;
        entry.session = session;
        entry.bearer = descriptor_bearer(descriptor);
        entry.length = descriptor_length(descriptor);
@@ -173,7 +199,7 @@ index ad1bbc1..4854ff7 100644
        entry.accept_cycle = cycle;
        entry.accept_tick = tick;
        entry.kind = predict(session, entry.bearer, tick);
-@@ -349,13 +441,13 @@ package ambr_ref_pkg;
+@@ -500,13 +602,13 @@ package ambr_ref_pkg;
        case (entry.kind)
          KIND_PASS: begin
            bucket_operation(session, tick);
@@ -190,7 +216,7 @@ index ad1bbc1..4854ff7 100644
            queued_total++;
          end
          default: begin
-@@ -371,15 +463,15 @@ package ambr_ref_pkg;
+@@ -522,15 +624,15 @@ package ambr_ref_pkg;
        return entry.kind;
      endfunction
  
@@ -209,7 +235,7 @@ index ad1bbc1..4854ff7 100644
        while (history_tick[session].size() > 600) begin
          void'(history_tick[session].pop_front());
          void'(history_bytes[session].pop_front());
-@@ -392,7 +484,7 @@ package ambr_ref_pkg;
+@@ -543,7 +645,7 @@ package ambr_ref_pkg;
        for (int i = count - 1; i >= 0; i--) begin
          bytes += history_bytes[session][i];
          window = tick - history_tick[session][i];
@@ -218,7 +244,7 @@ index ad1bbc1..4854ff7 100644
          if (bytes > allowed) begin
            fail($sformatf("session %0d released %0d B over ticks %0d..%0d, bound %0d B (burst %0d, rate %0d B/tick)",
                           session, bytes, history_tick[session][i], tick, allowed, burst_bound[session], rate_bound[session]));
-@@ -402,16 +494,16 @@ package ambr_ref_pkg;
+@@ -553,16 +655,16 @@ package ambr_ref_pkg;
      endfunction
  
      // deficit round-robin share between backlogged bearers of one session
@@ -239,7 +265,7 @@ index ad1bbc1..4854ff7 100644
        for (int other = 0; other < BEARERS; other++) begin
          if (other == bearer)
            continue;
-@@ -423,8 +515,8 @@ package ambr_ref_pkg;
+@@ -574,8 +676,8 @@ package ambr_ref_pkg;
          end
          service_difference[index*BEARERS + other] += step;
          service_difference[other_index*BEARERS + bearer] -= step;
@@ -250,7 +276,7 @@ index ad1bbc1..4854ff7 100644
          if (service_difference[index*BEARERS + other] > limit)
            fail($sformatf("session %0d bearer %0d served %0.2f quanta more than backlogged bearer %0d (limit %0.2f)",
                           session, bearer, service_difference[index*BEARERS + other], other, limit));
-@@ -473,7 +565,7 @@ package ambr_ref_pkg;
+@@ -679,7 +781,7 @@ package ambr_ref_pkg;
        case (entry.kind)
          KIND_QUEUE: begin
            queued_count[index]--;
@@ -259,16 +285,18 @@ index ad1bbc1..4854ff7 100644
            dequeued_total++;
            // Add back passes not yet seen: a slice releases a session's descriptors in the order of
            // their charges, so those were charged after this dequeue, though charged here at acceptance.
-@@ -484,21 +576,23 @@ package ambr_ref_pkg;
+@@ -690,26 +792,28 @@ package ambr_ref_pkg;
                && highest < -longint'(rate[entry.session]) * conformance_extra_ticks)
              fail($sformatf("cycle %0d: session %0d dequeued handle %0d at level %0d (negative)", cycle, entry.session, handle, highest));
            if (check_scheduler)
 -            check_shares(entry.session, entry.bearer, entry.length);
 +            check_shares(entry.session, entry.bearer, entry.charge_low);
+           capped = level_at(entry.session, tick) < level[entry.session] + longint'(rate[entry.session]) * (tick - last_tick[entry.session]);
            bucket_operation(entry.session, tick);
 -          level[entry.session] -= entry.length;
 +          level[entry.session] -= entry.charge_low;
 +          charge_slack[entry.session] += entry.charge_high - entry.charge_low;
+           after_dequeue(entry.session, tick, capped);
          end
          KIND_UNSURE: begin
            unsure_count[entry.session]--;
@@ -276,19 +304,22 @@ index ad1bbc1..4854ff7 100644
 -          level[entry.session] -= entry.length;
 +          level[entry.session] -= entry.charge_low;
 +          charge_slack[entry.session] += entry.charge_high - entry.charge_low;
+           wait_state[entry.session] = WAIT_UNKNOWN;
          end
          default: begin
 -          passed_bytes[entry.session] -= entry.length;
 +          passed_bytes[entry.session] -= entry.charge_high;
          end
        endcase
+       if (backlog_total(entry.session) == 0 && !inexact[entry.session])
+         wait_state[entry.session] = WAIT_IDLE;
  
 -      check_window(entry.session, tick, entry.length);
 +      check_window(entry.session, tick, entry.charge_low, entry.charge_high);
        return entry.kind;
      endfunction
  
-@@ -552,8 +646,14 @@ package ambr_ref_pkg;
+@@ -763,8 +867,14 @@ package ambr_ref_pkg;
          return;
        end
        expected = level[session];
@@ -582,10 +613,10 @@ index f9f2c2f..212eccb 100644
  
    // the wheel: a session falls due ceil(need / rate) ticks after its insertion
 diff --git a/tb/ambr_top_tb.sv b/tb/ambr_top_tb.sv
-index 3e3c7eb..1756460 100644
+index 51a8d7e..158c4b0 100644
 --- a/tb/ambr_top_tb.sv
 +++ b/tb/ambr_top_tb.sv
-@@ -1328,6 +1328,17 @@ module ambr_top_tb;
+@@ -1450,6 +1450,17 @@ module ambr_top_tb;
      set_tick_period(64);
      for (int i = 0; i < 16; i++)
        configure_context(context_of(i % SLICES, open_session(i / SLICES)), 300 + 100 * i, 3000 + 500 * (i % 4));
@@ -603,7 +634,7 @@ index 3e3c7eb..1756460 100644
      for (int i = 0; i < 1500; i++) begin
        context_number = context_of(i % SLICES, open_session((i / SLICES) % 2));
        send(context_number, $urandom_range(3, 0), $urandom_range(1500, 64));
-@@ -1381,6 +1392,7 @@ module ambr_top_tb;
+@@ -1503,6 +1514,7 @@ module ambr_top_tb;
      select_written[index] = select;
      write_expect(slice_address(slice_of_context(context_number), WORD_BEARER_CONFIG + 4 * (context_number >> 3) + bearer),
                   {14'd0, select[1:0], quantum[15:0]}, 4'hF, RESPONSE_OKAY, "bearer configuration");
@@ -611,7 +642,7 @@ index 3e3c7eb..1756460 100644
    endtask
  
    // quantum and select as written; the queued count too when no release is in flight
-@@ -1637,6 +1649,7 @@ module ambr_top_tb;
+@@ -1791,6 +1803,7 @@ module ambr_top_tb;
    // test selection
    initial begin
      model = new("top model");

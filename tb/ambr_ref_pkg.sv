@@ -11,6 +11,16 @@ package ambr_ref_pkg;
   localparam int BEARERS = 4;
   localparam int DESCRIPTOR_ENTRIES = 512;
   localparam int SLICE_FIFO_DEPTH = 8;
+  // WHEEL_SLOTS - 1 rows: the longest delay of an insertion (specification, section Timing wheel)
+  localparam int WHEEL_HORIZON = 31;
+
+  // where a session stands against the wheel, as the model knows it
+  typedef enum int {
+    WAIT_IDLE,
+    WAIT_WHEEL,
+    WAIT_SERVICE,
+    WAIT_UNKNOWN
+  } wait_t;
 
   // slice register words
   localparam int WORD_OVERHEAD = 'h100;
@@ -137,6 +147,10 @@ package ambr_ref_pkg;
     bit check_conformance;
     bit check_scheduler;
     int conformance_extra_ticks;
+    bit check_release_timing;
+    int insert_extra_ticks;
+    longint timing_checked;
+    longint timing_unknown;
 
     // session state
     int rate [CONTEXTS];
@@ -164,6 +178,24 @@ package ambr_ref_pkg;
     longint history_tick [CONTEXTS][$];
     longint history_bytes [CONTEXTS][$];
 
+    // timing wheel: the ticks between which each waiting session falls due
+    wait_t wait_state [CONTEXTS];
+    longint due_low [CONTEXTS];
+    longint due_high [CONTEXTS];
+    bit due_high_known [CONTEXTS];
+    bit due_at_horizon [CONTEXTS];
+    // how far the slice's level can stand below the model's, which the bench gives before each
+    // acceptance and release: passes that the slice charges at a later tick with the level at the burst
+    // lose the refill of the ticks between
+    longint level_loss [CONTEXTS];
+    // the last release that began a service: its session, the highest tick at which the session could
+    // fall due, and whether that tick is known
+    int served_session;
+    longint served_due_high;
+    longint served_earliest;
+    bit served_due_known;
+    bit served_first;
+
     // deficit round-robin service difference, in quanta
     real service_difference [CONTEXTS*BEARERS*BEARERS];
     int longest_length [CONTEXTS*BEARERS];
@@ -174,6 +206,10 @@ package ambr_ref_pkg;
       check_conformance = 1;
       check_scheduler = 1;
       conformance_extra_ticks = 1;
+      check_release_timing = 0;
+      insert_extra_ticks = 1;
+      timing_checked = 0;
+      timing_unknown = 0;
       reset();
     endfunction
 
@@ -202,7 +238,14 @@ package ambr_ref_pkg;
         passed_bytes[s] = 0;
         history_tick[s].delete();
         history_bytes[s].delete();
+        wait_state[s] = WAIT_IDLE;
+        due_at_horizon[s] = 0;
+        level_loss[s] = 0;
+        due_low[s] = 0;
+        due_high[s] = 0;
+        due_high_known[s] = 0;
       end
+      served_first = 0;
       for (int i = 0; i < CONTEXTS*BEARERS; i++) begin
         queued_count[i] = 0;
         quantum[i] = 0;
@@ -237,6 +280,9 @@ package ambr_ref_pkg;
           inexact[session] = 1;
         end
       end
+      // The wheel keeps the row of the old rate; the load at that row refills at the new one
+      if (wait_state[session] == WAIT_WHEEL && (new_rate != rate[session] || new_burst != burst[session]))
+        due_high_known[session] = 0;
       rate[session] = new_rate;
       burst[session] = new_burst;
       if (new_rate > rate_bound[session])
@@ -311,6 +357,96 @@ package ambr_ref_pkg;
       return total;
     endfunction
 
+    // How far the charges of passes in flight and of dequeues seen can leave the slice's level below the
+    // model's: the model knows every charge
+    function longint charge_spread(int session);
+      return 0;
+    endfunction
+
+    // Ceiling of a need over a rate, as the wheel's divider gives it
+    function longint ticks_to_refill(longint need, int session_rate);
+      return (need + longint'(session_rate) - 1) / longint'(session_rate);
+    endfunction
+
+    // A session inserted into the wheel at a tick from tick_low to tick_high, at a level from level_low to
+    // level_high at tick reference, falls due after min(WHEEL_HORIZON, ceil(need / rate)) ticks
+    // (specification, section Timing wheel). Without a cap at the horizon that is the first tick at which
+    // the refill covers the need, whichever tick of the range the insertion took.
+    function void wheel_insert(int session, longint tick_low, longint tick_high, longint reference,
+                               longint level_low, longint level_high);
+      longint zero_low;
+      longint zero_high;
+
+      wait_state[session] = WAIT_WHEEL;
+      due_high_known[session] = 1;
+      due_at_horizon[session] = 1;
+      if (rate[session] == 0) begin
+        // Released at the horizon and inserted again until a rate is written
+        due_high_known[session] = 0;
+        due_low[session] = tick_low + WHEEL_HORIZON;
+        due_high[session] = tick_high + WHEEL_HORIZON;
+        return;
+      end
+      zero_low = (level_high >= 0) ? tick_low : reference + ticks_to_refill(-level_high, rate[session]);
+      zero_high = (level_low >= 0) ? tick_high : reference + ticks_to_refill(-level_low, rate[session]);
+      if (zero_low < tick_low)
+        zero_low = tick_low;
+      if (zero_high < tick_high)
+        zero_high = tick_high;
+      due_at_horizon[session] = zero_low >= tick_low + WHEEL_HORIZON;
+      due_low[session] = (zero_low < tick_low + WHEEL_HORIZON) ? zero_low : tick_low + WHEEL_HORIZON;
+      due_high[session] = (zero_high < tick_high + WHEEL_HORIZON) ? zero_high : tick_high + WHEEL_HORIZON;
+      // A fall at the horizon can find the level still negative
+      if (zero_high >= tick_low + WHEEL_HORIZON)
+        due_high_known[session] = 0;
+    endfunction
+
+    // Earliest tick at which a waiting session can be served: it falls due at due_low or later. Before the
+    // horizon that is the tick at which the level returns to 0. At the horizon a load that finds the level
+    // still negative inserts it again (at the horizon with rate 0); a rate written meanwhile refills from
+    // the tick of the session's last operation.
+    function longint earliest_service(int session);
+      longint fall;
+      longint low;
+      longint high;
+      int fall_rate;
+
+      fall = due_low[session];
+      if (!due_at_horizon[session])
+        return fall;
+      for (int step = 0; step < 64; step++) begin
+        // A fall before an open configuration's tick refilled at the old rate
+        fall_rate = rate[session];
+        if (uncertain[session] && fall < config_tick[session]) begin
+          fall_rate = old_rate[session];
+          high = level[session] + longint'(fall_rate) * (fall - last_tick[session]);
+          if (high > old_burst[session])
+            high = old_burst[session];
+        end
+        else begin
+          level_range(session, fall, low, high);
+        end
+        if (high >= 0)
+          return fall;
+        if (fall_rate == 0)
+          fall += WHEEL_HORIZON;
+        else if (ticks_to_refill(-high, fall_rate) < WHEEL_HORIZON)
+          fall += ticks_to_refill(-high, fall_rate);
+        else
+          fall += WHEEL_HORIZON;
+      end
+      return fall;
+    endfunction
+
+    // The upper tick holds only for a session served at its first fall
+    function bit served_at_first_fall(int session);
+      longint low;
+      longint high;
+
+      level_range(session, due_high[session], low, high);
+      return due_high_known[session] && low >= 0;
+    endfunction
+
     // pass decision for a descriptor taken at a tick
     // Dequeues not yet seen can only lower the level, so a level that stays
     // at or above 0 after charging every queued descriptor decides a pass.
@@ -332,6 +468,8 @@ package ambr_ref_pkg;
       entry_t entry;
       int handle;
       int index;
+      longint low;
+      longint high;
 
       handle = descriptor_handle(descriptor);
       entry.descriptor = descriptor;
@@ -345,6 +483,19 @@ package ambr_ref_pkg;
 
       if (entries.exists(handle))
         fail($sformatf("bench reused handle %0d while in flight", handle));
+
+      // A queued descriptor of a session with no backlog inserts the session into the wheel
+      if (entry.kind == KIND_QUEUE && wait_state[session] == WAIT_IDLE && backlog_total(session) == 0) begin
+        level_range(session, tick, low, high);
+        wheel_insert(session, tick, tick + insert_extra_ticks, tick, low - level_loss[session] - charge_spread(session), high);
+      end
+      else if (entry.kind == KIND_PASS && wait_state[session] == WAIT_WHEEL) begin
+        // A pass charges the level before the load finds it
+        due_high_known[session] = 0;
+      end
+      else if (entry.kind == KIND_UNSURE) begin
+        wait_state[session] = WAIT_UNKNOWN;
+      end
 
       case (entry.kind)
         KIND_PASS: begin
@@ -431,6 +582,56 @@ package ambr_ref_pkg;
       end
     endfunction
 
+    // The first dequeue of a waiting session comes at or after the tick at which it falls due. The tick of a
+    // release lies at or after the tick of its charge, so a release before the due tick was served early.
+    function void check_release_tick(int session, int handle, longint tick, longint cycle);
+      longint earliest;
+
+      if (wait_state[session] != WAIT_WHEEL) begin
+        if (wait_state[session] == WAIT_UNKNOWN)
+          timing_unknown++;
+        return;
+      end
+      earliest = earliest_service(session);
+      served_earliest = earliest;
+      served_first = 1;
+      served_session = session;
+      served_due_high = due_high[session];
+      served_due_known = served_at_first_fall(session) && earliest == due_low[session];
+      wait_state[session] = WAIT_SERVICE;
+      if (!check_release_timing)
+        return;
+      timing_checked++;
+      if (tick < earliest)
+        fail($sformatf("cycle %0d: session %0d dequeued handle %0d at tick %0d, before the tick %0d at which it falls due",
+                       cycle, session, handle, tick, earliest));
+    endfunction
+
+    // After a dequeue the scheduler keeps a session while its level is not negative and it has backlog, and
+    // otherwise inserts it again with the need of that level. The slice charged the dequeue at a tick up to
+    // conformance_extra_ticks before the release, and passes accepted and not yet released were charged
+    // after it, so their lengths are added back. Without a cap at the burst the tick at which the level
+    // returns to 0 does not depend on the tick of the charge; with one the slice's level can stand higher
+    // by the rate for those ticks.
+    function void after_dequeue(int session, longint tick, bit capped);
+      longint after;
+      longint slack;
+
+      if (wait_state[session] != WAIT_SERVICE)
+        return;
+      if (inexact[session] || backlog_total(session) == 0) begin
+        wait_state[session] = inexact[session] ? WAIT_UNKNOWN : WAIT_IDLE;
+        return;
+      end
+      after = level[session] + passed_bytes[session];
+      slack = longint'(rate[session]) * conformance_extra_ticks;
+      if (after < 0)
+        wheel_insert(session, tick - conformance_extra_ticks, tick + insert_extra_ticks, tick,
+                     after - level_loss[session] - charge_spread(session), capped ? after + slack : after);
+      else if (after - slack < 0)
+        wait_state[session] = WAIT_UNKNOWN;
+    endfunction
+
     // a descriptor seen leaving; returns its predicted kind
     function kind_t record_release(logic [45:0] descriptor, int session, longint tick, longint cycle);
       int handle;
@@ -439,6 +640,7 @@ package ambr_ref_pkg;
       entry_t entry;
       longint low;
       longint highest;
+      bit capped;
 
       handle = descriptor_handle(descriptor);
       if (!entries.exists(handle)) begin
@@ -470,6 +672,10 @@ package ambr_ref_pkg;
       entries.delete(handle);
       released_total++;
 
+      served_first = 0;
+      if (entry.kind == KIND_QUEUE)
+        check_release_tick(entry.session, handle, tick, cycle);
+
       case (entry.kind)
         KIND_QUEUE: begin
           queued_count[index]--;
@@ -485,18 +691,23 @@ package ambr_ref_pkg;
             fail($sformatf("cycle %0d: session %0d dequeued handle %0d at level %0d (negative)", cycle, entry.session, handle, highest));
           if (check_scheduler)
             check_shares(entry.session, entry.bearer, entry.length);
+          capped = level_at(entry.session, tick) < level[entry.session] + longint'(rate[entry.session]) * (tick - last_tick[entry.session]);
           bucket_operation(entry.session, tick);
           level[entry.session] -= entry.length;
+          after_dequeue(entry.session, tick, capped);
         end
         KIND_UNSURE: begin
           unsure_count[entry.session]--;
           bucket_operation(entry.session, tick);
           level[entry.session] -= entry.length;
+          wait_state[entry.session] = WAIT_UNKNOWN;
         end
         default: begin
           passed_bytes[entry.session] -= entry.length;
         end
       endcase
+      if (backlog_total(entry.session) == 0 && !inexact[entry.session])
+        wait_state[entry.session] = WAIT_IDLE;
 
       check_window(entry.session, tick, entry.length);
       return entry.kind;

@@ -20,6 +20,12 @@ module ambr_top_tb;
   // TICKS counts a tick 2 cycles before the slices do, and the bench counts it 2 cycles before TICKS
   localparam int RELEASE_TICK_LAG = 2 + 2;
   localparam int RESET_TICK_PERIOD = 900;
+  // A session that falls due leaves out_data within SERVICE_BASE cycles of the slice's tick, or within
+  // SERVICE_GAP cycles of its slice's last release after that, with out_ready high (specification,
+  // section Timing wheel): a take 2, a load 4, a dequeue to the slice's output register 5, the top's
+  // egress 3 and one round of the east merge 8, and the tick's refresh and a configuration operation 2
+  localparam int SERVICE_BASE = 2 + 4 + 5 + 3 + 8 + 2;
+  localparam int SERVICE_GAP = 2 + 4 + 5 + 3 + 8 + 2;
 
   // design ports
   logic         clk;
@@ -176,6 +182,15 @@ module ambr_top_tb;
   longint      capped_loss [CONTEXTS];
   longint      order_checked;
 
+  // release timing of waiting sessions
+  longint      last_stall_cycle;
+  longint      service_upper_checked;
+  longint      service_delay_max;
+  longint      service_gap_max;
+  longint      slice_last_release [SLICES];
+  bit          waiting_sessions [int];
+  bit          timing_trace;
+
   // packet-buffer bus
   logic [575:0] pb_history [3];
   longint       pb_driven;
@@ -245,6 +260,81 @@ module ambr_top_tb;
   // Without a known tick phase the bench's tick count can lose one tick against the design's.
   function automatic void set_release_ticks(int period);
     model.conformance_extra_ticks = (RELEASE_DELAY_MAX + RELEASE_TICK_LAG + period - 1) / period + (tick_known ? 0 : 1);
+    // The tick of a release is held against a session's due tick only while the bench knows the tick
+    model.check_release_timing = tick_known;
+  endfunction
+
+  // Cycle at which the bench's tick count reaches a tick, under the running period
+  function automatic longint tick_cycle(longint tick);
+    return tick_origin_cycle + (tick - tick_origin) * tick_period;
+  endfunction
+
+  // Cycle from which a waiting session must be served, or -1 where no upper bound applies: the slice's
+  // tick at which it falls due at the latest, RELEASE_TICK_LAG cycles after the bench's, and SERVICE_BASE
+  // cycles more. The bound holds while out_ready stays high.
+  function automatic longint service_start(int context_number);
+    longint due_cycle;
+
+    if (model.wait_state[context_number] != WAIT_WHEEL || !model.due_high_known[context_number] || !tick_known
+        || tick_switch_pending || model.due_high[context_number] < tick_origin)
+      return -1;
+    due_cycle = tick_cycle(model.due_high[context_number]) + RELEASE_TICK_LAG;
+    if (last_stall_cycle >= due_cycle - 2 * RELEASE_DELAY_MAX)
+      return -1;
+    return due_cycle + SERVICE_BASE;
+  endfunction
+
+  // Keep the set of sessions that wait in the wheel after the model has taken an acceptance or release
+  function automatic void note_waiting(int context_number);
+    if (model.wait_state[context_number] == WAIT_WHEEL)
+      waiting_sessions[context_number] = 1;
+    else if (waiting_sessions.exists(context_number))
+      waiting_sessions.delete(context_number);
+  endfunction
+
+  // Upper bound of the release timing, in every cycle: a session that has fallen due and waits for its
+  // first dequeue has waited at most SERVICE_GAP cycles since the later of its start and its slice's
+  // last release. Each wait fails once.
+  function automatic void check_service_gaps();
+    longint start;
+    longint gap;
+    int slice;
+    int late [$];
+
+    foreach (waiting_sessions[context_number]) begin
+      start = service_start(context_number);
+      if (start < 0 || cycle <= start)
+        continue;
+      slice = slice_of_context(context_number);
+      gap = cycle - ((slice_last_release[slice] > start) ? slice_last_release[slice] : start);
+      if (gap > service_gap_max)
+        service_gap_max = gap;
+      if (gap > SERVICE_GAP) begin
+        bench_fail($sformatf("session %0d fell due at tick %0d and waits %0d cycles after it, while slice %0d released nothing for %0d cycles (limit %0d)",
+                             context_number, model.due_high[context_number], cycle - start + SERVICE_BASE, slice, gap, SERVICE_GAP));
+        late.push_back(context_number);
+      end
+    end
+    foreach (late[i])
+      waiting_sessions.delete(late[i]);
+  endfunction
+
+  // The first dequeue of a waiting session, for the figures
+  function automatic void note_service(int slice, int context_number);
+    longint start;
+
+    if (!waiting_sessions.exists(context_number) || !model.entries.exists(descriptor_handle(out_data))
+        || model.entries[descriptor_handle(out_data)].kind != KIND_QUEUE)
+      return;
+    start = service_start(context_number);
+    if (start < 0)
+      return;
+    service_upper_checked++;
+    if (cycle - start + SERVICE_BASE > service_delay_max)
+      service_delay_max = cycle - start + SERVICE_BASE;
+    if (timing_trace)
+      $display("TIMING session %0d slice %0d due %0d delay %0d", context_number, slice, model.due_high[context_number],
+               cycle - start + SERVICE_BASE);
   endfunction
 
   // Take a new tick period at the tick where the design takes it
@@ -285,6 +375,7 @@ module ambr_top_tb;
       capped_ticks[c].delete();
       capped_loss[c] = 0;
     end
+    waiting_sessions.delete();
   endfunction
 
   // The model charges a pass at its acceptance tick. A slice that charges it at a later tick, with the
@@ -305,6 +396,17 @@ module ambr_top_tb;
       loss = longint'(model.rate_bound[context_number]) * (tick - capped_ticks[context_number][0]);
     model.level_range(context_number, tick, low, high);
     return low - model.queued_bytes[context_number] - loss >= 0;
+  endfunction
+
+  // The same loss, for the model's due ticks: the slice's level can stand below the model's by it
+  function automatic longint capped_level_loss(int context_number, longint tick);
+    longint loss;
+
+    loss = capped_loss[context_number];
+    if (capped_ticks[context_number].size() > 0
+        && longint'(model.rate_bound[context_number]) * (tick - capped_ticks[context_number][0]) > loss)
+      loss = longint'(model.rate_bound[context_number]) * (tick - capped_ticks[context_number][0]);
+    return loss;
   endfunction
 
   function automatic bit pass_is_capped(int context_number, longint tick);
@@ -513,7 +615,14 @@ module ambr_top_tb;
       handle = descriptor_handle(presented);
       sure = pass_is_sure(descriptor_context(presented), tick_estimate());
       capped = pass_is_capped(descriptor_context(presented), tick_estimate());
+      // The wheel's due tick can come later by the refill that capped passes lose; a capped pass still in
+      // flight may be charged up to a tick after this one
+      model.level_loss[descriptor_context(presented)] = capped_level_loss(descriptor_context(presented), tick_estimate() + 1);
       kind = model.accept(presented, descriptor_context(presented), tick_estimate(), cycle);
+      note_waiting(descriptor_context(presented));
+      if (timing_trace)
+        $display("ACCEPT [%0d] handle %0d session %0d kind %s tick %0d phase %0d", cycle, handle, descriptor_context(presented),
+                 kind_name(kind), tick_estimate(), (cycle - tick_origin_cycle) % tick_period);
       context_accept_cycle[descriptor_context(presented)] = cycle;
       slice = slice_of_context(descriptor_context(presented));
       if (kind == KIND_PASS) begin
@@ -541,6 +650,8 @@ module ambr_top_tb;
       ready_low_run = 0;
     end
 
+    check_service_gaps();
+
     // egress: a valid stays up with its data until it is taken
     if ($isunknown(out_valid))
       bench_fail("out_valid unknown");
@@ -553,7 +664,14 @@ module ambr_top_tb;
       slice = slice_of_context(descriptor_context(out_data));
       handle = descriptor_handle(out_data);
       accept_tick = model.entries.exists(handle) ? model.entries[handle].accept_tick : -1;
+      note_service(slice, descriptor_context(out_data));
+      slice_last_release[slice] = cycle;
+      model.level_loss[descriptor_context(out_data)] = capped_level_loss(descriptor_context(out_data), tick_estimate() + 1);
       kind = model.record_release(out_data, descriptor_context(out_data), tick_estimate(), cycle);
+      note_waiting(descriptor_context(out_data));
+      if (timing_trace && model.served_first)
+        $display("SERVED [%0d] session %0d handle %0d tick %0d earliest %0d configured at tick %0d", cycle,
+                 model.served_session, handle, tick_estimate(), model.served_earliest, model.config_tick[model.served_session]);
       if (kind == KIND_PASS) begin
         sure = sure_pass.exists(handle) && sure_pass[handle];
         check_slice_order(slice, handle, sure || (tick_known && tick_estimate() == accept_tick));
@@ -571,6 +689,8 @@ module ambr_top_tb;
       if (track_fairness)
         check_fair_share(slice);
     end
+    if (!out_ready)
+      last_stall_cycle = cycle;
     previous_stall = (out_valid === 1'b1) && !out_ready;
     previous_data = out_data;
 
@@ -895,6 +1015,8 @@ module ambr_top_tb;
     check_counters("end of run");
     check_free_all("end of run");
     $display("[%0d] slice order: %0d sure passes held to their slice's order", cycle, order_checked);
+    $display("[%0d] release timing: %0d services held to their due tick, %0d to a gap of %0d cycles after it (longest service %0d cycles, longest gap %0d), %0d dequeues of sessions with an unknown due tick",
+             cycle, model.timing_checked, service_upper_checked, SERVICE_GAP, service_delay_max, service_gap_max, model.timing_unknown);
     $display("[%0d] run %s: %0d accepted, %0d released, %0d errors", cycle, test_name,
              model.accepted_total, model.released_total, bench_errors + model.errors);
     run_complete = 1;
@@ -1559,6 +1681,38 @@ module ambr_top_tb;
     expected = {2, 0, 1};
     for (int c = 0; c < CONTEXTS; c++)
       check_drr_order(c, expected, "sessions: first service after reset");
+    wheel_sweep();
+  endtask
+
+  // Every session of every slice waits in the wheel alone, twice, for the release timing checks. In
+  // each tick one session of each slice passes a packet that leaves its level d x 4,095 - 4,094 B below
+  // 0 and queues one of 64 B, so it falls due d ticks later, a tick after the one before, and is served
+  // before the next falls due. The sessions follow the triangular numbers modulo 128, a permutation, so
+  // the take pointer (one past the session taken before) meets the next due session at every distance;
+  // the second pass adds 4 to each session, which flips bit 2 of the pointer at every distance. The
+  // delay d is 2 ticks in the first pass and 3 in the second, so a session waits in two rows.
+  task automatic wheel_sweep();
+    localparam int SWEEP_PERIOD = 32;
+    int step;
+    int session;
+    int delay;
+
+    $display("[%0d] sessions: every session of every slice waits alone in the wheel, twice", cycle);
+    set_tick_period(SWEEP_PERIOD);
+    wait_cycles(2 * SWEEP_PERIOD);
+    wait (!tick_switch_pending);
+    for (int j = 0; j < 2 * SESSIONS_PER_SLICE; j++) begin
+      step = j % SESSIONS_PER_SLICE;
+      session = (step * (step + 1) / 2 + ((j < SESSIONS_PER_SLICE) ? 0 : 4)) % SESSIONS_PER_SLICE;
+      delay = (j < SESSIONS_PER_SLICE) ? 2 : 3;
+      wait ((cycle - tick_origin_cycle) % SWEEP_PERIOD == 1);
+      for (int n = 0; n < SLICES; n++) begin
+        send(context_of(n, session), 0, 4095 * (delay - 1) + 1);
+        send(context_of(n, session), 1, 64);
+      end
+      wait_cycles(2);
+    end
+    drain(2000, "sessions: lone waits");
   endtask
 
   // Design review cases S-1 and S-2 in every slice: a descriptor meets a dequeue of a session that the
@@ -1697,6 +1851,11 @@ module ambr_top_tb;
     tick_switch_pending = 0;
     release_ticks_pending = 0;
     order_checked = 0;
+    last_stall_cycle = 0;
+    service_upper_checked = 0;
+    service_delay_max = 0;
+    service_gap_max = 0;
+    timing_trace = $test$plusargs("timing_trace");
     write_pending = 0;
     write_state = 0;
     write_done = 0;
@@ -1722,6 +1881,7 @@ module ambr_top_tb;
       select_written[i] = 0;
     end
     for (int n = 0; n < SLICES; n++) begin
+      slice_last_release[n] = 0;
       in_flight_slice[n] = 0;
       accepted_slice[n] = 0;
       released_slice[n] = 0;
