@@ -1,5 +1,5 @@
 diff --git a/tb/ambr_ref_pkg.sv b/tb/ambr_ref_pkg.sv
-index dbdf896..7c326bf 100644
+index f3b8f1d..1d44992 100644
 --- a/tb/ambr_ref_pkg.sv
 +++ b/tb/ambr_ref_pkg.sv
 @@ -6,6 +6,9 @@ package ambr_ref_pkg;
@@ -44,7 +44,7 @@ index dbdf896..7c326bf 100644
  
      // descriptors in flight
      int pending [CONTEXTS*BEARERS][$];
-@@ -198,7 +210,7 @@ package ambr_ref_pkg;
+@@ -201,7 +213,7 @@ package ambr_ref_pkg;
  
      // deficit round-robin service difference, in quanta
      real service_difference [CONTEXTS*BEARERS*BEARERS];
@@ -53,7 +53,7 @@ index dbdf896..7c326bf 100644
  
      function new(string model_name);
        name = model_name;
-@@ -236,6 +248,7 @@ package ambr_ref_pkg;
+@@ -239,6 +251,7 @@ package ambr_ref_pkg;
          unsure_count[s] = 0;
          queued_bytes[s] = 0;
          passed_bytes[s] = 0;
@@ -61,7 +61,7 @@ index dbdf896..7c326bf 100644
          history_tick[s].delete();
          history_bytes[s].delete();
          wait_state[s] = WAIT_IDLE;
-@@ -246,10 +259,14 @@ package ambr_ref_pkg;
+@@ -250,10 +263,14 @@ package ambr_ref_pkg;
          due_high_known[s] = 0;
        end
        served_first = 0;
@@ -77,7 +77,7 @@ index dbdf896..7c326bf 100644
          pending[i].delete();
        end
        for (int i = 0; i < CONTEXTS*BEARERS*BEARERS; i++)
-@@ -295,6 +312,79 @@ package ambr_ref_pkg;
+@@ -299,6 +316,79 @@ package ambr_ref_pkg;
        quantum[session*BEARERS + bearer] = value;
      endfunction
  
@@ -157,7 +157,7 @@ index dbdf896..7c326bf 100644
      function int effective_quantum(int session, int bearer);
        int value;
  
-@@ -316,8 +406,8 @@ package ambr_ref_pkg;
+@@ -320,8 +410,8 @@ package ambr_ref_pkg;
      function void level_range(int session, longint tick, output longint low, output longint high);
        longint value;
  
@@ -168,7 +168,7 @@ index dbdf896..7c326bf 100644
        if (!uncertain[session])
          return;
        for (longint t = last_tick[session] + 1; t <= config_tick[session]; t++) begin
-@@ -358,9 +448,19 @@ package ambr_ref_pkg;
+@@ -362,9 +452,19 @@ package ambr_ref_pkg;
      endfunction
  
      // How far the charges of passes in flight and of dequeues seen can leave the slice's level below the
@@ -190,7 +190,7 @@ index dbdf896..7c326bf 100644
      endfunction
  
      // Ceiling of a need over a rate, as the wheel's divider gives it
-@@ -476,6 +576,8 @@ package ambr_ref_pkg;
+@@ -481,6 +581,8 @@ package ambr_ref_pkg;
        entry.session = session;
        entry.bearer = descriptor_bearer(descriptor);
        entry.length = descriptor_length(descriptor);
@@ -199,7 +199,7 @@ index dbdf896..7c326bf 100644
        entry.accept_cycle = cycle;
        entry.accept_tick = tick;
        entry.kind = predict(session, entry.bearer, tick);
-@@ -500,13 +602,13 @@ package ambr_ref_pkg;
+@@ -506,13 +608,13 @@ package ambr_ref_pkg;
        case (entry.kind)
          KIND_PASS: begin
            bucket_operation(session, tick);
@@ -216,7 +216,7 @@ index dbdf896..7c326bf 100644
            queued_total++;
          end
          default: begin
-@@ -522,15 +624,15 @@ package ambr_ref_pkg;
+@@ -528,15 +630,15 @@ package ambr_ref_pkg;
        return entry.kind;
      endfunction
  
@@ -235,7 +235,7 @@ index dbdf896..7c326bf 100644
        while (history_tick[session].size() > 600) begin
          void'(history_tick[session].pop_front());
          void'(history_bytes[session].pop_front());
-@@ -543,7 +645,7 @@ package ambr_ref_pkg;
+@@ -549,7 +651,7 @@ package ambr_ref_pkg;
        for (int i = count - 1; i >= 0; i--) begin
          bytes += history_bytes[session][i];
          window = tick - history_tick[session][i];
@@ -244,7 +244,7 @@ index dbdf896..7c326bf 100644
          if (bytes > allowed) begin
            fail($sformatf("session %0d released %0d B over ticks %0d..%0d, bound %0d B (burst %0d, rate %0d B/tick)",
                           session, bytes, history_tick[session][i], tick, allowed, burst_bound[session], rate_bound[session]));
-@@ -553,16 +655,16 @@ package ambr_ref_pkg;
+@@ -559,16 +661,16 @@ package ambr_ref_pkg;
      endfunction
  
      // deficit round-robin share between backlogged bearers of one session
@@ -265,7 +265,7 @@ index dbdf896..7c326bf 100644
        for (int other = 0; other < BEARERS; other++) begin
          if (other == bearer)
            continue;
-@@ -574,8 +676,8 @@ package ambr_ref_pkg;
+@@ -580,8 +682,8 @@ package ambr_ref_pkg;
          end
          service_difference[index*BEARERS + other] += step;
          service_difference[other_index*BEARERS + bearer] -= step;
@@ -276,7 +276,7 @@ index dbdf896..7c326bf 100644
          if (service_difference[index*BEARERS + other] > limit)
            fail($sformatf("session %0d bearer %0d served %0.2f quanta more than backlogged bearer %0d (limit %0.2f)",
                           session, bearer, service_difference[index*BEARERS + other], other, limit));
-@@ -679,7 +781,7 @@ package ambr_ref_pkg;
+@@ -686,7 +788,7 @@ package ambr_ref_pkg;
        case (entry.kind)
          KIND_QUEUE: begin
            queued_count[index]--;
@@ -285,7 +285,7 @@ index dbdf896..7c326bf 100644
            dequeued_total++;
            // Add back passes not yet seen: a slice releases a session's descriptors in the order of
            // their charges, so those were charged after this dequeue, though charged here at acceptance.
-@@ -690,26 +792,28 @@ package ambr_ref_pkg;
+@@ -697,26 +799,28 @@ package ambr_ref_pkg;
                && highest < -longint'(rate[entry.session]) * conformance_extra_ticks)
              fail($sformatf("cycle %0d: session %0d dequeued handle %0d at level %0d (negative)", cycle, entry.session, handle, highest));
            if (check_scheduler)
@@ -319,7 +319,7 @@ index dbdf896..7c326bf 100644
        return entry.kind;
      endfunction
  
-@@ -763,8 +867,14 @@ package ambr_ref_pkg;
+@@ -770,8 +874,14 @@ package ambr_ref_pkg;
          return;
        end
        expected = level[session];
@@ -613,10 +613,10 @@ index f9f2c2f..212eccb 100644
  
    // the wheel: a session falls due ceil(need / rate) ticks after its insertion
 diff --git a/tb/ambr_top_tb.sv b/tb/ambr_top_tb.sv
-index 51a8d7e..158c4b0 100644
+index f5d40d8..f36114b 100644
 --- a/tb/ambr_top_tb.sv
 +++ b/tb/ambr_top_tb.sv
-@@ -1450,6 +1450,17 @@ module ambr_top_tb;
+@@ -1507,6 +1507,17 @@ module ambr_top_tb;
      set_tick_period(64);
      for (int i = 0; i < 16; i++)
        configure_context(context_of(i % SLICES, open_session(i / SLICES)), 300 + 100 * i, 3000 + 500 * (i % 4));
@@ -634,7 +634,7 @@ index 51a8d7e..158c4b0 100644
      for (int i = 0; i < 1500; i++) begin
        context_number = context_of(i % SLICES, open_session((i / SLICES) % 2));
        send(context_number, $urandom_range(3, 0), $urandom_range(1500, 64));
-@@ -1503,6 +1514,7 @@ module ambr_top_tb;
+@@ -1560,6 +1571,7 @@ module ambr_top_tb;
      select_written[index] = select;
      write_expect(slice_address(slice_of_context(context_number), WORD_BEARER_CONFIG + 4 * (context_number >> 3) + bearer),
                   {14'd0, select[1:0], quantum[15:0]}, 4'hF, RESPONSE_OKAY, "bearer configuration");
@@ -642,7 +642,7 @@ index 51a8d7e..158c4b0 100644
    endtask
  
    // quantum and select as written; the queued count too when no release is in flight
-@@ -1791,6 +1803,7 @@ module ambr_top_tb;
+@@ -1905,6 +1917,7 @@ module ambr_top_tb;
    // test selection
    initial begin
      model = new("top model");

@@ -188,6 +188,9 @@ package ambr_ref_pkg;
     // acceptance and release: passes that the slice charges at a later tick with the level at the burst
     // lose the refill of the ticks between
     longint level_loss [CONTEXTS];
+    // how far the slice's level can stand above the model's, which the bench gives with level_loss: passes
+    // that the model predicts and that the slice may have queued, whose lengths the model has charged
+    longint level_gain [CONTEXTS];
     // the last release that began a service: its session, the highest tick at which the session could
     // fall due, and whether that tick is known
     int served_session;
@@ -241,6 +244,7 @@ package ambr_ref_pkg;
         wait_state[s] = WAIT_IDLE;
         due_at_horizon[s] = 0;
         level_loss[s] = 0;
+        level_gain[s] = 0;
         due_low[s] = 0;
         due_high[s] = 0;
         due_high_known[s] = 0;
@@ -396,8 +400,9 @@ package ambr_ref_pkg;
       due_at_horizon[session] = zero_low >= tick_low + WHEEL_HORIZON;
       due_low[session] = (zero_low < tick_low + WHEEL_HORIZON) ? zero_low : tick_low + WHEEL_HORIZON;
       due_high[session] = (zero_high < tick_high + WHEEL_HORIZON) ? zero_high : tick_high + WHEEL_HORIZON;
-      // A fall at the horizon can find the level still negative
-      if (zero_high >= tick_low + WHEEL_HORIZON)
+      // A fall at the horizon can find the level still negative, and a pass that the slice may have
+      // queued leaves the service open
+      if (zero_high >= tick_low + WHEEL_HORIZON || level_gain[session] != 0)
         due_high_known[session] = 0;
     endfunction
 
@@ -487,7 +492,8 @@ package ambr_ref_pkg;
       // A queued descriptor of a session with no backlog inserts the session into the wheel
       if (entry.kind == KIND_QUEUE && wait_state[session] == WAIT_IDLE && backlog_total(session) == 0) begin
         level_range(session, tick, low, high);
-        wheel_insert(session, tick, tick + insert_extra_ticks, tick, low - level_loss[session] - charge_spread(session), high);
+        wheel_insert(session, tick, tick + insert_extra_ticks, tick, low - level_loss[session] - charge_spread(session),
+                     high + level_gain[session]);
       end
       else if (entry.kind == KIND_PASS && wait_state[session] == WAIT_WHEEL) begin
         // A pass charges the level before the load finds it
@@ -627,7 +633,8 @@ package ambr_ref_pkg;
       slack = longint'(rate[session]) * conformance_extra_ticks;
       if (after < 0)
         wheel_insert(session, tick - conformance_extra_ticks, tick + insert_extra_ticks, tick,
-                     after - level_loss[session] - charge_spread(session), capped ? after + slack : after);
+                     after - level_loss[session] - charge_spread(session),
+                     (capped ? after + slack : after) + level_gain[session]);
       else if (after - slack < 0)
         wait_state[session] = WAIT_UNKNOWN;
     endfunction

@@ -23,9 +23,15 @@ module ambr_top_tb;
   // A session that falls due leaves out_data within SERVICE_BASE cycles of the slice's tick, or within
   // SERVICE_GAP cycles of its slice's last release after that, with out_ready high (specification,
   // section Timing wheel): a take 2, a load 4, a dequeue to the slice's output register 5, the top's
-  // egress 3 and one round of the east merge 8, and the tick's refresh and a configuration operation 2
+  // egress 3 and one round of the east merge 8, and the tick's refresh and a configuration operation 2;
+  // between releases, one more round of the east merge for a descriptor ahead in the slice's egress path
   localparam int SERVICE_BASE = 2 + 4 + 5 + 3 + 8 + 2;
-  localparam int SERVICE_GAP = 2 + 4 + 5 + 3 + 8 + 2;
+  localparam int SERVICE_GAP = SERVICE_BASE + 8;
+  // Cycles from an acceptance to the wheel insertion of its descriptor at the slice's divider: the top's
+  // ingress 2, the slice's input FIFO and read stage 3, the loop and write stages 2, the divider 4, and 5
+  // of margin; from a dequeue's release, which comes after its write stage, the divider 4 and 4 of margin
+  localparam int INSERT_CYCLES = 2 + 3 + 2 + 4 + 5;
+  localparam int RELEASE_INSERT_CYCLES = 4 + 4;
 
   // design ports
   logic         clk;
@@ -189,6 +195,11 @@ module ambr_top_tb;
   longint      service_gap_max;
   longint      slice_last_release [SLICES];
   bit          waiting_sessions [int];
+  longint      recent_accepts [SLICES][$];
+  longint      wheel_loss [CONTEXTS];
+  int          open_pass [int];
+  longint      open_pass_bytes [CONTEXTS];
+  int          served_order [SLICES][$];
   bit          timing_trace;
 
   // packet-buffer bus
@@ -284,6 +295,23 @@ module ambr_top_tb;
     return due_cycle + SERVICE_BASE;
   endfunction
 
+  // Ticks by which a wheel insertion, or the charge of a pass, that starts at the bench's acceptance or
+  // release now can fall after the bench's tick: it reaches the slice's divider a number of cycles later,
+  // plus up to 4 cycles for each descriptor that the slice took in the last 32 cycles, and the slice
+  // counts a tick RELEASE_TICK_LAG cycles after the bench
+  function automatic int insertion_ticks(int slice, int cycles);
+    longint phase;
+    longint later;
+
+    while (recent_accepts[slice].size() > 0 && recent_accepts[slice][0] < cycle - 32)
+      void'(recent_accepts[slice].pop_front());
+    if (!tick_known || tick_switch_pending || tick_period <= 0)
+      return 2;
+    phase = (cycle - tick_origin_cycle) % tick_period;
+    later = phase + cycles + 4 * recent_accepts[slice].size() - RELEASE_TICK_LAG;
+    return (later < 0) ? 0 : int'(later / tick_period);
+  endfunction
+
   // Keep the set of sessions that wait in the wheel after the model has taken an acceptance or release
   function automatic void note_waiting(int context_number);
     if (model.wait_state[context_number] == WAIT_WHEEL)
@@ -376,6 +404,13 @@ module ambr_top_tb;
       capped_loss[c] = 0;
     end
     waiting_sessions.delete();
+    for (int n = 0; n < SLICES; n++)
+      recent_accepts[n].delete();
+    for (int c = 0; c < CONTEXTS; c++) begin
+      wheel_loss[c] = 0;
+      open_pass_bytes[c] = 0;
+    end
+    open_pass.delete();
   endfunction
 
   // The model charges a pass at its acceptance tick. A slice that charges it at a later tick, with the
@@ -398,15 +433,15 @@ module ambr_top_tb;
     return low - model.queued_bytes[context_number] - loss >= 0;
   endfunction
 
-  // The same loss, for the model's due ticks: the slice's level can stand below the model's by it
-  function automatic longint capped_level_loss(int context_number, longint tick);
-    longint loss;
-
-    loss = capped_loss[context_number];
-    if (capped_ticks[context_number].size() > 0
-        && longint'(model.rate_bound[context_number]) * (tick - capped_ticks[context_number][0]) > loss)
-      loss = longint'(model.rate_bound[context_number]) * (tick - capped_ticks[context_number][0]);
-    return loss;
+  // The refill that capped passes lost, for the model's due ticks: the slice's level can stand below the
+  // model's by it. A session whose level reaches its burst by that much more in the model is at the burst
+  // in the slice too, and the loss is gone.
+  function automatic void note_capped_refill(int context_number, longint tick);
+    if (wheel_loss[context_number] == 0 || model.uncertain[context_number])
+      return;
+    if (model.level[context_number] + longint'(model.rate[context_number]) * (tick - model.last_tick[context_number])
+        - wheel_loss[context_number] >= longint'(model.burst[context_number]))
+      wheel_loss[context_number] = 0;
   endfunction
 
   function automatic bit pass_is_capped(int context_number, longint tick);
@@ -577,6 +612,7 @@ module ambr_top_tb;
     longint accept_tick;
     bit sure;
     bit capped;
+    int late_ticks;
     kind_t kind;
 
     if (!reset_applied && !reset_seen)
@@ -615,10 +651,23 @@ module ambr_top_tb;
       handle = descriptor_handle(presented);
       sure = pass_is_sure(descriptor_context(presented), tick_estimate());
       capped = pass_is_capped(descriptor_context(presented), tick_estimate());
-      // The wheel's due tick can come later by the refill that capped passes lose; a capped pass still in
-      // flight may be charged up to a tick after this one
-      model.level_loss[descriptor_context(presented)] = capped_level_loss(descriptor_context(presented), tick_estimate() + 1);
+      // The wheel's due tick can come later by the refill that capped passes lose when the slice charges
+      // them a tick after their acceptance, and the insertion itself can take a later tick
+      late_ticks = insertion_ticks(slice_of_context(descriptor_context(presented)), INSERT_CYCLES);
+      note_capped_refill(descriptor_context(presented), tick_estimate());
+      model.insert_extra_ticks = late_ticks;
+      model.level_loss[descriptor_context(presented)] = wheel_loss[descriptor_context(presented)];
+      model.level_gain[descriptor_context(presented)] = open_pass_bytes[descriptor_context(presented)];
+      recent_accepts[slice_of_context(descriptor_context(presented))].push_back(cycle);
       kind = model.accept(presented, descriptor_context(presented), tick_estimate(), cycle);
+      // A pass that is not sure may be queued in the slice, which then stands above the model's level
+      if (kind == KIND_PASS && !sure) begin
+        open_pass[handle] = descriptor_length(presented);
+        open_pass_bytes[descriptor_context(presented)] += descriptor_length(presented);
+      end
+      if (kind == KIND_PASS && capped && late_ticks > 0
+          && longint'(model.rate_bound[descriptor_context(presented)]) * late_ticks > wheel_loss[descriptor_context(presented)])
+        wheel_loss[descriptor_context(presented)] = longint'(model.rate_bound[descriptor_context(presented)]) * late_ticks;
       note_waiting(descriptor_context(presented));
       if (timing_trace)
         $display("ACCEPT [%0d] handle %0d session %0d kind %s tick %0d phase %0d", cycle, handle, descriptor_context(presented),
@@ -666,12 +715,20 @@ module ambr_top_tb;
       accept_tick = model.entries.exists(handle) ? model.entries[handle].accept_tick : -1;
       note_service(slice, descriptor_context(out_data));
       slice_last_release[slice] = cycle;
-      model.level_loss[descriptor_context(out_data)] = capped_level_loss(descriptor_context(out_data), tick_estimate() + 1);
+      model.insert_extra_ticks = insertion_ticks(slice, RELEASE_INSERT_CYCLES);
+      model.level_loss[descriptor_context(out_data)] = wheel_loss[descriptor_context(out_data)];
+      if (open_pass.exists(handle)) begin
+        open_pass_bytes[descriptor_context(out_data)] -= open_pass[handle];
+        open_pass.delete(handle);
+      end
+      model.level_gain[descriptor_context(out_data)] = open_pass_bytes[descriptor_context(out_data)];
       kind = model.record_release(out_data, descriptor_context(out_data), tick_estimate(), cycle);
       note_waiting(descriptor_context(out_data));
       if (timing_trace && model.served_first)
         $display("SERVED [%0d] session %0d handle %0d tick %0d earliest %0d configured at tick %0d", cycle,
                  model.served_session, handle, tick_estimate(), model.served_earliest, model.config_tick[model.served_session]);
+      if (model.served_first)
+        served_order[slice].push_back(model.served_session);
       if (kind == KIND_PASS) begin
         sure = sure_pass.exists(handle) && sure_pass[handle];
         check_slice_order(slice, handle, sure || (tick_known && tick_estimate() == accept_tick));
@@ -1690,9 +1747,11 @@ module ambr_top_tb;
   // before the next falls due. The sessions follow the triangular numbers modulo 128, a permutation, so
   // the take pointer (one past the session taken before) meets the next due session at every distance;
   // the second pass adds 4 to each session, which flips bit 2 of the pointer at every distance. The
-  // delay d is 2 ticks in the first pass and 3 in the second, so a session waits in two rows.
+  // delay d is 2 ticks in the first pass and 3 in the second, so a session waits in two rows. A tick of 64
+  // cycles leaves the slice idle for more than SERVICE_GAP cycles after each service, so a session
+  // served a tick late fails the upper bound.
   task automatic wheel_sweep();
-    localparam int SWEEP_PERIOD = 32;
+    localparam int SWEEP_PERIOD = 64;
     int step;
     int session;
     int delay;
@@ -1713,6 +1772,61 @@ module ambr_top_tb;
       wait_cycles(2);
     end
     drain(2000, "sessions: lone waits");
+    take_order();
+  endtask
+
+  // Sessions that fall due together are taken by rotating priority from one past the session taken
+  // last (specification, section Deficit round-robin). In each round three sessions of every slice fall
+  // due at one tick, 1, 5 and 9 places after the take pointer, and their first dequeues must leave in
+  // that order. The pointer moves 10 places a round, so bit 2 of the pointer takes both values.
+  task automatic take_order();
+    localparam int ORDER_PERIOD = 64;
+    localparam int ROUNDS = 16;
+    localparam int OFFSETS [3] = '{1, 5, 9};
+    int pointer [SLICES];
+    int expected [SLICES][$];
+    int shown;
+    bit same;
+
+    $display("[%0d] sessions: three sessions of every slice fall due together, %0d rounds", cycle, ROUNDS);
+    set_tick_period(ORDER_PERIOD);
+    wait_cycles(2 * ORDER_PERIOD);
+    wait (!tick_switch_pending);
+    // The lone waits leave each slice's take pointer one past its last session
+    for (int n = 0; n < SLICES; n++) begin
+      if (served_order[n].size() == 0) begin
+        bench_fail($sformatf("take order: slice %0d served no waiting session before", n));
+        return;
+      end
+      pointer[n] = ((served_order[n][$] >> 3) + 1) % SESSIONS_PER_SLICE;
+    end
+    shown = 0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      wait ((cycle - tick_origin_cycle) % ORDER_PERIOD == 1);
+      for (int n = 0; n < SLICES; n++) begin
+        served_order[n].delete();
+        expected[n].delete();
+        foreach (OFFSETS[k]) begin
+          expected[n].push_back(context_of(n, (pointer[n] + OFFSETS[k]) % SESSIONS_PER_SLICE));
+          send(expected[n][k], 0, 4095 + 1);
+          send(expected[n][k], 1, 64);
+        end
+      end
+      wait_cycles(3 * ORDER_PERIOD);
+      for (int n = 0; n < SLICES; n++) begin
+        same = served_order[n].size() == expected[n].size();
+        foreach (expected[n][k])
+          if (same && served_order[n][k] != expected[n][k])
+            same = 0;
+        if (!same && shown < 8) begin
+          bench_fail($sformatf("take order: slice %0d served sessions %p after the pointer at %0d, expected %p", n,
+                               served_order[n], pointer[n], expected[n]));
+          shown++;
+        end
+        pointer[n] = (pointer[n] + OFFSETS[2] + 1) % SESSIONS_PER_SLICE;
+      end
+    end
+    drain(2000, "sessions: take order");
   endtask
 
   // Design review cases S-1 and S-2 in every slice: a descriptor meets a dequeue of a session that the
