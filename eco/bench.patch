@@ -613,10 +613,10 @@ index f9f2c2f..212eccb 100644
  
    // the wheel: a session falls due ceil(need / rate) ticks after its insertion
 diff --git a/tb/ambr_top_tb.sv b/tb/ambr_top_tb.sv
-index f5d40d8..f36114b 100644
+index 1aa2775..31cada6 100644
 --- a/tb/ambr_top_tb.sv
 +++ b/tb/ambr_top_tb.sv
-@@ -1507,6 +1507,17 @@ module ambr_top_tb;
+@@ -1514,6 +1514,17 @@ module ambr_top_tb;
      set_tick_period(64);
      for (int i = 0; i < 16; i++)
        configure_context(context_of(i % SLICES, open_session(i / SLICES)), 300 + 100 * i, 3000 + 500 * (i % 4));
@@ -634,7 +634,7 @@ index f5d40d8..f36114b 100644
      for (int i = 0; i < 1500; i++) begin
        context_number = context_of(i % SLICES, open_session((i / SLICES) % 2));
        send(context_number, $urandom_range(3, 0), $urandom_range(1500, 64));
-@@ -1560,6 +1571,7 @@ module ambr_top_tb;
+@@ -1567,6 +1578,7 @@ module ambr_top_tb;
      select_written[index] = select;
      write_expect(slice_address(slice_of_context(context_number), WORD_BEARER_CONFIG + 4 * (context_number >> 3) + bearer),
                   {14'd0, select[1:0], quantum[15:0]}, 4'hF, RESPONSE_OKAY, "bearer configuration");
@@ -642,7 +642,7 @@ index f5d40d8..f36114b 100644
    endtask
  
    // quantum and select as written; the queued count too when no release is in flight
-@@ -1905,6 +1917,7 @@ module ambr_top_tb;
+@@ -1912,6 +1924,7 @@ module ambr_top_tb;
    // test selection
    initial begin
      model = new("top model");

@@ -24,9 +24,9 @@ module ambr_top_tb;
   // SERVICE_GAP cycles of its slice's last release after that, with out_ready high (specification,
   // section Timing wheel): a take 2, a load 4, a dequeue to the slice's output register 5, the top's
   // egress 3 and one round of the east merge 8, and the tick's refresh and a configuration operation 2;
-  // between releases, one more round of the east merge for a descriptor ahead in the slice's egress path
+  // the same between two releases of the slice
   localparam int SERVICE_BASE = 2 + 4 + 5 + 3 + 8 + 2;
-  localparam int SERVICE_GAP = SERVICE_BASE + 8;
+  localparam int SERVICE_GAP = SERVICE_BASE;
   // Cycles from an acceptance to the wheel insertion of its descriptor at the slice's divider: the top's
   // ingress 2, the slice's input FIFO and read stage 3, the loop and write stages 2, the divider 4, and 5
   // of margin; from a dequeue's release, which comes after its write stage, the divider 4 and 4 of margin
@@ -613,6 +613,9 @@ module ambr_top_tb;
     bit sure;
     bit capped;
     int late_ticks;
+    bit wheel_sure;
+    longint wheel_low;
+    longint wheel_high;
     kind_t kind;
 
     if (!reset_applied && !reset_seen)
@@ -655,13 +658,17 @@ module ambr_top_tb;
       // them a tick after their acceptance, and the insertion itself can take a later tick
       late_ticks = insertion_ticks(slice_of_context(descriptor_context(presented)), INSERT_CYCLES);
       note_capped_refill(descriptor_context(presented), tick_estimate());
+      model.level_range(descriptor_context(presented), tick_estimate(), wheel_low, wheel_high);
+      wheel_sure = tick_known && wheel_low - model.queued_bytes[descriptor_context(presented)]
+                   - wheel_loss[descriptor_context(presented)] >= 0;
       model.insert_extra_ticks = late_ticks;
       model.level_loss[descriptor_context(presented)] = wheel_loss[descriptor_context(presented)];
       model.level_gain[descriptor_context(presented)] = open_pass_bytes[descriptor_context(presented)];
       recent_accepts[slice_of_context(descriptor_context(presented))].push_back(cycle);
       kind = model.accept(presented, descriptor_context(presented), tick_estimate(), cycle);
-      // A pass that is not sure may be queued in the slice, which then stands above the model's level
-      if (kind == KIND_PASS && !sure) begin
+      // A pass whose level does not cover the refill that capped passes may have lost can be queued in
+      // the slice, which then stands above the model's level
+      if (kind == KIND_PASS && !wheel_sure) begin
         open_pass[handle] = descriptor_length(presented);
         open_pass_bytes[descriptor_context(presented)] += descriptor_length(presented);
       end
