@@ -301,6 +301,91 @@ session from the low 7 bits of ``now``, without a counter of its own. The
 smallest TICK_PERIOD of 16 cycles limits the walker to one issue cycle in
 16.
 
+A session falls due at the tick of its insertion plus its delay. Below the
+horizon that is the first tick at which the refill covers the need, whichever
+tick the insertion took. A load that finds the level still negative inserts
+the session again with the need that it finds: after a fall at the horizon,
+or after a pass or a lower rate has taken the refill. The scheduler dequeues
+only at a level of at least 0, so a session that falls due a tick before the
+refill covers its need waits one tick more and leaves at the same tick. An
+early fall shows at the ports only at the horizon, where the level has
+refilled before the fall.
+
+The first dequeue of each wait has two bounds at the top's ``out_data``:
+
+* It leaves at or after the tick at which the session falls due, counted as
+  the port's tick count, which is at or after the slice's tick of the
+  dequeue.
+* With ``out_ready`` high, it leaves within B = 24 cycles of the slice's
+  tick at which the session falls due, or within G = 24 cycles of the last
+  descriptor that its slice released after that, whichever is later. A due
+  session waits only while its slice releases other descriptors, one at
+  least every G cycles.
+
+B and G are one service with nothing ahead of it in its slice, and a round
+of the east merge:
+
+====== =============================================================================
+Cycles Source
+====== =============================================================================
+2      take: the due bitmap is searched in the cycle after the tick, and the
+       taken session joins the working set a cycle later
+4      load: issue, and the read, loop and write stages
+5      dequeue: issue in the load's write-stage cycle, three stages, and the
+       slice's output register
+3      the column register, the east buffer and the output skid
+8      one round of the east merge (section AMBR conformance)
+2      the tick's refresh and one configuration operation, which go first at
+       issue
+24     B and G
+====== =============================================================================
+
+Other sessions of the slice, passes and other slices can hold a due session
+beyond B, but only while its slice keeps releasing: each release of the slice
+starts the G cycles again. The terms come from the working set (a take every
+other cycle while a member is free), the egress path (one slot a round) and
+the contention for issue cycles (refresh and configuration first, then
+enqueues and scheduler operations in turn).
+
+The reference model of the benches knows the due tick of a session while its
+level is exact: from a queued descriptor of a session with no backlog, and
+from a dequeue that leaves the level negative with backlog left. It keeps a
+range of ticks, for which the top bench gives it three figures:
+
+* The ticks by which the insertion can follow the acceptance or the release:
+  none when the descriptor reaches the divider's last step, 16 cycles after
+  its acceptance and 4 more for each descriptor that its slice took in the 32
+  cycles before, within the tick of the acceptance as the slice counts it.
+  After a release, 8 cycles.
+* The refill that passes lost when the slice charged them with the level at
+  the burst in a tick after their acceptance (section AMBR conformance),
+  counted only for a pass that can reach the slice's read stage in the next
+  tick by the same reckoning. It lowers the level by up to that much, until
+  the model's level reaches the burst by that much more.
+* The lengths of passes in flight that the model predicted at a level that
+  does not cover that lost refill, which the slice may have queued. They
+  raise the level by up to that much.
+
+A charge at the burst before a dequeue's release raises the level by up to E
+ticks of refill. The lower bound applies to every wait whose due tick is
+known, the horizon included, in every run where the top bench knows the
+tick. The upper bound applies to a wait whose due tick is known to the tick:
+not at the horizon, not after a write of rate or burst or a pass of the same
+session during the wait, not while a pass of the session is in doubt, and
+not when ``out_ready`` was low in the 170 cycles (2 D) before the due tick or
+since. Back-pressure holds descriptors in the egress path for as long as
+``out_ready`` stays low, so no upper bound holds under it, and the top
+bench's runs with back-pressure check the lower bound only.
+
+In the top bench's twelve runs at commit ccf9898, the first service without
+contention takes 11 cycles from the slice's tick, the longest takes 49
+cycles, in run sessions, and a due session waited at most 13 cycles past B
+while its slice released nothing; run dense with seeds 1 to 12 waited at
+most 21 cycles (run record Mutant runs of the benches, section Release 2.0).
+Run sessions lets every session of every slice wait alone twice, one session
+of each slice falling due a tick, in an order that puts the next due session
+at every distance from the take pointer.
+
 Deficit round-robin
 -------------------
 
@@ -325,7 +410,11 @@ reads the bearer word in the same cycle as the session word, before the
 session word has arrived.
 
 The scheduler takes due sessions by rotating priority into a working set of
-4 sessions, so one session waits for its charge while others are served. It
+4 sessions, so one session waits for its charge while others are served. The
+rotation starts one past the session taken last, and it takes one session
+every other cycle while a member is free. Sessions that fall due together
+are taken in the order of their numbers from there, and the top bench's run
+sessions checks that their first dequeues leave in that order. It
 visits the backlogged bearers of a session in ascending order modulo 4,
 starting from the session's current bearer.
 
@@ -669,6 +758,9 @@ Targets
    * - AMBR conformance
      - the bound of section AMBR conformance
      - reference model in every bench run, top bench run test=shaping
+   * - release timing
+     - a waiting session's first dequeue at or after the tick at which it falls due, and within 24 cycles of that tick or of its slice's last release, with ``out_ready`` high (section Timing wheel)
+     - reference model and top bench, runs test=init, shaping, dense and sessions (upper and lower bound), reset and hol (lower bound)
    * - full scan
      - every register on a chain, 4 chains per slice and 16 at the top
      - ``make measure-scan``

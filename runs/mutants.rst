@@ -346,3 +346,201 @@ buffer is no longer full in a dequeue's cycle. The trace shows each round
 meeting the full buffer exactly once, in the issue cycle of the dequeue of the
 fourth release, which is where the drawn mutant fails. A fault that shows
 only later in a service is not reached.
+
+Release 2.0
+-----------
+
+At the RTL freeze of release 2.0 (commit 3538759) the top's draw caught 25
+of its 30 mutants over all modules, one short of the bar of 26, and 16 of 20
+in control logic. The RTL and the draw did not change. The top bench was
+strengthened so that it times a waiting session's release, and the draw was
+run again on the new bench.
+
+Bench changes against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``git diff --numstat 57ba108 -- tb/`` at commit ccf9898:
+
+=========================== ======== ========
+File                        Added    Removed
+=========================== ======== ========
+``tb/ambr_ref_pkg.sv``      218      0
+``tb/ambr_top_tb.sv``       281      0
+``tb/ambr_slice_tb.sv``     0        0
+``tb/scan/*``               0        0
+=========================== ======== ========
+
+No line of the bench was removed, no check was relaxed, and the twelve runs
+of ``design.json`` and ``designs/*.json`` are the same. The ECO's bench patch,
+``eco/bench.patch``, was carried onto the new bench with the same changes to
+the ECO's model and bench; the ECO's model gives the wheel the spread of its
+charges as well.
+
+Checks added
+~~~~~~~~~~~~
+
+* Reference model: the tick range at which each waiting session falls due
+  (specification, section Timing wheel), from a queued descriptor of a
+  session with no backlog and from a dequeue that leaves the level negative
+  with backlog left; the horizon, the chain of re-insertions at the horizon
+  with rate 0, and a rate written during the wait.
+* Lower bound, in the model, in every run where the top bench knows the
+  tick: the first dequeue of a wait leaves ``out_data`` at or after the tick
+  at which the session falls due. Message ``session S dequeued handle H at
+  tick T, before the tick D at which it falls due``.
+* Upper bound, in the top bench, in every cycle with ``out_ready`` high: a
+  due session has waited at most 24 cycles since 24 cycles after its due
+  tick or since its slice's last release. Message ``session S fell due at
+  tick D and waits W cycles after it, while slice N released nothing for G
+  cycles (limit 24)``.
+* Run sessions, after its first part: every session of every slice waits
+  alone twice, one session of each slice falling due a tick at ticks of 64
+  cycles, in the order of the triangular numbers modulo 128 (so the next due
+  session lies at every distance from the take pointer, and the second pass
+  flips bit 2 of the pointer), with delays of 2 and 3 ticks; then 16 rounds
+  in which three sessions of every slice fall due together 1, 5 and 9
+  places after the take pointer and must be served in that order. The run
+  grew from 24,000 to 44,608 cycles.
+* Each run's log gives ``release timing: N services held to their due
+  tick, M to a gap of 24 cycles after it (longest service X cycles, longest
+  gap Y), U dequeues of sessions with an unknown due tick``.
+
+The checks at the twelve runs on the RTL, seed 1, commit ccf9898:
+
+============ ============ ============ ============== ============
+Run          lower bound  upper bound  longest (cyc)  longest gap
+============ ============ ============ ============== ============
+init         8            8            23             0
+reset        1            0            -              -
+hol          1            0            -              -
+shaping      48           48           18             0
+dense        140          106          36             12
+sessions     4,480        4,480        49             13
+============ ============ ============ ============== ============
+
+The other runs have no queued descriptor whose due tick the model knows:
+the held run's sessions are configured in the tick of their first packets,
+which leaves their levels open, and the run with random back-pressure
+predicts no queue. Run dense with seeds 1 to 12 passes, with gaps of at most
+21 cycles. The twelve runs take 10.3 (sign-off's bench check, run so_bench_cov; 13.4 s at the freeze's bench, run so_bench_base) s of simulation, against 40 s.
+
+Three versions were committed. The first (commit 3ce1d66) gave the model a
+tick of slack for every insertion and every capped pass. It caught survivors
+0 and 16 (run so_mut_top: 27 of 30, 18 of 20 in control logic) but not
+survivor 1, whose lone session falls due a tick late, within that slack. It
+also failed control mutant 103 by a lower bound that was wrong: the model had
+predicted a pass that the slice queued. The second (commit 71a25d3) bounds
+the tick of each insertion from the phase of its acceptance, lets a pass
+that the model cannot be sure of open the bounds, and counted 32 cycles of
+gap. It judged those passes by the order check's loss, which stays open for
+good after one capped pass left in a later tick, so the lone waits of run
+sessions lost their upper bound, and survivors 0, 1 and 16 passed (run
+so_mut_top2: 25 of 30, 17 of 20). The third (commit ccf9898) judges them by
+the bench's own loss, and counts 24 cycles of gap again. A gap counted over
+dequeues alone, tried in between, failed run dense on a mutant of another
+slice, where passes filled the egress path; it was not committed.
+
+Results
+~~~~~~~
+
+All runs use the default draw, with ``-j 4``, from the working tree at each
+commit:
+
+.. code-block:: sh
+
+   signoff run signoff/ambr_top.toml --only mutants -j 4 --out build/so_mut_topN
+   signoff run signoff/ambr_top.toml --only bench,coverage --out build/so_bench_cov
+   signoff run signoff/ambr_top_eco.toml --only bench --out build/so_bench_eco
+
+============== ======== ============= ============= ==================
+Run            Commit   All (bar 26)  Control (14)  Survivors
+============== ======== ============= ============= ==================
+freeze         3538759  25 of 30      16 of 20      0, 1, 4, 7, 16
+so_mut_top     3ce1d66  27 of 30      18 of 20      1, 4, 7
+so_mut_top2    71a25d3  25 of 30      17 of 20      0, 1, 4, 7, 16
+so_mut_top3    ccf9898  28 of 30      17 of 20      4, 7
+============== ======== ============= ============= ==================
+
+Run so_mut_top3 passes the mutant check (93.3% and 85%, one control mutant
+proved equivalent) in 1,035 s. The control figure of so_mut_top, 18, counted
+mutant 103 as caught by a lower bound that was wrong (above). At commit
+ccf9898 the top's bench passes its twelve runs on the RTL and covers 99.5% of
+lines and 98.7% of branches (run so_bench_cov); the ECO top's bench, with
+``eco/bench.patch`` carried over, passes its twelve runs (run so_bench_eco).
+
+Not run: the ECO top's draw (``signoff/ambr_top_eco.toml --only mutants``)
+and the slice's draw on the changed model. The slice bench sets no release
+timing check (``check_release_timing`` stays 0), and its twelve runs pass with
+the changed model (run so_bench_slice, 282 enqueues and 268 dequeues per
+1,000 cycles), but its draw was not repeated.
+
+Survivors of the freeze and their answers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The survivors of the freeze, with their text in sign-off's report of run
+so_mut_top3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Survivor
+     - What it changes at the ports
+     - Answer
+   * - 0, ``slc_wheel.sv:188``, ``u_slice7.u_wheel.g_session[55].row_q[2]`` stuck at 1
+     - Session 55 of slice 7 (context 446) waits in row r + 4 when its row r has bit 2 at 0, so it falls due 4 ticks late, or never from rows 24 to 27. ``out_data`` carries its dequeue late. The bench timed no release.
+     - Caught by the upper bound in run sessions (below).
+   * - 16, ``ambr_clock_gate.sv:10``, ``u_slice4.u_wheel.g_session[112].u_gate.enable`` inverted
+     - Session 112 of slice 4 (context 898) keeps, as its row, the row that the divider gives in every cycle but its own insertion, so it falls due at another tick. Late falls reach ``out_data`` late; early ones are corrected by the load.
+     - Caught by the upper bound in run sessions.
+   * - 1, ``slc_drr.sv:92``, ``u_slice1.u_drr.take_pointer_q[2]`` stuck at 1 in one term of the rotating search
+     - The term of one distance looks 4 places further on while the pointer's bit 2 is 0, so a lone due session of slice 1 at that distance is not taken until another session falls due. In run sessions, context 891 (session 111) 108 places after the pointer at 3 is served a tick late.
+     - Caught by the upper bound in run sessions, in the lone waits, once the model's due tick was exact to the tick (commit ccf9898).
+   * - 4, ``ambr_pkg.sv:104``, bit 0 of the constant in ``kind == OP_DEQUEUE`` inverted, in slice 5's ``cfg_ready``
+     - None. The term becomes ``kind == OP_LOAD`` in ``has_session`` of the configuration operation's kind. ``cfg_ready`` is low while ``cfg_valid`` is low, and ``cfg_valid`` is high only in the issue state, which the request enters only with a session or bearer read or write (``slc_cfg``, ``pipeline_request``). For those four kinds both terms are false, so ``reads_session`` and ``cfg_ready`` do not change.
+     - Equivalent, by this reasoning; sign-off's proof did not finish in its minute. Release 1.1's draw had it too (section Survivors at commit 76e387b).
+   * - 7, ``slc_bucket.sv:109``, ``!issue_read`` stuck at 0 in slice 4's session write-buffer drain
+     - Timing only. The buffer drains only when the next write arrives, so it stays full, and ``session_busy`` refuses a read whenever the write stage holds a writing operation. Every read still takes the buffered word by forwarding, and the order of operations within a session is kept. Releases of slice 4 leave some cycles later under traffic.
+     - Not answered. A trial in the latency run (pairs of passes 1 to 5 cycles apart in every slice, in the build folder only) gave the same latencies with and without it, and the specification fixes no cycle that it changes. It stays a survivor.
+
+In control logic the survivors are 95, the enqueue term of slice 0's
+``drr_ready`` stuck at 0 (equivalent: the scheduler never offers an
+enqueue), 102, slice 4 writing a held session's word into the SRAM (timing
+only: the final write-back overwrites it), and 103, one working-set entry of
+slice 0 never free for a take (timing only: three entries). All three
+survived in release 1.1's draw with the same reasons.
+
+Hand-applied survivors 0 and 16
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each was applied by hand to a copy of the RTL in the build folder, not in
+``rtl/``: a copy of ``slc_wheel`` and ``ambr_slice`` under new names, used
+by the one slice instance that the draw names (``u_slice7`` for 0,
+``u_slice4`` for 16). Survivor 0 ORs 4 into session 55's row number where
+the row is compared; survivor 16 inverts session 112's clock-gate enable.
+With the bench of commit 3ce1d66 each fails run sessions and passes the
+other eleven; the copies were not rebuilt with the bench of commit ccf9898:
+
+.. code-block:: text
+
+   mutant 0, bench of commit 3ce1d66:
+   ERROR [24362] session 446 fell due at tick 475 and waits 49 cycles after it, while slice 7 released nothing for 25 cycles (limit 24)
+   mutant 16, bench of commit 3ce1d66:
+   ERROR [23686] session 898 fell due at tick 456 and waits 61 cycles after it, while slice 4 released nothing for 25 cycles (limit 24)
+
+The drawn mutants themselves, in run so_mut_top3 (bench of commit ccf9898),
+fail run sessions at:
+
+.. code-block:: text
+
+   0:  ERROR [24810] session 446 fell due at tick 475 and waits 49 cycles after it, while slice 7 released nothing for 25 cycles (limit 24)
+   1:  ERROR [39402] session 891 fell due at tick 703 and waits 49 cycles after it, while slice 1 released nothing for 25 cycles (limit 24)
+   16: ERROR [23686] session 898 fell due at tick 456 and waits 61 cycles after it, while slice 4 released nothing for 25 cycles (limit 24)
+
+A third hand-made fault, in ``build/`` only, makes sessions 100, 5 and 7 of
+some slices fall due one tick before the horizon. The lower bound fails in
+runs hol, reset and dense (``session 61 dequeued handle 804 at tick 31,
+before the tick 32 at which it falls due`` in run reset, one tick early).
+Below the horizon a fall one tick early is corrected by the load, which
+finds the level negative and inserts the session for the last tick, so it
+leaves at the same tick and no port shows it.
