@@ -301,9 +301,12 @@ session from the low 7 bits of ``now``, without a counter of its own. The
 smallest TICK_PERIOD of 16 cycles limits the walker to one issue cycle in
 16.
 
-A session falls due at the tick of its insertion plus its delay. Below the
-horizon that is the first tick at which the refill covers the need, whichever
-tick the insertion took. A load that finds the level still negative inserts
+A session falls due at the tick of its insertion plus its delay. The delay
+counts from the need at the read stage, and the insertion comes 6 cycles
+later, after the loop and write stages (2) and the divider (4). Below the
+horizon the session therefore falls due at the first tick at which the refill
+covers the need, or a tick after it when a tick passes between the read stage
+and the insertion. A load that finds the level still negative inserts
 the session again with the need that it finds: after a fall at the horizon,
 or after a pass or a lower rate has taken the refill. The scheduler dequeues
 only at a level of at least 0, so a session that falls due a tick before the

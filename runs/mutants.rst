@@ -544,3 +544,45 @@ before the tick 32 at which it falls due`` in run reset, one tick early).
 Below the horizon a fall one tick early is corrected by the load, which
 finds the level negative and inserts the session for the last tick, so it
 leaves at the same tick and no port shows it.
+
+The fourth version: a fall a tick after the refill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off runs of the top and the ECO top on the bench of commit
+3ce1d66 failed their gate-level runs (``gatesim``), which take other seeds
+than the bench check: run dense with seeds 2 and 7 on the frozen top, run
+shaping with seed 3 on the ECO top. The bench of commit ccf9898 passes those,
+but the ECO top's run shaping still failed with seeds 8, 9, 16 and 18 of 20
+(RTL, ``+verilator+rand+reset+2``):
+
+.. code-block:: text
+
+   ACCEPT [4577] handle 274 session 1 kind queue tick 44 phase 60
+   ERROR [4634] session 1 fell due at tick 45 and waits 49 cycles after it, while slice 1 released nothing for 25 cycles (limit 24)
+   SERVED [4660] session 1 handle 274 tick 46 earliest 45 configured at tick 1
+
+The descriptor is queued 4 cycles before a tick. The wheel's delay counts
+from the need at the read stage, and the divider inserts the session 6
+cycles later, after the tick, so it falls due a tick after the refill
+covers the need. The model counted the latest fall from the tick of the
+need, as the specification then said. The model now counts the latest fall
+from the latest tick of the insertion (``tick_high``), which is later than
+the acceptance's tick only when the insertion can slip past a tick, and
+the specification's section Timing wheel says so. The lower bound is
+unchanged. With that model every run of the top and of the ECO top passes
+with seeds 1 to 20 and random register starts (240 runs each).
+
+============== ============ ============= ============= ==================
+Run            Bench        All (bar 26)  Control (14)  Survivors
+============== ============ ============= ============= ==================
+so_m_top       this commit  27 of 30      17 of 20      4, 7, 16
+so_m_topeco    this commit  27 of 30      17 of 20      4, 7, 16
+============== ============ ============= ============= ==================
+
+``so_m_topeco`` is the ECO top's draw (``signoff/ambr_top_eco.toml --only
+mutants -j 7``) on the patched RTL and bench; the ECO top's draw on the bench
+of commit ccf9898 had passed as well (28 of 30, survivors 4 and 7).
+
+Survivor 16 passes again under the latest fall that may now be a tick
+later; which of its falls that admits was not traced, and it stays a listed
+survivor. The top meets its bars with one mutant to spare.

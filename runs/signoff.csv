@@ -31,12 +31,12 @@ ambr_slice_eco,wire_length_um,153192
 ambr_top,bench_accept_per_kcycle,1000
 ambr_top,bench_latency_cycles,9
 ambr_top,bench_release_per_kcycle,1000
-ambr_top,cell_area_um2,2953.3
+ambr_top,cell_area_um2,2953.32
 ambr_top,core_area_um2,108796
 ambr_top,die_area_um2,109525
 ambr_top,excepted_endpoints,0
 ambr_top,exceptions,1
-ambr_top,hold_slack_ns,0.00086
+ambr_top,hold_slack_ns,0.002774
 ambr_top,period_ns,1.111
 ambr_top,power_mw,515.127
 ambr_top,setup_slack_ns,0.139197
@@ -46,12 +46,12 @@ ambr_top,wire_length_um,364668
 ambr_top_eco,bench_accept_per_kcycle,1000
 ambr_top_eco,bench_latency_cycles,9
 ambr_top_eco,bench_release_per_kcycle,1000
-ambr_top_eco,cell_area_um2,2953.32
+ambr_top_eco,cell_area_um2,2953.35
 ambr_top_eco,core_area_um2,108796
 ambr_top_eco,die_area_um2,109525
 ambr_top_eco,excepted_endpoints,0
 ambr_top_eco,exceptions,1
-ambr_top_eco,hold_slack_ns,0.00086
+ambr_top_eco,hold_slack_ns,0.002774
 ambr_top_eco,period_ns,1.111
 ambr_top_eco,power_mw,515.282
 ambr_top_eco,setup_slack_ns,0.139989

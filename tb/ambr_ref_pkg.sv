@@ -374,8 +374,9 @@ package ambr_ref_pkg;
 
     // A session inserted into the wheel at a tick from tick_low to tick_high, at a level from level_low to
     // level_high at tick reference, falls due after min(WHEEL_HORIZON, ceil(need / rate)) ticks
-    // (specification, section Timing wheel). Without a cap at the horizon that is the first tick at which
-    // the refill covers the need, whichever tick of the range the insertion took.
+    // (specification, section Timing wheel). The delay counts from the need at the read stage and is added to
+    // the tick of the insertion, so a tick that passes between the two puts the fall a tick after the one at
+    // which the refill covers the need: the latest fall counts the delay from tick_high.
     function void wheel_insert(int session, longint tick_low, longint tick_high, longint reference,
                                longint level_low, longint level_high);
       longint zero_low;
@@ -392,7 +393,7 @@ package ambr_ref_pkg;
         return;
       end
       zero_low = (level_high >= 0) ? tick_low : reference + ticks_to_refill(-level_high, rate[session]);
-      zero_high = (level_low >= 0) ? tick_high : reference + ticks_to_refill(-level_low, rate[session]);
+      zero_high = (level_low >= 0) ? tick_high : tick_high + ticks_to_refill(-level_low, rate[session]);
       if (zero_low < tick_low)
         zero_low = tick_low;
       if (zero_high < tick_high)
