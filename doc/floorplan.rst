@@ -345,8 +345,9 @@ less of each grid:
 On release 1.1's 11.90 mV, of which about 9 mV were the M6 pins and their
 V6 cuts, that gives 13.5 to 14 mV at the top, at its 2% share of 14 mV,
 and 18 to 19 mV with the slice's own drop added, within 3% (21 mV). The
-grids therefore stay as they are for the first pass, and the measured
-drops decide. The first pass measured:
+grids therefore stay as they are, and the measured drops decide. The first
+pass (run record Release 2.0 pass 1) and the release run of release 2.0
+(run record Release 4) measured the same:
 
 =============== ========================= ========================= =========
 Rail            Top's own (share 2%)      Slice's own (share 1%)    Added

@@ -113,11 +113,12 @@ must count the two cycles of latency in the packet buffer's write path.
 Outline
 -------
 
-The block is a rectangle with its long side east-west. Release 1.1, the
-current release, is 455.76 x 302.4 um (137,822 um2), with slices of
-106.272 x 144.72 um. The RTL of release 2.0 stores the slices' timing wheel
-more cheaply, and its outlines are fixed from a 54% starting utilization of
-the slice at that RTL's freeze (run record Synthesis 2):
+The block is a rectangle with its long side east-west. Release 2.0, the
+current release, is 405.648 x 270.0 um (109,525 um2, 1.50:1), with slices
+of 93.744 x 128.52 um (12,048 um2). Release 2.0 stores the slices' timing
+wheel more cheaply than release 1.1, and its outlines are fixed from a 54%
+starting utilization of the slice at its RTL freeze (run record
+Synthesis 2):
 
 =========== ============================== ============================== =========
 Level       Release 1.1                    Release 2.0                    Ratio
@@ -132,9 +133,10 @@ Each group of pins stays on the same edge and in the same order in both
 releases (floorplan document, section Top level). The pass-through bits
 keep their order from west to east, and ``pb_in[i]`` and ``pb_out[i]``
 share one x, but the x of each bit follows the die's width, so a packet
-buffer laid out for one release does not line up with the other. Release
-2.0 is not released: its figures are in the README's section on the work
-toward it.
+buffer laid out for release 1.1 does not line up with release 2.0. The
+floorplan document, section Top level, gives each group's edge, layer and
+order, and the block's LEF in the hand-off (``ambr_top/ambr_top.lef``)
+gives every pin's place on the die of release 2.0.
 
 Power
 -----
@@ -147,36 +149,38 @@ gives the grid of each level.
 
 The block assumes flip-chip bumps on a 50 um grid per rail, with each VSS
 bump 25 um east of the VDD bump of its row. Each bump is a 16 um pad over
-two or three M9 straps of its rail: 54 VDD and 48 VSS bumps on the
-455.76 x 302.4 um die. Sign-off's IR analysis feeds the M9 straps at these
+two or three M9 straps of its rail: 40 VDD and 35 VSS bumps on the
+405.648 x 270.0 um die of release 2.0 (54 and 48 on release 1.1's die).
+Sign-off's IR analysis feeds the M9 straps at these
 points, and ``scripts/bump_sources.py`` writes them from the routed layout. If
 your bump grid differs, you must run that script and the analysis again.
 
 The static drop is limited to 3% of the supply on each rail, both levels
 added. The specification, section IR drop, shares it out as 2% (14 mV) for
-the top and 1% (7 mV) for each slice. Release 1.1 measures these drops (run
-record Release 3, sign-off's ir check of each level and ``make
+the top and 1% (7 mV) for each slice. Release 2.0 measures these drops (run
+record Release 4, sign-off's ir check of each level and ``make
 measure-ir``):
 
 =========== ======= ================================ ===========================
 Level       Share   Measured                         Result
 =========== ======= ================================ ===========================
-top         2%      1.70% (11.90 mV at ``u_slice7``, met
-                    VDD), 1.61% (11.29 mV at
-                    ``u_slice5``, VSS)
-slice       1%      0.58% (4.01 mV VDD, 4.03 mV VSS) met
-both        3%      2.27% on VDD (``u_slice7``),     met
-                    2.19% on VSS (``u_slice5``)
+top         2%      1.98% (13.85 mV at ``u_slice3``, met, 0.15 mV inside
+                    VDD), 1.83% (12.84 mV, VSS)      the share on VDD
+slice       1%      0.58% (4.04 mV VDD), 0.66%       met
+                    (4.59 mV VSS)
+both        3%      2.56% on VDD (``u_slice3``),     met
+                    2.49% on VSS (``u_slice0``)
 =========== ======= ================================ ===========================
 
-Release 1.0's top was over its share (2.24% on VDD, run record Release 2);
-release 1.1 adds a partner strap of the other net beside each M7 strap
-(floorplan document, section Power). If you draw more current through the
-block's supply pins than these figures assume, or feed it from fewer bumps,
-the sum can exceed 3%.
+Release 1.1 measured 1.70% and 1.61% at the top and 2.27% and 2.19% added
+(run record Release 3). The same slice current now runs along narrower
+slices to fewer bumps (floorplan document, section Grids of release 2.0),
+so the top's VDD drop stands at its share. If you draw more current through
+the block's supply pins than these figures assume, or feed it from fewer
+bumps, the top's share and the sum of 3% can be exceeded.
 
-The power behind these drops is 514.6 mW for the block and 62.9 mW for each
-slice under the bench's workload (run record Release 3). It assumes
+The power behind these drops is 515.1 mW for the block and 63.0 mW for each
+slice under the bench's workload (run record Release 4). It assumes
 4 mW for each of the 56 SRAMs, which is an estimate, because the SRAMs have
 only a typical model.
 
@@ -201,9 +205,10 @@ Scan
 
 Every register of both levels is a scan flop on a chain. The top has 16
 chains from ``scan_in[k]`` to ``scan_out[k]``, all on the west edge, and
-each top chain passes two chains of one slice. In release 1.1 the 16
-chains hold 64,804 flops, and a shift of every chain through both levels
-passes (run record Release 3, ``make measure-scan-top``).
+each top chain passes two chains of one slice. In release 2.0 the 16
+chains hold 38,996 flops (4,284 of the top and 4,339 in each slice), and a
+shift of every chain through both levels passes (run record Release 4,
+``make measure-scan-top``).
 
 In scan shift you drive ``clk`` and ``axi_clk`` with the tester's 100 MHz
 clock and hold ``scan_en`` at 1. Every clock gate is held open by
@@ -274,8 +279,8 @@ line for each: the LEFs against their DEFs (size, pins, shapes,
 obstructions), the top's netlist timed with the slice's Liberty at each
 corner, every SPEF and SDC on its netlist, the GDS against the DEF's die,
 and the manifest's checksums. The top's Liberty models are loaded and
-linked, not timed. Run record Hand-off 2 gives the results for release 1.1,
-Hand-off 1 those for release 1.0.
+linked, not timed. Run record Hand-off 3 gives the results for release 2.0,
+Hand-off 2 those for release 1.1 and Hand-off 1 those for release 1.0.
 
 The late change
 ---------------
@@ -294,9 +299,9 @@ The ECO is a scripted stage on the frozen slice's routed database (``make
 eco``), with the RTL change as a patch in ``eco/`` that make applies to a
 copy. The frozen RTL and scripts stay as they are, so the frozen database can
 always be rebuilt. The ECO keeps the slice outline, pins and SRAM placement
-and moves or resizes 504 of the slice's 35,349 standard cells, within the
-goal of 1,758 that its sign-off configuration sets for the 5% that the
-requirements allow (run records Slice ECO 1 and Release 3). It has its own
+and moves or resizes 516 of the slice's 23,110 standard cells, within the
+goal of 1,155 that its sign-off configuration sets for the 5% that the
+requirements allow (run records Slice ECO 1 and Release 4). It has its own
 sign-off configuration at each level, with the same limits as the frozen
 design and a check that the frozen parts are unchanged.
 
@@ -307,16 +312,17 @@ register map stay the same.
 Known limits
 ------------
 
-These items are open in release 1.1 (run record Release 3), where the
-frozen slice, the frozen top and the ECO slice give SIGNOFF PASS and the
-project's measurements pass:
+Release 2.0 (run record Release 4) signs off the frozen slice, the frozen
+top, the ECO slice and the ECO top, and the project's measurements pass.
+These limits stand:
 
-- The ECO top is not signed off. It needs no change at the top, and the
-  sign-off command refuses its unchanged layout as its own start; a check
-  that its DEF equals the frozen top's stands in.
-- ``axi_clk`` reaches its registers 5.0 ps before ``clk`` at SS and 9.8 ps
-  before it at FF (release 1.0: 6.4 ps before and 3.4 ps after).
-- The top's hold margins are +3.0 ps at SS and +2.5 ps at FF (release 1.0:
-  +27.1 and +6.0 ps).
+- The top's own static drop on VDD is 1.98%, 0.15 mV inside its 2% share.
+- The top's hold margins are +16.8 ps at SS and +2.8 ps at FF; the slices'
+  are +20.8 and +7.9 ps.
+- ``axi_clk`` reaches the top's registers 4.6 ps before ``clk`` at SS and
+  4.2 ps after it at FF.
+- The top's global routes end 3 tracks over at the first route and 4 at
+  the start of detailed routing, at M5 strap pairs of the spine; detailed
+  routing ends with no marker (run records Top route 8 and Top route 9).
 - All SRAM timing and power come from typical-only models and are
   estimates.

@@ -380,7 +380,7 @@ since. Back-pressure holds descriptors in the egress path for as long as
 ``out_ready`` stays low, so no upper bound holds under it, and the top
 bench's runs with back-pressure check the lower bound only.
 
-In the top bench's twelve runs at commit ccf9898, the first service without
+In the top bench's twelve runs at commit d7f7bb6, the first service without
 contention takes 11 cycles from the slice's tick, the longest takes 49
 cycles, in run sessions, and a due session waited at most 13 cycles past B
 while its slice released nothing; run dense with seeds 1 to 12 waited at

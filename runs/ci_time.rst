@@ -197,3 +197,29 @@ minutes)::
 
 The top's function checks remain the longest step. No rehearsal was made
 on an idle machine for this commit.
+
+Fifth rehearsal: the release commit of release 2.0
+--------------------------------------------------
+
+A clean clone of commit 49222c5, the commit of run record Release 4, ran
+``.ci/run`` with an empty home folder, niced, while that release run
+started beside it (the slice's sign-off run under the release bars and the
+top's layout, 8 and 5 threads). It passed all 11 steps in 790 s (13.2
+minutes)::
+
+  ci-fourstate           08:45:06  08:45:10      4 s  pass
+  ci-synth-slice         08:45:06  08:45:15      9 s  pass
+  ci-wheel-compare       08:45:06  08:45:50     44 s  pass
+  ci-function-slice      08:45:06  08:50:28    322 s  pass
+  ci-function-top        08:45:06  08:58:14    788 s  pass
+  ci-place-slice         08:45:15  08:45:57     42 s  pass
+  ci-equivalence-slice   08:45:57  08:46:12     15 s  pass
+  ci-views-slice         08:45:57  08:46:39     42 s  pass
+  ci-early-slice         08:45:57  08:47:55    118 s  pass
+  ci-synth-top           08:46:39  08:46:41      2 s  pass
+  ci-early-top           08:46:41  08:47:31     50 s  pass
+  test: 11 passed, 0 failed
+  ci: make test ended at 08:58:14 after 790 s, exit 0
+
+The top's function checks, whose bench grew to 44,608 cycles in run
+sessions, remain the longest step.

@@ -359,7 +359,7 @@ run again on the new bench.
 Bench changes against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``git diff --numstat 57ba108 -- tb/`` at commit ccf9898:
+``git diff --numstat 57ba108 -- tb/`` at commit d7f7bb6:
 
 =========================== ======== ========
 File                        Added    Removed
@@ -405,7 +405,7 @@ Checks added
   tick, M to a gap of 24 cycles after it (longest service X cycles, longest
   gap Y), U dequeues of sessions with an unknown due tick``.
 
-The checks at the twelve runs on the RTL, seed 1, commit ccf9898:
+The checks at the twelve runs on the RTL, seed 1, commit d7f7bb6:
 
 ============ ============ ============ ============== ============
 Run          lower bound  upper bound  longest (cyc)  longest gap
@@ -424,18 +424,18 @@ which leaves their levels open, and the run with random back-pressure
 predicts no queue. Run dense with seeds 1 to 12 passes, with gaps of at most
 21 cycles. The twelve runs take 10.3 (sign-off's bench check, run so_bench_cov; 13.4 s at the freeze's bench, run so_bench_base) s of simulation, against 40 s.
 
-Three versions were committed. The first (commit 3ce1d66) gave the model a
+Three versions were committed. The first (commit 97e2ecb) gave the model a
 tick of slack for every insertion and every capped pass. It caught survivors
 0 and 16 (run so_mut_top: 27 of 30, 18 of 20 in control logic) but not
 survivor 1, whose lone session falls due a tick late, within that slack. It
 also failed control mutant 103 by a lower bound that was wrong: the model had
-predicted a pass that the slice queued. The second (commit 71a25d3) bounds
+predicted a pass that the slice queued. The second (commit ed4fc63) bounds
 the tick of each insertion from the phase of its acceptance, lets a pass
 that the model cannot be sure of open the bounds, and counted 32 cycles of
 gap. It judged those passes by the order check's loss, which stays open for
 good after one capped pass left in a later tick, so the lone waits of run
 sessions lost their upper bound, and survivors 0, 1 and 16 passed (run
-so_mut_top2: 25 of 30, 17 of 20). The third (commit ccf9898) judges them by
+so_mut_top2: 25 of 30, 17 of 20). The third (commit d7f7bb6) judges them by
 the bench's own loss, and counts 24 cycles of gap again. A gap counted over
 dequeues alone, tried in between, failed run dense on a mutant of another
 slice, where passes filled the egress path; it was not committed.
@@ -456,15 +456,15 @@ commit:
 Run            Commit   All (bar 26)  Control (14)  Survivors
 ============== ======== ============= ============= ==================
 freeze         3538759  25 of 30      16 of 20      0, 1, 4, 7, 16
-so_mut_top     3ce1d66  27 of 30      18 of 20      1, 4, 7
-so_mut_top2    71a25d3  25 of 30      17 of 20      0, 1, 4, 7, 16
-so_mut_top3    ccf9898  28 of 30      17 of 20      4, 7
+so_mut_top     97e2ecb  27 of 30      18 of 20      1, 4, 7
+so_mut_top2    ed4fc63  25 of 30      17 of 20      0, 1, 4, 7, 16
+so_mut_top3    d7f7bb6  28 of 30      17 of 20      4, 7
 ============== ======== ============= ============= ==================
 
 Run so_mut_top3 passes the mutant check (93.3% and 85%, one control mutant
 proved equivalent) in 1,035 s. The control figure of so_mut_top, 18, counted
 mutant 103 as caught by a lower bound that was wrong (above). At commit
-ccf9898 the top's bench passes its twelve runs on the RTL and covers 99.5% of
+d7f7bb6 the top's bench passes its twelve runs on the RTL and covers 99.5% of
 lines and 98.7% of branches (run so_bench_cov); the ECO top's bench, with
 ``eco/bench.patch`` carried over, passes its twelve runs (run so_bench_eco).
 
@@ -495,7 +495,7 @@ so_mut_top3:
      - Caught by the upper bound in run sessions.
    * - 1, ``slc_drr.sv:92``, ``u_slice1.u_drr.take_pointer_q[2]`` stuck at 1 in one term of the rotating search
      - The term of one distance looks 4 places further on while the pointer's bit 2 is 0, so a lone due session of slice 1 at that distance is not taken until another session falls due. In run sessions, context 891 (session 111) 108 places after the pointer at 3 is served a tick late.
-     - Caught by the upper bound in run sessions, in the lone waits, once the model's due tick was exact to the tick (commit ccf9898).
+     - Caught by the upper bound in run sessions, in the lone waits, once the model's due tick was exact to the tick (commit d7f7bb6).
    * - 4, ``ambr_pkg.sv:104``, bit 0 of the constant in ``kind == OP_DEQUEUE`` inverted, in slice 5's ``cfg_ready``
      - None. The term becomes ``kind == OP_LOAD`` in ``has_session`` of the configuration operation's kind. ``cfg_ready`` is low while ``cfg_valid`` is low, and ``cfg_valid`` is high only in the issue state, which the request enters only with a session or bearer read or write (``slc_cfg``, ``pipeline_request``). For those four kinds both terms are false, so ``reads_session`` and ``cfg_ready`` do not change.
      - Equivalent, by this reasoning; sign-off's proof did not finish in its minute. Release 1.1's draw had it too (section Survivors at commit 76e387b).
@@ -518,17 +518,17 @@ Each was applied by hand to a copy of the RTL in the build folder, not in
 by the one slice instance that the draw names (``u_slice7`` for 0,
 ``u_slice4`` for 16). Survivor 0 ORs 4 into session 55's row number where
 the row is compared; survivor 16 inverts session 112's clock-gate enable.
-With the bench of commit 3ce1d66 each fails run sessions and passes the
-other eleven; the copies were not rebuilt with the bench of commit ccf9898:
+With the bench of commit 97e2ecb each fails run sessions and passes the
+other eleven; the copies were not rebuilt with the bench of commit d7f7bb6:
 
 .. code-block:: text
 
-   mutant 0, bench of commit 3ce1d66:
+   mutant 0, bench of commit 97e2ecb:
    ERROR [24362] session 446 fell due at tick 475 and waits 49 cycles after it, while slice 7 released nothing for 25 cycles (limit 24)
-   mutant 16, bench of commit 3ce1d66:
+   mutant 16, bench of commit 97e2ecb:
    ERROR [23686] session 898 fell due at tick 456 and waits 61 cycles after it, while slice 4 released nothing for 25 cycles (limit 24)
 
-The drawn mutants themselves, in run so_mut_top3 (bench of commit ccf9898),
+The drawn mutants themselves, in run so_mut_top3 (bench of commit d7f7bb6),
 fail run sessions at:
 
 .. code-block:: text
@@ -549,9 +549,9 @@ The fourth version: a fall a tick after the refill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The whole sign-off runs of the top and the ECO top on the bench of commit
-3ce1d66 failed their gate-level runs (``gatesim``), which take other seeds
+97e2ecb failed their gate-level runs (``gatesim``), which take other seeds
 than the bench check: run dense with seeds 2 and 7 on the frozen top, run
-shaping with seed 3 on the ECO top. The bench of commit ccf9898 passes those,
+shaping with seed 3 on the ECO top. The bench of commit d7f7bb6 passes those,
 but the ECO top's run shaping still failed with seeds 8, 9, 16 and 18 of 20
 (RTL, ``+verilator+rand+reset+2``):
 
@@ -569,19 +569,21 @@ need, as the specification then said. The model now counts the latest fall
 from the latest tick of the insertion (``tick_high``), which is later than
 the acceptance's tick only when the insertion can slip past a tick, and
 the specification's section Timing wheel says so. The lower bound is
-unchanged. With that model every run of the top and of the ECO top passes
+unchanged. ``git diff --numstat 57ba108 -- tb/`` at that commit (49222c5):
+219 lines added to ``tb/ambr_ref_pkg.sv`` and 281 to ``tb/ambr_top_tb.sv``,
+none removed; the slice bench and ``tb/scan`` unchanged. With that model every run of the top and of the ECO top passes
 with seeds 1 to 20 and random register starts (240 runs each).
 
 ============== ============ ============= ============= ==================
 Run            Bench        All (bar 26)  Control (14)  Survivors
 ============== ============ ============= ============= ==================
-so_m_top       this commit  27 of 30      17 of 20      4, 7, 16
-so_m_topeco    this commit  27 of 30      17 of 20      4, 7, 16
+so_m_top       49222c5      27 of 30      17 of 20      4, 7, 16
+so_m_topeco    49222c5      27 of 30      17 of 20      4, 7, 16
 ============== ============ ============= ============= ==================
 
 ``so_m_topeco`` is the ECO top's draw (``signoff/ambr_top_eco.toml --only
 mutants -j 7``) on the patched RTL and bench; the ECO top's draw on the bench
-of commit ccf9898 had passed as well (28 of 30, survivors 4 and 7).
+of commit d7f7bb6 had passed as well (28 of 30, survivors 4 and 7).
 
 Survivor 16 passes again under the latest fall that may now be a tick
 later; which of its falls that admits was not traced, and it stays a listed

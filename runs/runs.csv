@@ -50,3 +50,9 @@ wheel_compare_1,the wheel against release 1.1's: 10000000 cycles at seeds 1 and 
 route_top_8,finish,139.2,0,3.1,4,0,,
 pass_2_0_1,whole sign-off of the four configurations of release 2.0: all SIGNOFF OPEN (die area goals; top mutants 83.3%),139.2,0,0.9,4,0,,
 ci_2_0,CI rehearsal of 9b5c08b from a clean clone: 11 of 11 steps pass in 902 s,,,,,,,
+hold_top_1,the top's hold step on sign-off's extraction (cut resistance): sign-off's slack check hold +2.77 ps at FF (first pass +0.9),139.2,0,2.8,4,0,,
+route_top_9,three attempts at the top's spine overflow (M5 pair blockages 6/3; wider column fences 223/315; clock trunks on M6-M7 19/19); none adopted,,,,3,,,
+record_2_0,whole --record runs of the four configurations on commit 1f6f81d's bench and the layout of commit 32d1923: slice and ECO slice SIGNOFF PASS; top and ECO top FAIL on gatesim (release timing of the bench of commit 97e2ecb; mended in commit 49222c5),139.2,0,2.8,4,0,,
+release_4,make signoff from a clean clone of 49222c5: all four SIGNOFF PASS under the release bars; measure and measure-eco pass; 1 h 59 min,139.2,0,2.8,4,0,,
+handoff_3,make handoff on Release 4's build: 38 files; handoff-check 27 of 27 pass; 7 of 7 damaged views fail,,,,,,,
+ci_2_0_release,CI rehearsal of 49222c5 from a clean clone: 11 of 11 steps pass in 790 s (niced beside Release 4),,,,,,,

@@ -13,30 +13,224 @@ by deficit round-robin at each session's aggregate maximum bit rate.
 - Source: SystemVerilog RTL, SDC constraints, OpenROAD-flow-scripts with Tcl
   hooks, Python for floorplan generation and timing triage.
 
-![The routed top of release 1.1: eight slices with their SRAMs in two rows, the spine between them, the west and east strips, and the M7 pass-through drawn light](doc/images/top_final.png)
+![The routed top of release 2.0: eight slices with their SRAMs in two rows, the spine between them, the west and east strips, and the M7 pass-through drawn light](doc/images/top_final.png)
 
-The routed top of release 1.1, as run record Release 3 built it from commit
-e351763 (`build/pnr/ambr_top/results/asap7/ambr_top/budget/6_final.def`),
-drawn by `make pictures` on that run's build: eight slice outlines with
-their SRAMs, the spine between the rows and the west and east strips, with
-the 1,152 pass-through wires on M7 drawn light. `doc/images/slice_final.png`
-is the slice of the same run, with the region kept for the late change.
+The routed top of release 2.0, as run record Release 4 built it from commit
+49222c5 (`build/pnr/ambr_top/results/asap7/ambr_top/budget/6_final.def`),
+drawn by `make pictures` on that run's build: eight slice outlines of
+93.744 x 128.52 um with their SRAMs, the spine between the rows and the
+west and east strips, with the pass-through wires on M7 drawn light.
+`doc/images/slice_final.png` is the slice of the same run, with the region
+kept for the late change. Release 1.1's pictures are
+`doc/images/top_1_1.png` and `doc/images/slice_1_1.png`.
 
-## Release 1.1
+## Release 2.0
 
-Release 1.1 is the commit tagged `release-1.1`. Its design, flow, sign-off
+Release 2.0 is the current release, tagged `release-2.0`. Its design, flow,
+sign-off configurations and record are those of commit 49222c5; the commits
+after it up to the tag change documents, pictures and run records only. It
+stands on run record Release 4 (`runs/release_4.rst`): `make signoff` from
+a clean clone of commit 49222c5 with an empty build folder, from 08:42 to 10:42 UTC
+on 2026-12-24 (1 hour 59 minutes).
+Release 2.0 rebuilds from its commit with `make signoff`, then `make
+handoff` and `make handoff-check` (run record Hand-off 3).
+
+| Configuration | Verdict under the release bars | Checks passed | Open or failed |
+|---|---|---|---|
+| `ambr_slice` (frozen slice) | SIGNOFF PASS | 29 | none |
+| `ambr_top` (frozen top) | SIGNOFF PASS, `levels` on the slice's run | 30 | none |
+| `ambr_slice_eco` (the late change on the slice) | SIGNOFF PASS | 30 | none |
+| `ambr_top_eco` (the top on the ECO slice) | SIGNOFF PASS | 31 | none |
+
+All four configurations are signed off, and `signoff/pending` is empty.
+Every project measurement passed for the frozen design (`make measure`) and
+the ECO (`make measure-eco`), and so did the four-state reset runs. The
+hand-off of the same build reads every view back (27 of 27 checks) and each
+of 7 damaged views fails its check (run record Hand-off 3).
+
+Release 2.0 stores each slice's timing wheel as the number of the row that
+each session waits in and a waiting bit, in place of one 128-bit bitmap a
+row. Every function, unit, port, mode and constraint of release 1.1 stays.
+The RTL is frozen at commit 3538759, and both outlines come from it:
+
+| Outline | Release 1.1 | Release 2.0 |
+|---|---|---|
+| slice, from 54% starting utilization (53.4% measured) | 106.272 x 144.72 um, 15,380 um2 | 93.744 x 128.52 um, 12,048 um2 |
+| die, two rows of four slices | 455.76 x 302.4 um, 137,822 um2, 1.51:1 | 405.648 x 270.0 um, 109,525 um2, 1.50:1 |
+
+### What changed from release 1.1
+
+- RTL: the wheel stored by session (`rtl/slice/slc_wheel.sv`), reviewed in
+  cases W-1 to W-11 of the design review; its one fault (W-9, four states
+  only) is fixed in the freeze. The wheel shrank from 16,135 to 4,624 cells
+  and the slice from 32,069 to 20,402 after synthesis (run record
+  Synthesis 2). `make wheel-compare` drives release 1.1's wheel and the new
+  one with the same random stimulus for 10,000,000 cycles and compares every
+  output every cycle (run record Wheel comparison 1).
+- Outlines and grids: the outlines above; the top's M5 strap pairs half a
+  pitch east, so that they miss the columns' merge logic (run record Top
+  route 8); the grids keep their pitches, and the floorplan document derives
+  the drop shares again (section Grids of release 2.0).
+- Hold at the top: the router's extraction draws every via at 0 ohm, while
+  sign-off's sets each cut layer's resistance; the budget stage's and the
+  ECO top's hold step now time the routed wires as sign-off extracts them
+  (`flow/rc_spef.tcl`) and mend only the ends under 3 ps (run record Top
+  hold 1). The top's hold at FF went from +0.9 ps in the first pass to
+  +2.8 ps.
+- Benches: the top bench times each waiting session's release, from the
+  reference model's due ticks: no first dequeue before the tick at which the
+  session falls due, and none more than 24 cycles after it or after the
+  slice's last release, with `out_ready` high (specification, section
+  Timing wheel). `tb/` grew by 219 lines in the model and 281 in the top
+  bench; no line was removed and no run changed (run record Mutant runs of
+  the benches, section Release 2.0).
+- Locked limits: the `die_area_um2` goals hold release 2.0's outlines.
+
+### Targets and measured figures
+
+Every figure below comes from run record Release 4: from the four sign-off
+runs (`build/signoff/<configuration>/report.json` and reports), from `make
+measure` and `make measure-eco`, and from the layout's own logs, all of the
+same build. The frozen column is `ambr_slice` and `ambr_top`, the ECO column
+`ambr_slice_eco` and `ambr_top_eco`.
+
+| Target (requirements) | Frozen design | ECO | Source in Release 4 |
+|---|---|---|---|
+| 1 enqueue and 1 dequeue every 4 cycles per slice (250 per kcycle) | 282 and 268 per kcycle | 282 and 268 | slice runs, bench |
+| 1,000 accepted and 1,000 released per kcycle at the top | 1,000 and 1,000 | 1,000 and 1,000 | top runs, bench |
+| latency at most 10 cycles | 9 cycles | 9 cycles | top runs, bench |
+| 900 MHz, setup at SS, slice | +48.1 ps | +32.3 ps | slice runs, slack |
+| hold at SS and FF, both modes, slice | +20.8 ps at SS (shift), +7.9 ps at FF | +18.8 ps at SS (shift), +7.9 ps at FF | slice runs, slack |
+| 900 MHz, setup at SS, top (slices as views) | +139.2 ps | +140.0 ps | top runs, slack |
+| hold at SS and FF, both modes, top | +16.8 ps at SS, +2.8 ps at FF | +16.8 ps at SS, +2.8 ps at FF | top runs, slack |
+| flat timing across the levels, SS and FF, both modes | setup +48.1 ps at SS; hold +16.8 ps at SS, +2.8 ps at FF; every net annotated | setup +32.2 ps at SS; hold +16.8 ps at SS, +2.8 ps at FF | `make measure-flat`, `make measure-eco` |
+| slice port budget: top 65% (722.1 ps), slice 35% (388.8 ps) | 0 of 1,448 paths over at SS and FF; worst top side 696.3 ps (`u_slice7` input), worst slice side 296.0 ps (`u_slice3` input) | 0 of 1,448 over; worst top side 696.3 ps, worst slice side 296.8 ps | `make measure-budget`, `make measure-eco` |
+| DRC, LVS | 0 markers beyond the stock block's rules, LVS pass, both levels | the same | all four runs, drc and lvs |
+| static IR drop within 3% per rail, both levels added | 2.56% on VDD (`u_slice3`: top 13.85 mV, slice 4.04 mV), 2.49% on VSS (`u_slice0`) | as frozen | `make measure-ir`, `make measure-eco` |
+| IR shares: top 2%, slice 1% (specification, section IR drop) | top 1.98% on VDD (13.85 mV) and 1.83% on VSS (12.84 mV); slice 0.58% and 0.66% (4.04 and 4.59 mV) | top 1.98%, slice 0.66% | top and slice runs, ir; `make measure-ir` |
+| top's port registers within 5% (55.6 ps) of their mean; slices' registers at the top's mean | port registers -6.0 to +12.0 ps at SS, -6.4 to +8.4 ps at FF; slices' registers -17.1 to -10.5 ps at SS, -10.2 to -1.1 ps at FF | slices' registers -16.3 to -9.8 ps at SS, -9.6 to -0.6 ps at FF | `make measure-clock`, `make measure-eco`, top runs |
+| `clk` and `axi_clk` balanced from one source | `axi_clk` 4.6 ps before `clk` at SS (362.7 and 367.3 ps), 4.2 ps after it at FF (232.7 and 228.5 ps) | the same | `make measure-clock` |
+| spine and gaps at most 12 um | 10 channels, none wider than 12 um; at most 429 nets cross a spine cut of 683 tracks | the same layout | `make measure-channels` |
+| global-route overflow before detailed routing: none | slice 0; top 3 tracks at the first route and 4 at the start of detailed routing (not met) | slice: the ECO reroutes in place; top as frozen | layout logs (`5_1_grt.log`) |
+| slice outline from 54% utilization, fixed at RTL freeze | 53.4% at the start; 93.744 x 128.52 um | outline and pins kept | `make measure-utilization`; ECO slice run, frozen |
+| die about 1.5:1 | 405.648 x 270.0 um (1.50:1) | kept | top run, layout |
+| SLVT at most 25% of the cells at each level | 0% of 23,110 slice and 19,878 top cells | 2.6% of 23,274 ECO slice cells; 0% at the top | `make measure-vt`, `make measure-eco` |
+| full scan: 4 chains per slice, 16 at the top | slice: 4 chains hold all 4,339 flops; top: 16 chains through both levels hold all 38,996; both flushes pass | 4,318 and 38,828 flops; both flushes pass | `make measure-scan`, `make measure-eco` |
+| mutants: 26 of 30, and 14 of 20 in control logic | slice 26 of 30, 20 of 20; top 27 of 30, 17 of 20 | the same | all four runs, mutants |
+| coverage 90% of lines and branches | slice 100% and 99.3%; top 99.5% and 98.7% | slice 100% and 99.3%; top 99.5% and 98.7% | all four runs, coverage |
+| ECO: at most 5% of the slice's cells moved or resized | - | 516 against the goal of 1,155; SRAMs in place | ECO slice run, goals; `make check-sram-placement` |
+| about 207,000 placed cells; 24,000 per slice and 15,000 of the top's own (plan) | after synthesis 20,395 a slice, 13,218 top's own, 176,378 block; routed 23,110, 19,878 and 204,758 | 21,011 a slice after synthesis; routed 23,274 a slice, 206,070 block | slice and top runs |
+| power (no target) | 63.0 mW per slice; 515.1 mW for the block with its slices | 63.0 mW; 515.3 mW | slice and top runs, power |
+
+Cell counts: "after synthesis" is the sign-off command's count of the
+synthesized netlist (logic cells and registers, without SRAMs); the block's
+is eight slices and the top's own. "Routed" is the count of standard cells
+in the final netlist, which leaves out the SRAMs, tap cells and fill; the
+block's is eight slices and the top's own, 204,758 against the requirements'
+"about 207,000". The ECO goal of 1,155 cells is 5% of the frozen slice's
+23,110 routed standard cells. SRAM timing rests on the SRAMs' typical view,
+and the top's sign-off reads the slices as views, so those slacks are
+estimates; flat timing across both levels reads the slices' netlists.
+
+| Figure | Release 1.1 (Release 3) | Release 2.0 (Release 4) |
+|---|---|---|
+| cells after synthesis: slice, top's own, block | 32,062, 13,313, 269,809 | 20,395, 13,218, 176,378 |
+| standard cells routed: slice, top's own, block | 35,349, 19,815, 302,607 | 23,110, 19,878, 204,758 |
+| setup at SS: slice, top, flat | +49.7, +116.0, +49.7 ps | +48.1, +139.2, +48.1 ps |
+| hold at FF: slice, top, flat | +8.6, +2.5, +2.5 ps | +7.9, +2.8, +2.8 ps |
+| hold buffers inserted (layout logs): slice, top | 1,255, 787 | 1,016, 664 |
+| slice port paths over budget, SS and FF; worst top and slice side | 0 of 1,448; 674.6 and 292.9 ps | 0 of 1,448; 696.3 and 296.0 ps |
+| static drop, top's own (share 2%) | 1.70% VDD, 1.61% VSS | 1.98% VDD, 1.83% VSS (higher) |
+| static drop, slice's own (share 1%) | 0.58% VDD and VSS | 0.58% VDD, 0.66% VSS |
+| static drop, both levels added (limit 3%) | 2.27% VDD, 2.19% VSS | 2.56% VDD, 2.49% VSS (higher) |
+| `axi_clk` against `clk`, SS / FF | 5.0 ps before / 9.8 ps before | 4.6 ps before / 4.2 ps after |
+| spine: widest gap; most nets at a cut | none over 12 um; 430 of 689 tracks | none over 12 um; 429 of 683 tracks |
+| top's global-route overflow, first route / detailed routing start | 0 / 0 | 3 / 4 tracks (higher) |
+| ECO cells moved or resized | 504 of 1,758 allowed | 516 of 1,155 allowed |
+| ECO slice setup at SS | +11.8 ps | +32.3 ps |
+| power: slice, block | 62.9, 514.6 mW | 63.0, 515.1 mW |
+| top mutants, all / control | 27 of 30, 16 of 20 | 27 of 30, 17 of 20 |
+
+### Closed
+
+- RTL of every unit at full size, frozen at commit 3538759: 128 sessions a
+  slice, 512 descriptors, 576 bits of pass-through, 56 SRAMs, scan ports
+  and clock gates; the review of the wheel stored by session (W-1 to W-11).
+- Same function as release 1.1: the benches pass at both levels, frozen and
+  ECO; the wheel comparison (10,000,000 cycles, seeds 1 and 2) passes and
+  fails on a planted fault; the placed slice netlist is proved equal to the
+  RTL, and sign-off's equivalence check passes in each run.
+- Benches: the top bench times a waiting session's release; the top's and
+  the ECO top's draws catch 27 of 30 mutants, 17 of 20 in control logic
+  (survivors 4, proved equivalent by reasoning only, 7, timing only, and
+  16; run record Mutant runs of the benches); the slice's draw 26 of 30, 20 of 20.
+- All four configurations signed off under the release bars from a clean
+  clone (Release 4), with `signoff/pending` empty.
+- Hold at the top at FF back above release 1.1's: +2.8 ps at the top and
+  flat, with the hold step on sign-off's extraction (run record Top hold 1).
+- Slice port budgets: no path over at SS or FF; flat timing across the
+  levels passes at SS and FF in both modes, every net annotated.
+- Both levels' static drops within their shares and within 3% added.
+- The ECO on the new slice: 516 cells moved or resized of 1,155 allowed,
+  SRAMs in place, and the ECO top changes one cell, so sign-off's frozen
+  check judges it (3 of 3 pass); release 1.1's `tool:` row is gone.
+- Four-state reset runs of both levels, including the slice's bucket test.
+- Hand-off views with a manifest, each read back (run record Hand-off 3),
+  and the integration notes for release 2.0 (`doc/integration.rst`).
+- CI from a clean clone of the release commit: 11 of 11 steps in 790 s
+  (run record CI time).
+
+### Open
+
+| Item | State | Where |
+|---|---|---|
+| global-route overflow at the top | 3 tracks at the first route and 4 at the start of detailed routing, at M5 strap pairs of the spine (release 1.1: 0 / 0); detailed routing ends with no marker. Six attempts, none at 0 | run records Top route 8 and Top route 9 |
+| hold buffers at the top | 664 (tree 616 and 18, global route 2, after routing 27, budget stage 1), as in the first pass; one attempt at fewer (margin 8 -> 3 ps) cost overflow | run record Top hold 1 |
+
+No sign-off item is open: `signoff/pending` is empty.
+
+### Known weaknesses
+
+- The top's own VDD drop is 1.98% of its 2% share (13.85 mV of 14 mV): the
+  same slice current runs along narrower slices to fewer bumps (floorplan
+  document, section Grids of release 2.0).
+- The top's hold at FF is +2.8 ps, the slices' +7.9 ps; the routed repair's
+  3 ps margin and the hold step's 3 ps margin were set once.
+- The ECO slice's setup repair aims 10 ps past the clock, a margin set once
+  from one build's 3.7 ps gap between global and detailed routes (commit
+  8ae5a5f); that repair times the router's extraction, not sign-off's.
+- The ECO top changes one cell only because one budget path missed by
+  0.8 ps on the ECO slice's views; a build whose ECO top needs no change
+  would meet sign-off's refusal of an unchanged start again.
+- The wheel comparison runs one wheel size (32 slots) and two seeds, with
+  `scan_en` low; it models the slice's stimulus rather than driving the
+  slice.
+- The top bench's release timing: its upper bound of 24 cycles stands 3
+  cycles above the longest gap seen on the design (21 cycles, run dense,
+  seeds 1 to 12); waits after a pass that the bench cannot predict get no
+  upper bound; the held run has no release-timing check and the runs with
+  back-pressure the lower bound only; survivor 16 passes again once the
+  latest fall may slip a tick (run record Mutant runs of the benches, section Release
+  2.0).
+- The top meets its mutant bar with one mutant to spare; survivor 4 is
+  equivalent by reasoning, not by proof, and survivor 7 changes timing only.
+- Release 1.1's other weaknesses stand: the budget repair's 15 ps margin and
+  the 90 ps setup margin on global routes set once; `axi_clk` and `clk`
+  balanced at SS alone; one interconnect rule set for SS, TT and FF; the
+  placement anchors found by name patterns.
+
+## Release 1.1 (commit 57ba108)
+
+Release 1.1 is commit 57ba108, tagged `release-1.1`; its pictures are
+`doc/images/top_1_1.png` and `doc/images/slice_1_1.png`. Its design, flow, sign-off
 configurations and record are those of commit e351763; the commits between
 that one and the tag change documents and run records only. It stands on
 run record Release 3 (`runs/release_3.rst`): `make signoff` from a clean
 checkout of commit e351763 with an empty build folder, from 22:14 UTC on
-2026-12-23 to 00:38 UTC on 2026-12-24 (2 hours 24 minutes). Release 1.1 rebuilds from its commit
-with `make signoff`, then `make handoff` and `make handoff-check` (run
-record Hand-off 2).
-
-Release 1.0 is commit 02d2ea9, tagged `release-1.0` (design, flow and
-record of commit 73326e0, run record Release 2). It rebuilds from a clean
-checkout of that commit with `make signoff`, then `make handoff` and `make
-handoff-check`; its README there holds its targets table.
+2026-12-23 to 00:38 UTC on 2026-12-24 (2 hours 24 minutes). Release 1.1 rebuilds from a clean
+checkout of commit 57ba108 (a clone need not carry the tag) with `make
+signoff`, then `make handoff` and `make handoff-check` (run record Hand-off
+2). That commit's `README.md` is release 1.1's as released.
 
 | Configuration | Verdict under the release bars | Checks passed | Open or failed |
 |---|---|---|---|
@@ -235,124 +429,12 @@ ones (run record Top clean rebuild 1); Release 2 replaced them. Release 2's
 top figures are release 1.0's, and Release 3 gives release 1.1's. Each
 replaced record says so at its start, and `runs/runs.csv` marks its rows.
 
-## Toward release 2.0
+## Release 1.0 (commit 02d2ea9)
 
-Release 1.1 is the current release. Release 2.0 stores the slice's timing
-wheel as the number of the row that each session waits in and a waiting
-bit, in place of a 128-bit bitmap per row, and keeps every function, unit,
-port and constraint of release 1.1. Its first part is done: the RTL is
-frozen at commit 3538759 (later RTL changes need a reason from a report, a
-review or a failing test), both outlines are fixed from it, and both levels
-went through one whole pass. Release 2.0 is not signed off, and no release
-run has been made.
-
-| Outline | Release 1.1 | Release 2.0 |
-|---|---|---|
-| slice, from 54% starting utilization (53.4% measured) | 106.272 x 144.72 um, 15,380 um2 | 93.744 x 128.52 um, 12,048 um2 |
-| die, two rows of four slices, 1.50:1 | 455.76 x 302.4 um, 137,822 um2 | 405.648 x 270.0 um, 109,525 um2 |
-
-The figures below come from run record Release 2.0 pass 1
-(`runs/pass_2_0_1.rst`): the layouts of commit 3f03274 built in the main
-checkout, whole sign-off runs of the four configurations from 02:20 to
-04:48 UTC on 2026-12-24, and `make measure` and `make measure-eco` on
-them. The pictures of that pass are `doc/images/top_2_0_pass_1.png` and
-`doc/images/slice_2_0_pass_1.png`.
-
-| Configuration | Verdict | Checks passed | Open |
-|---|---|---|---|
-| `ambr_slice` | SIGNOFF OPEN | 27 | `goals` (die area) |
-| `ambr_top` | SIGNOFF OPEN | 26 | `goals` (die area), `mutants` (83.3%), `levels` (the slice is open) |
-| `ambr_slice_eco` | SIGNOFF OPEN | 28 | `goals` (die area) |
-| `ambr_top_eco` | SIGNOFF OPEN | 27 | `goals` (die area), `mutants` (83.3%), `levels` (the ECO slice is open) |
-
-Every open item stands in `signoff/pending` with its figure. The locked
-`die_area_um2` goals hold release 1.1's outlines until the lock takes the
-new ones. The top's mutant score is 25 of 30 against a bar of 85%: two of
-the five survivors sit in the new row numbers of one session each, and the
-locked top bench, which does not time a waiting session's release, cannot
-answer them (the slice's own draw passes, 26 of 30). Every project
-measurement passed: `make measure` and `make measure-eco` (for the ECO:
-flat setup +32.2 ps at SS and hold +0.9 ps at FF, no port path over
-budget, both scan flushes, 2.6% SLVT in the ECO slice).
-
-| Figure | Release 1.1 (Release 3) | Release 2.0 pass 1 |
-|---|---|---|
-| cells after synthesis: slice, top's own, block | 32,062, 13,313, 269,809 | 20,395, 13,218, 176,378 |
-| standard cells routed: slice, top's own, block | 35,349, 19,815, 302,607 | 23,110, 19,878, 204,758 |
-| setup at SS: slice, top, flat | +49.7, +116.0, +49.7 ps | +48.1, +139.2, +48.1 ps |
-| hold at FF: slice, top, flat | +8.6, +2.5, +2.5 ps | +7.9, +0.9, +0.9 ps (lower) |
-| hold buffers inserted (layout logs): slice, top | 1,255, 787 | 1,016, 664 |
-| slice port paths over budget, SS and FF; worst top and slice side | 0 of 1,448; 674.6 and 292.9 ps | 0 of 1,448; 696.3 and 296.0 ps |
-| static drop, top's own (share 2%) | 1.70% VDD, 1.61% VSS | 1.98% VDD, 1.83% VSS (higher) |
-| static drop, slice's own (share 1%) | 0.58% VDD and VSS | 0.58% VDD, 0.66% VSS |
-| static drop, both levels added (limit 3%) | 2.27% VDD, 2.19% VSS | 2.56% VDD, 2.49% VSS (higher) |
-| `axi_clk` against `clk`, SS / FF | 5.0 ps before / 9.8 ps before | 4.6 ps before / 4.2 ps after |
-| slices' registers from the top's mean, SS / FF (window 55.6 ps) | -21.9 to +5.4 / -13.0 to +17.8 ps | -17.1 to -10.5 / -10.2 to +0.7 ps |
-| spine: widest gap; most nets at a cut | none over 12 um; 430 of 689 tracks | none over 12 um; 429 of 683 tracks |
-| top's global-route overflow, first route / detailed routing start | 0 / 0 | 3 / 4 tracks (higher) |
-| ECO cells moved or resized | 504 of 1,758 allowed | 516 of 1,155 allowed (5% of 23,110) |
-| ECO slice setup at SS | +11.8 ps | +32.3 ps |
-| power: slice, block | 62.9, 514.6 mW | 63.0, 515.1 mW |
-
-Worse than release 1.1, each with its cause in the run record: hold at FF
-at the top (+0.9 ps on an AXI input port, `s_axi_wdata[5]`; the routed
-repair keeps a 3 ps margin, and sign-off read one clk-to-axi_clk path
-3.7 ps below the router, which the budget stage now covers on those paths
-with 5 ps); the top's drop, which carries the same slice current
-along narrower slices to fewer bumps (floorplan document, section Grids of
-release 2.0), 0.15 mV inside the share on VDD; the global-route overflow
-at the top, 4 tracks at M5 strap pairs of the spine where the columns'
-merge logic peaks (run record Top route 8; detailed routing ends with no
-marker); and the worst top side of a slice port path, 21.7 ps later, still
-25.8 ps inside its budget.
-
-### Closed for release 2.0
-
-- The review of the wheel stored by session: cases W-1 to W-11 in
-  `doc/design_review.rst`; its one fault (W-9, four states only) is fixed in
-  the freeze, and the four-state runs now include the slice's bucket test.
-- Same function, shown: the locked benches pass at both levels, frozen and
-  ECO; `make wheel-compare` drives release 1.1's wheel and the new one with
-  the same legal random stimulus for 10,000,000 cycles and compares every
-  output in every cycle, and `make wheel-compare-fault` sees it fail on a
-  planted fault (run record Wheel comparison 1); the placed slice netlist
-  is proved equal to the RTL (`make equivalence-slice-placed`, and sign-off's
-  equivalence check in each run).
-- Synthesis by unit before and after (run record Synthesis 2), the RTL
-  freeze and both outlines.
-- The first whole pass of both levels and of the late change on them.
-- The ECO top now changes one cell, so sign-off's frozen check judges it
-  (3 of 3 pass); release 1.1's `tool:` row and its stand-in,
-  `check-eco-top-frozen`, are gone.
-
-### Open for release 2.0
-
-| Item | State | Where |
-|---|---|---|
-| die area goals of all four configurations | locked at release 1.1's outlines; the new ones are above | `signoff/pending` |
-| top mutants | 83.3% (25 of 30), bar 85%; survivors listed | `signoff/pending` |
-| `levels` of both tops | open while the slices are open | follows the slices |
-| global-route overflow at the top | 3 / 4 tracks, not zero | run record Top route 8 |
-| release run and hand-off of release 2.0 | not made; under the release bars every open item above fails `make signoff` | - |
-
-### Known weaknesses of release 2.0
-
-- The top's hold margin at FF is +0.9 ps, and its VDD drop is 0.15 mV
-  inside the top's 2% share.
-- The top bench does not time a waiting session's release: a fault that
-  makes one session fall due late changes no checked output.
-- The wheel comparison runs one wheel size (32 slots) and two seeds, with
-  `scan_en` low; it models the slice's stimulus rather than driving the
-  slice.
-- The ECO slice's setup repair aims 10 ps past the clock, a margin set once
-  from one build's 3.7 ps gap between global and detailed routes, and the
-  top's hold margin between `clk` and `axi_clk` (5 ps) was set once from
-  one path's 3.7 ps gap between the router and sign-off.
-- The ECO top changes one cell only because one budget path missed by
-  0.8 ps on the ECO slice's views; a build whose ECO top needs no change
-  would meet sign-off's refusal of an unchanged start again.
-- `runs/signoff.csv` holds this pass's figures; release 1.1's record is at
-  its tag.
+Release 1.0 is commit 02d2ea9, tagged `release-1.0` (design, flow and
+record of commit 73326e0, run record Release 2). It rebuilds from a clean
+checkout of commit 02d2ea9 (a clone need not carry the tag) with `make signoff`, then `make handoff` and `make
+handoff-check`; its README there holds its targets table.
 
 ## Required tools
 
@@ -375,11 +457,11 @@ faulty copy, the slice's synthesis, placement
 with the floorplan check, equivalence of its placed netlist, its views, the
 top's synthesis and the early checks of both levels. The steps run side by
 side and write their times to `build/ci/times.tsv`. From a clean clone of
-commit 9b5c08b, with an empty home folder, `.ci/run` passed all 11 steps in
-902 s (15.0 minutes), niced beside a whole sign-off run of the ECO top; most
-of it is the top's function checks, and the wheel comparison took 49 s. From
-a clean clone of commit 6100763 on an idle machine it took 13.8 minutes (run
-record CI time, `runs/ci_time.rst`, third rehearsal).
+commit 49222c5, the commit of release 2.0, with an empty home folder,
+`.ci/run` passed all 11 steps in 790 s (13.2 minutes), niced beside that
+commit's release run; most of it is the top's function checks (788 s), and
+the wheel comparison took 44 s (run record CI time, `runs/ci_time.rst`,
+fifth rehearsal).
 
 `make signoff` builds both levels from synthesis to GDS, with the top's
 budget repair, and the late change's ECO; it runs the sign-off command once
