@@ -6,8 +6,8 @@
 
 SLICE_RESULTS = $(call pnr_results,ambr_slice)
 
-# The outline, frozen with the RTL at commit 6ff51b2: the generator's result for that netlist
-# at 54% utilization (Liger-AMBR floorplan, section Die)
+# The outline, set at commit 311e0cd: the generator's result at 54% utilization (Liger-AMBR floorplan,
+# section Die) for the netlist of the RTL frozen at commit 3538759
 SLICE_OUTLINE ?= 93.744 128.52
 
 # Slice

@@ -47,6 +47,7 @@ module slc_wheel
     logic [RATE_BITS-1:0] rate;
     logic [QUOTIENT_BITS-1:0] quotient;
     logic saturated;
+    logic rewritten;
   } division_t;
 
   logic tick_q;
@@ -75,6 +76,10 @@ module slc_wheel
   logic insert_wheel;
   logic [SESSIONS-1:0] insert_bits;
   logic [SESSIONS-1:0] take_bits;
+  logic session_write;
+  logic [SESSIONS-1:0] write_bits;
+  logic final_rewritten;
+  logic [SESSIONS-1:0] leave_row;
 
   // Time base
   always_ff @(posedge clk) begin
@@ -106,6 +111,17 @@ module slc_wheel
                     || (p3_evict && p3_backlog != '0));
   assign need = p3_word.level[LEVEL_BITS-1] ? LEVEL_BITS'(-p3_word.level) : '0;
 
+  // A session write at the write stage: the session's delay was divided by its old rate, so a
+  // session that waits in a row goes into the due bitmap, and one in the divider goes there when it
+  // leaves it. Its next load inserts it again with the new rate.
+  assign session_write = p3_op.valid && p3_op.kind == OP_SESSION_WRITE;
+  always_comb begin
+    write_bits = '0;
+    if (session_write) begin
+      write_bits[p3_op.session] = 1'b1;
+    end
+  end
+
   // One restoring step of the divider
   function automatic division_t divide_step(division_t value, int bit_index);
     division_t result;
@@ -127,6 +143,7 @@ module slc_wheel
     stage_d[0].remainder = REMAINDER_BITS'(need) + REMAINDER_BITS'(p3_word.rate) - REMAINDER_BITS'(p3_word.rate != '0);
     stage_d[0].quotient = '0;
     stage_d[0].saturated = 1'b0;
+    stage_d[0].rewritten = 1'b0;
     stage_d[1] = stage_q[0];
     stage_d[1].saturated = stage_q[0].rate == '0
                         || stage_q[0].remainder >= (REMAINDER_BITS'(stage_q[0].rate) << QUOTIENT_BITS);
@@ -134,6 +151,12 @@ module slc_wheel
     stage_d[2] = divide_step(divide_step(stage_q[1], 4), 3);
     stage_d[3] = divide_step(divide_step(stage_q[2], 2), 1);
     final_step = divide_step(stage_q[3], 0);
+    for (int i = 1; i < 4; i++) begin
+      stage_d[i].rewritten = stage_q[i-1].rewritten
+                           || (stage_q[i-1].valid && session_write && stage_q[i-1].session == p3_op.session);
+    end
+    final_rewritten = stage_q[3].rewritten
+                   || (stage_q[3].valid && session_write && stage_q[3].session == p3_op.session);
   end
 
   always_ff @(posedge clk) begin
@@ -162,7 +185,7 @@ module slc_wheel
       insert_row = INDEX_BITS'(row_sum);
     end
     insert_falls = insert_row == falling_q;
-    insert_due = final_step.valid && (delay == '0 || (tick_q && insert_falls));
+    insert_due = final_step.valid && (delay == '0 || (tick_q && insert_falls) || final_rewritten);
     insert_wheel = final_step.valid && !insert_due;
     insert_bits = '0;
     insert_bits[final_step.session] = 1'b1;
@@ -192,6 +215,9 @@ module slc_wheel
     assign row_falls[s] = waiting_q[s] && row_q == falling_q;
   end
 
+  // Sessions that leave their row in this cycle: on their row's tick, or on a write of the session
+  assign leave_row = (tick_q ? row_falls : '0) | (waiting_q & write_bits);
+
   // Rows: the row after the current one falls due on each tick
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -216,7 +242,7 @@ module slc_wheel
     if (!rst_n || init_active) begin
       waiting_q <= '0;
     end else begin
-      waiting_q <= (waiting_q & ~(tick_q ? row_falls : '0)) | (insert_wheel ? insert_bits : '0);
+      waiting_q <= (waiting_q & ~leave_row) | (insert_wheel ? insert_bits : '0);
     end
   end
 
@@ -228,12 +254,12 @@ module slc_wheel
       rate_zero_seen_q <= 1'b0;
     end else begin
       if (!init_active) begin
-        due_q <= (due_q | (tick_q ? row_falls : '0) | (insert_due ? insert_bits : '0)) & ~take_bits;
+        due_q <= (due_q | leave_row | (insert_due ? insert_bits : '0)) & ~take_bits;
       end
       // Shift only when there is a request: the session of an invalid operation is unknown after
       // reset, and an unknown shift would leave every bit unknown in four-state simulation
       in_wheel_q <= (in_wheel_q | (request ? SESSIONS'(1) << p3_op.session : SESSIONS'(0))) & ~take_bits;
-      if (final_step.valid && final_step.rate == '0) begin
+      if (final_step.valid && !final_rewritten && final_step.rate == '0) begin
         rate_zero_seen_q <= 1'b1;
       end else if (rate_zero_clear) begin
         rate_zero_seen_q <= 1'b0;
