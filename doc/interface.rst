@@ -130,7 +130,10 @@ low for any time. The block then fills its buffers and stops ingress.
 
 The egress serves the slices round-robin. Each slice that holds a released
 descriptor gets one transfer in every round, so with k slices backlogged and
-``out_ready`` high each gets one transfer in every k.
+``out_ready`` high each gets one transfer in every k. After ``out_ready`` has
+been low, up to 14 descriptors already merged (3 a column in the column
+register and the east buffer, and 2 in the output skid) leave before the
+round-robin applies.
 
 Every accepted descriptor leaves ``out_data`` exactly once, with all 46 bits
 unchanged. Descriptors of one bearer of one session leave in the order in
@@ -363,7 +366,7 @@ Where requests meet
    * - SESSION_CONFIG write and a descriptor of the same session
      - A descriptor presented after the write response uses the new rate and burst. For one presented earlier the order is free. No write is lost or undone by a later packet.
    * - SESSION_CONFIG write to a session that waits in the wheel
-     - The new values apply from the session's next bucket operation. The session keeps its wheel slot. If it has not refilled when released, it is inserted again.
+     - The new values apply from the session's next bucket operation. The session is taken again and inserted with the new rate.
    * - burst written below the present level
      - The level is capped to the new burst at the session's next bucket operation.
    * - BEARER_CONFIG write while the bearer has traffic or is in service
@@ -471,8 +474,10 @@ holds the AXI slave in reset for at least 8 ``axi_clk`` edges, and it covers
 the slices' reset, so no credit from before a reset is counted after it.
 While the reset is asserted:
 
-* ``in_ready``, ``out_valid``, ``s_axi_awready``, ``s_axi_wready``,
-  ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low,
+* ``in_ready`` and ``out_valid`` are low from the cycle after the first
+  ``clk`` edge at which ``rst_n`` is sampled low, and ``s_axi_awready``,
+  ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
+  from the first ``axi_clk`` edge after that edge, until the reset ends,
 * every descriptor inside the block is discarded,
 * an open AXI transaction is dropped without a response, so the AXI master
   must be reset with the block,
@@ -497,7 +502,7 @@ cycle in which ``rst_n`` is sampled high:
    * - descriptor at ``in_*``
      - accepted after the stretch and the init of every slice, within 330 ``clk`` cycles
    * - read or write of a global register
-     - completed after the stretch, within 16 ``axi_clk`` cycles
+     - completed after the stretch, within 16 ``axi_clk`` cycles, except a write to RATE_ZERO_CLEAR that names a slice, which completes after the init of the slices named, within 340 ``clk`` cycles
    * - read or write of a slice window
      - accepted after the stretch and answered after the init of that slice, within 340 ``clk`` cycles
 

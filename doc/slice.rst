@@ -263,6 +263,15 @@ ticks, as in a wheel that reads the slot of ``now mod WHEEL_SLOTS``. An
 insertion that meets the tick that empties its row goes straight into the
 due bitmap.
 
+A SESSION_CONFIG write also takes a session out of its row: when the write
+passes the write stage, a session that waits in a row leaves it for the due
+bitmap, and a session that is in the divider goes into the due bitmap when
+it leaves the divider, since its delay was divided by the old rate. The
+scheduler then takes it, and its load inserts it again with the need and
+the rate of that time, or passes it when the level covers its need. An
+insertion that a write sent to the due bitmap does not set the rate-zero
+bit.
+
 The rows are not stored as bitmaps. An enqueue inserts a session only when
 it is neither in the wheel nor in service, and a load or an eviction inserts
 it in the cycle that it leaves service. It leaves the wheel only when the
@@ -292,8 +301,8 @@ A session that needs ``need`` bytes to reach a level of 0 is inserted at
 that must go into the wheel with ``need`` of 0 and a rate above 0 goes
 straight into the due bitmap.
 
-The refresh walker starts one refresh operation on session ``now mod 128``
-after every tick. It has priority over descriptors and the scheduler, so it
+The refresh walker starts one refresh operation on session ``now mod 128``,
+where ``now`` already counts that tick, after every tick. It has priority over descriptors and the scheduler, so it
 always starts within a few cycles of its tick. The tick port is registered,
 so ``now`` counts a tick one cycle after ``tick`` is high.
 
@@ -425,8 +434,7 @@ writes 0 to every session word and to every bearer word of both banks, and
 writes the next field ``entry + 1`` into every row of the four descriptor
 banks at once. It empties the wheel's rows in the same time. The free list
 then starts at entry 0 with 512 entries. ``in_credit`` is high for the first
-time 258 cycles after the first clock edge at which ``rst_n`` is sampled
-high, and then for 8 consecutive cycles in all, within the 300 cycles that
+time 258 cycles after the first cycle in which ``rst_n`` is high, and then for 8 consecutive cycles in all, within the 300 cycles that
 the specification allows.
 
 The egress credit counter counts ``out_credit`` pulses from the first cycle
@@ -443,14 +451,14 @@ follows:
 ====================== ==============================================================
 Words                  Execution and answer
 ====================== ==============================================================
-SESSION_CONFIG,        a configuration operation through the pipeline, answered in the
-SESSION_STATE          cycle after its write stage, at the earliest 6 cycles after the
+SESSION_CONFIG, and     a configuration operation through the pipeline, answered in the
+reads of SESSION_STATE cycle after its write stage, at the earliest 6 cycles after the
                        request
 BEARER_CONFIG          a configuration operation through the pipeline, answered as above
 OVERHEAD, SLICE_STATUS registers in ``slc_cfg``, answered 2 cycles after the request
 and the statistics
-other words            answered 2 cycles after the request, read data 0, nothing
-                       written
+other words, and       answered 2 cycles after the request, read data 0, nothing
+writes to SESSION_STATE written
 ====================== ==============================================================
 
 A configuration operation has priority over every other operation but the

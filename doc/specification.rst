@@ -291,7 +291,7 @@ or more. The releases then take at most one issue cycle in 8. With 32 slots
 that means a TICK_PERIOD of at least 34 cycles.
 
 A refresh walker starts one refresh operation after every tick, on session
-``now mod 128``, so every session is refreshed every 128 ticks. The refresh
+``now mod 128``, where ``now`` already counts that tick, so every session is refreshed every 128 ticks. The refresh
 has priority over descriptors and the scheduler. The elapsed time is exact
 only while ``now - last`` stays below 256 = 2^N, with N = 8 the width of
 ``last``. A refresh every 2^(N-1) ticks leaves 128 ticks of margin for a
@@ -301,9 +301,11 @@ session from the low 7 bits of ``now``, without a counter of its own. The
 smallest TICK_PERIOD of 16 cycles limits the walker to one issue cycle in
 16.
 
-A session falls due at the tick of its insertion plus its delay. The delay
-counts from the need at the read stage, and the insertion comes 6 cycles
-later, after the loop and write stages (2) and the divider (4). Below the
+A session falls due at the tick of its insertion plus its delay, or when a
+SESSION_CONFIG write of the session passes the slice's write stage while the
+session waits in a row or in the divider; its load then inserts it again
+with the new rate. The delay counts from the need at the read stage, and
+the insertion comes 6 cycles later, after the loop and write stages (2) and the divider (4). Below the
 horizon the session therefore falls due at the first tick at which the refill
 covers the need, or a tick after it when a tick passes between the read stage
 and the insertion. A load that finds the level still negative inserts
