@@ -56,3 +56,4 @@ record_2_0,whole --record runs of the four configurations on commit 1f6f81d's be
 release_4,make signoff from a clean clone of 49222c5: all four SIGNOFF PASS under the release bars; measure and measure-eco pass; 1 h 59 min,139.2,0,2.8,4,0,,
 handoff_3,make handoff on Release 4's build: 38 files; handoff-check 27 of 27 pass; 7 of 7 damaged views fail,,,,,,,
 ci_2_0_release,CI rehearsal of 49222c5 from a clean clone: 11 of 11 steps pass in 790 s (niced beside Release 4),,,,,,,
+wheel_compare_2,the wheel with the session-write rule against release 1.1's with the same rule in bitmap form: 10000000 cycles at seeds 1 and 2 with no output difference; planted fault fails at cycle 324,,,,,,,

@@ -108,7 +108,7 @@ WHEEL_COMPARE_FAULT := $(WHEEL_COMPARE_DIR)/fault
 wheel-compare-fault:
 	@mkdir -p $(WHEEL_COMPARE_FAULT)
 	@rm -f $(WHEEL_COMPARE_FAULT)/run.log $(WHEEL_COMPARE_FAULT)/status.log
-	sed 's/ || (tick_q && insert_falls))/)/' rtl/slice/slc_wheel.sv > $(WHEEL_COMPARE_FAULT)/slc_wheel.sv
+	sed 's/ || (tick_q && insert_falls)//' rtl/slice/slc_wheel.sv > $(WHEEL_COMPARE_FAULT)/slc_wheel.sv
 	@! cmp -s rtl/slice/slc_wheel.sv $(WHEEL_COMPARE_FAULT)/slc_wheel.sv || { echo "wheel-compare-fault: the copy is unchanged"; exit 1; }
 	$(call wheel_compare_build,$(WHEEL_COMPARE_FAULT)/slc_wheel.sv,$(WHEEL_COMPARE_FAULT))
 	$(call wheel_compare_run,$(WHEEL_COMPARE_FAULT))

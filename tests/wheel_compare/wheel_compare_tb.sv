@@ -44,6 +44,7 @@ module wheel_compare_tb;
     longint need;
     int rate;
     longint requested;
+    bit rewritten;
   } insertion_t;
 
   typedef struct {
@@ -215,6 +216,8 @@ module wheel_compare_tb;
   longint beyond_horizon;
   longint divider_saturated;
   longint met_falling_row;
+  longint rewritten_in_row;
+  longint rewritten_in_divider;
   longint horizon_in_tick;
   longint rate_zero_insertions;
   longint requests_lost;
@@ -358,6 +361,7 @@ module wheel_compare_tb;
     request.rate = rate[session];
     request.delay = delay_of(need, rate[session]);
     request.requested = cycle;
+    request.rewritten = 1'b0;
     requests++;
   endtask
 
@@ -546,11 +550,15 @@ module wheel_compare_tb;
   // State after the clock edge that ends this cycle
   task automatic advance();
     insertion_t arriving;
+    bit write_now;
+    int write_session;
     logic [SESSIONS-1:0] falls;
     logic [SESSIONS-1:0] immediate;
     logic [SESSIONS-1:0] take_bits;
 
     arriving = divider[DIVIDER_STAGES-1];
+    write_now = p3_op.valid && p3_op.kind == OP_SESSION_WRITE;
+    write_session = int'(p3_op.session);
     falls = '0;
     immediate = '0;
     take_bits = '0;
@@ -615,7 +623,11 @@ module wheel_compare_tb;
           if (tick_q && arriving.delay == HORIZON) begin
             horizon_in_tick++;
           end
-          if (arriving.delay == 0) begin
+          if (arriving.rewritten || (write_now && arriving.session == write_session)) begin
+            // Divided by the rate that a session write has since replaced: due at once
+            immediate[arriving.session] = 1'b1;
+            rewritten_in_divider++;
+          end else if (arriving.delay == 0) begin
             immediate[arriving.session] = 1'b1;
           end else if (tick_q && arriving.delay == 1) begin
             immediate[arriving.session] = 1'b1;
@@ -624,6 +636,13 @@ module wheel_compare_tb;
             in_row[arriving.session] = 1'b1;
             remaining[arriving.session] = arriving.delay - int'(tick_q);
           end
+        end
+
+        // A session write takes a waiting session out of its row
+        if (write_now && in_row[write_session]) begin
+          in_row[write_session] = 1'b0;
+          falls[write_session] = 1'b1;
+          rewritten_in_row++;
         end
 
         due_rises += $countones((falls | immediate) & ~model_due);
@@ -636,6 +655,12 @@ module wheel_compare_tb;
         end
       end
 
+      // A session write marks the session in the divider, which then goes into the due bitmap
+      for (int i = 0; i < DIVIDER_STAGES - 1; i++) begin
+        if (write_now && divider[i].valid && divider[i].session == write_session) begin
+          divider[i].rewritten = 1'b1;
+        end
+      end
       for (int i = DIVIDER_STAGES - 1; i > 0; i--) begin
         divider[i] = divider[i - 1];
       end
@@ -792,6 +817,8 @@ module wheel_compare_tb;
              exact_horizon, beyond_horizon, divider_saturated);
     $display("rate-zero insertions %0d", rate_zero_insertions);
     $display("insertions that met the tick emptying their row %0d", met_falling_row);
+    $display("session writes that took a session out of a row %0d, out of the divider %0d", rewritten_in_row,
+             rewritten_in_divider);
     $display("insertions at the horizon in a tick cycle %0d", horizon_in_tick);
     $display("takes %0d, in a tick cycle %0d, in an insertion cycle %0d", takes, takes_in_tick, takes_in_insertion);
     $display("due times checked %0d", due_rises);
