@@ -191,6 +191,20 @@ package ambr_ref_pkg;
     // how far the slice's level can stand above the model's, which the bench gives with level_loss: passes
     // that the model predicts and that the slice may have queued, whose lengths the model has charged
     longint level_gain [CONTEXTS];
+    // SESSION_CONFIG writes: a write that passes the write stage while its session waits in a row or in the
+    // divider makes the session due, and the load that follows inserts it again with the new rate. A write
+    // is open from its request to its answer; a dequeue released up to write_doubt_until may have been
+    // charged and inserted before it.
+    bit write_open [CONTEXTS];
+    bit write_old_known [CONTEXTS];
+    int write_old_rate [CONTEXTS];
+    int write_old_burst [CONTEXTS];
+    longint write_tick [CONTEXTS];
+    longint write_earliest [CONTEXTS];
+    longint write_pass_bytes [CONTEXTS];
+    longint write_doubt_until [CONTEXTS];
+    longint rewrites;
+    longint rewrites_timed;
     // the last release that began a service: its session, the highest tick at which the session could
     // fall due, and whether that tick is known
     int served_session;
@@ -213,6 +227,8 @@ package ambr_ref_pkg;
       insert_extra_ticks = 1;
       timing_checked = 0;
       timing_unknown = 0;
+      rewrites = 0;
+      rewrites_timed = 0;
       reset();
     endfunction
 
@@ -245,6 +261,10 @@ package ambr_ref_pkg;
         due_at_horizon[s] = 0;
         level_loss[s] = 0;
         level_gain[s] = 0;
+        write_open[s] = 0;
+        write_old_known[s] = 0;
+        write_pass_bytes[s] = 0;
+        write_doubt_until[s] = -1;
         due_low[s] = 0;
         due_high[s] = 0;
         due_high_known[s] = 0;
@@ -271,7 +291,16 @@ package ambr_ref_pkg;
     // The refresh walker may have refreshed the session under the old rate
     // and burst at any tick since its last operation, so the level stays
     // open until an operation shows every such history giving one value.
+    // A session that waits in the wheel is taken out of its row or its divider
+    // when the write reaches the write stage, and the load that follows inserts
+    // it again with the new rate (specification, section Timing wheel). Until
+    // the write's answer the row of the old rate can still fall first.
     function void configure(int session, int new_rate, int new_burst, longint tick);
+      longint earliest_old;
+
+      write_old_known[session] = wait_state[session] == WAIT_WHEEL;
+      if (write_old_known[session])
+        earliest_old = earliest_service(session);
       if (tick > last_tick[session] && (new_rate != rate[session] || new_burst != burst[session])) begin
         if (!uncertain[session]) begin
           uncertain[session] = 1;
@@ -284,15 +313,113 @@ package ambr_ref_pkg;
           inexact[session] = 1;
         end
       end
-      // The wheel keeps the row of the old rate; the load at that row refills at the new one
-      if (wait_state[session] == WAIT_WHEEL && (new_rate != rate[session] || new_burst != burst[session]))
-        due_high_known[session] = 0;
+      write_old_rate[session] = rate[session];
+      write_old_burst[session] = burst[session];
       rate[session] = new_rate;
       burst[session] = new_burst;
       if (new_rate > rate_bound[session])
         rate_bound[session] = new_rate;
       if (new_burst > burst_bound[session])
         burst_bound[session] = new_burst;
+      write_open[session] = 1;
+      write_tick[session] = tick;
+      write_pass_bytes[session] = 0;
+      write_doubt_until[session] = 64'h7FFF_FFFF_FFFF_FFFF;
+      if (write_old_known[session]) begin
+        write_earliest[session] = earliest_old;
+        rewrite_insert(session, tick, tick, 1);
+        hold_earliest(session, earliest_old);
+        due_high_known[session] = 0;
+      end
+    endfunction
+
+    // The answer of a SESSION_CONFIG write: the write passed the slice's write stage between the tick of its
+    // request and this one. The load of a waiting session, which the write made due, inserts it again with
+    // the new rate or passes it. A row of the old rate that could fall before the write keeps its earliest
+    // service. slip is 1 where a tick can pass between the load's read stage and its insertion.
+    function void write_answered(int session, longint tick, int slip);
+      if (!write_open[session])
+        return;
+      write_open[session] = 0;
+      write_doubt_until[session] = tick + conformance_extra_ticks;
+      if (wait_state[session] != WAIT_WHEEL)
+        return;
+      rewrites++;
+      rewrite_insert(session, write_tick[session], tick, slip);
+      if (write_old_known[session] && write_earliest[session] <= tick + 1)
+        hold_earliest(session, write_earliest[session]);
+      if (due_high_known[session])
+        rewrites_timed++;
+    endfunction
+
+    // The load after a write, at a tick from tick_low on: it passes the session once the level covers the need,
+    // and otherwise inserts it with the delay of the new rate, which falls at the tick at which the refill
+    // covers the need, or a tick after it where slip is 1. A load that passes it before tick_high + 1 makes
+    // it due there. Passes accepted while the write was open may be charged after the load.
+    function void rewrite_insert(int session, longint tick_low, longint tick_high, int slip);
+      longint reference;
+      longint low;
+      longint high;
+      longint zero_low;
+      longint zero_high;
+
+      reference = (tick_low > last_tick[session]) ? tick_low : last_tick[session];
+      level_range(session, reference, low, high);
+      low -= level_loss[session] + charge_spread(session);
+      high += level_gain[session] + write_pass_bytes[session];
+      wait_state[session] = WAIT_WHEEL;
+      if (rate[session] == 0) begin
+        due_at_horizon[session] = 1;
+        due_high_known[session] = 0;
+        due_low[session] = reference + WHEEL_HORIZON;
+        due_high[session] = tick_high + slip + WHEEL_HORIZON;
+        return;
+      end
+      zero_low = (high >= 0) ? reference : reference + ticks_to_refill(-high, rate[session]);
+      zero_high = (low >= 0) ? reference : reference + ticks_to_refill(-low, rate[session]);
+      due_at_horizon[session] = zero_low >= reference + WHEEL_HORIZON;
+      due_low[session] = due_at_horizon[session] ? reference + WHEEL_HORIZON : zero_low;
+      due_high[session] = (zero_high + slip > tick_high + 1) ? zero_high + slip : tick_high + 1;
+      due_high_known[session] = zero_high < reference + WHEEL_HORIZON && level_gain[session] == 0
+                                && write_pass_bytes[session] == 0;
+    endfunction
+
+    // Keep an earlier first service than the one that the bounds give
+    function void hold_earliest(int session, longint earliest);
+      if (earliest < earliest_service(session)) begin
+        due_low[session] = earliest;
+        due_at_horizon[session] = 0;
+      end
+    endfunction
+
+    // A wheel insertion that may precede a write of the session: the slice may have inserted the session with
+    // the old rate, whose row can fall before the write takes it out of the row again. The earliest service
+    // of either rate holds, and the tick of the fall stays open.
+    function void insert_wait(int session, longint tick_low, longint tick_high, longint reference,
+                              longint level_low, longint level_high, bit doubt);
+      int new_rate;
+      int new_burst;
+      longint earliest_old;
+
+      if (doubt) begin
+        new_rate = rate[session];
+        new_burst = burst[session];
+        rate[session] = write_old_rate[session];
+        burst[session] = write_old_burst[session];
+        wheel_insert(session, tick_low, tick_high, reference, level_low, level_high);
+        earliest_old = earliest_service(session);
+        rate[session] = new_rate;
+        burst[session] = new_burst;
+      end
+      wheel_insert(session, tick_low, tick_high, reference, level_low, level_high);
+      if (!doubt)
+        return;
+      hold_earliest(session, earliest_old);
+      due_high_known[session] = 0;
+      if (write_open[session]) begin
+        write_old_known[session] = 1;
+        write_earliest[session] = earliest_old;
+      end
     endfunction
 
     function void set_quantum(int session, int bearer, int value);
@@ -490,11 +617,15 @@ package ambr_ref_pkg;
       if (entries.exists(handle))
         fail($sformatf("bench reused handle %0d while in flight", handle));
 
+      // A pass while a write is open may be charged after the write's load
+      if (entry.kind == KIND_PASS && write_open[session])
+        write_pass_bytes[session] += entry.length;
+
       // A queued descriptor of a session with no backlog inserts the session into the wheel
       if (entry.kind == KIND_QUEUE && wait_state[session] == WAIT_IDLE && backlog_total(session) == 0) begin
         level_range(session, tick, low, high);
-        wheel_insert(session, tick, tick + insert_extra_ticks, tick, low - level_loss[session] - charge_spread(session),
-                     high + level_gain[session]);
+        insert_wait(session, tick, tick + insert_extra_ticks, tick, low - level_loss[session] - charge_spread(session),
+                    high + level_gain[session], write_open[session]);
       end
       else if (entry.kind == KIND_PASS && wait_state[session] == WAIT_WHEEL) begin
         // A pass charges the level before the load finds it
@@ -632,10 +763,12 @@ package ambr_ref_pkg;
       end
       after = level[session] + passed_bytes[session];
       slack = longint'(rate[session]) * conformance_extra_ticks;
+      // A dequeue charged before a write of the session may have been inserted with the old rate
       if (after < 0)
-        wheel_insert(session, tick - conformance_extra_ticks, tick + insert_extra_ticks, tick,
-                     after - level_loss[session] - charge_spread(session),
-                     (capped ? after + slack : after) + level_gain[session]);
+        insert_wait(session, tick - conformance_extra_ticks, tick + insert_extra_ticks, tick,
+                    after - level_loss[session] - charge_spread(session),
+                    (capped ? after + slack : after) + level_gain[session],
+                    write_open[session] || tick <= write_doubt_until[session]);
       else if (after - slack < 0)
         wait_state[session] = WAIT_UNKNOWN;
     endfunction

@@ -385,6 +385,7 @@ module ambr_slice_tb;
     word = {burst[19:0], rate[11:0]};
     model.configure(session, rate, burst, tick_count);
     cfg_write(2*session, word);
+    model.write_answered(session, tick_count, 1);
   endtask
 
   task automatic configure_bearer(int session, int bearer, int quantum, int select);
@@ -906,6 +907,7 @@ module ambr_slice_tb;
     wait (cfg_outstanding);
     wait (!cfg_outstanding);
     model.configure(7, 123, 77777, tick_count);
+    model.write_answered(7, tick_count, 1);
     wait_init();
     check_config(7, "written in the first cycle");
 
@@ -925,6 +927,7 @@ module ambr_slice_tb;
     if (cfg_rdata_q !== {20'd5000, 12'd10})
       bench_fail($sformatf("read after write reads %h", cfg_rdata_q));
     model.configure(11, 10, 5000, tick_count);
+    model.write_answered(11, tick_count, 1);
 
     // every session leaves its current bearer at 2 and holds a descriptor on bearer 3 at the reset
     $display("[%0d] init: current bearer and backlog of every session before a reset", cycle);

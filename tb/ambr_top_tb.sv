@@ -32,6 +32,10 @@ module ambr_top_tb;
   // of margin; from a dequeue's release, which comes after its write stage, the divider 4 and 4 of margin
   localparam int INSERT_CYCLES = 2 + 3 + 2 + 4 + 5;
   localparam int RELEASE_INSERT_CYCLES = 4 + 4;
+  // Cycles from the answer of a SESSION_CONFIG write to the wheel insertion of the load that the write causes,
+  // as the write stage lies before the answer: a take 2, the load's issue and stages 4, the divider 4, and 4
+  // of margin
+  localparam int REWRITE_INSERT_CYCLES = 2 + 4 + 4 + 4;
 
   // design ports
   logic         clk;
@@ -935,15 +939,38 @@ module ambr_top_tb;
     return 16'(32'h1000 + 32'h1000 * slice + 4 * word);
   endfunction
 
+  // A tick can pass between the read stage and the insertion of the load that a SESSION_CONFIG write causes
+  // where the bench's tick changed during the write, or can change before that insertion
+  function automatic int rewrite_slip(int slice, longint sent_tick);
+    if (!tick_known || tick_switch_pending || tick_estimate() != sent_tick)
+      return 1;
+    return (insertion_ticks(slice, REWRITE_INSERT_CYCLES) > 0) ? 1 : 0;
+  endfunction
+
+  // The model learns a SESSION_CONFIG write at its request and again at its answer, when the write has
+  // taken a waiting session out of its row or divider
+  function automatic void note_session_write(int context_number, int rate, int burst, bit answered, longint sent_tick);
+    model.level_loss[context_number] = wheel_loss[context_number];
+    model.level_gain[context_number] = open_pass_bytes[context_number];
+    if (!answered)
+      model.configure(context_number, rate, burst, sent_tick);
+    else
+      model.write_answered(context_number, tick_estimate(), rewrite_slip(slice_of_context(context_number), sent_tick));
+    note_waiting(context_number);
+  endfunction
+
   // session of a context, configured through its slice window
   task automatic configure_context(int context_number, int rate, int burst);
     logic [31:0] word;
     int slice;
+    longint sent_tick;
 
     slice = slice_of_context(context_number);
     word = {burst[19:0], rate[11:0]};
-    model.configure(context_number, rate, burst, tick_estimate());
+    sent_tick = tick_estimate();
+    note_session_write(context_number, rate, burst, 0, sent_tick);
     write_expect(slice_address(slice, 2 * (context_number >> 3)), word, 4'hF, RESPONSE_OKAY, "session configuration");
+    note_session_write(context_number, rate, burst, 1, sent_tick);
   endtask
 
   // The design takes a new period at the end of the running interval. Send the write just after a
