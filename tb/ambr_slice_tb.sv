@@ -12,7 +12,6 @@ module ambr_slice_tb;
   localparam int QUIET_CYCLES = 40;
   localparam int CONFIG_TIMEOUT = 4000;
   localparam int WHEEL_HORIZON = 31;
-  localparam int SENTINEL_BURST = 16000;
 
   // design ports
   logic        clk;
@@ -1535,48 +1534,58 @@ module ambr_slice_tb;
     test_rotation();
   endtask
 
-  // arm the sentinel: one packet waits at the horizon, then a high rate refills it before its slot
-  // A burst below the longest packet takes the level below 0 again at every arming.
+  // Arm the sentinel: at rate 0 a packet of the longest length passes at a level of 0 and a second one waits,
+  // so the session waits at the horizon and its load inserts it there again at every horizon. Each such
+  // insertion sets the rate-zero bit of SLICE_STATUS, so the bit shows every load of the sentinel.
   task automatic arm_sentinel(int sentinel, output longint armed_tick);
-    configure_session(sentinel, 1, SENTINEL_BURST);
+    configure_session(sentinel, 0, 0);
     send(sentinel, 1, LENGTH_MAX);
     send(sentinel, 1, 64);
     wait_quiet();
     armed_tick = tick_count;
-    configure_session(sentinel, 4095, SENTINEL_BURST);
   endtask
 
-  task automatic check_sentinel(int sentinel, int expected_count, longint due_tick, string where);
-    if (released_count[sentinel] != expected_count)
-      bench_fail($sformatf("rotation %s: sentinel %0d released %0d descriptors, expected %0d (due at tick %0d, now %0d)",
-                           where, sentinel, released_count[sentinel], expected_count, due_tick, tick_count));
-  endtask
+  // The sentinel has released its first packet alone, and the rate-zero bit is set exactly when one of its
+  // horizons has passed since the last check; the check clears the bit
+  task automatic check_sentinel(int sentinel, longint armed_tick, ref longint checked_tick, input string where);
+    logic [31:0] data;
+    bit expected;
 
-  // the sentinel leaves the wheel at its slot and not before
-  task automatic sentinel_slot(int sentinel, longint armed_tick, int sentinel_count);
-    while (tick_count < armed_tick + WHEEL_HORIZON)
-      quiet_ticks(1);
-    check_sentinel(sentinel, sentinel_count + 1, armed_tick + WHEEL_HORIZON, "at its slot");
-    if (last_release_tick[sentinel] != armed_tick + WHEEL_HORIZON)
-      bench_fail($sformatf("rotation: sentinel released at tick %0d, due at %0d", last_release_tick[sentinel],
-                           armed_tick + WHEEL_HORIZON));
+    expected = 0;
+    for (longint t = checked_tick + 1; t <= tick_count; t++)
+      if (t > armed_tick && (t - armed_tick) % WHEEL_HORIZON == 0)
+        expected = 1;
+    if (released_count[sentinel] != 1)
+      bench_fail($sformatf("rotation %s: sentinel %0d released %0d descriptors, expected 1 (armed at tick %0d, now %0d)",
+                           where, sentinel, released_count[sentinel], armed_tick, tick_count));
+    cfg_read(WORD_SLICE_STATUS, data);
+    if (data[16] != expected)
+      bench_fail($sformatf("rotation %s: rate-zero bit %0d over ticks %0d to %0d, expected %0d (sentinel %0d at the horizon from tick %0d)",
+                           where, data[16], checked_tick + 1, tick_count, expected, sentinel, armed_tick));
+    if (data[16])
+      cfg_write(WORD_SLICE_STATUS, 32'h0001_0000);
+    checked_tick = tick_count;
   endtask
 
   // Rotating priority: the lone due session is taken at every distance from the take pointer, and
   // no session leaves its wheel slot early. A setter session moves the pointer to the target's
-  // distance. A sentinel waits at the horizon with a rate raised after its insertion, so a take
-  // that names the wrong session serves it early.
+  // distance. A sentinel waits at the horizon with rate 0, so a take that names it when it is not due
+  // loads it and sets the rate-zero bit in a tick without a horizon. At the end a rate written to it
+  // takes it out of its row, and it leaves within a tick of the tick at which the refill covers its need.
   task automatic test_rotation();
     localparam int TARGET = 5;
     localparam int SENTINEL = TARGET + 16;
-    localparam int STEPS_PER_ARM = 13;
+    localparam int SENTINEL_NEED = LENGTH_MAX;
     int setter;
     int steps;
-    int sentinel_count;
     int target_count;
     int setter_count;
     longint armed_tick;
+    longint checked_tick;
     longint step_tick;
+    longint write_tick;
+    longint refilled_tick;
+    logic [31:0] data;
 
     $display("[%0d] wheel: rotating priority at every distance from the take pointer", cycle);
     for (int s = 0; s < SESSIONS_PER_SLICE; s++)
@@ -1584,8 +1593,13 @@ module ambr_slice_tb;
         configure_session(s, 4095, (s == TARGET) ? 200 : 0);
     quiet_ticks(2);
     arm_sentinel(SENTINEL, armed_tick);
+    cfg_read(WORD_SLICE_STATUS, data);
+    if (!data[16])
+      bench_fail($sformatf("rotation: the sentinel's insertion at rate 0 left the rate-zero bit clear"));
+    cfg_write(WORD_SLICE_STATUS, 32'h0001_0000);
+    checked_tick = tick_count;
     quiet_ticks(3);
-    sentinel_count = released_count[SENTINEL];
+    check_sentinel(SENTINEL, armed_tick, checked_tick, "after arming");
     steps = 0;
     for (int distance = 0; distance < SESSIONS_PER_SLICE; distance++) begin
       setter = (TARGET - distance - 1 + SESSIONS_PER_SLICE) % SESSIONS_PER_SLICE;
@@ -1608,19 +1622,35 @@ module ambr_slice_tb;
         bench_fail($sformatf("rotation: target %0d at distance %0d released %0d of 2, the last at tick %0d, due at %0d",
                              TARGET, distance, released_count[TARGET] - target_count, last_release_tick[TARGET],
                              step_tick + 2));
-      check_sentinel(SENTINEL, sentinel_count, armed_tick + WHEEL_HORIZON, $sformatf("distance %0d", distance));
+      check_sentinel(SENTINEL, armed_tick, checked_tick, $sformatf("distance %0d", distance));
       steps++;
-
-      // the sentinel's slot comes, then it waits again
-      if (steps % STEPS_PER_ARM == 0) begin
-        sentinel_slot(SENTINEL, armed_tick, sentinel_count);
-        arm_sentinel(SENTINEL, armed_tick);
-        quiet_ticks(3);
-        sentinel_count = released_count[SENTINEL];
-      end
     end
-    sentinel_slot(SENTINEL, armed_tick, sentinel_count);
-    $display("[%0d] wheel: %0d distances checked", cycle, steps);
+    $display("[%0d] wheel: %0d distances checked, sentinel held at the horizon from tick %0d", cycle, steps, armed_tick);
+
+    // A rate written 2 ticks after a horizon takes the sentinel out of its row. Its level refills from its
+    // last operation: the pass, or the refresh walker's visit at a tick equal to its session modulo 128.
+    while ((tick_count - armed_tick) % WHEEL_HORIZON != 2)
+      quiet_ticks(1);
+    check_sentinel(SENTINEL, armed_tick, checked_tick, "before the rate write");
+    refilled_tick = armed_tick;
+    for (longint t = armed_tick + 1; t <= tick_count; t++)
+      if (t % SESSIONS_PER_SLICE == SENTINEL)
+        refilled_tick = t;
+    refilled_tick += (SENTINEL_NEED + 4095 - 1) / 4095;
+    write_tick = tick_count;
+    if (refilled_tick < write_tick)
+      refilled_tick = write_tick;
+    configure_session(SENTINEL, 4095, 0);
+    wait_cycles(QUIET_CYCLES);
+    wait_quiet();
+    while (released_count[SENTINEL] < 2 && tick_count < write_tick + WHEEL_HORIZON)
+      quiet_ticks(1);
+    $display("[%0d] wheel: rate written to the sentinel at tick %0d, refilled at tick %0d, released at tick %0d", cycle,
+             write_tick, refilled_tick, last_release_tick[SENTINEL]);
+    if (released_count[SENTINEL] != 2 || last_release_tick[SENTINEL] < refilled_tick
+        || last_release_tick[SENTINEL] > refilled_tick + 1)
+      bench_fail($sformatf("rotation: sentinel %0d released %0d of 2 after a rate written at tick %0d, the last at tick %0d, refilled at tick %0d",
+                           SENTINEL, released_count[SENTINEL], write_tick, last_release_tick[SENTINEL], refilled_tick));
   endtask
 
   // dense traffic on every bearer, with software accesses between the scheduler's operations
