@@ -47,7 +47,7 @@
       "+test=fairness",
       "+test=init",
       "+test=reset",
-      "+test=hol",
+      "+test=hol,rewrite",
       "+test=axi",
       "+test=shaping",
       "+test=backpressure",

@@ -62,7 +62,7 @@
       "+test=fairness",
       "+test=init",
       "+test=reset",
-      "+test=hol",
+      "+test=hol,rewrite",
       "+test=axi",
       "+test=shaping",
       "+test=backpressure",

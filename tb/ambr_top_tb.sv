@@ -132,6 +132,7 @@ module ambr_top_tb;
   bit          presenting;
   logic [45:0] presented;
   bit          ingress_enable;
+  longint      present_from;
   longint      accepted_count;
   longint      last_accept_cycle;
   longint      ready_low_run;
@@ -538,7 +539,7 @@ module ambr_top_tb;
       reset_release_cycle = cycle;
 
     // ingress
-    if (!presenting && ingress_enable) begin
+    if (!presenting && ingress_enable && cycle >= present_from) begin
       if (fair_mode) begin
         presented = fair_descriptor();
         presenting = 1;
@@ -1101,10 +1102,14 @@ module ambr_top_tb;
                            passed, queued, dequeued, accepted_slice[slice]));
   endtask
 
+  task automatic end_checks(string where);
+    drain(40000, where);
+    check_counters(where);
+    check_free_all(where);
+  endtask
+
   task automatic finish_run();
-    drain(40000, "end of run");
-    check_counters("end of run");
-    check_free_all("end of run");
+    end_checks("end of run");
     $display("[%0d] slice order: %0d sure passes held to their slice's order", cycle, order_checked);
     $display("[%0d] release timing: %0d services held to their due tick, %0d to a gap of %0d cycles after it (longest service %0d cycles, longest gap %0d), %0d dequeues of sessions with an unknown due tick",
              cycle, model.timing_checked, service_upper_checked, SERVICE_GAP, service_delay_max, service_gap_max, model.timing_unknown);
@@ -1936,6 +1941,385 @@ module ambr_top_tb;
       end
   endtask
 
+  // SESSION_CONFIG writes to waiting sessions (specification, section Timing wheel). Each case passes a
+  // descriptor that takes its session's level far below 0 at a low rate, so that a second one is queued
+  // and the session waits at the horizon, then writes a higher rate. The queued descriptor must leave
+  // within a tick of the tick at which the new rate's refill covers the need, as the reference model's
+  // release timing also checks, and not at the row of the old rate.
+  typedef struct {
+    int     context_number;
+    int     old_rate;
+    int     new_rate;
+    int     need;
+    int     offset;
+    int     releases_before;
+    longint pass_tick;
+    longint write_tick;
+    string  what;
+  } rewrite_case_t;
+
+  // Cycles, in a block that carries nothing else, from the acceptance of a descriptor at in_* to its slice's
+  // write stage; from driving s_axi_awvalid to its handshake; from that handshake to the write stage of a
+  // slice write that finds the configuration master idle; and from that write stage to the handshake of the
+  // write response (run record Wheel writes 1). A write that waits for the master's status read is answered
+  // later, so the answer shows whether the write stage came at its set cycle.
+  localparam int ENQUEUE_WRITE_STAGE = 6;
+  localparam int ADDRESS_HANDSHAKE = 2;
+  localparam int SESSION_WRITE_STAGE = 7;
+  localparam int WRITE_STAGE_RESPONSE = 5;
+  // Write stages of a session write after the queued enqueue's: 1 to 4 find the session in the divider,
+  // 5 and 6 in a row. Both operations cannot be at the write stage in one cycle.
+  localparam int OFFSET_FIRST = 1;
+  localparam int OFFSET_LAST = 6;
+  // Cycles from the start of a timed write to its address, an even number that leaves room for every lead
+  localparam int TIMED_LEAD_MAX = 8;
+  localparam int REWRITE_ROUNDS = 3;
+  localparam int REWRITE_CONTEXTS = 4;
+
+  rewrite_case_t rewrite_cases [$];
+  bit            rewrite_context_used [CONTEXTS];
+  int            offsets_hit [OFFSET_LAST + 1];
+
+  // Wait for a cycle a number of cycles after the bench's tick
+  task automatic wait_tick_phase(int phase);
+    wait ((cycle - tick_origin_cycle) % tick_period == phase);
+  endtask
+
+  function automatic longint tick_of_cycle(longint at);
+    return tick_origin + (at - tick_origin_cycle) / tick_period;
+  endfunction
+
+  // A context that no case has used in this run
+  function automatic int rewrite_context(int slice, int session);
+    int context_number;
+
+    context_number = context_of(slice, session);
+    if (rewrite_context_used[context_number])
+      bench_fail($sformatf("rewrite: context %0d (slice %0d session %0d) is not free for a case", context_number, slice, session));
+    rewrite_context_used[context_number] = 1;
+    return context_number;
+  endfunction
+
+  function automatic void add_rewrite_case(int context_number, int old_rate, int new_rate, int need, int offset,
+                                           longint pass_tick, string what);
+    rewrite_case_t entry;
+
+    entry.context_number = context_number;
+    entry.old_rate = old_rate;
+    entry.new_rate = new_rate;
+    entry.need = need;
+    entry.offset = offset;
+    entry.releases_before = context_releases[context_number];
+    entry.pass_tick = pass_tick;
+    entry.write_tick = -1;
+    entry.what = what;
+    rewrite_cases.push_back(entry);
+  endfunction
+
+  function automatic int rewrite_index(int context_number);
+    foreach (rewrite_cases[i])
+      if (rewrite_cases[i].context_number == context_number)
+        return i;
+    return -1;
+  endfunction
+
+  // Present a descriptor and send a session write whose address the bench drives on an axi_clk edge, lead
+  // cycles after the descriptor (or before it, where lead is negative). The address goes a fixed number of
+  // cycles after the answer of the write before, so that the configuration master's status reads, which
+  // restart after each slice access, meet every such write at one phase.
+  task automatic timed_session_write(int context_number, int rate, int burst, bit present, logic [45:0] descriptor,
+                                     int lead, output longint accept_cycle, output longint address_cycle,
+                                     output longint response_cycle);
+    longint first;
+    longint write_at;
+    longint sent_tick;
+    longint start;
+
+    wait (!write_pending && write_state == 0 && !presenting && send_queue.size() == 0);
+    @(posedge clk);
+    while (axi_clk !== 1'b0)
+      @(posedge clk);
+    first = cycle + 1;
+    write_at = first + TIMED_LEAD_MAX;
+    if (present) begin
+      present_from = write_at - lead;
+      send_queue.push_back(descriptor);
+    end
+    repeat (TIMED_LEAD_MAX) @(posedge clk);
+    sent_tick = tick_estimate();
+    note_session_write(context_number, rate, burst, 0, sent_tick);
+    write_address = slice_address(slice_of_context(context_number), 2 * (context_number >> 3));
+    write_data = {burst[19:0], rate[11:0]};
+    write_strobe = 4'hF;
+    write_done = 0;
+    write_pending = 1;
+    start = cycle;
+    while (!write_done && cycle - start <= AXI_TIMEOUT)
+      @(posedge clk);
+    if (!write_done)
+      bench_fail($sformatf("rewrite: session write of context %0d not answered in %0d cycles", context_number, AXI_TIMEOUT));
+    else if (write_response !== RESPONSE_OKAY)
+      bench_fail($sformatf("rewrite: session write of context %0d answered %0d", context_number, write_response));
+    response_cycle = cycle;
+    note_session_write(context_number, rate, burst, 1, sent_tick);
+    present_from = 0;
+    accept_cycle = context_accept_cycle[context_number];
+    address_cycle = write_taken_cycle;
+  endtask
+
+  // One session write per offset of its write stage after the queued enqueue's, each to its own context,
+  // whose passing descriptor left at tick pass_tick
+  task automatic offset_writes(int contexts [], int offsets [], int old_rate, string what);
+    longint accept_cycle;
+    longint address_cycle;
+    longint response_cycle;
+    int index;
+    int offset;
+
+    foreach (contexts[i]) begin
+      index = rewrite_index(contexts[i]);
+      timed_session_write(contexts[i], 4095, 0, 1, descriptor_for(contexts[i], 1, 100),
+                          offsets[i] - (ADDRESS_HANDSHAKE + SESSION_WRITE_STAGE - ENQUEUE_WRITE_STAGE), accept_cycle, address_cycle,
+                          response_cycle);
+      offset = int'((address_cycle + SESSION_WRITE_STAGE) - (accept_cycle + ENQUEUE_WRITE_STAGE));
+      rewrite_cases[index].write_tick = tick_estimate();
+      $display("[%0d] rewrite: %s, context %0d: queued descriptor taken at cycle %0d, write address at %0d, answered at %0d: write stage %0d cycles after the enqueue's",
+               cycle, what, contexts[i], accept_cycle, address_cycle, response_cycle, offset);
+      if (response_cycle != address_cycle + SESSION_WRITE_STAGE + WRITE_STAGE_RESPONSE)
+        bench_fail($sformatf("rewrite: %s, context %0d: write answered %0d cycles after its address, expected %0d: its write stage is not known",
+                             what, contexts[i], response_cycle - address_cycle, SESSION_WRITE_STAGE + WRITE_STAGE_RESPONSE));
+      if (offset != offsets[i])
+        bench_fail($sformatf("rewrite: %s, context %0d: write stage %0d cycles after the enqueue's, aimed at %0d",
+                             what, contexts[i], offset, offsets[i]));
+      else
+        offsets_hit[offset]++;
+    end
+  endtask
+
+  // The tick at which the new rate's refill covers a case's need. A write keeps the level and the tick of
+  // the last operation, and the load refills at the new rate from there: from the pass, or from the refresh
+  // walker's last visit before the write, at a tick equal to the session modulo 128, which refilled at the
+  // old rate up to its tick and capped the level at the burst of 0. A need covered before the write is
+  // served at the write's tick.
+  function automatic longint rewrite_due(rewrite_case_t entry);
+    longint refreshed;
+    longint level;
+    longint due;
+
+    refreshed = entry.pass_tick;
+    for (longint t = entry.pass_tick + 1; t <= entry.write_tick; t++)
+      if (t % SESSIONS_PER_SLICE == (entry.context_number >> 3))
+        refreshed = t;
+    level = longint'(entry.old_rate) * (refreshed - entry.pass_tick) - entry.need;
+    if (level > 0)
+      level = 0;
+    due = refreshed + (-level + entry.new_rate - 1) / entry.new_rate;
+    return (due > entry.write_tick) ? due : entry.write_tick;
+  endfunction
+
+  // Wait for the queued descriptor of every case, then check when each left: within a tick of the tick at
+  // which the new rate's refill covers the need from the passing descriptor's tick, or of the write's tick
+  // where the refill has covered it before
+  task automatic check_rewrite_releases(int first, string what);
+    longint limit;
+    longint due;
+    longint release_tick;
+    int waiting;
+
+    limit = tick_cycle(rewrite_cases[first].pass_tick + WHEEL_HORIZON + 4);
+    forever begin
+      waiting = 0;
+      for (int i = first; i < rewrite_cases.size(); i++)
+        if (context_releases[rewrite_cases[i].context_number] < rewrite_cases[i].releases_before + 2)
+          waiting++;
+      if (waiting == 0 || cycle > limit)
+        break;
+      @(posedge clk);
+    end
+    for (int i = first; i < rewrite_cases.size(); i++) begin
+      due = rewrite_due(rewrite_cases[i]);
+      if (context_releases[rewrite_cases[i].context_number] < rewrite_cases[i].releases_before + 2) begin
+        bench_fail($sformatf("rewrite: %s, context %0d (rate %0d to %0d at tick %0d, due at %0d): queued descriptor not released by tick %0d",
+                             rewrite_cases[i].what, rewrite_cases[i].context_number, rewrite_cases[i].old_rate,
+                             rewrite_cases[i].new_rate, rewrite_cases[i].write_tick, due, tick_estimate()));
+        continue;
+      end
+      release_tick = tick_of_cycle(context_release_cycle[rewrite_cases[i].context_number]);
+      $display("[%0d] rewrite: %s, context %0d, rate %0d to %0d, need %0d B: written at tick %0d, due at %0d, released at tick %0d, %0d ticks after the write",
+               cycle, rewrite_cases[i].what, rewrite_cases[i].context_number, rewrite_cases[i].old_rate,
+               rewrite_cases[i].new_rate, rewrite_cases[i].need, rewrite_cases[i].write_tick, due, release_tick,
+               release_tick - rewrite_cases[i].write_tick);
+      if (release_tick < due || context_release_cycle[rewrite_cases[i].context_number] > tick_cycle(due + 1) + RELEASE_TICK_LAG + SERVICE_BASE)
+        bench_fail($sformatf("rewrite: %s, context %0d (rate %0d to %0d at tick %0d): queued descriptor released at tick %0d (cycle %0d), due at tick %0d",
+                             rewrite_cases[i].what, rewrite_cases[i].context_number, rewrite_cases[i].old_rate,
+                             rewrite_cases[i].new_rate, rewrite_cases[i].write_tick, release_tick,
+                             context_release_cycle[rewrite_cases[i].context_number], due));
+    end
+  endtask
+
+  // Rate-zero bits of every slice, in SLICE_STATUS and in STATUS
+  task automatic check_rate_zero_bits(logic [7:0] expected, string what);
+    for (int n = 0; n < SLICES; n++)
+      read_expect(slice_address(n, WORD_SLICE_STATUS), 32'(expected[n]) << 16, 32'h0001_0000, RESPONSE_OKAY,
+                  $sformatf("rewrite: %s, slice %0d rate-zero bit", what, n));
+    // STATUS copies each slice's bit within 40 cycles
+    wait_cycles(48);
+    read_expect(ADDRESS_STATUS, {16'd0, expected, 8'hFF}, 32'h0000_FFFF, RESPONSE_OKAY, $sformatf("rewrite: %s, STATUS", what));
+  endtask
+
+  task automatic test_rewrite();
+    int main_context;
+    int zero_context;
+    int held_contexts [6];
+    int slow_contexts [6];
+    int offsets [6];
+    int first;
+    int slice;
+    int session;
+    int context_number;
+    int old_rate;
+    int new_rate;
+    int need;
+    longint pass_tick;
+    longint timed_before;
+    longint upper_before;
+    int write_order [$];
+    int write_ticks [$];
+    int write_phases [$];
+    int spare_context;
+    longint accept_cycle;
+    longint address_cycle;
+    longint response_cycle;
+
+    $display("[%0d] rewrite: session writes to sessions that wait in a wheel row or in the divider, TICK_PERIOD %0d", cycle,
+             tick_period);
+    ready_mode = 0;
+    timed_before = model.timing_checked;
+    upper_before = service_upper_checked;
+    for (int i = 0; i <= OFFSET_LAST; i++)
+      offsets_hit[i] = 0;
+
+    // Round 1: the written rate reaches a session in a row after rate 1 and after rate 0, and sessions in the
+    // divider or just out of it, after rate 0 (slices 0 to 5, whose rate-zero bits tell a divider from a row)
+    // and after rate 1
+    main_context = rewrite_context(6, 100);
+    zero_context = rewrite_context(7, 101);
+    spare_context = rewrite_context(7, 127);
+    for (int k = 0; k < 6; k++) begin
+      offsets[k] = OFFSET_FIRST + k;
+      held_contexts[k] = rewrite_context(k, 102 + k);
+      slow_contexts[k] = rewrite_context(k, 110 + k);
+    end
+    configure_context(main_context, 1, 0);
+    configure_context(zero_context, 0, 0);
+    for (int k = 0; k < 6; k++) begin
+      configure_context(held_contexts[k], 0, 0);
+      configure_context(slow_contexts[k], 1, 0);
+    end
+    check_rate_zero_bits(8'h00, "before the writes");
+
+    // The passing descriptors about 10 cycles after a tick, each context's queued one after its own
+    wait (!tick_switch_pending);
+    wait_tick_phase(10);
+    pass_tick = tick_estimate();
+    send(main_context, 0, 16000);
+    send(main_context, 1, 100);
+    send(zero_context, 0, 16000);
+    send(zero_context, 1, 100);
+    for (int k = 0; k < 6; k++) begin
+      send(held_contexts[k], 0, 16000);
+      send(slow_contexts[k], 0, 16000);
+    end
+    first = rewrite_cases.size();
+    add_rewrite_case(main_context, 1, 4095, 16000, 0, pass_tick, "in a row after rate 1");
+    add_rewrite_case(zero_context, 0, 4095, 16000, 0, pass_tick, "in a row after rate 0");
+    for (int k = 0; k < 6; k++)
+      add_rewrite_case(held_contexts[k], 0, 4095, 16000, offsets[k], pass_tick, $sformatf("write stage %0d cycles after the enqueue's, rate 0", offsets[k]));
+    for (int k = 0; k < 6; k++)
+      add_rewrite_case(slow_contexts[k], 1, 4095, 16000, offsets[k], pass_tick, $sformatf("write stage %0d cycles after the enqueue's, rate 1", offsets[k]));
+    wait_sent();
+    wait_cycles(20);
+    // Two writes ahead of the timed ones bring the configuration master's status reads to the phase that
+    // each timed write then meets
+    for (int i = 0; i < 2; i++)
+      timed_session_write(spare_context, 4095, 0, 0, '0, 0, accept_cycle, address_cycle, response_cycle);
+    offset_writes(held_contexts, offsets, 0, "rate 0");
+    offset_writes(slow_contexts, offsets, 1, "rate 1");
+    if (tick_estimate() != pass_tick)
+      bench_fail($sformatf("rewrite: the timed writes ended at tick %0d, after the tick %0d of their passes", tick_estimate(), pass_tick));
+
+    // A session in the divider that a write marks goes due without setting the rate-zero bit; one inserted
+    // with rate 0 before the write sets it, as does the queued descriptor of the context at rate 0
+    check_rate_zero_bits(8'b1011_0000, "after the timed writes");
+    write_expect(ADDRESS_RATE_ZERO_CLEAR, 32'h0000_00B0, 4'hF, RESPONSE_OKAY, "rewrite: rate-zero clear");
+    check_rate_zero_bits(8'h00, "after the clear");
+
+    // The writes about 20 cycles after the next tick
+    wait_tick_phase(20);
+    if (tick_estimate() != pass_tick + 1)
+      bench_fail($sformatf("rewrite: row writes at tick %0d, expected %0d", tick_estimate(), pass_tick + 1));
+    rewrite_cases[first].write_tick = tick_estimate();
+    configure_context(main_context, 4095, 0);
+    rewrite_cases[first + 1].write_tick = tick_estimate();
+    configure_context(zero_context, 4095, 0);
+    check_rewrite_releases(first, "round 1");
+    check_rate_zero_bits(8'h00, "after the releases");
+
+    // Rounds of random contexts, rates, needs and write ticks
+    for (int round = 0; round < REWRITE_ROUNDS; round++) begin
+      first = rewrite_cases.size();
+      write_order.delete();
+      write_ticks.delete();
+      write_phases.delete();
+      for (int i = 0; i < REWRITE_CONTEXTS; i++) begin
+        do begin
+          slice = $urandom_range(SLICES - 1, 0);
+          session = $urandom_range(SESSIONS_PER_SLICE - 1, 0);
+        end while (rewrite_context_used[context_of(slice, session)]);
+        context_number = rewrite_context(slice, session);
+        old_rate = ($urandom_range(3, 0) == 0) ? 0 : $urandom_range(40, 1);
+        need = $urandom_range(LENGTH_MAX, 8000);
+        new_rate = $urandom_range(4095, (need + 6) / 7);
+        configure_context(context_number, old_rate, 0);
+        add_rewrite_case(context_number, old_rate, new_rate, need, 0, 0, $sformatf("random round %0d", round + 1));
+        write_order.push_back(first + i);
+        write_ticks.push_back($urandom_range(2, 0));
+        write_phases.push_back($urandom_range(700, 40));
+      end
+      wait_tick_phase(10);
+      pass_tick = tick_estimate();
+      for (int i = first; i < rewrite_cases.size(); i++) begin
+        rewrite_cases[i].pass_tick = pass_tick;
+        send(rewrite_cases[i].context_number, 0, rewrite_cases[i].need);
+        send(rewrite_cases[i].context_number, $urandom_range(3, 1), $urandom_range(1500, 64));
+      end
+      wait_sent();
+      // writes in the order of their ticks and phases
+      for (int step = 0; step < 3 * 2; step++)
+        foreach (write_order[j])
+          if (write_ticks[j] * 2 + (write_phases[j] >= 370) == step) begin
+            while (tick_estimate() < pass_tick + write_ticks[j]
+                   || (tick_estimate() == pass_tick + write_ticks[j] && (cycle - tick_origin_cycle) % tick_period < write_phases[j]))
+              @(posedge clk);
+            rewrite_cases[write_order[j]].write_tick = tick_estimate();
+            configure_context(rewrite_cases[write_order[j]].context_number, rewrite_cases[write_order[j]].new_rate, 0);
+          end
+      check_rewrite_releases(first, $sformatf("random round %0d", round + 1));
+    end
+
+    // The writes' answers must reach every offset, and the model must have held every release to its bounds
+    for (int offset = OFFSET_FIRST; offset <= OFFSET_LAST; offset++)
+      if (offsets_hit[offset] != 2)
+        bench_fail($sformatf("rewrite: %0d of 2 session writes reached the write stage %0d cycles after the queued enqueue's",
+                             offsets_hit[offset], offset));
+    $display("[%0d] rewrite: %0d cases, %0d writes to waiting sessions with a known due tick of %0d; %0d releases held to their due tick, %0d to the gap after it",
+             cycle, rewrite_cases.size(), model.rewrites_timed, model.rewrites, model.timing_checked - timed_before,
+             service_upper_checked - upper_before);
+    if (model.timing_checked - timed_before != rewrite_cases.size() || service_upper_checked - upper_before != rewrite_cases.size())
+      bench_fail($sformatf("rewrite: release timing held %0d and %0d of %0d queued descriptors to their bounds",
+                           model.timing_checked - timed_before, service_upper_checked - upper_before, rewrite_cases.size()));
+  endtask
+
   // test selection
   initial begin
     model = new("top model");
@@ -1973,6 +2357,7 @@ module ambr_top_tb;
     presenting = 0;
     presented = '0;
     ingress_enable = 1;
+    present_from = 0;
     accepted_count = 0;
     last_accept_cycle = 0;
     ready_low_run = 0;
@@ -2039,7 +2424,12 @@ module ambr_top_tb;
 
     apply_reset(10);
     wait_ready("start");
-    case (test_name)
+    run_tests(test_name);
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "fairness": test_fairness();
@@ -2052,9 +2442,30 @@ module ambr_top_tb;
       "dense": test_dense();
       "sessions": test_sessions();
       "held": test_held();
-      default: bench_fail($sformatf("unknown run %s", test_name));
+      "rewrite": test_rewrite();
+      default: bench_fail($sformatf("unknown run %s", name));
     endcase
-    finish_run();
-  end
+  endtask
+
+  // A run can hold several tests, named with commas between them; each test after the first starts from a
+  // reset of its own, once the one before has drained and passed the end-of-run checks
+  task automatic run_tests(string names);
+    string name;
+    int start;
+
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i < names.len() && names[i] != ",")
+        continue;
+      name = names.substr(start, i - 1);
+      if (start > 0) begin
+        end_checks($sformatf("before %s", name));
+        apply_reset(10);
+        wait_ready($sformatf("before %s", name));
+      end
+      start = i + 1;
+      run_test(name);
+    end
+  endtask
 
 endmodule
