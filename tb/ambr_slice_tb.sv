@@ -150,6 +150,11 @@ module ambr_slice_tb;
     $finish;
   end
 
+  // The design's assertions apply from the first reset on. Registers that start at random, as in sign-off's
+  // gate-level runs, leave the registered resets that disable them unknown until the reset has reached them.
+  initial
+    $assertoff;
+
   // a run stops at the first flood of errors to keep the time budget
   function automatic void bench_fail(string message);
     bench_errors++;
@@ -518,6 +523,7 @@ module ambr_slice_tb;
     @(posedge clk);
     reset_hold = 1;
     wait_cycles(cycles);
+    $asserton;
     model.reset();
     for (int s = 0; s < SESSIONS_PER_SLICE; s++) begin
       released_count[s] = 0;
@@ -1710,7 +1716,7 @@ module ambr_slice_tb;
         wait (send_queue.size() < 6);
     end
     wait (send_queue.size() == 0);
-    drain(800, "dense");
+    drain(backlog_ticks(), "dense");
     for (int k = 0; k < 4; k++) begin
       drr_order = busy_order[k];
       check_drr_order(100 + k, "dense: release order with busy banks");
@@ -1719,6 +1725,29 @@ module ambr_slice_tb;
       for (int b = 0; b < BEARERS; b++)
         check_bearer(s, b, 1, "dense: after drain");
   endtask
+
+  // Ticks in which every session's backlog can leave at its rate, and a horizon more. The slowest sessions
+  // of run dense refill 20 B a tick and can hold over 20,000 B when the traffic ends.
+  function automatic int backlog_ticks();
+    longint bytes [SESSIONS_PER_SLICE];
+    longint ticks;
+    longint most;
+
+    foreach (bytes[s])
+      bytes[s] = 0;
+    foreach (model.entries[handle])
+      bytes[model.entries[handle].session] += model.entries[handle].length;
+    most = 0;
+    foreach (bytes[s]) begin
+      if (bytes[s] == 0)
+        continue;
+      ticks = (model.rate[s] == 0) ? 100000 : (bytes[s] + model.rate[s] - 1) / model.rate[s];
+      if (ticks > most)
+        most = ticks;
+    end
+    $display("[%0d] the backlog needs %0d ticks at the sessions' rates", cycle, most);
+    return int'(most) + WHEEL_HORIZON;
+  endfunction
 
   // random traffic with egress back-pressure
   task automatic test_random();

@@ -261,6 +261,11 @@ module ambr_top_tb;
     $finish;
   end
 
+  // The design's assertions apply from the first reset on. Registers that start at random, as in sign-off's
+  // gate-level runs, leave the registered resets that disable them unknown until the reset has reached them.
+  initial
+    $assertoff;
+
   // a run stops at the first flood of errors to keep the time budget
   function automatic void bench_fail(string message);
     bench_errors++;
@@ -1041,6 +1046,7 @@ module ambr_top_tb;
     @(posedge clk);
     reset_hold = 1;
     wait_cycles(cycles);
+    $asserton;
     model.reset();
     clear_slice_order();
     send_queue.delete();
