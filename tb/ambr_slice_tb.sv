@@ -1392,6 +1392,10 @@ module ambr_slice_tb;
     wait_quiet();
     for (int k = ahead; k >= 0; k--)
       configure_session(held - k, 4095, 1000000);
+    // Each write takes its session out of its row, and its load inserts it again at the new rate
+    // after the write's answer: wait for the last insertion before the first tick, so that all of
+    // them land in one row and fall due together, taken by rotation with the held session last
+    repeat (24) @(posedge clk);
     first_released = released_count[held];
     watch_session = held;
     watch_cycles.delete();
