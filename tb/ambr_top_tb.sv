@@ -20,13 +20,35 @@ module ambr_top_tb;
   // TICKS counts a tick 2 cycles before the slices do, and the bench counts it 2 cycles before TICKS
   localparam int RELEASE_TICK_LAG = 2 + 2;
   localparam int RESET_TICK_PERIOD = 900;
-  // A session that falls due leaves out_data within SERVICE_BASE cycles of the slice's tick, or within
-  // SERVICE_GAP cycles of its slice's last release after that, with out_ready high (specification,
-  // section Timing wheel): a take 2, a load 4, a dequeue to the slice's output register 5, the top's
-  // egress 3 and one round of the east merge 8, and the tick's refresh and a configuration operation 2;
-  // the same between two releases of the slice
-  localparam int SERVICE_BASE = 2 + 4 + 5 + 3 + 8 + 2;
-  localparam int SERVICE_GAP = SERVICE_BASE;
+  // Release timing of a waiting session's first dequeue at out_data, with out_ready high (specification,
+  // section Timing wheel), counted from the slice's tick at which it falls due: the first cycle in which
+  // the slice counts that tick, 2 cycles after the tick at its port. Without contention it takes a take 2
+  // (the due bitmap is searched in that cycle and the load issues 2 cycles later), a load 3 (read, loop and
+  // write stages, the dequeue issuing in the last), a dequeue 4 (three stages and the slice's output
+  // register) and the top's column register and output skid 2. A resumed visit whose deficit does not cover
+  // the head packet adds 7: that dequeue's three stages, then the switch, which issues a cycle later, and
+  // its three stages. A descriptor that finds its column's K = 3 east credits taken waits for K + 1 grants
+  // of its column, the first for a credit and the last its own, each within a round of 8 slots.
+  localparam int SERVICE_TAKE = 2;
+  localparam int SERVICE_LOAD = 3;
+  localparam int SERVICE_DEQUEUE = 4;
+  localparam int SERVICE_TOP = 2;
+  localparam int SERVICE_VISIT_END = 7;
+  localparam int SERVICE_ROUNDS = (3 + 1) * SLICES;
+  localparam int SERVICE_BASE = SERVICE_TAKE + SERVICE_LOAD + SERVICE_DEQUEUE + SERVICE_TOP + SERVICE_VISIT_END + SERVICE_ROUNDS;
+  // Each session that the scheduler takes ahead of it costs a take, one every other cycle, and can issue up
+  // to four operations that release nothing (its load, a dequeue that ends its open visit, the switch and a
+  // dequeue at a level that a pass has turned negative), of which the switch can hold a bearer port for a
+  // cycle at its write stage. Every other operation that the slice issues meanwhile and that releases
+  // nothing (the tick's refresh, configuration operations, enqueues that queue) takes an issue cycle and
+  // can hold a port for one more. Writes issued in the 3 cycles before the tick can hold a port for 3.
+  localparam int SERVICE_PER_TAKE = 2 + 4 + 1;
+  localparam int SERVICE_PER_OPERATION = 2;
+  localparam int SERVICE_PORT_BEFORE = 3;
+  // Descriptors that a slice can hold between acceptance and issue: its input FIFO's credits and the top's
+  // ingress skid
+  localparam int SERVICE_UNISSUED = 8 + 2;
+
   // Cycles from an acceptance to the wheel insertion of its descriptor at the slice's divider: the top's
   // ingress 2, the slice's input FIFO and read stage 3, the loop and write stages 2, the divider 4, and 5
   // of margin; from a dequeue's release, which comes after its write stage, the divider 4 and 4 of margin
@@ -193,6 +215,16 @@ module ambr_top_tb;
   longint      service_upper_checked;
   longint      service_delay_max;
   longint      service_gap_max;
+  longint      service_delay_bound;
+  longint      service_gap_bound;
+  longint      service_margin_min;
+  int          service_ahead [int];
+  longint      service_ahead_due [int];
+  longint      slice_access_cycles [SLICES][$];
+  longint      slice_accept_cycles [SLICES][$];
+  longint      slice_release_cycles [SLICES][$];
+  longint      slice_release_accepts [SLICES][$];
+  bit          slice_access_writes [SLICES][$];
   longint      slice_last_release [SLICES];
   bit          waiting_sessions [int];
   longint      recent_accepts [SLICES][$];
@@ -280,9 +312,8 @@ module ambr_top_tb;
     return tick_origin_cycle + (tick - tick_origin) * tick_period;
   endfunction
 
-  // Cycle from which a waiting session must be served, or -1 where no upper bound applies: the slice's
-  // tick at which it falls due at the latest, RELEASE_TICK_LAG cycles after the bench's, and SERVICE_BASE
-  // cycles more. The bound holds while out_ready stays high.
+  // Slice's tick at which a waiting session falls due at the latest, RELEASE_TICK_LAG cycles after the
+  // bench's, or -1 where no upper bound applies. The bound holds while out_ready stays high.
   function automatic longint service_start(int context_number);
     longint due_cycle;
 
@@ -292,7 +323,7 @@ module ambr_top_tb;
     due_cycle = tick_cycle(model.due_high[context_number]) + RELEASE_TICK_LAG;
     if (last_stall_cycle >= due_cycle - 2 * RELEASE_DELAY_MAX)
       return -1;
-    return due_cycle + SERVICE_BASE;
+    return due_cycle;
   endfunction
 
   // Ticks by which a wheel insertion, or the charge of a pass, that starts at the bench's acceptance or
@@ -320,26 +351,173 @@ module ambr_top_tb;
       waiting_sessions.delete(context_number);
   endfunction
 
-  // Upper bound of the release timing, in every cycle: a session that has fallen due and waits for its
-  // first dequeue has waited at most SERVICE_GAP cycles since the later of its start and its slice's
-  // last release. Each wait fails once.
+  // Slice whose window holds an AXI address, or -1
+  function automatic int access_slice(logic [15:0] address);
+    return (address >= 16'h1000 && address < 16'h9000) ? int'(address[15:12]) - 1 : -1;
+  endfunction
+
+  // Configuration accesses of a slice whose operation can lie at or after a cycle: those answered since,
+  // and the one open on each AXI engine
+  function automatic int accesses_since(int slice, longint since, bit session_writes);
+    int count;
+
+    count = 0;
+    foreach (slice_access_cycles[slice][i])
+      if (slice_access_cycles[slice][i] >= since && (!session_writes || slice_access_writes[slice][i]))
+        count++;
+    if (write_state != 0 && access_slice(write_address) == slice
+        && (!session_writes || write_address[11:2] < 10'(WORD_OVERHEAD) && !write_address[2]))
+      count++;
+    if (read_state != 0 && access_slice(read_address) == slice && !session_writes)
+      count++;
+    return count;
+  endfunction
+
+  // Keep the answer cycle of each access to a slice window for the release timing, 20,000 cycles back
+  function automatic void note_access(logic [15:0] address, bit write);
+    int slice;
+
+    slice = access_slice(address);
+    if (slice < 0)
+      return;
+    while (slice_access_cycles[slice].size() > 0 && slice_access_cycles[slice][0] < cycle - 20000) begin
+      void'(slice_access_cycles[slice].pop_front());
+      void'(slice_access_writes[slice].pop_front());
+    end
+    slice_access_cycles[slice].push_back(cycle);
+    slice_access_writes[slice].push_back(write && address[11:2] < 10'(WORD_OVERHEAD) && !address[2]);
+  endfunction
+
+  // Ticks that the slice has counted since a due cycle
+  function automatic longint service_ticks(longint due_cycle);
+    return (cycle > due_cycle) ? (cycle - due_cycle) / tick_period : 0;
+  endfunction
+
+  // Sessions that the scheduler can take ahead of a waiting session from its due cycle to now. A session
+  // leaves the due bitmap when it is taken, and comes back only on a tick (its row falls, or its insertion
+  // meets the falling row) or on a SESSION_CONFIG write, so each session is taken at most once a tick and
+  // once more for each such write. The bench does not know which sessions the slice holds in its wheel:
+  // it counts every other session of the slice that the model does not know to be idle, or that has a
+  // pass in doubt, once for each tick since the due cycle.
+  function automatic int service_takes(int context_number, longint due_cycle);
+    int slice;
+    int other;
+    int busy;
+    int takes;
+
+    slice = slice_of_context(context_number);
+    busy = 0;
+    for (int s = 0; s < SESSIONS_PER_SLICE; s++) begin
+      other = context_of(slice, s);
+      if (other != context_number && (model.wait_state[other] != WAIT_IDLE || open_pass_bytes[other] != 0))
+        busy++;
+    end
+    takes = busy * int'(1 + service_ticks(due_cycle)) + accesses_since(slice, due_cycle, 1);
+    // The count can only grow during a wait: a session served meanwhile was taken ahead
+    if (service_ahead.exists(context_number) && service_ahead_due[context_number] == due_cycle
+        && service_ahead[context_number] > takes)
+      takes = service_ahead[context_number];
+    service_ahead[context_number] = takes;
+    service_ahead_due[context_number] = due_cycle;
+    return takes;
+  endfunction
+
+  // Acceptance and release order of each slice, 20,000 cycles back. A slice issues the enqueues of its
+  // descriptors in the order of their acceptance, so a release shows that every descriptor of its slice
+  // accepted before it has been issued.
+  function automatic void note_accept_order(int slice);
+    while (slice_accept_cycles[slice].size() > 0 && slice_accept_cycles[slice][0] < cycle - 20000)
+      void'(slice_accept_cycles[slice].pop_front());
+    slice_accept_cycles[slice].push_back(cycle);
+  endfunction
+
+  function automatic void note_release_order(int slice, longint accept_cycle);
+    longint latest;
+
+    while (slice_release_cycles[slice].size() > 0 && slice_release_cycles[slice][0] < cycle - 20000) begin
+      void'(slice_release_cycles[slice].pop_front());
+      void'(slice_release_accepts[slice].pop_front());
+    end
+    latest = accept_cycle;
+    if (slice_release_accepts[slice].size() > 0 && slice_release_accepts[slice][$] > latest)
+      latest = slice_release_accepts[slice][$];
+    slice_release_cycles[slice].push_back(cycle);
+    slice_release_accepts[slice].push_back(latest);
+  endfunction
+
+  // Enqueues that a slice can issue from a cycle to now: its descriptors accepted after the latest one
+  // released before that cycle, and never more than those it can hold unissued and those accepted since
+  function automatic int enqueues_since(int slice, longint since);
+    longint issued;
+    int after;
+    int recent;
+
+    issued = -1;
+    for (int i = slice_release_cycles[slice].size() - 1; i >= 0; i--) begin
+      if (slice_release_cycles[slice][i] < since) begin
+        issued = slice_release_accepts[slice][i];
+        break;
+      end
+    end
+    after = 0;
+    recent = 0;
+    foreach (slice_accept_cycles[slice][i]) begin
+      if (slice_accept_cycles[slice][i] > issued)
+        after++;
+      if (slice_accept_cycles[slice][i] >= since)
+        recent++;
+    end
+    return (after < SERVICE_UNISSUED + recent) ? after : SERVICE_UNISSUED + recent;
+  endfunction
+
+  // B of a wait as it stands now: the service without contention and its worst cases, the sessions taken
+  // ahead, and the operations that release nothing: a refresh a tick, the configuration operations of the
+  // slice and its enqueues since the due cycle
+  function automatic longint service_bound(int context_number, longint due_cycle);
+    int slice;
+    longint operations;
+
+    slice = slice_of_context(context_number);
+    operations = 1 + service_ticks(due_cycle) + accesses_since(slice, due_cycle, 0) + enqueues_since(slice, due_cycle);
+    return SERVICE_BASE + SERVICE_PORT_BEFORE + SERVICE_PER_TAKE * service_takes(context_number, due_cycle)
+           + SERVICE_PER_OPERATION * operations;
+  endfunction
+
+  // Last cycle in which a waiting session's first dequeue may leave: B cycles after its due cycle, or G
+  // cycles after its slice's last release since then, whichever is later. G is B without the top's egress
+  // path, which the release that G counts from passed too.
+  function automatic longint service_deadline(int context_number, longint due_cycle, output longint bound);
+    int slice;
+    longint deadline;
+
+    slice = slice_of_context(context_number);
+    bound = service_bound(context_number, due_cycle);
+    deadline = due_cycle + bound;
+    if (slice_last_release[slice] >= due_cycle && slice_last_release[slice] + bound - SERVICE_TOP > deadline)
+      deadline = slice_last_release[slice] + bound - SERVICE_TOP;
+    return deadline;
+  endfunction
+
+  // Upper bound of the release timing, in every cycle, on every session that has fallen due and waits for
+  // its first dequeue. No bound is below SERVICE_BASE cycles. Each wait fails once.
   function automatic void check_service_gaps();
-    longint start;
-    longint gap;
+    longint due_cycle;
+    longint deadline;
+    longint bound;
     int slice;
     int late [$];
 
     foreach (waiting_sessions[context_number]) begin
-      start = service_start(context_number);
-      if (start < 0 || cycle <= start)
+      due_cycle = service_start(context_number);
+      if (due_cycle < 0 || cycle <= due_cycle + SERVICE_BASE)
         continue;
-      slice = slice_of_context(context_number);
-      gap = cycle - ((slice_last_release[slice] > start) ? slice_last_release[slice] : start);
-      if (gap > service_gap_max)
-        service_gap_max = gap;
-      if (gap > SERVICE_GAP) begin
-        bench_fail($sformatf("session %0d fell due at tick %0d and waits %0d cycles after it, while slice %0d released nothing for %0d cycles (limit %0d)",
-                             context_number, model.due_high[context_number], cycle - start + SERVICE_BASE, slice, gap, SERVICE_GAP));
+      deadline = service_deadline(context_number, due_cycle, bound);
+      if (cycle > deadline) begin
+        slice = slice_of_context(context_number);
+        bench_fail($sformatf("session %0d fell due at tick %0d and waits %0d cycles after it: over B = %0d cycles (%0d sessions can be taken ahead) and G = %0d cycles after slice %0d's last release (%0d cycles ago)",
+                             context_number, model.due_high[context_number], cycle - due_cycle, bound,
+                             service_ahead[context_number], bound - SERVICE_TOP, slice,
+                             (slice_last_release[slice] >= due_cycle) ? cycle - slice_last_release[slice] : cycle - due_cycle));
         late.push_back(context_number);
       end
     end
@@ -347,22 +525,36 @@ module ambr_top_tb;
       waiting_sessions.delete(late[i]);
   endfunction
 
-  // The first dequeue of a waiting session, for the figures
+  // The first dequeue of a waiting session, for the figures: its wait from the due cycle, its gap after
+  // the slice's last release since then, and the margin to its deadline
   function automatic void note_service(int slice, int context_number);
-    longint start;
+    longint due_cycle;
+    longint deadline;
+    longint bound;
+    longint gap;
 
     if (!waiting_sessions.exists(context_number) || !model.entries.exists(descriptor_handle(out_data))
         || model.entries[descriptor_handle(out_data)].kind != KIND_QUEUE)
       return;
-    start = service_start(context_number);
-    if (start < 0)
+    due_cycle = service_start(context_number);
+    if (due_cycle < 0)
       return;
+    deadline = service_deadline(context_number, due_cycle, bound);
+    gap = (slice_last_release[slice] >= due_cycle) ? cycle - slice_last_release[slice] : -1;
     service_upper_checked++;
-    if (cycle - start + SERVICE_BASE > service_delay_max)
-      service_delay_max = cycle - start + SERVICE_BASE;
+    if (cycle - due_cycle > service_delay_max) begin
+      service_delay_max = cycle - due_cycle;
+      service_delay_bound = bound;
+    end
+    if (gap > service_gap_max) begin
+      service_gap_max = gap;
+      service_gap_bound = bound - SERVICE_TOP;
+    end
+    if (deadline - cycle < service_margin_min)
+      service_margin_min = deadline - cycle;
     if (timing_trace)
-      $display("TIMING session %0d slice %0d due %0d delay %0d", context_number, slice, model.due_high[context_number],
-               cycle - start + SERVICE_BASE);
+      $display("TIMING session %0d slice %0d due %0d delay %0d gap %0d bound %0d ahead %0d margin %0d", context_number, slice,
+               model.due_high[context_number], cycle - due_cycle, gap, bound, service_ahead[context_number], deadline - cycle);
   endfunction
 
   // Take a new tick period at the tick where the design takes it
@@ -394,8 +586,12 @@ module ambr_top_tb;
   endfunction
 
   function automatic void clear_slice_order();
-    for (int n = 0; n < SLICES; n++)
+    for (int n = 0; n < SLICES; n++) begin
       pass_order[n].delete();
+      slice_accept_cycles[n].delete();
+      slice_release_cycles[n].delete();
+      slice_release_accepts[n].delete();
+    end
     overtaken_by.delete();
     sure_pass.delete();
     capped_pass.delete();
@@ -665,6 +861,7 @@ module ambr_top_tb;
       model.level_loss[descriptor_context(presented)] = wheel_loss[descriptor_context(presented)];
       model.level_gain[descriptor_context(presented)] = open_pass_bytes[descriptor_context(presented)];
       recent_accepts[slice_of_context(descriptor_context(presented))].push_back(cycle);
+      note_accept_order(slice_of_context(descriptor_context(presented)));
       kind = model.accept(presented, descriptor_context(presented), tick_estimate(), cycle);
       // A pass whose level does not cover the refill that capped passes may have lost can be queued in
       // the slice, which then stands above the model's level
@@ -721,6 +918,7 @@ module ambr_top_tb;
       handle = descriptor_handle(out_data);
       accept_tick = model.entries.exists(handle) ? model.entries[handle].accept_tick : -1;
       note_service(slice, descriptor_context(out_data));
+      note_release_order(slice, model.entries.exists(handle) ? model.entries[handle].accept_cycle : -1);
       slice_last_release[slice] = cycle;
       model.insert_extra_ticks = insertion_ticks(slice, RELEASE_INSERT_CYCLES);
       model.level_loss[descriptor_context(out_data)] = wheel_loss[descriptor_context(out_data)];
@@ -841,6 +1039,7 @@ module ambr_top_tb;
     if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
       if (write_state != 2 && !(write_state == 1 && aw_taken && w_taken))
         bench_fail("write response without a write");
+      note_access(write_address, 1);
       write_response = s_axi_bresp;
       write_state = 0;
       write_pending = 0;
@@ -855,6 +1054,7 @@ module ambr_top_tb;
     if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
       if (read_state == 0)
         bench_fail("read response without a read");
+      note_access(read_address, 0);
       read_data = s_axi_rdata;
       read_response = s_axi_rresp;
       read_state = 0;
@@ -1079,8 +1279,9 @@ module ambr_top_tb;
     check_counters("end of run");
     check_free_all("end of run");
     $display("[%0d] slice order: %0d sure passes held to their slice's order", cycle, order_checked);
-    $display("[%0d] release timing: %0d services held to their due tick, %0d to a gap of %0d cycles after it (longest service %0d cycles, longest gap %0d), %0d dequeues of sessions with an unknown due tick",
-             cycle, model.timing_checked, service_upper_checked, SERVICE_GAP, service_delay_max, service_gap_max, model.timing_unknown);
+    $display("[%0d] release timing: %0d services held to their due tick, %0d to B and G (longest wait %0d cycles from the due tick, B %0d; longest gap %0d cycles after a release of the slice, G %0d; least margin %0d cycles), %0d dequeues of sessions with an unknown due tick",
+             cycle, model.timing_checked, service_upper_checked, service_delay_max, service_delay_bound, service_gap_max,
+             service_gap_bound, (service_upper_checked > 0) ? service_margin_min : 0, model.timing_unknown);
     $display("[%0d] run %s: %0d accepted, %0d released, %0d errors", cycle, test_name,
              model.accepted_total, model.released_total, bench_errors + model.errors);
     run_complete = 1;
@@ -1746,6 +1947,9 @@ module ambr_top_tb;
     for (int c = 0; c < CONTEXTS; c++)
       check_drr_order(c, expected, "sessions: first service after reset");
     wheel_sweep();
+    takes_ahead();
+    visit_end();
+    column_partner();
   endtask
 
   // Every session of every slice waits in the wheel alone, twice, for the release timing checks. In
@@ -1754,11 +1958,11 @@ module ambr_top_tb;
   // before the next falls due. The sessions follow the triangular numbers modulo 128, a permutation, so
   // the take pointer (one past the session taken before) meets the next due session at every distance;
   // the second pass adds 4 to each session, which flips bit 2 of the pointer at every distance. The
-  // delay d is 2 ticks in the first pass and 3 in the second, so a session waits in two rows. A tick of 64
-  // cycles leaves the slice idle for more than SERVICE_GAP cycles after each service, so a session
-  // served a tick late fails the upper bound.
+  // delay d is 2 ticks in the first pass and 3 in the second, so a session waits in two rows. A tick of 96
+  // cycles is longer than B of these waits, in which up to three other sessions of the slice wait and a
+  // few descriptors arrive, so a session served a tick late fails the upper bound.
   task automatic wheel_sweep();
-    localparam int SWEEP_PERIOD = 64;
+    localparam int SWEEP_PERIOD = 96;
     int step;
     int session;
     int delay;
@@ -1834,6 +2038,147 @@ module ambr_top_tb;
       end
     end
     drain(2000, "sessions: take order");
+  endtask
+
+  // Start at a cycle of the tick's phase, as the bench counts it
+  task automatic wait_phase(int phase);
+    wait (!tick_switch_pending);
+    @(posedge clk);
+    wait ((cycle - tick_origin_cycle) % tick_period == phase);
+  endtask
+
+  // Pass 64 B on bearer 3 of each of a list of sessions at the rate that they have, long after their last
+  // operation: the bench then drops the refill that their earlier passes at the burst may have lost, which
+  // would widen the due ticks of the waits that follow. Early in a tick these passes lose none themselves.
+  task automatic settle_sessions(int contexts [$]);
+    wait_phase(10);
+    foreach (contexts[i])
+      send(contexts[i], 3, 64);
+    drain(2000, "sessions: settle");
+  endtask
+
+  // Sessions taken ahead whose loads release nothing (B's takes ahead). In every slice session X, at
+  // 4,095 B a tick, waits 4 ticks and is served alone, which leaves the take pointer at X + 1. In the same
+  // tick sessions X + 1 to X + 10, at 450 B a tick and 16,000 B below 0, queue 10 B: the need is beyond
+  // the horizon, so they fall due 31 ticks later with 1,600 B still to refill. In the next tick X + 11, at
+  // 100 B a tick, passes 3,000 B and queues 10 B, 30 ticks of refill: it falls due with the ten, and the
+  // rotation takes the ten first. Its first dequeue leaves 2 cycles later for each.
+  task automatic takes_ahead();
+    localparam int PERIOD = 200;
+    localparam int FIRST = 40;
+    localparam int AHEAD = 10;
+    localparam int START = 10;
+    int contexts [$];
+
+    $display("[%0d] sessions: ten sessions without tokens fall due with one that has them, every slice", cycle);
+    set_tick_period(PERIOD);
+    contexts.delete();
+    for (int n = 0; n < SLICES; n++)
+      for (int k = 0; k <= AHEAD + 1; k++)
+        contexts.push_back(context_of(n, FIRST + k));
+    settle_sessions(contexts);
+    for (int n = 0; n < SLICES; n++) begin
+      configure_context(context_of(n, FIRST), 4095, 0);
+      for (int k = 1; k <= AHEAD; k++)
+        configure_context(context_of(n, FIRST + k), 450, 0);
+      configure_context(context_of(n, FIRST + AHEAD + 1), 100, 0);
+    end
+    wait_cycles(2 * PERIOD);
+    wait_phase(START);
+    for (int n = 0; n < SLICES; n++)
+      for (int k = 1; k <= AHEAD; k++)
+        send(context_of(n, FIRST + k), 0, 16000);
+    wait_phase(START);
+    for (int n = 0; n < SLICES; n++) begin
+      send(context_of(n, FIRST), 0, 16000);
+      send(context_of(n, FIRST), 1, 100);
+    end
+    for (int n = 0; n < SLICES; n++)
+      for (int k = 1; k <= AHEAD; k++)
+        send(context_of(n, FIRST + k), 1, 10);
+    wait_phase(START);
+    for (int n = 0; n < SLICES; n++) begin
+      send(context_of(n, FIRST + AHEAD + 1), 0, 3000);
+      send(context_of(n, FIRST + AHEAD + 1), 2, 10);
+    end
+    wait_cycles(36 * PERIOD);
+    drain(2000, "sessions: takes ahead");
+  endtask
+
+  // A resumed service that ends its open visit (B's visit end). In every slice one session, at 1,000 B a
+  // tick, burst 0 and quantum 0 on every bearer, passes 1,000 B on bearer 2 and queues A and B of 10,000 B
+  // on bearer 0 and C of 100 B on bearer 1. A leaves at the first fall and leaves the visit to bearer 0
+  // open with 6,638 B of deficit. Ten ticks later the service resumes that visit, finds the deficit short
+  // of B, ends the visit and switches to bearer 1: C leaves 7 cycles later than a first service. B leaves
+  // a tick after C on a new visit.
+  task automatic visit_end();
+    localparam int PERIOD = 160;
+    localparam int SESSION = 60;
+    int context_number;
+    int contexts [$];
+
+    $display("[%0d] sessions: a resumed visit ends and the service moves to the next bearer, every slice", cycle);
+    set_tick_period(PERIOD);
+    contexts.delete();
+    for (int n = 0; n < SLICES; n++)
+      contexts.push_back(context_of(n, SESSION));
+    settle_sessions(contexts);
+    for (int n = 0; n < SLICES; n++) begin
+      context_number = context_of(n, SESSION);
+      configure_context(context_number, 1000, 0);
+      for (int b = 0; b < BEARERS; b++)
+        configure_bearer(context_number, b, 0, 0);
+    end
+    wait_cycles(2 * PERIOD);
+    wait_phase(10);
+    for (int n = 0; n < SLICES; n++) begin
+      context_number = context_of(n, SESSION);
+      release_bearers[context_number].delete();
+      send(context_number, 2, 1000);
+      send(context_number, 0, 10000);
+      send(context_number, 0, 10000);
+      send(context_number, 1, 100);
+    end
+    wait_cycles(14 * PERIOD);
+    drain(2000, "sessions: visit end");
+    for (int n = 0; n < SLICES; n++)
+      check_drr_order(context_of(n, SESSION), '{2, 0, 1, 0}, "sessions: visit end");
+  endtask
+
+  // The column's other slice ahead in the egress (B's rounds of the east merge). Slice 0 serves one
+  // session at 1,000 B a tick, burst 0 and quantum 65,535, one packet a tick within one open visit, while
+  // slices 1 to 7 pass 64 B descriptors at one a cycle in all. Each first dequeue of slice 0 can meet
+  // descriptors of slice 4 in its column register and the east buffer, each a round of the east merge.
+  task automatic column_partner();
+    localparam int PERIOD = 200;
+    localparam int PACKETS = 32;
+    localparam int SENDER = 80;
+    int context_number;
+    int slice;
+    longint stop;
+
+    $display("[%0d] sessions: slice 0 serves a packet a tick while slices 1 to 7 pass one descriptor a cycle", cycle);
+    set_tick_period(PERIOD);
+    context_number = context_of(0, 70);
+    settle_sessions('{context_number});
+    configure_context(context_number, 1000, 0);
+    configure_bearer(context_number, 0, 65535, 0);
+    for (int n = 1; n < SLICES; n++)
+      configure_context(context_of(n, SENDER), 4095, 1048575);
+    wait_cycles(2 * PERIOD);
+    wait_phase(10);
+    for (int i = 0; i <= PACKETS; i++)
+      send(context_number, 0, 1000);
+    stop = cycle + (PACKETS + 1) * PERIOD;
+    slice = 1;
+    while (cycle < stop) begin
+      while (send_queue.size() < 8) begin
+        send(context_of(slice, SENDER), $urandom_range(3, 0), 64);
+        slice = (slice == SLICES - 1) ? 1 : slice + 1;
+      end
+      @(posedge clk);
+    end
+    drain(2000, "sessions: column partner");
   endtask
 
   // Design review cases S-1 and S-2 in every slice: a descriptor meets a dequeue of a session that the
@@ -1976,6 +2321,9 @@ module ambr_top_tb;
     service_upper_checked = 0;
     service_delay_max = 0;
     service_gap_max = 0;
+    service_delay_bound = 0;
+    service_gap_bound = 0;
+    service_margin_min = 1000000;
     timing_trace = $test$plusargs("timing_trace");
     write_pending = 0;
     write_state = 0;
