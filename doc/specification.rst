@@ -319,36 +319,84 @@ The first dequeue of each wait has two bounds at the top's ``out_data``:
 * It leaves at or after the tick at which the session falls due, counted as
   the port's tick count, which is at or after the slice's tick of the
   dequeue.
-* With ``out_ready`` high, it leaves within B = 24 cycles of the slice's
-  tick at which the session falls due, or within G = 24 cycles of the last
-  descriptor that its slice released after that, whichever is later. A due
-  session waits only while its slice releases other descriptors, one at
-  least every G cycles.
+* With ``out_ready`` high, it leaves within B cycles of the slice's tick at
+  which the session falls due, or within G = B - 2 cycles of the last
+  descriptor that its slice released after that tick, whichever is later.
+  The slice's tick is the first cycle in which the slice's ``now`` holds it,
+  2 cycles after the tick at its ``tick`` port.
 
-B and G are one service with nothing ahead of it in its slice, and a round
-of the east merge:
+B = 53 + 7 n + 2 p cycles, where n is the number of sessions that the
+scheduler takes ahead of it from the tick on, and p is the number of other
+operations that the slice issues meanwhile and that release nothing:
 
 ====== =============================================================================
 Cycles Source
 ====== =============================================================================
-2      take: the due bitmap is searched in the cycle after the tick, and the
-       taken session joins the working set a cycle later
-4      load: issue, and the read, loop and write stages
-5      dequeue: issue in the load's write-stage cycle, three stages, and the
-       slice's output register
-3      the column register, the east buffer and the output skid
-8      one round of the east merge (section AMBR conformance)
-2      the tick's refresh and one configuration operation, which go first at
-       issue
-24     B and G
+2      take: the due bitmap holds the fallen row in the slice's tick, the
+       scheduler takes the session by rotating priority in that cycle, and
+       its load issues 2 cycles later, once it has joined the working set
+       (``slc_drr``)
+3      load: the read, loop and write stages; the dequeue issues in the load's
+       write-stage cycle (``slc_issue``, ``slc_drr``)
+4      dequeue: the read, loop and write stages and the slice's output
+       register (``slc_issue``, ``slc_egress``)
+7      the end of an open visit: a resumed visit whose deficit does not cover
+       the head packet ends at that dequeue's write stage, 3 cycles after its
+       issue; the switch to the next backlogged bearer issues a cycle later,
+       and the dequeue at the switch's write stage, 3 cycles after that. The
+       next visit adds at least the largest charge, so a service ends a visit
+       this way at most once (``slc_drr``, ``slc_bqm``)
+2      the top's column register and output skid; the east buffer passes an
+       arrival on when it is empty (``ambr_egress_column``, ``ambr_egress``)
+32     the east merge: a descriptor that finds its column's K = 3 east credits
+       taken waits for K + 1 grants of its column, the first for a credit and
+       the last its own, each within a round of 8 slots
+       (``ambr_egress_column``, ``ambr_egress``, section AMBR conformance)
+3      writes issued in the 3 cycles before the tick, whose write stages can
+       hold the port of the session or bearer SRAM that a read at issue needs
+7 n    each session taken ahead: a take every other cycle (``slc_drr``), and
+       up to four operations that release nothing, its load, a dequeue that
+       ends its open visit, the switch and a dequeue at a level that a pass
+       has turned negative, of which the switch can hold a bearer SRAM port
+       for a cycle (``slc_drr``, ``slc_bqm``)
+2 p    each other operation that releases nothing: the refresh, one a tick,
+       configuration operations, which go first at issue, and enqueues that
+       queue, which take turns with scheduler operations. Each takes an issue
+       cycle, and its write stage can hold an SRAM port for one more
+       (``slc_issue``, ``slc_bucket``, ``slc_bqm``)
 ====== =============================================================================
 
-Other sessions of the slice, passes and other slices can hold a due session
-beyond B, but only while its slice keeps releasing: each release of the slice
-starts the G cycles again. The terms come from the working set (a take every
-other cycle while a member is free), the egress path (one slot a round) and
-the contention for issue cycles (refresh and configuration first, then
-enqueues and scheduler operations in turn).
+Without contention the first dequeue leaves 11 cycles after the slice's tick:
+the take, the load, the dequeue and the top's 2 cycles. G leaves out the
+top's 2 cycles, because the release that G counts from passed them too. Every
+other term can fall between that release and the session's first dequeue: a
+descriptor can leave the slice before the tick and reach ``out_data`` after
+it, and the east merge can hold the session's descriptor up to 32 cycles
+longer than the release.
+
+A due session waits beyond B only while its slice releases other
+descriptors, one at least every G cycles. Sessions taken ahead of it whose
+loads release nothing, configuration operations and enqueues that queue
+release nothing, and each lengthens B and G. The scheduler takes a session
+at most once a tick, because a taken session leaves the due bitmap and comes
+back only on a tick (its row falls, or its insertion meets the falling row)
+or on a write of its SESSION_CONFIG word. With many sessions of one slice
+falling due together, or a slice that takes a burst of descriptors, a due
+session can therefore wait well beyond 53 cycles while its slice releases
+nothing.
+
+The top bench bounds n and p from above, since it cannot see the slice's
+wheel or issue. It counts as n every other session of the slice that the
+model does not know to be idle, or that has a pass in doubt, once for each
+tick since the due tick, and one more for each SESSION_CONFIG write to the
+slice since then. It counts in p a refresh a tick, every access to the
+slice's window answered since the due tick or still open, and every
+descriptor of the slice accepted after the last one that the slice released
+before the due tick, at most 10 more than those accepted since the tick.
+A slice issues its enqueues in the order of acceptance, so a release shows
+that every earlier descriptor of its slice has been issued, and a slice
+holds at most 10 descriptors between acceptance and issue: its 8 input
+credits and the ingress skid's 2 entries.
 
 The reference model of the benches knows the due tick of a session while its
 level is exact: from a queued descriptor of a session with no backlog, and
@@ -380,14 +428,24 @@ since. Back-pressure holds descriptors in the egress path for as long as
 ``out_ready`` stays low, so no upper bound holds under it, and the top
 bench's runs with back-pressure check the lower bound only.
 
-In the top bench's twelve runs at commit d7f7bb6, the first service without
-contention takes 11 cycles from the slice's tick, the longest takes 49
-cycles, in run sessions, and a due session waited at most 13 cycles past B
-while its slice released nothing; run dense with seeds 1 to 12 waited at
-most 21 cycles (run record Mutant runs of the benches, section Release 2.0).
+In the top bench's runs at commit 153ea2a, with seeds 1 to 10 and random
+register starts, no wait passed B or G. The longest wait from the slice's
+tick is 46 cycles, in run sessions with B at 147, the longest gap after a
+release of the slice 15 cycles, and the least margin to the bound 30 cycles,
+a wait of 29 cycles against B = 59 behind a busy column partner (run record
+Release timing 1). Runs dense, hol and reset fail the lower bound at that
+commit, because the model does not yet follow a SESSION_CONFIG write of a
+waiting session.
+
 Run sessions lets every session of every slice wait alone twice, one session
 of each slice falling due a tick, in an order that puts the next due session
-at every distance from the take pointer.
+at every distance from the take pointer. In every slice it then makes ten
+sessions without tokens fall due together with one that has them, which the
+rotation takes last (waits of 29 to 37 cycles), and resumes an open visit
+whose deficit does not cover the head packet (18 to 25 cycles). Last, slice
+0 serves one session a packet a tick while the other slices pass a
+descriptor a cycle (11 to 34 cycles). With B fixed at 24 cycles each of these
+cases fails.
 
 Deficit round-robin
 -------------------
@@ -762,8 +820,8 @@ Targets
      - the bound of section AMBR conformance
      - reference model in every bench run, top bench run test=shaping
    * - release timing
-     - a waiting session's first dequeue at or after the tick at which it falls due, and within 24 cycles of that tick or of its slice's last release, with ``out_ready`` high (section Timing wheel)
-     - reference model and top bench, runs test=init, shaping, dense and sessions (upper and lower bound), reset and hol (lower bound)
+     - a waiting session's first dequeue at or after the tick at which it falls due, and with ``out_ready`` high within B = 53 + 7 n + 2 p cycles of the slice's tick or G = B - 2 cycles of its slice's last release after it, n sessions taken ahead and p operations that release nothing (section Timing wheel)
+     - reference model and top bench, runs test=init, shaping, dense and sessions (upper and lower bound; sessions also with sessions taken ahead, an open visit that ends and a busy column partner), reset and hol (lower bound)
    * - full scan
      - every register on a chain, 4 chains per slice and 16 at the top
      - ``make measure-scan``

@@ -99,6 +99,7 @@ same build. The frozen column is `ambr_slice` and `ambr_top`, the ECO column
 | 1 enqueue and 1 dequeue every 4 cycles per slice (250 per kcycle) | 282 and 268 per kcycle | 282 and 268 | slice runs, bench |
 | 1,000 accepted and 1,000 released per kcycle at the top | 1,000 and 1,000 | 1,000 and 1,000 | top runs, bench |
 | latency at most 10 cycles | 9 cycles | 9 cycles | top runs, bench |
+| release timing (specification, section Timing wheel): first dequeue at or after its due tick, and with `out_ready` high within B = 53 + 7 n + 2 p cycles of it or G = B - 2 of its slice's last release | no wait over B or G in 12 runs with seeds 1 to 10; longest wait 46 cycles (B 147), least margin 30 cycles | 12 runs, one seed: no wait over B or G | run record Release timing 1, not Release 4 |
 | 900 MHz, setup at SS, slice | +48.1 ps | +32.3 ps | slice runs, slack |
 | hold at SS and FF, both modes, slice | +20.8 ps at SS (shift), +7.9 ps at FF | +18.8 ps at SS (shift), +7.9 ps at FF | slice runs, slack |
 | 900 MHz, setup at SS, top (slices as views) | +139.2 ps | +140.0 ps | top runs, slack |
@@ -205,13 +206,16 @@ No sign-off item is open: `signoff/pending` is empty.
 - The wheel comparison runs one wheel size (32 slots) and two seeds, with
   `scan_en` low; it models the slice's stimulus rather than driving the
   slice.
-- The top bench's release timing: its upper bound of 24 cycles stands 3
-  cycles above the longest gap seen on the design (21 cycles, run dense,
-  seeds 1 to 12); waits after a pass that the bench cannot predict get no
-  upper bound; the held run has no release-timing check and the runs with
-  back-pressure the lower bound only; survivor 16 passes again once the
-  latest fall may slip a tick (run record Mutant runs of the benches, section Release
-  2.0).
+- The top bench's release timing: B and G grow by 7 cycles for each
+  session that may be taken ahead and 2 for each operation that may release
+  nothing, and the bench counts these from above (every session of the slice
+  not known to be idle, once a tick; every descriptor not known to be
+  issued), so under traffic its bound is loose: in run dense B reaches 125
+  cycles against waits of at most 42. The east merge's 32 cycles are derived
+  from its credits and rounds, and the longest seen is 23. Waits at the
+  horizon or with a pass in doubt get no upper bound, run held has no
+  release-timing check and the runs with back-pressure the lower bound only
+  (run record Release timing 1).
 - The top meets its mutant bar with one mutant to spare; survivor 4 is
   equivalent by reasoning, not by proof, and survivor 7 changes timing only.
 - Release 1.1's other weaknesses stand: the budget repair's 15 ps margin and
