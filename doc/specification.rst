@@ -430,14 +430,12 @@ since. Back-pressure holds descriptors in the egress path for as long as
 ``out_ready`` stays low, so no upper bound holds under it, and the top
 bench's runs with back-pressure check the lower bound only.
 
-In the top bench's runs at commit 153ea2a, with seeds 1 to 10 and random
-register starts, no wait passed B or G. The longest wait from the slice's
-tick is 46 cycles, in run sessions with B at 147, the longest gap after a
-release of the slice 15 cycles, and the least margin to the bound 30 cycles,
-a wait of 29 cycles against B = 59 behind a busy column partner (run record
-Release timing 1). Runs dense, hol and reset fail the lower bound at that
-commit, because the model does not yet follow a SESSION_CONFIG write of a
-waiting session.
+In the top bench's twelve runs at commit d84eabe, with seeds 1 to 10 and
+random register starts, no first dequeue passed B or G. Of 48,402 waits
+held to their due tick, 47,566 were held to B and G. The longest wait from
+the slice's tick is 46 cycles, in run sessions with B at 147, the longest gap
+after a release of the slice 15 cycles, also in run sessions, and the least
+margin to the bound 30 cycles, in run sessions (run record Release timing 1).
 
 Run sessions lets every session of every slice wait alone twice, one session
 of each slice falling due a tick, in an order that puts the next due session
