@@ -57,3 +57,5 @@ release_4,make signoff from a clean clone of 49222c5: all four SIGNOFF PASS unde
 handoff_3,make handoff on Release 4's build: 38 files; handoff-check 27 of 27 pass; 7 of 7 damaged views fail,,,,,,,
 ci_2_0_release,CI rehearsal of 49222c5 from a clean clone: 11 of 11 steps pass in 790 s (niced beside Release 4),,,,,,,
 wheel_compare_2,the wheel with the session-write rule against release 1.1's with the same rule in bitmap form: 10000000 cycles at seeds 1 and 2 with no output difference; planted fault fails at cycle 324,,,,,,,
+wheel_write_1,benches follow the wheel's SESSION_CONFIG-write rule; test rewrite passes on the mended wheel and fails on 8181f9b^ (68 errors); slice and top 120 of 120 runs with seeds 1 to 10; slice mutants 26 of 30 after run drr's change,,,,,,,
+release_timing_1,release-timing bound restated as B = 53 + 7n + 2p and G = B - 2; 120 top runs with seeds 1 to 10 with no wait over B or G (longest 46 cycles; least margin 30); with B = 24 run sessions fails with 28 errors,,,,,,,

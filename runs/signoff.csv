@@ -18,7 +18,7 @@ ambr_slice_eco,bench_enq_per_kcycle,282
 ambr_slice_eco,cell_area_um2,3564.26
 ambr_slice_eco,core_area_um2,11572.6
 ambr_slice_eco,die_area_um2,12048
-ambr_slice_eco,eco_cells_moved_resized,516
+ambr_slice_eco,eco_cells_moved_resized,645
 ambr_slice_eco,excepted_endpoints,0
 ambr_slice_eco,exceptions,1
 ambr_slice_eco,hold_slack_ns,0.006543
@@ -53,7 +53,7 @@ ambr_top_eco,excepted_endpoints,0
 ambr_top_eco,exceptions,1
 ambr_top_eco,hold_slack_ns,0.003184
 ambr_top_eco,period_ns,1.111
-ambr_top_eco,power_mw,11.0472
+ambr_top_eco,power_mw,516.19
 ambr_top_eco,setup_slack_ns,0.150997
 ambr_top_eco,synth_cells,13306
 ambr_top_eco,timed_endpoints,24370
