@@ -800,7 +800,7 @@ package ambr_ref_pkg;
       if (head != handle) begin
         fail($sformatf("cycle %0d: session %0d bearer %0d released handle %0d ahead of handle %0d (order lost)",
                        cycle, entry.session, entry.bearer, handle, head));
-        foreach (pending[index][i]) begin
+        for (int i = 0; i < pending[index].size(); i++) begin
           if (pending[index][i] == handle) begin
             pending[index].delete(i);
             break;

@@ -372,7 +372,7 @@ module ambr_top_tb;
     int count;
 
     count = 0;
-    foreach (slice_access_cycles[slice][i])
+    for (int i = 0; i < slice_access_cycles[slice].size(); i++)
       if (slice_access_cycles[slice][i] >= since && (!session_writes || slice_access_writes[slice][i]))
         count++;
     if (write_state != 0 && access_slice(write_address) == slice
@@ -471,7 +471,7 @@ module ambr_top_tb;
     end
     after = 0;
     recent = 0;
-    foreach (slice_accept_cycles[slice][i]) begin
+    for (int i = 0; i < slice_accept_cycles[slice].size(); i++) begin
       if (slice_accept_cycles[slice][i] > issued)
         after++;
       if (slice_accept_cycles[slice][i] >= since)
