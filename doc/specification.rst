@@ -821,7 +821,7 @@ Targets
      - reference model in every bench run, top bench run test=shaping
    * - release timing
      - a waiting session's first dequeue at or after the tick at which it falls due, and with ``out_ready`` high within B = 53 + 7 n + 2 p cycles of the slice's tick or G = B - 2 cycles of its slice's last release after it, n sessions taken ahead and p operations that release nothing (section Timing wheel)
-     - reference model and top bench, runs test=init, shaping, dense and sessions (upper and lower bound; sessions also with sessions taken ahead, an open visit that ends and a busy column partner), reset and hol (lower bound)
+     - reference model and top bench, runs test=init, shaping, dense, sessions, reset and hol,rewrite (upper and lower bound; sessions also with sessions taken ahead, an open visit that ends and a busy column partner; rewrite after SESSION_CONFIG writes to waiting sessions)
    * - full scan
      - every register on a chain, 4 chains per slice and 16 at the top
      - ``make measure-scan``

@@ -223,3 +223,31 @@ minutes)::
 
 The top's function checks, whose bench grew to 44,608 cycles in run
 sessions, remain the longest step.
+
+Sixth rehearsal: the release commit of release 2.1
+--------------------------------------------------
+
+A clean clone of commit ed3a6ff, the commit of run record Release 5, ran
+``.ci/run`` with an empty home folder, niced, while that release run
+started beside it. It passed all 11 steps in 997 s (16.6 minutes)::
+
+  ci-fourstate           00:27:48  00:27:50      2 s  pass
+  ci-synth-slice         00:27:48  00:27:55      7 s  pass
+  ci-wheel-compare       00:27:48  00:28:20     32 s  pass
+  ci-function-slice      00:27:48  00:34:33    405 s  pass
+  ci-function-top        00:27:48  00:44:24    996 s  pass
+  ci-place-slice         00:27:55  00:28:25     30 s  pass
+  ci-equivalence-slice   00:28:25  00:28:39     14 s  pass
+  ci-views-slice         00:28:25  00:29:04     39 s  pass
+  ci-early-slice         00:28:25  00:31:26    181 s  pass
+  ci-synth-top           00:29:04  00:29:06      2 s  pass
+  ci-early-top           00:29:06  00:30:06     60 s  pass
+  test: 11 passed, 0 failed
+  ci: make test ended at 00:44:24 after 997 s, exit 0
+
+The rehearsal before it, of commit 0512592, failed one step,
+``ci-fourstate``: each four-state run passed, but the top's run reset ended
+its log with the simulator's summary of five warnings on loops of the new
+bench code, after BENCH PASS, and the step reads the last line. Commit
+ed3a6ff writes those loops another way. The top's function checks remain
+the longest step; the top bench's twelve runs take 22.3 s of simulation.
