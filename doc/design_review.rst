@@ -122,7 +122,7 @@ First review
        once the store is full.
      - slice bench, run test=limits (unconfigured session, quantum 0 and 64
        with 16,383-byte packets, rate 0, store full), and top bench, run
-       test=hol (ingress stalls behind a full slice)
+       test=hol,rewrite (ingress stalls behind a full slice)
      - passed
    * - DR-9
      - 64 wheel slots give about 8,300 scan registers and 32,000 cells per

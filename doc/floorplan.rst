@@ -358,6 +358,10 @@ VSS             12.84 mV, 1.83%           4.59 mV, 0.66%            2.49%
                                                                     (``u_slice0``)
 =============== ========================= ========================= =========
 
+The release run of release 2.1 (run record Release 5), on the same grids and
+outlines with the slice laid out again, measured 13.87 mV (1.98%) and
+12.85 mV (1.84%) at the top, the same slice drops, and the same sums.
+
 Every share holds, but the top's VDD drop is 0.15 mV inside its share. A
 second partner strap of each net in the pass-through gaps, which halves the
 run along the M6 pins again, is the next step if the top's current grows.

@@ -157,30 +157,31 @@ your bump grid differs, you must run that script and the analysis again.
 
 The static drop is limited to 3% of the supply on each rail, both levels
 added. The specification, section IR drop, shares it out as 2% (14 mV) for
-the top and 1% (7 mV) for each slice. Release 2.0 measures these drops (run
-record Release 4, sign-off's ir check of each level and ``make
+the top and 1% (7 mV) for each slice. Release 2.1 measures these drops (run
+record Release 5, sign-off's ir check of each level and ``make
 measure-ir``):
 
 =========== ======= ================================ ===========================
 Level       Share   Measured                         Result
 =========== ======= ================================ ===========================
-top         2%      1.98% (13.85 mV at ``u_slice3``, met, 0.15 mV inside
-                    VDD), 1.83% (12.84 mV, VSS)      the share on VDD
+top         2%      1.98% (13.87 mV at ``u_slice3``, met, 0.13 mV inside
+                    VDD), 1.84% (12.85 mV, VSS)      the share on VDD
 slice       1%      0.58% (4.04 mV VDD), 0.66%       met
                     (4.59 mV VSS)
 both        3%      2.56% on VDD (``u_slice3``),     met
                     2.49% on VSS (``u_slice0``)
 =========== ======= ================================ ===========================
 
-Release 1.1 measured 1.70% and 1.61% at the top and 2.27% and 2.19% added
-(run record Release 3). The same slice current now runs along narrower
+Release 2.0 measured the same to 0.02 mV (run record Release 4), and
+release 1.1 1.70% and 1.61% at the top and 2.27% and 2.19% added (run
+record Release 3). The same slice current now runs along narrower
 slices to fewer bumps (floorplan document, section Grids of release 2.0),
 so the top's VDD drop stands at its share. If you draw more current through
 the block's supply pins than these figures assume, or feed it from fewer
 bumps, the top's share and the sum of 3% can be exceeded.
 
-The power behind these drops is 515.1 mW for the block and 63.0 mW for each
-slice under the bench's workload (run record Release 4). It assumes
+The power behind these drops is 515.9 mW for the block and 63.1 mW for each
+slice under the bench's workload (run record Release 5). It assumes
 4 mW for each of the 56 SRAMs, which is an estimate, because the SRAMs have
 only a typical model.
 
@@ -205,9 +206,9 @@ Scan
 
 Every register of both levels is a scan flop on a chain. The top has 16
 chains from ``scan_in[k]`` to ``scan_out[k]``, all on the west edge, and
-each top chain passes two chains of one slice. In release 2.0 the 16
-chains hold 38,996 flops (4,284 of the top and 4,339 in each slice), and a
-shift of every chain through both levels passes (run record Release 4,
+each top chain passes two chains of one slice. In release 2.1 the 16
+chains hold 39,028 flops (4,284 of the top and 4,343 in each slice), and a
+shift of every chain through both levels passes (run record Release 5,
 ``make measure-scan-top``).
 
 In scan shift you drive ``clk`` and ``axi_clk`` with the tester's 100 MHz
@@ -279,7 +280,8 @@ line for each: the LEFs against their DEFs (size, pins, shapes,
 obstructions), the top's netlist timed with the slice's Liberty at each
 corner, every SPEF and SDC on its netlist, the GDS against the DEF's die,
 and the manifest's checksums. The top's Liberty models are loaded and
-linked, not timed. Run record Hand-off 3 gives the results for release 2.0,
+linked, not timed. The hand-off was not rebuilt for release 2.1. Run
+record Hand-off 3 gives the results for release 2.0,
 Hand-off 2 those for release 1.1 and Hand-off 1 those for release 1.0.
 
 The late change
@@ -299,9 +301,9 @@ The ECO is a scripted stage on the frozen slice's routed database (``make
 eco``), with the RTL change as a patch in ``eco/`` that make applies to a
 copy. The frozen RTL and scripts stay as they are, so the frozen database can
 always be rebuilt. The ECO keeps the slice outline, pins and SRAM placement
-and moves or resizes 516 of the slice's 23,110 standard cells, within the
+and moves or resizes 645 of the slice's 23,660 standard cells, within the
 goal of 1,155 that its sign-off configuration sets for the 5% that the
-requirements allow (run records Slice ECO 1 and Release 4). It has its own
+requirements allow (run records Slice ECO 1 and Release 5). It has its own
 sign-off configuration at each level, with the same limits as the frozen
 design and a check that the frozen parts are unchanged.
 
@@ -312,17 +314,18 @@ register map stay the same.
 Known limits
 ------------
 
-Release 2.0 (run record Release 4) signs off the frozen slice, the frozen
+Release 2.1 (run record Release 5) signs off the frozen slice, the frozen
 top, the ECO slice and the ECO top, and the project's measurements pass.
 These limits stand:
 
-- The top's own static drop on VDD is 1.98%, 0.15 mV inside its 2% share.
-- The top's hold margins are +16.8 ps at SS and +2.8 ps at FF; the slices'
-  are +20.8 and +7.9 ps.
-- ``axi_clk`` reaches the top's registers 4.6 ps before ``clk`` at SS and
-  4.2 ps after it at FF.
-- The top's global routes end 3 tracks over at the first route and 4 at
+- The top's own static drop on VDD is 1.98%, 0.13 mV inside its 2% share.
+- The top's hold margins are +16.0 ps at SS and +3.2 ps at FF; the slices'
+  are +23.7 and +7.3 ps.
+- ``axi_clk`` reaches the top's registers 10.5 ps before ``clk`` at SS and
+  4.2 ps before it at FF.
+- The top's global routes end 11 tracks over at the first route and 13 at
   the start of detailed routing, at M5 strap pairs of the spine; detailed
-  routing ends with no marker (run records Top route 8 and Top route 9).
+  routing ends with no marker (run record Release 5; run records Top route
+  8 and Top route 9 for the cause).
 - All SRAM timing and power come from typical-only models and are
   estimates.

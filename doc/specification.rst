@@ -422,9 +422,14 @@ range of ticks, for which the top bench gives it three figures:
 A charge at the burst before a dequeue's release raises the level by up to E
 ticks of refill. The lower bound applies to every wait whose due tick is
 known, the horizon included, in every run where the top bench knows the
-tick. The upper bound applies to a wait whose due tick is known to the tick:
-not at the horizon, not after a write of rate or burst or a pass of the same
-session during the wait, not while a pass of the session is in doubt, and
+tick. After a SESSION_CONFIG write that reaches a waiting session, the model
+takes the session as due again at the write's answer: it falls due at the
+first tick at which the new rate's refill covers its need, or a tick later.
+The upper bound applies to a wait whose due tick is known to the tick: not
+at the horizon, not after a pass of the same session during the wait, not
+after a SESSION_CONFIG write to the session while it was in service or
+while its insertion may have come before the write, not while a pass of the
+session is in doubt, and
 not when ``out_ready`` was low in the 170 cycles (2 D) before the due tick or
 since. Back-pressure holds descriptors in the egress path for as long as
 ``out_ready`` stays low, so no upper bound holds under it, and the top

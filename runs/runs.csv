@@ -60,3 +60,4 @@ wheel_compare_2,the wheel with the session-write rule against release 1.1's with
 wheel_write_1,benches follow the wheel's SESSION_CONFIG-write rule; test rewrite passes on the mended wheel and fails on 8181f9b^ (68 errors); slice and top 120 of 120 runs with seeds 1 to 10; slice mutants 26 of 30 after run drr's change,,,,,,,
 release_timing_1,release-timing bound restated as B = 53 + 7n + 2p and G = B - 2; 120 top runs with seeds 1 to 10 with no wait over B or G (longest 46 cycles; least margin 30); with B = 24 run sessions fails with 28 errors,,,,,,,
 ci_2_1_release,CI rehearsal of ed3a6ff from a clean clone: 11 of 11 steps pass in 997 s (niced beside Release 5); the rehearsal of 0512592 failed ci-fourstate on a warning line after BENCH PASS,,,,,,,
+release_5,make signoff from a clean clone of ed3a6ff (00:27 to 02:34 UTC 2026-12-25): all four configurations SIGNOFF PASS under the release bars; fourstate measure measure-eco pass; top overflow 11/13 tracks,,,,,,,

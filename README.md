@@ -13,27 +13,28 @@ by deficit round-robin at each session's aggregate maximum bit rate.
 - Source: SystemVerilog RTL, SDC constraints, OpenROAD-flow-scripts with Tcl
   hooks, Python for floorplan generation and timing triage.
 
-![The routed top of release 2.0: eight slices with their SRAMs in two rows, the spine between them, the west and east strips, and the M7 pass-through drawn light](doc/images/top_final.png)
+![The routed top of release 2.1: eight slices with their SRAMs in two rows, the spine between them, the west and east strips, and the M7 pass-through drawn light](doc/images/top_final.png)
 
-The routed top of release 2.0, as run record Release 4 built it from commit
-49222c5 (`build/pnr/ambr_top/results/asap7/ambr_top/budget/6_final.def`),
-drawn by `make pictures` on that run's build: eight slice outlines of
-93.744 x 128.52 um with their SRAMs, the spine between the rows and the
-west and east strips, with the pass-through wires on M7 drawn light.
-`doc/images/slice_final.png` is the slice of the same run, with the region
-kept for the late change. Release 1.1's pictures are
-`doc/images/top_1_1.png` and `doc/images/slice_1_1.png`.
+The routed top of release 2.1, as run record Release 5 built it from commit
+ed3a6ff (`build/pnr/ambr_top/results/asap7/ambr_top/budget/6_final.def`),
+drawn by `make pictures` from the same DEF, which equals the release
+build's byte for byte: eight slice outlines of 93.744 x 128.52 um with
+their SRAMs, the spine between the rows and the west and east strips, with
+the pass-through wires on M7 drawn light. `doc/images/slice_final.png` is
+the slice of the same run, with the region kept for the late change.
+Release 2.0's pictures are `doc/images/top_2_0.png` and
+`doc/images/slice_2_0.png`, release 1.1's `doc/images/top_1_1.png` and
+`doc/images/slice_1_1.png`.
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is the current release, tagged `release-2.0`. Its design, flow,
-sign-off configurations and record are those of commit 49222c5; the commits
+Release 2.1 is the current release, tagged `release-2.1`. Its design, flow,
+sign-off configurations and record are those of commit ed3a6ff; the commits
 after it up to the tag change documents, pictures and run records only. It
-stands on run record Release 4 (`runs/release_4.rst`): `make signoff` from
-a clean clone of commit 49222c5 with an empty build folder, from 08:42 to 10:42 UTC
-on 2026-12-24 (1 hour 59 minutes).
-Release 2.0 rebuilds from its commit with `make signoff`, then `make
-handoff` and `make handoff-check` (run record Hand-off 3).
+stands on run record Release 5 (`runs/release_5.rst`): `make signoff` from
+a clean clone of commit ed3a6ff with an empty build folder, from 00:27 to
+02:34 UTC on 2026-12-25 (2 hours 6 minutes).
+Release 2.1 rebuilds from its commit with `make signoff`.
 
 | Configuration | Verdict under the release bars | Checks passed | Open or failed |
 |---|---|---|---|
@@ -43,185 +44,217 @@ handoff` and `make handoff-check` (run record Hand-off 3).
 | `ambr_top_eco` (the top on the ECO slice) | SIGNOFF PASS | 31 | none |
 
 All four configurations are signed off, and `signoff/pending` is empty.
-Every project measurement passed for the frozen design (`make measure`) and
-the ECO (`make measure-eco`), and so did the four-state reset runs. The
-hand-off of the same build reads every view back (27 of 27 checks) and each
-of 7 damaged views fails its check (run record Hand-off 3).
+The four-state reset runs passed, and so did every project measurement of
+the frozen design (`make measure`) and of the ECO (`make measure-eco`).
+Each run's record check passed against `runs/signoff.csv`, which whole
+runs of the slice levels and runs of chosen checks of the top levels had
+renewed on the same layouts (run record Release 5).
 
-Release 2.0 stores each slice's timing wheel as the number of the row that
-each session waits in and a waiting bit, in place of one 128-bit bitmap a
-row. Every function, unit, port, mode and constraint of release 1.1 stays.
-The RTL is frozen at commit 3538759, and both outlines come from it:
+Release 2.1 changes one rule of each slice's timing wheel. A SESSION_CONFIG
+write now takes a session that waits in a wheel row into the due bitmap,
+and a session that is in the divider goes there when it leaves it; its next
+load inserts it again with the new rate. In release 2.0 the session kept
+the row of its old rate, so a raised rate, or a rate written to a session
+held at rate 0, took effect only when that row fell, up to 30 ticks later,
+while the requirements have the wheel release sessions as their tokens
+refill (interface specification, section Where requests meet; slice
+micro-architecture, section Timing wheel). Every other function, unit,
+port, mode and constraint of release 2.0 stays, and so do both outlines,
+the pins, the SRAM places and the grids.
 
-| Outline | Release 1.1 | Release 2.0 |
-|---|---|---|
-| slice, from 54% starting utilization (53.4% measured) | 106.272 x 144.72 um, 15,380 um2 | 93.744 x 128.52 um, 12,048 um2 |
-| die, two rows of four slices | 455.76 x 302.4 um, 137,822 um2, 1.51:1 | 405.648 x 270.0 um, 109,525 um2, 1.50:1 |
+### What changed from release 2.0
 
-### What changed from release 1.1
-
-- RTL: the wheel stored by session (`rtl/slice/slc_wheel.sv`), reviewed in
-  cases W-1 to W-11 of the design review; its one fault (W-9, four states
-  only) is fixed in the freeze. The wheel shrank from 16,135 to 4,624 cells
-  and the slice from 32,069 to 20,402 after synthesis (run record
-  Synthesis 2). `make wheel-compare` drives release 1.1's wheel and the new
-  one with the same random stimulus for 10,000,000 cycles and compares every
-  output every cycle (run record Wheel comparison 1).
-- Outlines and grids: the outlines above; the top's M5 strap pairs half a
-  pitch east, so that they miss the columns' merge logic (run record Top
-  route 8); the grids keep their pitches, and the floorplan document derives
-  the drop shares again (section Grids of release 2.0).
-- Hold at the top: the router's extraction draws every via at 0 ohm, while
-  sign-off's sets each cut layer's resistance; the budget stage's and the
-  ECO top's hold step now time the routed wires as sign-off extracts them
-  (`flow/rc_spef.tcl`) and mend only the ends under 3 ps (run record Top
-  hold 1). The top's hold at FF went from +0.9 ps in the first pass to
-  +2.8 ps.
-- Benches: the top bench times each waiting session's release, from the
-  reference model's due ticks: no first dequeue before the tick at which the
-  session falls due, and none more than 24 cycles after it or after the
-  slice's last release, with `out_ready` high (specification, section
-  Timing wheel). `tb/` grew by 219 lines in the model and 281 in the top
-  bench; no line was removed and no run changed (run record Mutant runs of
-  the benches, section Release 2.0).
-- Locked limits: the `die_area_um2` goals hold release 2.0's outlines.
+- RTL (commit 8181f9b, `rtl/slice/slc_wheel.sv`): the session-write rule,
+  a mark in each of the divider's 4 stages and a 128-bit mask of the
+  written session. The slice grew from 20,395 to 21,294 cells after
+  synthesis.
+- Layout: both levels laid out again from the new netlist, then the late
+  change's ECO on the new frozen slice and the ECO top on its views, with
+  the same flow and settings.
+- Benches (run record Wheel write 1): the reference model makes a written
+  session due at the write, so the release-timing checks apply after a
+  write; the top bench's test rewrite (run `+test=hol,rewrite`) writes
+  sessions in a row and in the divider at each cycle offset and fails on
+  release 2.0's wheel; the slice's runs wheel and drr keep their purpose
+  under the new rule.
+- Release timing (run record Release timing 1): the bound is restated from
+  the RTL as B = 53 + 7 n + 2 p cycles from the slice's due tick and
+  G = B - 2 from its slice's last release (specification, section Timing
+  wheel), and the top bench checks that bound, from the due tick, in place
+  of a check that allowed B + G.
+- The wheel comparison applies the same rule to release 1.1's bitmap wheel
+  and to its own due-time model (run record Wheel comparison 2).
+- Documents: the interface specification's reset outputs, first accesses
+  after reset and egress after back-pressure, the slice micro-architecture's
+  configuration table, init and refresh wording; the flow's comments on the
+  top's routing reserve and the slice outline.
 
 ### Targets and measured figures
 
-Every figure below comes from run record Release 4: from the four sign-off
+Every figure below comes from run record Release 5: from the four sign-off
 runs (`build/signoff/<configuration>/report.json` and reports), from `make
 measure` and `make measure-eco`, and from the layout's own logs, all of the
 same build. The frozen column is `ambr_slice` and `ambr_top`, the ECO column
 `ambr_slice_eco` and `ambr_top_eco`.
 
-| Target (requirements) | Frozen design | ECO | Source in Release 4 |
+| Target (requirements) | Frozen design | ECO | Source in Release 5 |
 |---|---|---|---|
 | 1 enqueue and 1 dequeue every 4 cycles per slice (250 per kcycle) | 282 and 268 per kcycle | 282 and 268 | slice runs, bench |
 | 1,000 accepted and 1,000 released per kcycle at the top | 1,000 and 1,000 | 1,000 and 1,000 | top runs, bench |
 | latency at most 10 cycles | 9 cycles | 9 cycles | top runs, bench |
-| release timing (specification, section Timing wheel): first dequeue at or after its due tick, and with `out_ready` high within B = 53 + 7 n + 2 p cycles of it or G = B - 2 of its slice's last release | no wait over B or G in 12 runs with seeds 1 to 10; longest wait 46 cycles (B 147), least margin 30 cycles | 12 runs, one seed: no wait over B or G | run record Release timing 1, not Release 4 |
-| 900 MHz, setup at SS, slice | +48.1 ps | +32.3 ps | slice runs, slack |
-| hold at SS and FF, both modes, slice | +20.8 ps at SS (shift), +7.9 ps at FF | +18.8 ps at SS (shift), +7.9 ps at FF | slice runs, slack |
-| 900 MHz, setup at SS, top (slices as views) | +139.2 ps | +140.0 ps | top runs, slack |
-| hold at SS and FF, both modes, top | +16.8 ps at SS, +2.8 ps at FF | +16.8 ps at SS, +2.8 ps at FF | top runs, slack |
-| flat timing across the levels, SS and FF, both modes | setup +48.1 ps at SS; hold +16.8 ps at SS, +2.8 ps at FF; every net annotated | setup +32.2 ps at SS; hold +16.8 ps at SS, +2.8 ps at FF | `make measure-flat`, `make measure-eco` |
-| slice port budget: top 65% (722.1 ps), slice 35% (388.8 ps) | 0 of 1,448 paths over at SS and FF; worst top side 696.3 ps (`u_slice7` input), worst slice side 296.0 ps (`u_slice3` input) | 0 of 1,448 over; worst top side 696.3 ps, worst slice side 296.8 ps | `make measure-budget`, `make measure-eco` |
+| release timing (specification, section Timing wheel): first dequeue at or after its due tick, and with `out_ready` high within B = 53 + 7 n + 2 p cycles of it or G = B - 2 of its slice's last release | no wait over B or G in 12 runs with seeds 1 to 10; longest wait 46 cycles (B 147), least margin 30 cycles | 12 runs, sign-off's seed: no wait over B or G | run record Release timing 1; top runs, bench |
+| 900 MHz, setup at SS, slice | +71.8 ps | +32.5 ps | slice runs, slack |
+| hold at SS and FF, both modes, slice | +23.7 ps at SS, +7.3 ps at FF | +25.2 ps at SS, +6.5 ps at FF | slice runs, slack |
+| 900 MHz, setup at SS, top (slices as views) | +151.0 ps | +151.0 ps | top runs, slack |
+| hold at SS and FF, both modes, top | +16.0 ps at SS (shift), +3.2 ps at FF | +16.0 ps at SS (shift), +3.2 ps at FF | top runs, slack |
+| flat timing across the levels, SS and FF, both modes | setup +71.8 ps at SS; hold +19.0 ps at SS, +3.2 ps at FF; every net annotated | setup +32.5 ps at SS; hold +19.0 ps at SS, +3.2 ps at FF | `make measure-flat`, `make measure-eco` |
+| slice port budget: top 65% (722.1 ps), slice 35% (388.8 ps) | 0 of 1,448 paths over at SS and FF; worst top side 689.4 ps (`u_slice7` input), worst slice side 281.3 ps (`u_slice2` input), at SS | 0 of 1,448 over at SS and FF | `make measure-budget`, `make measure-eco` |
 | DRC, LVS | 0 markers beyond the stock block's rules, LVS pass, both levels | the same | all four runs, drc and lvs |
-| static IR drop within 3% per rail, both levels added | 2.56% on VDD (`u_slice3`: top 13.85 mV, slice 4.04 mV), 2.49% on VSS (`u_slice0`) | as frozen | `make measure-ir`, `make measure-eco` |
-| IR shares: top 2%, slice 1% (specification, section IR drop) | top 1.98% on VDD (13.85 mV) and 1.83% on VSS (12.84 mV); slice 0.58% and 0.66% (4.04 and 4.59 mV) | top 1.98%, slice 0.66% | top and slice runs, ir; `make measure-ir` |
-| top's port registers within 5% (55.6 ps) of their mean; slices' registers at the top's mean | port registers -6.0 to +12.0 ps at SS, -6.4 to +8.4 ps at FF; slices' registers -17.1 to -10.5 ps at SS, -10.2 to -1.1 ps at FF | slices' registers -16.3 to -9.8 ps at SS, -9.6 to -0.6 ps at FF | `make measure-clock`, `make measure-eco`, top runs |
-| `clk` and `axi_clk` balanced from one source | `axi_clk` 4.6 ps before `clk` at SS (362.7 and 367.3 ps), 4.2 ps after it at FF (232.7 and 228.5 ps) | the same | `make measure-clock` |
-| spine and gaps at most 12 um | 10 channels, none wider than 12 um; at most 429 nets cross a spine cut of 683 tracks | the same layout | `make measure-channels` |
-| global-route overflow before detailed routing: none | slice 0; top 3 tracks at the first route and 4 at the start of detailed routing (not met) | slice: the ECO reroutes in place; top as frozen | layout logs (`5_1_grt.log`) |
-| slice outline from 54% utilization, fixed at RTL freeze | 53.4% at the start; 93.744 x 128.52 um | outline and pins kept | `make measure-utilization`; ECO slice run, frozen |
+| static IR drop within 3% per rail, both levels added | 2.56% on VDD (`u_slice3`: top 13.87 mV, slice 4.04 mV), 2.49% on VSS (`u_slice0`) | as frozen | `make measure-ir`, `make measure-eco` |
+| IR shares: top 2%, slice 1% (specification, section IR drop) | top 1.98% on VDD (13.87 mV) and 1.84% on VSS (12.85 mV); slice 0.58% and 0.66% (4.04 and 4.59 mV) | top 1.98%, slice 0.66% | top and slice runs, ir; `make measure-ir` |
+| top's port registers within 5% (55.6 ps) of their mean; slices' registers at the top's mean | port registers -9.1 to +8.6 ps at SS, -7.7 to +8.2 ps at FF; slices' registers -23.1 to -15.5 ps at SS, -14.7 to -4.3 ps at FF | slices' registers -20.5 to -13.0 ps at SS, -13.1 to -2.7 ps at FF | `make measure-clock`, `make measure-eco`, top runs |
+| `clk` and `axi_clk` balanced from one source | `axi_clk` 10.5 ps before `clk` at SS (372.1 and 382.6 ps), 4.2 ps before it at FF (234.4 and 238.6 ps) | the same | `make measure-clock` |
+| spine and gaps at most 12 um | 10 channels, none wider than 12 um; at most 428 nets cross a spine cut of 683 tracks | the same layout | `make measure-channels` |
+| global-route overflow before detailed routing: none | slice 0; top 11 tracks at the first route and 13 at the start of detailed routing (not met) | slice: the ECO reroutes in place; top as frozen | layout logs (`5_1_grt.log`) |
+| slice outline from 54% utilization, fixed at RTL freeze | 53.6% at the start; 93.744 x 128.52 um, release 2.0's | outline and pins kept | `make measure-utilization`; ECO slice run, frozen |
 | die about 1.5:1 | 405.648 x 270.0 um (1.50:1) | kept | top run, layout |
-| SLVT at most 25% of the cells at each level | 0% of 23,110 slice and 19,878 top cells | 2.6% of 23,274 ECO slice cells; 0% at the top | `make measure-vt`, `make measure-eco` |
-| full scan: 4 chains per slice, 16 at the top | slice: 4 chains hold all 4,339 flops; top: 16 chains through both levels hold all 38,996; both flushes pass | 4,318 and 38,828 flops; both flushes pass | `make measure-scan`, `make measure-eco` |
-| mutants: 26 of 30, and 14 of 20 in control logic | slice 26 of 30, 20 of 20; top 27 of 30, 17 of 20 | the same | all four runs, mutants |
-| coverage 90% of lines and branches | slice 100% and 99.3%; top 99.5% and 98.7% | slice 100% and 99.3%; top 99.5% and 98.7% | all four runs, coverage |
-| ECO: at most 5% of the slice's cells moved or resized | - | 516 against the goal of 1,155; SRAMs in place | ECO slice run, goals; `make check-sram-placement` |
-| about 207,000 placed cells; 24,000 per slice and 15,000 of the top's own (plan) | after synthesis 20,395 a slice, 13,218 top's own, 176,378 block; routed 23,110, 19,878 and 204,758 | 21,011 a slice after synthesis; routed 23,274 a slice, 206,070 block | slice and top runs |
-| power (no target) | 63.0 mW per slice; 515.1 mW for the block with its slices | 63.0 mW; 515.3 mW | slice and top runs, power |
+| SLVT at most 25% of the cells at each level | 0% of 23,660 slice and 19,557 top cells | 2.7% of 23,973 ECO slice cells; 0% at the top | `make measure-vt`, `make measure-eco` |
+| full scan: 4 chains per slice, 16 at the top | slice: 4 chains hold all 4,343 flops; top: 16 chains through both levels hold all 39,028; both flushes pass | 4,322 and 38,860 flops; both flushes pass | `make measure-scan`, `make measure-eco` |
+| mutants: 26 of 30, and 14 of 20 in control logic | slice 26 of 30, 19 of 20; top 27 of 30, 16 of 20 | the same | all four runs, mutants |
+| coverage 90% of lines and branches | slice 100% and 99.3%; top 99.5% and 98.7% | slice 100% and 99.4%; top 99.5% and 98.7% | all four runs, coverage |
+| ECO: at most 5% of the slice's cells moved or resized | - | 645 against the goal of 1,155; SRAMs in place | ECO slice run, goals; `make check-sram-placement` |
+| about 207,000 placed cells; 24,000 per slice and 15,000 of the top's own (plan) | after synthesis 21,294 a slice, 13,306 top's own, 183,658 block; routed 23,660, 19,557 and 208,837 | 21,249 a slice after synthesis; routed 23,973 a slice, 211,341 block | slice and top runs; `make measure-vt` |
+| power (no target) | 63.1 mW per slice; 515.9 mW for the block with its slices | 63.1 mW; 516.2 mW | slice and top runs, power |
 
 Cell counts: "after synthesis" is the sign-off command's count of the
 synthesized netlist (logic cells and registers, without SRAMs); the block's
 is eight slices and the top's own. "Routed" is the count of standard cells
-in the final netlist, which leaves out the SRAMs, tap cells and fill; the
-block's is eight slices and the top's own, 204,758 against the requirements'
-"about 207,000". The ECO goal of 1,155 cells is 5% of the frozen slice's
-23,110 routed standard cells. SRAM timing rests on the SRAMs' typical view,
-and the top's sign-off reads the slices as views, so those slacks are
-estimates; flat timing across both levels reads the slices' netlists.
+in the final netlist (`make measure-vt`), which leaves out the SRAMs, tap
+cells and fill; the block's is eight slices and the top's own, 208,837
+against the requirements' "about 207,000". The ECO goal of 1,155 cells was
+set as 5% of release 2.0's frozen slice (23,110 routed standard cells); 5%
+of this release's 23,660 is 1,183, so the goal is 28 cells stricter. SRAM
+timing rests on the SRAMs' typical view, and the top's sign-off reads the
+slices as views, so those slacks are estimates; flat timing across both
+levels reads the slices' netlists.
 
-| Figure | Release 1.1 (Release 3) | Release 2.0 (Release 4) |
+| Figure | Release 2.0 (Release 4) | Release 2.1 (Release 5) |
 |---|---|---|
-| cells after synthesis: slice, top's own, block | 32,062, 13,313, 269,809 | 20,395, 13,218, 176,378 |
-| standard cells routed: slice, top's own, block | 35,349, 19,815, 302,607 | 23,110, 19,878, 204,758 |
-| setup at SS: slice, top, flat | +49.7, +116.0, +49.7 ps | +48.1, +139.2, +48.1 ps |
-| hold at FF: slice, top, flat | +8.6, +2.5, +2.5 ps | +7.9, +2.8, +2.8 ps |
-| hold buffers inserted (layout logs): slice, top | 1,255, 787 | 1,016, 664 |
-| slice port paths over budget, SS and FF; worst top and slice side | 0 of 1,448; 674.6 and 292.9 ps | 0 of 1,448; 696.3 and 296.0 ps |
-| static drop, top's own (share 2%) | 1.70% VDD, 1.61% VSS | 1.98% VDD, 1.83% VSS (higher) |
-| static drop, slice's own (share 1%) | 0.58% VDD and VSS | 0.58% VDD, 0.66% VSS |
-| static drop, both levels added (limit 3%) | 2.27% VDD, 2.19% VSS | 2.56% VDD, 2.49% VSS (higher) |
-| `axi_clk` against `clk`, SS / FF | 5.0 ps before / 9.8 ps before | 4.6 ps before / 4.2 ps after |
-| spine: widest gap; most nets at a cut | none over 12 um; 430 of 689 tracks | none over 12 um; 429 of 683 tracks |
-| top's global-route overflow, first route / detailed routing start | 0 / 0 | 3 / 4 tracks (higher) |
-| ECO cells moved or resized | 504 of 1,758 allowed | 516 of 1,155 allowed |
-| ECO slice setup at SS | +11.8 ps | +32.3 ps |
-| power: slice, block | 62.9, 514.6 mW | 63.0, 515.1 mW |
-| top mutants, all / control | 27 of 30, 16 of 20 | 27 of 30, 17 of 20 |
+| cells after synthesis: slice, top's own, block | 20,395, 13,218, 176,378 | 21,294, 13,306, 183,658 |
+| standard cells routed: slice, top's own, block | 23,110, 19,878, 204,758 | 23,660, 19,557, 208,837 |
+| setup at SS: slice, top, flat | +48.1, +139.2, +48.1 ps | +71.8, +151.0, +71.8 ps |
+| hold at FF: slice, top, flat | +7.9, +2.8, +2.8 ps | +7.3, +3.2, +3.2 ps |
+| hold buffers of the top's repair in the final DEF (instances named `hold*`) | 631, counted on release 2.0's layout rebuilt at commit 49222c5 | 496 |
+| slice port paths over budget, SS and FF; worst top and slice side at SS | 0 of 1,448; 696.3 and 296.0 ps | 0 of 1,448; 689.4 and 281.3 ps |
+| static drop, top's own (share 2%) | 1.98% VDD, 1.83% VSS | 1.98% VDD, 1.84% VSS |
+| static drop, slice's own (share 1%) | 0.58% VDD, 0.66% VSS | 0.58% VDD, 0.66% VSS |
+| static drop, both levels added (limit 3%) | 2.56% VDD, 2.49% VSS | 2.56% VDD, 2.49% VSS |
+| `axi_clk` against `clk`, SS / FF | 4.6 ps before / 4.2 ps after | 10.5 ps before / 4.2 ps before |
+| spine: most nets at a cut | 429 of 683 tracks | 428 of 683 tracks |
+| top's global-route overflow, first route / detailed routing start | 3 / 4 tracks | 11 / 13 tracks (higher) |
+| ECO cells moved or resized | 516 of 1,155 allowed | 645 of 1,155 allowed |
+| ECO slice setup at SS | +32.3 ps | +32.5 ps |
+| power: slice, block | 63.0, 515.1 mW | 63.1, 515.9 mW |
+| top mutants, all / control | 27 of 30, 17 of 20 | 27 of 30, 16 of 20 |
 
 ### Closed
 
-- RTL of every unit at full size, frozen at commit 3538759: 128 sessions a
-  slice, 512 descriptors, 576 bits of pass-through, 56 SRAMs, scan ports
-  and clock gates; the review of the wheel stored by session (W-1 to W-11).
-- Same function as release 1.1: the benches pass at both levels, frozen and
-  ECO; the wheel comparison (10,000,000 cycles, seeds 1 and 2) passes and
-  fails on a planted fault; the placed slice netlist is proved equal to the
-  RTL, and sign-off's equivalence check passes in each run.
-- Benches: the top bench times a waiting session's release; the top's and
-  the ECO top's draws catch 27 of 30 mutants, 17 of 20 in control logic
-  (survivors 4, proved equivalent by reasoning only, 7, timing only, and
-  16; run record Mutant runs of the benches); the slice's draw 26 of 30, 20 of 20.
+- The session-write rule of the timing wheel (commit 8181f9b): a write
+  reaches a session in a row or in the divider; test rewrite passes on it
+  and fails on release 2.0's wheel (68 errors), at every cycle offset of
+  the write from the queued enqueue's write stage (run record Wheel write 1).
+- The release-timing bound restated from the RTL and checked from the due
+  tick: no first dequeue over B or G in the top bench's twelve runs with
+  seeds 1 to 10; with B fixed at 24 run sessions fails (run record Release
+  timing 1).
+- Same function otherwise: the benches pass at both levels, frozen and ECO,
+  120 of 120 runs each with seeds 1 to 10 and random register starts; the
+  wheel comparison passes 10,000,000 cycles at seeds 1 and 2 and fails on
+  its planted fault (run record Wheel comparison 2).
+- Mutants: the slice's draw catches 26 of 30 and 19 of 20 in control logic,
+  the top's 27 of 30 and 16 of 20, frozen and ECO alike (bars 26 and 14).
 - All four configurations signed off under the release bars from a clean
-  clone (Release 4), with `signoff/pending` empty.
-- Hold at the top at FF back above release 1.1's: +2.8 ps at the top and
-  flat, with the hold step on sign-off's extraction (run record Top hold 1).
-- Slice port budgets: no path over at SS or FF; flat timing across the
-  levels passes at SS and FF in both modes, every net annotated.
+  clone (Release 5), with `signoff/pending` empty.
+- Timing at 900 MHz: setup at SS +71.8 ps in the slice, +151.0 ps at the
+  top and +71.8 ps flat; hold at FF +7.3, +3.2 and +3.2 ps; no slice port
+  path over its budget at SS or FF.
 - Both levels' static drops within their shares and within 3% added.
-- The ECO on the new slice: 516 cells moved or resized of 1,155 allowed,
-  SRAMs in place, and the ECO top changes one cell, so sign-off's frozen
-  check judges it (3 of 3 pass); release 1.1's `tool:` row is gone.
-- Four-state reset runs of both levels, including the slice's bucket test.
-- Hand-off views with a manifest, each read back (run record Hand-off 3),
-  and the integration notes for release 2.0 (`doc/integration.rst`).
-- CI from a clean clone of the release commit: 11 of 11 steps in 790 s
-  (run record CI time).
+- The ECO on the new frozen slice: 645 cells moved or resized of 1,155
+  allowed, SRAMs in place; the ECO top resizes 2 cells, so sign-off's
+  frozen check judges it (3 of 3 pass).
+- Four-state reset runs of both levels.
+- CI from a clean clone of the release commit: 11 of 11 steps in 997 s (run record CI time).
 
 ### Open
 
 | Item | State | Where |
 |---|---|---|
-| global-route overflow at the top | 3 tracks at the first route and 4 at the start of detailed routing, at M5 strap pairs of the spine (release 1.1: 0 / 0); detailed routing ends with no marker. Six attempts, none at 0 | run records Top route 8 and Top route 9 |
-| hold buffers at the top | 664 (tree 616 and 18, global route 2, after routing 27, budget stage 1), as in the first pass; one attempt at fewer (margin 8 -> 3 ps) cost overflow | run record Top hold 1 |
+| global-route overflow at the top | 11 tracks at the first route and 13 at the start of detailed routing (release 2.0: 3 / 4), at M5 strap pairs of the spine in columns 1 and 2 (x 187.0, 264.5 and 282.2 um); detailed routing ends with no marker. The slice's new timing views moved the top's placement; no new attempt was made | run record Release 5; run records Top route 8 and Top route 9 for the cause |
+| hold buffers at the top | 496 instances of the top's hold repair in the final DEF (631 on release 2.0's layout by the same count) | run record Release 5 |
 
-No sign-off item is open: `signoff/pending` is empty.
+No sign-off item is open: `signoff/pending` is empty. The hand-off views
+were not rebuilt for this release (`make handoff` and `make handoff-check`
+were not run on Release 5's build); run record Hand-off 3 is release 2.0's.
 
 ### Known weaknesses
 
-- The top's own VDD drop is 1.98% of its 2% share (13.85 mV of 14 mV): the
-  same slice current runs along narrower slices to fewer bumps (floorplan
-  document, section Grids of release 2.0).
-- The top's hold at FF is +2.8 ps, the slices' +7.9 ps; the routed repair's
-  3 ps margin and the hold step's 3 ps margin were set once.
-- The ECO slice's setup repair aims 10 ps past the clock, a margin set once
-  from one build's 3.7 ps gap between global and detailed routes (commit
-  8ae5a5f); that repair times the router's extraction, not sign-off's.
-- The ECO top changes one cell only because one budget path missed by
-  0.8 ps on the ECO slice's views; a build whose ECO top needs no change
-  would meet sign-off's refusal of an unchanged start again.
-- The wheel comparison runs one wheel size (32 slots) and two seeds, with
-  `scan_en` low; it models the slice's stimulus rather than driving the
-  slice.
+- The top's control draw of mutants has four survivors (16 of 20, bar 14):
+  96, 103 and 104, which release 2.0's draw held under other numbers, and
+  105, new with the session-write rule: the divider's last-stage match with
+  the write, stuck at 0 in slice 0. Test rewrite reaches each write-stage
+  offset in some slices, and this one not in slice 0.
+- The top meets its draw over all modules with one mutant to spare (27 of
+  30); survivor 4 is equivalent by reasoning, not by proof, and survivor 7
+  changes timing only. The slice meets its bar of 26 with no spare; its
+  survivors 17, 19, 25 and 28 change no port (run record Mutant runs of the
+  benches), and control survivor 110 (the switch term of a bearer bank's
+  busy flag) is not answered.
 - The top bench's release timing: B and G grow by 7 cycles for each
   session that may be taken ahead and 2 for each operation that may release
-  nothing, and the bench counts these from above (every session of the slice
-  not known to be idle, once a tick; every descriptor not known to be
-  issued), so under traffic its bound is loose: in run dense B reaches 125
-  cycles against waits of at most 42. The east merge's 32 cycles are derived
-  from its credits and rounds, and the longest seen is 23. Waits at the
-  horizon or with a pass in doubt get no upper bound, run held has no
-  release-timing check and the runs with back-pressure the lower bound only
-  (run record Release timing 1).
-- The top meets its mutant bar with one mutant to spare; survivor 4 is
-  equivalent by reasoning, not by proof, and survivor 7 changes timing only.
+  nothing, and the bench counts these from above, so under traffic its
+  bound is loose: in run dense B reaches 125 cycles against waits of at
+  most 42, and the least margin in any run is 30 cycles. Waits at the
+  horizon, with a pass in doubt, or after a write to a session in service
+  get no upper bound; run held has no release-timing check and the runs
+  with back-pressure the lower bound only (run record Release timing 1).
+  The east merge's 32 cycles are derived from its credits and rounds, not
+  proved; the longest seen is 23.
+- A SESSION_CONFIG write that reaches the write stage 1 or 2 cycles after a
+  queued enqueue of the same session takes that enqueue's session word,
+  whose refill at the old rate runs to the enqueue's tick, so the new rate
+  refills from there; the interface specification says only that a write
+  keeps the level. The bench follows the design there; it was not judged a
+  fault.
+- The top's own VDD drop is 1.98% of its 2% share (13.87 mV of 14 mV).
+- The top's hold at FF is +3.2 ps, the slices' +7.3 ps; the routed repair's
+  3 ps margin and the hold step's 3 ps margin were set once.
+- The ECO slice's setup repair aims 10 ps past the clock, a margin set once
+  (commit 8ae5a5f); that repair times the router's extraction, not
+  sign-off's.
+- The wheel comparison runs one wheel size (32 slots) and two seeds, with
+  `scan_en` low; it models the slice's stimulus rather than driving the
+  slice, and its reference is release 1.1's bitmap wheel with the
+  session-write rule added by hand.
 - Release 1.1's other weaknesses stand: the budget repair's 15 ps margin and
   the 90 ps setup margin on global routes set once; `axi_clk` and `clk`
   balanced at SS alone; one interconnect rule set for SS, TT and FF; the
   placement anchors found by name patterns.
+
+## Release 2.0 (commit dd482a0)
+
+Release 2.0 is commit dd482a0, tagged `release-2.0`; its pictures are
+`doc/images/top_2_0.png` and `doc/images/slice_2_0.png`. Its design, flow,
+sign-off configurations and record are those of commit 49222c5, and it
+stands on run record Release 4 (`runs/release_4.rst`): `make signoff` from a
+clean clone of commit 49222c5, 08:42 to 10:42 UTC on 2026-12-24, all four
+configurations SIGNOFF PASS under the release bars. It stored the wheel by
+session for the first time (RTL frozen at commit 3538759) and set the
+outlines that release 2.1 keeps. In its wheel a SESSION_CONFIG write left a
+waiting session in the row of its old rate, and its top bench checked a
+release-timing bound weaker than the one it stated; release 2.1 changes
+both. It rebuilds from a clean checkout of commit 49222c5 with `make
+signoff`, then `make handoff` and `make handoff-check` (run record Hand-off
+3); the `README.md` of commit dd482a0 holds its targets table.
 
 ## Release 1.1 (commit 57ba108)
 
@@ -461,11 +494,11 @@ faulty copy, the slice's synthesis, placement
 with the floorplan check, equivalence of its placed netlist, its views, the
 top's synthesis and the early checks of both levels. The steps run side by
 side and write their times to `build/ci/times.tsv`. From a clean clone of
-commit 49222c5, the commit of release 2.0, with an empty home folder,
-`.ci/run` passed all 11 steps in 790 s (13.2 minutes), niced beside that
-commit's release run; most of it is the top's function checks (788 s), and
-the wheel comparison took 44 s (run record CI time, `runs/ci_time.rst`,
-fifth rehearsal).
+commit ed3a6ff, the commit of release 2.1, with an empty home folder,
+`.ci/run` passed all 11 steps in 997 s (16.6 minutes), niced beside that
+commit's release run; most of it is the top's function checks (996 s), and
+the wheel comparison took 32 s (run record CI time, `runs/ci_time.rst`,
+sixth rehearsal).
 
 `make signoff` builds both levels from synthesis to GDS, with the top's
 budget repair, and the late change's ECO; it runs the sign-off command once
