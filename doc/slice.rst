@@ -448,18 +448,18 @@ and executes it once the init has ended (design review, DR-6). It answers each
 request with exactly one cycle of ``cfg_rsp_valid``. A request is executed as
 follows:
 
-====================== ==============================================================
-Words                  Execution and answer
-====================== ==============================================================
-SESSION_CONFIG, and     a configuration operation through the pipeline, answered in the
-reads of SESSION_STATE cycle after its write stage, at the earliest 6 cycles after the
-                       request
-BEARER_CONFIG          a configuration operation through the pipeline, answered as above
-OVERHEAD, SLICE_STATUS registers in ``slc_cfg``, answered 2 cycles after the request
+======================== ==============================================================
+Words                    Execution and answer
+======================== ==============================================================
+SESSION_CONFIG, and      a configuration operation through the pipeline, answered in the
+reads of SESSION_STATE   cycle after its write stage, at the earliest 6 cycles after the
+                         request
+BEARER_CONFIG            a configuration operation through the pipeline, answered as above
+OVERHEAD, SLICE_STATUS   registers in ``slc_cfg``, answered 2 cycles after the request
 and the statistics
-other words, and       answered 2 cycles after the request, read data 0, nothing
-writes to SESSION_STATE written
-====================== ==============================================================
+other words, and         answered 2 cycles after the request, read data 0, nothing
+writes to SESSION_STATE  written
+======================== ==============================================================
 
 A configuration operation has priority over every other operation but the
 init. A write is answered after its write stage, so any operation that

@@ -39,7 +39,7 @@ hold slack, FF                 +7.7 ps      +7.3 ps
 slices' registers to the mean  +35 to +51   +0.5 to +4.2 ps
 clk and axi_clk means          392.6, 393.3 449.7, 446.3 ps
 hold buffers                   3,716        5,880
-sign-off drop, worst rail     5.53%        2.24%
+sign-off drop, worst rail      5.53%        2.24%
 ============================== ============ ============
 
 The worst setup path at SS runs from the AXI slave's read data register,

@@ -60,18 +60,18 @@ Runs
 ==================================================  ==========================================
 Run                                                 Result
 ==================================================  ==========================================
-slice bench, 12 runs, seeds 1 to 10, random          120 of 120 pass
+slice bench, 12 runs, seeds 1 to 10, random         120 of 120 pass
 register starts (``+verilator+rand+reset+2``)
-top bench, 12 runs, seeds 1 to 10, random register   120 of 120 pass
+top bench, 12 runs, seeds 1 to 10, random register  120 of 120 pass
 starts
-top bench on the RTL, sign-off's seed                12 of 12 pass, 22.3 s of simulation (limit 40)
-``make eco-bench-slice eco-bench-top``               12 and 12 runs pass (the late change's
+top bench on the RTL, sign-off's seed               12 of 12 pass, 22.3 s of simulation (limit 40)
+``make eco-bench-slice eco-bench-top``              12 and 12 runs pass (the late change's
                                                     patches apply unchanged)
-run ``+test=hol,rewrite`` with the wheel of          BENCH FAIL, 68 errors: the rate-zero bit
+run ``+test=hol,rewrite`` with the wheel of         BENCH FAIL, 68 errors: the rate-zero bit
 commit 8181f9b^                                     stays set after the timed writes and each
                                                     queued descriptor leaves 29 to 31 ticks after
                                                     its write
-slice run wheel with the wheel of 8181f9b^           fails: the sentinel leaves 29 ticks after the
+slice run wheel with the wheel of 8181f9b^          fails: the sentinel leaves 29 ticks after the
                                                     write, at its next horizon
 slice draw of mutants (``--only mutants``), after   26 of 30, 19 of 20 in control logic; before
 run drr's change                                    it 25 of 30 (survivor 2, entry 1's
