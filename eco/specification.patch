@@ -1,5 +1,5 @@
 diff --git a/doc/slice.rst b/doc/slice.rst
-index 587af25..17d07bc 100644
+index 7e3e443..33eb21e 100644
 --- a/doc/slice.rst
 +++ b/doc/slice.rst
 @@ -63,7 +63,8 @@ Cycle Stage     What happens
@@ -31,10 +31,10 @@ index 587af25..17d07bc 100644
  Timing wheel
  ------------
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 4b4046d..cee8fe5 100644
+index 5ae080d..5a7efae 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -136,11 +136,13 @@ One bucket operation on a session at tick ``now`` does the following:
+@@ -137,11 +137,13 @@ One bucket operation on a session at tick ``now`` does the following:
  #. A descriptor that does not pass is queued. Its operation does not write
     the session word, which saves a port cycle of the session SRAM.
  
@@ -51,7 +51,7 @@ index 4b4046d..cee8fe5 100644
  is repaid by the refill before the session passes again. The 21-bit level
  holds the full burst range and this debt.
  
-@@ -167,24 +169,29 @@ AMBR conformance
+@@ -168,24 +170,29 @@ AMBR conformance
  
  For any run of bucket operations of one session, from one at tick t1 to one
  at tick t2, with rate R and burst B, the bytes charged are at most
@@ -88,48 +88,7 @@ index 4b4046d..cee8fe5 100644
  
  E follows from two figures. D is the longest time, in cycles, from the read
  stage, where the slice takes ``now`` for the refill, to the transfer at the
-@@ -205,39 +212,7 @@ ticks.
-   counted it. Each descriptor ahead of this one costs at most one round of
-   the east merge.
- 
--===== ======= ===============================================================
--Term  Value   Source
--===== ======= ===============================================================
--L     5       read, loop and write stages, the slice's output register, the
--              column register and the output skid, without contention
--              (top-level micro-architecture, section Descriptor pipeline)
--N     8       cycles in a round: the east merge gives every slice that holds
--              data one slot per round, a round has at most 8 slots, and with
--              ``out_ready`` high the output skid takes one descriptor a cycle
--F     3       descriptors ahead in the slice's egress FIFO of 4 entries,
--              because an enqueue or dequeue starts only with room for itself
--              and every one in flight
--G     4       descriptors ahead between the slice's output register and the
--              column merge, one for each egress credit
--K     3       descriptors ahead in the column register and the east buffer,
--              one for each east credit, from either slice of the column
--===== ======= ===============================================================
--
--=========== ==== ==== ==== ==== ==== ====
--TICK_PERIOD  16   24   48   64   96  900
--=========== ==== ==== ==== ==== ==== ====
--E, slice     1    1    1    1    1    1
--E, top       6    4    2    2    1    1
--=========== ==== ==== ==== ==== ==== ====
--
--In the top bench's twelve runs the longest time seen from the read stage to
--``out_data`` with ``out_ready`` high is 70 cycles, in the dense run (run
--record Top scheduler checks). While ``out_ready`` is low, or a slice's
--egress credits are withheld, D grows by the cycles of back-pressure, so a
--bench that applies back-pressure must add them. The top bench's runs with
--back-pressure carry only sessions that stay far inside their bounds, and its
--run with random back-pressure checks no conformance bound.
--
-+===== ======= ========================================================
- The model also checks that every dequeued packet was charged at a level that
- is not negative. A slice releases the descriptors of a session in the order
- of their charges, because every charged descriptor enters the one egress FIFO
-@@ -249,16 +224,16 @@ passing descriptors leave ``out_data`` in the order of their acceptance. The
+@@ -250,16 +257,16 @@ passing descriptors leave ``out_data`` in the order of their acceptance. The
  model charges a passing descriptor when it is accepted, which can be before
  the slice charges it. A passing descriptor of the session that has been
  accepted and not yet released was therefore charged after the dequeue, and
@@ -150,7 +109,7 @@ index 4b4046d..cee8fe5 100644
  
  Timing wheel
  ------------
-@@ -313,7 +288,7 @@ Bits    Field              Width   Unit
+@@ -465,7 +472,7 @@ Bits    Field              Width   Unit
  27:18   count              10      descriptors, 0 to 512
  44:28   deficit            17      bytes
  60:45   quantum            16      bytes, 0 to 65,535, set by BEARER_CONFIG
@@ -159,7 +118,7 @@ index 4b4046d..cee8fe5 100644
  63      visit open         1       set while a visit to the bearer is open
  ======= ================== ======= =====================================
  
-@@ -585,28 +560,32 @@ LVT only, and SLVT is left to timing repair in layout. A synthesis trial of
+@@ -743,28 +750,32 @@ LVT only, and SLVT is left to timing repair in layout. A synthesis trial of
  the slice with SLVT allowed put 6.9% of the cells in SLVT for 6 ps of slack
  (run record Trial synthesis and the wheel size).
  
@@ -214,7 +173,7 @@ index 4b4046d..cee8fe5 100644
  
  Targets
  -------
-@@ -672,6 +651,6 @@ Targets
+@@ -833,6 +844,6 @@ Targets
     * - reset
       - no unknown control output after reset
       - four-state simulation
