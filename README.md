@@ -36,6 +36,17 @@ a clean clone of commit ed3a6ff with an empty build folder, from 00:27 to
 02:34 UTC on 2026-12-25 (2 hours 6 minutes).
 Release 2.1 rebuilds from its commit with `make signoff`.
 
+After the tag, main changes documents alone. Commit 14dee0a mends three
+simple tables whose text ran into the gap between columns (the slice
+micro-architecture, section Configuration, and run records Top route 2 and
+Wheel write 1). Commit a97bbb6 mends the late change's specification
+patch, which had dropped the table of E's terms from the section AMBR
+conformance and left a stray table border. With both, docutils 0.19 builds
+every `.rst` document of the repository, and the seven documents that
+`make eco-source` patches, with no error or warning. No design, flow,
+sign-off configuration or record changed, so release 2.1's figures stand.
+No step of `make test` builds the documents.
+
 | Configuration | Verdict under the release bars | Checks passed | Open or failed |
 |---|---|---|---|
 | `ambr_slice` (frozen slice) | SIGNOFF PASS | 29 | none |
